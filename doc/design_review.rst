@@ -1,0 +1,134 @@
+=============
+Design review
+=============
+
+Rows 1 to 12 are the faults found when the plan was reviewed against the requirements before design
+work, each shown with a concrete failing case. Rows 13 to 16 are later changes to the architecture,
+each with the case that made it necessary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 30 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - x8/x8 with one link per port. Both mesh stops send 32-line completions from the same cycle,
+       so 64 lines arrive in 32 cycles on one shared transmit write bus that writes 32. Lines are
+       lost, because credits bound lines and not rate.
+     - high
+     - One transmit write bus per fabric port, and each bank takes its link's port. Bank pins rise
+       to about 2,700.
+     - ``test=credits`` (both ports bursting)
+   * - 2
+     - Four x4 links with 76-byte TLPs (two lines each) need 1.6 lines per cycle from one receive
+       read bus that gives 1, so each link runs at 62%.
+     - high
+     - One receive read tree and line grant per fabric port, weighted by width and
+       work-conserving. Rates are stated per bifurcation and TLP size, one-beat TLPs on x4
+       included.
+     - ``test=bifurcation`` (rate per link)
+   * - 3
+     - Inbound credits counted lines only. A mesh stop sending one-line MMIO writes to an x4 link
+       overruns its eight transmit descriptors while most of its line credits are unused.
+     - high
+     - Inbound credits per link in two kinds, descriptors and lines.
+     - ``test=credits`` (descriptor exhaustion)
+   * - 4
+     - Eight receive descriptors are too few for store-and-forward of long TLPs. A cycle model of
+       x16 with a 512-byte write followed by one-line TLPs reached 82% with 8 entries and 100% with
+       12.
+     - medium
+     - Maximum payload fixed at 256 bytes. ``DESC_ENTRIES`` is set by the cell count and checked by
+       a mixed workload, and a shortfall is listed with its figure.
+     - ``test=workload`` (mixed sizes)
+   * - 5
+     - ``lnk_tx_ready`` falls while about six beats are already in registered, OR-merged stages
+       shared by all banks, and they have nowhere to wait.
+     - medium
+     - A skid buffer per segment at the transmit edge, and reads made only against its free
+       space.
+     - ``test=backpressure``
+   * - 6
+     - Credits returned during a link reset are dropped, so the outbound pool stays short for good
+       (with the B0 reserve, posted and non-posted traffic stops). After a remap the mesh can
+       overrun an x4 link with credits granted for x8.
+     - high
+     - A per-port ``init_req``/``init_ack`` handshake after a link-domain reset and after a remap,
+       after which both sides grant afresh.
+     - ``test=credits``, ``test=resets``
+   * - 7
+     - With the reserve built as 0, synthesis removes the class-aware credit test from A0. B0 then
+       needs a class select in each of 32 descriptor entries plus compares, about 45 gates inside
+       the one-cycle loop, against 30 spares.
+     - high
+     - A0 keeps the class-aware test with the reserve from dont-touch tie cells set to 0. B0 moves
+       one tie connection above M1.
+     - B0 ECO run (spare count, equivalence, sign-off), ``test=ordering`` on the B0 RTL
+   * - 8
+     - A fabric reset alone reset the register file's copy of the map while the link domain kept
+       four x4 links. Restoring writes touch up links and get ERROR, and the next transfer sends
+       reset values to up links.
+     - high
+     - Configuration lives only in the link domain, reached through the handshake. A fabric reset
+       leaves a pending transfer and its data in place.
+     - ``test=resets`` (fabric reset in mid-traffic, map read back)
+   * - 9
+     - Two uncorrectable lines 1 ns apart flip a toggle synchronizer twice between 1.25 ns samples,
+       and both are missed about one time in five.
+     - medium
+     - Events counted in the link domain and crossed as Gray counts.
+     - ``test=ecc`` (back-to-back uncorrectable lines)
+   * - 10
+     - A central spine held the two bank rows 44 um apart over 670 um, against the 12 um channel
+       limit.
+     - high
+     - North row shortened to three banks, so the keep-out lies in a top logic region bounded by
+       banks on two sides. All channels between banks are 10 um.
+     - floorplan check in CI (channels, keep-out)
+   * - 11
+     - Top routing on M1. A spare's tie connection or a cut net on M1 makes the XOR through M1
+       non-empty.
+     - high
+     - Signal routing on M2 and up at both levels.
+     - floorplan check in CI (routing layers), B0 ECO run (XOR)
+   * - 12
+     - A 160 x 124 um bank leaves 4,366 um2 for cells and taps at 54%, against 4,295 um2 before the
+       clock tree and repair, which add 8 to 24% on this kit.
+     - medium
+     - Bank sized for about 5,000 um2 of cells and taps (140 x 150 um), recomputed after the first
+       synthesis.
+     - floorplan check in CI (utilization)
+   * - 13
+     - ``in_credit_kind`` was one bit. x16 transmit of one-line TLPs frees a descriptor and a line
+       every cycle, but one credit of one kind per cycle returns half of them, and the link falls
+       to one TLP every two cycles.
+     - high
+     - ``in_credit_kind`` is a two-bit mask, so one credit of each kind can return in one cycle.
+     - ``test=credits``, ``test=workload`` (transmit figure)
+   * - 14
+     - Receive latency of 8 and 9 cycles by bank position, with a repeater stage on far banks only.
+       A link's lines rotate over near and far banks, so a near-bank line granted one cycle after a
+       far-bank line reaches the port output register in the same cycle.
+     - high
+     - Two merge stages for all banks, and the line grant registered one edge after the dequeue.
+       Receive takes 9 cycles and transmit 8 from any bank, within the limit of 10.
+     - ``test=latency`` (every bank position)
+   * - 15
+     - The plan fixed no row for a line. Rows taken from a free list need a 64-entry list per bank
+       and direction, and five 6-bit rows in each descriptor.
+     - low
+     - Line j of entry e is stored in row 5e + j of the bank reached by rotation. Twelve entries
+       use 60 of the 64 rows, which bounds ``DESC_ENTRIES`` at 12.
+     - ``test=bifurcation`` (all widths, map rewrites), ``test=workload``
+   * - 16
+     - The plan held off the next write when a bank's staging register was full. Receive beats are
+       already accepted (ready is registered) and x16 completes a line each cycle, so with a read,
+       a staged write and a new write at one SRAM edge the new line has nowhere to go.
+     - high
+     - The top mirrors each bank's staging occupancy from its command registers and grants no
+       read to a bank whose staging register would be occupied. Writes always proceed.
+     - ``test=workload``, ``test=bifurcation``

@@ -1,0 +1,153 @@
+===========================
+Simoom-TL integration notes
+===========================
+
+``simoom_tl`` is delivered as a hardened block of 775 x 380 um that contains eight ``stl_bank``
+partitions. The link layer connects on the south edge, the two mesh stops on the north edge, and
+AHB-Lite, clocks, resets and scan on the west edge. Signals use M2 to M7 and the supply straps reach
+M9. A 30 x 30 um keep-out at x 502 to 532 um, y 175 to 205 um holds the thermal sensor and process
+monitor, and the block puts nothing on M1 to M7 inside it. Its M8 and M9 straps cross it.
+
+Ports are listed in the interface document and the behaviour in the specification.
+
+Clocks and resets
+=================
+
+- ``clk_link`` runs at 1.0 GHz and ``clk_fabric`` at 800 MHz. They are asynchronous and need no
+  phase relation.
+- In scan shift both clocks run at 100 MHz with ``scan_mode`` and ``scan_en`` high.
+- Both resets must be asserted together at power-up. Each reset must be held while its clock runs
+  for at least four cycles, because all flops except the reset synchronizers reset synchronously.
+- Each reset may later be asserted alone. A link-domain reset flushes all traffic and returns the
+  configuration to x16 on port 0 with all banks enabled, and the init handshake then runs on both
+  ports. A fabric-domain reset clears the error counts and leaves the traffic and configuration
+  running.
+- In ``scan_mode`` the reset pins drive the resets directly, past the synchronizers. Hold them high
+  during shift.
+
+Port timing
+===========
+
+The budgets below are the external share of each cycle, for inputs and for outputs, with a minimum
+of 0 ps for hold. All ports are registered at the block edge, so the internal share holds only a
+wire and a flop.
+
+========================  ================  =======  ==============  ==============  ===========
+Interface                 Clock             Period   External share  Internal share  Uncertainty
+========================  ================  =======  ==============  ==============  ===========
+``lnk_*``                 ``clk_link``      1.0 ns   400 ps          600 ps          30 ps
+``fab0_*``, ``fab1_*``    ``clk_link``      1.0 ns   500 ps          500 ps          30 ps
+``ahb_*``                 ``clk_fabric``    1.25 ns  560 ps          690 ps          25 ps
+========================  ================  =======  ==============  ==============  ===========
+
+Ports are timed with a BUFx2 driver and a 4 fF load. Hold is checked with 8 ps of uncertainty. The
+AHB-Lite address phase is decoded before its registers so that fabric-domain registers answer
+without wait states, and that decode lies in the 690 ps.
+
+Link layer
+==========
+
+- A TLP starts in the link's first segment of a beat. ``valid`` and ``sop`` are read on that segment
+  only, and ``ready`` must be read there.
+- The maximum payload is 256 bytes, so a TLP takes at most five lines. TLP prefixes are not
+  supported. A longer TLP is cut to five lines and poisoned.
+- ``lnk_up`` must not fall in the middle of a TLP on the receive side. A TLP cut that way stays in
+  the queue until a link-domain reset.
+- The link layer must take, and may discard, the transmit beats of a link that is down, so that the
+  transmit queue drains before a remap.
+- After a link-domain reset a TLP that was leaving on the link may end without ``eop`` and must be
+  discarded.
+
+Mesh stops
+==========
+
+- Outbound credits are lines. The pool of each port must be at least 5 lines in A0 and 7 in B0, and
+  at most 1,023. To hold one line per cycle it should cover the credit round trip, about 14 lines plus
+  the mesh's return delay in cycles, and two more in B0.
+- Inbound, the mesh sends a TLP to a link only while it holds one descriptor credit and one line
+  credit per line for that link. A link receives at most ``DESC_ENTRIES`` descriptor credits and five
+  times as many line credits.
+- Lines of one link must be in order in both directions.
+- During the init handshake the mesh completes any inbound TLP it has started, drops its inbound
+  credits and forgets its granted outbound credits before raising ``init_ack``. It grants outbound
+  credits again after dropping ``init_ack``.
+- After a link-domain reset an outbound TLP may end without ``out_eop`` and must be discarded.
+
+Software
+========
+
+After power-up the block comes out of reset as one x16 link on port 0 with all eight banks, and runs
+the init handshake on both ports by itself.
+
+To change the bifurcation, the bank map or the link-to-port map, software must:
+
+1. Bring the affected links down at the link layer.
+2. Poll ``LINK_STATUS`` until ``RX_BUSY`` and ``TX_BUSY`` of those links read 0.
+3. Write ``LINK_CONFIG`` and ``BANK_MAP``. An ERROR response means a touched link was still up, and
+   nothing was changed.
+4. Write ``PORT_INIT`` for each port that lost or gained a link, and poll it until it reads 0.
+5. Bring the links up.
+
+Give each link at least two banks. With one bank a link cannot hold the rates of the
+specification, because a bank makes one SRAM access per cycle in each direction.
+
+Scan
+====
+
+============  ======  ============================================================================
+Chain         Domain  Contents
+============  ======  ============================================================================
+0 to 7        link    Chain c runs from ``scan_in[c]`` through the two link-domain chains of bank c
+                      and a share of the top's link-domain flops to ``scan_out[c]``.
+8             fabric  ``scan_in[8]`` through the fabric-domain chain of banks 0 to 7 and the top's
+                      fabric-domain flops to ``scan_out[8]``.
+============  ======  ============================================================================
+
+No chain mixes clock domains, and the spare flops sit in them. The reset synchronizers are not
+scanned. The chains are stitched by location, and their lengths and order come with the hand-off.
+
+Spares
+======
+
+Each level has about 2% of its cell area in spares, spread evenly on a grid. They are NAND2, NOR2,
+INV, AO22, OAI21, XOR2 and BUF (x1 or x2) with tied inputs, TIEHI and TIELO cells, and scan flops in
+both domains. The spare map lists the spares of the top and of one bank with its instance name,
+cell, location and clock domain, and for a flop its chain.
+
+B0
+==
+
+B0 is a metal-only respin of A0. All layers through M1 are identical, no top cell moves, the banks
+are untouched, and the changes use at most 30 spare gates in the top.
+
+- The completion reserve becomes 2 lines per fabric port. Posted and non-posted TLPs then need two
+  credits more than their size, so the outbound pool must be at least 7 lines. The reserve waits for
+  the fabric team's approval of its deadlock analysis.
+- ``STATUS`` bit 8 becomes ``RX_UNCORR_SEEN``, a sticky bit set by uncorrectable receive lines and
+  cleared by writing 1. In A0 it reads 0 and writes to ``STATUS`` are ignored.
+
+Hand-off
+========
+
+=================  ============================================================================
+View               Contents
+=================  ============================================================================
+GDS                ``simoom_tl`` for A0 and for B0, banks merged.
+LEF                The abstract of ``simoom_tl``, and the partition abstract of ``stl_bank``.
+Liberty            Timing views of both levels at the slow (SS, 0.63 V, 100 C) and fast corners.
+Netlist            A0 and B0, with scan stitched.
+SPEF               Parasitics of both levels, per corner.
+SDC                The constraints by mode, ``func`` and ``shift``.
+Spare map          The spares of both levels.
+=================  ============================================================================
+
+The SRAM macros have only a typical timing view, derated by 10% at sign-off, so timing through them
+is an estimate.
+
+Power
+=====
+
+Take 8 mW per 64x256 SRAM and 1.5 mW per 64x21 SRAM. A bank holds four and two, 35 mW, and the block
+280 mW for its 48 SRAMs. The logic's power is measured on the routed block with the activity of the
+full-rate workload. The block's static IR drop is held to 3% per rail, 1.5% in the banks and 1.5%
+in the top, measured from its M9 straps, so the chip's drop comes on top of it.

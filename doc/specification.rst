@@ -1,0 +1,878 @@
+=======================
+Simoom-TL specification
+=======================
+
+Design
+======
+
+Simoom-TL is the transaction-layer front end of one x16 PCIe root port. The server processor has
+eight such ports. The block sits between the x16 data link layer on its south side and two
+coherent-mesh stops on its north side. TLPs from the link are stored as 512-bit lines in eight bank
+partitions and forwarded to the mesh in PCIe order. Traffic from the mesh takes the reverse path to
+the link's transmit stream.
+
+The link side carries 512-bit receive and transmit streams in four 128-bit lane-group segments, so
+the port can train as x16, x8/x8, x8/x4/x4 or four x4. Each bank gathers narrow-link beats into
+lines and buffers 64 lines per direction with SEC-DED per 256 bits. The top holds the TLP
+descriptors of all links in flops, applies the PCIe ordering rules, and maps the links onto two
+credit-based 512-bit fabric ports. It also keeps the bank-to-link map and an AHB-Lite register
+file. Full rate is one line per cycle each way (512 Gb/s at 1.0 GHz), shared among the links by
+width.
+
+Levels and units
+----------------
+
+================  ================================================================================
+Name              Contents
+================  ================================================================================
+``simoom_tl``     The top. Eight ``stl_bank`` instances ``u_bank0`` to ``u_bank7`` and the units
+                  below.
+``stl_bank``      One hardened partition, placed eight times.
+``simoom_tl_b0``  The B0 sign-off configuration, with the same limits as ``simoom_tl``.
+================  ================================================================================
+
+Top units, all on ``clk_link`` except ``stl_regs``:
+
+- ``stl_rx_ingress`` registers the link receive segments, parses headers, builds descriptors and
+  drives the receive write bus with per-bank write commands.
+- ``stl_rx_order`` holds the receive descriptor files, the ordering and age matrices, the outbound
+  credit counts, the dequeue, the line grant of each fabric port and the receive staging mirrors.
+- ``stl_fabric_out`` (one per port) merges the banks' receive read data and drives the outbound
+  port.
+- ``stl_fabric_in`` (one per port) takes inbound lines onto the port's transmit write bus, grants
+  inbound credits and runs the init handshake.
+- ``stl_tx_sched`` keeps the transmit descriptor queues and sends the transmit read commands.
+- ``stl_tx_egress`` merges the banks' transmit read data into the skid buffers and the link
+  transmit registers.
+- ``stl_regs`` is the AHB-Lite register file. Its bus side runs on ``clk_fabric`` and the
+  configuration on ``clk_link``.
+- ``stl_sync``, ``stl_reset_sync``, ``stl_gray_sync``, ``stl_clock_gate`` and ``stl_eco_tie`` wrap
+  the synchronizers, reset synchronizers, Gray-count crossings, clock gates and metal-programmable
+  constants.
+
+Bank units are ``stl_bank_rx`` and ``stl_bank_tx`` (one per direction), ``stl_secded_enc``,
+``stl_secded_dec``, and the SRAM wrappers ``stl_sram_64x256`` and ``stl_sram_64x21`` around the
+kit macros ``fakeram7_64x256`` and ``fakeram7_64x21``. Per direction two 64x256 hold the halves of a
+line and one 64x21 holds the check bits and the poison bit, so a bank has six SRAMs and the block 48.
+
+Parameters
+----------
+
+The package ``stl_pkg`` holds these values.
+
+==================  =====  ===================================================================
+Name                Value  Meaning
+==================  =====  ===================================================================
+``NUM_LINKS``       4      Links 0 to 3. A link is numbered by the first segment it owns.
+``NUM_BANKS``       8      Bank partitions.
+``NUM_PORTS``       2      Fabric ports 0 and 1.
+``LINE_BITS``       512    One line.
+``SEGMENT_BITS``    128    One lane-group segment.
+``BANK_LINES``      64     SRAM rows per bank and direction.
+``DESC_ENTRIES``    8      Descriptor entries per link and direction. 6 to 12 is acceptable.
+``MAX_TLP_LINES``   5      Lines of the largest TLP.
+``EGRESS_DEPTH``    10     Transmit skid entries per segment.
+==================  =====  ===================================================================
+
+``DESC_ENTRIES`` = 8 is the first choice. It is checked against the first cell count and against the
+throughput figure of the workload run. If no value from 6 to 12 holds one line per cycle, the miss is
+listed with its figure.
+
+Clocks, resets and modes
+========================
+
+==================  ============================================================================
+Name                Use
+==================  ============================================================================
+``clk_link``        1.0 GHz. Link side, banks, ordering, fabric ports and the configuration
+                    registers.
+``clk_fabric``      800 MHz, asynchronous to ``clk_link``. AHB-Lite side of the register file,
+                    its status and error counts, and fabric-domain spare flops.
+``rst_link_n``      Active low. Asserted asynchronously and released through
+                    ``stl_reset_sync`` in the link domain.
+``rst_fabric_n``    The same for the fabric domain.
+``func``            Mission mode.
+``shift``           Scan shift. Both clocks run at 100 MHz with ``scan_en`` and ``scan_mode`` high.
+==================  ============================================================================
+
+Only ``stl_reset_sync`` uses flops with an asynchronous clear. The other flops have a synchronous
+reset taken from the synchronized reset of their domain, or no reset. In ``scan_mode`` the
+synchronized reset is taken straight from the reset pin. Both resets must be asserted together at
+power-up.
+
+The ready and credit outputs (``lnk_rx_ready``, ``fabP_in_credit_valid`` and ``ahb_hreadyout``) are
+ANDed with the synchronized reset of their domain. They drop as soon as the reset pin asserts, so no
+port accepts a transfer while the logic behind it is in reset. The other outputs come from flops
+and are 0 while their domain is in reset, except ``scan_out``.
+
+Link side
+=========
+
+Bifurcation
+-----------
+
+``LINK_CONFIG.BIFURCATION`` decides which links exist and which segments each owns.
+
+====  ========  ===============  ==========  ===============  ==========
+Code  Name      Link 0           Link 1      Link 2           Link 3
+====  ========  ===============  ==========  ===============  ==========
+0     x16       segments 0 to 3
+1     x8/x8     segments 0, 1                segments 2, 3
+2     x8/x4/x4  segments 0, 1                segment 2        segment 3
+3     four x4   segment 0        segment 1   segment 2        segment 3
+====  ========  ===============  ==========  ===============  ==========
+
+A link of width w segments has a beat of 128w bits in data bits ``[128l +: 128w]``, where l is the
+link number. The lowest segment holds the lowest bits of the beat. A line holds 4/w beats (x16 one,
+x8 two, x4 four).
+
+Each link is mapped to one fabric port by ``LINK_CONFIG.LINK_PORT``, which keeps its order on one
+mesh stop. Each bank is given a link and an enable by ``BANK_MAP``. A link's bank set is the enabled
+banks mapped to it, and a bank serves only that link in both directions. A link with no enabled bank
+takes no traffic and gets no credits. The rates below assume at least two banks per link, because a
+bank SRAM makes one access per cycle and a link at one line per cycle needs a write and a read each
+cycle.
+
+Receive
+-------
+
+The signal-level rules of ``lnk_rx_*`` are in the interface document. In short, the block samples
+``valid`` and ``sop`` on the link's first segment, takes ``eop`` from any of its segments, and
+drives ``ready`` equally on all of them. A TLP starts in the link's first segment of a beat, and
+``sop`` and ``eop`` may fall in one beat.
+
+The beats of a TLP are packed in order into lines, 4/w beats to a line. A TLP always starts a new
+line, so its last line may be partial. The unused part of a partial line is stored as received and
+is don't-care. The line count of a received TLP comes from its beats alone, and the Length field is
+not used on the receive side.
+
+Header fields
+-------------
+
+The header is the first 128 bits of the TLP, in the link's first segment of its first beat. DW n is
+data bits ``[32n+31:32n]`` of that segment, with PCIe bit numbering inside the DW (bit 31 is the top
+bit of byte 0). TLP prefixes are not supported, so the first DW is always taken as the header.
+
+=============  ==========  ================================================================
+Field          Bits        Use
+=============  ==========  ================================================================
+Fmt            DW0[31:29]  Class decode, byte count.
+Type           DW0[28:24]  Class decode.
+Attr[2] (IDO)  DW0[18]     Ordering.
+TD             DW0[15]     Byte count (digest).
+Attr[1] (RO)   DW0[13]     Ordering.
+Length         DW0[9:0]    Byte count, in DW. 0 means 1024.
+ID             DW1[31:16]  Requester ID of a request, completer ID of a completion.
+=============  ==========  ================================================================
+
+The class is decoded as follows. Code 3 is not produced.
+
+- Completion (2) if Type is 01010 or 01011.
+- Posted (0) if Type is 00000 with Fmt[1] = 1, or Type[4:3] = 10.
+- Non-posted (1) otherwise.
+
+The byte count is (Fmt[0] ? 16 : 12) + (Fmt[1] ? 4 x Length : 0) + (TD ? 4 : 0). It is used only on
+the transmit side.
+
+Transmit
+--------
+
+The block drives ``valid``, ``sop``, ``eop`` and ``nullify`` equally on all segments of a link and
+reads ``ready`` from the link's first segment. A TLP goes out as beats. Each line but the last
+gives 4/w beats. The last line gives ceil(b / 16w) beats, where b is the byte count less 64 for each
+earlier line, clamped to 1 to 64. The line count comes from the fabric's ``in_sop`` and ``in_eop``.
+Bytes beyond the byte count in the last beat are don't-care. ``nullify`` is 1 together with ``eop``
+when any line of the TLP was uncorrectable or carried the poison bit in the bank.
+
+``lnk_up`` is registered on entry. It is needed for receive ``ready`` and gates nothing else.
+
+Line accounting
+===============
+
+A TLP of B bytes takes ceil(B/64) lines and, on a link of w segments, ceil(B/16w) beats. The largest
+TLP carries the maximum payload of 256 bytes, a 16-byte header and a 4-byte digest, 276 bytes in
+all. Four lines hold 256 bytes, so the header and digest push it into a fifth line, and
+``MAX_TLP_LINES`` is 5. A TLP longer than five lines is oversize (see `Oversize TLPs`_).
+
+Each descriptor entry e owns five rows, and line j (0 to 4) of its TLP is stored in row 5e + j
+(``stl_row`` in the package). The line itself goes to the bank reached by advancing j times from the
+TLP's start bank through the link's bank set. Twelve entries use rows 0 to 59 and thirteen would need
+65, so 12 is the top of the ``DESC_ENTRIES`` range. Fixed rows need no free list in the banks and no
+row numbers in the descriptors.
+
+Each link keeps a rotation pointer per direction on the write side. It advances by one bank for each
+line written and wraps in bank-number order over the set (``stl_next_bank``). The descriptor records
+the bank of the TLP's first line.
+
+Rates
+=====
+
+Rates are counted in lines. Each fabric port carries one line per cycle outbound and one inbound. A
+link's receive side writes at most one line per cycle. With back-to-back TLPs a link of width w
+offers ceil(B/64) / ceil(B/16w) lines per cycle, so x16 offers one line per beat for all sizes and
+narrow links with short TLPs offer more lines than their width share. A one-beat TLP on x4 makes one
+line per beat.
+
+The outbound line grant shares a port among its links by width and passes unused turns on. We give
+the rates for these balanced mappings:
+
+- x8/x8 with one link on each port,
+- x8/x4/x4 with the x8 link alone on one port,
+- four x4 with two links on each port.
+
+The mesh is assumed to return outbound credits in time. The 76-byte TLP is a 3-DW header with 64
+bytes of payload, and the 276-byte TLP is the largest.
+
+.. table:: Receive rates held per link, in lines per cycle
+
+   ===========  ========  ============  ===========  ===========
+   Bifurcation  Link      One-beat TLP  76 bytes     276 bytes
+   ===========  ========  ============  ===========  ===========
+   x16          x16       1.0           1.0          1.0
+   x8/x8        each x8   1.0 (link)    0.67 (link)  0.56 (link)
+   x8/x4/x4     x8        1.0 (link)    0.67 (link)  0.56 (link)
+   x8/x4/x4     each x4   0.5 (port)    0.4 (link)   0.28 (link)
+   four x4      each x4   0.5 (port)    0.4 (link)   0.28 (link)
+   ===========  ========  ============  ===========  ===========
+
+"Link" marks a rate set by the link's offer at one beat per cycle, and "port" a rate set by the
+port's one line per cycle. At x16 both limits are one line per cycle. Only one-beat TLPs on two x4
+links that share a port are held by the port. Each such link then gets half a line per cycle, which
+is half of its beats. With other mappings a port gives its links shares of one line per cycle in
+proportion to width, and unused shares pass on. For example, x8/x8 with both links on one port holds
+0.5 lines per cycle per link for all sizes.
+
+On the transmit side a link reads one line per 4/w cycles, so each link is limited to its width
+share in lines for all TLP sizes. The inbound ports do not limit, because the links on a port need
+at most one line per cycle together.
+
+.. table:: Transmit rates held per link
+
+   ====  ===============  ==========================  ==========================  ==========================
+   Link  Lines per cycle  One-beat TLP, beats used    76 bytes, beats used        276 bytes, beats used
+   ====  ===============  ==========================  ==========================  ==========================
+   x16   1.0              100%                        100%                        100%
+   x8    0.5              50%                         75%                         90%
+   x4    0.25             25%                         62.5%                       90%
+   ====  ===============  ==========================  ==========================  ==========================
+
+"Beats used" is the share of the link's transmit beats that carry data. A partial last line still
+takes a full 4/w-cycle read slot.
+
+Ordering
+========
+
+Descriptor file
+---------------
+
+Each link has a receive descriptor file of ``DESC_ENTRIES`` entries. An entry holds valid, queued,
+complete (last line written), class, RO, IDO, the 16-bit ID, the line count (1 to 5) and the start
+bank. An entry is allocated on the TLP's first beat and completed on its last. It is queued from
+allocation until it is dequeued, and valid until its last line is granted. A dependency matrix and
+an age matrix are kept per link.
+
+Ordering rules
+--------------
+
+When entry i is allocated, ``dep[i][j]`` is set for each older queued entry j that i may not pass.
+``dep[i][j]`` clears when j is dequeued. The rules follow the Ordering Rules Summary table of the
+PCIe Base Specification, Transaction Ordering. In the table below, "Yes" is a pass the rules
+require, "Y" a permitted pass that we take, and "N" an order that we keep.
+
+.. list-table:: Can later TLP i (row) pass earlier TLP j (column)?
+   :header-rows: 1
+   :widths: 16 36 16 32
+
+   * - i \\ j
+     - Posted
+     - Non-posted
+     - Completion
+   * - Posted
+     - Y if i has RO, or if i has IDO and the IDs differ. Otherwise N.
+     - Yes
+     - Y
+   * - Non-posted
+     - Y if i has IDO and the IDs differ. Otherwise N.
+     - N
+     - Y
+   * - Completion
+     - Y if i has RO, or if i has IDO and the IDs differ. Otherwise N.
+     - Yes
+     - N
+
+The permitted-only cells are resolved as follows.
+
+- Non-posted requests keep their order among themselves.
+- Completions keep their order among themselves. This also keeps the completions of one transaction
+  in order.
+- The exception that lets I/O and configuration write completions pass posted requests is not taken.
+- RO does not let a non-posted request pass a posted one, since the rules do not allow it.
+
+For IDO the ID of i is compared with the ID of j. That is the requester IDs of two requests, or the
+completer ID of a completion against the requester ID of a posted request.
+
+Outbound credits
+----------------
+
+Each fabric port keeps one count of outbound line credits, shared by its links. It is 0 after reset
+and after an init handshake, and rises by one for each ``out_credit`` pulse. A dequeue lowers it by
+the TLP's line count. With R the completion reserve, an entry is credit-eligible if
+
+- its class is posted or non-posted and count >= lines + R, or
+- its class is completion and count >= lines.
+
+R is 0 in A0 and 2 in B0 (see `B0 revision`_). The mesh must grant at least five lines per port in
+A0 and seven in B0, or a five-line request cannot leave.
+
+Select and dequeue
+------------------
+
+In each cycle, entry i of link l is eligible if it is queued and complete, has no ``dep[i][j]`` set
+against a queued j, and is credit-eligible. The link's candidate is its oldest eligible entry.
+Select and dequeue close in one cycle for each link.
+
+Each link has a current register that holds the TLP whose lines are being granted. A link takes its
+candidate into the current register (the dequeue) when the register is empty, or when the last line
+of the current TLP is granted in that cycle. The dequeued entry stops being queued, and its rows stay
+reserved until its last line is granted. At most one dequeue per port takes place in a cycle. The
+link whose last line is granted has priority, and otherwise the port's links with an empty current
+register take turns in round robin. The init handshake holds all dequeues on its port from the
+drain step until step 4, so no line leaves on credits that the mesh is about to forget.
+
+Line grant
+----------
+
+Each port grants one line read per cycle among its links that hold a current TLP. The grant is a
+weighted round robin over four slots, and slot s belongs to the link that owns segment s. x16 thus
+has four slots, x8 two and x4 one. The pointer moves to the slot after the one granted. A slot whose
+link has no request, or is on the other port, passes to the next slot in order whose link has one.
+A link is not granted while the mirror shows the receive staging register of its current line's bank
+occupied (see `Staging and the mirror`_).
+
+A grant registers the read command for the line's bank (row 5e + j) and sends the line's metadata
+along with it (``sop`` for j = 0, ``eop`` for the last line, class and link). When the last line is
+granted the entry is freed. Lines of different links may interleave on a port, but the lines of one
+link are in order and its TLPs do not interleave.
+
+Transmit path
+=============
+
+Each inbound line is registered at the port and then placed on that port's transmit write bus with a
+write command for the bank chosen by the link's transmit rotation. A transmit descriptor is opened on
+the TLP's ``in_sop`` line and completed on its ``in_eop`` line. Lines of one link arrive in order,
+and lines of different links on a port may interleave. The header of the first line gives the byte
+count and so the number of beats of the last line.
+
+Each link has a transmit descriptor queue of ``DESC_ENTRIES`` entries in arrival order. An entry
+holds the line count, the beats of the last line, the start bank, the poison flag and complete. The
+head TLP starts when it is complete, so transmit is store-and-forward. It makes one line read per
+4/w cycles, and only when the link's skid buffers have room for the line's beats. The read also
+waits while the mirror shows the transmit staging register of the line's bank occupied. The bank
+sends the line's beats on the link's segments, and the egress merges them into the skid buffers in
+front of the link transmit registers.
+
+A read slot stays reserved from the read command (edge c) until its beat leaves the link transmit
+register (edge c + 6), and the scheduler sees the release one edge later. One beat per cycle thus
+needs eight entries per segment, and ``EGRESS_DEPTH`` = 10 leaves two spare. A drop of
+``lnk_tx_ready`` loses no beat, because reads are made only against free space.
+
+Inbound credits
+---------------
+
+Inbound credits are kept per link in two kinds.
+
+- A descriptor credit is one transmit descriptor entry, so one TLP.
+- A line credit is one line of transmit storage.
+
+The mesh may send a TLP to link l only while it holds one descriptor credit and one line credit per
+line of the TLP for that link, and it spends them as it sends. The block owes the mesh the credits
+of the storage it frees. A descriptor credit is freed when a TLP's last line is read for
+transmission, and a line credit for each line read. In each cycle a port may return credits to one of
+its links, one of each kind at most, and the order among links is free. A link thus holds at most
+``DESC_ENTRIES`` descriptor credits and 5 x ``DESC_ENTRIES`` line credits.
+
+Every entry owns five rows, so once the owed credits are returned the line credits are not the
+tighter limit. The mesh must still obey both kinds.
+
+Init handshake
+--------------
+
+Each port runs this handshake after the link-domain reset ends, and when software writes 1 to its
+bit of ``PORT_INIT``.
+
+1. Drain. The port dequeues no new outbound TLP and waits until no outbound TLP is in progress and
+   its read pipeline is empty. It returns no inbound credits.
+2. Request. ``init_req`` is 1 until ``init_ack`` is 1. The mesh finishes any inbound TLP it has
+   started, drops all inbound credits it holds for the block, forgets the outbound credits it has
+   granted, and raises ``init_ack``.
+3. On ``init_ack`` the block sets the port's outbound count to 0, drops ``init_req``, and waits for
+   ``init_ack`` to fall.
+4. Once ``init_ack`` is low and the port's inbound pipeline is empty, the block owes each active
+   link with an enabled bank on the port its free transmit entries and free lines, and returns them
+   as above. The mesh grants its outbound pool by ``out_credit`` pulses once ``init_ack`` is low.
+
+``PORT_INIT`` reads 1 for the port during steps 1 to 3. An outbound TLP in flight when the handshake
+starts is completed by the drain step before the request.
+
+Banks
+=====
+
+Command timing
+--------------
+
+A command registered in the top at edge c is in the bank input register at c + 1 and at the SRAM at
+c + 2. Read data are in the bank output register at c + 3, in the top's first merge stage at c + 4,
+in the second at c + 5, and in the port or link output register at c + 6. This holds for all banks,
+so lines of one link reach the port in the order they were granted whichever banks they come from.
+
+For a receive write the write bus register is edge c, the bank gather register c + 1 and the SRAM
+c + 2. The line is encoded between the gather register and the SRAM. A transmit write has no gather
+step, and its line is held in the bank input register instead. The top reads a line no earlier
+than the cycle after its write command.
+
+Staging and the mirror
+----------------------
+
+At each SRAM edge a bank direction may have a read from its input register, a staged write in its
+staging register, and a new write from the gather or input register. The read goes first, then the
+staged write, then the new write. A write that does not get the SRAM goes to the staging register.
+The next occupancy of the staging register is
+
+    (rd & (staged | new)) | (~rd & staged & new)
+
+A read whose row equals the staged row, while the staged write is valid, takes the staged word. The
+staged word is the encoded word, so it passes through the decoder like SRAM data.
+
+The top keeps the same occupancy bit per bank and direction, computed from its command registers.
+Both commands take two edges to reach the SRAM, so the mirror is aligned with the bank. The top grants
+no read to a bank whose next occupancy bit is set, so the staging register cannot overflow and writes
+are not held off.
+
+SEC-DED
+-------
+
+Each 256-bit half of a line is protected by 9 Hamming check bits and an overall parity bit. The data
+bits fill, in order, the positions 1 to 265 of a codeword that are not powers of two. Check bit k
+(0 to 8) is the XOR of the data bits whose position has bit k set. The parity bit is the XOR of all
+data and check bits.
+
+On a read the syndrome s is the recomputed check bits XOR the stored ones, and p is the XOR of all
+bits read, parity included.
+
+=======================  =====================================================================
+Syndrome and parity      Result
+=======================  =====================================================================
+s = 0, p = 0             No error.
+s = 0, p = 1             Parity bit in error. Corrected.
+1 <= s <= 265, p = 1     Single error at position s, corrected. If s is a power of two only a
+                         check bit was wrong.
+s > 265, p = 1           Uncorrectable.
+s != 0, p = 0            Double error, uncorrectable.
+=======================  =====================================================================
+
+A line is corrected if a half is corrected and neither is uncorrectable, and uncorrectable if either
+half is. The data of an uncorrectable half are passed on as read. Per direction the SRAM words are
+``sram0`` = data[255:0], ``sram1`` = data[511:256] and ``sram2`` (64x21) = {poison, check_hi[9:0],
+check_lo[9:0]}.
+
+``err_rx_corr``, ``err_rx_uncorr``, ``err_tx_corr`` and ``err_tx_uncorr`` pulse for one cycle per
+line read, with the output register. A line is delivered with poison (``out_poison`` outbound, and
+``nullify`` for its TLP on transmit) if it is uncorrectable or its poison bit is set.
+
+Error injection
+---------------
+
+``ECC_INJECT`` selects banks by a mask and a mode per direction. The injection is applied after
+encoding, so the stored check bits belong to the true data.
+
+- Single mode flips data bit 0 of each half (line bits 0 and 256), and each such line reads back
+  corrected.
+- Double mode flips data bits 0 and 1 of the lower half, and each such line reads back
+  uncorrectable.
+
+The mode applies to each line written to that direction of a selected bank while it is set. It is
+sampled when the line is encoded.
+
+Pipeline and latency
+====================
+
+Latency counts from the ``clk_link`` edge that accepts the last beat or line (edge 0) to the edge
+that presents the first outbound beat, without contention. Receive takes 9 cycles and transmit 8,
+for all link widths and banks, against a limit of 10.
+
+.. table:: Receive, link to fabric
+
+   ====  ==========================================================================================
+   Edge  Event
+   ====  ==========================================================================================
+   0     Last beat accepted into the segment registers.
+   1     Header parsed, descriptor complete, line on the receive write bus.
+   2     Line in the bank gather register. Ordering select and dequeue into the current register.
+   3     SRAM write (encoded in cycle 2). Line grant and read command registered in the top.
+   4     Read command in the bank input register.
+   5     SRAM read.
+   6     Decoded and corrected line in the bank output register.
+   7     First merge stage.
+   8     Second merge stage.
+   9     Fabric port output register, ``out_valid``.
+   ====  ==========================================================================================
+
+.. table:: Transmit, fabric to link
+
+   ====  ==========================================================================================
+   Edge  Event
+   ====  ==========================================================================================
+   0     Last line accepted into the port input register.
+   1     Line on the port's transmit write bus, descriptor complete.
+   2     Line in the bank input register. Read command registered in the top.
+   3     SRAM write. Read command in the bank input register.
+   4     SRAM read.
+   5     First beat in the bank output register.
+   6     First merge stage.
+   7     Second merge stage.
+   8     Skid buffer bypassed, link transmit register, ``lnk_tx_valid``.
+   ====  ==========================================================================================
+
+Register file
+=============
+
+The register file is an AHB-Lite slave on the fabric clock at the west edge. It accepts only 32-bit
+word accesses. Fabric-domain registers answer without wait states. Link-domain registers (0x100 and
+up) are reached through a request and acknowledge handshake, and a map or bifurcation write that
+touches a link that is up is refused with ERROR. Fields, guards and the outcome of each concurrent
+request are in the interface document.
+
+==============  =================  ======  ==========================================================
+Address         Name               Domain  Contents
+==============  =================  ======  ==========================================================
+0x000           ``ID``             fabric  Constant 0x53544C00.
+0x004           ``STATUS``         fabric  Link domain in reset, synchronized ``lnk_up``, and in B0
+                                           the sticky ``RX_UNCORR_SEEN``.
+0x010 to 0x01C  error counts       fabric  Saturating 32-bit counts of corrected and uncorrectable
+                                           lines per direction.
+0x100           ``LINK_CONFIG``    link    Bifurcation and the port of each link.
+0x104           ``BANK_MAP``       link    Link and enable of each bank.
+0x108           ``ECC_INJECT``     link    Error injection.
+0x10C           ``PORT_INIT``      link    Starts the init handshake of a port.
+0x110           ``LINK_STATUS``    link    ``lnk_up`` and the busy bits of each link.
+==============  =================  ======  ==========================================================
+
+Clock-domain crossings
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 14 54
+
+   * - Signal
+     - To
+     - Scheme
+   * - ``rst_link_n``, ``rst_fabric_n``
+     - own domain
+     - ``stl_reset_sync``, asynchronous assertion and two-flop release.
+   * - AHB request to a link-domain register
+     - link
+     - Two-phase toggle handshake. The request toggle crosses through ``stl_sync``. Address, write
+       data and the write flag are held in fabric-domain flops without reset until acknowledged.
+   * - Read data and error flag
+     - fabric
+     - Held in link-domain flops and qualified by the acknowledge toggle, which crosses through
+       ``stl_sync``.
+   * - ``lnk_up``, link domain in reset
+     - fabric
+     - ``stl_sync`` per bit, for ``STATUS``.
+   * - Error events, four kinds
+     - fabric
+     - Counted in the link domain with a small binary pending count and a 6-bit Gray count, crossed
+       by ``stl_gray_sync``. The fabric side adds the difference to its saturating count.
+
+Configuration lives only in the link domain. A fabric reset therefore cannot leave two copies of the
+map.
+
+The Gray count advances by one per link cycle at most. The counts are exact while the events of a
+kind average no more than one per link cycle, and a read is exact once the link has been idle for 10
+fabric cycles. Receive events can exceed that rate when both ports read one uncorrectable line per
+cycle, and the counts may then fall short.
+
+Special cases
+=============
+
+Oversize TLPs
+-------------
+
+A received TLP longer than five lines keeps its first five lines. If the fifth line ends without
+``eop``, it is written with the poison bit and the descriptor completes there. The beats that follow,
+up to ``eop``, are accepted and dropped. On the mesh the TLP shows ``out_poison`` on its fifth line.
+
+An inbound TLP longer than five lines keeps its first five lines, and the fifth is stored with the
+poison bit, so the TLP is nullified on the link. The rest are dropped. The mesh is charged per line
+as it sends, and the line credits of dropped lines are returned at once.
+
+Stray beats and lines
+---------------------
+
+A receive beat without ``sop`` on a link with no TLP in progress is accepted and dropped. An inbound
+line without ``in_sop`` on a link with no TLP in progress is dropped, and so is an inbound line for a
+link that is not active, not mapped to that port, or without an enabled bank.
+
+A link that goes down
+---------------------
+
+When ``lnk_up`` falls, receive ``ready`` of the link drops and nothing else changes. A TLP cut off in
+the middle stays incomplete in the receive queue, and ``RX_BUSY`` stays 1 until a link-domain reset.
+Transmit carries on, so the link layer must take the beats of a down link to let its queue drain.
+
+Remapping
+---------
+
+The bank map, the bifurcation and the link-to-port map may change only while the affected links are
+down and idle. The block refuses a write that touches a link that is up. Software must also wait for
+``RX_BUSY`` and ``TX_BUSY`` of the affected links to read 0, and run ``PORT_INIT`` on the affected
+ports after the write. An entry is freed when its last line is granted, up to six cycles before the
+line leaves. The register reads and writes in between take longer than that.
+
+Reset of one domain
+-------------------
+
+A reset of one domain leaves the other running.
+
+A link-domain reset flushes all queues and clears the descriptors and credit counts. The ready and
+credit outputs drop at once. The configuration registers return to their reset values (x16, all
+links on port 0, all banks enabled on link 0). ``STATUS.LINK_RESET`` reads 1 until the reset is
+released, and afterwards the init handshake runs on both ports. A TLP that was leaving on the link or
+on a fabric port is cut off without ``eop``, and the link layer and the mesh must discard it. Inbound
+lines that arrive during the reset are dropped. Any register access pending or made while the link
+domain is in reset ends in ERROR and changes nothing. The fabric-domain counts and registers keep
+their values, and the reset adds nothing to the counts.
+
+A fabric-domain reset idles the AHB side, clears the counts and holds ``ahb_hreadyout`` low. The link
+domain and its configuration keep running untouched. A link-domain access that was pending is
+completed by the link domain, and the fabric side discards the answer after its reset. The counts
+restart from 0. Events in the first 15 fabric cycles after the reset ends are not counted, because
+the Gray counts may step back to zero in that time.
+
+Scan
+====
+
+Scan flops are swapped in after the floorplan and stitched by location after global placement. No
+chain mixes clock domains. The reset synchronizers stay out of scan, and clock gates take
+``scan_mode`` on their test enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Chain
+     - Domain
+     - Path
+   * - c = 0 to 7
+     - link
+     - ``scan_in[c]``, ``u_bank<c>`` chain 0, ``u_bank<c>`` chain 1, a share of the top's link-domain
+       flops, ``scan_out[c]``.
+   * - 8
+     - fabric
+     - ``scan_in[8]``, chain 2 of ``u_bank0`` to ``u_bank7`` in order, the top's fabric-domain flops,
+       ``scan_out[8]``.
+
+The RTL wires the bank chains in this order and ties the scan outputs low. The flow inserts the top's
+flops into those nets.
+
+Spares
+======
+
+Spares are about 2% of the cell area at each level, spread evenly on a grid. They are NAND2, NOR2,
+INV, AO22, OAI21, XOR2 and BUF gates (x1 or x2) with tied inputs, TIEHI and TIELO cells, and scan
+flops in both domains that sit in the chains. The kit has no MUX2 and the flow bars the xp sizes.
+Tie cells stay placed, so B0 rewires only V1 and above.
+
+B0 revision
+===========
+
+B0 changes metal only. All layers through M1 are identical to A0, no top cell moves, the banks are
+untouched, and the two changes use at most 30 spare gates in the top.
+
+- Completion reserve. A0 already holds the class-aware credit test in the one-cycle loop, with R
+  taken from ``stl_eco_tie`` cells (one dont-touch TIELO or TIEHI per bit) set to 0. B0 moves the
+  connection of R[1] to a TIEHI above M1, so R = 2. A0's timing already includes the path. The
+  reserve stays out of A0 until the fabric team approves its deadlock analysis.
+- ``RX_UNCORR_SEEN``. ``STATUS`` bit 8 latches the fabric-side increment of ``RX_UNCORR_COUNT`` and
+  is cleared by writing 1. It takes one spare fabric-domain flop, its set and clear gates and one
+  read-mux gate. In A0 the bit reads 0.
+
+B0 is proven equivalent to the A0 RTL with the B0 patch, and an XOR against A0 through M1 must be
+empty.
+
+Floorplan
+=========
+
+Sizes rest on the first estimates and are recomputed after the first synthesis. Figures that use the
+SRAM macros' abstracts and typical-only timing are estimates.
+
+Bank
+----
+
+A bank is estimated at 27,000 cells, about 4,300 um2 at an average of 0.16 um2 per cell. The clock
+tree and timing repair add 8 to 24% on this kit, so we plan about 5,000 um2 of cells and taps.
+
+=====================  ==============  =====  ==========
+Item                   Size (um)       Count  Area (um2)
+=====================  ==============  =====  ==========
+``fakeram7_64x256``    33.25 x 46.80   4      6,224
+``fakeram7_64x21``     5.51 x 11.20    2      123
+Cells and taps                                5,000
+Total                                         11,347
+=====================  ==============  =====  ==========
+
+At 54% utilization this needs 21,013 um2, so the bank is 140 x 150 um (21,000 um2). The SRAMs have
+all their pins on one M4 edge. The receive SRAMs are stacked on the west side and flipped so that
+their pins face east, and the transmit SRAMs are stacked on the east side facing west. Each stack is
+2 x 46.8 + 11.2 = 104.8 um tall. The logic lies between the stacks (73.5 um wide) and in the band
+along the north edge, where the pins are.
+
+A bank has 2,630 signal pins, 2,560 of them data. At two M5 tracks each (96 nm), one 140 um edge
+holds 1,458 pins, so the pins are placed in a band at least two pin rows deep. The top reaches them
+from M6. Bank signals and supply use M1 to M5, and signals use M2 and up.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Plan
+   * - Outline
+     - 775 x 380 um.
+   * - South row
+     - Five banks, R0, x 30 to 770 um, y 20 to 170 um, pins facing north.
+   * - North row
+     - Three banks, MX, x 30 to 470 um, y 180 to 330 um, pins facing south.
+   * - Channels
+     - 10 um between neighbouring banks and between the rows (the centre channel).
+   * - Top logic region
+     - x 470 to 775 um, y 170 to 380 um. Ordering, descriptors, credits, fabric port logic and the
+       merge roots.
+   * - Strips
+     - West 30 um (AHB-Lite, configuration, clocks, scan, reset synchronizers). South 20 um (link
+       registers, transmit skid buffers). North 50 um over the north row.
+   * - Keep-out
+     - 30 x 30 um at x 502 to 532 um, y 175 to 205 um. Placement and routing blockages on M1 to M7.
+   * - Routing
+     - Signals on M2 to M7. East-west buses on M6 over the banks, north-south on M7. Supply straps on
+       M8 and M9 may cross the keep-out.
+   * - Pins
+     - Link on the south edge, receive and transmit interleaved. Fabric on the north edge above the
+       top logic region. AHB-Lite, clocks and scan on the west edge.
+
+The outline follows from the banks. The width is 30 (west strip) + 5 x 140 + 4 x 10 + 5 = 775 um and
+the height is 20 (south strip) + 150 + 10 + 150 + 50 (north strip) = 380 um, so the block is about
+twice as wide as it is tall.
+All channels are 10 um, within the 12 um limit.
+
+The keep-out holds the thermal sensor and process monitor, and its position comes from the package
+thermal model. Its centre is a third of the width in from the east edge (775 - 775/3 = 516.7 um) at
+mid-height (190 um). A keep-out 30 um wide cannot sit between two banks with channels of 12 um or
+less, so we keep the north row short and the keep-out falls in the top logic region, which is bounded
+by banks on its west and south sides only. It lies 31.7 um east of the north row and 5 um above the
+south row, at the mouth of the centre channel. The cost is the top logic region, 64,050 um2 or about
+a fifth of the die.
+
+The 2,090 fabric pins at two M7 tracks each (128 nm) need 268 um of the north edge, so they fit in
+the 305 um above the top logic region. The 1,064 link pins take 136 um of the 775 um south edge.
+
+Centre channel cut
+------------------
+
+The busiest cut is the north-south line at x = 470 um, at the mouth of the centre channel, which
+separates the three north banks and the three western south banks from the top logic region. The
+merge trees collect toward their roots east of it, and each row is merged separately before the cut.
+
+==============================================  =====
+Wires across the cut                            Count
+==============================================  =====
+Receive read trees, 2 rows x 2 ports x 513      2,052
+Transmit write buses, 2 ports x 513             1,026
+Read and write commands of six banks, 6 x 30    180
+Sum                                             3,258
+==============================================  =====
+
+We budget the cut at 3,600 wires to allow for the descriptor and credit wires that also pass the
+mouth. Across the 300 um of the two bank rows only M6 runs east-west, which gives 4,688 tracks at
+64 nm. The 10 um centre channel adds M4 and M6, 364 tracks. If the top's M6 straps take about an
+eighth of M6, about 4,460 tracks remain and the cut runs at about 80%. The north strip holds about
+1,800 more tracks on M4 and M6 in reserve. The first placement and global route must show that the
+cut fits.
+
+Power grid
+----------
+
+The bank grid has M1 rails, M3 and M5 straps, and M5 supply pins. M5 straps run over the SRAMs'
+M4 supply pins. The top drops M6 to M9 straps onto the banks' M5 pins and feeds from M9.
+
+The static IR limit of 3% per rail is split 1.5% to the bank and 1.5% to the top, because their
+drops add. At the typical 0.7 V supply each level may drop 10.5 mV. The SRAMs are taken at 8 mW per
+64x256 and 1.5 mW per 64x21, 35 mW per bank, or 50 mA at 0.7 V before the logic. The logic's power
+comes from the workload run.
+
+Clocking and timing
+===================
+
+- Bank boundaries are registered on both sides. The bank's clock insertion delay is budgeted at
+  150 ps at TT, and the top's tree delays the registers that talk to the banks by the same amount.
+  The flat timing script checks the boundary paths.
+- The SRAMs have 50 ps of setup and hold and only a typical view, so sign-off derates them by 10%.
+  Their clock pins get a separate branch, about 60 ps ahead of the surrounding registers. That covers
+  hold on the 1,114 SRAM inputs per bank without delay cells.
+- The read path gets the 60 ps back. With the derated 240 ps access the data are valid 180 ps after
+  the register clock, which leaves about 790 ps for decode, correction and the output register. The
+  write path loses it, and arrives at the SRAM by 1,000 - 60 - 55 - 30 = 855 ps. Both figures are
+  estimates.
+- Vt mix is RVT first, then LVT, and SLVT only where a path needs it, at most 25% of cells at each
+  level.
+- Clock gates (``stl_clock_gate``) gate the wide registers that load rarely, which are the bank
+  staging registers and the egress skid entries.
+
+Verification
+============
+
+The self-checking top-level testbench is written from this specification and a reference model by
+someone other than the RTL's author. Its runs are below. The workload also gives the activity for the
+power analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Purpose
+   * - ``test=workload``
+     - x16 at full rate both ways, 256-byte writes mixed with one-line TLPs. Prints
+       ``FIGURE rx_lines_per_kcycle`` and ``FIGURE tx_lines_per_kcycle`` over the steady window,
+       and each must reach 1,000.
+   * - ``test=latency``
+     - Every width and every bank position, both ways. Prints ``FIGURE rx_latency_cycles`` and
+       ``FIGURE tx_latency_cycles``, the worst seen, against 9 and 8.
+   * - ``test=bifurcation``
+     - x8/x8, x8/x4/x4 and four x4 with random traffic and sizes, each link's rate against the
+       rates table, and map rewrites while links are down.
+   * - ``test=ordering``
+     - Random classes, RO and IDO, and credit starvation, against the reference model.
+   * - ``test=credits``
+     - Both fabric ports bursting at once, exhaustion of both credit kinds, and the init handshake
+       after a reset and after a remap.
+   * - ``test=ecc``
+     - Injected single and double errors both ways, back-to-back uncorrectable lines, poison and
+       nullify.
+   * - ``test=resets``
+     - Each domain reset alone in mid-traffic, and an access in the first cycle after each reset
+       ends.
+   * - ``test=registers``
+     - Every register, write-to-clear, error responses and accesses while the link domain is in
+       reset.
+   * - ``test=backpressure``
+     - ``lnk_tx_ready`` and ``lnk_rx_valid`` toggled at random on every segment.
+
+Two Murphi models check the ordering before the RTL at the smallest size at which requests collide.
+One covers the ordering messages and credits for A0 and B0 and checks order and deadlock. The other
+follows the one-cycle select and dequeue pipeline cycle by cycle with its tables.
