@@ -1,0 +1,3 @@
+export DIE_AREA = 0 0 775 380
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
