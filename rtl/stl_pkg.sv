@@ -14,7 +14,7 @@ package stl_pkg;
   localparam int ENTRY_BITS    = 4;
   localparam int MAX_TLP_LINES = 5;       // 256-byte payload, 16-byte header, 4-byte digest
   localparam int LINE_COUNT_BITS = 3;
-  localparam int EGRESS_DEPTH  = 10;      // transmit skid entries per segment
+  localparam int EGRESS_DEPTH  = 11;      // transmit skid entries per segment
 
   // BIFURCATION CODES
   localparam logic [1:0] BIF_X16     = 2'd0;
@@ -47,9 +47,9 @@ package stl_pkg;
   // ROW OF A LINE
   function automatic logic [ROW_BITS-1:0] stl_row(input logic [ENTRY_BITS-1:0] entry,
                                                   input logic [LINE_COUNT_BITS-1:0] line);
-    logic [ROW_BITS+1:0] row;
-    row = ({2'b00, entry, 2'b00} + {4'b0000, entry}) + {5'b00000, line};
-    return row[ROW_BITS-1:0];
+    logic [ROW_BITS-1:0] row;
+    row = {entry, 2'b00} + ROW_BITS'(entry) + ROW_BITS'(line);
+    return row;
   endfunction
 
   // NEXT BANK OF A LINK'S SET

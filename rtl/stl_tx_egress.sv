@@ -1,0 +1,241 @@
+// Transmit read merge, per-segment skid buffers and the link transmit registers.
+module stl_tx_egress
+  import stl_pkg::*;
+(
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+  input  logic                                   scan_mode,
+
+  // CONFIGURATION
+  input  logic [1:0]                             cfg_bifurcation,
+  input  logic [NUM_BANKS-1:0]                   cfg_bank_enable,
+  input  logic [NUM_BANKS-1:0][1:0]              cfg_bank_link,
+
+  // BANK READ DATA
+  input  logic [NUM_BANKS-1:0][LINE_BITS-1:0]    tx_rd_data,
+  input  logic [NUM_BANKS-1:0]                   tx_rd_poison,
+
+  // BEAT METADATA AND EGRESS SPACE
+  input  logic [NUM_LINKS-1:0]                   tx_beat_valid,
+  input  logic [NUM_LINKS-1:0]                   tx_beat_sop,
+  input  logic [NUM_LINKS-1:0]                   tx_beat_eop,
+  input  logic [NUM_LINKS-1:0]                   tx_beat_poison,
+  output logic [NUM_LINKS-1:0]                   egress_release,
+
+  // LINK TRANSMIT
+  output logic [NUM_SEGMENTS-1:0]                lnk_tx_valid,
+  input  logic [NUM_SEGMENTS-1:0]                lnk_tx_ready,
+  output logic [LINE_BITS-1:0]                   lnk_tx_data,
+  output logic [NUM_SEGMENTS-1:0]                lnk_tx_sop,
+  output logic [NUM_SEGMENTS-1:0]                lnk_tx_eop,
+  output logic [NUM_SEGMENTS-1:0]                lnk_tx_nullify
+);
+
+  localparam int COUNT_BITS = $clog2(EGRESS_DEPTH + 1);
+
+  // CONFIGURATION COPIES
+  logic [NUM_LINKS-1:0]                active_q;
+  logic [NUM_LINKS-1:0][NUM_BANKS-1:0] link_banks_q;
+  logic [NUM_SEGMENTS-1:0][1:0]        segment_link_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_q       <= '0;
+      link_banks_q   <= '0;
+      segment_link_q <= '0;
+    end else begin
+      active_q <= stl_active_links(cfg_bifurcation);
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          link_banks_q[l][b] <= cfg_bank_enable[b] & (cfg_bank_link[b] == 2'(l));
+        end
+      end
+      for (int s = 0; s < NUM_SEGMENTS; s++) begin
+        segment_link_q[s] <= stl_segment_link(cfg_bifurcation, 2'(s));
+      end
+    end
+  end
+
+  // READ MERGE
+  // Idle banks and foreign segments are zero, so a plain OR of the eight banks is the merge.
+  logic [LINE_BITS-1:0] merged_data;
+  logic [NUM_LINKS-1:0] merged_poison;
+
+  always_comb begin
+    merged_data = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      merged_data = merged_data | tx_rd_data[b];
+    end
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      merged_poison[l] = |(tx_rd_poison & link_banks_q[l]);
+    end
+  end
+
+  // MERGE STAGE 1
+  logic [LINE_BITS-1:0] stage1_data_q;
+  logic [NUM_LINKS-1:0] stage1_valid_q;
+  logic [NUM_LINKS-1:0] stage1_sop_q;
+  logic [NUM_LINKS-1:0] stage1_eop_q;
+  logic [NUM_LINKS-1:0] stage1_poison_q;
+
+  always_ff @(posedge clk) begin
+    stage1_data_q <= merged_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1_valid_q  <= '0;
+      stage1_sop_q    <= '0;
+      stage1_eop_q    <= '0;
+      stage1_poison_q <= '0;
+    end else begin
+      stage1_valid_q  <= tx_beat_valid;
+      stage1_sop_q    <= tx_beat_sop;
+      stage1_eop_q    <= tx_beat_eop;
+      stage1_poison_q <= tx_beat_valid & (tx_beat_poison | merged_poison);
+    end
+  end
+
+  // MERGE STAGE 2
+  logic [LINE_BITS-1:0] stage2_data_q;
+  logic [NUM_LINKS-1:0] stage2_valid_q;
+  logic [NUM_LINKS-1:0] stage2_sop_q;
+  logic [NUM_LINKS-1:0] stage2_eop_q;
+  logic [NUM_LINKS-1:0] stage2_nullify_q;
+  logic [NUM_LINKS-1:0] poison_seen_q;    // a poisoned beat earlier in the TLP
+
+  always_ff @(posedge clk) begin
+    stage2_data_q <= stage1_data_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage2_valid_q   <= '0;
+      stage2_sop_q     <= '0;
+      stage2_eop_q     <= '0;
+      stage2_nullify_q <= '0;
+      poison_seen_q    <= '0;
+    end else begin
+      stage2_valid_q   <= stage1_valid_q;
+      stage2_sop_q     <= stage1_sop_q;
+      stage2_eop_q     <= stage1_eop_q;
+      stage2_nullify_q <= stage1_eop_q & (poison_seen_q | stage1_poison_q);
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        if (stage1_valid_q[l]) begin
+          poison_seen_q[l] <= ~stage1_eop_q[l] & (poison_seen_q[l] | stage1_poison_q[l]);
+        end
+      end
+    end
+  end
+
+  // LINK REGISTERS AND SKID BUFFERS
+  // A beat is taken on an edge where valid and ready are both 1, so a link register can load only
+  // if its beat is taken at that edge. lnk_tx_ready of the link's first segment therefore drives
+  // these loads directly. The skid buffer holds what the pipeline delivers in the meantime, and every
+  // segment of a link sees the same controls, so the segments of a wide link stay in step.
+  localparam int ENTRY_WIDTH = SEGMENT_BITS + 3;
+
+  logic [NUM_SEGMENTS-1:0] segment_load;
+
+  for (genvar s = 0; s < NUM_SEGMENTS; s++) begin : g_segment
+    logic                                       in_valid;
+    logic [ENTRY_WIDTH-1:0]                     in_entry;
+    logic                                       free;       // the link register can take a beat
+    logic                                       empty;
+    logic                                       push;
+    logic                                       pop;
+    logic [COUNT_BITS-1:0]                      count_q;
+    logic [EGRESS_DEPTH-1:0]                    write_slot_q;   // one-hot
+    logic [EGRESS_DEPTH-1:0]                    read_slot_q;    // one-hot
+    logic [EGRESS_DEPTH-1:0][ENTRY_WIDTH-1:0]   slot;
+    logic [ENTRY_WIDTH-1:0]                     head_entry;
+    logic [ENTRY_WIDTH-1:0]                     out_entry;
+
+    assign in_valid = stage2_valid_q[segment_link_q[s]];
+    assign in_entry = {stage2_sop_q[segment_link_q[s]],
+                       stage2_eop_q[segment_link_q[s]],
+                       stage2_nullify_q[segment_link_q[s]],
+                       stage2_data_q[s*SEGMENT_BITS +: SEGMENT_BITS]};
+    assign free     = ~lnk_tx_valid[s] | lnk_tx_ready[segment_link_q[s]];
+    assign empty    = count_q == '0;
+    assign push     = in_valid & ~(free & empty);
+    assign pop      = free & ~empty;
+
+    assign segment_load[s] = free & (in_valid | ~empty);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count_q      <= '0;
+        write_slot_q <= EGRESS_DEPTH'(1);
+        read_slot_q  <= EGRESS_DEPTH'(1);
+      end else begin
+        count_q <= count_q + COUNT_BITS'(push) - COUNT_BITS'(pop);
+        if (push) begin
+          write_slot_q <= {write_slot_q[EGRESS_DEPTH-2:0], write_slot_q[EGRESS_DEPTH-1]};
+        end
+        if (pop) begin
+          read_slot_q <= {read_slot_q[EGRESS_DEPTH-2:0], read_slot_q[EGRESS_DEPTH-1]};
+        end
+      end
+    end
+
+    for (genvar i = 0; i < EGRESS_DEPTH; i++) begin : g_slot
+      logic                   slot_clk;
+      logic [ENTRY_WIDTH-1:0] slot_q;
+
+      stl_clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      (push & write_slot_q[i]),
+        .test_enable (scan_mode),
+        .clk_gated   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        slot_q <= in_entry;
+      end
+
+      assign slot[i] = slot_q;
+    end
+
+    always_comb begin
+      head_entry = '0;
+      for (int i = 0; i < EGRESS_DEPTH; i++) begin
+        head_entry = head_entry | ({ENTRY_WIDTH{read_slot_q[i]}} & slot[i]);
+      end
+    end
+
+    assign out_entry = empty ? in_entry : head_entry;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lnk_tx_valid[s]                             <= 1'b0;
+        lnk_tx_sop[s]                               <= 1'b0;
+        lnk_tx_eop[s]                               <= 1'b0;
+        lnk_tx_nullify[s]                           <= 1'b0;
+        lnk_tx_data[s*SEGMENT_BITS +: SEGMENT_BITS] <= '0;
+      end else if (free) begin
+        lnk_tx_valid[s]                             <= segment_load[s];
+        lnk_tx_sop[s]                               <= segment_load[s] & out_entry[ENTRY_WIDTH-1];
+        lnk_tx_eop[s]                               <= segment_load[s] & out_entry[ENTRY_WIDTH-2];
+        lnk_tx_nullify[s]                           <= segment_load[s] & out_entry[ENTRY_WIDTH-3];
+        lnk_tx_data[s*SEGMENT_BITS +: SEGMENT_BITS] <= segment_load[s] ? out_entry[SEGMENT_BITS-1:0] : '0;
+      end
+    end
+  end
+
+  // EGRESS SPACE RELEASE
+  // A beat frees its space when it moves into the link register. The flag is registered, so the
+  // ready pin reaches no logic outside the link registers. Link l starts at segment l.
+  logic [NUM_LINKS-1:0] release_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_q <= '0;
+    end else begin
+      release_q <= active_q & segment_load;
+    end
+  end
+
+  assign egress_release = release_q;
+
+endmodule
