@@ -1,0 +1,14 @@
+set link_period 1000
+set fabric_period 1250
+
+# Port budgets of the link layer, fabric ports and AHB-Lite.
+set link_layer_delay 400
+set fabric_port_delay 500
+set ahb_delay 560
+
+# Placement and repair time the functional clocks with scan_en free, so that they
+# also see the shift paths.
+set scan_mode_value 0
+set scan_en_value ""
+
+source [file join [file dirname [info script]] common.sdc]

@@ -1,0 +1,9 @@
+set link_period 1000
+set fabric_period 1250
+
+# Placement and repair time the functional clocks with scan_en free, so that they
+# also see the shift paths.
+set scan_mode_value 0
+set scan_en_value ""
+
+source [file join [file dirname [info script]] common.sdc]

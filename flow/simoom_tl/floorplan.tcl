@@ -1,0 +1,204 @@
+source [file join [file dirname [info script]] .. load.tcl]
+
+# NETLIST
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_libraries
+read_verilog $::env(RESULTS_DIR)/1_synth.v
+link_design $::env(DESIGN_NAME)
+read_constraints
+
+# OUTLINE
+# The die is as tall as the two rows of banks, the centre channel and the strips south and
+# north of them. The core keeps a margin inside the die, on whole rows and sites.
+set bank_master [[ord::get_db] findMaster $::env(BANK_CELL)]
+set bank_height [expr {double([$bank_master getHeight]) / [[ord::get_db_block] getDefUnits]}]
+set die_width [expr {double($::env(DIE_WIDTH))}]
+set die_height [expr {$::env(BANK_SOUTH_EDGE) + 2 * $bank_height + $::env(BANK_CHANNEL) + $::env(NORTH_STRIP)}]
+
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [expr {double([$site getWidth]) / [[ord::get_db_block] getDefUnits]}]
+set row_height [expr {double([$site getHeight]) / [[ord::get_db_block] getDefUnits]}]
+set margin $::env(CORE_MARGIN)
+set core_right [expr {$margin + floor(($die_width - 2 * $margin) / $site_width + 1e-6) * $site_width}]
+set core_top [expr {$margin + floor(($die_height - 2 * $margin) / $row_height + 1e-6) * $row_height}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin $core_right $core_top] -site $::env(PLACE_SITE)
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+puts [format "die %.1f x %.1f um" $die_width $die_height]
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# BANKS
+# Two rows face each other across the centre channel with their pin bands. The south row
+# is unflipped, so its pins lie along its north edge. The north row is mirrored about the
+# x axis, which turns its pins to the south and keeps them on the same M5 tracks.
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(BANK_CELL)} {
+    lappend banks [$inst getName]
+  }
+}
+set banks [lsort -dictionary $banks]
+set rows [list $::env(BANK_SOUTH_ROW) $::env(BANK_NORTH_ROW)]
+if {[lsort -dictionary [concat {*}$rows]] ne $banks} {
+  error "the rows name [concat {*}$rows], the netlist holds $banks"
+}
+
+set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
+set channel $::env(BANK_CHANNEL)
+set south_y $::env(BANK_SOUTH_EDGE)
+set north_y [expr {$south_y + $bank_height + $channel}]
+
+foreach row $rows y [list $south_y $north_y] orientation {R0 MX} {
+  set x $::env(BANK_WEST_EDGE)
+  foreach name $row {
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+    [$block findInst $name] setPlacementStatus FIRM
+    set x [expr {$x + $bank_width + $channel}]
+  }
+}
+
+# KEEP-OUT
+# The thermal sensor and process monitor sit a third of the die width in from the east
+# edge at mid-height. Cells, rows and wires on M1 to M7 stay out; the M8 and M9 straps may
+# cross it.
+set keepout_size $::env(KEEPOUT_SIZE)
+set keepout_x [expr {$die_width - $die_width / 3 - $keepout_size / 2}]
+set keepout_y [expr {$die_height / 2 - $keepout_size / 2}]
+set keepout [list $keepout_x $keepout_y [expr {$keepout_x + $keepout_size}] [expr {$keepout_y + $keepout_size}]]
+create_blockage -region $keepout
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  create_obstruction -region $keepout -layer $layer
+}
+puts [format "keep-out %.1f %.1f %.1f %.1f" {*}$keepout]
+
+# Rows that cross or touch the keep-out are split, so that no rail, tap or endcap enters
+# it. A row that only touches it would keep a tap there whose rail the obstruction cuts.
+lassign [lmap value $keepout {expr {round($value * $dbu)}}] left bottom right top
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] < $bottom || [$box yMin] > $top || [$box xMax] <= $left || [$box xMin] >= $right} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set origin_x [$box xMin]
+  set origin_y [$box yMin]
+  set orientation [$row getOrient]
+  set end_x [$box xMax]
+  odb::dbRow_destroy $row
+
+  set west_sites [expr {($left - $origin_x) / $site_width}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orientation HORIZONTAL \
+      $west_sites $site_width
+  }
+  set east_x [expr {$origin_x + int(ceil(double($right - $origin_x) / $site_width)) * $site_width}]
+  set east_sites [expr {($end_x - $east_x) / $site_width}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $east_x $origin_y $orientation HORIZONTAL \
+      $east_sites $site_width
+  }
+}
+
+# TAPS
+tapcell -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
+  -distance $::env(TAP_DISTANCE) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y)
+
+# PINS
+# Pins of an edge are spread evenly over a stretch of it, in the order given, each on the
+# nearest free track of its layer. Layers alternate from one pin to the next.
+set tracks [dict create M4 {0.012 0.048} M5 {0.012 0.048} M7 {0.016 0.064}]
+set pin_depth 0.288
+set placed {}
+
+proc edge_pins {edge from to layers names} {
+  global block dbu tracks pin_depth placed
+  set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
+  set step [expr {double($to - $from) / [llength $names]}]
+  set used [dict create]
+  set position [expr {$from + $step / 2}]
+  set index 0
+  foreach name $names {
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    lassign [dict get $tracks $layer] offset pitch
+    set track [expr {round(($position - $offset) / $pitch)}]
+    while {[dict exists $used $layer $track]} {
+      incr track
+    }
+    dict set used $layer $track 1
+    set along [expr {$offset + $track * $pitch}]
+    set width [expr {$pitch / 2}]
+    switch $edge {
+      south {set location [list $along [expr {$pin_depth / 2}]]; set size [list $width $pin_depth]}
+      north {set location [list $along [expr {$die_top - $pin_depth / 2}]]; set size [list $width $pin_depth]}
+      west  {set location [list [expr {$pin_depth / 2}] $along]; set size [list $pin_depth $width]}
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+    lappend placed $name
+    set position [expr {$position + $step}]
+    incr index
+  }
+}
+
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports -quiet $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return [lsort -dictionary -unique $names]
+}
+
+# South: the link layer, segment by segment from west to east, the receive pins of a
+# segment next to its transmit pins. Data bit b belongs to segment b / SEGMENT_BITS.
+set south {}
+for {set segment 0} {$segment < $::env(LINK_SEGMENTS)} {incr segment} {
+  foreach prefix {lnk_rx_ lnk_up lnk_tx_} {
+    foreach name [port_names ${prefix}*] {
+      regexp {\[([0-9]+)\]$} $name -> bit
+      if {[string match *_data* $name]} {
+        set bit [expr {$bit / $::env(SEGMENT_BITS)}]
+      }
+      if {$bit == $segment} {
+        lappend south $name
+      }
+    }
+  }
+}
+edge_pins south {*}$::env(PIN_SOUTH_SPAN) $::env(PIN_SOUTH_LAYERS) $south
+
+# North: the fabric ports above the top logic region, port 0 west of port 1.
+set north {}
+foreach pattern $::env(PIN_NORTH_GROUPS) {
+  lappend north {*}[port_names $pattern]
+}
+edge_pins north {*}$::env(PIN_NORTH_SPAN) $::env(PIN_NORTH_LAYERS) $north
+
+# West, from the south up: scan, resets, clocks and AHB-Lite.
+set west {}
+foreach pattern $::env(PIN_WEST_GROUPS) {
+  lappend west {*}[port_names $pattern]
+}
+edge_pins west {*}$::env(PIN_WEST_SPAN) $::env(PIN_WEST_LAYERS) $west
+
+puts "pins: [llength $south] south, [llength $north] north, [llength $west] west"
+set port_count [llength [get_ports *]]
+if {$port_count != [llength [lsort -unique $placed]]} {
+  error "$port_count ports, [llength [lsort -unique $placed]] placed: a port matches no edge"
+}
+
+save_stage 2_1_floorplan

@@ -1,0 +1,131 @@
+# BANK ABSTRACT
+# The views come from the placed bank until it is routed. Give ABSTRACT_STAGE the routed
+# stage then, with its SPEF beside it.
+.PHONY: bank-abstract
+bank-abstract: $(BANK)/stl_bank.lef $(BANK)/stl_bank_slow.lib $(BANK)/stl_bank_typical.lib \
+  $(BANK)/stl_bank_fast.lib
+
+ABSTRACT_STAGE ?= 3_4_detail_place
+TYPICAL_LIB_FILES = $(call corner_libs,TT) $(SRAM_LIBS)
+abstract_libs_slow = $(SLOW_LIB_FILES)
+abstract_libs_typical = $(TYPICAL_LIB_FILES)
+abstract_libs_fast = $(FAST_LIB_FILES)
+abstract_libs_lef = $(SLOW_LIB_FILES)
+
+# The driving cell of the bank's inputs would enter every arc of its views, and the top
+# counts its own drivers again. The views are therefore written from a copy of the flow
+# constraints without it.
+ABSTRACT_SDC = $(BANK)/abstract/flow.sdc
+
+$(BANK)/abstract/constraints.sum: $(BANK_SDC)
+$(ABSTRACT_SDC): $(BANK)/abstract/constraints.sum
+	cp constraints/stl_bank/flow.sdc $@
+	sed '/^ *set_driving_cell/d' constraints/stl_bank/common.sdc > $(@D)/common.sdc
+
+$(BANK)/abstract.sum: $(BANK)/$(ABSTRACT_STAGE).odb flow/stl_bank/abstract.tcl $(BANK_FLOW) \
+  $(ABSTRACT_SDC)
+
+bank_abstract = export RESULTS_DIR=$(BANK) REPORTS_DIR=$(BANK)/reports SDC_FILE=$(ABSTRACT_SDC) \
+  LIB_FILES="$(abstract_libs_$(1))" ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_VIEW=$(1); \
+  $(call layout_stage,flow/stl_bank/abstract.tcl,$(BANK)/logs/abstract_$(1).log)
+
+$(BANK)/stl_bank.lef: $(BANK)/abstract.sum
+	$(call bank_abstract,lef)
+
+$(BANK)/stl_bank_%.lib: $(BANK)/abstract.sum
+	$(call bank_abstract,$*)
+
+# TOP SYNTHESIS
+# The banks are hardened, so synthesis sees them through their slow view and keeps them as
+# instances. Their own sources stay out, but for the package and the clock gate wrapper,
+# which the top uses too.
+.PHONY: top-synth
+top-synth: $(TOP)/1_synth.v
+
+BANK_SHARED_RTL = rtl/stl_pkg.sv rtl/stl_clock_gate.sv
+TOP_SYNTH_RTL = $(filter-out $(filter-out $(BANK_SHARED_RTL),$(BANK_RTL)),$(TOP_RTL))
+TOP_SYNTH_SDC = constraints/simoom_tl/func.sdc
+
+# The top is built against the bank's views in BANK_VIEWS, which a run can point at a kept
+# copy while the bank changes.
+BANK_VIEWS ?= $(BANK)
+TOP_LIB_FILES = $(SLOW_LIB_FILES) $(BANK_VIEWS)/stl_bank_slow.lib
+
+$(TOP)/synth.sum: $(TOP_SYNTH_RTL) $(TOP_SDC) $(BANK_VIEWS)/stl_bank_slow.lib tools/synth.tcl flow/platform.mk
+$(TOP)/1_synth.v: $(TOP)/synth.sum
+	export DESIGN_NAME=simoom_tl VERILOG_FILES="$(TOP_SYNTH_RTL)" SDC_FILE=$(TOP_SYNTH_SDC) \
+	  LIB_FILES="$(TOP_LIB_FILES)" DONT_USE_CELLS="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES=; \
+	$(call synthesize,$(TOP)/synth)
+	cp $(TOP)/synth/netlist.v $@
+
+# TOP LAYOUT
+include flow/simoom_tl/config.mk
+
+top_env = export RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/reports SDC_FILE=constraints/simoom_tl/flow.sdc \
+  LIB_FILES="$(TOP_LIB_FILES)" $(top_settings)
+TOP_FLOW = flow/load.tcl flow/platform.mk flow/simoom_tl/config.mk $(TOP_SDC) $(BANK_VIEWS)/stl_bank.lef \
+  $(BANK_VIEWS)/stl_bank_slow.lib
+
+# TOP FLOORPLAN
+.PHONY: top-floorplan
+top-floorplan: $(TOP)/2_1_floorplan.odb
+
+$(TOP)/floorplan.sum: $(TOP)/1_synth.v flow/simoom_tl/floorplan.tcl $(TOP_FLOW)
+$(TOP)/2_1_floorplan.odb: $(TOP)/floorplan.sum
+	@mkdir -p $(TOP)/reports $(TOP)/logs
+	$(top_env); $(call layout_stage,flow/simoom_tl/floorplan.tcl,$(TOP)/logs/2_1_floorplan.log)
+
+# PICTURES
+# Any saved stage can be drawn into the working folder, and the placed top goes into doc/.
+.PHONY: top-picture
+top-picture: doc/images/simoom_tl_placed.png
+
+top_picture = export RESULTS_DIR=$(TOP) PICTURE=$(1) PICTURE_STAGE=$(2) PICTURE_RESOLUTION=$(3) \
+  ADDITIONAL_LEFS=$(BANK_VIEWS)/stl_bank.lef QT_QPA_PLATFORM=offscreen; \
+  openroad -no_splash -exit flow/picture.tcl > $(TOP)/logs/picture_$(2).log 2>&1 || \
+  { tail -5 $(TOP)/logs/picture_$(2).log; exit 1; }
+
+$(TOP)/picture.sum: $(TOP)/3_4_detail_place.odb flow/picture.tcl
+doc/images/simoom_tl_placed.png: $(TOP)/picture.sum
+	@mkdir -p $(@D)
+	$(call top_picture,$@,3_4_detail_place,0.8)
+
+$(BUILD)/topflow/%.png: $(TOP)/%.def flow/picture.tcl
+	@mkdir -p $(@D)
+	$(call top_picture,$@,$*,0.5)
+
+# TOP POWER GRID
+.PHONY: top-power
+top-power: $(TOP)/2_2_power.odb
+
+$(TOP)/power.sum: $(TOP)/2_1_floorplan.odb flow/simoom_tl/power.tcl $(TOP_FLOW)
+$(TOP)/2_2_power.odb: $(TOP)/power.sum
+	$(top_env); $(call layout_stage,flow/simoom_tl/power.tcl,$(TOP)/logs/2_2_power.log)
+
+# TOP SCAN FLOPS AND PLACEMENT
+.PHONY: top-scan-swap top-global-place top-spares top-scan-stitch top-place
+top-scan-swap: $(TOP)/2_3_scan_swap.odb
+top-global-place: $(TOP)/3_1_place.odb
+top-spares: $(TOP)/3_2_spares.odb
+top-scan-stitch: $(TOP)/3_3_scan_stitch.odb
+top-place: $(TOP)/3_4_detail_place.odb
+
+$(TOP)/scan_swap.sum: $(TOP)/2_2_power.odb flow/scan_swap.tcl $(TOP_FLOW)
+$(TOP)/2_3_scan_swap.odb: $(TOP)/scan_swap.sum
+	$(top_env); $(call layout_stage,flow/scan_swap.tcl,$(TOP)/logs/2_3_scan_swap.log)
+
+$(TOP)/place.sum: $(TOP)/2_3_scan_swap.odb flow/place.tcl $(TOP_FLOW)
+$(TOP)/3_1_place.odb: $(TOP)/place.sum
+	$(top_env); $(call layout_stage,flow/place.tcl,$(TOP)/logs/3_1_place.log)
+
+$(TOP)/spares.sum: $(TOP)/3_1_place.odb flow/spares.tcl $(TOP_FLOW)
+$(TOP)/3_2_spares.odb: $(TOP)/spares.sum
+	$(top_env); $(call layout_stage,flow/spares.tcl,$(TOP)/logs/3_2_spares.log)
+
+$(TOP)/scan_stitch.sum: $(TOP)/3_2_spares.odb flow/simoom_tl/scan_stitch.tcl $(TOP_FLOW)
+$(TOP)/3_3_scan_stitch.odb: $(TOP)/scan_stitch.sum
+	$(top_env); $(call layout_stage,flow/simoom_tl/scan_stitch.tcl,$(TOP)/logs/3_3_scan_stitch.log)
+
+$(TOP)/detail_place.sum: $(TOP)/3_3_scan_stitch.odb flow/detail_place.tcl $(TOP_FLOW)
+$(TOP)/3_4_detail_place.odb: $(TOP)/detail_place.sum
+	$(top_env); $(call layout_stage,flow/detail_place.tcl,$(TOP)/logs/3_4_detail_place.log)

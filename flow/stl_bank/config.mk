@@ -1,0 +1,67 @@
+export DESIGN_NAME = stl_bank
+BANK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/stl_bank.json"))["files"]))')
+BANK_SDC = $(wildcard constraints/stl_bank/*.sdc)
+
+# SYNTHESIS
+BANK_SYNTH_SDC = constraints/stl_bank/func.sdc
+
+# FLOORPLAN
+# The first synthesis gave 2,583 um2 of cells beside 6,348 um2 of SRAMs. Scan flops add
+# about 260 um2, and taps, spares, the clock tree, repair and hold buffers about a fifth
+# more, so the bank is sized for 3,450 um2 of cells. At 54% utilization that needs a core
+# of 18,140 um2, here 137.8 x 131.8 um inside a die of 140 x 134 um. The SRAM stacks are
+# 106.2 um tall and leave a strip of 25 um across the full width for the logic that joins
+# the pins to both stacks.
+export DIE_AREA = 0 0 140 134
+export CORE_AREA = 1.08 1.08 138.888 132.84
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export TAP_DISTANCE = 25
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# The pin band has five rows 0.96 um apart and a column every four M5 tracks.
+export PIN_LAYER = M5
+export PIN_ROWS = 5
+export PIN_ROW_PITCH = 0.96
+export PIN_COLUMN_PITCH = 0.192
+export PIN_LENGTH = 0.288
+export PIN_TOP_MARGIN = 0.2
+export PIN_EDGE_MARGIN = 2.0
+export PIN_STRAP_CLEARANCE = 0.1
+
+# West to east: receive buses over the receive SRAMs, shared controls in the middle,
+# transmit buses over the transmit SRAMs.
+export PIN_GROUPS = rx_rd_data[*] rx_wr_data[*] rx_rd_poison err_rx_* rx_wr_en rx_wr_addr[*] \
+  rx_wr_beat[*] rx_wr_last rx_wr_poison rx_rd_en rx_rd_addr[*] cfg_* rst_link_n clk_link \
+  clk_fabric scan_mode scan_en scan_in[*] scan_out[*] tx_rd_en tx_rd_addr[*] tx_rd_beats[*] \
+  tx_wr0_en tx_wr0_addr[*] tx_wr0_poison tx_wr1_en tx_wr1_addr[*] tx_wr1_poison \
+  err_tx_* tx_rd_poison tx_wr0_data[*] tx_wr1_data[*] tx_rd_data[*]
+
+# POWER GRID
+export PDN_M5_WIDTH = 0.12
+export PDN_M5_SPACING = 0.072
+export PDN_M5_PITCH = 5.4
+export PDN_M5_OFFSET = 1.2
+export PDN_M3_WIDTH = 0.09
+export PDN_M3_SPACING = 0.102
+export PDN_M3_PITCH = 10.8
+export PDN_M3_OFFSET = 3.9
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+
+# SPARES
+# About 2% of the cell area, in clusters on a grid over the rows.
+export SPARE_SHARE = 0.02
+export SPARE_GATES = NAND2x1_ASAP7_75t_R NAND2x2_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x2_ASAP7_75t_R \
+  INVx1_ASAP7_75t_R INVx2_ASAP7_75t_R AO22x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R \
+  BUFx2_ASAP7_75t_R TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R
+export SPARE_FLOP = SDFHx1_ASAP7_75t_R
+export SPARE_CLOCKS = clk_link clk_fabric
+
+# SCAN
+# Chains as clock and scan port bit. The link flops are parted west and east.
+export SCAN_CHAINS = clk_link:0 clk_link:1 clk_fabric:2
+export SCAN_COLUMN_WIDTH = 10.0
+export SCAN_NOT_LAST = *stage1_q*
