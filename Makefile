@@ -118,3 +118,32 @@ $(TOP)/1_synth.v: $(TOP)/synth.sum
 
 clean-bank:
 	rm -rf $(BANK)
+
+# OWN CHECKS
+include scripts/checks.mk
+
+# CONTINUOUS INTEGRATION
+# Each step is a target of its own; scripts/ci.sh runs them all and counts the results.
+CI_STEPS = ci-top-bench ci-bank-flow ci-bank-equiv ci-floorplan ci-floorplan-cases \
+  ci-bank-early ci-top-early
+
+.PHONY: ci $(CI_STEPS)
+ci:
+	scripts/ci.sh $(CI_STEPS)
+
+ci-top-bench:
+	signoff run signoff/simoom_tl.toml --only lock,design,bench --out $(BUILD)/ci/signoff-top-bench
+
+ci-bank-flow: bank-place
+
+ci-bank-equiv: bank-equiv
+
+ci-floorplan: check-floorplan-bank
+
+ci-floorplan-cases: check-floorplan-cases
+
+ci-bank-early: bank-place
+	signoff run signoff/stl_bank.toml --early $(BANK)/3_4_detail_place.def --out $(BUILD)/ci/signoff-bank-early
+
+ci-top-early: top-synth
+	signoff run signoff/simoom_tl.toml --early $(TOP)/1_synth.v --out $(BUILD)/ci/signoff-top-early

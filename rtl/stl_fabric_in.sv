@@ -116,6 +116,7 @@ module stl_fabric_in
   // PER-LINK WRITE STATE
   logic [NUM_LINKS-1:0][LINE_COUNT_BITS-1:0] line_index_q;   // next line of the open TLP
   logic [NUM_LINKS-1:0]                      dropping_q;     // oversize TLP, lines dropped until eop
+  logic [NUM_LINKS-1:0]                      open_q;         // a TLP is open on the link
   logic [NUM_LINKS-1:0][ENTRY_BITS-1:0]      entry_q;
   logic [NUM_LINKS-1:0][ROW_BITS-1:0]        base_row_q;     // row of line 0 of entry_q
   logic [NUM_LINKS-1:0][ROW_BITS-1:0]        next_row_q;     // row of the next line
@@ -137,9 +138,11 @@ module stl_fabric_in
   logic [2:0]                 line_bank;
   logic [ROW_BITS-1:0]        line_row;
 
+  // A line with no open TLP, such as the tail of one cut off by a link reset, is dropped like
+  // the lines past an oversize TLP's fifth, and its line credit goes back.
   for (genvar l = 0; l < NUM_LINKS; l++) begin : g_decode
     assign link_hit[l]      = in_valid_q & (in_link_q == 2'(l)) & link_used_q[l];
-    assign link_drop[l]     = link_hit[l] & ~in_sop_q & dropping_q[l];
+    assign link_drop[l]     = link_hit[l] & ~in_sop_q & (dropping_q[l] | ~open_q[l]);
     assign link_write[l]    = link_hit[l] & ~link_drop[l];
     assign link_at_last[l]  = ~in_sop_q & (line_index_q[l] == LINE_COUNT_BITS'(MAX_TLP_LINES - 1));
     assign link_oversize[l] = link_write[l] & link_at_last[l] & ~in_eop_q;
@@ -206,6 +209,7 @@ module stl_fabric_in
     if (!rst_n) begin
       line_index_q <= '0;
       dropping_q   <= '0;
+      open_q       <= '0;
       entry_q      <= '0;
       base_row_q   <= '0;
       next_row_q   <= '0;
@@ -225,6 +229,11 @@ module stl_fabric_in
           dropping_q[l]   <= link_oversize[l];
         end else if (!link_banks_q[l][write_bank_q[l]]) begin
           write_bank_q[l] <= stl_next_bank(link_banks_q[l], write_bank_q[l]);
+        end
+        if (link_close[l]) begin
+          open_q[l] <= 1'b0;
+        end else if (link_write[l] && in_sop_q) begin
+          open_q[l] <= 1'b1;
         end
         if (link_close[l]) begin
           line_index_q[l] <= '0;

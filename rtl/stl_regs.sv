@@ -227,17 +227,26 @@ module stl_regs
   // LINK-DOMAIN ACCESS HANDSHAKE
   // ==========================================================================
 
-  // The request toggle and the held access have no reset, and issue does not
-  // depend on the fabric reset. A transfer that is in flight when the fabric
-  // reset asserts therefore completes in the link domain, and the fabric side
-  // drops its answer.
+  // The held access has no reset, and issue does not depend on the fabric
+  // reset. A transfer that is in flight when the fabric reset asserts
+  // therefore completes in the link domain, and the fabric side drops its
+  // answer.
   logic [2:0]  held_index_q;
   logic        held_write_q;
   logic [31:0] held_wdata_q;
 
+  // While both domains are in reset (power-up) the toggle is cleared, so it
+  // starts known. A fabric reset alone leaves it alone.
+  always_ff @(posedge clk_fabric) begin
+    if (!rst_fabric_n && link_reset_status) begin
+      request_q <= 1'b0;
+    end else if (issue) begin
+      request_q <= ~ack_fabric;
+    end
+  end
+
   always_ff @(posedge clk_fabric) begin
     if (issue) begin
-      request_q    <= ~ack_fabric;
       held_index_q <= access_index_q;
       held_write_q <= access_write_q;
       held_wdata_q <= ahb_hwdata;
