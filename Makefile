@@ -107,14 +107,7 @@ bank-equiv-place: $(BANK)/3_4_detail_place.odb
 TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/simoom_tl.json"))["files"]))')
 TOP_SDC = $(wildcard constraints/simoom_tl/*.sdc)
 
-top-synth: $(TOP)/1_synth.v
-
-$(TOP)/synth.sum: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl flow/platform.mk
-$(TOP)/1_synth.v: $(TOP)/synth.sum
-	export DESIGN_NAME=simoom_tl VERILOG_FILES="$(TOP_RTL)" SDC_FILE=constraints/simoom_tl/func.sdc \
-	  DONT_USE_CELLS="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES=stl_bank; \
-	$(call synthesize,$(TOP)/synth)
-	cp $(TOP)/synth/netlist.v $@
+include flow/simoom_tl/top.mk
 
 clean-bank:
 	rm -rf $(BANK)

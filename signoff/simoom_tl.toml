@@ -3,7 +3,7 @@ design = "designs/simoom_tl.json"
 patience = 4
 
 [files]
-synth = "build/simoom_tl/synth.v"
+synth = "build/simoom_tl/1_synth.v"
 def = "build/simoom_tl/final.def"
 gds = "build/simoom_tl/final.gds"
 

@@ -18,8 +18,8 @@ top_settings += LINK_SEGMENTS=4 SEGMENT_BITS=128 \
 
 # POWER GRID
 # M3 and M5 match the bank's straps. M6 pairs every 10.8 um cross the banks' M5 straps and
-# take a tenth of M6 from the buses; M7 straps every 21.6 um join them. M8 and M9 carry the
-# current from the pins on M9 at 1.6 um.
+# take 7% of the M6 tracks from the buses, and M7 pairs every 21.6 um take 6% of M7. The
+# M8 and M9 pairs, 1.6 um wide every 21.6 um, carry the current in from the M9 pins.
 top_settings += PDN_M3_WIDTH=0.09 PDN_M3_SPACING=0.102 PDN_M3_PITCH=10.8 PDN_M3_OFFSET=3.9 \
   PDN_M5_WIDTH=0.12 PDN_M5_SPACING=0.072 PDN_M5_PITCH=10.8 PDN_M5_OFFSET=1.2 \
   PDN_M6_WIDTH=0.288 PDN_M6_SPACING=0.2 PDN_M6_PITCH=10.8 \

@@ -91,7 +91,7 @@ foreach row [$block getRows] {
     continue
   }
   set site [$row getSite]
-  set site_width [$site getWidth]
+  set site_step [$site getWidth]
   set name [$row getName]
   set origin_x [$box xMin]
   set origin_y [$box yMin]
@@ -99,17 +99,41 @@ foreach row [$block getRows] {
   set end_x [$box xMax]
   odb::dbRow_destroy $row
 
-  set west_sites [expr {($left - $origin_x) / $site_width}]
+  set west_sites [expr {($left - $origin_x) / $site_step}]
   if {$west_sites > 0} {
     odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orientation HORIZONTAL \
-      $west_sites $site_width
+      $west_sites $site_step
   }
-  set east_x [expr {$origin_x + int(ceil(double($right - $origin_x) / $site_width)) * $site_width}]
-  set east_sites [expr {($end_x - $east_x) / $site_width}]
+  set east_x [expr {$origin_x + int(ceil(double($right - $origin_x) / $site_step)) * $site_step}]
+  set east_sites [expr {($end_x - $east_x) / $site_step}]
   if {$east_sites > 0} {
     odb::dbRow_create $block ${name}_east $site $east_x $origin_y $orientation HORIZONTAL \
-      $east_sites $site_width
+      $east_sites $site_step
   }
+}
+
+# REGIONS
+# Every port is registered at its edge, so the registers at the ports keep to a strip
+# along their edge: the link side to the strip south of the banks, the fabric ports to
+# the strip north of the top logic region and the rest to the west strip. The regions
+# are inclusive, so other cells may use them too. The registers join after the scan
+# flops are swapped in.
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set north_row_east [expr {$::env(BANK_WEST_EDGE) + [llength $::env(BANK_NORTH_ROW)] * ($bank_width + $channel) - $channel}]
+set regions [dict create \
+  south [list $core_left $core_bottom $core_right $south_y] \
+  north [list $north_row_east [expr {$north_y + $bank_height}] $core_right $core_top] \
+  west [list $core_left $core_bottom $::env(BANK_WEST_EDGE) $core_top]]
+dict for {name box} $regions {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  odb::dbGroup_create $region $name
+  puts [format "region %s %.1f %.1f %.1f %.1f" $name {*}$box]
 }
 
 # TAPS
@@ -120,14 +144,21 @@ tapcell -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAM
 # PINS
 # Pins of an edge are spread evenly over a stretch of it, in the order given, each on the
 # nearest free track of its layer. Layers alternate from one pin to the next.
-set tracks [dict create M4 {0.012 0.048} M5 {0.012 0.048} M7 {0.016 0.064}]
 set pin_depth 0.288
 set placed {}
 
 proc edge_pins {edge from to layers names} {
-  global block dbu tracks pin_depth placed
+  global block dbu pin_depth placed
   set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
   set step [expr {double($to - $from) / [llength $names]}]
+  set tracks [dict create]
+  foreach layer $layers {
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set coordinates [expr {$edge eq "west" ? [$grid getGridY] : [$grid getGridX]}]
+    dict set tracks $layer [list [expr {double([lindex $coordinates 0]) / $dbu}] \
+      [expr {double([lindex $coordinates 1] - [lindex $coordinates 0]) / $dbu}]]
+  }
+
   set used [dict create]
   set position [expr {$from + $step / 2}]
   set index 0

@@ -54,9 +54,8 @@ add_pdn_connect -grid core -layers {M1 M3}
 add_pdn_connect -grid core -layers {M1 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The default via arrays between M6 and M7 put their cuts 34 nm apart, against the 45 nm
-# that the rules ask for, and those between M8 and M9 break the rules too. The cut pitch
-# is therefore given.
+# The cut pitch is given between M6 and M7 and between M8 and M9, because the default via
+# arrays there put their cuts closer than the spacing rules allow.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $::env(PDN_M6_M7_CUT_PITCH)
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(PDN_M8_M9_CUT_PITCH)

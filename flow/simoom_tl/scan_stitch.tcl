@@ -54,84 +54,142 @@ foreach inst [$block getInsts] {
 }
 
 # BANK ENTRIES
-# In the netlist each scan input port drives the first chain of a bank. The top's flops
-# of the same clock are put in front of that bank pin, so each chain runs from its port
-# through a share of the top and then through the bank.
+# In the netlist each scan input port drives the first chain of a bank, and each scan
+# output port is driven by the last. The top's flops of the same clock go in on both sides
+# of the banks, so each chain leaves its port and returns to it through flops of the top.
 set entries [dict create]
 foreach chain $::env(SCAN_CHAINS) {
   lassign [split $chain :] clock bit
-  set port_net [[$block findBTerm "scan_in\[$bit\]"] getNet]
-  set loads [$port_net getITerms]
+  set in_net [[$block findBTerm "scan_in\[$bit\]"] getNet]
+  set out_net [[$block findBTerm "scan_out\[$bit\]"] getNet]
+  set loads [$in_net getITerms]
   if {[llength $loads] == 0} {
     error "scan_in\[$bit\] drives nothing"
   }
-  set x 0
-  foreach load $loads {
-    set x [expr {$x + [lindex [pin_location $load] 0] / [llength $loads]}]
-  }
-  dict set entries $bit [list $clock $x $port_net $loads]
+  lassign [pin_location [lindex $loads 0]] x y
+  dict set entries $bit [list $clock $x $y $in_net $loads $out_net]
 }
 
 # SHARES
-# The flops of a clock are shared west to east among its chains, which take the shares in
-# the order of their bank pins from west to east. Each share runs up and down columns of
-# SCAN_COLUMN_WIDTH from its west end.
+# The flops of a clock are parted by height into one band per chain, and the chains take
+# the bands in the order of their bank pins. In its band a chain runs east through the
+# even columns of SCAN_COLUMN_WIDTH up to its bank, goes through the bank, runs on east
+# through the even columns beyond it, and comes back west through the odd columns. The
+# hops must stay short, because the scan inputs of the flops and banks are timed at the
+# functional clocks too.
+proc snake {members ascending} {
+  set columns [dict create]
+  foreach member $members {
+    lassign $member column x y inst
+    dict lappend columns $column $member
+  }
+  set order {}
+  foreach column [lsort -integer {*}[expr {$ascending ? {} : {-decreasing}}] [dict keys $columns]] {
+    set upward [expr {($column / 2) % 2 == 0}]
+    foreach member [lsort -real {*}[expr {$upward ? {} : {-decreasing}}] -index 2 [dict get $columns $column]] {
+      lappend order [lindex $member 3]
+    }
+  }
+  return $order
+}
+
+# Whether an output reaches a hardened block, through buffers and inverters.
+proc reaches_block {iterm} {
+  set nets [list [$iterm getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set master [[$load getInst] getMaster]
+      if {[$master isBlock]} {
+        return 1
+      }
+      if {[$load isInputSignal] && [regexp {^(BUF|INV)} [$master getName]]} {
+        foreach output [[$load getInst] getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
 set chains {}
 foreach clock [dict keys $domains] {
   set bits {}
   dict for {bit entry} $entries {
     if {[lindex $entry 0] eq $clock} {
-      lappend bits [list [lindex $entry 1] $bit]
+      lappend bits [list [lindex $entry 2] [lindex $entry 1] $bit]
     }
   }
   if {[llength $bits] == 0} {
     error "scan flops on $clock, which no chain takes"
   }
-  set flops [lsort -real -index 0 [dict get $domains $clock]]
+  set flops [lsort -real -index 1 [lsort -real -index 0 [dict get $domains $clock]]]
   set share [expr {int(ceil(double([llength $flops]) / [llength $bits]))}]
   set part 0
-  foreach pair [lsort -real -index 0 $bits] {
-    set bit [lindex $pair 1]
+  foreach chain [lsort -real -index 0 [lsort -real -index 1 $bits]] {
+    lassign $chain entry_y entry_x bit
     set members [lrange $flops [expr {$part * $share}] [expr {($part + 1) * $share - 1}]]
     incr part
 
-    set west [lindex $members 0 0]
-    set keyed {}
+    set before {}
+    set after_out {}
+    set after_back {}
+    set home {}
     foreach member $members {
       lassign $member x y inst
-      set column [expr {int(($x - $west) / $::env(SCAN_COLUMN_WIDTH))}]
-      set height [expr {$column % 2 ? $y : -$y}]
-      lappend keyed [list $column $height [$inst getName] $inst]
+      set column [expr {int($x / $::env(SCAN_COLUMN_WIDTH))}]
+      set keyed [list $column $x $y $inst]
+      if {$column % 2} {
+        if {$x > $entry_x} {
+          lappend after_back $keyed
+        } else {
+          lappend home $keyed
+        }
+      } elseif {$x > $entry_x} {
+        lappend after_out $keyed
+      } else {
+        lappend before $keyed
+      }
     }
-    set order {}
-    foreach entry [lsort -integer -index 0 [lsort -real -index 1 [lsort -index 2 $keyed]]] {
-      lappend order [lindex $entry 3]
-    }
+    set after [concat [snake $after_out 1] [snake $after_back 0] [snake $home 0]]
+    set before [snake $before 1]
 
-    # The share must not hand over to the bank from the first stage of a synchronizer, so
-    # the last flop that is none moves to its end.
-    set last [llength $order]
-    while {$last > 0 && [string match $::env(SCAN_NOT_LAST) [[lindex $order $last-1] getName]]} {
+    # The flop that hands over to the bank must not drive a bank pin already, also through
+    # buffers, since the bank's timing view cannot know that two of its pins then switch
+    # together.
+    set last [llength $before]
+    while {$last > 0 && [reaches_block [[lindex $before $last-1] findITerm QN]]} {
       incr last -1
     }
-    if {$last > 0 && $last < [llength $order]} {
-      set order [concat [lreplace $order $last-1 $last-1] [list [lindex $order $last-1]]]
+    if {$last > 0 && $last < [llength $before]} {
+      set before [concat [lreplace $before $last-1 $last-1] [list [lindex $before $last-1]]]
     }
-    lappend chains [list $bit $order]
+
+    # A chain must not end on the first stage of a synchronizer, so the last flop that is
+    # none moves to the end.
+    set last [llength $after]
+    while {$last > 0 && [string match $::env(SCAN_NOT_LAST) [[lindex $after $last-1] getName]]} {
+      incr last -1
+    }
+    if {$last > 0 && $last < [llength $after]} {
+      set after [concat [lreplace $after $last-1 $last-1] [list [lindex $after $last-1]]]
+    }
+    lappend chains [list $bit $before $after]
   }
 }
 
 # STITCHING
 # SDFH has only QN, so each stage passes on the inverse and the chains invert.
-foreach chain [lsort -integer -index 0 $chains] {
-  lassign $chain bit order
-  lassign [dict get $entries $bit] clock x port_net loads
-  foreach load $loads {
-    $load disconnect
-  }
-
-  set previous $port_net
-  foreach inst $order {
+proc stitch {first flops} {
+  global block
+  set previous $first
+  foreach inst $flops {
     set scan_input [$inst findITerm SI]
     $scan_input disconnect
     $scan_input connect $previous
@@ -143,11 +201,27 @@ foreach chain [lsort -integer -index 0 $chains] {
       $output connect $previous
     }
   }
+  return $previous
+}
+
+foreach chain [lsort -integer -index 0 $chains] {
+  lassign $chain bit before after
+  lassign [dict get $entries $bit] clock x y in_net loads out_net
+
+  # Flops in front of the bank
   foreach load $loads {
-    $load connect $previous
+    $load disconnect
   }
-  set names [lmap load $loads {concat [[$load getInst] getName]/[[$load getMTerm] getName]}]
-  puts "chain $bit on $clock: [llength $order] flops of the top, then $names"
+  set last [stitch $in_net $before]
+  foreach load $loads {
+    $load connect $last
+  }
+
+  # Flops behind the bank
+  set port [$block findBTerm "scan_out\[$bit\]"]
+  $port disconnect
+  $port connect [stitch $out_net $after]
+  puts "chain $bit on $clock: [llength $before] flops of the top, the bank, then [llength $after] flops"
 }
 
 check_constraints 3_3_scan_stitch

@@ -37,7 +37,7 @@ $(BANK)/stl_bank_%.lib: $(BANK)/abstract.sum
 
 # TOP SYNTHESIS
 # The banks are hardened, so synthesis sees them through their slow view and keeps them as
-# instances. Their own sources stay out, but for the package and the clock gate wrapper,
+# instances. Their own sources stay out, except the package and the clock gate wrapper,
 # which the top uses too.
 .PHONY: top-synth
 top-synth: $(TOP)/1_synth.v
@@ -75,25 +75,6 @@ $(TOP)/2_1_floorplan.odb: $(TOP)/floorplan.sum
 	@mkdir -p $(TOP)/reports $(TOP)/logs
 	$(top_env); $(call layout_stage,flow/simoom_tl/floorplan.tcl,$(TOP)/logs/2_1_floorplan.log)
 
-# PICTURES
-# Any saved stage can be drawn into the working folder, and the placed top goes into doc/.
-.PHONY: top-picture
-top-picture: doc/images/simoom_tl_placed.png
-
-top_picture = export RESULTS_DIR=$(TOP) PICTURE=$(1) PICTURE_STAGE=$(2) PICTURE_RESOLUTION=$(3) \
-  ADDITIONAL_LEFS=$(BANK_VIEWS)/stl_bank.lef QT_QPA_PLATFORM=offscreen; \
-  openroad -no_splash -exit flow/picture.tcl > $(TOP)/logs/picture_$(2).log 2>&1 || \
-  { tail -5 $(TOP)/logs/picture_$(2).log; exit 1; }
-
-$(TOP)/picture.sum: $(TOP)/3_4_detail_place.odb flow/picture.tcl
-doc/images/simoom_tl_placed.png: $(TOP)/picture.sum
-	@mkdir -p $(@D)
-	$(call top_picture,$@,3_4_detail_place,0.8)
-
-$(BUILD)/topflow/%.png: $(TOP)/%.def flow/picture.tcl
-	@mkdir -p $(@D)
-	$(call top_picture,$@,$*,0.5)
-
 # TOP POWER GRID
 .PHONY: top-power
 top-power: $(TOP)/2_2_power.odb
@@ -110,9 +91,9 @@ top-spares: $(TOP)/3_2_spares.odb
 top-scan-stitch: $(TOP)/3_3_scan_stitch.odb
 top-place: $(TOP)/3_4_detail_place.odb
 
-$(TOP)/scan_swap.sum: $(TOP)/2_2_power.odb flow/scan_swap.tcl $(TOP_FLOW)
+$(TOP)/scan_swap.sum: $(TOP)/2_2_power.odb flow/scan_swap.tcl flow/simoom_tl/scan_swap.tcl $(TOP_FLOW)
 $(TOP)/2_3_scan_swap.odb: $(TOP)/scan_swap.sum
-	$(top_env); $(call layout_stage,flow/scan_swap.tcl,$(TOP)/logs/2_3_scan_swap.log)
+	$(top_env); $(call layout_stage,flow/simoom_tl/scan_swap.tcl,$(TOP)/logs/2_3_scan_swap.log)
 
 $(TOP)/place.sum: $(TOP)/2_3_scan_swap.odb flow/place.tcl $(TOP_FLOW)
 $(TOP)/3_1_place.odb: $(TOP)/place.sum
@@ -129,3 +110,43 @@ $(TOP)/3_3_scan_stitch.odb: $(TOP)/scan_stitch.sum
 $(TOP)/detail_place.sum: $(TOP)/3_3_scan_stitch.odb flow/detail_place.tcl $(TOP_FLOW)
 $(TOP)/3_4_detail_place.odb: $(TOP)/detail_place.sum
 	$(top_env); $(call layout_stage,flow/detail_place.tcl,$(TOP)/logs/3_4_detail_place.log)
+
+# TIMING OF THE PLACED TOP
+# The functional mode holds the scan controls, as sign-off does, so these reports show
+# the paths that the function needs.
+.PHONY: top-timing
+top-timing: $(TOP)/reports/3_4_detail_place.func.slack.txt
+
+$(TOP)/timing.sum: $(TOP)/3_4_detail_place.odb flow/simoom_tl/timing.tcl $(TOP_FLOW)
+$(TOP)/reports/3_4_detail_place.func.slack.txt: $(TOP)/timing.sum
+	$(top_env) SDC_FILE=constraints/simoom_tl/func.sdc TIMING_STAGE=3_4_detail_place TIMING_MODE=func; \
+	$(call layout_stage,flow/simoom_tl/timing.tcl,$(TOP)/logs/3_4_detail_place.func.log)
+
+# GLOBAL ROUTE OF THE PLACED TOP
+# Congestion only: the route shows whether the buses fit through the centre channel's mouth
+# beside the keep-out. Detailed routing follows the clock tree.
+.PHONY: top-global-route
+top-global-route: $(TOP)/5_1_global_route.segments
+
+$(TOP)/global_route.sum: $(TOP)/3_4_detail_place.odb flow/simoom_tl/global_route.tcl $(TOP_FLOW)
+$(TOP)/5_1_global_route.segments: $(TOP)/global_route.sum
+	$(top_env); $(call layout_stage,flow/simoom_tl/global_route.tcl,$(TOP)/logs/5_1_global_route.log)
+
+# PICTURES
+# Any saved stage can be drawn beside its database, and the placed top goes into doc/.
+.PHONY: top-picture
+top-picture: doc/images/simoom_tl_placed.png
+
+top_picture = export RESULTS_DIR=$(TOP) PICTURE=$(1) PICTURE_STAGE=$(2) PICTURE_RESOLUTION=$(3) \
+  ADDITIONAL_LEFS=$(BANK_VIEWS)/stl_bank.lef QT_QPA_PLATFORM=offscreen; \
+  openroad -no_splash -exit flow/simoom_tl/picture.tcl > $(TOP)/logs/picture_$(2).log 2>&1 || \
+  { tail -5 $(TOP)/logs/picture_$(2).log; exit 1; }
+
+$(TOP)/picture.sum: $(TOP)/3_4_detail_place.odb flow/simoom_tl/picture.tcl
+doc/images/simoom_tl_placed.png: $(TOP)/picture.sum
+	@mkdir -p $(@D)
+	$(call top_picture,$@,3_4_detail_place,0.8)
+
+$(TOP)/%.png: $(TOP)/%.def flow/simoom_tl/picture.tcl
+	@mkdir -p $(@D)
+	$(call top_picture,$@,$*,0.5)

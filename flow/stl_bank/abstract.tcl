@@ -4,8 +4,8 @@ load_stage $::env(ABSTRACT_STAGE)
 set out $::env(RESULTS_DIR)
 
 # PHYSICAL VIEW
-# Every layer that the bank uses, M1 to M5, is blocked over the whole outline, and only
-# the pins are left open. The top then reaches the pin band from M6 and crosses the bank
+# Every layer that the bank uses, M1 to M5, is covered by one obstruction over the whole
+# outline, the M5 pin band included. The top reaches the pins from M6 and crosses the bank
 # on M6 and M7.
 if {$::env(ABSTRACT_VIEW) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN_NAME).lef
@@ -13,7 +13,7 @@ if {$::env(ABSTRACT_VIEW) eq "lef"} {
 }
 
 # TIMING VIEW
-# One corner is loaded in this session. With several, every view took the slow corner's
+# Only this view's corner is loaded. With several loaded, each view gets the slow corner's
 # clock-to-output, which hides hold misses at the top.
 set corner $::env(ABSTRACT_VIEW)
 set spef $out/$::env(ABSTRACT_STAGE).spef

@@ -1,0 +1,55 @@
+source [file join [file dirname [info script]] .. scan_swap.tcl]
+
+# PORT REGISTERS
+# The register behind each port, the one whose D or QN it reaches, joins the region of the
+# port's edge. It is found through buffers and inverters, which synthesis may have put
+# between them.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set counts [dict create]
+
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set box [$bterm getBBox]
+  if {[$box yMin] == [$die yMin]} {
+    set edge south
+  } elseif {[$box yMax] == [$die yMax]} {
+    set edge north
+  } else {
+    set edge west
+  }
+
+  set nets [list $net]
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [dict exists $seen $inst]} {
+        continue
+      }
+      dict set seen $inst 1
+      if {[string match SDFH* [$master getName]]} {
+        if {[lsearch -exact {D QN} [[$iterm getMTerm] getName]] >= 0 && [$inst getGroup] eq "NULL"} {
+          [$block findGroup $edge] addInst $inst
+          dict incr counts $edge
+        }
+      } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
+        foreach other [$inst getITerms] {
+          if {$other ne $iterm && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
+            lappend nets [$other getNet]
+          }
+        }
+      }
+    }
+  }
+}
+dict for {edge count} $counts {
+  puts "region $edge: $count port registers"
+}
+
+save_stage 2_3_scan_swap

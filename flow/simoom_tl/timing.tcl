@@ -1,0 +1,21 @@
+source [file join [file dirname [info script]] .. load.tcl]
+load_stage $::env(TIMING_STAGE)
+
+set reports $::env(REPORTS_DIR)
+set name $::env(TIMING_STAGE).$::env(TIMING_MODE)
+
+# TIMING AT SS WITH ON-CHIP VARIATION
+estimate_parasitics -placement
+report_stage $name
+
+# BANK BOUNDARY
+# Paths into the banks and out of them, which cross the die on the top's wires.
+set banks [get_cells -filter "ref_name == $::env(BANK_CELL)"]
+set file $reports/$name.banks.txt
+report_checks -path_delay max -to $banks -group_path_count 5 -fields {capacitance fanout} \
+  -digits 1 > $file
+report_checks -path_delay max -from $banks -group_path_count 5 -fields {capacitance fanout} \
+  -digits 1 >> $file
+
+# Worst ends by register, with the share of wire in each.
+report_failing_paths -format tsv -max_count 200 -file $reports/$name.failing.tsv
