@@ -25,17 +25,42 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_link", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_fabric", "period_ns": 1.25, "target_ns": 1.25}
+    {
+      "port": "clk_link",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_fabric",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
   ],
-  "reset": {"port": "rst_link_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_link_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_fabric_n", "active": "low", "sync": false}
+    {
+      "port": "rst_fabric_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "simoom_tl_tb",
-    "files": ["tb/simoom_tl_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/stl_tb_random.sv",
+      "tb/stl_tlp.sv",
+      "tb/stl_traffic.sv",
+      "tb/stl_reg_model.sv",
+      "tb/stl_ref_model.sv",
+      "tb/stl_link_agent.sv",
+      "tb/stl_mesh_agent.sv",
+      "tb/simoom_tl_tb.sv"
+    ],
+    "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
@@ -52,9 +77,25 @@
   },
   "spec": "doc/specification.rst",
   "model": "tb/stl_ref_model.sv",
-  "macros": ["stl_bank", "fakeram7_64x256", "fakeram7_64x21"],
+  "macros": [
+    "stl_bank",
+    "fakeram7_64x256",
+    "fakeram7_64x21"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/simoom_tl/func.sdc", "constraints/simoom_tl/shift.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/simoom_tl/func.sdc",
+      "constraints/simoom_tl/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -13,10 +13,22 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_link", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_fabric", "period_ns": 1.25, "target_ns": 1.25}
+    {
+      "port": "clk_link",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_fabric",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
   ],
-  "reset": {"port": "rst_link_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_link_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "simoom_tl_tb",
     "instance": "dut.u_bank0",
@@ -33,9 +45,16 @@
       "rtl/stl_tx_egress.sv",
       "rtl/stl_regs.sv",
       "rtl/simoom_tl.sv",
+      "tb/stl_tb_random.sv",
+      "tb/stl_tlp.sv",
+      "tb/stl_traffic.sv",
+      "tb/stl_reg_model.sv",
+      "tb/stl_ref_model.sv",
+      "tb/stl_link_agent.sv",
+      "tb/stl_mesh_agent.sv",
       "tb/simoom_tl_tb.sv"
     ],
-    "inc": ["tb"],
+    "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
@@ -52,9 +71,24 @@
   },
   "spec": "doc/specification.rst",
   "model": "tb/stl_ref_model.sv",
-  "macros": ["fakeram7_64x256", "fakeram7_64x21"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_64x21"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/stl_bank/func.sdc", "constraints/stl_bank/shift.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/stl_bank/func.sdc",
+      "constraints/stl_bank/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

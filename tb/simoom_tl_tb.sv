@@ -1,0 +1,1505 @@
+`timescale 1ns/1ps
+
+typedef class stl_tb_random;
+typedef class stl_tlp;
+typedef class stl_traffic;
+typedef class stl_reg_model;
+typedef class stl_ref_model;
+typedef class stl_link_agent;
+typedef class stl_mesh_agent;
+
+module simoom_tl_tb;
+
+  // CLOCKS, RESETS, TEST
+  logic         clk_link;
+  logic         clk_fabric;
+  logic         rst_link_n;
+  logic         rst_fabric_n;
+  logic         scan_mode;
+  logic         scan_en;
+  logic [8:0]   scan_in;
+  logic [8:0]   scan_out;
+
+  // LINK SIDE
+  logic [3:0]   lnk_rx_valid;
+  logic [3:0]   lnk_rx_ready;
+  logic [511:0] lnk_rx_data;
+  logic [3:0]   lnk_rx_sop;
+  logic [3:0]   lnk_rx_eop;
+  logic [3:0]   lnk_tx_valid;
+  logic [3:0]   lnk_tx_ready;
+  logic [511:0] lnk_tx_data;
+  logic [3:0]   lnk_tx_sop;
+  logic [3:0]   lnk_tx_eop;
+  logic [3:0]   lnk_tx_nullify;
+  logic [3:0]   lnk_up;
+
+  // FABRIC PORTS
+  logic         fab0_out_valid;
+  logic [511:0] fab0_out_data;
+  logic         fab0_out_sop;
+  logic         fab0_out_eop;
+  logic [1:0]   fab0_out_class;
+  logic [1:0]   fab0_out_link;
+  logic         fab0_out_poison;
+  logic         fab0_out_credit;
+  logic         fab0_in_valid;
+  logic [511:0] fab0_in_data;
+  logic         fab0_in_sop;
+  logic         fab0_in_eop;
+  logic [1:0]   fab0_in_link;
+  logic         fab0_in_credit_valid;
+  logic [1:0]   fab0_in_credit_link;
+  logic [1:0]   fab0_in_credit_kind;
+  logic         fab0_init_req;
+  logic         fab0_init_ack;
+  logic         fab1_out_valid;
+  logic [511:0] fab1_out_data;
+  logic         fab1_out_sop;
+  logic         fab1_out_eop;
+  logic [1:0]   fab1_out_class;
+  logic [1:0]   fab1_out_link;
+  logic         fab1_out_poison;
+  logic         fab1_out_credit;
+  logic         fab1_in_valid;
+  logic [511:0] fab1_in_data;
+  logic         fab1_in_sop;
+  logic         fab1_in_eop;
+  logic [1:0]   fab1_in_link;
+  logic         fab1_in_credit_valid;
+  logic [1:0]   fab1_in_credit_link;
+  logic [1:0]   fab1_in_credit_kind;
+  logic         fab1_init_req;
+  logic         fab1_init_ack;
+
+  // AHB-LITE
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+
+  // A single slave on the bus, so the bus ready is its own
+  assign ahb_hready = ahb_hreadyout;
+
+  simoom_tl dut (
+    .clk_link             (clk_link),
+    .clk_fabric           (clk_fabric),
+    .rst_link_n           (rst_link_n),
+    .rst_fabric_n         (rst_fabric_n),
+    .scan_mode            (scan_mode),
+    .scan_en              (scan_en),
+    .scan_in              (scan_in),
+    .scan_out             (scan_out),
+    .lnk_rx_valid         (lnk_rx_valid),
+    .lnk_rx_ready         (lnk_rx_ready),
+    .lnk_rx_data          (lnk_rx_data),
+    .lnk_rx_sop           (lnk_rx_sop),
+    .lnk_rx_eop           (lnk_rx_eop),
+    .lnk_tx_valid         (lnk_tx_valid),
+    .lnk_tx_ready         (lnk_tx_ready),
+    .lnk_tx_data          (lnk_tx_data),
+    .lnk_tx_sop           (lnk_tx_sop),
+    .lnk_tx_eop           (lnk_tx_eop),
+    .lnk_tx_nullify       (lnk_tx_nullify),
+    .lnk_up               (lnk_up),
+    .fab0_out_valid       (fab0_out_valid),
+    .fab0_out_data        (fab0_out_data),
+    .fab0_out_sop         (fab0_out_sop),
+    .fab0_out_eop         (fab0_out_eop),
+    .fab0_out_class       (fab0_out_class),
+    .fab0_out_link        (fab0_out_link),
+    .fab0_out_poison      (fab0_out_poison),
+    .fab0_out_credit      (fab0_out_credit),
+    .fab0_in_valid        (fab0_in_valid),
+    .fab0_in_data         (fab0_in_data),
+    .fab0_in_sop          (fab0_in_sop),
+    .fab0_in_eop          (fab0_in_eop),
+    .fab0_in_link         (fab0_in_link),
+    .fab0_in_credit_valid (fab0_in_credit_valid),
+    .fab0_in_credit_link  (fab0_in_credit_link),
+    .fab0_in_credit_kind  (fab0_in_credit_kind),
+    .fab0_init_req        (fab0_init_req),
+    .fab0_init_ack        (fab0_init_ack),
+    .fab1_out_valid       (fab1_out_valid),
+    .fab1_out_data        (fab1_out_data),
+    .fab1_out_sop         (fab1_out_sop),
+    .fab1_out_eop         (fab1_out_eop),
+    .fab1_out_class       (fab1_out_class),
+    .fab1_out_link        (fab1_out_link),
+    .fab1_out_poison      (fab1_out_poison),
+    .fab1_out_credit      (fab1_out_credit),
+    .fab1_in_valid        (fab1_in_valid),
+    .fab1_in_data         (fab1_in_data),
+    .fab1_in_sop          (fab1_in_sop),
+    .fab1_in_eop          (fab1_in_eop),
+    .fab1_in_link         (fab1_in_link),
+    .fab1_in_credit_valid (fab1_in_credit_valid),
+    .fab1_in_credit_link  (fab1_in_credit_link),
+    .fab1_in_credit_kind  (fab1_in_credit_kind),
+    .fab1_init_req        (fab1_init_req),
+    .fab1_init_ack        (fab1_init_ack),
+    .ahb_hsel             (ahb_hsel),
+    .ahb_haddr            (ahb_haddr),
+    .ahb_htrans           (ahb_htrans),
+    .ahb_hwrite           (ahb_hwrite),
+    .ahb_hsize            (ahb_hsize),
+    .ahb_hwdata           (ahb_hwdata),
+    .ahb_hready           (ahb_hready),
+    .ahb_hreadyout        (ahb_hreadyout),
+    .ahb_hresp            (ahb_hresp),
+    .ahb_hrdata           (ahb_hrdata)
+  );
+
+  // BENCH OBJECTS
+  stl_tb_random  rng;                   // agents, called only from the link-clock block
+  stl_tb_random  traffic_rng;           // TLP contents
+  stl_traffic    traffic;
+  stl_reg_model  regs;
+  stl_ref_model  model;
+  stl_link_agent link;
+  stl_mesh_agent mesh [2];
+
+  string         test_name;
+  int            seed;
+  bit            revision_b0;
+  bit            bench_ready = 1'b0;
+  bit            checks_on = 1'b0;      // outputs are judged once the first reset has acted
+  longint        edge_count = 0;
+  bit            link_reset_before;
+  bit            fabric_reset_before;
+  int            rx_profile;            // kept queued on every link that is up, -1 for none
+  int            tx_profile;
+  int            feed_depth;
+
+  // Pins driven from the test sequences change this long after the clock edge, because Verilator
+  // lets a non-blocking write from a task resumed at an edge reach the flops at that same edge
+  localparam real DRIVE_DELAY = 0.1;
+
+  // CLOCKS
+  initial begin
+    real period;
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 1.0;
+    clk_link = 1'b0;
+    forever #(period / 2.0) clk_link = ~clk_link;
+  end
+
+  // Offset so that the two clocks never share an edge
+  initial begin
+    clk_fabric = 1'b0;
+    #0.2;
+    forever #0.625 clk_fabric = ~clk_fabric;
+  end
+
+  // LINK-CLOCK AGENTS
+  always @(posedge clk_link) begin
+    if (bench_ready) begin
+      edge_count++;
+      model.now = edge_count;
+      check_link_outputs();
+      link.step(lnk_rx_ready, lnk_tx_valid, lnk_tx_data, lnk_tx_sop, lnk_tx_eop, lnk_tx_nullify,
+                lnk_up, !rst_link_n, edge_count);
+      mesh[0].step(fab0_out_valid, fab0_out_data, fab0_out_sop, fab0_out_eop, fab0_out_class, fab0_out_link,
+                   fab0_out_poison, fab0_in_credit_valid, fab0_in_credit_link, fab0_in_credit_kind,
+                   fab0_init_req, !rst_link_n, edge_count);
+      mesh[1].step(fab1_out_valid, fab1_out_data, fab1_out_sop, fab1_out_eop, fab1_out_class, fab1_out_link,
+                   fab1_out_poison, fab1_in_credit_valid, fab1_in_credit_link, fab1_in_credit_kind,
+                   fab1_init_req, !rst_link_n, edge_count);
+      feed();
+      link_reset_before <= !rst_link_n;
+      lnk_rx_valid    <= link.rx_valid;
+      lnk_rx_sop      <= link.rx_sop;
+      lnk_rx_eop      <= link.rx_eop;
+      lnk_rx_data     <= link.rx_data;
+      lnk_tx_ready    <= link.tx_ready;
+      fab0_out_credit <= mesh[0].out_credit;
+      fab0_in_valid   <= mesh[0].in_valid;
+      fab0_in_data    <= mesh[0].in_data;
+      fab0_in_sop     <= mesh[0].in_sop;
+      fab0_in_eop     <= mesh[0].in_eop;
+      fab0_in_link    <= mesh[0].in_link;
+      fab0_init_ack   <= mesh[0].init_ack;
+      fab1_out_credit <= mesh[1].out_credit;
+      fab1_in_valid   <= mesh[1].in_valid;
+      fab1_in_data    <= mesh[1].in_data;
+      fab1_in_sop     <= mesh[1].in_sop;
+      fab1_in_eop     <= mesh[1].in_eop;
+      fab1_in_link    <= mesh[1].in_link;
+      fab1_init_ack   <= mesh[1].init_ack;
+    end
+  end
+
+  // FABRIC-CLOCK CHECKS
+  always @(posedge clk_fabric) begin
+    if (bench_ready && checks_on) begin
+      if (!rst_fabric_n && ahb_hreadyout !== 1'b0)
+        model.fail("ahb_hreadyout is not 0 during the fabric reset");
+      if (!rst_fabric_n && fabric_reset_before && (ahb_hresp !== 1'b0 || ahb_hrdata !== 32'd0))
+        model.fail("AHB outputs are not 0 during the fabric reset");
+      if ($isunknown({ahb_hreadyout, ahb_hresp}))
+        model.fail("AHB control output unknown");
+    end
+    fabric_reset_before <= !rst_fabric_n;
+  end
+
+  function automatic void check_link_outputs();
+    if (!checks_on)
+      return;
+    if ($isunknown({lnk_rx_ready, lnk_tx_valid, fab0_out_valid, fab1_out_valid, fab0_in_credit_valid,
+                    fab1_in_credit_valid, fab0_init_req, fab1_init_req}))
+      model.fail("a link-domain valid, ready, credit or init output is unknown");
+    if (!rst_link_n && (fab0_in_credit_valid !== 1'b0 || fab1_in_credit_valid !== 1'b0))
+      model.fail("an inbound credit is returned during the link reset");
+    if (!rst_link_n && link_reset_before
+        && (lnk_rx_ready !== '0 || lnk_tx_valid !== '0 || lnk_tx_sop !== '0 || lnk_tx_eop !== '0
+            || lnk_tx_nullify !== '0 || lnk_tx_data !== '0
+            || fab0_out_valid !== 1'b0 || fab0_out_data !== '0 || fab0_out_sop !== 1'b0 || fab0_out_eop !== 1'b0
+            || fab0_out_class !== '0 || fab0_out_link !== '0 || fab0_out_poison !== 1'b0
+            || fab0_in_credit_link !== '0 || fab0_in_credit_kind !== '0 || fab0_init_req !== 1'b0
+            || fab1_out_valid !== 1'b0 || fab1_out_data !== '0 || fab1_out_sop !== 1'b0 || fab1_out_eop !== 1'b0
+            || fab1_out_class !== '0 || fab1_out_link !== '0 || fab1_out_poison !== 1'b0
+            || fab1_in_credit_link !== '0 || fab1_in_credit_kind !== '0 || fab1_init_req !== 1'b0))
+      model.fail("a link-domain output is not 0 during the link reset");
+  endfunction
+
+  // AHB-LITE MASTER
+  // Result: 0 OKAY, 1 ERROR, 2 cut short by a fabric reset
+  task automatic ahb_access(input logic [11:0] address, input bit write, input logic [31:0] value,
+                            input logic [2:0] size, output logic [31:0] data, output int result, output int waits);
+    @(posedge clk_fabric);
+    #(DRIVE_DELAY);
+    ahb_access_now(address, write, value, size, data, result, waits);
+  endtask
+
+  // Starts the address phase at once, for an access in the first cycle after a reset
+  task automatic ahb_access_now(input logic [11:0] address, input bit write, input logic [31:0] value,
+                                input logic [2:0] size, output logic [31:0] data, output int result, output int waits);
+    int limit;
+    data   = 32'd0;
+    result = 0;
+    waits  = 0;
+    ahb_hsel   = 1'b1;
+    ahb_haddr  = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize  = size;
+    limit = 0;
+    do begin
+      @(posedge clk_fabric);
+      limit++;
+      if (limit > 400)
+        model.fail($sformatf("AHB address phase to %h never accepted", address));
+    end while (ahb_hreadyout !== 1'b1 && rst_fabric_n);
+    #(DRIVE_DELAY);
+    ahb_htrans = 2'b00;
+    ahb_hsel   = 1'b0;
+    ahb_hwdata = write ? value : 32'hDEAD_BEEF;
+    if (!rst_fabric_n) begin
+      result = 2;
+      return;
+    end
+    forever begin
+      @(posedge clk_fabric);
+      if (!rst_fabric_n) begin
+        result = 2;
+        return;
+      end
+      if (ahb_hreadyout === 1'b1)
+        break;
+      if (ahb_hresp === 1'b1) begin
+        @(posedge clk_fabric);
+        if (ahb_hresp !== 1'b1 || ahb_hreadyout !== 1'b1)
+          model.fail($sformatf("AHB ERROR response to %h is not two cycles", address));
+        result = 1;
+        return;
+      end
+      waits++;
+      if (waits > 400)
+        model.fail($sformatf("AHB data phase to %h never ended", address));
+    end
+    if (ahb_hresp !== 1'b0)
+      model.fail($sformatf("AHB ERROR to %h without its first cycle", address));
+    data = ahb_hrdata;
+  endtask
+
+  function automatic bit read_only(input logic [11:0] address);
+    return address == regs.ADDR_ID || address == regs.ADDR_LINK_STATUS
+           || (address == regs.ADDR_STATUS && !revision_b0);
+  endfunction
+
+  // Register write with the response the register map calls for
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] data;
+    int          result;
+    int          waits;
+    bit          refuse;
+    refuse = !regs.mapped(address) || (regs.link_domain(address) && !rst_link_n)
+             || regs.refused(address, value, lnk_up);
+    ahb_access(address, 1'b1, value, 3'd2, data, result, waits);
+    if (result == 2)
+      model.fail($sformatf("register write to %h cut by a fabric reset", address));
+    if (!read_only(address) && result != int'(refuse))
+      model.fail($sformatf("register write of %h to %h answered %s, expected %s", value, address,
+                           (result != 0) ? "ERROR" : "OKAY", refuse ? "ERROR" : "OKAY"));
+    if (result == 0 && !regs.link_domain(address) && waits != 0)
+      model.fail($sformatf("fabric-domain register %h took %0d wait states", address, waits));
+    if (result == 0)
+      apply_write(address, value);
+  endtask
+
+  function automatic void apply_write(input logic [11:0] address, input logic [31:0] value);
+    regs.apply(address, value);
+    if (address == regs.ADDR_LINK_CONFIG || address == regs.ADDR_BANK_MAP)
+      model.map_changed();
+  endfunction
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    int result;
+    int waits;
+    bit refuse;
+    refuse = !regs.mapped(address) || (regs.link_domain(address) && !rst_link_n);
+    ahb_access(address, 1'b0, 32'd0, 3'd2, data, result, waits);
+    if (result == 2)
+      model.fail($sformatf("register read of %h cut by a fabric reset", address));
+    if (result != int'(refuse))
+      model.fail($sformatf("register read of %h answered %s, expected %s", address,
+                           (result != 0) ? "ERROR" : "OKAY", refuse ? "ERROR" : "OKAY"));
+    if (result == 0 && !regs.link_domain(address) && waits != 0)
+      model.fail($sformatf("fabric-domain register %h took %0d wait states", address, waits));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      model.fail($sformatf("register %h reads %h, expected %h under mask %h", address, data, expected, mask));
+  endtask
+
+  // Access refused with ERROR, leaving the register as it was
+  task automatic reg_refused(input logic [11:0] address, input bit write, input logic [31:0] value, input logic [2:0] size);
+    logic [31:0] data;
+    int          result;
+    int          waits;
+    ahb_access(address, write, value, size, data, result, waits);
+    if (result != 1)
+      model.fail($sformatf("%s of %h size %0d answered OKAY, expected ERROR", write ? "write" : "read", address, size));
+  endtask
+
+  function automatic logic [31:0] status_value();
+    return {23'd0, 1'b0, lnk_up, 3'd0, !rst_link_n};
+  endfunction
+
+  // LNK_UP may read 0 while the link domain is in reset, since its own copy of lnk_up is reset too
+  task automatic status_expect();
+    reg_expect(regs.ADDR_STATUS, status_value(), rst_link_n ? 32'hFFFF_FFFF : 32'hFFFF_FF0F);
+  endtask
+
+  // WAITING
+  // Test sequences act just after the agents, so that every simulator takes the same path
+  task automatic next_cycle();
+    @(posedge clk_link);
+    #(DRIVE_DELAY);
+  endtask
+
+  task automatic wait_link(input int cycles);
+    repeat (cycles) next_cycle();
+  endtask
+
+  task automatic wait_fabric(input int cycles);
+    repeat (cycles) @(posedge clk_fabric);
+  endtask
+
+  function automatic bit bench_idle();
+    return model.idle() && link.quiet() && mesh[0].quiet() && mesh[1].quiet();
+  endfunction
+
+  function automatic bit credits_full();
+    for (int p = 0; p < 2; p++)
+      for (int l = 0; l < 4; l++)
+        if (model.held_desc[p][l] != ((regs.usable(l) && regs.port_of(l) == p) ? stl_pkg::DESC_ENTRIES : 0)
+            || model.held_lines[p][l] != ((regs.usable(l) && regs.port_of(l) == p) ? 5 * stl_pkg::DESC_ENTRIES : 0))
+          return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic drain(input int limit, input string what);
+    int waited;
+    rx_profile = -1;
+    tx_profile = -1;
+    waited     = 0;
+    while (!bench_idle()) begin
+      next_cycle();
+      waited++;
+      if (waited > limit)
+        model.fail($sformatf("%s: traffic did not drain in %0d cycles:%s", what, limit, model.idle_report()));
+    end
+    waited = 0;
+    while (!credits_full() && waited < 200) begin
+      next_cycle();
+      waited++;
+    end
+    model.check_credits_full();
+  endtask
+
+  // TRAFFIC
+  function automatic void queue_rx(input int link_number, input int profile);
+    stl_tlp tlp;
+    tlp = traffic.make(profile, link_number[1:0], regs.width(link_number));
+    link.rx_queue[link_number].push_back(tlp);
+  endfunction
+
+  function automatic void queue_tx(input int link_number, input int profile);
+    stl_tlp tlp;
+    tlp = traffic.make(profile, link_number[1:0], regs.width(link_number));
+    mesh[regs.port_of(link_number)].in_queue[link_number].push_back(tlp);
+  endfunction
+
+  // Keeps every usable link's queues topped up while a profile is set
+  function automatic void feed();
+    for (int l = 0; l < 4; l++) begin
+      if (!regs.usable(l) || !lnk_up[l])
+        continue;
+      if (rx_profile >= 0 && link.rx_queue[l].size() < feed_depth)
+        queue_rx(l, rx_profile);
+      if (tx_profile >= 0 && mesh[regs.port_of(l)].in_queue[l].size() < feed_depth)
+        queue_tx(l, tx_profile);
+    end
+  endfunction
+
+  // CONFIGURATION
+  task automatic port_init(input logic [1:0] ports);
+    int          count_before [2];
+    int          waited;
+    logic [31:0] data;
+    count_before[0] = mesh[0].init_count;
+    count_before[1] = mesh[1].init_count;
+    reg_write(regs.ADDR_PORT_INIT, {30'd0, ports});
+    waited = 0;
+    while ((ports[0] && mesh[0].init_count == count_before[0]) || (ports[1] && mesh[1].init_count == count_before[1])) begin
+      next_cycle();
+      waited++;
+      if (waited > 2000)
+        model.fail($sformatf("PORT_INIT %b: the init handshake did not complete", ports));
+    end
+    reg_expect(regs.ADDR_PORT_INIT, 32'd0, 32'hFFFF_FFFF);
+  endtask
+
+  task automatic configure(input logic [1:0] bifurcation, input logic [3:0] ports, input logic [31:0] banks);
+    next_cycle();
+    lnk_up = 4'd0;
+    wait_link(4);
+    reg_write(regs.ADDR_LINK_CONFIG, {24'd0, ports, 2'b00, bifurcation});
+    reg_write(regs.ADDR_BANK_MAP, banks);
+    reg_expect(regs.ADDR_LINK_CONFIG, regs.link_config, 32'hFFFF_FFFF);
+    reg_expect(regs.ADDR_BANK_MAP, regs.bank_map, 32'hFFFF_FFFF);
+    link.discard_inactive();
+    mesh[0].discard_inactive();
+    mesh[1].discard_inactive();
+    port_init(2'b11);
+    wait_credits_full(1000, "configure");
+  endtask
+
+  task automatic wait_credits_full(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!credits_full()) begin
+      next_cycle();
+      waited++;
+      if (waited > limit) begin
+        model.check_credits_full();
+        model.fail($sformatf("%s: inbound credits not granted in %0d cycles", what, limit));
+      end
+    end
+  endtask
+
+  task automatic links_up(input logic [3:0] mask);
+    next_cycle();
+    lnk_up = mask;
+    wait_link(8);
+  endtask
+
+  function automatic logic [3:0] usable_links();
+    logic [3:0] mask;
+    for (int l = 0; l < 4; l++)
+      mask[l] = regs.usable(l);
+    return mask;
+  endfunction
+
+  task automatic start_up();
+    int waited;
+    wait_link(10);
+    #0.3;
+    rst_link_n   = 1'b1;
+    rst_fabric_n = 1'b1;
+    waited = 0;
+    while (mesh[0].init_count == 0 || mesh[1].init_count == 0) begin
+      next_cycle();
+      waited++;
+      if (waited > 1000)
+        model.fail("the init handshake did not run after reset");
+    end
+    drain(400, "start-up");
+  endtask
+
+  // Corrected and uncorrectable counts against the model, once the link has been idle
+  task automatic check_counters();
+    int          low;
+    int          high;
+    logic [31:0] data;
+    logic [11:0] address;
+    wait_fabric(16);
+    for (int k = 0; k < 4; k++) begin
+      address = regs.ADDR_RX_CORR + 12'(4 * k);
+      model.count_range(k >= 2, k[0], low, high);
+      reg_read(address, data);
+      if (model.counts_known && (int'(data) < low || int'(data) > high))
+        model.fail($sformatf("error counter %h reads %0d, expected %0d to %0d", address, data, low, high));
+    end
+  endtask
+
+  task automatic clear_counters();
+    for (int k = 0; k < 4; k++)
+      reg_write(regs.ADDR_RX_CORR + 12'(4 * k), 32'hFFFF_FFFF);
+    model.clear_counts();
+    for (int k = 0; k < 4; k++)
+      reg_expect(regs.ADDR_RX_CORR + 12'(4 * k), 32'd0, 32'hFFFF_FFFF);
+  endtask
+
+  function automatic int per_kcycle(input longint lines, input int cycles);
+    return int'((lines * 1000) / longint'(cycles));
+  endfunction
+
+  // RESET HELPERS
+  // Inbound TLPs are let finish first, because a TLP cut by a link reset has no defined end
+  task automatic link_reset_pulse(input int settle_cycles, input int hold_cycles);
+    int waited;
+    mesh[0].paused = 1'b1;
+    mesh[1].paused = 1'b1;
+    waited = 0;
+    while (mesh[0].started() || mesh[1].started()) begin
+      next_cycle();
+      waited++;
+      if (waited > 200)
+        model.fail("inbound TLPs did not finish before the link reset");
+    end
+    wait_link(settle_cycles);
+    #0.37;
+    rst_link_n = 1'b0;
+    model.link_reset();
+    link.link_reset();
+    mesh[0].link_reset();
+    mesh[1].link_reset();
+    mesh[0].paused = 1'b0;
+    mesh[1].paused = 1'b0;
+    #0.05;
+    if (lnk_rx_ready !== 4'd0 || fab0_in_credit_valid !== 1'b0 || fab1_in_credit_valid !== 1'b0)
+      model.fail("lnk_rx_ready or an inbound credit did not drop at once with the link reset");
+    wait_link(hold_cycles);
+  endtask
+
+  task automatic wait_init_both(input int init_before0, input int init_before1, input string what);
+    int waited;
+    waited = 0;
+    while (mesh[0].init_count == init_before0 || mesh[1].init_count == init_before1) begin
+      next_cycle();
+      waited++;
+      if (waited > 1500)
+        model.fail($sformatf("%s: the init handshake did not run on both ports", what));
+    end
+  endtask
+
+  // Release the link reset and access a link-domain register in the first fabric cycle after it
+  task automatic link_release_with_access();
+    logic [31:0] data;
+    int          result;
+    int          waits;
+    int          init_before0;
+    int          init_before1;
+    init_before0 = mesh[0].init_count;
+    init_before1 = mesh[1].init_count;
+    @(posedge clk_fabric);
+    #0.3;
+    rst_link_n = 1'b1;
+    ahb_access_now(regs.ADDR_ECC_INJECT, 1'b1, 32'h0000_00F0, 3'd2, data, result, waits);
+    if (result == 2)
+      model.fail("register write after the link reset cut by a fabric reset");
+    if (result == 0)
+      regs.apply(regs.ADDR_ECC_INJECT, 32'h0000_00F0);
+    reg_expect(regs.ADDR_ECC_INJECT, regs.ecc_inject, 32'hFFFF_FFFF);
+    reg_write(regs.ADDR_ECC_INJECT, 32'd0);
+    wait_init_both(init_before0, init_before1, "link reset");
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    longint rx_start;
+    longint tx_start;
+    longint offered_start;
+    longint taken_start;
+    longint sent_start;
+    int     window;
+    int     rx_rate;
+    int     tx_rate;
+    configure(stl_pkg::BIF_X16, 4'b0000, 32'h4444_4444);
+    links_up(4'b0001);
+    feed_depth = 6;
+    rx_profile = stl_traffic::PROFILE_WORKLOAD;
+    tx_profile = stl_traffic::PROFILE_WORKLOAD;
+    wait_link(500);
+    window   = 3000;
+    rx_start      = model.rx_lines_total;
+    tx_start      = model.tx_lines_total;
+    offered_start = link.offered;
+    taken_start   = link.transfers;
+    sent_start    = mesh[0].lines_sent;
+    $display("FIGURE steady_start_ns %0d", $time);
+    wait_link(window);
+    $display("FIGURE steady_end_ns %0d", $time);
+    rx_rate = per_kcycle(model.rx_lines_total - rx_start, window);
+    tx_rate = per_kcycle(model.tx_lines_total - tx_start, window);
+    $display("bench: in the window the link offered %0d receive beats and took %0d, the mesh sent %0d lines",
+             link.offered - offered_start, link.transfers - taken_start, mesh[0].lines_sent - sent_start);
+    $display("FIGURE rx_lines_per_kcycle %0d", rx_rate);
+    $display("FIGURE tx_lines_per_kcycle %0d", tx_rate);
+    drain(4000, "workload");
+    if (rx_rate < 1000)
+      model.fail($sformatf("receive rate %0d lines per 1000 cycles, below one line per cycle", rx_rate));
+    if (tx_rate < 1000)
+      model.fail($sformatf("transmit rate %0d lines per 1000 cycles, below one line per cycle", tx_rate));
+  endtask
+
+  // LATENCY
+  task automatic measure_rx(input int link_number, input int profile);
+    stl_tlp tlp;
+    int     count_before;
+    int     waited;
+    tlp = traffic.make(profile, link_number[1:0], regs.width(link_number));
+    tlp.measure = 1'b1;
+    count_before = model.rx_delivered;
+    link.rx_queue[link_number].push_back(tlp);
+    waited = 0;
+    while (model.rx_delivered == count_before) begin
+      next_cycle();
+      waited++;
+      if (waited > 300)
+        model.fail($sformatf("isolated receive TLP on link %0d not delivered", link_number));
+    end
+    wait_link(3);
+  endtask
+
+  task automatic measure_tx(input int link_number, input int profile);
+    stl_tlp tlp;
+    int     count_before;
+    int     waited;
+    tlp = traffic.make(profile, link_number[1:0], regs.width(link_number));
+    tlp.measure = 1'b1;
+    count_before = model.tx_delivered;
+    mesh[regs.port_of(link_number)].in_queue[link_number].push_back(tlp);
+    waited = 0;
+    while (model.tx_delivered == count_before) begin
+      next_cycle();
+      waited++;
+      if (waited > 300)
+        model.fail($sformatf("isolated transmit TLP on link %0d not delivered", link_number));
+    end
+    wait_link(3);
+  endtask
+
+  task automatic latency_map(input logic [1:0] bifurcation, input logic [3:0] ports, input logic [31:0] banks);
+    int profile;
+    configure(bifurcation, ports, banks);
+    links_up(usable_links());
+    for (int l = 0; l < 4; l++) begin
+      if (!regs.usable(l))
+        continue;
+      for (int n = 0; n < 2 * model.set_size(l) + 2; n++) begin
+        profile = (n % 4 == 3) ? stl_traffic::PROFILE_LONG : stl_traffic::PROFILE_ONE_LINE;
+        measure_rx(l, profile);
+        measure_tx(l, profile);
+      end
+    end
+    drain(500, "latency");
+  endtask
+
+  task automatic test_latency();
+    latency_map(stl_pkg::BIF_X16, 4'b0000, 32'h4444_4444);
+    latency_map(stl_pkg::BIF_X8_X8, 4'b0100, 32'h6666_4444);
+    latency_map(stl_pkg::BIF_X8_X4X4, 4'b1000, 32'h7766_4444);
+    latency_map(stl_pkg::BIF_4X4, 4'b1010, 32'h7766_5544);
+    $display("FIGURE rx_latency_cycles %0d", model.rx_latency_max);
+    $display("FIGURE tx_latency_cycles %0d", model.tx_latency_max);
+    if (model.rx_latency_max > 10 || model.tx_latency_max > 10)
+      model.fail($sformatf("latency above 10 link cycles: receive %0d, transmit %0d",
+                           model.rx_latency_max, model.tx_latency_max));
+  endtask
+
+  // BIFURCATION
+  // Receive: each link at least its own slots' share of its port, the port fully used.
+  // Transmit: the mesh serves links in turn and a link reads a line every beats-per-line cycles.
+  task automatic rate_phase(input logic [1:0] bifurcation, input logic [3:0] ports, input logic [31:0] banks);
+    longint rx_start [4];
+    longint tx_start [4];
+    int     rx_rate [4];
+    int     tx_rate [4];
+    int     port_rate [2];
+    int     tx_want [4];
+    int     tx_port_want [2];
+    int     tx_port_rate [2];
+    int     demand;
+    int     open_links;
+    int     share;
+    int     window;
+    configure(bifurcation, ports, banks);
+    links_up(usable_links());
+    rx_profile = stl_traffic::PROFILE_ONE_BEAT;
+    tx_profile = stl_traffic::PROFILE_ONE_BEAT;
+    wait_link(300);
+    window = 1500;
+    for (int l = 0; l < 4; l++) begin
+      rx_start[l] = model.rx_lines_link[l];
+      tx_start[l] = model.tx_lines_link[l];
+    end
+    wait_link(window);
+    for (int l = 0; l < 4; l++) begin
+      rx_rate[l] = per_kcycle(model.rx_lines_link[l] - rx_start[l], window);
+      tx_rate[l] = per_kcycle(model.tx_lines_link[l] - tx_start[l], window);
+    end
+    drain(3000, "bifurcation");
+
+    // Transmit floors: the mesh serves a port's links in turn, and each link reads at least
+    // one line every beats-per-line cycles
+    for (int p = 0; p < 2; p++) begin
+      open_links = 0;
+      demand     = 0;
+      for (int l = 0; l < 4; l++)
+        if (regs.usable(l) && regs.port_of(l) == p) begin
+          open_links++;
+          demand += 250 * regs.width(l);
+        end
+      tx_port_want[p] = (demand < 1000) ? demand : 1000;
+      for (int l = 0; l < 4; l++)
+        if (regs.usable(l) && regs.port_of(l) == p) begin
+          share      = 1000 / open_links;
+          tx_want[l] = (250 * regs.width(l) < share) ? 250 * regs.width(l) : share;
+        end
+    end
+
+    port_rate[0]    = 0;
+    port_rate[1]    = 0;
+    tx_port_rate[0] = 0;
+    tx_port_rate[1] = 0;
+    for (int l = 0; l < 4; l++) begin
+      if (!regs.usable(l))
+        continue;
+      port_rate[regs.port_of(l)]    += rx_rate[l];
+      tx_port_rate[regs.port_of(l)] += tx_rate[l];
+      $display("bench: bifurcation %0d link %0d x%0d port %0d: receive %0d, transmit %0d lines per 1000 cycles",
+               bifurcation, l, 4 * regs.width(l), regs.port_of(l), rx_rate[l], tx_rate[l]);
+      if (rx_rate[l] < 225 * regs.width(l))
+        model.fail($sformatf("link %0d receives %0d lines per 1000 cycles, below its share of %0d",
+                             l, rx_rate[l], 250 * regs.width(l)));
+      if (tx_rate[l] < (tx_want[l] * 9) / 10)
+        model.fail($sformatf("link %0d transmits %0d lines per 1000 cycles, below its share of %0d",
+                             l, tx_rate[l], tx_want[l]));
+    end
+    for (int p = 0; p < 2; p++) begin
+      open_links = 0;
+      for (int l = 0; l < 4; l++)
+        if (regs.usable(l) && regs.port_of(l) == p)
+          open_links++;
+      if (open_links > 0 && port_rate[p] < 900)
+        model.fail($sformatf("port %0d delivers %0d lines per 1000 cycles with every link saturated", p, port_rate[p]));
+      if (open_links > 0 && tx_port_rate[p] < (tx_port_want[p] * 9) / 10)
+        model.fail($sformatf("links of port %0d transmit %0d lines per 1000 cycles, below %0d", p, tx_port_rate[p],
+                             tx_port_want[p]));
+    end
+  endtask
+
+  task automatic test_bifurcation();
+    rate_phase(stl_pkg::BIF_X8_X8, 4'b0100, 32'h6666_4444);
+    rate_phase(stl_pkg::BIF_X8_X4X4, 4'b0000, 32'h7766_4444);
+    rate_phase(stl_pkg::BIF_4X4, 4'b1100, 32'h7766_5544);
+
+    // Random sizes over an uneven map
+    configure(stl_pkg::BIF_4X4, 4'b0110, 32'h4756_6544);
+    links_up(4'b1111);
+    rx_profile = stl_traffic::PROFILE_RANDOM;
+    tx_profile = stl_traffic::PROFILE_RANDOM;
+    wait_link(1200);
+    drain(3000, "bifurcation random");
+  endtask
+
+  // ORDERING
+  task automatic test_ordering();
+    for (int p = 0; p < 2; p++) begin
+      mesh[p].pool_size        = 8;
+      mesh[p].return_delay_min = 2;
+      mesh[p].return_delay_max = 40;
+      mesh[p].send_percent     = 40;
+    end
+    configure(stl_pkg::BIF_X8_X8, 4'b0000, 32'h6666_4444);
+    links_up(4'b0101);
+    feed_depth = 8;
+    rx_profile = stl_traffic::PROFILE_ORDERING;
+    tx_profile = stl_traffic::PROFILE_RANDOM;
+    wait_link(2500);
+    drain(6000, "ordering");
+
+    configure(stl_pkg::BIF_X16, 4'b0001, 32'h4444_4444);
+    links_up(4'b0001);
+    rx_profile = stl_traffic::PROFILE_ORDERING;
+    wait_link(1500);
+    drain(6000, "ordering x16");
+    $display("bench: %0d receive TLPs passed an older TLP of their link", model.rx_passes);
+    if (model.rx_passes == 0)
+      model.fail("no receive TLP passed an older one under credit starvation");
+  endtask
+
+  // CREDITS
+  task automatic test_credits();
+    int     low_lines [2];
+    int     delivered;
+    longint lines_before;
+    int     waited;
+    for (int p = 0; p < 2; p++) begin
+      mesh[p].pool_size        = 8;
+      mesh[p].return_delay_min = 2;
+      mesh[p].return_delay_max = 12;
+    end
+    configure(stl_pkg::BIF_X8_X8, 4'b0100, 32'h6666_4444);
+    links_up(4'b0101);
+
+    // Both ports bursting long TLPs both ways into a slow link
+    link.tx_ready_percent[0] = 30;
+    link.tx_ready_percent[2] = 30;
+    rx_profile   = stl_traffic::PROFILE_LONG;
+    tx_profile   = stl_traffic::PROFILE_LONG;
+    low_lines[0] = 1000;
+    low_lines[1] = 1000;
+    repeat (1200) begin
+      next_cycle();
+      if (model.held_lines[0][0] < low_lines[0])
+        low_lines[0] = model.held_lines[0][0];
+      if (model.held_lines[1][2] < low_lines[1])
+        low_lines[1] = model.held_lines[1][2];
+    end
+    link.tx_ready_percent[0] = 100;
+    link.tx_ready_percent[2] = 100;
+    drain(4000, "credit burst");
+    if (low_lines[0] >= 5 || low_lines[1] >= 5)
+      model.fail($sformatf("inbound line credits never ran out (lowest %0d and %0d)", low_lines[0], low_lines[1]));
+
+    // Descriptor credits run out before line credits with one-line TLPs. The egress skid buffer
+    // takes some TLPs off the descriptors first, so enough are queued to fill both.
+    link.tx_ready_percent[0] = 0;
+    for (int n = 0; n < stl_pkg::DESC_ENTRIES + 4 * stl_pkg::EGRESS_DEPTH; n++)
+      queue_tx(0, stl_traffic::PROFILE_ONE_LINE);
+    wait_link(300);
+    if (mesh[0].in_queue[0].size() == 0)
+      model.fail("the stalled link took every queued TLP, so the descriptors never ran out");
+    if (model.held_desc[0][0] != 0 || model.held_lines[0][0] != 4 * stl_pkg::DESC_ENTRIES)
+      model.fail($sformatf("with the link stalled the mesh holds %0d descriptor and %0d line credits, expected 0 and %0d",
+                           model.held_desc[0][0], model.held_lines[0][0], 4 * stl_pkg::DESC_ENTRIES));
+    link.tx_ready_percent[0] = 100;
+    drain(2000, "descriptor exhaustion");
+
+    // The outbound pool is used to the last credit and no further
+    mesh[0].hold_returns = 1'b1;
+    waited = 0;
+    while (model.out_view[0] != mesh[0].pool_size || mesh[0].returns.size() != 0) begin
+      next_cycle();
+      waited++;
+      if (waited > 500)
+        model.fail("outbound pool did not refill");
+    end
+    lines_before = model.rx_lines_link[0];
+    for (int n = 0; n < 12; n++)
+      queue_rx(0, stl_traffic::PROFILE_ONE_LINE);
+    wait_link(200);
+    delivered = int'(model.rx_lines_link[0] - lines_before);
+    if (delivered != mesh[0].pool_size)
+      model.fail($sformatf("%0d lines delivered on a pool of %0d credits", delivered, mesh[0].pool_size));
+    mesh[0].hold_returns = 1'b0;
+    drain(2000, "outbound exhaustion");
+
+    // Init handshake while traffic runs
+    rx_profile = stl_traffic::PROFILE_RANDOM;
+    tx_profile = stl_traffic::PROFILE_RANDOM;
+    wait_link(300);
+    port_init(2'b11);
+    wait_link(300);
+    drain(3000, "init under traffic");
+
+    // Link reset in a burst, then a remap with a link that has no bank
+    rx_profile = stl_traffic::PROFILE_LONG;
+    tx_profile = stl_traffic::PROFILE_LONG;
+    wait_link(300);
+    link_reset_pulse(3, 6);
+    link.discard_inactive();
+    mesh[0].discard_inactive();
+    mesh[1].discard_inactive();
+    link_release_with_access();
+    wait_link(300);
+    drain(3000, "after link reset");
+    configure(stl_pkg::BIF_4X4, 4'b1010, 32'h6665_5444);
+    links_up(4'b1111);
+    rx_profile = stl_traffic::PROFILE_RANDOM;
+    tx_profile = stl_traffic::PROFILE_RANDOM;
+    wait_link(800);
+    drain(3000, "remap");
+  endtask
+
+  // ECC
+  function automatic logic [31:0] inject(input logic [1:0] tx_mode, input logic [1:0] rx_mode, input logic [7:0] banks);
+    return {20'd0, tx_mode, rx_mode, banks};
+  endfunction
+
+  task automatic ecc_phase(input logic [31:0] setting, input int rx, input int tx, input int cycles, input string what);
+    reg_write(regs.ADDR_ECC_INJECT, setting);
+    clear_counters();
+    rx_profile = rx;
+    tx_profile = tx;
+    wait_link(cycles);
+    drain(3000, what);
+    check_counters();
+  endtask
+
+  task automatic expect_events(input bit transmit, input bit uncorrected, input string what);
+    int low;
+    int high;
+    model.count_range(transmit, uncorrected, low, high);
+    if (high == 0)
+      model.fail($sformatf("%s: no %s %s line was seen", what, uncorrected ? "uncorrectable" : "corrected",
+                           transmit ? "transmit" : "receive"));
+  endtask
+
+  task automatic test_ecc();
+    logic [31:0] data;
+    configure(stl_pkg::BIF_X8_X4X4, 4'b1100, 32'h7766_4444);
+    links_up(4'b1101);
+
+    // Link 0 receive corrected, transmit uncorrectable
+    ecc_phase(inject(2'd2, 2'd1, 8'h0F), stl_traffic::PROFILE_RANDOM, stl_traffic::PROFILE_RANDOM, 500, "ecc link 0");
+    expect_events(1'b0, 1'b0, "ecc link 0");
+    expect_events(1'b1, 1'b1, "ecc link 0");
+    if (revision_b0)
+      reg_expect(regs.ADDR_STATUS, 32'd0, 32'h0000_0100);
+
+    // One of the two banks of link 3, so every other line
+    ecc_phase(inject(2'd1, 2'd2, 8'h40), stl_traffic::PROFILE_RANDOM, stl_traffic::PROFILE_RANDOM, 500, "ecc bank 6");
+    expect_events(1'b0, 1'b1, "ecc bank 6");
+    expect_events(1'b1, 1'b0, "ecc bank 6");
+    if (revision_b0) begin
+      reg_expect(regs.ADDR_STATUS, 32'h0000_0100, 32'h0000_0100);
+      reg_write(regs.ADDR_STATUS, 32'h0000_0100);
+      reg_expect(regs.ADDR_STATUS, 32'd0, 32'h0000_0100);
+    end
+
+    // Back-to-back uncorrectable lines, one per cycle on link 0
+    ecc_phase(inject(2'd2, 2'd2, 8'h0F), stl_traffic::PROFILE_ONE_BEAT, stl_traffic::PROFILE_ONE_LINE, 400, "ecc back to back");
+    expect_events(1'b0, 1'b1, "ecc back to back");
+
+    // Oversize TLPs both ways among ordinary ones
+    reg_write(regs.ADDR_ECC_INJECT, 32'd0);
+    clear_counters();
+    for (int n = 0; n < 3; n++)
+      for (int l = 0; l < 4; l++)
+        if (regs.usable(l)) begin
+          queue_rx(l, stl_traffic::PROFILE_OVERSIZE);
+          queue_rx(l, stl_traffic::PROFILE_ONE_LINE);
+          queue_tx(l, stl_traffic::PROFILE_OVERSIZE);
+          queue_tx(l, stl_traffic::PROFILE_ONE_LINE);
+        end
+    drain(3000, "oversize");
+    check_counters();
+
+    // Mode 3 injects nothing
+    ecc_phase(inject(2'd3, 2'd3, 8'hFF), stl_traffic::PROFILE_RANDOM, stl_traffic::PROFILE_RANDOM, 300, "ecc mode 3");
+    reg_write(regs.ADDR_ECC_INJECT, 32'd0);
+  endtask
+
+  // RESETS
+  task automatic test_resets();
+    logic [31:0] saved [4];
+    logic [31:0] data;
+    int          result;
+    int          waits;
+
+    // Counts that the link reset must leave alone
+    configure(stl_pkg::BIF_X16, 4'b0000, 32'h4444_4444);
+    links_up(4'b0001);
+    ecc_phase(inject(2'd1, 2'd2, 8'h03), stl_traffic::PROFILE_RANDOM, stl_traffic::PROFILE_RANDOM, 300, "reset counts");
+    reg_write(regs.ADDR_ECC_INJECT, 32'd0);
+    for (int k = 0; k < 4; k++)
+      reg_read(regs.ADDR_RX_CORR + 12'(4 * k), saved[k]);
+
+    // Link reset alone in mid-traffic
+    rx_profile = stl_traffic::PROFILE_RANDOM;
+    tx_profile = stl_traffic::PROFILE_RANDOM;
+    wait_link(300);
+    link_reset_pulse(3, 2);
+    reg_expect(regs.ADDR_ID, regs.ID_VALUE, 32'hFFFF_FFFF);
+    wait_fabric(6);
+    status_expect();
+    reg_read(regs.ADDR_LINK_CONFIG, data);
+    for (int k = 0; k < 4; k++)
+      reg_expect(regs.ADDR_RX_CORR + 12'(4 * k), saved[k], 32'hFFFF_FFFF);
+    link_release_with_access();
+    wait_link(400);
+    drain(3000, "after link reset");
+    wait_fabric(8);
+    status_expect();
+    for (int k = 0; k < 4; k++)
+      reg_expect(regs.ADDR_RX_CORR + 12'(4 * k), saved[k], 32'hFFFF_FFFF);
+
+    // Fabric reset alone in mid-traffic, with a link-domain write pending
+    configure(stl_pkg::BIF_X8_X8, 4'b0100, 32'h6666_4444);
+    links_up(4'b0101);
+    rx_profile = stl_traffic::PROFILE_RANDOM;
+    tx_profile = stl_traffic::PROFILE_RANDOM;
+    wait_link(200);
+    fork
+      ahb_access(regs.ADDR_ECC_INJECT, 1'b1, 32'h0000_0C00, 3'd2, data, result, waits);
+      begin
+        wait_fabric(2);
+        #0.3;
+        rst_fabric_n = 1'b0;
+        #0.05;
+        if (ahb_hreadyout !== 1'b0)
+          model.fail("ahb_hreadyout did not drop at once with the fabric reset");
+      end
+    join
+    if (result != 2)
+      model.fail("the pending write ended before the fabric reset");
+    regs.apply(regs.ADDR_ECC_INJECT, 32'h0000_0C00);
+    model.clear_counts();
+    wait_fabric(6);
+    @(posedge clk_fabric);
+    #0.3;
+    rst_fabric_n = 1'b1;
+    ahb_access_now(regs.ADDR_LINK_CONFIG, 1'b0, 32'd0, 3'd2, data, result, waits);
+    if (result != 0 || data !== regs.link_config)
+      model.fail($sformatf("LINK_CONFIG read in the first cycle after the fabric reset gave %h (%s), expected %h",
+                           data, (result != 0) ? "ERROR" : "OKAY", regs.link_config));
+    reg_expect(regs.ADDR_ID, regs.ID_VALUE, 32'hFFFF_FFFF);
+    reg_expect(regs.ADDR_ECC_INJECT, 32'h0000_0C00, 32'hFFFF_FFFF);
+    reg_expect(regs.ADDR_BANK_MAP, regs.bank_map, 32'hFFFF_FFFF);
+    wait_link(200);
+    drain(3000, "after fabric reset");
+    check_counters();
+    reg_write(regs.ADDR_ECC_INJECT, 32'd0);
+
+    // Link reset returns the map to its reset values
+    rx_profile = stl_traffic::PROFILE_RANDOM;
+    tx_profile = stl_traffic::PROFILE_RANDOM;
+    wait_link(200);
+    link_reset_pulse(3, 4);
+    link.discard_inactive();
+    mesh[0].discard_inactive();
+    mesh[1].discard_inactive();
+    link_release_with_access();
+    reg_expect(regs.ADDR_LINK_CONFIG, 32'd0, 32'hFFFF_FFFF);
+    reg_expect(regs.ADDR_BANK_MAP, regs.BANK_MAP_RESET, 32'hFFFF_FFFF);
+    wait_link(300);
+    drain(3000, "after second link reset");
+  endtask
+
+  // REGISTERS
+  task automatic ahb_read_burst(input logic [11:0] addresses [4], output logic [31:0] values [4]);
+    int address_slot;
+    int data_slot;
+    int next;
+    int waited;
+    @(posedge clk_fabric);
+    #(DRIVE_DELAY);
+    ahb_hsel   = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b0;
+    ahb_hsize  = 3'd2;
+    ahb_haddr  = addresses[0];
+    address_slot = 0;
+    data_slot    = -1;
+    next         = 1;
+    waited       = 0;
+    while (address_slot >= 0 || data_slot >= 0) begin
+      @(posedge clk_fabric);
+      if (ahb_hreadyout !== 1'b1) begin
+        waited++;
+        if (waited > 20)
+          model.fail("pipelined fabric-domain reads stalled");
+        continue;
+      end
+      if (data_slot >= 0) begin
+        if (ahb_hresp !== 1'b0)
+          model.fail("pipelined read answered ERROR");
+        values[data_slot] = ahb_hrdata;
+      end
+      data_slot = address_slot;
+      #(DRIVE_DELAY);
+      if (next < 4) begin
+        ahb_haddr    = addresses[next];
+        address_slot = next;
+        next++;
+      end else begin
+        ahb_htrans   = 2'b00;
+        ahb_hsel     = 1'b0;
+        address_slot = -1;
+      end
+    end
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] values [4];
+    logic [11:0] addresses [4];
+    logic [31:0] patterns [4];
+    logic [11:0] bad [10];
+    logic [31:0] saved [4];
+    int          result;
+    int          waits;
+    int          count_before;
+
+    // Reset values
+    reg_expect(regs.ADDR_ID, regs.ID_VALUE, 32'hFFFF_FFFF);
+    status_expect();
+    for (int k = 0; k < 4; k++)
+      reg_expect(regs.ADDR_RX_CORR + 12'(4 * k), 32'd0, 32'hFFFF_FFFF);
+    reg_expect(regs.ADDR_LINK_CONFIG, 32'd0, 32'hFFFF_FFFF);
+    reg_expect(regs.ADDR_BANK_MAP, regs.BANK_MAP_RESET, 32'hFFFF_FFFF);
+    reg_expect(regs.ADDR_ECC_INJECT, 32'd0, 32'hFFFF_FFFF);
+    reg_expect(regs.ADDR_PORT_INIT, 32'd0, 32'hFFFF_FFFF);
+    reg_expect(regs.ADDR_LINK_STATUS, 32'd0, 32'hFFFF_FFFF);
+
+    // Back-to-back reads without wait states
+    addresses[0] = regs.ADDR_ID;
+    addresses[1] = regs.ADDR_STATUS;
+    addresses[2] = regs.ADDR_TX_UNCORR;
+    addresses[3] = regs.ADDR_ID;
+    ahb_read_burst(addresses, values);
+    if (values[0] !== regs.ID_VALUE || values[1] !== status_value() || values[2] !== 32'd0 || values[3] !== regs.ID_VALUE)
+      model.fail($sformatf("pipelined reads gave %h %h %h %h", values[0], values[1], values[2], values[3]));
+
+    // Read-write fields, unlisted bits read 0
+    patterns[0] = 32'hFFFF_FFFF;
+    patterns[1] = 32'hA5A5_A5A5;
+    patterns[2] = 32'h5A5A_5A5A;
+    patterns[3] = 32'h0000_0000;
+    for (int k = 0; k < 4; k++) begin
+      reg_write(regs.ADDR_LINK_CONFIG, patterns[k]);
+      reg_write(regs.ADDR_BANK_MAP, patterns[k]);
+      reg_write(regs.ADDR_ECC_INJECT, patterns[k] & 32'hFFFF_F3FF);
+      reg_expect(regs.ADDR_LINK_CONFIG, regs.link_config, 32'hFFFF_FFFF);
+      reg_expect(regs.ADDR_BANK_MAP, regs.bank_map, 32'hFFFF_FFFF);
+      reg_expect(regs.ADDR_ECC_INJECT, regs.ecc_inject, 32'hFFFF_FFFF);
+    end
+    reg_write(regs.ADDR_BANK_MAP, regs.BANK_MAP_RESET);
+    reg_write(regs.ADDR_ECC_INJECT, 32'd0);
+
+    // Writes to read-only registers change nothing
+    reg_write(regs.ADDR_ID, 32'hFFFF_FFFF);
+    reg_write(regs.ADDR_LINK_STATUS, 32'hFFFF_FFFF);
+    if (!revision_b0)
+      reg_write(regs.ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_expect(regs.ADDR_ID, regs.ID_VALUE, 32'hFFFF_FFFF);
+    status_expect();
+    reg_expect(regs.ADDR_LINK_STATUS, 32'd0, 32'hFFFF_FFFF);
+
+    // ERROR for other sizes, misaligned and unmapped addresses
+    reg_write(regs.ADDR_LINK_CONFIG, 32'h0000_0021);
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2)
+        continue;
+      reg_refused(regs.ADDR_ID, 1'b0, 32'd0, size[2:0]);
+      reg_refused(regs.ADDR_LINK_CONFIG, 1'b1, 32'h0000_0012, size[2:0]);
+      reg_refused(regs.ADDR_RX_CORR, 1'b1, 32'd0, size[2:0]);
+    end
+    bad[0] = 12'h001;
+    bad[1] = 12'h002;
+    bad[2] = 12'h103;
+    bad[3] = 12'h008;
+    bad[4] = 12'h00C;
+    bad[5] = 12'h020;
+    bad[6] = 12'h0FC;
+    bad[7] = 12'h114;
+    bad[8] = 12'h200;
+    bad[9] = 12'hFFC;
+    foreach (bad[k]) begin
+      reg_refused(bad[k], 1'b0, 32'd0, 3'd2);
+      reg_refused(bad[k], 1'b1, 32'h0000_0012, 3'd2);
+    end
+    reg_expect(regs.ADDR_LINK_CONFIG, 32'h0000_0021, 32'hFFFF_FFFF);
+
+    // Transfers without hsel and idle transfers get no response
+    @(posedge clk_fabric);
+    #(DRIVE_DELAY);
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_haddr  = regs.ADDR_LINK_CONFIG;
+    @(posedge clk_fabric);
+    #(DRIVE_DELAY);
+    ahb_hsel   = 1'b1;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = 32'h0000_0013;
+    repeat (3) begin
+      @(posedge clk_fabric);
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+        model.fail("a transfer without hsel or an idle transfer got a response");
+      #(DRIVE_DELAY);
+      ahb_hsel = 1'b0;
+    end
+    wait_fabric(10);
+    reg_expect(regs.ADDR_LINK_CONFIG, 32'h0000_0021, 32'hFFFF_FFFF);
+    reg_write(regs.ADDR_LINK_CONFIG, 32'd0);
+
+    // Write guards against the links that are up
+    configure(stl_pkg::BIF_X8_X8, 4'b0100, 32'h6666_4444);
+    links_up(4'b0001);
+    reg_write(regs.ADDR_LINK_CONFIG, 32'h0000_0042);
+    reg_write(regs.ADDR_LINK_CONFIG, 32'h0000_0051);
+    reg_write(regs.ADDR_LINK_CONFIG, 32'h0000_0001);
+    reg_write(regs.ADDR_LINK_CONFIG, 32'h0000_0041);
+    reg_write(regs.ADDR_LINK_CONFIG, 32'h0000_0041);
+    reg_write(regs.ADDR_LINK_CONFIG, 32'h0000_0043);
+    reg_write(regs.ADDR_BANK_MAP, 32'h6662_4444);
+    reg_write(regs.ADDR_BANK_MAP, 32'h6666_4444);
+    reg_write(regs.ADDR_BANK_MAP, 32'h6666_4440);
+    reg_write(regs.ADDR_BANK_MAP, 32'h6664_4444);
+    reg_write(regs.ADDR_BANK_MAP, 32'h6600_4444);
+    reg_write(regs.ADDR_BANK_MAP, 32'h6666_4444);
+    reg_write(regs.ADDR_ECC_INJECT, 32'h0000_0FFF);
+    reg_write(regs.ADDR_ECC_INJECT, 32'd0);
+    links_up(4'b0111);
+    reg_write(regs.ADDR_LINK_CONFIG, 32'h0000_0061);
+    reg_write(regs.ADDR_LINK_CONFIG, 32'h0000_0045);
+    reg_write(regs.ADDR_BANK_MAP, 32'h6666_5444);
+    reg_write(regs.ADDR_BANK_MAP, 32'h6665_4444);
+    reg_expect(regs.ADDR_LINK_CONFIG, regs.link_config, 32'hFFFF_FFFF);
+    reg_expect(regs.ADDR_BANK_MAP, regs.bank_map, 32'hFFFF_FFFF);
+    links_up(4'b0101);
+    wait_fabric(6);
+    status_expect();
+    reg_expect(regs.ADDR_LINK_STATUS, 32'h0000_0005, 32'hFFFF_FFFF);
+
+    // Busy bits while TLPs are held in each direction
+    mesh[0].hold_returns = 1'b1;
+    link.tx_ready_percent[2] = 0;
+    for (int n = 0; n < 12; n++)
+      queue_rx(0, stl_traffic::PROFILE_LONG);
+    for (int n = 0; n < 6; n++)
+      queue_tx(2, stl_traffic::PROFILE_LONG);
+    wait_link(300);
+    if (!model.rx_waiting(0))
+      model.fail("no receive TLP waits for credits, so RX_BUSY cannot be checked");
+    reg_expect(regs.ADDR_LINK_STATUS, 32'h0000_4105, 32'hFFFF_FFFF);
+    mesh[0].hold_returns = 1'b0;
+    link.tx_ready_percent[2] = 100;
+    drain(2000, "busy bits");
+    reg_expect(regs.ADDR_LINK_STATUS, 32'h0000_0005, 32'hFFFF_FFFF);
+
+    // PORT_INIT reads busy until the mesh acknowledges
+    mesh[0].ack_delay_min = 80;
+    mesh[0].ack_delay_max = 80;
+    count_before = mesh[0].init_count;
+    reg_write(regs.ADDR_PORT_INIT, 32'h0000_0001);
+    waits = 0;
+    while (mesh[0].init_state != stl_mesh_agent::INIT_ACK || mesh[0].init_ack) begin
+      next_cycle();
+      waits++;
+      if (waits > 500)
+        model.fail("PORT_INIT did not start the init handshake");
+    end
+    reg_expect(regs.ADDR_PORT_INIT, 32'h0000_0001, 32'hFFFF_FFFF);
+    while (mesh[0].init_count == count_before)
+      next_cycle();
+    mesh[0].ack_delay_min = 0;
+    mesh[0].ack_delay_max = 3;
+    reg_expect(regs.ADDR_PORT_INIT, 32'd0, 32'hFFFF_FFFF);
+    drain(500, "port init");
+
+    // Counts, cleared by a write
+    ecc_phase(inject(2'd1, 2'd2, 8'h0F), stl_traffic::PROFILE_RANDOM, stl_traffic::PROFILE_RANDOM, 300, "register counts");
+    reg_write(regs.ADDR_ECC_INJECT, 32'd0);
+    for (int k = 0; k < 4; k++)
+      reg_read(regs.ADDR_RX_CORR + 12'(4 * k), saved[k]);
+    if (saved[1] == 32'd0 || saved[2] == 32'd0)
+      model.fail("no error events counted for the counter checks");
+
+    // Access pending when the link reset asserts, and accesses during it
+    fork
+      begin
+        ahb_access(regs.ADDR_ECC_INJECT, 1'b1, 32'h0000_0001, 3'd2, data, result, waits);
+        if (result != 1)
+          model.fail("a write pending across the link reset did not end in ERROR");
+      end
+      begin
+        @(posedge clk_fabric);
+        @(posedge clk_fabric);
+        #0.1;
+        link_reset_pulse(0, 0);
+      end
+    join
+    wait_fabric(6);
+    status_expect();
+    reg_read(regs.ADDR_BANK_MAP, data);
+    reg_write(regs.ADDR_ECC_INJECT, 32'h0000_0001);
+    reg_expect(regs.ADDR_ID, regs.ID_VALUE, 32'hFFFF_FFFF);
+    for (int k = 0; k < 4; k++)
+      reg_expect(regs.ADDR_RX_CORR + 12'(4 * k), saved[k], 32'hFFFF_FFFF);
+    link_release_with_access();
+    reg_expect(regs.ADDR_LINK_CONFIG, 32'd0, 32'hFFFF_FFFF);
+    reg_expect(regs.ADDR_BANK_MAP, regs.BANK_MAP_RESET, 32'hFFFF_FFFF);
+    wait_fabric(8);
+    status_expect();
+    for (int k = 0; k < 4; k++)
+      reg_expect(regs.ADDR_RX_CORR + 12'(4 * k), saved[k], 32'hFFFF_FFFF);
+
+    // Fabric reset clears the counts and keeps the link-domain map
+    next_cycle();
+    lnk_up = 4'd0;
+    wait_link(4);
+    reg_write(regs.ADDR_LINK_CONFIG, 32'h0000_0020);
+    @(posedge clk_fabric);
+    #0.3;
+    rst_fabric_n = 1'b0;
+    #0.05;
+    if (ahb_hreadyout !== 1'b0)
+      model.fail("ahb_hreadyout did not drop at once with the fabric reset");
+    wait_fabric(5);
+    #0.3;
+    rst_fabric_n = 1'b1;
+    model.clear_counts();
+    wait_fabric(4);
+    reg_expect(regs.ADDR_LINK_CONFIG, 32'h0000_0020, 32'hFFFF_FFFF);
+    check_counters();
+    status_expect();
+  endtask
+
+  // BACKPRESSURE
+  task automatic test_backpressure();
+    link.noise             = 1'b1;
+    link.rx_valid_percent  = 60;
+    for (int l = 0; l < 4; l++)
+      link.tx_ready_percent[l] = 50;
+    for (int p = 0; p < 2; p++) begin
+      mesh[p].noise            = 1'b1;
+      mesh[p].send_percent     = 70;
+      mesh[p].pool_size        = 12;
+      mesh[p].return_delay_min = 1;
+      mesh[p].return_delay_max = 8;
+    end
+    configure(stl_pkg::BIF_X8_X4X4, 4'b1100, 32'h7766_4444);
+    links_up(4'b1101);
+    rx_profile = stl_traffic::PROFILE_RANDOM;
+    tx_profile = stl_traffic::PROFILE_RANDOM;
+    wait_link(1500);
+    drain(5000, "backpressure narrow links");
+    configure(stl_pkg::BIF_X16, 4'b0001, 32'h4444_4444);
+    links_up(4'b0001);
+    rx_profile = stl_traffic::PROFILE_RANDOM;
+    tx_profile = stl_traffic::PROFILE_RANDOM;
+    wait_link(800);
+    drain(5000, "backpressure x16");
+  endtask
+
+  // MAIN
+  initial begin
+    logic [63:0] seed_value;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    revision_b0 = $test$plusargs("revision=b0");
+    seed_value  = 64'(seed);
+    rng         = new(seed_value);
+    traffic_rng = new(seed_value ^ 64'h5DEE_CE66_D1CE_F00D);
+    traffic     = new(traffic_rng);
+    regs        = new();
+    model       = new(regs);
+    model.reserve = revision_b0 ? 2 : 0;
+    link        = new(model, rng);
+    mesh[0]     = new(0, model, rng);
+    mesh[1]     = new(1, model, rng);
+    edge_count          = 0;
+    checks_on           = 1'b0;
+    link_reset_before   = 1'b1;
+    fabric_reset_before = 1'b1;
+    rx_profile          = -1;
+    tx_profile          = -1;
+    feed_depth          = 4;
+
+    // Pins at rest, both resets asserted together
+    rst_link_n      = 1'b0;
+    rst_fabric_n    = 1'b0;
+    scan_mode       = 1'b0;
+    scan_en         = 1'b0;
+    scan_in         = '0;
+    lnk_up          = '0;
+    lnk_rx_valid    = '0;
+    lnk_rx_sop      = '0;
+    lnk_rx_eop      = '0;
+    lnk_rx_data     = '0;
+    lnk_tx_ready    = '0;
+    fab0_out_credit = 1'b0;
+    fab0_in_valid   = 1'b0;
+    fab0_in_data    = '0;
+    fab0_in_sop     = 1'b0;
+    fab0_in_eop     = 1'b0;
+    fab0_in_link    = '0;
+    fab0_init_ack   = 1'b0;
+    fab1_out_credit = 1'b0;
+    fab1_in_valid   = 1'b0;
+    fab1_in_data    = '0;
+    fab1_in_sop     = 1'b0;
+    fab1_in_eop     = 1'b0;
+    fab1_in_link    = '0;
+    fab1_init_ack   = 1'b0;
+    ahb_hsel        = 1'b0;
+    ahb_haddr       = '0;
+    ahb_htrans      = 2'b00;
+    ahb_hwrite      = 1'b0;
+    ahb_hsize       = 3'd2;
+    ahb_hwdata      = '0;
+    bench_ready     = 1'b1;
+
+    $display("bench: test %s seed %0d%s", test_name, seed, revision_b0 ? " revision B0" : "");
+    wait_link(3);
+    checks_on = 1'b1;
+    start_up();
+    case (test_name)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "bifurcation":  test_bifurcation();
+      "ordering":     test_ordering();
+      "credits":      test_credits();
+      "ecc":          test_ecc();
+      "resets":       test_resets();
+      "registers":    test_registers();
+      "backpressure": test_backpressure();
+      default:        model.fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_link(20);
+    $display("FIGURE cycles %0d", edge_count);
+    if (!model.failed)
+      $display("BENCH PASS");
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    longint limit;
+    if (!$value$plusargs("watchdog=%d", limit))
+      limit = 60000;
+    wait (bench_ready);
+    while (edge_count < limit)
+      @(posedge clk_link);
+    model.fail($sformatf("watchdog: test %s still running after %0d link cycles", test_name, limit));
+  end
+
+endmodule

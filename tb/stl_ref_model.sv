@@ -1,0 +1,559 @@
+typedef class stl_tlp;
+typedef class stl_reg_model;
+
+class stl_ref_model;
+  stl_reg_model regs;
+  bit           failed;
+  longint       now;                    // link clock edges since time zero
+  int           reserve;                // completion reserve of the credit test
+
+  // RECEIVE DIRECTION
+  stl_tlp       rx_pending [4][$];      // accepted, not yet selected, in arrival order
+  stl_tlp       rx_current [4];         // being delivered on its fabric port
+  int           rx_line [4];
+  int           rx_written [4];         // lines written on the link, for the bank rotation
+  logic [7:0]   rx_phases [4];          // rotation phases still consistent with what was seen
+  longint       rx_lines_link [4];
+  longint       rx_lines_total;
+  int           rx_passes;              // TLPs delivered ahead of an older one of their link
+  int           rx_latency_max;
+  int           rx_delivered;
+
+  // TRANSMIT DIRECTION
+  stl_tlp       tx_expected [4][$];     // sent by the mesh, in order
+  stl_tlp       tx_current [4];
+  int           tx_line [4];
+  int           tx_beat [4];
+  logic [7:0]   tx_mismatch [4];        // lines that differed and may be uncorrectable
+  int           tx_written [4];
+  logic [7:0]   tx_phases [4];
+  longint       tx_lines_link [4];
+  longint       tx_lines_total;
+  int           tx_latency_max;
+  int           tx_delivered;
+
+  // CREDITS
+  int           out_view [2];           // outbound line credits the block may still hold
+  int           held_desc [2][4];       // inbound credits the mesh holds, per port and link
+  int           held_lines [2][4];
+
+  // ERROR EVENTS SINCE THE COUNTERS WERE CLEARED, PER DIRECTION, LINK AND PHASE
+  int           corrected [2][4][8];
+  int           uncorrectable [2][4][8];
+  int           poison_lines [2];
+  bit           counts_known;
+
+  function new(input stl_reg_model registers);
+    regs           = registers;
+    failed         = 1'b0;
+    now            = 0;
+    reserve        = 0;
+    rx_lines_total = 0;
+    tx_lines_total = 0;
+    rx_passes      = 0;
+    rx_latency_max = 0;
+    tx_latency_max = 0;
+    rx_delivered   = 0;
+    tx_delivered   = 0;
+    for (int p = 0; p < 2; p++) begin
+      out_view[p] = 0;
+      for (int l = 0; l < 4; l++) begin
+        held_desc[p][l]  = 0;
+        held_lines[p][l] = 0;
+      end
+    end
+    for (int l = 0; l < 4; l++) begin
+      rx_lines_link[l] = 0;
+      tx_lines_link[l] = 0;
+    end
+    flush();
+    clear_counts();
+  endfunction
+
+  // FAILURE
+  function void fail(input string reason);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL %s (link edge %0d, %0t)", reason, now, $time);
+    end
+    $finish;
+  endfunction
+
+  // FLUSH ON LINK RESET OR NEW MAP
+  function void flush();
+    for (int l = 0; l < 4; l++) begin
+      rx_pending[l].delete();
+      tx_expected[l].delete();
+      rx_current[l]  = null;
+      tx_current[l]  = null;
+      rx_line[l]     = 0;
+      tx_line[l]     = 0;
+      tx_beat[l]     = 0;
+      tx_mismatch[l] = '0;
+    end
+    map_changed();
+  endfunction
+
+  function void map_changed();
+    for (int l = 0; l < 4; l++) begin
+      rx_written[l] = 0;
+      tx_written[l] = 0;
+      rx_phases[l]  = 8'hFF;
+      tx_phases[l]  = 8'hFF;
+    end
+  endfunction
+
+  function void link_reset();
+    flush();
+    regs.reset_link();
+    out_view[0]  = 0;
+    out_view[1]  = 0;
+    counts_known = 1'b0;
+  endfunction
+
+  function void clear_counts();
+    for (int d = 0; d < 2; d++) begin
+      poison_lines[d] = 0;
+      for (int l = 0; l < 4; l++)
+        for (int k = 0; k < 8; k++) begin
+          corrected[d][l][k]     = 0;
+          uncorrectable[d][l][k] = 0;
+        end
+    end
+    counts_known = 1'b1;
+  endfunction
+
+  // BANK ROTATION AND INJECTION
+  function int set_size(input int link);
+    logic [7:0] set;
+    int count;
+    set   = regs.bank_set(link);
+    count = 0;
+    for (int b = 0; b < 8; b++)
+      count += int'(set[b]);
+    return count;
+  endfunction
+
+  function int bank_of(input int link, input int index, input int phase);
+    logic [7:0] set;
+    int position;
+    int seen;
+    set      = regs.bank_set(link);
+    position = (index + phase) % set_size(link);
+    seen     = 0;
+    for (int b = 0; b < 8; b++)
+      if (set[b]) begin
+        if (seen == position)
+          return b;
+        seen++;
+      end
+    return 0;
+  endfunction
+
+  // 0 clean, 1 corrected, 2 uncorrectable
+  function int outcome(input bit transmit, input int link, input int index, input int phase);
+    logic [7:0] banks;
+    banks = regs.inject_banks();
+    if (banks[bank_of(link, index, phase)])
+      return int'(regs.inject_mode(transmit));
+    return 0;
+  endfunction
+
+  function logic [7:0] live_phases(input bit transmit, input int link);
+    logic [7:0] live;
+    live = transmit ? tx_phases[link] : rx_phases[link];
+    for (int k = 0; k < 8; k++)
+      if (k >= set_size(link))
+        live[k] = 1'b0;
+    return live;
+  endfunction
+
+  function bit maybe_uncorrectable(input bit transmit, input int link, input int index);
+    logic [7:0] live;
+    live = live_phases(transmit, link);
+    for (int k = 0; k < 8; k++)
+      if (live[k] && outcome(transmit, link, index, k) == 2)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function void count_line(input bit transmit, input int link, input int index);
+    int direction;
+    int result;
+    direction = transmit ? 1 : 0;
+    for (int k = 0; k < set_size(link); k++) begin
+      result = outcome(transmit, link, index, k);
+      if (result == 1)
+        corrected[direction][link][k]++;
+      if (result == 2)
+        uncorrectable[direction][link][k]++;
+    end
+  endfunction
+
+  // Expected counter range over the rotation phases still possible
+  function void count_range(input bit transmit, input bit uncorrected, output int low, output int high);
+    logic [7:0] live;
+    int direction;
+    int value;
+    int link_low;
+    int link_high;
+    direction = transmit ? 1 : 0;
+    low       = 0;
+    high      = 0;
+    for (int l = 0; l < 4; l++) begin
+      if (set_size(l) == 0)
+        continue;
+      live      = live_phases(transmit, l);
+      link_low  = 32'h7FFF_FFFF;
+      link_high = 0;
+      for (int k = 0; k < 8; k++)
+        if (live[k]) begin
+          value = uncorrected ? uncorrectable[direction][l][k] : corrected[direction][l][k];
+          if (value < link_low)
+            link_low = value;
+          if (value > link_high)
+            link_high = value;
+        end
+      if (link_high == 0)
+        link_low = 0;
+      low  += link_low;
+      high += link_high;
+    end
+    if (uncorrected && !transmit)
+      high += poison_lines[0];
+  endfunction
+
+  // ORDERING RULES
+  function bit may_pass(input stl_tlp later, input stl_tlp earlier);
+    logic [1:0] later_class;
+    later_class = later.tlp_class();
+    case (earlier.tlp_class())
+      2'd0:    return ((later_class != 2'd1) && later.ro) || (later.ido && later.id != earlier.id);
+      2'd1:    return later_class != 2'd1;
+      default: return later_class != 2'd2;
+    endcase
+  endfunction
+
+  // RECEIVE: LINK SIDE
+  function void rx_started(input stl_tlp tlp, input longint edge_number);
+    int l;
+    l = int'(tlp.link);
+    tlp.complete   = 1'b0;
+    for (int j = 0; j < tlp.kept_lines; j++) begin
+      tlp.write_index[j] = rx_written[l];
+      rx_written[l]++;
+    end
+    rx_pending[l].push_back(tlp);
+  endfunction
+
+  function void rx_finished(input stl_tlp tlp, input longint edge_number);
+    if (tlp.complete)
+      return;
+    tlp.complete  = 1'b1;
+    tlp.last_edge = edge_number;
+  endfunction
+
+  function void rx_abandon(input stl_tlp tlp);
+    int l;
+    l = int'(tlp.link);
+    for (int i = 0; i < rx_pending[l].size(); i++)
+      if (rx_pending[l][i] == tlp) begin
+        rx_pending[l].delete(i);
+        return;
+      end
+  endfunction
+
+  function int rx_occupancy(input int link);
+    return rx_pending[link].size() + ((rx_current[link] != null) ? 1 : 0);
+  endfunction
+
+  function bit rx_waiting(input int link);
+    for (int i = 0; i < rx_pending[link].size(); i++)
+      if (rx_pending[link][i].complete)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // RECEIVE: FABRIC SIDE
+  function void rx_line_out(input int port, input logic [511:0] data, input logic sop, input logic eop,
+                            input logic [1:0] line_class, input logic [1:0] line_link, input logic poison,
+                            input longint edge_number);
+    stl_tlp     tlp;
+    int         l;
+    int         j;
+    int         found;
+    logic [3:0] care;
+    logic [7:0] live;
+    bit         poison_line;
+    l = int'(line_link);
+    if (!regs.usable(l) || regs.port_of(l) != port)
+      fail($sformatf("port %0d delivered a line for link %0d, which is not mapped to it", port, l));
+    out_view[port]--;
+    if (out_view[port] < 0)
+      fail($sformatf("port %0d delivered a line without an outbound credit", port));
+    if (rx_current[l] == null) begin
+      if (!sop) begin
+        fail($sformatf("port %0d link %0d: line without sop outside a TLP", port, l));
+        return;
+      end
+      found = -1;
+      for (int i = 0; i < rx_pending[l].size(); i++)
+        if (rx_pending[l][i].serial == data[95:64])
+          found = i;
+      if (found < 0) begin
+        fail($sformatf("port %0d link %0d: delivered TLP %0d was never received (or its header changed)",
+                       port, l, data[95:64]));
+        return;
+      end
+      tlp = rx_pending[l][found];
+      if (!tlp.complete || tlp.last_edge >= edge_number)
+        fail($sformatf("link %0d: TLP %0d delivered before its last beat was received", l, tlp.serial));
+      for (int i = 0; i < found; i++)
+        if (!may_pass(tlp, rx_pending[l][i]))
+          fail($sformatf("link %0d: %s passed the older %s", l, tlp.describe(), rx_pending[l][i].describe()));
+      if (found > 0)
+        rx_passes++;
+      if (reserve > 0 && tlp.tlp_class() != 2'd2 && out_view[port] + 1 < tlp.kept_lines + reserve
+          && single_link_port(port))
+        fail($sformatf("port %0d: %s selected without the completion reserve", port, tlp.describe()));
+      if (tlp.measure && edge_number - tlp.last_edge > longint'(rx_latency_max))
+        rx_latency_max = int'(edge_number - tlp.last_edge);
+      rx_pending[l].delete(found);
+      rx_current[l] = tlp;
+      rx_line[l]    = 0;
+    end else if (sop) begin
+      fail($sformatf("port %0d link %0d: sop inside TLP %0d", port, l, rx_current[l].serial));
+    end
+    tlp = rx_current[l];
+    j   = rx_line[l];
+    if (line_class != tlp.tlp_class())
+      fail($sformatf("link %0d: line %0d of %s has class %0d", l, j, tlp.describe(), line_class));
+    if (eop != (j == tlp.kept_lines - 1))
+      fail($sformatf("link %0d: line %0d of %s has eop %0b", l, j, tlp.describe(), eop));
+
+    // Poison from the oversize cut or from an uncorrectable bank
+    poison_line = (tlp.lines > 5) && (j == 4);
+    if (poison_line) begin
+      if (!poison)
+        fail($sformatf("link %0d: cut line of oversize %s is not poisoned", l, tlp.describe()));
+      poison_lines[0]++;
+    end else begin
+      live = live_phases(1'b0, l);
+      for (int k = 0; k < 8; k++)
+        if (live[k] && ((outcome(1'b0, l, tlp.write_index[j], k) == 2) != poison))
+          rx_phases[l][k] = 1'b0;
+      if (live_phases(1'b0, l) == 8'd0)
+        fail($sformatf("link %0d: line %0d of %s has poison %0b, which no bank rotation explains",
+                       l, j, tlp.describe(), poison));
+    end
+    count_line(1'b0, l, tlp.write_index[j]);
+
+    // Data as received, unless the line may be uncorrectable
+    if (!(poison && maybe_uncorrectable(1'b0, l, tlp.write_index[j]))) begin
+      care = tlp.receive_care(j);
+      for (int s = 0; s < 4; s++)
+        if (care[s] && data[128*s +: 128] !== tlp.data[j][128*s +: 128])
+          fail($sformatf("link %0d: line %0d segment %0d of %s differs: got %h expected %h",
+                         l, j, s, tlp.describe(), data[128*s +: 128], tlp.data[j][128*s +: 128]));
+    end
+    rx_line[l]++;
+    rx_lines_link[l]++;
+    rx_lines_total++;
+    if (eop) begin
+      rx_current[l] = null;
+      rx_delivered++;
+    end
+  endfunction
+
+  function bit single_link_port(input int port);
+    int count;
+    count = 0;
+    for (int l = 0; l < 4; l++)
+      if (regs.usable(l) && regs.port_of(l) == port)
+        count++;
+    return count == 1;
+  endfunction
+
+  function bit rx_port_busy(input int port);
+    for (int l = 0; l < 4; l++)
+      if (rx_current[l] != null && regs.port_of(l) == port)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // TRANSMIT: FABRIC SIDE
+  function bit can_send(input int port, input stl_tlp tlp);
+    int l;
+    l = int'(tlp.link);
+    return held_desc[port][l] >= 1 && held_lines[port][l] >= tlp.lines;
+  endfunction
+
+  function void tx_line_in(input int port, input stl_tlp tlp, input int line, input longint edge_number);
+    int l;
+    l = int'(tlp.link);
+    if (line == 0) begin
+      held_desc[port][l]  -= 1;
+      held_lines[port][l] -= tlp.lines;
+      tlp.complete   = 1'b0;
+        tx_expected[l].push_back(tlp);
+    end
+    if (line < 5) begin
+      tlp.write_index[line] = tx_written[l];
+      tx_written[l]++;
+    end
+    if (line == tlp.kept_lines - 1) begin
+      tlp.complete  = 1'b1;
+      tlp.last_edge = edge_number;
+    end
+  endfunction
+
+  function void tx_credit(input int port, input int link, input logic [1:0] kind);
+    if (!regs.usable(link) || regs.port_of(link) != port)
+      fail($sformatf("port %0d returned a credit for link %0d, which is not mapped to it", port, link));
+    held_desc[port][link]  += int'(kind[0]);
+    held_lines[port][link] += int'(kind[1]);
+    if (held_desc[port][link] > stl_pkg::DESC_ENTRIES)
+      fail($sformatf("port %0d link %0d: %0d descriptor credits granted, more than %0d entries",
+                     port, link, held_desc[port][link], stl_pkg::DESC_ENTRIES));
+    if (held_lines[port][link] > 5 * stl_pkg::DESC_ENTRIES)
+      fail($sformatf("port %0d link %0d: %0d line credits granted, more than %0d lines",
+                     port, link, held_lines[port][link], 5 * stl_pkg::DESC_ENTRIES));
+  endfunction
+
+  function void drop_credits(input int port);
+    for (int l = 0; l < 4; l++) begin
+      held_desc[port][l]  = 0;
+      held_lines[port][l] = 0;
+    end
+  endfunction
+
+  // TRANSMIT: LINK SIDE
+  function void tx_beat_out(input int link, input logic [511:0] bus, input logic sop, input logic eop,
+                            input logic nullify, input longint present_edge);
+    stl_tlp     tlp;
+    int         width;
+    int         beats;
+    int         dw_base;
+    logic [7:0] live;
+    bit         expect_nullify;
+    bit         any_uncorrectable;
+    width = regs.width(link);
+    if (tx_current[link] == null) begin
+      if (!sop) begin
+        fail($sformatf("link %0d: transmit beat without sop outside a TLP", link));
+        return;
+      end
+      if (tx_expected[link].size() == 0) begin
+        fail($sformatf("link %0d: transmit TLP %0d was never sent by the mesh", link, bus[128*link + 64 +: 32]));
+        return;
+      end
+      tlp = tx_expected[link].pop_front();
+      if (bus[128*link + 64 +: 32] != tlp.serial) begin
+        for (int i = 0; i < tx_expected[link].size(); i++)
+          if (tx_expected[link][i].serial == bus[128*link + 64 +: 32])
+            fail($sformatf("link %0d: transmit TLP %0d overtook TLP %0d", link, tx_expected[link][i].serial, tlp.serial));
+        fail($sformatf("link %0d: transmit header differs, got TLP %0d expected %s", link,
+                       bus[128*link + 64 +: 32], tlp.describe()));
+      end
+      if (!tlp.complete || tlp.last_edge > present_edge)
+        fail($sformatf("link %0d: %s left before its last line arrived", link, tlp.describe()));
+      if (tlp.measure && present_edge - tlp.last_edge > longint'(tx_latency_max))
+        tx_latency_max = int'(present_edge - tlp.last_edge);
+      tx_current[link]  = tlp;
+      tx_line[link]     = 0;
+      tx_beat[link]     = 0;
+      tx_mismatch[link] = '0;
+    end else if (sop) begin
+      fail($sformatf("link %0d: transmit sop inside TLP %0d", link, tx_current[link].serial));
+    end
+    tlp   = tx_current[link];
+    beats = (tx_line[link] == tlp.kept_lines - 1) ? tlp.last_line_beats(width) : 4 / width;
+    if (tx_beat[link] == 0) begin
+      count_line(1'b1, link, tlp.write_index[tx_line[link]]);
+      tx_lines_link[link]++;
+      tx_lines_total++;
+    end
+
+    // Data up to the byte count
+    dw_base = 16 * tx_line[link] + 4 * width * tx_beat[link];
+    for (int d = 0; d < 4 * width; d++)
+      if (dw_base + d < tlp.byte_count / 4
+          && bus[128*link + 32*d +: 32] !== tlp.data[tx_line[link]][32*(dw_base + d - 16*tx_line[link]) +: 32]) begin
+        if (maybe_uncorrectable(1'b1, link, tlp.write_index[tx_line[link]]))
+          tx_mismatch[link][tx_line[link]] = 1'b1;
+        else
+          fail($sformatf("link %0d: line %0d beat %0d DW %0d of %s differs: got %h expected %h", link,
+                         tx_line[link], tx_beat[link], d, tlp.describe(), bus[128*link + 32*d +: 32],
+                         tlp.data[tx_line[link]][32*(dw_base + d - 16*tx_line[link]) +: 32]));
+      end
+    if (nullify && !eop)
+      fail($sformatf("link %0d: nullify without eop in %s", link, tlp.describe()));
+    if (eop != (tx_line[link] == tlp.kept_lines - 1 && tx_beat[link] == beats - 1))
+      fail($sformatf("link %0d: eop %0b at line %0d beat %0d of %s (%0d beats in the last line)", link, eop,
+                     tx_line[link], tx_beat[link], tlp.describe(), tlp.last_line_beats(width)));
+
+    // Nullify from the oversize cut or an uncorrectable line
+    if (eop) begin
+      if (tlp.lines > 5) begin
+        if (!nullify)
+          fail($sformatf("link %0d: oversize %s not nullified", link, tlp.describe()));
+      end else begin
+        live = live_phases(1'b1, link);
+        for (int k = 0; k < 8; k++)
+          if (live[k]) begin
+            any_uncorrectable = 1'b0;
+            for (int j = 0; j < tlp.kept_lines; j++)
+              if (outcome(1'b1, link, tlp.write_index[j], k) == 2)
+                any_uncorrectable = 1'b1;
+            if (any_uncorrectable != nullify)
+              tx_phases[link][k] = 1'b0;
+          end
+        if (live_phases(1'b1, link) == 8'd0)
+          fail($sformatf("link %0d: nullify %0b on %s, which no bank rotation explains", link, nullify, tlp.describe()));
+      end
+      for (int j = 0; j < tlp.kept_lines; j++)
+        if (tx_mismatch[link][j] && !maybe_uncorrectable(1'b1, link, tlp.write_index[j]))
+          fail($sformatf("link %0d: line %0d of %s differs and is not uncorrectable", link, j, tlp.describe()));
+      tx_current[link] = null;
+      tx_delivered++;
+    end else begin
+      tx_beat[link]++;
+      if (tx_beat[link] == beats) begin
+        tx_beat[link] = 0;
+        tx_line[link]++;
+      end
+    end
+  endfunction
+
+  // QUIESCENCE
+  function bit idle();
+    for (int l = 0; l < 4; l++)
+      if (rx_pending[l].size() != 0 || rx_current[l] != null || tx_expected[l].size() != 0 || tx_current[l] != null)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function string idle_report();
+    string text;
+    text = "";
+    for (int l = 0; l < 4; l++)
+      text = {text, $sformatf(" link %0d: rx %0d waiting%s, tx %0d waiting%s;", l, rx_pending[l].size(),
+                              (rx_current[l] != null) ? " and one in delivery" : "", tx_expected[l].size(),
+                              (tx_current[l] != null) ? " and one in delivery" : "")};
+    return text;
+  endfunction
+
+  function void check_credits_full();
+    int want_desc;
+    int want_lines;
+    for (int p = 0; p < 2; p++)
+      for (int l = 0; l < 4; l++) begin
+        want_desc  = (regs.usable(l) && regs.port_of(l) == p) ? stl_pkg::DESC_ENTRIES : 0;
+        want_lines = 5 * want_desc;
+        if (held_desc[p][l] != want_desc || held_lines[p][l] != want_lines)
+          fail($sformatf("port %0d link %0d holds %0d descriptor and %0d line credits when idle, expected %0d and %0d",
+                         p, l, held_desc[p][l], held_lines[p][l], want_desc, want_lines));
+      end
+  endfunction
+
+endclass
