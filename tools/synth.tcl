@@ -25,6 +25,11 @@ foreach box [split [string trim $::env(SYNTH_BLACKBOXES)]] {
 }
 read_rtl -top $top -unit_per_file {*}$boxes {*}$::env(VERILOG_FILES)
 
+# The read merge chains keep their links as modules, so that each link is placed by its bank
+# and no cut between two banks carries more than one bus of each tree. The pattern only warns
+# where a level has no such module.
+set_keep_hierarchy stl_line_merge*
+
 # Registers keep their names and polarity, so the layout can be held against the RTL.
 set_register_policy keep
 set_keep_registers
