@@ -39,6 +39,7 @@
       "rtl/stl_eco_tie.sv",
       "rtl/stl_rx_ingress.sv",
       "rtl/stl_rx_order.sv",
+      "rtl/stl_line_merge.sv",
       "rtl/stl_fabric_out.sv",
       "rtl/stl_fabric_in.sv",
       "rtl/stl_tx_sched.sv",

@@ -31,23 +31,24 @@ module stl_tx_egress
   output logic [NUM_SEGMENTS-1:0]                lnk_tx_nullify
 );
 
-  localparam int COUNT_BITS = $clog2(EGRESS_DEPTH + 1);
+  localparam int COUNT_BITS  = $clog2(EGRESS_DEPTH + 1);
+  localparam int SOUTH_BANKS = 5;                         // u_bank0 to u_bank4, west to east
 
   // CONFIGURATION COPIES
   logic [NUM_LINKS-1:0]                active_q;
-  logic [NUM_LINKS-1:0][NUM_BANKS-1:0] link_banks_q;
+  logic [NUM_BANKS-1:0][NUM_LINKS-1:0] bank_links_q;      // one-hot link of an enabled bank
   logic [NUM_SEGMENTS-1:0][1:0]        segment_link_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active_q       <= '0;
-      link_banks_q   <= '0;
+      bank_links_q   <= '0;
       segment_link_q <= '0;
     end else begin
       active_q <= stl_active_links(cfg_bifurcation);
-      for (int l = 0; l < NUM_LINKS; l++) begin
-        for (int b = 0; b < NUM_BANKS; b++) begin
-          link_banks_q[l][b] <= cfg_bank_enable[b] & (cfg_bank_link[b] == 2'(l));
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        for (int l = 0; l < NUM_LINKS; l++) begin
+          bank_links_q[b][l] <= cfg_bank_enable[b] & (cfg_bank_link[b] == 2'(l));
         end
       end
       for (int s = 0; s < NUM_SEGMENTS; s++) begin
@@ -56,45 +57,74 @@ module stl_tx_egress
     end
   end
 
-  // READ MERGE
-  // Idle banks and foreign segments are zero, so a plain OR of the eight banks is the merge.
-  logic [LINE_BITS-1:0] merged_data;
-  logic [NUM_LINKS-1:0] merged_poison;
+  // MERGE CHAINS
+  // Each row is merged bank by bank from west to east, and synthesis keeps every link as a module
+  // of its own, which stops it from rebuilding the chain as a balanced tree. Idle banks and
+  // foreign segments are zero, and the data need no gate. The poison bit is steered to the link of
+  // its bank.
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_chain
+    logic [LINE_BITS-1:0] previous_data;
+    logic [NUM_LINKS-1:0] previous_poison;
+    logic [LINE_BITS-1:0] merged_data;
+    logic [NUM_LINKS-1:0] merged_poison;
+    logic [NUM_LINKS-1:0] bank_poison;
 
-  always_comb begin
-    merged_data = '0;
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      merged_data = merged_data | tx_rd_data[b];
+    assign bank_poison = {NUM_LINKS{tx_rd_poison[b]}} & bank_links_q[b];
+
+    if (b == 0 || b == SOUTH_BANKS) begin : g_head
+      assign previous_data   = '0;
+      assign previous_poison = '0;
+    end else begin : g_next
+      assign previous_data   = g_chain[b-1].merged_data;
+      assign previous_poison = g_chain[b-1].merged_poison;
     end
-    for (int l = 0; l < NUM_LINKS; l++) begin
-      merged_poison[l] = |(tx_rd_poison & link_banks_q[l]);
-    end
+
+    stl_line_merge #(
+      .POISON_BITS (NUM_LINKS)
+    ) u_merge (
+      .chain_data    (previous_data),
+      .chain_poison  (previous_poison),
+      .bank_data     (tx_rd_data[b]),
+      .bank_poison   (bank_poison),
+      .bank_gate     (1'b1),
+      .merged_data   (merged_data),
+      .merged_poison (merged_poison)
+    );
   end
 
-  // MERGE STAGE 1
-  logic [LINE_BITS-1:0] stage1_data_q;
-  logic [NUM_LINKS-1:0] stage1_valid_q;
-  logic [NUM_LINKS-1:0] stage1_sop_q;
-  logic [NUM_LINKS-1:0] stage1_eop_q;
-  logic [NUM_LINKS-1:0] stage1_poison_q;
+  // MERGE STAGE 1, ONE PER ROW
+  logic [1:0][LINE_BITS-1:0] stage1_data_q;
+  logic [1:0][NUM_LINKS-1:0] stage1_bank_poison_q;
+  logic [NUM_LINKS-1:0]      stage1_valid_q;
+  logic [NUM_LINKS-1:0]      stage1_sop_q;
+  logic [NUM_LINKS-1:0]      stage1_eop_q;
+  logic [NUM_LINKS-1:0]      stage1_beat_poison_q;
+  logic [NUM_LINKS-1:0]      stage1_poison;
 
   always_ff @(posedge clk) begin
-    stage1_data_q <= merged_data;
+    stage1_data_q[0] <= g_chain[SOUTH_BANKS-1].merged_data;
+    stage1_data_q[1] <= g_chain[NUM_BANKS-1].merged_data;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage1_valid_q  <= '0;
-      stage1_sop_q    <= '0;
-      stage1_eop_q    <= '0;
-      stage1_poison_q <= '0;
+      stage1_bank_poison_q <= '0;
+      stage1_valid_q       <= '0;
+      stage1_sop_q         <= '0;
+      stage1_eop_q         <= '0;
+      stage1_beat_poison_q <= '0;
     end else begin
-      stage1_valid_q  <= tx_beat_valid;
-      stage1_sop_q    <= tx_beat_sop;
-      stage1_eop_q    <= tx_beat_eop;
-      stage1_poison_q <= tx_beat_valid & (tx_beat_poison | merged_poison);
+      stage1_bank_poison_q[0] <= g_chain[SOUTH_BANKS-1].merged_poison;
+      stage1_bank_poison_q[1] <= g_chain[NUM_BANKS-1].merged_poison;
+      stage1_valid_q          <= tx_beat_valid;
+      stage1_sop_q            <= tx_beat_sop;
+      stage1_eop_q            <= tx_beat_eop;
+      stage1_beat_poison_q    <= tx_beat_poison;
     end
   end
+
+  assign stage1_poison = stage1_valid_q
+                       & (stage1_beat_poison_q | stage1_bank_poison_q[0] | stage1_bank_poison_q[1]);
 
   // MERGE STAGE 2
   logic [LINE_BITS-1:0] stage2_data_q;
@@ -105,7 +135,7 @@ module stl_tx_egress
   logic [NUM_LINKS-1:0] poison_seen_q;    // a poisoned beat earlier in the TLP
 
   always_ff @(posedge clk) begin
-    stage2_data_q <= stage1_data_q;
+    stage2_data_q <= stage1_data_q[0] | stage1_data_q[1];
   end
 
   always_ff @(posedge clk) begin
@@ -119,20 +149,20 @@ module stl_tx_egress
       stage2_valid_q   <= stage1_valid_q;
       stage2_sop_q     <= stage1_sop_q;
       stage2_eop_q     <= stage1_eop_q;
-      stage2_nullify_q <= stage1_eop_q & (poison_seen_q | stage1_poison_q);
+      stage2_nullify_q <= stage1_eop_q & (poison_seen_q | stage1_poison);
       for (int l = 0; l < NUM_LINKS; l++) begin
         if (stage1_valid_q[l]) begin
-          poison_seen_q[l] <= ~stage1_eop_q[l] & (poison_seen_q[l] | stage1_poison_q[l]);
+          poison_seen_q[l] <= ~stage1_eop_q[l] & (poison_seen_q[l] | stage1_poison[l]);
         end
       end
     end
   end
 
   // LINK REGISTERS AND SKID BUFFERS
-  // A beat is taken on an edge where valid and ready are both 1, so a link register can load only
-  // if its beat is taken at that edge. lnk_tx_ready of the link's first segment therefore drives
-  // these loads directly. The skid buffer holds what the pipeline delivers in the meantime, and every
-  // segment of a link sees the same controls, so the segments of a wide link stay in step.
+  // Each segment loads on its own lnk_tx_ready, which arrives late. Everything it loads is
+  // prepared from registers, and the pin only selects between held and taken values just before
+  // the flops. The segments of a wide link stay in step because the link layer drives one ready on
+  // all of them.
   localparam int ENTRY_WIDTH = SEGMENT_BITS + 3;
 
   logic [NUM_SEGMENTS-1:0] segment_load;
@@ -140,28 +170,38 @@ module stl_tx_egress
   for (genvar s = 0; s < NUM_SEGMENTS; s++) begin : g_segment
     logic                                       in_valid;
     logic [ENTRY_WIDTH-1:0]                     in_entry;
-    logic                                       free;       // the link register can take a beat
     logic                                       empty;
+    logic                                       offer;          // a beat for the link register
+    logic                                       free;           // the link register can take it
     logic                                       push;
     logic                                       pop;
     logic [COUNT_BITS-1:0]                      count_q;
+    logic [COUNT_BITS-1:0]                      count_held;
+    logic [COUNT_BITS-1:0]                      count_taken;
     logic [EGRESS_DEPTH-1:0]                    write_slot_q;   // one-hot
     logic [EGRESS_DEPTH-1:0]                    read_slot_q;    // one-hot
     logic [EGRESS_DEPTH-1:0][ENTRY_WIDTH-1:0]   slot;
     logic [ENTRY_WIDTH-1:0]                     head_entry;
     logic [ENTRY_WIDTH-1:0]                     out_entry;
 
-    assign in_valid = stage2_valid_q[segment_link_q[s]];
-    assign in_entry = {stage2_sop_q[segment_link_q[s]],
-                       stage2_eop_q[segment_link_q[s]],
-                       stage2_nullify_q[segment_link_q[s]],
-                       stage2_data_q[s*SEGMENT_BITS +: SEGMENT_BITS]};
-    assign free     = ~lnk_tx_valid[s] | lnk_tx_ready[segment_link_q[s]];
-    assign empty    = count_q == '0;
-    assign push     = in_valid & ~(free & empty);
-    assign pop      = free & ~empty;
+    // Registered side
+    assign in_valid    = stage2_valid_q[segment_link_q[s]];
+    assign in_entry    = {stage2_sop_q[segment_link_q[s]],
+                          stage2_eop_q[segment_link_q[s]],
+                          stage2_nullify_q[segment_link_q[s]],
+                          stage2_data_q[s*SEGMENT_BITS +: SEGMENT_BITS]};
+    assign empty       = count_q == '0;
+    assign offer       = in_valid | ~empty;
+    assign out_entry   = empty ? in_entry : head_entry;
+    assign count_held  = count_q + COUNT_BITS'(in_valid);
+    assign count_taken = empty ? '0 : count_held - COUNT_BITS'(1);
 
-    assign segment_load[s] = free & (in_valid | ~empty);
+    // Ready side
+    assign free = ~lnk_tx_valid[s] | lnk_tx_ready[s];
+    assign push = in_valid & ~(free & empty);
+    assign pop  = free & ~empty;
+
+    assign segment_load[s] = free & offer;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -169,7 +209,7 @@ module stl_tx_egress
         write_slot_q <= EGRESS_DEPTH'(1);
         read_slot_q  <= EGRESS_DEPTH'(1);
       end else begin
-        count_q <= count_q + COUNT_BITS'(push) - COUNT_BITS'(pop);
+        count_q <= free ? count_taken : count_held;
         if (push) begin
           write_slot_q <= {write_slot_q[EGRESS_DEPTH-2:0], write_slot_q[EGRESS_DEPTH-1]};
         end
@@ -204,8 +244,6 @@ module stl_tx_egress
       end
     end
 
-    assign out_entry = empty ? in_entry : head_entry;
-
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         lnk_tx_valid[s]                             <= 1'b0;
@@ -214,18 +252,19 @@ module stl_tx_egress
         lnk_tx_nullify[s]                           <= 1'b0;
         lnk_tx_data[s*SEGMENT_BITS +: SEGMENT_BITS] <= '0;
       end else if (free) begin
-        lnk_tx_valid[s]                             <= segment_load[s];
-        lnk_tx_sop[s]                               <= segment_load[s] & out_entry[ENTRY_WIDTH-1];
-        lnk_tx_eop[s]                               <= segment_load[s] & out_entry[ENTRY_WIDTH-2];
-        lnk_tx_nullify[s]                           <= segment_load[s] & out_entry[ENTRY_WIDTH-3];
-        lnk_tx_data[s*SEGMENT_BITS +: SEGMENT_BITS] <= segment_load[s] ? out_entry[SEGMENT_BITS-1:0] : '0;
+        lnk_tx_valid[s]                             <= offer;
+        lnk_tx_sop[s]                               <= offer & out_entry[ENTRY_WIDTH-1];
+        lnk_tx_eop[s]                               <= offer & out_entry[ENTRY_WIDTH-2];
+        lnk_tx_nullify[s]                           <= offer & out_entry[ENTRY_WIDTH-3];
+        lnk_tx_data[s*SEGMENT_BITS +: SEGMENT_BITS] <= offer ? out_entry[SEGMENT_BITS-1:0] : '0;
       end
     end
   end
 
   // EGRESS SPACE RELEASE
-  // A beat frees its space when it moves into the link register. The flag is registered, so the
-  // ready pin reaches no logic outside the link registers. Link l starts at segment l.
+  // A beat frees its space when it moves into the link register. The link's first segment (link l
+  // starts at segment l) stands for the whole link, and the flag is registered so that the ready
+  // pin reaches nothing beyond its own segment.
   logic [NUM_LINKS-1:0] release_q;
 
   always_ff @(posedge clk) begin
