@@ -138,5 +138,5 @@ ci-floorplan-cases: check-floorplan-cases
 ci-bank-early: bank-place
 	signoff run signoff/stl_bank.toml --early $(BANK)/3_4_detail_place.def --out $(BUILD)/ci/signoff-bank-early
 
-ci-top-early: top-synth
+ci-top-early: top-synth bank-abstract
 	signoff run signoff/simoom_tl.toml --early $(TOP)/1_synth.v --out $(BUILD)/ci/signoff-top-early
