@@ -3,7 +3,7 @@ Design review
 =============
 
 Rows 1 to 12 are the faults found when the plan was reviewed against the requirements before design
-work, each shown with a concrete failing case. Rows 13 to 16 are later changes to the architecture,
+work, each shown with a concrete failing case. Rows 13 to 23 are later changes to the architecture,
 each with the case that made it necessary.
 
 .. list-table::
@@ -99,8 +99,8 @@ each with the case that made it necessary.
      - A 160 x 124 um bank leaves 4,366 um2 for cells and taps at 54%, against 4,295 um2 before the
        clock tree and repair, which add 8 to 24% on this kit.
      - medium
-     - Bank sized for about 5,000 um2 of cells and taps (140 x 150 um), recomputed after the first
-       synthesis.
+     - The bank is sized from the first synthesis. About 3,450 um2 of cells after scan, clock tree,
+       repair and spares, with 6,348 um2 of SRAMs, give 140 x 134 um at 54%.
      - floorplan check in CI (utilization)
    * - 13
      - ``in_credit_kind`` was one bit. x16 transmit of one-line TLPs frees a descriptor and a line
@@ -132,3 +132,50 @@ each with the case that made it necessary.
      - The top mirrors each bank's staging occupancy from its command registers and grants no
        read to a bank whose staging register would be occupied. Writes always proceed.
      - ``test=workload``, ``test=bifurcation``
+   * - 17
+     - Three read trees each converged eight 512-bit bank buses on one point. The cut at the top
+       logic region carried about 7,400 wires, and the global route of the top overflowed.
+     - high
+     - Each tree is a chain along its bank row from west to east, one ``stl_line_merge`` per bank
+       kept as a module through synthesis, so a cut carries one bus per chain and row. Latency is
+       unchanged. The centre channel cut is near its capacity.
+     - global route of the top
+   * - 18
+     - The first segment's ``lnk_tx_ready`` advanced the skid buffers and link registers of every
+       segment of its link, 666 flops across 740 um of the south edge, and its paths missed setup.
+     - high
+     - Each segment advances on its own ``lnk_tx_ready``, which reaches 170 flops through about six
+       cells. The link layer must drive one ready on all segments of a wide link.
+     - port timing at sign-off, ``test=backpressure``
+   * - 19
+     - Four x4 links, two per port, sending one-beat TLPs. Each transmit read held its link for a
+       full line of four cycles, so a link sent 0.25 lines per cycle where its beats and its port
+       allow 0.5.
+     - medium
+     - A link's next read follows after the previous line's own number of beats.
+     - ``test=bifurcation`` (transmit rate per link)
+   * - 20
+     - An x4 link reserves four skid entries per read and frees one per cycle. With 10 entries it
+       could read a line only every five cycles, 80% of its rate.
+     - medium
+     - ``EGRESS_DEPTH`` is 11.
+     - ``test=bifurcation``, ``test=backpressure``
+   * - 21
+     - x8/x8 with both links on one port. The link whose last line was granted always dequeued
+       first, so it kept following on and the port was shared 0.81 to 0.19.
+     - high
+     - One dequeue per port and cycle, chosen by a rotation over the line-grant slots among the
+       links whose current register is empty or whose last line is granted.
+     - ``test=bifurcation`` (links sharing a port)
+   * - 22
+     - The tail of an inbound TLP cut off by a link reset arrives on a link with no open TLP. It
+       wrote storage and closed a transmit descriptor that was never allocated.
+     - high
+     - Such lines are dropped and their line credits returned.
+     - ``test=resets`` (link reset in mid-traffic)
+   * - 23
+     - The fabric-side request toggle had no reset. In the four-state simulation it stayed unknown
+       from power-up, and the first link-domain access never finished.
+     - low
+     - The toggle is cleared while both domains are in reset. A fabric reset by itself keeps it.
+     - four-state reset simulation, ``test=registers``

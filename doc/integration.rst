@@ -2,11 +2,12 @@
 Simoom-TL integration notes
 ===========================
 
-``simoom_tl`` is delivered as a hardened block of 775 x 380 um that contains eight ``stl_bank``
-partitions. The link layer connects on the south edge, the two mesh stops on the north edge, and
-AHB-Lite, clocks, resets and scan on the west edge. Signals use M2 to M7 and the supply straps reach
-M9. A 30 x 30 um keep-out at x 502 to 532 um, y 175 to 205 um holds the thermal sensor and process
-monitor, and the block puts nothing on M1 to M7 inside it. Its M8 and M9 straps cross it.
+``simoom_tl`` is delivered as a hardened block of 775 x 348 um that contains eight ``stl_bank``
+partitions of 140 x 134 um. The link layer connects on the south edge, the two mesh stops on the
+north edge, and AHB-Lite, clocks, resets and scan on the west edge. Signals use M2 to M7 and the
+supply straps reach M9. A 30 x 30 um keep-out at x 501.7 to 531.7 um, y 159 to 189 um holds the
+thermal sensor and process monitor, and the block puts nothing on M1 to M7 inside it. Its M8 and M9
+straps cross it.
 
 Ports are listed in the interface document and the behaviour in the specification.
 
@@ -29,8 +30,8 @@ Port timing
 ===========
 
 The budgets below are the external share of each cycle, for inputs and for outputs, with a minimum
-of 0 ps for hold. All ports are registered at the block edge, so the internal share holds only a
-wire and a flop.
+of 0 ps for hold. Apart from the two inputs named in the interface document, which reach a few gate
+levels first, the internal share holds only a wire and a flop.
 
 ========================  ================  =======  ==============  ==============  ===========
 Interface                 Clock             Period   External share  Internal share  Uncertainty
@@ -40,15 +41,16 @@ Interface                 Clock             Period   External share  Internal sh
 ``ahb_*``                 ``clk_fabric``    1.25 ns  560 ps          690 ps          25 ps
 ========================  ================  =======  ==============  ==============  ===========
 
-Ports are timed with a BUFx2 driver and a 4 fF load. Hold is checked with 8 ps of uncertainty. The
-AHB-Lite address phase is decoded before its registers so that fabric-domain registers answer
-without wait states, and that decode lies in the 690 ps.
+Ports are timed with a BUFx2 driver and a 4 fF load. Hold is checked with 8 ps of uncertainty.
 
 Link layer
 ==========
 
-- A TLP starts in the link's first segment of a beat. ``valid`` and ``sop`` are read on that segment
-  only, and ``ready`` must be read there.
+- A TLP starts in the link's first segment of a beat. On receive ``valid`` and ``sop`` are read on
+  that segment only, and ``ready`` must be read there.
+- On transmit each segment moves on its own ``valid`` and ``ready``. The link layer must drive the
+  same ``ready`` on every segment of a wide link. A wide link whose segments see unequal readys
+  loses step, and the parts of its beats no longer line up.
 - The maximum payload is 256 bytes, so a TLP takes at most five lines. TLP prefixes are not
   supported. A longer TLP is cut to five lines and poisoned.
 - ``lnk_up`` must not fall in the middle of a TLP on the receive side. A TLP cut that way stays in
@@ -61,9 +63,9 @@ Link layer
 Mesh stops
 ==========
 
-- Outbound credits are lines. The pool of each port must be at least 5 lines in A0 and 7 in B0, and
-  at most 1,023. To hold one line per cycle it should cover the credit round trip, about 14 lines plus
-  the mesh's return delay in cycles, and two more in B0.
+- Outbound credits are lines, in one pool per port. The interface document gives its least and
+  greatest size. To hold one line per cycle the pool should cover the credit round trip, about 14
+  lines plus the mesh's return delay in cycles, and two more in B0.
 - Inbound, the mesh sends a TLP to a link only while it holds one descriptor credit and one line
   credit per line for that link. A link receives at most ``DESC_ENTRIES`` descriptor credits and five
   times as many line credits.
@@ -121,10 +123,10 @@ B0 is a metal-only respin of A0. All layers through M1 are identical, no top cel
 are untouched, and the changes use at most 30 spare gates in the top.
 
 - The completion reserve becomes 2 lines per fabric port. Posted and non-posted TLPs then need two
-  credits more than their size, so the outbound pool must be at least 7 lines. The reserve waits for
-  the fabric team's approval of its deadlock analysis.
+  credits more than their size. The reserve waits for the fabric team's approval of its deadlock
+  analysis.
 - ``STATUS`` bit 8 becomes ``RX_UNCORR_SEEN``, a sticky bit set by uncorrectable receive lines and
-  cleared by writing 1. In A0 it reads 0 and writes to ``STATUS`` are ignored.
+  cleared by writing 1. In A0 it reads 0.
 
 Hand-off
 ========

@@ -6,8 +6,15 @@ Simoom-TL interfaces
 AHB-Lite register interface with clocks, resets and scan on its west edge. All ports except clocks,
 resets and scan are registered at the block edge. An input goes straight into a flop and an output
 comes straight from a flop, or from a flop ANDed with the synchronized reset for ``lnk_rx_ready``,
-``fabP_in_credit_valid`` and ``ahb_hreadyout``. The AHB-Lite address phase is the one exception, and
-is described under `AHB-Lite`_.
+``fabP_in_credit_valid`` and ``ahb_hreadyout``. These three fall within 2,000 ps (two link cycles)
+of the assertion of their domain's reset pin, without waiting for a clock edge.
+
+Two kinds of input reach logic before their flops:
+
+- ``lnk_tx_ready`` passes a few gate levels of its segment's skid buffer, which a plain valid/ready
+  handshake needs to load the next beat at the edge that takes the current one.
+- The AHB-Lite address-phase inputs are decoded before their registers, which the zero-wait
+  responses need. ``hrdata``, ``hreadyout`` and ``hresp`` still come from flops.
 
 In the tables below P is the port number (0 or 1). The reset column gives the value of an output
 while its domain is in reset. Segment s of a 512-bit bus is bits ``[128s+127:128s]``.
@@ -45,8 +52,8 @@ Name                   Dir  Width  Reset  Meaning
 ``lnk_rx_data``        in   512           Receive data, four segments.
 ``lnk_rx_sop``         in   4             First beat of a TLP, read on the link's first segment.
 ``lnk_rx_eop``         in   4             Last beat of a TLP, on the segment that holds its last byte.
-``lnk_tx_valid``       out  4      0      Beat valid, driven equally on all segments of a link.
-``lnk_tx_ready``       in   4             Beat taken, read on the link's first segment.
+``lnk_tx_valid``       out  4      0      Beat valid on this segment.
+``lnk_tx_ready``       in   4             Beat taken on this segment.
 ``lnk_tx_data``        out  512    0      Transmit data, four segments.
 ``lnk_tx_sop``         out  4      0      First beat of a TLP.
 ``lnk_tx_eop``         out  4      0      Last beat of a TLP.
@@ -125,9 +132,10 @@ Link receive
 Link transmit
 -------------
 
-- A beat is transferred on an edge where ``lnk_tx_valid`` and ``lnk_tx_ready`` of the link's first
-  segment are both 1. The block drives ``valid``, ``sop``, ``eop`` and ``nullify`` equally on all
-  segments of the link, and drives 0 on segments of no active link.
+- Each segment's part of a beat moves on an edge where that segment's ``lnk_tx_valid`` and
+  ``lnk_tx_ready`` are both 1. The link layer must drive one ``ready`` on all segments of a wide
+  link (see the integration notes), and the segments of the link then carry equal ``valid``,
+  ``sop``, ``eop`` and ``nullify``. Segments of no active link carry 0.
 - A beat is held until it is taken. The link layer may drop ``ready`` in any cycle, and no beat is
   lost or repeated.
 - ``nullify`` is only ever 1 together with ``eop``.
@@ -145,8 +153,9 @@ Fabric outbound
 - The line holds the TLP's bytes in order from bit 0, as received. The header is in bits [127:0] of
   the first line.
 - ``out_credit`` returns one line credit per cycle in which it is 1. The port's count is 0 after
-  reset and after the init handshake. The mesh must grant at least 5 lines per port in A0 and 7 in
-  B0, and at most 1,023.
+  reset and after the init handshake.
+- The mesh must grant each port at least 5 lines in A0 and 7 in B0, or a five-line posted or
+  non-posted TLP never leaves. It may grant at most 1,023, the range of the 10-bit count.
 
 Fabric inbound and credits
 --------------------------
@@ -162,9 +171,8 @@ Fabric inbound and credits
   one descriptor credit and bit 1 one line credit, and at least one bit is set. One link is served
   per port and cycle.
 - A link holds at most ``DESC_ENTRIES`` descriptor credits and 5 x ``DESC_ENTRIES`` line credits.
-- A line for a link that is not active, not mapped to the port, or without an enabled bank is
-  dropped, and so is a line without ``in_sop`` on a link with no TLP in progress. Lines sent while
-  the link domain is in reset are dropped.
+- Lines that the block drops, and the credits it returns for them, are described in the
+  specification (Special cases, and Reset of one domain).
 
 Init handshake
 --------------
@@ -192,14 +200,11 @@ The block is an AHB-Lite slave (AMBA AHB-Lite Protocol Specification, Transfers)
   states depends on the phase of the clocks and is not fixed. A read returns the value at the link
   edge that serves it, and a write takes effect at that edge.
 - An ERROR response is two cycles, ``hreadyout`` 0 with ``hresp`` 1, then both 1.
-- ``hrdata`` is valid in the last cycle of a read that answers OKAY, and don't-care otherwise.
-- A write to a read-only register answers OKAY and changes nothing.
+- ``hrdata`` is valid in the last cycle of a read that answers OKAY. It is undefined in ERROR
+  responses and in write responses.
+- Writes to ``ID``, ``STATUS`` (in A0) and ``LINK_STATUS`` answer OKAY and change nothing.
 - ``hreadyout`` is 0 while the fabric domain is in reset and rises with the release of the
   synchronized reset.
-
-To answer without wait states, the address-phase inputs are decoded before they are registered.
-``hrdata``, ``hreadyout`` and ``hresp`` still come from flops. The port budget of 560 ps leaves
-690 ps for this decode.
 
 Registers
 =========
@@ -271,12 +276,18 @@ down but still busy is not refused, and its outcome is undefined.
 Error counts
 ------------
 
-The banks' error pulses are counted in the link domain, several in one cycle included, and crossed
-as 6-bit Gray counts. The fabric side adds the difference to the 32-bit count, which stops at
-0xFFFFFFFF. A count is exact while its events average at most one per link cycle, and a read is
-exact once the link has been idle for 10 fabric cycles. A link reset alone leaves the counts as they
-were. After a fabric reset the counts start from 0, and events in its first 15 fabric cycles are not
-counted.
+The banks' error pulses are counted in the link domain and crossed as 6-bit Gray counts. The fabric
+side adds the difference to the 32-bit count, which stops at 0xFFFFFFFF.
+
+- Pulses of one kind beyond one per link cycle wait in a pending count that saturates at 15. A
+  count is exact while its events average at most one per link cycle. Each direction can read two
+  lines per cycle, so errors on every line can exceed that rate, and the count then falls short.
+- A read is exact once the link has been idle for 24 fabric cycles.
+- A write clears the count at the end of its data phase.
+- A link reset alone leaves the counts as they were.
+- After a fabric reset the counts start from 0, and events in its first 15 fabric cycles are not
+  counted. The wait covers the step of the Gray counts back to zero after both domains were in
+  reset.
 
 Requests that meet
 ==================
@@ -293,7 +304,7 @@ Requests that meet
    * - ``PORT_INIT`` is written for a port whose handshake is in steps 1 to 3.
      - Ignored for that port, answered OKAY. A 1 for the other port starts its handshake.
    * - ``PORT_INIT`` is written during step 4.
-     - A new handshake starts. The owed credits are taken afresh when its ``init_ack`` falls.
+     - A new handshake starts, and the owed credits are taken afresh in its step 4.
    * - The fabric domain is reset during a link-domain access.
      - The link domain completes the access, and a write takes effect. The fabric side discards the
        answer. After the reset a new link-domain access waits for that answer, while fabric-domain
@@ -310,6 +321,9 @@ Requests that meet
      - All pulses are counted.
    * - A count is written in the fabric cycle in which events are added to it.
      - The count is cleared and the events of that cycle are added, so none is lost.
+   * - A count is read right after a write to it, with the read's address phase in the write's
+       data phase.
+     - The read returns 0.
    * - ``RX_UNCORR_SEEN`` is set and written with 1 in one cycle (B0).
      - It stays set.
    * - ``out_credit`` pulses in the cycle a dequeue debits the same port.
@@ -323,8 +337,8 @@ Requests that meet
    * - The init handshake starts while an inbound TLP is in flight.
      - The mesh completes it before raising ``init_ack``, and the block stores it.
    * - Two links of a port can dequeue in one cycle.
-     - The link whose last line is granted that cycle wins, otherwise round robin among the links with
-       an empty current register.
+     - One dequeues, chosen by the port's rotation over the line-grant slots among the links whose
+       current register is empty or whose last line is granted that cycle.
    * - Several links of a port are owed inbound credits.
      - One link per cycle. The order among them is free.
    * - A bank's SRAM sees a read and a write of one row at one edge.

@@ -39,6 +39,7 @@ Top units, all on ``clk_link`` except ``stl_regs``:
   credit counts, the dequeue, the line grant of each fabric port and the receive staging mirrors.
 - ``stl_fabric_out`` (one per port) merges the banks' receive read data and drives the outbound
   port.
+- ``stl_line_merge`` is one link of a read merge chain and adds one bank's line to it.
 - ``stl_fabric_in`` (one per port) takes inbound lines onto the port's transmit write bus, grants
   inbound credits and runs the init handshake.
 - ``stl_tx_sched`` keeps the transmit descriptor queues and sends the transmit read commands.
@@ -71,7 +72,7 @@ Name                Value  Meaning
 ``BANK_LINES``      64     SRAM rows per bank and direction.
 ``DESC_ENTRIES``    8      Descriptor entries per link and direction. 6 to 12 is acceptable.
 ``MAX_TLP_LINES``   5      Lines of the largest TLP.
-``EGRESS_DEPTH``    10     Transmit skid entries per segment.
+``EGRESS_DEPTH``    11     Transmit skid entries per segment.
 ==================  =====  ===================================================================
 
 ``DESC_ENTRIES`` = 8 is the first choice. It is checked against the first cell count and against the
@@ -177,12 +178,12 @@ the transmit side.
 Transmit
 --------
 
-The block drives ``valid``, ``sop``, ``eop`` and ``nullify`` equally on all segments of a link and
-reads ``ready`` from the link's first segment. A TLP goes out as beats. Each line but the last
-gives 4/w beats. The last line gives ceil(b / 16w) beats, where b is the byte count less 64 for each
-earlier line, clamped to 1 to 64. The line count comes from the fabric's ``in_sop`` and ``in_eop``.
-Bytes beyond the byte count in the last beat are don't-care. ``nullify`` is 1 together with ``eop``
-when any line of the TLP was uncorrectable or carried the poison bit in the bank.
+The signal-level rules of ``lnk_tx_*`` are in the interface document. A TLP goes out as beats. Each
+line but the last gives 4/w beats. The last line gives ceil(b / 16w) beats, where b is the byte
+count less 64 for each earlier line, clamped to 1 to 64. The line count comes from the fabric's
+``in_sop`` and ``in_eop``. Bytes beyond the byte count in the last beat are don't-care. ``nullify``
+is 1 together with ``eop`` when any line of the TLP was uncorrectable or carried the poison bit in
+the bank.
 
 ``lnk_up`` is registered on entry. It is needed for receive ``ready`` and gates nothing else.
 
@@ -207,23 +208,28 @@ the bank of the TLP's first line.
 Rates
 =====
 
-Rates are counted in lines. Each fabric port carries one line per cycle outbound and one inbound. A
-link's receive side writes at most one line per cycle. With back-to-back TLPs a link of width w
-offers ceil(B/64) / ceil(B/16w) lines per cycle, so x16 offers one line per beat for all sizes and
-narrow links with short TLPs offer more lines than their width share. A one-beat TLP on x4 makes one
-line per beat.
+Rates are counted in lines. Each fabric port carries one line per cycle outbound and one inbound.
+With back-to-back TLPs of B bytes a link of width w moves ceil(B/64) lines in ceil(B/16w) beats, at
+one beat per cycle at most. x16 thus offers one line per beat for all sizes, and narrow links with
+short TLPs offer more lines than their width share. A one-beat TLP makes one line per beat.
 
-The outbound line grant shares a port among its links by width and passes unused turns on. We give
-the rates for these balanced mappings:
+Both directions meet the same two limits, the link's beats and the port's one line per cycle. On
+receive a link writes each beat as it arrives. On transmit a link issues its next line read once the
+beats of the previous line have been sent (see `Transmit path`_), so a short last line does not hold
+the link for a full line.
+
+We give the rates for these balanced mappings:
 
 - x8/x8 with one link on each port,
 - x8/x4/x4 with the x8 link alone on one port,
 - four x4 with two links on each port.
 
-The mesh is assumed to return outbound credits in time. The 76-byte TLP is a 3-DW header with 64
-bytes of payload, and the 276-byte TLP is the largest.
+The mesh is assumed to return outbound credits and to send inbound lines in time. On transmit the
+mesh decides how a port's line per cycle is shared, and the table assumes that it alternates between
+the links of a port. The 76-byte TLP is a 3-DW header with 64 bytes of payload, and the 276-byte TLP
+is the largest.
 
-.. table:: Receive rates held per link, in lines per cycle
+.. table:: Rates held per link in each direction, in lines per cycle
 
    ===========  ========  ============  ===========  ===========
    Bifurcation  Link      One-beat TLP  76 bytes     276 bytes
@@ -235,29 +241,12 @@ bytes of payload, and the 276-byte TLP is the largest.
    four x4      each x4   0.5 (port)    0.4 (link)   0.28 (link)
    ===========  ========  ============  ===========  ===========
 
-"Link" marks a rate set by the link's offer at one beat per cycle, and "port" a rate set by the
-port's one line per cycle. At x16 both limits are one line per cycle. Only one-beat TLPs on two x4
-links that share a port are held by the port. Each such link then gets half a line per cycle, which
-is half of its beats. With other mappings a port gives its links shares of one line per cycle in
-proportion to width, and unused shares pass on. For example, x8/x8 with both links on one port holds
-0.5 lines per cycle per link for all sizes.
-
-On the transmit side a link reads one line per 4/w cycles, so each link is limited to its width
-share in lines for all TLP sizes. The inbound ports do not limit, because the links on a port need
-at most one line per cycle together.
-
-.. table:: Transmit rates held per link
-
-   ====  ===============  ==========================  ==========================  ==========================
-   Link  Lines per cycle  One-beat TLP, beats used    76 bytes, beats used        276 bytes, beats used
-   ====  ===============  ==========================  ==========================  ==========================
-   x16   1.0              100%                        100%                        100%
-   x8    0.5              50%                         75%                         90%
-   x4    0.25             25%                         62.5%                       90%
-   ====  ===============  ==========================  ==========================  ==========================
-
-"Beats used" is the share of the link's transmit beats that carry data. A partial last line still
-takes a full 4/w-cycle read slot.
+"Link" marks a rate set by the link's beats, and "port" a rate set by the port's one line per cycle.
+At x16 both limits are one line per cycle. Only one-beat TLPs on two x4 links that share a port are
+held by the port. Each such link then gets half a line per cycle, which is half of its beats. With
+other mappings the outbound line grant gives a port's links shares of one line per cycle in
+proportion to width, and unused shares pass on. For example, x8/x8 with both links on one port
+receives 0.5 lines per cycle per link for all sizes.
 
 Ordering
 ========
@@ -321,8 +310,7 @@ the TLP's line count. With R the completion reserve, an entry is credit-eligible
 - its class is posted or non-posted and count >= lines + R, or
 - its class is completion and count >= lines.
 
-R is 0 in A0 and 2 in B0 (see `B0 revision`_). The mesh must grant at least five lines per port in
-A0 and seven in B0, or a five-line request cannot leave.
+R is 0 in A0 and 2 in B0 (see `B0 revision`_).
 
 Select and dequeue
 ------------------
@@ -331,13 +319,26 @@ In each cycle, entry i of link l is eligible if it is queued and complete, has n
 against a queued j, and is credit-eligible. The link's candidate is its oldest eligible entry.
 Select and dequeue close in one cycle for each link.
 
-Each link has a current register that holds the TLP whose lines are being granted. A link takes its
-candidate into the current register (the dequeue) when the register is empty, or when the last line
-of the current TLP is granted in that cycle. The dequeued entry stops being queued, and its rows stay
-reserved until its last line is granted. At most one dequeue per port takes place in a cycle. The
-link whose last line is granted has priority, and otherwise the port's links with an empty current
-register take turns in round robin. The init handshake holds all dequeues on its port from the
-drain step until step 4, so no line leaves on credits that the mesh is about to forget.
+Blocking is tested against queued entries and not valid ones. An entry stays valid until its last
+line is granted, and a TLP held by it would then miss the cycle in which it could follow, which
+costs a bubble per TLP.
+
+A TLP that is allocated and completed in the same cycle is the youngest entry, so it becomes the
+candidate only when no other entry is eligible. In that first cycle its blocking test leaves out the
+IDO exception, which can hold it for one extra cycle. From the next cycle on the row written at
+allocation applies.
+
+Each link has a current register that holds the TLP whose lines are being granted. A link may take
+its candidate into the current register (the dequeue) when the register is empty, or when the last
+line of the current TLP is granted in that cycle. The dequeued entry stops being queued, and its
+rows stay reserved until its last line is granted.
+
+At most one dequeue per port takes place in a cycle. Among the port's links that may dequeue and
+have a candidate, the winner is chosen by a rotation over the four slots of the line grant (see
+`Line grant`_), so a link gets turns in proportion to its width. The rotation moves to the slot
+after the winner. The init handshake holds all dequeues on its port from the drain step until the
+inbound credits are granted again in step 4, so no line leaves on credits that the mesh is about to
+forget.
 
 Line grant
 ----------
@@ -365,16 +366,24 @@ count and so the number of beats of the last line.
 
 Each link has a transmit descriptor queue of ``DESC_ENTRIES`` entries in arrival order. An entry
 holds the line count, the beats of the last line, the start bank, the poison flag and complete. The
-head TLP starts when it is complete, so transmit is store-and-forward. It makes one line read per
-4/w cycles, and only when the link's skid buffers have room for the line's beats. The read also
-waits while the mirror shows the transmit staging register of the line's bank occupied. The bank
-sends the line's beats on the link's segments, and the egress merges them into the skid buffers in
-front of the link transmit registers.
+head TLP starts when it is complete, so transmit is store-and-forward. After a read of a line of k
+beats the link makes its next read k cycles later at the earliest. Full lines are thus read every
+4/w cycles, and a one-beat last line takes one cycle. A read is made only when the link's skid
+buffers have room for the line's beats, and it waits while the mirror shows the transmit staging
+register of the line's bank occupied. The bank sends the line's beats on the link's segments, and
+the egress merges them into the skid buffers in front of the link transmit registers.
 
-A read slot stays reserved from the read command (edge c) until its beat leaves the link transmit
-register (edge c + 6), and the scheduler sees the release one edge later. One beat per cycle thus
-needs eight entries per segment, and ``EGRESS_DEPTH`` = 10 leaves two spare. A drop of
-``lnk_tx_ready`` loses no beat, because reads are made only against free space.
+Each segment has its own skid buffer of ``EGRESS_DEPTH`` entries, and the buffer and the segment's
+link transmit register advance on that segment's own ``lnk_tx_ready``. The pin thus reaches only a
+few gate levels of its own segment. The scheduler keeps the free space of each link and takes the
+releases from the link's first segment.
+
+An entry is reserved when the read command is registered at edge c, and beat k of the line enters
+the link transmit register at edge c + 6 + k. The release is registered, so the read decision for
+edge c + 8 + k is the first to see the entry free. At full rate x16 reserves one entry per cycle and
+needs 8 entries, and x8 reserves two every other cycle and needs 9. x4 reserves four at once and
+frees them one per cycle, so it needs 11 for a read every four cycles, and ``EGRESS_DEPTH`` is 11. A
+drop of ``lnk_tx_ready`` loses no beat, because reads are made only against free space.
 
 Inbound credits
 ---------------
@@ -407,9 +416,10 @@ bit of ``PORT_INIT``.
    granted, and raises ``init_ack``.
 3. On ``init_ack`` the block sets the port's outbound count to 0, drops ``init_req``, and waits for
    ``init_ack`` to fall.
-4. Once ``init_ack`` is low and the port's inbound pipeline is empty, the block owes each active
-   link with an enabled bank on the port its free transmit entries and free lines, and returns them
-   as above. The mesh grants its outbound pool by ``out_credit`` pulses once ``init_ack`` is low.
+4. Once ``init_ack`` is low and no inbound TLP is in progress on the port, the block takes the free
+   transmit entries and free lines of each active link with an enabled bank on the port, once, as
+   the credits it owes, and returns them as above. Dequeues on the port resume in the cycle after.
+   The mesh grants its outbound pool by ``out_credit`` pulses once ``init_ack`` is low.
 
 ``PORT_INIT`` reads 1 for the port during steps 1 to 3. An outbound TLP in flight when the handshake
 starts is completed by the drain step before the request.
@@ -429,6 +439,24 @@ For a receive write the write bus register is edge c, the bank gather register c
 c + 2. The line is encoded between the gather register and the SRAM. A transmit write has no gather
 step, and its line is held in the bank input register instead. The top reads a line no earlier
 than the cycle after its write command.
+
+Read merge
+----------
+
+A bank's read outputs are zero unless they hold a line. The top merges them in three chains, one
+for the receive reads of each fabric port and one for the transmit reads. Each chain runs along a
+bank row from west to east (``u_bank0`` to ``u_bank4`` and ``u_bank5`` to ``u_bank7``), and each
+link (``stl_line_merge``) ORs one bank's line into it. Merge stage 1 registers each row's chain at
+the row's east end, and merge stage 2 ORs the two rows in the top logic region.
+
+- In a receive chain each bank's line and poison bit are gated by a registered bank gate, set when
+  the bank is enabled and its link is mapped to the chain's port. The map is static while a link is
+  up.
+- The transmit chain needs no gate, because a bank drives only its own link's segments. Its poison
+  bit is steered to the bank's link, so the chain carries four poison bits.
+
+Synthesis keeps each ``stl_line_merge`` as a module of its own. Otherwise it rebuilds a chain as a
+balanced tree and pulls the buses of all banks to one spot.
 
 Staging and the mirror
 ----------------------
@@ -574,6 +602,8 @@ Clock-domain crossings
      - link
      - Two-phase toggle handshake. The request toggle crosses through ``stl_sync``. Address, write
        data and the write flag are held in fabric-domain flops without reset until acknowledged.
+       The request toggle is cleared only while both domains are in reset (power-up), so a fabric
+       reset alone leaves a pending request in place.
    * - Read data and error flag
      - fabric
      - Held in link-domain flops and qualified by the acknowledge toggle, which crosses through
@@ -583,16 +613,16 @@ Clock-domain crossings
      - ``stl_sync`` per bit, for ``STATUS``.
    * - Error events, four kinds
      - fabric
-     - Counted in the link domain with a small binary pending count and a 6-bit Gray count, crossed
-       by ``stl_gray_sync``. The fabric side adds the difference to its saturating count.
+     - Counted in the link domain with a 4-bit pending count and a 6-bit Gray count, crossed by
+       ``stl_gray_sync``. The fabric side adds the difference to its saturating count.
 
 Configuration lives only in the link domain. A fabric reset therefore cannot leave two copies of the
 map.
 
-The Gray count advances by one per link cycle at most. The counts are exact while the events of a
-kind average no more than one per link cycle, and a read is exact once the link has been idle for 10
-fabric cycles. Receive events can exceed that rate when both ports read one uncorrectable line per
-cycle, and the counts may then fall short.
+The Gray count advances by one per link cycle at most, and the pending count holds the events
+beyond that, up to 15. The link-domain counting state is reset only while both domains are in reset,
+so a link reset alone leaves events in flight to reach the fabric side. What software sees of the
+counts is in the interface document.
 
 Special cases
 =============
@@ -611,9 +641,12 @@ as it sends, and the line credits of dropped lines are returned at once.
 Stray beats and lines
 ---------------------
 
-A receive beat without ``sop`` on a link with no TLP in progress is accepted and dropped. An inbound
-line without ``in_sop`` on a link with no TLP in progress is dropped, and so is an inbound line for a
-link that is not active, not mapped to that port, or without an enabled bank.
+A receive beat without ``sop`` on a link with no TLP in progress is accepted and dropped.
+
+An inbound line without ``in_sop`` on a link with no open TLP is dropped, and its line credit is
+returned as for the lines past an oversize TLP's fifth. Such a line is, for example, the tail of a
+TLP cut off by a link-domain reset. An inbound line for a link that is not active, not mapped to
+that port, or without an enabled bank is dropped and returns no credit.
 
 A link that goes down
 ---------------------
@@ -648,8 +681,7 @@ their values, and the reset adds nothing to the counts.
 A fabric-domain reset idles the AHB side, clears the counts and holds ``ahb_hreadyout`` low. The link
 domain and its configuration keep running untouched. A link-domain access that was pending is
 completed by the link domain, and the fabric side discards the answer after its reset. The counts
-restart from 0. Events in the first 15 fabric cycles after the reset ends are not counted, because
-the Gray counts may step back to zero in that time.
+restart from 0.
 
 Scan
 ====
@@ -692,9 +724,10 @@ B0 changes metal only. All layers through M1 are identical to A0, no top cell mo
 untouched, and the two changes use at most 30 spare gates in the top.
 
 - Completion reserve. A0 already holds the class-aware credit test in the one-cycle loop, with R
-  taken from ``stl_eco_tie`` cells (one dont-touch TIELO or TIEHI per bit) set to 0. B0 moves the
-  connection of R[1] to a TIEHI above M1, so R = 2. A0's timing already includes the path. The
-  reserve stays out of A0 until the fabric team approves its deadlock analysis.
+  taken from ``stl_eco_tie`` cells (one dont-touch TIELO or TIEHI per bit) set to 0. The cells are
+  ``u_reserve.u_tie[i].g_low.u_cell`` (i = 0, 1). B0 moves the connection of R[1] to a TIEHI above
+  M1, so R = 2. A0's timing already includes the path. The reserve stays out of A0 until the fabric
+  team approves its deadlock analysis.
 - ``RX_UNCORR_SEEN``. ``STATUS`` bit 8 latches the fabric-side increment of ``RX_UNCORR_COUNT`` and
   is cleared by writing 1. It takes one spare fabric-domain flop, its set and clear gates and one
   read-mux gate. In A0 the bit reads 0.
@@ -705,33 +738,40 @@ empty.
 Floorplan
 =========
 
-Sizes rest on the first estimates and are recomputed after the first synthesis. Figures that use the
-SRAM macros' abstracts and typical-only timing are estimates.
+Sizes rest on the first synthesis. Figures that use the SRAM macros' abstracts and typical-only
+timing are estimates.
 
 Bank
 ----
 
-A bank is estimated at 27,000 cells, about 4,300 um2 at an average of 0.16 um2 per cell. The clock
-tree and timing repair add 8 to 24% on this kit, so we plan about 5,000 um2 of cells and taps.
+The first synthesis gave 2,583 um2 of cells per bank beside 6,348 um2 of SRAMs. Scan flops add about
+260 um2, and taps, spares, the clock tree, timing repair and hold buffers add about a fifth more, so
+the bank is sized for 3,450 um2 of cells.
 
-=====================  ==============  =====  ==========
-Item                   Size (um)       Count  Area (um2)
-=====================  ==============  =====  ==========
-``fakeram7_64x256``    33.25 x 46.80   4      6,224
-``fakeram7_64x21``     5.51 x 11.20    2      123
-Cells and taps                                5,000
-Total                                         11,347
-=====================  ==============  =====  ==========
+=======================================  ==============  =====  ==========
+Item                                     Size (um)       Count  Area (um2)
+=======================================  ==============  =====  ==========
+``fakeram7_64x256``                      33.25 x 46.80   4      6,224
+``fakeram7_64x21``                       5.51 x 11.20    2      123
+Cells of the first synthesis                                    2,583
+Scan flops                                                      260
+Taps, spares, clock tree and repair                             607
+Total                                                           9,797
+=======================================  ==============  =====  ==========
 
-At 54% utilization this needs 21,013 um2, so the bank is 140 x 150 um (21,000 um2). The SRAMs have
-all their pins on one M4 edge. The receive SRAMs are stacked on the west side and flipped so that
-their pins face east, and the transmit SRAMs are stacked on the east side facing west. Each stack is
-2 x 46.8 + 11.2 = 104.8 um tall. The logic lies between the stacks (73.5 um wide) and in the band
-along the north edge, where the pins are.
+At 54% utilization (cells, taps and SRAMs over the core) this needs a core of about 18,150 um2.
+The core is 137.8 x 131.8 um (18,158 um2) inside a die of 140 x 134 um.
 
-A bank has 2,630 signal pins, 2,560 of them data. At two M5 tracks each (96 nm), one 140 um edge
-holds 1,458 pins, so the pins are placed in a band at least two pin rows deep. The top reaches them
-from M6. Bank signals and supply use M1 to M5, and signals use M2 and up.
+The SRAMs have all their pins on one M4 edge. The receive SRAMs are stacked on the west side and
+mirrored so that their pins face east, and the transmit SRAMs are stacked on the east side facing
+west. Each stack holds the two 64x256 and then the 64x21 from the south edge up, 106.2 um with the
+gaps between them. The logic fills the 71 um between the stacks and a strip about 25 um tall across
+the full width, between the stacks and the pin band, which joins the pins to both stacks.
+
+A bank has 2,630 signal pins, 2,560 of them data, on M5 along the north edge. A pin column every four
+M5 tracks (192 nm), clear of the M5 straps, gives about 640 columns, so the pins stand in a band five
+rows deep with the rows 0.96 um apart. The top reaches them from M6 and M7. Bank signals and supply
+use M1 to M5, and signals use M2 and up.
 
 Top
 ---
@@ -743,66 +783,79 @@ Top
    * - Item
      - Plan
    * - Outline
-     - 775 x 380 um.
+     - 775 x 348 um.
    * - South row
-     - Five banks, R0, x 30 to 770 um, y 20 to 170 um, pins facing north.
+     - ``u_bank0`` to ``u_bank4``, R0, at x 30, 180, 330, 480 and 630 um, y 20 to 154 um, pins facing
+       north.
    * - North row
-     - Three banks, MX, x 30 to 470 um, y 180 to 330 um, pins facing south.
+     - ``u_bank5`` to ``u_bank7``, MX, at x 30, 180 and 330 um, y 164 to 298 um, pins facing south.
    * - Channels
      - 10 um between neighbouring banks and between the rows (the centre channel).
    * - Top logic region
-     - x 470 to 775 um, y 170 to 380 um. Ordering, descriptors, credits, fabric port logic and the
-       merge roots.
+     - x 470 to 775 um, y 154 to 348 um. Ordering, descriptors, credits, fabric port logic and merge
+       stage 2.
    * - Strips
      - West 30 um (AHB-Lite, configuration, clocks, scan, reset synchronizers). South 20 um (link
-       registers, transmit skid buffers). North 50 um over the north row.
+       registers, transmit skid buffers). North 50 um, with the fabric port registers east of
+       x 470 um.
    * - Keep-out
-     - 30 x 30 um at x 502 to 532 um, y 175 to 205 um. Placement and routing blockages on M1 to M7.
+     - 30 x 30 um at x 501.7 to 531.7 um, y 159 to 189 um. Placement and routing blockages on M1 to
+       M7.
    * - Routing
      - Signals on M2 to M7. East-west buses on M6 over the banks, north-south on M7. Supply straps on
        M8 and M9 may cross the keep-out.
    * - Pins
-     - Link on the south edge, receive and transmit interleaved. Fabric on the north edge above the
-       top logic region. AHB-Lite, clocks and scan on the west edge.
+     - Link on the south edge from x 30 to 770 um on M5, segment by segment from the west, with the
+       receive and transmit pins of a segment side by side. Fabric on the north edge from x 470 to
+       770 um, on M5 and M7 in turn. AHB-Lite, clocks, resets and scan on the west edge on M4.
 
 The outline follows from the banks. The width is 30 (west strip) + 5 x 140 + 4 x 10 + 5 = 775 um and
-the height is 20 (south strip) + 150 + 10 + 150 + 50 (north strip) = 380 um, so the block is about
-twice as wide as it is tall.
-All channels are 10 um, within the 12 um limit.
+the height is 20 (south strip) + 134 + 10 + 134 + 50 (north strip) = 348 um, so the block is about
+twice as wide as it is tall. All channels are 10 um, within the 12 um limit.
 
 The keep-out holds the thermal sensor and process monitor, and its position comes from the package
 thermal model. Its centre is a third of the width in from the east edge (775 - 775/3 = 516.7 um) at
-mid-height (190 um). A keep-out 30 um wide cannot sit between two banks with channels of 12 um or
+mid-height (174 um). A keep-out 30 um wide cannot sit between two banks with channels of 12 um or
 less, so we keep the north row short and the keep-out falls in the top logic region, which is bounded
 by banks on its west and south sides only. It lies 31.7 um east of the north row and 5 um above the
-south row, at the mouth of the centre channel. The cost is the top logic region, 64,050 um2 or about
-a fifth of the die.
+south row, at the mouth of the centre channel. The cost is the top logic region, 305 x 194 um or
+59,170 um2, about a fifth of the die.
 
-The 2,090 fabric pins at two M7 tracks each (128 nm) need 268 um of the north edge, so they fit in
-the 305 um above the top logic region. The 1,064 link pins take 136 um of the 775 um south edge.
+The 2,090 fabric pins fit in the 300 um above the top logic region, 1,045 on each of M5 and M7, one
+every 287 nm on each layer. The 1,064 link pins are spread over 740 um of the south edge.
 
 Centre channel cut
 ------------------
 
-The busiest cut is the north-south line at x = 470 um, at the mouth of the centre channel, which
-separates the three north banks and the three western south banks from the top logic region. The
-merge trees collect toward their roots east of it, and each row is merged separately before the cut.
+The busiest cut is the north-south line at x = 470 um, the east end of the north row, where the
+centre channel opens into the top logic region. West of it lie ``u_bank0`` to ``u_bank2`` and
+``u_bank5`` to ``u_bank7``. Each read chain crosses it once per row, because the north row's chains
+run on from their merge stage 1 to stage 2 and the south row's chains run on east to ``u_bank4``.
+The receive write bus, both transmit write buses and the commands of the six western banks cross it
+too.
 
-==============================================  =====
-Wires across the cut                            Count
-==============================================  =====
-Receive read trees, 2 rows x 2 ports x 513      2,052
-Transmit write buses, 2 ports x 513             1,026
-Read and write commands of six banks, 6 x 30    180
-Sum                                             3,258
-==============================================  =====
+===============================================  =====
+Wires across the cut                             Count
+===============================================  =====
+Receive read chains, 2 rows x 2 ports x 513      2,052
+Transmit read chains, 2 rows x 516               1,032
+Receive write bus                                512
+Transmit write buses, 2 ports x 513              1,026
+Commands of six banks, 6 x 41                    246
+Sum                                              4,868
+===============================================  =====
 
-We budget the cut at 3,600 wires to allow for the descriptor and credit wires that also pass the
-mouth. Across the 300 um of the two bank rows only M6 runs east-west, which gives 4,688 tracks at
-64 nm. The 10 um centre channel adds M4 and M6, 364 tracks. If the top's M6 straps take about an
-eighth of M6, about 4,460 tracks remain and the cut runs at about 80%. The north strip holds about
-1,800 more tracks on M4 and M6 in reserve. The first placement and global route must show that the
-cut fits.
+A bank's commands are 11 wires for the receive write, 7 for the receive read, 7 for each transmit
+write and 9 for the transmit read. The merged transmit data of segments 0 and 1 also run back west
+from merge stage 2 to their link registers, about 260 wires more. The configuration, error and
+descriptor wires add about 200, and their path depends on placement.
+
+Over the two bank rows (268 um) the top routes east-west only on M6, 4,187 tracks at 64 nm. The
+centre channel adds 208 M4 and 156 M6 tracks. The top's M6 straps take 7% of M6, which leaves about
+4,250 tracks, fewer than the 5,130 wires of the table and the transmit return. The cut therefore
+also needs the north strip, whose 50 um add about 1,770 tracks on M4 and M6. With it the cut has
+about 6,020 tracks and runs at about 85%. The cut is near its capacity, and the global route of the
+top decides whether it fits.
 
 Power grid
 ----------
@@ -821,6 +874,8 @@ Clocking and timing
 - Bank boundaries are registered on both sides. The bank's clock insertion delay is budgeted at
   150 ps at TT, and the top's tree delays the registers that talk to the banks by the same amount.
   The flat timing script checks the boundary paths.
+- The top keeps 60% of the period on every bank input and output, because its wires run up to
+  600 um to the far banks. The bank keeps 40% for its port registers.
 - The SRAMs have 50 ps of setup and hold and only a typical view, so sign-off derates them by 10%.
   Their clock pins get a separate branch, about 60 ps ahead of the surrounding registers. That covers
   hold on the 1,114 SRAM inputs per bank without delay cells.
