@@ -115,6 +115,9 @@ clean-bank:
 # OWN CHECKS
 include scripts/checks.mk
 
+# MURPHI MODELS (outside CI)
+include model/model.mk
+
 # CONTINUOUS INTEGRATION
 # Each step is a target of its own; scripts/ci.sh runs them all and counts the results.
 CI_STEPS = ci-top-bench ci-bank-flow ci-bank-equiv ci-floorplan ci-floorplan-cases \
