@@ -74,6 +74,9 @@ Mesh stops
   credits and forgets its granted outbound credits before raising ``init_ack``. It grants outbound
   credits again after dropping ``init_ack``.
 - After a link-domain reset an outbound TLP may end without ``out_eop`` and must be discarded.
+- The mesh must return every outbound credit without waiting for a completion from the same port.
+  A mesh that holds credits for non-posted requests until an awaited completion arrives can
+  deadlock the port in A0, and also in B0 (see below).
 
 Software
 ========
@@ -125,6 +128,14 @@ are untouched, and the changes use at most 30 spare gates in the top.
 - The completion reserve becomes 2 lines per fabric port. Posted and non-posted TLPs then need two
   credits more than their size. The reserve waits for the fabric team's approval of its deadlock
   analysis.
+- The deadlock analysis is the ordering message model (see the ordering models note). With a mesh
+  that returns its credits, A0 and B0 keep order and do not deadlock. With a mesh that holds
+  non-posted credits until a completion arrives, A0 deadlocks as expected, and B0 still deadlocks in
+  three shapes: a posted write without RO ahead of the awaited completion, non-posted requests that
+  fill a link's descriptor file, and a completion longer than the reserve (a 128-byte CplD is three
+  lines). A reserve that covers these would apply to non-posted requests only and be at least five
+  lines, with admission per class on the receive side. That is an architecture change, so B0 keeps
+  the reserve of two and this analysis goes to the fabric team as it stands.
 - ``STATUS`` bit 8 becomes ``RX_UNCORR_SEEN``, a sticky bit set by uncorrectable receive lines and
   cleared by writing 1. In A0 it reads 0.
 
