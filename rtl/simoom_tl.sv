@@ -412,6 +412,7 @@ module simoom_tl
     .freed_line          (freed_line),
     .init_start          (init_start[0]),
     .out_idle            (out_idle[0]),
+    .peer_close          (txd_complete[1]),
     .init_hold           (init_hold[0]),
     .init_clear          (init_clear[0]),
     .init_busy           (init_busy[0])
@@ -453,6 +454,7 @@ module simoom_tl
     .freed_line          (freed_line),
     .init_start          (init_start[1]),
     .out_idle            (out_idle[1]),
+    .peer_close          (txd_complete[0]),
     .init_hold           (init_hold[1]),
     .init_clear          (init_clear[1]),
     .init_busy           (init_busy[1])

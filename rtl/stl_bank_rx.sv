@@ -39,19 +39,33 @@ module stl_bank_rx
   logic [NUM_SEGMENTS-1:0][SEGMENT_BITS-1:0] beat_segments;
   logic [NUM_SEGMENTS-1:0][SEGMENT_BITS-1:0] gather_q;
 
+  logic [NUM_SEGMENTS-1:0]                   unwritten;       // after the last beat of a partial line
+
   assign beat_taken    = wr_en & enable;
   assign beat_segments = wr_data;
 
+  // The last beat of a partial line clears the segments after it, so the line is encoded from
+  // known bits.
+  always_comb begin
+    case (width)
+      WIDTH_X8: unwritten = wr_beat[0] ? 4'b0000 : 4'b1100;
+      WIDTH_X4: unwritten = 4'b1110 << wr_beat;
+      default:  unwritten = 4'b0000;
+    endcase
+  end
+
   for (genvar s = 0; s < NUM_SEGMENTS; s++) begin : g_gather
     logic                    segment_load;
+    logic                    segment_clear;
     logic [SEGMENT_BITS-1:0] segment_data;
     logic                    segment_clk;
     logic [SEGMENT_BITS-1:0] segment_q;
 
     // x16 keeps the segment in place, x8 takes the link's segment of the same parity, x4 its only one
     always_comb begin
-      segment_load = 1'b0;
-      segment_data = beat_segments[link];
+      segment_load  = 1'b0;
+      segment_clear = beat_taken & wr_last & unwritten[s];
+      segment_data  = beat_segments[link];
       case (width)
         WIDTH_X16: begin
           segment_load = beat_taken;
@@ -70,13 +84,13 @@ module stl_bank_rx
 
     stl_clock_gate u_gather_gate (
       .clk         (clk),
-      .enable      (segment_load),
+      .enable      (segment_load | segment_clear),
       .test_enable (scan_mode),
       .clk_gated   (segment_clk)
     );
 
     always_ff @(posedge segment_clk) begin
-      segment_q <= segment_data;
+      segment_q <= segment_data & {SEGMENT_BITS{~segment_clear}};
     end
 
     assign gather_q[s] = segment_q;

@@ -49,6 +49,7 @@ module stl_fabric_in
   // INIT HANDSHAKE
   input  logic                                   init_start,
   input  logic                                   out_idle,
+  input  logic [NUM_LINKS-1:0]                   peer_close,       // txd_complete of the other port
   output logic                                   init_hold,
   output logic                                   init_clear,
   output logic                                   init_busy
@@ -60,11 +61,22 @@ module stl_fabric_in
 
   // CONFIGURATION COPIES
   logic [NUM_LINKS-1:0]                active_links;
+  logic [NUM_LINKS-1:0][NUM_BANKS-1:0] link_banks;
+  logic [NUM_LINKS-1:0]                set_changed;
   logic [NUM_LINKS-1:0]                link_used_q;     // active, on this port, with a bank
   logic [NUM_LINKS-1:0][NUM_BANKS-1:0] link_banks_q;
   logic [NUM_LINKS-1:0][1:0]           full_beats_q;    // beats per line minus one
 
   assign active_links = stl_active_links(cfg_bifurcation);
+
+  always_comb begin
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        link_banks[l][b] = cfg_bank_enable[b] & (cfg_bank_link[b] == 2'(l));
+      end
+      set_changed[l] = link_banks[l] != link_banks_q[l];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -73,9 +85,7 @@ module stl_fabric_in
       full_beats_q <= '0;
     end else begin
       for (int l = 0; l < NUM_LINKS; l++) begin
-        for (int b = 0; b < NUM_BANKS; b++) begin
-          link_banks_q[l][b] <= cfg_bank_enable[b] & (cfg_bank_link[b] == 2'(l));
-        end
+        link_banks_q[l] <= link_banks[l];
         link_used_q[l] <= active_links[l]
                         & (cfg_link_port[l] == PORT[0])
                         & (|link_banks_q[l]);
@@ -204,7 +214,9 @@ module stl_fabric_in
   end
 
   // PER-LINK STATE UPDATE
-  // An idle link moves its write bank onto its set, which repairs the pointer after a remap.
+  // A new bank set restarts the rotation at bank 0, and an idle link then moves its write bank up
+  // to the lowest bank of its set. The entry pointer also counts the TLPs that the other port
+  // closes for the link, so it still matches the transmit queue when a remap moves the link here.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       line_index_q <= '0;
@@ -227,6 +239,8 @@ module stl_fabric_in
           write_bank_q[l] <= stl_next_bank(link_banks_q[l], write_bank_q[l]);
           remaining_q[l]  <= (line_bytes > BYTE_BITS'(64)) ? line_bytes - BYTE_BITS'(64) : '0;
           dropping_q[l]   <= link_oversize[l];
+        end else if (set_changed[l]) begin
+          write_bank_q[l] <= '0;
         end else if (!link_banks_q[l][write_bank_q[l]]) begin
           write_bank_q[l] <= stl_next_bank(link_banks_q[l], write_bank_q[l]);
         end
@@ -235,11 +249,13 @@ module stl_fabric_in
         end else if (link_write[l] && in_sop_q) begin
           open_q[l] <= 1'b1;
         end
-        if (link_close[l]) begin
-          line_index_q[l] <= '0;
+        if (link_close[l] || peer_close[l]) begin
           entry_q[l]      <= last_entry ? '0 : entry_q[l] + 1'b1;
           base_row_q[l]   <= last_entry ? '0 : base_row_q[l] + ROW_BITS'(MAX_TLP_LINES);
           next_row_q[l]   <= last_entry ? '0 : base_row_q[l] + ROW_BITS'(MAX_TLP_LINES);
+        end
+        if (link_close[l]) begin
+          line_index_q[l] <= '0;
         end else if (link_write[l]) begin
           line_index_q[l] <= in_sop_q ? LINE_COUNT_BITS'(1) : line_index_q[l] + 1'b1;
           next_row_q[l]   <= in_sop_q ? base_row_q[l] + 1'b1 : next_row_q[l] + 1'b1;
@@ -379,8 +395,14 @@ module stl_fabric_in
   assign init_busy = init_state_q != INIT_RUN;
 
   // CREDITS OWED TO THE MESH
+  // Freed storage can be returned in the cycle it is reported, without waiting in the owed counts,
+  // because the descriptor credit loop limits one-line TLPs at full rate.
   logic [NUM_LINKS-1:0][ENTRY_BITS-1:0]     owed_desc_q;
   logic [NUM_LINKS-1:0][LINE_FREE_BITS-1:0] owed_line_q;
+  logic [NUM_LINKS-1:0]                     freed_desc_used;
+  logic [NUM_LINKS-1:0]                     freed_line_used;
+  logic [NUM_LINKS-1:0]                     desc_owed;
+  logic [NUM_LINKS-1:0]                     line_owed;
   logic [NUM_LINKS-1:0]                     owed_any;
   logic [1:0]                               return_pointer_q;
   logic                                     return_valid;
@@ -388,8 +410,13 @@ module stl_fabric_in
   logic [NUM_LINKS-1:0]                     return_desc;
   logic [NUM_LINKS-1:0]                     return_line;
 
+  assign freed_desc_used = freed_desc & link_used_q;
+  assign freed_line_used = freed_line & link_used_q;
+
   for (genvar l = 0; l < NUM_LINKS; l++) begin : g_owed_any
-    assign owed_any[l] = (owed_desc_q[l] != '0) | (owed_line_q[l] != '0);
+    assign desc_owed[l] = (owed_desc_q[l] != '0) | freed_desc_used[l];
+    assign line_owed[l] = (owed_line_q[l] != '0) | freed_line_used[l] | link_drop[l];
+    assign owed_any[l]  = desc_owed[l] | line_owed[l];
   end
 
   // Round robin from the link after the last one served.
@@ -403,8 +430,8 @@ module stl_fabric_in
       end
     end
     for (int l = 0; l < NUM_LINKS; l++) begin
-      return_desc[l] = return_valid & (return_link == 2'(l)) & (owed_desc_q[l] != '0);
-      return_line[l] = return_valid & (return_link == 2'(l)) & (owed_line_q[l] != '0);
+      return_desc[l] = return_valid & (return_link == 2'(l)) & desc_owed[l];
+      return_line[l] = return_valid & (return_link == 2'(l)) & line_owed[l];
     end
   end
 
@@ -416,10 +443,10 @@ module stl_fabric_in
 
   always_comb begin
     for (int l = 0; l < NUM_LINKS; l++) begin
-      desc_kept[l]     = owed_desc_q[l] + ENTRY_BITS'(freed_desc[l] & link_used_q[l]);
+      desc_kept[l]     = owed_desc_q[l] + ENTRY_BITS'(freed_desc_used[l]);
       desc_returned[l] = desc_kept[l] - 1'b1;
       line_kept[l]     = owed_line_q[l]
-                       + LINE_FREE_BITS'(freed_line[l] & link_used_q[l])
+                       + LINE_FREE_BITS'(freed_line_used[l])
                        + LINE_FREE_BITS'(link_drop[l]);
       line_returned[l] = line_kept[l] - 1'b1;
     end

@@ -74,6 +74,7 @@ module stl_rx_ingress
   // LINK MAPS
   logic [NUM_LINKS-1:0]                    link_active;
   logic [NUM_LINKS-1:0][NUM_BANKS-1:0]     link_banks;
+  logic [NUM_LINKS-1:0][NUM_BANKS-1:0]     link_banks_q;
   logic [NUM_LINKS-1:0][NUM_SEGMENTS-1:0]  link_segments;
   logic [NUM_LINKS-1:0][1:0]               link_last_beat;
 
@@ -91,6 +92,14 @@ module stl_rx_ingress
         WIDTH_X8:  link_last_beat[l] = 2'd1;
         default:   link_last_beat[l] = 2'd3;
       endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_banks_q <= '0;
+    end else begin
+      link_banks_q <= link_banks;
     end
   end
 
@@ -210,6 +219,8 @@ module stl_rx_ingress
           beat_index_q <= line_end ? 2'd0 : beat_index + 2'd1;
           line_index_q <= line_end ? line_index + 3'd1 : line_index;
           last_bank_q  <= bank;
+        end else if (link_banks[l] != link_banks_q[l]) begin
+          last_bank_q  <= 3'd7;                             // next line to the lowest bank of the new set
         end
       end
     end
@@ -258,16 +269,29 @@ module stl_rx_ingress
     end
 
     // READY
-    // A beat accepted at the next edge may start a TLP, and so may the beat now arriving unless
-    // a TLP is open, so two free entries are needed in that case.
+    // The valid, sop and eop pins of the beat now arriving feed the ready register through a few
+    // gates, an exception to registering inputs first. Without them the decision lags the link by
+    // two edges, and a continuation beat cannot be told from the start of a new TLP.
     always_comb begin
+      logic arriving;
+      logic arriving_sop;
+      logic arriving_eop;
+      logic open_after;
       logic enough_entries;
-      if (in_tlp_next || !ready_q[l]) begin
-        enough_entries = |free_after;
+      arriving     = lnk_rx_valid[l] && ready_q[l] && link_active[l];
+      arriving_sop = arriving && lnk_rx_sop[l];
+      arriving_eop = arriving && |(lnk_rx_eop & link_segments[l]);
+      if (arriving_sop) begin
+        open_after = !arriving_eop;
       end else begin
-        enough_entries = |(free_after & (free_after - DESC_ENTRIES'(1)));
+        open_after = in_tlp_next && !arriving_eop;
       end
-      ready_next[l] = link_active[l] && link_up_q[l] && |link_banks[l] && enough_entries;
+      if (arriving_sop) begin
+        enough_entries = |(free_after & (free_after - DESC_ENTRIES'(1)));
+      end else begin
+        enough_entries = |free_after;
+      end
+      ready_next[l] = link_active[l] && link_up_q[l] && |link_banks[l] && (open_after || enough_entries);
     end
   end
 

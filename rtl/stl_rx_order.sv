@@ -64,18 +64,36 @@ module stl_rx_order
     return left;
   endfunction
 
-  // LINK AND BANK MAPS
+  // CONFIGURATION COPIES
+  // The maps are registered here once, so that the select, grant and dequeue loop starts from
+  // local flops and not from the register file at the west edge. They lag a configuration write
+  // by one cycle, which is harmless because the links concerned are down and idle.
+  logic [NUM_LINKS-1:0]                  link_port_q;
   logic [NUM_LINKS-1:0][NUM_BANKS-1:0]   link_banks;
-  logic [NUM_SEGMENTS-1:0][1:0]          slot_owner;
+  logic [NUM_BANKS-1:0][1:0]             bank_link_q;
+  logic [NUM_BANKS-1:0]                  bank_enable_q;
+  logic [NUM_SEGMENTS-1:0][1:0]          slot_owner_q;
+  logic [NUM_PORTS-1:0][NUM_LINKS-1:0]   port_links;
+
+  always_ff @(posedge clk) begin
+    link_port_q   <= cfg_link_port;
+    bank_link_q   <= cfg_bank_link;
+    bank_enable_q <= cfg_bank_enable;
+    for (int s = 0; s < NUM_SEGMENTS; s++) begin
+      slot_owner_q[s] <= stl_segment_link(cfg_bifurcation, 2'(s));
+    end
+  end
 
   always_comb begin
     for (int l = 0; l < NUM_LINKS; l++) begin
       for (int b = 0; b < NUM_BANKS; b++) begin
-        link_banks[l][b] = cfg_bank_enable[b] && (cfg_bank_link[b] == 2'(l));
+        link_banks[l][b] = bank_enable_q[b] && (bank_link_q[b] == 2'(l));
       end
     end
-    for (int s = 0; s < NUM_SEGMENTS; s++) begin
-      slot_owner[s] = stl_segment_link(cfg_bifurcation, 2'(s));
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        port_links[p][l] = (link_port_q[l] == 1'(p));
+      end
     end
   end
 
@@ -91,8 +109,8 @@ module stl_rx_order
   logic [NUM_LINKS-1:0][1:0]                     current_class_q;
   logic [NUM_LINKS-1:0][ROW_BITS-1:0]            current_row_q;
   logic [NUM_LINKS-1:0][NUM_BANKS-1:0]           current_bank_select_q;
-  logic [NUM_PORTS-1:0][MAX_TLP_LINES:1]         enough_q;
-  logic [NUM_PORTS-1:0][MAX_TLP_LINES:1]         enough_reserved_q;
+  logic [NUM_LINKS-1:0][MAX_TLP_LINES:1]         enough_q;            // its port's flags
+  logic [NUM_LINKS-1:0][MAX_TLP_LINES:1]         enough_reserved_q;
   logic [NUM_BANKS-1:0]                          staging_busy;
 
   // STAGING MIRROR
@@ -151,7 +169,6 @@ module stl_rx_order
     logic                                 new_nonposted;
     logic                                 new_completion;
     logic                                 new_relaxed;
-    logic                                 port;
 
     logic [ENTRY_BITS-1:0]                current_entry_q;
     logic [2:0]                           current_bank_q;
@@ -163,9 +180,8 @@ module stl_rx_order
     logic [1:0]                           candidate_class;
     logic [2:0]                           next_bank;
 
-    assign port = cfg_link_port[l];
-    assign enough          = enough_q[port];
-    assign enough_reserved = enough_reserved_q[port];
+    assign enough          = enough_q[l];
+    assign enough_reserved = enough_reserved_q[l];
 
     // Incoming allocation and completion
     always_comb begin
@@ -388,15 +404,6 @@ module stl_rx_order
   logic [NUM_PORTS-1:0]                 port_dequeue;
   logic [NUM_PORTS-1:0][1:0]            port_dequeue_slot;
   logic [NUM_PORTS-1:0][NUM_LINKS-1:0]  port_winner;
-  logic [NUM_PORTS-1:0][NUM_LINKS-1:0]  port_links;
-
-  always_comb begin
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      for (int l = 0; l < NUM_LINKS; l++) begin
-        port_links[p][l] = (cfg_link_port[l] == 1'(p));
-      end
-    end
-  end
 
   // Weighted line grant
   // Slot s belongs to the link that owns segment s, and a slot whose link has no request
@@ -406,7 +413,7 @@ module stl_rx_order
       logic [NUM_SEGMENTS-1:0] slot_request;
       logic [1:0]              slot;
       for (int s = 0; s < NUM_SEGMENTS; s++) begin
-        slot_request[s] = line_request[slot_owner[s]] && port_links[p][slot_owner[s]];
+        slot_request[s] = line_request[slot_owner_q[s]] && port_links[p][slot_owner_q[s]];
       end
       port_grant[p]      = 1'b0;
       port_grant_slot[p] = '0;
@@ -417,10 +424,10 @@ module stl_rx_order
           port_grant_slot[p] = slot;
         end
       end
-      port_grant_link[p] = slot_owner[port_grant_slot[p]];
+      port_grant_link[p] = slot_owner_q[port_grant_slot[p]];
     end
     for (int l = 0; l < NUM_LINKS; l++) begin
-      grant[l] = port_grant[cfg_link_port[l]] && (port_grant_link[cfg_link_port[l]] == 2'(l));
+      grant[l] = port_grant[link_port_q[l]] && (port_grant_link[link_port_q[l]] == 2'(l));
     end
   end
 
@@ -454,10 +461,10 @@ module stl_rx_order
         winner_found[g] = 1'b0;
         for (int k = 0; k < NUM_SEGMENTS; k++) begin
           slot = dequeue_pointer_q[p] + 2'(k);
-          if (!winner_found[g] && wants[g][slot_owner[slot]]) begin
-            winner[g][slot_owner[slot]] = 1'b1;
-            winner_slot[g]              = slot;
-            winner_found[g]             = 1'b1;
+          if (!winner_found[g] && wants[g][slot_owner_q[slot]]) begin
+            winner[g][slot_owner_q[slot]] = 1'b1;
+            winner_slot[g]                = slot;
+            winner_found[g]               = 1'b1;
           end
         end
       end
@@ -478,7 +485,7 @@ module stl_rx_order
       end
     end
     for (int l = 0; l < NUM_LINKS; l++) begin
-      dequeue[l] = !init_hold[cfg_link_port[l]] && port_winner[cfg_link_port[l]][l];
+      dequeue[l] = !init_hold[link_port_q[l]] && port_winner[link_port_q[l]][l];
     end
   end
 
@@ -501,7 +508,8 @@ module stl_rx_order
   // OUTBOUND CREDITS
   // The binary count takes each debit one cycle late, so no adder follows the dequeue decision.
   // The flags stay exact, because their next values are worked out for every possible debit and
-  // the decision only selects one.
+  // the decision only selects one. Each link keeps its own copy of its port's flags, which moves
+  // the port select from the start of the loop to the end, where its select is long settled.
   logic [NUM_PORTS-1:0][COUNT_BITS-1:0]    count_q;
   logic [NUM_PORTS-1:0][MAX_TLP_LINES:1]   debit_q;
   logic [NUM_PORTS-1:0][COUNT_BITS-1:0]    count_next;
@@ -549,15 +557,23 @@ module stl_rx_order
   always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       if (!rst_n || init_clear[p]) begin
-        count_q[p]           <= '0;
-        debit_q[p]           <= '0;
-        enough_q[p]          <= '0;
-        enough_reserved_q[p] <= '0;
+        count_q[p] <= '0;
+        debit_q[p] <= '0;
       end else begin
-        count_q[p]           <= count_next[p];
-        debit_q[p]           <= debit[p][MAX_TLP_LINES:1];
-        enough_q[p]          <= enough_next[p];
-        enough_reserved_q[p] <= enough_reserved_next[p];
+        count_q[p] <= count_next[p];
+        debit_q[p] <= debit[p][MAX_TLP_LINES:1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      if (!rst_n || init_clear[link_port_q[l]]) begin
+        enough_q[l]          <= '0;
+        enough_reserved_q[l] <= '0;
+      end else begin
+        enough_q[l]          <= enough_next[link_port_q[l]];
+        enough_reserved_q[l] <= enough_reserved_next[link_port_q[l]];
       end
     end
   end
@@ -570,8 +586,8 @@ module stl_rx_order
     end else begin
       for (int b = 0; b < NUM_BANKS; b++) begin
         logic [1:0] link;
-        link = cfg_bank_link[b];
-        rx_rd_en[b] <= grant[link] && current_bank_select_q[link][b] && cfg_bank_enable[b];
+        link = bank_link_q[b];
+        rx_rd_en[b] <= grant[link] && current_bank_select_q[link][b] && bank_enable_q[b];
         if (grant[link]) begin
           rx_rd_addr[b] <= current_row_q[link];
         end
