@@ -9,10 +9,13 @@ comes straight from a flop, or from a flop ANDed with the synchronized reset for
 ``fabP_in_credit_valid`` and ``ahb_hreadyout``. These three fall within 2,000 ps (two link cycles)
 of the assertion of their domain's reset pin, without waiting for a clock edge.
 
-Two kinds of input reach logic before their flops:
+Three kinds of input reach logic before their flops:
 
 - ``lnk_tx_ready`` passes a few gate levels of its segment's skid buffer, which a plain valid/ready
   handshake needs to load the next beat at the edge that takes the current one.
+- The receive ``valid``, ``sop`` and ``eop`` pins also feed the ``lnk_rx_ready`` register through a
+  few gates, so that ready stays 1 through a TLP and can still fall right after an ``eop`` that
+  leaves no free entry.
 - The AHB-Lite address-phase inputs are decoded before their registers, which the zero-wait
   responses need. ``hrdata``, ``hreadyout`` and ``hresp`` still come from flops.
 

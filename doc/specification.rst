@@ -70,14 +70,17 @@ Name                Value  Meaning
 ``LINE_BITS``       512    One line.
 ``SEGMENT_BITS``    128    One lane-group segment.
 ``BANK_LINES``      64     SRAM rows per bank and direction.
-``DESC_ENTRIES``    8      Descriptor entries per link and direction. 6 to 12 is acceptable.
+``DESC_ENTRIES``    9      Descriptor entries per link and direction. 6 to 12 is acceptable.
 ``MAX_TLP_LINES``   5      Lines of the largest TLP.
 ``EGRESS_DEPTH``    11     Transmit skid entries per segment.
 ==================  =====  ===================================================================
 
-``DESC_ENTRIES`` = 8 is the first choice. It is checked against the first cell count and against the
-throughput figure of the workload run. If no value from 6 to 12 holds one line per cycle, the miss is
-listed with its figure.
+``DESC_ENTRIES`` is 9, the smallest value that holds one line per cycle in the workload run. After a
+five-line TLP, store and forward keeps the output about six lines behind the input, so the one-line
+TLPs behind it each hold an entry for about nine cycles. The workload measured 983, 994, 998 and 1000
+receive lines per 1000 cycles with 6, 7, 8 and 9 entries. The setting barely moves the top's cell
+count (about 50,900 cells at 6 and 54,300 at 9), so it cannot bring the top near its estimate of
+20,000 cells, which the 512-bit pipeline registers of the plan exceed on their own.
 
 Clocks, resets and modes
 ========================
@@ -143,8 +146,8 @@ drives ``ready`` equally on all of them. A TLP starts in the link's first segmen
 ``sop`` and ``eop`` may fall in one beat.
 
 The beats of a TLP are packed in order into lines, 4/w beats to a line. A TLP always starts a new
-line, so its last line may be partial. The unused part of a partial line is stored as received and
-is don't-care. The line count of a received TLP comes from its beats alone, and the Length field is
+line, so its last line may be partial. The segments after the last beat of a partial line are
+stored as zero and the rest of the last beat as received. Both are don't-care. The line count of a received TLP comes from its beats alone, and the Length field is
 not used on the receive side.
 
 Header fields
@@ -203,7 +206,9 @@ row numbers in the descriptors.
 
 Each link keeps a rotation pointer per direction on the write side. It advances by one bank for each
 line written and wraps in bank-number order over the set (``stl_next_bank``). The descriptor records
-the bank of the TLP's first line.
+the bank of the TLP's first line. When a remap changes the bank set of a link, both of its rotation
+pointers restart, and its next line in each direction goes to the lowest bank of the new set. A
+remap that leaves the set of a link unchanged leaves its pointers where they were.
 
 Rates
 =====
