@@ -67,7 +67,8 @@
       "+test=ecc",
       "+test=resets",
       "+test=registers",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=models"
     ]
   },
   "spec": "doc/specification.rst",

@@ -100,7 +100,8 @@ bank's staging register occupied. Everything else follows the specification.
    * - Credit count
      - Per port, debited at dequeue, raised by a return
    * - Dequeue pointer
-     - Round robin among links with an empty current register
+     - Rotation over the four slots among links whose current register is empty or whose last
+       line is granted in the cycle
    * - Grant pointer
      - Weighted round robin over the four slots
 
@@ -136,9 +137,11 @@ into the specification.
   the row were taken at the start of the cycle, which deadlocks (finding 1).
 - An entry freed in a cycle is not allocated again before the next cycle, because the free entries
   that the ingress sees are registered.
-- The dequeue pointer moves to the link after the one that dequeued by round robin. A dequeue by
-  the priority of a last line granted leaves it in place. The grant pointer moves to the slot after
-  the one granted and stays put when nothing is granted.
+- The dequeue rotation has a slot pointer of its own beside the grant pointer. From its slot on it
+  takes the first slot whose link may dequeue and has a candidate, then moves to the slot after
+  that one. It stays put in a cycle without a dequeue. A link whose last line is granted in the
+  cycle competes like a link with an empty current register and has no priority.
+- The grant pointer moves to the slot after the one granted and stays put when nothing is granted.
 - The mesh sends no ``out_credit`` pulse while ``init_ack`` is high, and the port counts pulses in
   every other cycle. After the handshake the mesh grants only the lines it can take. Lines it still
   holds return their credits when it releases them. Granting the whole pool again would overrun a
@@ -178,37 +181,37 @@ four threads, the states explored before it vary from run to run.
      - no
      - pass
      - 15,739,675
-     - 95
+     - 90
    * - ``ordering_b0``
      - 2
      - no
      - pass
      - 12,501,729
-     - 74
+     - 71
    * - ``ordering_a0_hold``
      - 0
      - yes
      - deadlock
-     - 1,192,785
-     - 4
+     - 320,523
+     - 1
    * - ``ordering_b0_hold``
      - 2
      - yes
      - deadlock
-     - 253,123
+     - 226,757
      - 1
    * - ``select_pipeline_a0``
      - 0
      -
      - pass
-     - 428,913
-     - 117
+     - 552,730
+     - 180
    * - ``select_pipeline_b0``
      - 2
      -
      - pass
-     - 437,997
-     - 119
+     - 537,506
+     - 167
 
 Both revisions keep the order, lose and repeat nothing, conserve credits through the init handshake
 and are free of deadlock as long as the mesh releases every line without waiting for a completion
@@ -271,10 +274,12 @@ admission per class on the receive side so that waiting requests cannot block a 
 Tests
 =====
 
-Each counterexample becomes a run of the top-level testbench. Links 0 and 2 are on port 0 in
-x8/x8, except in test 1. The mesh grants a pool of 7 lines, except where stated. "Holds" means that
-the testbench's mesh returns no credit for non-posted lines until it receives the completion it
-waits for, or until a timeout of 2,000 cycles that ends the test.
+The counterexamples are replayed by one run of the top-level testbench, ``test=models``. Links 0
+and 2 are on port 0 in x8/x8, except in test 1. The mesh grants a pool of 7 lines, except where
+stated. "Holds" means that the testbench's mesh returns no credit for non-posted lines until it
+receives the completion it waits for, or until 2,000 cycles after it began to wait. It knows the
+completion by the serial number that the testbench writes into the third DW of every header. Once
+the mesh releases the credits, every TLP must leave in order and nothing may be lost.
 
 .. list-table::
    :header-rows: 1
@@ -286,8 +291,10 @@ waits for, or until a timeout of 2,000 cycles that ends the test.
    * - 1
      - x16 link 0 on port 0, pool 5 (A0) or 7 (B0), no credit returned until C is accepted. A
        one-line MWr (A), then in the next cycle a five-line MWr (B), then a one-line MWr (C) right
-       after B. With the lowest free entry allocated, C takes A's entry.
-     - A, B and C leave in order once the credits are returned, within the latency bound.
+       after B. With the lowest free entry allocated, C takes A's entry. The run repeats it with
+       B starting 1 and 2 cycles later as well.
+     - A leaves on the credits at hand within the latency bound. B and C follow in order once the
+       credits are returned.
    * - 2
      - The mesh holds and waits for a completion with tag X. Link 2 sends seven one-line MRd. Link 0
        then sends CplD with tag X, 76 bytes (two lines), no RO.
@@ -305,5 +312,6 @@ waits for, or until a timeout of 2,000 cycles that ends the test.
      - As test 2 in B0, but the CplD with tag X carries 128 bytes (three lines).
      - The CplD does not leave before the timeout (finding 5).
 
-Tests 3 to 5 show the open findings. Their expected results change with the decision on the mesh
-and the reserve.
+Tests 3 to 5 show the open findings. They need the reserve and run only with ``+revision=b0``,
+and their expected results change with the decision on the mesh and the reserve. On the A0 RTL
+tests 1 and 2 pass. Tests 3 to 5 have not been run yet.

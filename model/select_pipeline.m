@@ -48,8 +48,8 @@ type
     link       : array [link_t] of link_state_t;
     credits    : credit_t;
     owed       : credit_t;   -- ghost, credits held by the mesh
-    grant_slot : slot_t;     -- first slot the line grant looks at
-    dequeue_rr : link_t;     -- first link the dequeue round robin looks at
+    grant_slot   : slot_t;   -- first slot the line grant looks at
+    dequeue_slot : slot_t;   -- first slot the dequeue rotation looks at
   end;
 
 -- STATE
@@ -222,7 +222,6 @@ var
   cand      : array [link_t] of entry_t;
   request   : array [link_t] of boolean;
   granted   : 0..LINKS;
-  last_line : boolean;
   taker     : 0..LINKS;
   slot      : slot_t;
   e         : entry_t;
@@ -276,17 +275,9 @@ begin
     slot := (slot + 1) % 4;
   endfor;
 
-  -- A pointer on slot 3 searches exactly as one on slot 0, since slot 3 never
-  -- requests on this port, so it is stored as 0 to save states.
-  if p.grant_slot = 3 then
-    p.grant_slot := 0;
-  endif;
-
-  last_line := false;
   if granted < LINKS then
     e := before.link[granted].cur_entry;
     if before.link[granted].cur_line = before.link[granted].entry[e].lines - 1 then
-      last_line := true;
       release(p.link[granted], e);
       p.link[granted].cur_valid := false;
       undefine p.link[granted].cur_entry;
@@ -296,20 +287,28 @@ begin
     endif;
   endif;
 
-  -- dequeue, at most one per port
+  -- dequeue, at most one per port, rotating over the grant slots
+  -- A link whose last line is granted in this cycle already shows an empty
+  -- current register in p.
   taker := LINKS;
-  if last_line & found[granted] then
-    taker := granted;
-  else
-    for step : link_t do
-      if taker = LINKS & !before.link[(before.dequeue_rr + step) % LINKS].cur_valid
-         & found[(before.dequeue_rr + step) % LINKS] then
-        taker := (before.dequeue_rr + step) % LINKS;
+  slot := before.dequeue_slot;
+  for step : 0..3 do
+    if taker = LINKS & slot_owner(slot) < LINKS then
+      if found[slot_owner(slot)] & !p.link[slot_owner(slot)].cur_valid then
+        taker := slot_owner(slot);
+        p.dequeue_slot := (slot + 1) % 4;
       endif;
-    endfor;
-    if taker < LINKS then
-      p.dequeue_rr := (taker + 1) % LINKS;
     endif;
+    slot := (slot + 1) % 4;
+  endfor;
+
+  -- Slot 3 never requests on this port, so a pointer on it searches exactly
+  -- as one on slot 0. Both pointers store it as 0 to save states.
+  if p.grant_slot = 3 then
+    p.grant_slot := 0;
+  endif;
+  if p.dequeue_slot = 3 then
+    p.dequeue_slot := 0;
   endif;
 
   debit := 0;
@@ -385,7 +384,7 @@ begin
   port.credits := POOL;
   port.owed := 0;
   port.grant_slot := 0;
-  port.dequeue_rr := 0;
+  port.dequeue_slot := 0;
 end;
 
 -- DRAIN CHECK

@@ -1408,6 +1408,205 @@ module simoom_tl_tb;
     drain(5000, "backpressure x16");
   endtask
 
+  // MODEL COUNTEREXAMPLES
+  function automatic stl_tlp exact_tlp(input int kind, input int payload_dw, input bit four_dw, input int link_number);
+    stl_tlp tlp;
+    tlp = new();
+    tlp.set_kind(kind, payload_dw, four_dw, 1'b0);
+    tlp.id = 16'h0100;
+    tlp.fill(traffic_rng, traffic.next_serial, link_number[1:0]);
+    traffic.next_serial++;
+    return tlp;
+  endfunction
+
+  function automatic bit rx_left(input stl_tlp tlp);
+    int l;
+    l = int'(tlp.link);
+    if (!tlp.complete || model.rx_current[l] == tlp)
+      return 1'b0;
+    foreach (model.rx_pending[l][i])
+      if (model.rx_pending[l][i] == tlp)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // The block's count follows the pulses a few edges later
+  task automatic wait_pool(input int port, input string what);
+    int waited;
+    waited = 0;
+    while (model.out_view[port] != mesh[port].pool_size || mesh[port].returns.size() != 0 || mesh[port].grants_due != 0) begin
+      next_cycle();
+      waited++;
+      if (waited > 500)
+        model.fail($sformatf("%s: outbound pool of port %0d not returned in full", what, port));
+    end
+    wait_link(4);
+  endtask
+
+  task automatic wait_accepted(input int link_number, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (link.rx_queue[link_number].size() != 0 || link.rx_tlp[link_number] != null) begin
+      next_cycle();
+      waited++;
+      if (waited > limit)
+        model.fail($sformatf("%s: link %0d did not take its TLPs", what, link_number));
+    end
+  endtask
+
+  // A one-line write A, a five-line write B starting gap cycles after it, and a one-line write C
+  // right behind B. With no gap B is allocated in the cycle A is dequeued, and C reuses A's entry.
+  // B needs one credit more than A leaves, so B and C wait until the returns resume.
+  task automatic model_race(input int gap);
+    stl_tlp first;
+    stl_tlp second;
+    stl_tlp third;
+    int     delivered_before;
+    int     waited;
+    string  what;
+    what = $sformatf("dependency race, gap %0d", gap);
+    wait_pool(0, what);
+    mesh[0].hold_returns = 1'b1;
+    delivered_before = model.rx_delivered;
+    first  = exact_tlp(stl_tlp::KIND_MWR, 1, 1'b0, 0);
+    second = exact_tlp(stl_tlp::KIND_MWR, 64, 1'b1, 0);
+    third  = exact_tlp(stl_tlp::KIND_MWR, 1, 1'b0, 0);
+    first.measure = 1'b1;
+    link.rx_queue[0].push_back(first);
+    if (gap > 0) begin
+      wait_accepted(0, 50, what);
+      wait_link(gap - 1);
+    end
+    link.rx_queue[0].push_back(second);
+    link.rx_queue[0].push_back(third);
+    wait_accepted(0, 50, what);
+    wait_link(20);
+    if (model.rx_delivered != delivered_before + 1)
+      model.fail($sformatf("%s: %0d TLPs left on the credits held back, expected A alone", what,
+                           model.rx_delivered - delivered_before));
+
+    mesh[0].hold_returns = 1'b0;
+    waited = 0;
+    while (model.rx_delivered != delivered_before + 3) begin
+      next_cycle();
+      waited++;
+      if (waited > 40)
+        model.fail($sformatf("%s: B and C still wait 40 cycles after the credits came back", what));
+    end
+    $display("bench: %s: B and C left %0d cycles after the credits came back", what, waited);
+    drain(200, what);
+  endtask
+
+  // Seven one-line reads on link 2 and then the given TLPs on link 0, the last of them the
+  // completion that the mesh waits for. Reads leave while the count covers a line and the
+  // reserve. The mesh keeps their credits until the completion arrives or the timeout ends.
+  task automatic model_hold(input string what, input stl_tlp ahead [$], input stl_tlp awaited, input bit awaited_leaves);
+    longint start;
+    longint read_lines;
+    longint link0_lines;
+    int     reads_out;
+    int     waited;
+    wait_pool(0, what);
+    mesh[0].awaited_serial = awaited.serial;
+    mesh[0].awaiting       = 1'b1;
+    start = edge_count;
+
+    // Reads
+    reads_out  = mesh[0].pool_size - model.reserve;
+    if (reads_out > 7)
+      reads_out = 7;
+    read_lines = model.rx_lines_link[2];
+    for (int n = 0; n < 7; n++)
+      link.rx_queue[2].push_back(exact_tlp(stl_tlp::KIND_MRD, 0, 1'b0, 2));
+    waited = 0;
+    while (model.rx_lines_link[2] - read_lines < reads_out) begin
+      next_cycle();
+      waited++;
+      if (waited > 200)
+        model.fail($sformatf("%s: %0d of %0d reads left", what, model.rx_lines_link[2] - read_lines, reads_out));
+    end
+    wait_link(20);
+    if (model.rx_lines_link[2] - read_lines != reads_out || model.out_view[0] != mesh[0].pool_size - reads_out)
+      model.fail($sformatf("%s: %0d reads left with %0d credits at the block, expected %0d and %0d", what,
+                           model.rx_lines_link[2] - read_lines, model.out_view[0], reads_out,
+                           mesh[0].pool_size - reads_out));
+
+    // Link 0 sequence
+    link0_lines = model.rx_lines_link[0];
+    foreach (ahead[k])
+      link.rx_queue[0].push_back(ahead[k]);
+    awaited.measure = awaited_leaves;
+    link.rx_queue[0].push_back(awaited);
+    while (mesh[0].awaiting && edge_count - start < 2000)
+      next_cycle();
+    if (awaited_leaves && mesh[0].awaiting)
+      model.fail($sformatf("%s: the awaited completion did not leave", what));
+    if (!awaited_leaves && !mesh[0].awaiting)
+      model.fail($sformatf("%s: the awaited completion left %0d cycles after the mesh began to wait, before its timeout",
+                           what, mesh[0].awaited_edge - start));
+    if (!awaited_leaves && model.rx_lines_link[0] != link0_lines)
+      model.fail($sformatf("%s: link 0 delivered %0d lines before the timeout", what, model.rx_lines_link[0] - link0_lines));
+    if (ahead.size() < stl_pkg::DESC_ENTRIES && !awaited.complete)
+      model.fail($sformatf("%s: link 0 did not take the awaited completion", what));
+    if (ahead.size() >= stl_pkg::DESC_ENTRIES && (link.rx_tlp[0] != awaited || link.rx_beat[0] != 0 || lnk_rx_ready[0] !== 1'b0))
+      model.fail($sformatf("%s: link 0 took the awaited completion with its descriptor file full of reads", what));
+    if (awaited_leaves) begin
+      $display("bench: %s: %0d reads left, the awaited completion %0d cycles after the mesh began to wait", what,
+               reads_out, mesh[0].awaited_edge - start);
+      drain(1000, what);
+      return;
+    end
+
+    // Once the mesh gives up, everything leaves in order
+    mesh[0].release_kept(edge_count);
+    waited = 0;
+    while (!rx_left(awaited)) begin
+      next_cycle();
+      waited++;
+      if (waited > 1000)
+        model.fail($sformatf("%s: the awaited completion did not leave after the timeout", what));
+    end
+    $display("bench: %s: %0d reads left, the awaited completion %0d cycles after the timeout", what, reads_out, waited);
+    drain(1000, what);
+  endtask
+
+  task automatic test_models();
+    stl_tlp ahead [$];
+
+    // Dependency race on x16
+    mesh[0].pool_size = 5 + model.reserve;
+    configure(stl_pkg::BIF_X16, 4'b0000, 32'h4444_4444);
+    links_up(4'b0001);
+    for (int gap = 0; gap < 3; gap++)
+      model_race(gap);
+    $display("bench: dependency race: A left %0d cycles after its beat", model.rx_latency_max);
+
+    // Holding mesh, links 0 and 2 on port 0
+    mesh[0].pool_size = 7;
+    configure(stl_pkg::BIF_X8_X8, 4'b0000, 32'h6666_4444);
+    links_up(4'b0101);
+    ahead.delete();
+    model_hold("held reads", ahead, exact_tlp(stl_tlp::KIND_CPLD, 16, 1'b0, 0), model.reserve > 0);
+
+    // Reserve shapes, B0 only
+    if (revision_b0) begin
+      ahead.delete();
+      ahead.push_back(exact_tlp(stl_tlp::KIND_MWR, 1, 1'b0, 0));
+      model_hold("posted write ahead", ahead, exact_tlp(stl_tlp::KIND_CPLD, 1, 1'b0, 0), 1'b0);
+
+      ahead.delete();
+      for (int n = 0; n < stl_pkg::DESC_ENTRIES; n++)
+        ahead.push_back(exact_tlp(stl_tlp::KIND_MRD, 0, 1'b0, 0));
+      model_hold("full descriptor file", ahead, exact_tlp(stl_tlp::KIND_CPLD, 16, 1'b0, 0), 1'b0);
+
+      ahead.delete();
+      model_hold("long completion", ahead, exact_tlp(stl_tlp::KIND_CPLD, 32, 1'b0, 0), 1'b0);
+    end
+
+    if (model.rx_latency_max > 10)
+      model.fail($sformatf("receive latency of %0d link cycles with credits at hand", model.rx_latency_max));
+  endtask
+
   // MAIN
   initial begin
     logic [63:0] seed_value;
@@ -1482,6 +1681,7 @@ module simoom_tl_tb;
       "resets":       test_resets();
       "registers":    test_registers();
       "backpressure": test_backpressure();
+      "models":       test_models();
       default:        model.fail($sformatf("unknown test %s", test_name));
     endcase
     wait_link(20);

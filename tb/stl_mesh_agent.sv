@@ -24,6 +24,13 @@ class stl_mesh_agent;
   bit           hold_returns;
   int           grant_wait;             // edges after init_ack falls before the pool is granted
 
+  // AWAITED COMPLETION
+  bit           awaiting;               // non-posted line credits are kept back meanwhile
+  int unsigned  awaited_serial;
+  int           kept_nonposted;
+  int unsigned  out_serial [4];         // TLP on each link's outbound lines
+  longint       awaited_edge;           // edge at which its last line arrived
+
   // INBOUND TRAFFIC
   stl_tlp       in_queue [4][$];
   stl_tlp       in_tlp [4];
@@ -65,6 +72,10 @@ class stl_mesh_agent;
     return_delay_max = 1;
     hold_returns     = 1'b0;
     grant_wait       = 1;
+    awaiting         = 1'b0;
+    awaited_serial   = 0;
+    kept_nonposted   = 0;
+    awaited_edge     = 0;
     send_percent     = 100;
     last_link        = 0;
     paused           = 1'b0;
@@ -80,8 +91,9 @@ class stl_mesh_agent;
     ack_history      = '0;
     request_seen     = 1'b0;
     for (int l = 0; l < 4; l++) begin
-      in_tlp[l]  = null;
-      in_line[l] = 0;
+      in_tlp[l]     = null;
+      in_line[l]    = 0;
+      out_serial[l] = 0;
     end
     out_credit = 1'b0;
     in_valid   = 1'b0;
@@ -99,6 +111,7 @@ class stl_mesh_agent;
       in_line[l] = 0;
     end
     returns.delete();
+    kept_nonposted = 0;
     grants_due   = 0;
     wait_init    = 1'b1;
     init_state   = INIT_RUN;
@@ -117,6 +130,14 @@ class stl_mesh_agent;
       if (in_queue[l].size() != 0 || in_tlp[l] != null)
         return 1'b0;
     return 1'b1;
+  endfunction
+
+  // The awaited completion arrived, or the test stopped waiting for it
+  function void release_kept(input longint edge_number);
+    awaiting = 1'b0;
+    repeat (kept_nonposted)
+      returns.push_back(edge_number + longint'(rng.range(return_delay_min, return_delay_max)));
+    kept_nonposted = 0;
   endfunction
 
   function bit started();
@@ -139,8 +160,17 @@ class stl_mesh_agent;
       if (init_req === 1'b1 && request_seen)
         model.fail($sformatf("port %0d delivered a line while init_req was 1", port));
       model.rx_line_out(port, out_data, out_sop, out_eop, out_class, out_link, out_poison, edge_number - 1);
-      if (init_state == INIT_RUN)
+      if (out_sop === 1'b1)
+        out_serial[out_link] = out_data[95:64];
+      if (init_state == INIT_RUN && awaiting && out_class == stl_pkg::CLASS_NONPOSTED)
+        kept_nonposted++;
+      else if (init_state == INIT_RUN)
         returns.push_back(edge_number + longint'(rng.range(return_delay_min, return_delay_max)));
+      if (awaiting && out_eop === 1'b1 && out_class == stl_pkg::CLASS_COMPLETION
+          && out_serial[out_link] == awaited_serial) begin
+        awaited_edge = edge_number - 1;
+        release_kept(edge_number);
+      end
     end
     if (init_req === 1'b1 && request_seen && model.rx_port_busy(port))
       model.fail($sformatf("port %0d raised init_req with an outbound TLP unfinished", port));
@@ -166,6 +196,7 @@ class stl_mesh_agent;
           model.drop_credits(port);
           model.out_view[port] = 0;
           returns.delete();
+          kept_nonposted = 0;
           grants_due = 0;
           init_delay = rng.range(ack_delay_min, ack_delay_max);
           init_state = INIT_ACK;
