@@ -932,7 +932,14 @@ power analysis.
        reset.
    * - ``test=backpressure``
      - ``lnk_tx_ready`` and ``lnk_rx_valid`` toggled at random on every segment.
+   * - ``test=models``
+     - The ordering models' counterexamples: a dependency clear racing an allocation, and a mesh
+       that holds non-posted credits until a completion arrives (A0 waits for the mesh to give up,
+       then delivers in order). The B0 shapes run with the B0 revision.
 
 Two Murphi models check the ordering before the RTL at the smallest size at which requests collide.
+A new entry's dependency row counts only the entries still queued after the same cycle's dequeue,
+and an entry freed in a cycle is allocated again at the earliest in the next cycle; the models found
+that the other reading of the first rule deadlocks.
 One covers the ordering messages and credits for A0 and B0 and checks order and deadlock. The other
 follows the one-cycle select and dequeue pipeline cycle by cycle with its tables.
