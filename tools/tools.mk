@@ -56,3 +56,7 @@ equivalence = rm -rf $(1) && mkdir -p $(1)/in && \
     echo "budget_wall_s: 3600"; } > $(1)/job.yaml && \
   work=$$(realpath $(1)) && cd $$work && $(EQCHECK) --config job.yaml > equiv.log 2>&1; \
   status=$$?; tail -1 $$work/equiv.log; exit $$status
+
+# HOOKS
+# Reports that only the layout program offers, sourced by the flow's timing stage.
+export TIMING_REPORT_HOOK = tools/hooks/timing_report.tcl
