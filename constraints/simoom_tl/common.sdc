@@ -88,6 +88,11 @@ set crossing_bound [expr {min($link_period, $fabric_period)}]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_link_n rst_fabric_n}]
 set_false_path -hold -from [get_ports {rst_link_n rst_fabric_n}]
 
+# The assertion of rst_link_n has to force lnk_rx_ready and the inbound credit outputs low
+# within two link cycles, so those paths get twice the link period.
+set_max_delay [expr {2 * $link_period}] -ignore_clock_latency -from [get_ports rst_link_n] \
+  -to [get_ports {lnk_rx_ready[*] fab0_in_credit_valid fab1_in_credit_valid}]
+
 # CLOCK-DOMAIN CROSSINGS
 # clk_link and clk_fabric are asynchronous, and every path between them belongs to one of
 # these schemes (Simoom-TL specification, Clock-domain crossings).

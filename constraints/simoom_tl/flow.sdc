@@ -12,3 +12,8 @@ set scan_mode_value 0
 set scan_en_value ""
 
 source [file join [file dirname [info script]] common.sdc]
+
+# scan_en changes only while the clocks are stopped or slowed to the shift rate, so its
+# paths at the functional clocks take four cycles and keep hold at the launching edge.
+set_multicycle_path -setup 4 -from [get_ports scan_en]
+set_multicycle_path -hold 3 -from [get_ports scan_en]

@@ -1,9 +1,9 @@
 # FLOORPLAN
 # The south row starts 20 um above the south edge, which leaves room for the link
-# registers, and a strip of 50 um stays north of the north row. With the 10 um centre
-# channel the die is 20 + 2 x 134 + 10 + 50 = 348 um tall for the 134 um bank, and the
-# floorplan works the height out from the bank's own. Five banks and four channels from
-# x = 30 um end at 770 um, so the die is 775 um wide.
+# registers and the transmit skid buffers, and a strip of 50 um stays north of the north
+# row. With the 10 um centre channel the die is 20 + 2 x 134 + 10 + 50 = 348 um tall for
+# the 134 um bank, and the floorplan works the height out from the bank's own. Five banks
+# and four channels from x = 30 um end at 770 um, so the die is 775 um wide.
 top_settings = DESIGN_NAME=simoom_tl ADDITIONAL_LEFS=$(BANK_VIEWS)/stl_bank.lef \
   DIE_WIDTH=775 NORTH_STRIP=50 CORE_MARGIN=1.08 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
   BANK_CELL=stl_bank BANK_SOUTH_ROW="u_bank0 u_bank1 u_bank2 u_bank3 u_bank4" \
@@ -30,8 +30,15 @@ top_settings += PDN_M3_WIDTH=0.09 PDN_M3_SPACING=0.102 PDN_M3_PITCH=10.8 PDN_M3_
 
 # PLACEMENT, SPARES AND SCAN
 # The top's cells fill a small part of the free area, so the density bounds their
-# clusters only. Spares take the bank's gates and share. Chains 0 to 7 run through the
-# link flops and chain 8 through the fabric flops.
-top_settings += PLACE_DENSITY=0.55 \
+# clusters only. The port bands are 8 um deep, which holds the 2,082 fabric port registers
+# (about 950 um2) over the 304 um north edge at under half density. Spares take the bank's
+# gates and share. Chains 0 to 7 run through the link flops and chain 8 through the fabric
+# flops.
+top_settings += PORT_REGION_DEPTH=8 PLACE_DENSITY=0.55 \
   SCAN_CHAINS="clk_link:0 clk_link:1 clk_link:2 clk_link:3 clk_link:4 clk_link:5 clk_link:6 clk_link:7 clk_fabric:8" \
   SCAN_COLUMN_WIDTH=20
+
+# REPAIR
+# Repair buffers stay out of SLVT. The long buses take about 37,000 of them, and in SLVT
+# they alone would take 17% of the top's cells, most of the 25% that SLVT may hold.
+top_settings += DONT_USE_CELLS="$(DONT_USE_CELLS) BUFx*_ASAP7_75t_SL"

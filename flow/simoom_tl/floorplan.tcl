@@ -113,27 +113,97 @@ foreach row [$block getRows] {
 }
 
 # REGIONS
-# Every port is registered at its edge, so the registers at the ports keep to a strip
-# along their edge: the link side to the strip south of the banks, the fabric ports to
-# the strip north of the top logic region and the rest to the west strip. The regions
-# are inclusive, so other cells may use them too. The registers join after the scan
-# flops are swapped in.
+# Every port is registered at its edge, so the registers at the ports keep to a band
+# along their edge: the link side south of the banks, the fabric ports north of the top
+# logic region and the rest along the west edge. The placer keeps other cells out of a
+# region, so each band is only PORT_REGION_DEPTH deep and the rest of the strip stays
+# open to the logic that serves the ports, such as the transmit skid buffers. The
+# registers join after the scan flops are swapped in.
 set core [$block getCoreArea]
 set core_left [expr {double([$core xMin]) / $dbu}]
 set core_bottom [expr {double([$core yMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
+set depth $::env(PORT_REGION_DEPTH)
 set north_row_east [expr {$::env(BANK_WEST_EDGE) + [llength $::env(BANK_NORTH_ROW)] * ($bank_width + $channel) - $channel}]
 set regions [dict create \
-  south [list $core_left $core_bottom $core_right $south_y] \
-  north [list $north_row_east [expr {$north_y + $bank_height}] $core_right $core_top] \
-  west [list $core_left $core_bottom $::env(BANK_WEST_EDGE) $core_top]]
+  south [list $core_left $core_bottom $core_right [expr {$core_bottom + $depth}]] \
+  north [list $north_row_east [expr {$core_top - $depth}] $core_right $core_top] \
+  west [list $core_left [expr {$core_bottom + $depth}] [expr {$core_left + $depth}] $core_top]]
+
+# Each bank column has a strip of the centre channel beside its pin band. The south row
+# faces the channel with its north edge and the north row with its south edge, so a north
+# bank shares the strip of the bank below it.
+set columns [dict create]
+set wr_data_west 1e9
+set wr_data_east 0
+foreach name $banks {
+  set inst [$block findInst $name]
+  set band_west 1e9
+  set band_east 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set band_west [expr {min($band_west, double([$box xMin]) / $dbu)}]
+    set band_east [expr {max($band_east, double([$box xMax]) / $dbu)}]
+    if {[string match rx_wr_data* [[$iterm getMTerm] getName]]} {
+      set wr_data_west [expr {min($wr_data_west, double([$box xMin]) / $dbu)}]
+      set wr_data_east [expr {max($wr_data_east, double([$box xMax]) / $dbu)}]
+    }
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set bottom [expr {double([$box yMax]) / $dbu}]
+  } else {
+    set bottom [expr {double([$box yMin]) / $dbu - $channel}]
+  }
+  dict lappend columns [list $band_west $bottom $band_east [expr {$bottom + $channel}]] $name
+}
+
+# The receive write bus register drives the same pins of all eight banks. The strip of
+# the column that holds the middle of those pins guides it, so that one cycle reaches the
+# outermost banks on either side. Its flops join after the scan flops are swapped in.
+# The links of the read merge chains are left free. Held in the strips beside their banks
+# they fill the channel, and the global route overflows by about 60% more.
+set wr_data_middle [expr {($wr_data_west + $wr_data_east) / 2}]
+dict for {box names} $columns {
+  if {[lindex $box 0] <= $wr_data_middle && $wr_data_middle <= [lindex $box 2]} {
+    dict set regions guide_write_bus $box
+  }
+}
+
+# The link reset synchronizer feeds the ready gates on the south edge, the credit gates on
+# the north edge and every bank. It goes to the free stretch of the centre channel between
+# two bank columns that lies nearest the middle of the die, which keeps its longest ways
+# to about 500 um.
+set middle [expr {$die_width / 2}]
+set gap {}
+set previous_east $::env(BANK_WEST_EDGE)
+foreach box [lsort -real -index 0 [dict keys $columns]] {
+  lassign $box west bottom east top
+  if {$bottom == $south_y + $bank_height && $west > $previous_east &&
+      ($gap eq "" || abs(($west + $previous_east) / 2 - $middle) < abs(([lindex $gap 0] + [lindex $gap 2]) / 2 - $middle))} {
+    set gap [list $previous_east $bottom $west $top]
+  }
+  set previous_east $east
+}
+dict set regions guide_reset $gap
+
+# Regions named guide_* steer global placement only and are removed before repair.
 dict for {name box} $regions {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
   odb::dbGroup_create $region $name
   puts [format "region %s %.1f %.1f %.1f %.1f" $name {*}$box]
+}
+
+foreach inst [$block getInsts] {
+  if {[string match u_link_reset_sync.* [$inst getName]]} {
+    [$block findGroup guide_reset] addInst $inst
+  }
 }
 
 # TAPS
@@ -195,19 +265,26 @@ proc port_names {patterns} {
 }
 
 # South: the link layer, segment by segment from west to east, the receive pins of a
-# segment next to its transmit pins. Data bit b belongs to segment b / SEGMENT_BITS.
+# segment next to its transmit pins. Data bit b belongs to segment b / SEGMENT_BITS. The
+# control pins of each direction sit amid its data pins, because lnk_tx_ready loads every
+# transmit data flop of its segment.
 set south {}
 for {set segment 0} {$segment < $::env(LINK_SEGMENTS)} {incr segment} {
   foreach prefix {lnk_rx_ lnk_up lnk_tx_} {
+    set data {}
+    set control {}
     foreach name [port_names ${prefix}*] {
       regexp {\[([0-9]+)\]$} $name -> bit
       if {[string match *_data* $name]} {
-        set bit [expr {$bit / $::env(SEGMENT_BITS)}]
-      }
-      if {$bit == $segment} {
-        lappend south $name
+        if {$bit / $::env(SEGMENT_BITS) == $segment} {
+          lappend data $name
+        }
+      } elseif {$bit == $segment} {
+        lappend control $name
       }
     }
+    set half [expr {[llength $data] / 2}]
+    lappend south {*}[lrange $data 0 [expr {$half - 1}]] {*}$control {*}[lrange $data $half end]
   }
 }
 edge_pins south {*}$::env(PIN_SOUTH_SPAN) $::env(PIN_SOUTH_LAYERS) $south

@@ -4,6 +4,21 @@ load_stage 3_2_spares
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# GUIDES
+# The guide regions steer global placement only. The legalizer keeps other cells out of a
+# region, and the repeaters of the buses along the centre channel need its room, so the
+# guides go before repair.
+foreach group [$block getGroups] {
+  if {[string match guide_* [$group getName]]} {
+    set region [$group getRegion]
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+}
+
 # The port that clocks a pin, through buffers, inverters and clock gates.
 proc clock_source {iterm} {
   set net [$iterm getNet]
@@ -57,17 +72,93 @@ foreach inst [$block getInsts] {
 # In the netlist each scan input port drives the first chain of a bank, and each scan
 # output port is driven by the last. The top's flops of the same clock go in on both sides
 # of the banks, so each chain leaves its port and returns to it through flops of the top.
+# Timing-driven placement may have put buffers between a port and its bank pin. They are
+# taken out, because the chain is wired anew there and the bank pin, not a buffer at the
+# port, is where the chain enters.
+proc remove_buffers {buffers} {
+  global block
+  foreach buffer $buffers {
+    set nets {}
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $buffer
+    foreach net $nets {
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+}
+
+proc buffer_output {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    error "[$inst getName] stands between a scan port and its bank"
+  }
+  return [[$inst findITerm Y] getNet]
+}
+
 set entries [dict create]
 foreach chain $::env(SCAN_CHAINS) {
   lassign [split $chain :] clock bit
+
+  # Bank input, found forward from the port
   set in_net [[$block findBTerm "scan_in\[$bit\]"] getNet]
-  set out_net [[$block findBTerm "scan_out\[$bit\]"] getNet]
-  set loads [$in_net getITerms]
-  if {[llength $loads] == 0} {
-    error "scan_in\[$bit\] drives nothing"
+  set buffers {}
+  set net $in_net
+  set bank_input ""
+  while {$bank_input eq ""} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      error "scan_in\[$bit\] reaches [llength $loads] pins where one bank pin was expected"
+    }
+    set load [lindex $loads 0]
+    if {[[[$load getInst] getMaster] isBlock]} {
+      set bank_input $load
+    } else {
+      lappend buffers [$load getInst]
+      set net [buffer_output [$load getInst]]
+    }
   }
-  lassign [pin_location [lindex $loads 0]] x y
-  dict set entries $bit [list $clock $x $y $in_net $loads $out_net]
+  $bank_input disconnect
+  remove_buffers $buffers
+  $bank_input connect $in_net
+
+  # Bank output, found backward from the port
+  set out_net [[$block findBTerm "scan_out\[$bit\]"] getNet]
+  set buffers {}
+  while 1 {
+    set driver ""
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+      break
+    }
+    set buffer [$driver getInst]
+    buffer_output $buffer
+    lappend buffers $buffer
+    set out_net [[$buffer findITerm A] getNet]
+  }
+  set port [$block findBTerm "scan_out\[$bit\]"]
+  set port_net [$port getNet]
+  if {$port_net ne $out_net} {
+    $port disconnect
+    remove_buffers $buffers
+    $port connect $out_net
+  }
+
+  lassign [pin_location $bank_input] x y
+  dict set entries $bit [list $clock $x $y $in_net [list $bank_input] $out_net]
 }
 
 # SHARES

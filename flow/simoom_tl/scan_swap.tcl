@@ -52,4 +52,14 @@ dict for {edge count} $counts {
   puts "region $edge: $count port registers"
 }
 
+# WRITE BUS REGISTER
+set count 0
+foreach inst [$block getInsts] {
+  if {[string match {u_rx_ingress.rx_wr_data*} [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    [$block findGroup guide_write_bus] addInst $inst
+    incr count
+  }
+}
+puts "region guide_write_bus: $count write bus registers"
+
 save_stage 2_3_scan_swap

@@ -17,5 +17,7 @@ report_checks -path_delay max -to $banks -group_path_count 5 -fields {capacitanc
 report_checks -path_delay max -from $banks -group_path_count 5 -fields {capacitance fanout} \
   -digits 1 >> $file
 
-# Worst ends by register, with the share of wire in each.
-report_failing_paths -format tsv -max_count 200 -file $reports/$name.failing.tsv
+# Worst ends by register, where the layout program offers such a report.
+if {[info exists ::env(TIMING_REPORT_HOOK)]} {
+  source $::env(TIMING_REPORT_HOOK)
+}
