@@ -1,0 +1,57 @@
+====
+Runs
+====
+
+One row per layout run that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV and
+ideal clocks unless the stage says otherwise; hold at this stage is before any clock tree. The
+records beside this file give the paths, causes and fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 14 10 12 9 12 9 8
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - GR overflow
+     - DRC
+     - Cells
+   * - `Bank, first placement <bank_first_placement.rst>`_
+     - 2555e68
+     - detailed placement
+     - +48.5
+     - 0
+     - -5.8
+     - not run
+     - not run
+     - 19,965 (synthesis)
+   * - `Top, first placement <top_first_placement.rst>`_
+     - a10204d
+     - global route
+     - -879
+     - -660.7
+     - -1.1
+     - 1,014,230
+     - not run
+     - 50,981 (synthesis)
+   * - `Bank, after the RTL fixes <bank_first_placement.rst>`_
+     - 764ca18
+     - detailed placement
+     - +43.0
+     - 0
+     - -5.8
+     - not run
+     - not run
+     - 19,732 (synthesis)
+   * - `Top, second placement <top_second_placement.rst>`_
+     - 0e1d320
+     - global route
+     - -348
+     - -66.1
+     - -6 to -9
+     - 1,251,503
+     - not run
+     - 59,122 (synthesis)
