@@ -120,7 +120,7 @@ include model/model.mk
 
 # CONTINUOUS INTEGRATION
 # Each step is a target of its own; scripts/ci.sh runs them all and counts the results.
-CI_STEPS = ci-top-bench ci-bank-flow ci-bank-equiv ci-floorplan ci-floorplan-cases \
+CI_STEPS = ci-top-bench ci-bank-bench ci-bank-flow ci-bank-equiv ci-floorplan ci-floorplan-cases \
   ci-bank-early ci-top-early
 
 .PHONY: ci $(CI_STEPS)
@@ -128,7 +128,10 @@ ci:
 	scripts/ci.sh $(CI_STEPS)
 
 ci-top-bench:
-	signoff run signoff/simoom_tl.toml --only lock,design,bench --out $(BUILD)/ci/signoff-top-bench
+	signoff run signoff/simoom_tl.toml --only lock,design,bench,mutants --out $(BUILD)/ci/signoff-top-bench
+
+ci-bank-bench:
+	signoff run signoff/stl_bank.toml --only lock,design,bench,mutants --out $(BUILD)/ci/signoff-bank-bench
 
 ci-bank-flow: bank-place
 
