@@ -862,6 +862,12 @@ also needs the north strip, whose 50 um add about 1,770 tracks on M4 and M6. Wit
 about 6,020 tracks and runs at about 85%. The cut is near its capacity, and the global route of the
 top decides whether it fits.
 
+The second placement of the top shows that it does not fit yet. Its global route overflows along
+the whole centre channel, not only at the mouth: at x = 250 um about 5,430 wires cross, because every
+chain hop and bus tap comes back down to the pin bands, where only the channel's M2 and M4 tracks
+and the M6 tracks over the banks serve. The rows need fewer wide buses along them or more east-west
+capacity, which goes back to the architecture review.
+
 Power grid
 ----------
 
