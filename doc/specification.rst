@@ -504,7 +504,7 @@ s != 0, p = 0            Double error, uncorrectable.
 =======================  =====================================================================
 
 A line is corrected if a half is corrected and neither is uncorrectable, and uncorrectable if either
-half is. The data of an uncorrectable half are passed on as read. Per direction the SRAM words are
+half is. The data of an uncorrectable half are don't-care: the decoder passes them on as read, except that the bit the syndrome points at may be flipped, because the correction is not gated by the parity error to keep the read path short. Per direction the SRAM words are
 ``sram0`` = data[255:0], ``sram1`` = data[511:256] and ``sram2`` (64x21) = {poison, check_hi[9:0],
 check_lo[9:0]}.
 

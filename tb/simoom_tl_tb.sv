@@ -742,7 +742,8 @@ module simoom_tl_tb;
   // BIFURCATION
   // Receive: each link at least its own slots' share of its port, the port fully used.
   // Transmit: the mesh serves links in turn and a link reads a line every beats-per-line cycles.
-  task automatic rate_phase(input logic [1:0] bifurcation, input logic [3:0] ports, input logic [31:0] banks);
+  task automatic rate_phase(input logic [1:0] bifurcation, input logic [3:0] ports, input logic [31:0] banks,
+                            input int profile);
     longint rx_start [4];
     longint tx_start [4];
     int     rx_rate [4];
@@ -757,8 +758,8 @@ module simoom_tl_tb;
     int     window;
     configure(bifurcation, ports, banks);
     links_up(usable_links());
-    rx_profile = stl_traffic::PROFILE_ONE_BEAT;
-    tx_profile = stl_traffic::PROFILE_ONE_BEAT;
+    rx_profile = profile;
+    tx_profile = profile;
     wait_link(300);
     window = 1500;
     for (int l = 0; l < 4; l++) begin
@@ -822,9 +823,9 @@ module simoom_tl_tb;
   endtask
 
   task automatic test_bifurcation();
-    rate_phase(stl_pkg::BIF_X8_X8, 4'b0100, 32'h6666_4444);
-    rate_phase(stl_pkg::BIF_X8_X4X4, 4'b0000, 32'h7766_4444);
-    rate_phase(stl_pkg::BIF_4X4, 4'b1100, 32'h7766_5544);
+    rate_phase(stl_pkg::BIF_X8_X8, 4'b0100, 32'h6666_4444, stl_traffic::PROFILE_ONE_BEAT);
+    rate_phase(stl_pkg::BIF_X8_X4X4, 4'b0000, 32'h7766_4444, stl_traffic::PROFILE_ONE_BEAT);
+    rate_phase(stl_pkg::BIF_4X4, 4'b1100, 32'h7766_5544, stl_traffic::PROFILE_ONE_BEAT);
 
     // Random sizes over an uneven map
     configure(stl_pkg::BIF_4X4, 4'b0110, 32'h4756_6544);
@@ -833,6 +834,20 @@ module simoom_tl_tb;
     tx_profile = stl_traffic::PROFILE_RANDOM;
     wait_link(1200);
     drain(3000, "bifurcation random");
+
+    // Three links sharing port 1. Five-line TLPs leave the shares to the line grant alone.
+    rate_phase(stl_pkg::BIF_X8_X4X4, 4'b1101, 32'h7766_4444, stl_traffic::PROFILE_LONG);
+
+    // One bank per link at full rate both ways. Reads and writes then meet in the bank and writes
+    // are staged. Each bank takes a turn.
+    for (int b = 0; b < 4; b++) begin
+      configure(stl_pkg::BIF_X8_X8, 4'b0100, (32'h4 << (4 * b)) | (32'h6 << (4 * b + 16)));
+      links_up(4'b0101);
+      rx_profile = stl_traffic::PROFILE_LONG;
+      tx_profile = stl_traffic::PROFILE_LONG;
+      wait_link(300);
+      drain(3000, "one bank per link");
+    end
   endtask
 
   // ORDERING
@@ -859,6 +874,74 @@ module simoom_tl_tb;
     $display("bench: %0d receive TLPs passed an older TLP of their link", model.rx_passes);
     if (model.rx_passes == 0)
       model.fail("no receive TLP passed an older one under credit starvation");
+
+    // Every Type code on every link, both ways
+    configure(stl_pkg::BIF_4X4, 4'b0110, 32'h7766_5544);
+    links_up(4'b1111);
+    for (int code = 0; code < 32; code++)
+      for (int l = 0; l < 4; l++) begin
+        link.rx_queue[l].push_back(traffic.typed(5'(code), 2'(l)));
+        mesh[regs.port_of(l)].in_queue[l].push_back(traffic.typed(5'(code), 2'(l)));
+      end
+    drain(6000, "type codes");
+
+    dequeue_turn();
+  endtask
+
+  // Port 1 holds links 1 and 2, and port 0 links 0 and 3. After link 1 has dequeued, the rotation
+  // of port 1 gives link 2 the next turn. Dequeues of link 3 on port 0 in between must not move it.
+  task automatic dequeue_turn();
+    longint lines_before [4];
+    int     returns_before;
+    int     waited;
+    for (int p = 0; p < 2; p++) begin
+      mesh[p].return_delay_min = 1;
+      mesh[p].return_delay_max = 1;
+      mesh[p].send_percent     = 100;
+    end
+    mesh[0].pool_size = 16;
+    mesh[1].pool_size = 2;
+    configure(stl_pkg::BIF_4X4, 4'b0110, 32'h7766_5544);
+    links_up(4'b1111);
+    wait_pool(1, "dequeue turn");
+    mesh[1].hold_returns = 1'b1;
+
+    // Link 1 spends the two credits of port 1
+    lines_before[1] = model.rx_lines_link[1];
+    for (int n = 0; n < 2; n++)
+      link.rx_queue[1].push_back(exact_tlp(stl_tlp::KIND_CPL, 0, 1'b0, 1));
+    waited = 0;
+    while (model.rx_lines_link[1] - lines_before[1] < 2) begin
+      next_cycle();
+      waited++;
+      if (waited > 200)
+        model.fail("dequeue turn: link 1 did not send its two completions");
+    end
+
+    // Link 3 dequeues back to back on port 0 while links 1 and 2 wait for a credit
+    for (int n = 0; n < 12; n++)
+      link.rx_queue[3].push_back(exact_tlp(stl_tlp::KIND_CPL, 0, 1'b0, 3));
+    link.rx_queue[1].push_back(exact_tlp(stl_tlp::KIND_CPL, 0, 1'b0, 1));
+    link.rx_queue[2].push_back(exact_tlp(stl_tlp::KIND_CPL, 0, 1'b0, 2));
+    for (int l = 1; l < 4; l++)
+      wait_accepted(l, 100, "dequeue turn");
+    wait_link(20);
+    for (int l = 0; l < 4; l++)
+      lines_before[l] = model.rx_lines_link[l];
+
+    // One credit for port 1
+    returns_before = mesh[1].returns.size();
+    mesh[1].hold_returns = 1'b0;
+    next_cycle();
+    mesh[1].hold_returns = 1'b1;
+    if (mesh[1].returns.size() != returns_before - 1)
+      model.fail("dequeue turn: port 1 did not get exactly one credit back");
+    wait_link(20);
+    if (model.rx_lines_link[2] - lines_before[2] != 1 || model.rx_lines_link[1] != lines_before[1])
+      model.fail($sformatf("dequeue turn: on one credit link 1 sent %0d lines and link 2 %0d, expected link 2 alone",
+                           model.rx_lines_link[1] - lines_before[1], model.rx_lines_link[2] - lines_before[2]));
+    mesh[1].hold_returns = 1'b0;
+    drain(1000, "dequeue turn");
   endtask
 
   // CREDITS
@@ -953,6 +1036,27 @@ module simoom_tl_tb;
     tx_profile = stl_traffic::PROFILE_RANDOM;
     wait_link(800);
     drain(3000, "remap");
+
+    // Receive entries fill up while the outbound credits are held. The second pass finds an entry
+    // that the first left reserved.
+    for (int pass = 0; pass < 2; pass++) begin
+      wait_pool(0, "receive entries");
+      wait_pool(1, "receive entries");
+      mesh[0].hold_returns = 1'b1;
+      mesh[1].hold_returns = 1'b1;
+      for (int l = 0; l < 4; l++)
+        if (regs.usable(l))
+          repeat (stl_pkg::DESC_ENTRIES + 12)
+            queue_rx(l, stl_traffic::PROFILE_ONE_LINE);
+      wait_link(300);
+      for (int l = 0; l < 4; l++)
+        if (regs.usable(l) && (model.rx_occupancy(l) != stl_pkg::DESC_ENTRIES || lnk_rx_ready[l] !== 1'b0))
+          model.fail($sformatf("receive entries: link %0d holds %0d TLPs with ready %b, expected %0d and 0", l,
+                               model.rx_occupancy(l), lnk_rx_ready[l], stl_pkg::DESC_ENTRIES));
+      mesh[0].hold_returns = 1'b0;
+      mesh[1].hold_returns = 1'b0;
+      drain(3000, "receive entries");
+    end
   endtask
 
   // ECC
@@ -1021,6 +1125,30 @@ module simoom_tl_tb;
 
     // Mode 3 injects nothing
     ecc_phase(inject(2'd3, 2'd3, 8'hFF), stl_traffic::PROFILE_RANDOM, stl_traffic::PROFILE_RANDOM, 300, "ecc mode 3");
+
+    // Single errors on every bank both ways. Injecting the banks of one port at a time keeps the
+    // errors at one line per cycle, where the counts are exact.
+    for (int p = 0; p < 2; p++) begin
+      ecc_phase(inject(2'd1, 2'd1, p ? 8'hF0 : 8'h0F), stl_traffic::PROFILE_RANDOM, stl_traffic::PROFILE_RANDOM, 300,
+                "ecc single");
+      expect_events(1'b0, 1'b0, "ecc single");
+      expect_events(1'b1, 1'b0, "ecc single");
+    end
+
+    // One bank of each link. Most five-line TLPs then have an uncorrectable line before the last.
+    ecc_phase(inject(2'd2, 2'd0, 8'h51), stl_traffic::PROFILE_RANDOM, stl_traffic::PROFILE_LONG, 400, "ecc early line");
+    expect_events(1'b1, 1'b1, "ecc early line");
+
+    // Split bank sets, where each rotation wraps past other links' banks. The second map moves
+    // every link to the other port and keeps the sets, and the rotations must carry on.
+    configure(stl_pkg::BIF_4X4, 4'b0100, 32'h5747_6564);
+    links_up(4'b1111);
+    ecc_phase(inject(2'd2, 2'd2, 8'h17), stl_traffic::PROFILE_RANDOM, stl_traffic::PROFILE_RANDOM, 600, "ecc split sets");
+    expect_events(1'b0, 1'b1, "ecc split sets");
+    configure(stl_pkg::BIF_4X4, 4'b1011, 32'h5747_6564);
+    links_up(4'b1111);
+    ecc_phase(inject(2'd2, 2'd2, 8'h17), stl_traffic::PROFILE_RANDOM, stl_traffic::PROFILE_RANDOM, 600, "ecc ports swapped");
+    expect_events(1'b1, 1'b1, "ecc ports swapped");
     reg_write(regs.ADDR_ECC_INJECT, 32'd0);
   endtask
 

@@ -13,6 +13,7 @@ class stl_ref_model;
   int           rx_line [4];
   int           rx_written [4];         // lines written on the link, for the bank rotation
   logic [7:0]   rx_phases [4];          // rotation phases still consistent with what was seen
+  logic [7:0]   known_set [4];          // bank set when the rotations last restarted
   longint       rx_lines_link [4];
   longint       rx_lines_total;
   int           rx_passes;              // TLPs delivered ahead of an older one of their link
@@ -24,7 +25,7 @@ class stl_ref_model;
   stl_tlp       tx_current [4];
   int           tx_line [4];
   int           tx_beat [4];
-  logic [7:0]   tx_mismatch [4];        // lines that differed and may be uncorrectable
+  logic [7:0]   tx_damaged [4];         // lines whose lower half differed
   int           tx_written [4];
   logic [7:0]   tx_phases [4];
   longint       tx_lines_link [4];
@@ -89,23 +90,37 @@ class stl_ref_model;
       rx_line[l]     = 0;
       tx_line[l]     = 0;
       tx_beat[l]     = 0;
-      tx_mismatch[l] = '0;
+      tx_damaged[l]  = '0;
     end
-    map_changed();
+    loosen();
   endfunction
 
-  function void map_changed();
+  // The rotation after a reset is not specified, and any phase is accepted
+  function void loosen();
     for (int l = 0; l < 4; l++) begin
       rx_written[l] = 0;
       tx_written[l] = 0;
       rx_phases[l]  = 8'hFF;
       tx_phases[l]  = 8'hFF;
+      known_set[l]  = regs.bank_set(l);
     end
   endfunction
 
+  // A new bank set restarts both rotations at its lowest bank, and an unchanged set keeps them
+  function void map_changed();
+    for (int l = 0; l < 4; l++)
+      if (regs.bank_set(l) != known_set[l]) begin
+        rx_written[l] = 0;
+        tx_written[l] = 0;
+        rx_phases[l]  = 8'h01;
+        tx_phases[l]  = 8'h01;
+        known_set[l]  = regs.bank_set(l);
+      end
+  endfunction
+
   function void link_reset();
-    flush();
     regs.reset_link();
+    flush();
     out_view[0]  = 0;
     out_view[1]  = 0;
     counts_known = 1'b0;
@@ -166,15 +181,6 @@ class stl_ref_model;
       if (k >= set_size(link))
         live[k] = 1'b0;
     return live;
-  endfunction
-
-  function bit maybe_uncorrectable(input bit transmit, input int link, input int index);
-    logic [7:0] live;
-    live = live_phases(transmit, link);
-    for (int k = 0; k < 8; k++)
-      if (live[k] && outcome(transmit, link, index, k) == 2)
-        return 1'b1;
-    return 1'b0;
   endfunction
 
   function void count_line(input bit transmit, input int link, input int index);
@@ -346,16 +352,15 @@ class stl_ref_model;
         fail($sformatf("link %0d: line %0d of %s has poison %0b, which no bank rotation explains",
                        l, j, tlp.describe(), poison));
     end
-    count_line(1'b0, l, tlp.write_index[j]);
 
-    // Data as received, unless the line may be uncorrectable
-    if (!(poison && maybe_uncorrectable(1'b0, l, tlp.write_index[j]))) begin
-      care = tlp.receive_care(j);
-      for (int s = 0; s < 4; s++)
-        if (care[s] && data[128*s +: 128] !== tlp.data[j][128*s +: 128])
-          fail($sformatf("link %0d: line %0d segment %0d of %s differs: got %h expected %h",
-                         l, j, s, tlp.describe(), data[128*s +: 128], tlp.data[j][128*s +: 128]));
-    end
+    // Data as received. Double mode corrupts only the lower half, and the upper half of an
+    // uncorrectable line must still arrive intact.
+    care = tlp.receive_care(j);
+    for (int s = 0; s < 4; s++)
+      if (care[s] && data[128*s +: 128] !== tlp.data[j][128*s +: 128] && !(s < 2 && poison && !poison_line))
+        fail($sformatf("link %0d: line %0d segment %0d of %s differs: got %h expected %h",
+                       l, j, s, tlp.describe(), data[128*s +: 128], tlp.data[j][128*s +: 128]));
+    count_line(1'b0, l, tlp.write_index[j]);
     rx_line[l]++;
     rx_lines_link[l]++;
     rx_lines_total++;
@@ -430,13 +435,14 @@ class stl_ref_model;
   // TRANSMIT: LINK SIDE
   function void tx_beat_out(input int link, input logic [511:0] bus, input logic sop, input logic eop,
                             input logic nullify, input longint present_edge);
-    stl_tlp     tlp;
-    int         width;
-    int         beats;
-    int         dw_base;
-    logic [7:0] live;
-    bit         expect_nullify;
-    bit         any_uncorrectable;
+    stl_tlp      tlp;
+    int          width;
+    int          beats;
+    int          dw_base;
+    int          line_dw;
+    logic [31:0] expected;
+    logic [7:0]  live;
+    bit          any_uncorrectable;
     width = regs.width(link);
     if (tx_current[link] == null) begin
       if (!sop) begin
@@ -462,7 +468,7 @@ class stl_ref_model;
       tx_current[link]  = tlp;
       tx_line[link]     = 0;
       tx_beat[link]     = 0;
-      tx_mismatch[link] = '0;
+      tx_damaged[link]  = '0;
     end else if (sop) begin
       fail($sformatf("link %0d: transmit sop inside TLP %0d", link, tx_current[link].serial));
     end
@@ -474,46 +480,48 @@ class stl_ref_model;
       tx_lines_total++;
     end
 
-    // Data up to the byte count
+    // Data up to the byte count. Only the lower half of an uncorrectable line may differ.
     dw_base = 16 * tx_line[link] + 4 * width * tx_beat[link];
-    for (int d = 0; d < 4 * width; d++)
-      if (dw_base + d < tlp.byte_count / 4
-          && bus[128*link + 32*d +: 32] !== tlp.data[tx_line[link]][32*(dw_base + d - 16*tx_line[link]) +: 32]) begin
-        if (maybe_uncorrectable(1'b1, link, tlp.write_index[tx_line[link]]))
-          tx_mismatch[link][tx_line[link]] = 1'b1;
+    for (int d = 0; d < 4 * width; d++) begin
+      line_dw  = dw_base + d - 16 * tx_line[link];
+      expected = tlp.data[tx_line[link]][32*line_dw +: 32];
+      if (dw_base + d < tlp.byte_count / 4 && bus[128*link + 32*d +: 32] !== expected) begin
+        if (line_dw < 8)
+          tx_damaged[link][tx_line[link]] = 1'b1;
         else
           fail($sformatf("link %0d: line %0d beat %0d DW %0d of %s differs: got %h expected %h", link,
-                         tx_line[link], tx_beat[link], d, tlp.describe(), bus[128*link + 32*d +: 32],
-                         tlp.data[tx_line[link]][32*(dw_base + d - 16*tx_line[link]) +: 32]));
+                         tx_line[link], tx_beat[link], d, tlp.describe(), bus[128*link + 32*d +: 32], expected));
       end
+    end
     if (nullify && !eop)
       fail($sformatf("link %0d: nullify without eop in %s", link, tlp.describe()));
     if (eop != (tx_line[link] == tlp.kept_lines - 1 && tx_beat[link] == beats - 1))
       fail($sformatf("link %0d: eop %0b at line %0d beat %0d of %s (%0d beats in the last line)", link, eop,
                      tx_line[link], tx_beat[link], tlp.describe(), tlp.last_line_beats(width)));
 
-    // Nullify from the oversize cut or an uncorrectable line
+    // Nullify from the oversize cut or an uncorrectable line. A damaged line must be uncorrectable.
     if (eop) begin
-      if (tlp.lines > 5) begin
-        if (!nullify)
-          fail($sformatf("link %0d: oversize %s not nullified", link, tlp.describe()));
-      end else begin
-        live = live_phases(1'b1, link);
-        for (int k = 0; k < 8; k++)
-          if (live[k]) begin
-            any_uncorrectable = 1'b0;
-            for (int j = 0; j < tlp.kept_lines; j++)
-              if (outcome(1'b1, link, tlp.write_index[j], k) == 2)
-                any_uncorrectable = 1'b1;
-            if (any_uncorrectable != nullify)
+      if (tlp.lines > 5 && !nullify)
+        fail($sformatf("link %0d: oversize %s not nullified", link, tlp.describe()));
+      if (tx_damaged[link] != '0 && !nullify)
+        fail($sformatf("link %0d: lines %b of %s differ and the TLP is not nullified", link, tx_damaged[link],
+                       tlp.describe()));
+      live = live_phases(1'b1, link);
+      for (int k = 0; k < 8; k++)
+        if (live[k]) begin
+          any_uncorrectable = 1'b0;
+          for (int j = 0; j < tlp.kept_lines; j++) begin
+            if (outcome(1'b1, link, tlp.write_index[j], k) == 2)
+              any_uncorrectable = 1'b1;
+            else if (tx_damaged[link][j])
               tx_phases[link][k] = 1'b0;
           end
-        if (live_phases(1'b1, link) == 8'd0)
-          fail($sformatf("link %0d: nullify %0b on %s, which no bank rotation explains", link, nullify, tlp.describe()));
-      end
-      for (int j = 0; j < tlp.kept_lines; j++)
-        if (tx_mismatch[link][j] && !maybe_uncorrectable(1'b1, link, tlp.write_index[j]))
-          fail($sformatf("link %0d: line %0d of %s differs and is not uncorrectable", link, j, tlp.describe()));
+          if (tlp.lines <= 5 && any_uncorrectable != nullify)
+            tx_phases[link][k] = 1'b0;
+        end
+      if (live_phases(1'b1, link) == 8'd0)
+        fail($sformatf("link %0d: nullify %0b on %s with damaged lines %b, which no bank rotation explains", link,
+                       nullify, tlp.describe(), tx_damaged[link]));
       tx_current[link] = null;
       tx_delivered++;
     end else begin

@@ -100,6 +100,15 @@ class stl_tlp;
     kept_lines = (lines > 5) ? 5 : lines;
   endfunction
 
+  // Any Type code, with or without data, keeping the header size, digest and Length
+  function void set_type(input logic [4:0] type_code, input bit with_data);
+    tlp_type   = type_code;
+    fmt[1]     = with_data;
+    byte_count = header_bytes();
+    lines      = (byte_count + 63) / 64;
+    kept_lines = (lines > 5) ? 5 : lines;
+  endfunction
+
   // Byte count as the transmit side derives it from the header
   function int header_bytes();
     int payload;

@@ -68,6 +68,20 @@ class stl_traffic;
     return tlp;
   endfunction
 
+  // A short TLP with the given Type code, whatever its class
+  function stl_tlp typed(input logic [4:0] type_code, input logic [1:0] link);
+    stl_tlp tlp;
+    tlp = new();
+    tlp.set_kind(stl_tlp::KIND_MWR, rng.range(1, 24), rng.chance(50), rng.chance(25));
+    tlp.set_type(type_code, rng.chance(50));
+    tlp.ro  = rng.chance(40);
+    tlp.ido = rng.chance(40);
+    tlp.id  = rng.chance(50) ? 16'h0100 : 16'h0208;
+    tlp.fill(rng, next_serial, link);
+    next_serial++;
+    return tlp;
+  endfunction
+
   function stl_tlp make(input int profile, input logic [1:0] link, input int width);
     stl_tlp tlp;
     int     count;
