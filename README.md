@@ -36,7 +36,8 @@ Open (each stands in `signoff/pending` or below with its figure):
 
 - The top misses 1.0 GHz at placement and its global route overflows; see the results table and
   `runs/`.
-- Mutants: the bench catches fewer than the bar at both levels (`signoff/pending`).
+- Mutants at the bank: 24 of 30 against 26, because the error injection flips fixed bits and the
+  decoder's other positions cannot be reached from the ports (`signoff/pending`).
 - The B0 completion reserve of two still deadlocks with a mesh that holds its credits
   (`doc/ordering_models.rst`); the analysis waits for the fabric team.
 - The top is about 2.7 times its 20,000-cell estimate, from the plan's 512-bit pipeline registers.
@@ -67,7 +68,7 @@ recorded in [runs/runs.rst](runs/runs.rst).
 | Spares | about 2% of cell area per level | bank 2.0% (34 clusters), top 2.0% (150 clusters) | 764ca18, r12 |
 | Cells | 27,000 per bank, 20,000 top (estimates) | bank 19,732, top about 54,300 with `DESC_ENTRIES` = 9 | 764ca18, d6f288c |
 | Equivalence with the RTL | proved | bank synthesized and placed netlists equivalent | `make ci`, 764ca18 |
-| Mutants caught | 26 of 30, 14 of 20 control | top 22 and 18, bank 24 (missed) | d6f288c |
+| Mutants caught | 26 of 30, 14 of 20 control | top 29 and 19; bank 24 and 18 (missed) | 117b2d6 |
 | B0 metal-only ECO | 30 spare gates, XOR through M1 empty | not started | |
 
 ## Building
