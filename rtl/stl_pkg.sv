@@ -1,4 +1,4 @@
-// Shared parameters, codes and helper functions of Simoom-TL.
+// Parameters, codes and functions shared by the units of Simoom-TL.
 package stl_pkg;
 
   // SIZES

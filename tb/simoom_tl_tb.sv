@@ -575,7 +575,7 @@ module simoom_tl_tb;
     return int'((lines * 1000) / longint'(cycles));
   endfunction
 
-  // RESET HELPERS
+  // RESET TASKS
   // Inbound TLPs are let finish first, because a TLP cut by a link reset has no defined end
   task automatic link_reset_pulse(input int settle_cycles, input int hold_cycles);
     int waited;
