@@ -37,7 +37,6 @@ module stl_fabric_out
   output logic                                       credit_in
 );
 
-  localparam int SOUTH_BANKS = 5;                         // u_bank0 to u_bank4, west to east
   localparam int META_STAGES = READ_TO_OUTPUT_EDGES - 1;
   localparam int META_BITS   = 7;
 
@@ -56,42 +55,44 @@ module stl_fabric_out
   end
 
   // MERGE CHAINS
-  // Each row is merged bank by bank from west to east, and the cut between two banks carries a
-  // single line. Synthesis keeps every link as a module of its own, which stops it from rebuilding
-  // the chain as a balanced tree that pulls every bank's bus to one spot.
-  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_chain
+  // The banks are merged one at a time in the order of stl_chain_bank, so the cut between two
+  // columns carries a single line. Synthesis keeps every link as a module of its own, which stops
+  // it from rebuilding the chain as a balanced tree that pulls every bank's bus to one spot.
+  for (genvar k = 0; k < NUM_BANKS; k++) begin : g_chain
+    localparam int B = stl_chain_bank(k);
+
     logic [LINE_BITS-1:0] previous_data;
     logic                 previous_poison;
     logic [LINE_BITS-1:0] merged_data;
     logic                 merged_poison;
 
-    if (b == 0 || b == SOUTH_BANKS) begin : g_head
+    if (k == 0 || k == WEST_CHAIN_BANKS) begin : g_head
       assign previous_data   = '0;
       assign previous_poison = 1'b0;
     end else begin : g_next
-      assign previous_data   = g_chain[b-1].merged_data;
-      assign previous_poison = g_chain[b-1].merged_poison;
+      assign previous_data   = g_chain[k-1].merged_data;
+      assign previous_poison = g_chain[k-1].merged_poison;
     end
 
     stl_line_merge u_merge (
       .chain_data    (previous_data),
       .chain_poison  (previous_poison),
-      .bank_data     (rx_rd_data[b]),
-      .bank_poison   (rx_rd_poison[b]),
-      .bank_gate     (bank_gate_q[b]),
+      .bank_data     (rx_rd_data[B]),
+      .bank_poison   (rx_rd_poison[B]),
+      .bank_gate     (bank_gate_q[B]),
       .merged_data   (merged_data),
       .merged_poison (merged_poison)
     );
   end
 
-  // MERGE STAGE 1, ONE PER ROW
+  // MERGE STAGE 1, ONE PER CHAIN
   logic [1:0][LINE_BITS-1:0] stage1_data_q;
   logic [1:0]                stage1_poison_q;
 
   always_ff @(posedge clk) begin
-    stage1_data_q[0]   <= g_chain[SOUTH_BANKS-1].merged_data;
+    stage1_data_q[0]   <= g_chain[WEST_CHAIN_BANKS-1].merged_data;
     stage1_data_q[1]   <= g_chain[NUM_BANKS-1].merged_data;
-    stage1_poison_q[0] <= g_chain[SOUTH_BANKS-1].merged_poison;
+    stage1_poison_q[0] <= g_chain[WEST_CHAIN_BANKS-1].merged_poison;
     stage1_poison_q[1] <= g_chain[NUM_BANKS-1].merged_poison;
   end
 

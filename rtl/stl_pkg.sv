@@ -31,6 +31,13 @@ package stl_pkg;
   localparam logic [1:0] CLASS_POSTED     = 2'd0;
   localparam logic [1:0] CLASS_NONPOSTED  = 2'd1;
   localparam logic [1:0] CLASS_COMPLETION = 2'd2;
+  localparam int NUM_CLASSES = 3;
+
+  // CREDITS
+  // A class that holds an entry may keep up to CREDIT_AHEAD unused descriptor credits, and an idle
+  // class keeps one, so an idle class never sits on the shared entries.
+  localparam int CREDIT_AHEAD      = 4;
+  localparam int LINK_CREDIT_BITS  = 4;   // link-layer transmit credits per link and class
 
   // ECC INJECTION MODES
   localparam logic [1:0] INJECT_OFF    = 2'd0;
@@ -99,6 +106,27 @@ package stl_pkg;
       default:     active = 4'b1111;
     endcase
     return active;
+  endfunction
+
+  // READ MERGE CHAIN ORDER
+  // Bank at each position of the two merge chains. The west chain takes the facing banks of each
+  // column in turn (0 and 5, 1 and 6, 2 and 7), so one line per port crosses each column cut. The
+  // east chain runs from bank 4 back to bank 3. Both end at the mouth of the centre channel.
+  localparam int WEST_CHAIN_BANKS = 6;
+
+  function automatic int stl_chain_bank(input int position);
+    int bank;
+    case (position)
+      0:       bank = 0;
+      1:       bank = 5;
+      2:       bank = 1;
+      3:       bank = 6;
+      4:       bank = 2;
+      5:       bank = 7;
+      6:       bank = 4;
+      default: bank = 3;
+    endcase
+    return bank;
   endfunction
 
   // LINK THAT OWNS A SEGMENT

@@ -32,7 +32,6 @@ module stl_tx_egress
 );
 
   localparam int COUNT_BITS  = $clog2(EGRESS_DEPTH + 1);
-  localparam int SOUTH_BANKS = 5;                         // u_bank0 to u_bank4, west to east
 
   // CONFIGURATION COPIES
   logic [NUM_LINKS-1:0]                active_q;
@@ -58,25 +57,27 @@ module stl_tx_egress
   end
 
   // MERGE CHAINS
-  // Each row is merged bank by bank from west to east, and synthesis keeps every link as a module
-  // of its own, which stops it from rebuilding the chain as a balanced tree. Idle banks and
+  // The banks are merged one at a time in the order of stl_chain_bank, and synthesis keeps every
+  // link as a module of its own, which stops it from rebuilding the chain as a balanced tree. Idle banks and
   // foreign segments are zero, and the data need no gate. The poison bit is steered to the link of
   // its bank.
-  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_chain
+  for (genvar k = 0; k < NUM_BANKS; k++) begin : g_chain
+    localparam int B = stl_chain_bank(k);
+
     logic [LINE_BITS-1:0] previous_data;
     logic [NUM_LINKS-1:0] previous_poison;
     logic [LINE_BITS-1:0] merged_data;
     logic [NUM_LINKS-1:0] merged_poison;
     logic [NUM_LINKS-1:0] bank_poison;
 
-    assign bank_poison = {NUM_LINKS{tx_rd_poison[b]}} & bank_links_q[b];
+    assign bank_poison = {NUM_LINKS{tx_rd_poison[B]}} & bank_links_q[B];
 
-    if (b == 0 || b == SOUTH_BANKS) begin : g_head
+    if (k == 0 || k == WEST_CHAIN_BANKS) begin : g_head
       assign previous_data   = '0;
       assign previous_poison = '0;
     end else begin : g_next
-      assign previous_data   = g_chain[b-1].merged_data;
-      assign previous_poison = g_chain[b-1].merged_poison;
+      assign previous_data   = g_chain[k-1].merged_data;
+      assign previous_poison = g_chain[k-1].merged_poison;
     end
 
     stl_line_merge #(
@@ -84,7 +85,7 @@ module stl_tx_egress
     ) u_merge (
       .chain_data    (previous_data),
       .chain_poison  (previous_poison),
-      .bank_data     (tx_rd_data[b]),
+      .bank_data     (tx_rd_data[B]),
       .bank_poison   (bank_poison),
       .bank_gate     (1'b1),
       .merged_data   (merged_data),
@@ -92,7 +93,7 @@ module stl_tx_egress
     );
   end
 
-  // MERGE STAGE 1, ONE PER ROW
+  // MERGE STAGE 1, ONE PER CHAIN
   logic [1:0][LINE_BITS-1:0] stage1_data_q;
   logic [1:0][NUM_LINKS-1:0] stage1_bank_poison_q;
   logic [NUM_LINKS-1:0]      stage1_valid_q;
@@ -102,7 +103,7 @@ module stl_tx_egress
   logic [NUM_LINKS-1:0]      stage1_poison;
 
   always_ff @(posedge clk) begin
-    stage1_data_q[0] <= g_chain[SOUTH_BANKS-1].merged_data;
+    stage1_data_q[0] <= g_chain[WEST_CHAIN_BANKS-1].merged_data;
     stage1_data_q[1] <= g_chain[NUM_BANKS-1].merged_data;
   end
 
@@ -114,7 +115,7 @@ module stl_tx_egress
       stage1_eop_q         <= '0;
       stage1_beat_poison_q <= '0;
     end else begin
-      stage1_bank_poison_q[0] <= g_chain[SOUTH_BANKS-1].merged_poison;
+      stage1_bank_poison_q[0] <= g_chain[WEST_CHAIN_BANKS-1].merged_poison;
       stage1_bank_poison_q[1] <= g_chain[NUM_BANKS-1].merged_poison;
       stage1_valid_q          <= tx_beat_valid;
       stage1_sop_q            <= tx_beat_sop;
