@@ -4,7 +4,8 @@ Design review
 
 Rows 1 to 12 are the faults found when the plan was reviewed against the requirements before design
 work, each shown with a concrete failing case. Rows 13 to 23 are later changes to the architecture,
-each with the case that made it necessary.
+each with the case that made it necessary. Rows 24 to 31 come from a second review of the plan,
+which worked cases by reading and ran nothing, and from the first global route of the top.
 
 .. list-table::
    :header-rows: 1
@@ -179,3 +180,64 @@ each with the case that made it necessary.
      - low
      - The toggle is cleared while both domains are in reset. A fabric reset by itself keeps it.
      - four-state reset simulation, ``test=registers``
+   * - 24
+     - The transmit queue of a link is in order and ``lnk_tx_ready`` has no class. Link 0 holds a
+       memory read, then the completion that the device waits for. The device gives no non-posted
+       credit until it gets the completion, the link layer holds the read, and both sides wait.
+     - high
+     - Link-layer credits per class on ``lnk_tx_credit``, and transmit selection by age with the
+       PCIe ordering table, so posted requests and completions pass a blocked read.
+     - ``test=deadlock``
+   * - 25
+     - Inbound descriptor credits had no class. Eight reads to a link that holds them take every
+       transmit entry, and the completion that would free the link stays in the mesh.
+     - high
+     - Descriptor credits per class out of a shared pool that keeps one entry for every class, on a
+       channel of their own.
+     - ``test=deadlock``
+   * - 26
+     - In B0 fabric port 0 has two credits left and link 0's receive entries all hold reads that
+       need three. A completion arrives, finds no entry, and ``ready`` stays low, which is the
+       deadlock the reserve was meant to prevent. The fault lies in A0's base layers.
+     - high
+     - Receive credits per class on ``lnk_rx_credit`` from the same shared-pool rule, so the link
+       layer never presents a TLP without an entry for its class. Built in A0.
+     - ``test=deadlock`` (``+revision=b0``), the ordering model
+   * - 27
+     - In x8/x8 link 1 goes down with transmit TLPs queued in bank 4. Nothing flushes them, bank 4
+       is remapped to link 0, and after retraining link 1 reads bank 4 and drives link 0's segments
+       with stale data. A receive TLP cut off before ``eop`` also keeps its entry.
+     - high
+     - The fall of ``lnk_up`` flushes the link in both directions and returns its credits. Map
+       writes are refused while the link's busy bits are set.
+     - ``test=linkdown``
+   * - 28
+     - One fabric port returned one credit per cycle, descriptor and line sharing it. One-line TLPs
+       then ran at 500 lines per 1000 cycles once the first credits were spent.
+     - high
+     - Separate descriptor and line credit channels per port, each one per cycle. The workload
+       measures over a window that starts after the first credits are spent.
+     - ``test=workload``
+   * - 29
+     - The reserve comes from tie cells at 0 in A0, and timing propagates the constant, so the
+       paths from the class and from the count compare into the one-cycle loop are not timed until
+       B0 changes the tie, when no cell can move.
+     - high
+     - A0 is synthesized, repaired and signed off with the tie at its B0 value as well.
+     - top timing runs, func mode
+   * - 30
+     - Error counts crossed as Gray codes could jump by two when two banks report in one cycle, and
+       a reset of one domain alone could add a false difference or set the B0 sticky bit.
+     - medium
+     - Already in the specification: events wait in a pending count and step the Gray count once
+       per link cycle, the counts keep running through a link reset alone, and the fabric side
+       ignores differences while it settles after its own reset.
+     - ``test=ecc``, ``test=resets``
+   * - 31
+     - The read chains ran along each bank row, so 2 rows x (2 ports + transmit) lines crossed every
+       column cut. About 5,430 wires met about 5,050 M6 tracks over the banks, and the top's global
+       route overflowed along the whole centre channel.
+     - high
+     - The west chain takes the facing banks of each column in turn and ends at the channel's
+       mouth, and banks 4 and 3 form a short east chain, which halves the read wires in the channel.
+     - top global route

@@ -5,8 +5,9 @@ Simoom-TL interfaces
 ``simoom_tl`` has the link side on its south edge, two fabric ports on its north edge, and the
 AHB-Lite register interface with clocks, resets and scan on its west edge. All ports except clocks,
 resets and scan are registered at the block edge. An input goes straight into a flop and an output
-comes straight from a flop, or from a flop ANDed with the synchronized reset for ``lnk_rx_ready``,
-``fabP_in_credit_valid`` and ``ahb_hreadyout``. These three fall within 2,000 ps (two link cycles)
+comes straight from a flop, or from a flop ANDed with the synchronized reset for the ready and
+credit outputs (``lnk_rx_ready``, ``lnk_rx_credit``, ``fabP_in_desc_credit_valid``,
+``fabP_in_line_credit_valid``) and ``ahb_hreadyout``. These fall within 2,000 ps (two link cycles)
 of the assertion of their domain's reset pin, without waiting for a clock edge.
 
 Three kinds of input reach logic before their flops:
@@ -61,6 +62,9 @@ Name                   Dir  Width  Reset  Meaning
 ``lnk_tx_sop``         out  4      0      First beat of a TLP.
 ``lnk_tx_eop``         out  4      0      Last beat of a TLP.
 ``lnk_tx_nullify``     out  4      0      With ``eop``, the TLP met an uncorrectable or poisoned line.
+``lnk_rx_credit``      out  12     0      Pulse: one receive credit of class c for link l (bit 3l + c).
+``lnk_tx_credit``      in   12            Pulse: the link layer can take one more TLP of class c on
+                                          link l (bit 3l + c).
 ``lnk_up``             in   4             Link l is trained and up.
 =====================  ===  =====  =====  ============================================================
 
@@ -85,9 +89,11 @@ Name                   Dir  Width  Reset  Meaning
 ``in_sop``             in   1             First line of a TLP.
 ``in_eop``             in   1             Last line of a TLP.
 ``in_link``            in   2             Link the line is for.
-``in_credit_valid``    out  1      0      Inbound credits returned this cycle.
-``in_credit_link``     out  2      0      Link of the returned credits.
-``in_credit_kind``     out  2      0      Bit 0 returns a descriptor credit, bit 1 a line credit.
+``in_desc_credit_valid``  out  1   0      One inbound descriptor credit returned this cycle.
+``in_desc_credit_link``   out  2   0      Its link.
+``in_desc_credit_class``  out  2   0      Its class: 0 posted, 1 non-posted, 2 completion.
+``in_line_credit_valid``  out  1   0      One inbound line credit returned this cycle.
+``in_line_credit_link``   out  2   0      Its link.
 ``init_req``           out  1      0      Init handshake request.
 ``init_ack``           in   1             Init handshake acknowledge.
 =====================  ===  =====  =====  ============================================================
@@ -123,10 +129,17 @@ Link receive
 - ``sop`` marks the first beat of a TLP, which starts in the link's first segment. ``eop`` marks the
   last beat and may be set on any segment of the link. The block ORs the link's ``eop`` bits.
   Segments above the one that holds the last byte are ignored. ``sop`` and ``eop`` may be in one beat.
+- The link layer presents a TLP of class c on link l only while it holds a receive credit of class
+  c for that link. Each ``lnk_rx_credit`` pulse gives one, and the first beat of the TLP spends it.
+  The link layer drops its credits when ``lnk_up`` of the link falls. The block grants at most
+  ``DESC_ENTRIES`` credits and entries in use per link together, and always keeps a credit or an
+  entry for each class (see the specification, Flow control by class).
 - ``ready`` is registered. It is 1 when the link is active in the bifurcation, the registered
-  ``lnk_up`` of the link is 1, the link has an enabled bank, the link domain is out of reset, and
-  either a TLP is in progress on the link or a receive descriptor entry is free for a TLP that starts
-  at that edge. Segments of no active link have ``ready`` 0.
+  ``lnk_up`` of the link is 1, the link is not being flushed, the link has an enabled bank, the link
+  domain is out of reset, and either a TLP is in progress on the link or a receive descriptor entry
+  is free for a TLP that starts at that edge. Segments of no active link have ``ready`` 0. A link
+  layer that keeps to its credits therefore never waits on ``ready`` at the start of a TLP.
+- ``lnk_rx_credit`` is registered and forced to 0 by the link-domain reset, like ``ready``.
 - Within a TLP ``ready`` stays 1 unless ``lnk_up`` falls or the link domain is reset. It falls at the
   edge after the one that samples ``lnk_up`` low.
 - A beat accepted is either stored or, for an oversize TLP or a beat without a TLP in progress,
@@ -142,7 +155,13 @@ Link transmit
 - A beat is held until it is taken. The link layer may drop ``ready`` in any cycle, and no beat is
   lost or repeated.
 - ``nullify`` is only ever 1 together with ``eop``.
-- The link layer must take the beats of a link that is down, so that its transmit queue can drain.
+- The block starts a TLP of class c on link l only on a link-layer credit of class c, counted from the
+  pulses on ``lnk_tx_credit``. The link layer must not have more than 15 credits of one class and
+  link outstanding. Once the first beat of a TLP is out, the link layer takes the rest of it without
+  waiting for credits, and ``ready`` only paces the beats.
+- Credit pulses of a link that is down are ignored, and its count is 0 when it comes up.
+- While ``lnk_up`` of a link is 0, its segments carry no beat. A TLP cut off by the fall of
+  ``lnk_up`` is not completed.
 
 Fabric outbound
 ---------------
@@ -167,13 +186,15 @@ Fabric inbound and credits
   Lines of different links may interleave. The lines of one link must be in order, so its TLPs do
   not interleave.
 - The line layout is the outbound one. The header of the ``in_sop`` line gives the byte count.
-- The mesh may send a TLP to link l only while it holds one descriptor credit and one line credit per
-  line of the TLP for that link. It spends the descriptor credit on the first line and a line credit
-  on each line.
-- ``in_credit_valid`` returns credits to link ``in_credit_link``. Bit 0 of ``in_credit_kind`` returns
-  one descriptor credit and bit 1 one line credit, and at least one bit is set. One link is served
-  per port and cycle.
-- A link holds at most ``DESC_ENTRIES`` descriptor credits and 5 x ``DESC_ENTRIES`` line credits.
+- The mesh may send a TLP of class c to link l only while it holds a descriptor credit of class c
+  and one line credit per line of the TLP for that link. It spends the descriptor credit on the
+  first line and a line credit on each line. The class is the one that the header gives.
+- ``in_desc_credit_valid`` returns one descriptor credit of class ``in_desc_credit_class`` to link
+  ``in_desc_credit_link``, and ``in_line_credit_valid`` one line credit to link
+  ``in_line_credit_link``. Both may be 1 in the same cycle, for the same link or different ones.
+- A link holds at most ``DESC_ENTRIES`` descriptor credits, counted over the classes together with
+  its entries in use, and 5 x ``DESC_ENTRIES`` line credits.
+- Both credit outputs are registered and forced to 0 by the link-domain reset.
 - Lines that the block drops, and the credits it returns for them, are described in the
   specification (Special cases, and Reset of one domain).
 
@@ -254,8 +275,9 @@ error counts       [31:0]      count                Saturating count of lines re
 ``PORT_INIT``      [1:0]       ``PORT_INIT``        Writing 1 to bit p starts port p's handshake.
                                                     Bit p reads 1 during its steps 1 to 3.
 ``LINK_STATUS``    [3:0]       ``LNK_UP``           The registered ``lnk_up``.
-``LINK_STATUS``    [11:8]      ``RX_BUSY``          Link l holds a valid receive descriptor.
-``LINK_STATUS``    [15:12]     ``TX_BUSY``          Link l holds a valid transmit descriptor.
+``LINK_STATUS``    [11:8]      ``RX_BUSY``          Link l holds a receive entry or a line in flight.
+``LINK_STATUS``    [15:12]     ``TX_BUSY``          Link l holds a transmit entry, an open inbound
+                                                    TLP, a read in flight or a beat in the egress.
 =================  ==========  ===================  ===============================================
 
 The four counts are, in address order, corrected receive lines, uncorrectable receive lines,
@@ -271,10 +293,11 @@ registered ``lnk_up`` of that cycle. A refused write answers ERROR and changes n
   changes ``LINK_PORT`` bit l while ``lnk_up[l]`` is 1.
 - A ``BANK_MAP`` write is refused if any bank whose fields change has, in its old or its new value,
   ``ENABLE`` = 1 with a ``LINK`` whose ``lnk_up`` is 1.
+- Either write is also refused if a link that the first two rules would look at has ``RX_BUSY`` or
+  ``TX_BUSY`` at 1. A link that goes down is flushed (specification, A link that goes down), so the
+  busy bits clear on their own.
 
-Before a remap software must also wait for ``RX_BUSY`` and ``TX_BUSY`` of the affected links to read
-0, and must write ``PORT_INIT`` for the affected ports after the remap. A remap of a link that is
-down but still busy is not refused, and its outcome is undefined.
+Software must write ``PORT_INIT`` for the affected ports after a remap.
 
 Error counts
 ------------
@@ -343,7 +366,12 @@ Requests that meet
      - One dequeues, chosen by the port's rotation over the line-grant slots among the links whose
        current register is empty or whose last line is granted that cycle.
    * - Several links of a port are owed inbound credits.
-     - One link per cycle. The order among them is free.
+     - One descriptor credit and one line credit per cycle, each to any link of the port. The order
+       among links and classes is free.
+   * - The transmit queue of a link holds a non-posted request without a link-layer credit, then a
+       posted request or a completion.
+     - The later TLP passes the non-posted request. A completion never passes an older posted
+       request, and each class keeps its order.
    * - A bank's SRAM sees a read and a write of one row at one edge.
      - The read goes first and returns the row's previous contents. The write is staged, and a later
        read of that row is bypassed from staging until the write reaches the SRAM. The top does not
@@ -352,7 +380,12 @@ Requests that meet
      - A line takes the mode in force when it is encoded. Which lines in flight at the write are
        injected is free.
    * - ``lnk_up`` falls in the middle of a receive TLP.
-     - ``ready`` falls and the TLP stays incomplete. ``RX_BUSY`` stays 1 until a link-domain reset.
+     - ``ready`` falls, the TLP is dropped and its entry freed.
+   * - ``lnk_up`` falls while transmit TLPs of the link are queued, or one is arriving from the mesh.
+     - The queued TLPs are dropped and their credits returned. The arriving one is taken and dropped
+       up to its ``in_eop``. Nothing of them reaches the link later.
+   * - A map write meets a link that is down but still being flushed.
+     - The write is refused with ERROR.
 
 ``stl_bank`` ports
 ==================

@@ -104,7 +104,8 @@ reset taken from the synchronized reset of their domain, or no reset. In ``scan_
 synchronized reset is taken straight from the reset pin. Both resets must be asserted together at
 power-up.
 
-The ready and credit outputs (``lnk_rx_ready``, ``fabP_in_credit_valid`` and ``ahb_hreadyout``) are
+The ready and credit outputs (``lnk_rx_ready``, ``lnk_rx_credit``, the inbound credit valids of both
+ports, and ``ahb_hreadyout``) are
 ANDed with the synchronized reset of their domain. They drop as soon as the reset pin asserts, so no
 port accepts a transfer while the logic behind it is in reset. The other outputs come from flops
 and are 0 while their domain is in reset, except ``scan_out``.
@@ -188,7 +189,8 @@ count less 64 for each earlier line, clamped to 1 to 64. The line count comes fr
 is 1 together with ``eop`` when any line of the TLP was uncorrectable or carried the poison bit in
 the bank.
 
-``lnk_up`` is registered on entry. It is needed for receive ``ready`` and gates nothing else.
+``lnk_up`` is registered on entry. A link that is down takes no receive beat, gets no receive
+credit, sends no transmit beat and has its queues flushed (see `A link that goes down`_).
 
 Line accounting
 ===============
@@ -252,6 +254,48 @@ held by the port. Each such link then gets half a line per cycle, which is half 
 other mappings the outbound line grant gives a port's links shares of one line per cycle in
 proportion to width, and unused shares pass on. For example, x8/x8 with both links on one port
 receives 0.5 lines per cycle per link for all sizes.
+
+Flow control by class
+=====================
+
+Each direction of each link has ``DESC_ENTRIES`` descriptor entries, shared by the three classes
+(posted, non-posted and completion). The sender of a TLP must hold a descriptor credit of the TLP's
+class, granted by the block. Credits of one class never wait behind another class, so a completion
+or a posted write always finds an entry, however many non-posted requests are blocked. This is the
+receiver's side of the deadlock rules in the PCIe Base Specification, Transaction Ordering.
+
+For each class c of a link the block keeps
+
+- ``occ``, the entries of class c in use, from the TLP's first beat or line until its entry is
+  freed,
+- ``out``, the credits of class c granted and not yet used, and
+- ``held`` = ``occ`` + ``out``.
+
+A credit of class c may be granted in a cycle when the link can take traffic and
+
+- ``out`` of c is below ``CREDIT_AHEAD`` (4) if c has an entry in use, and below 1 otherwise, and
+- ``held`` of c plus 1, plus the sum over the two other classes of max(``held``, 1), is at most
+  ``DESC_ENTRIES``.
+
+The second rule keeps one entry for every class. The first keeps an idle class to one unused credit,
+so idle classes do not sit on the shared entries, and lets a busy class run ahead far enough to
+cover the credit round trip. At most one credit is granted per link and cycle, and the priority
+among the classes that may be granted rotates. Every granted credit has a free entry behind it, so a
+sender that keeps to its credits is never refused.
+
+- Receive. The block grants credits to the link layer on ``lnk_rx_credit`` (bit 3l + c for link l and
+  class c). The link layer turns them into flow-control updates for the device, and presents a TLP
+  of class c only while it holds a credit of class c. A receive TLP takes its entry on its first
+  beat and frees it when its last line is granted on the fabric.
+- Transmit, inbound. The block grants descriptor credits to the mesh on the port's descriptor credit
+  channel, with link and class, and line credits on the port's line credit channel, with the link.
+  The two channels are independent, so one descriptor and one line can be returned in every cycle.
+  An inbound TLP takes its entry on its first line and frees it when its last line is read for
+  transmission. Line credits carry no class, because every entry owns five rows.
+- Transmit, link layer. The link layer grants the block credits on ``lnk_tx_credit`` (bit 3l + c),
+  one pulse for each TLP of class c that the device can take at the maximum payload. The block counts
+  them per link and class (at most 15 outstanding) and spends one when it selects a TLP for the
+  link.
 
 Ordering
 ========
@@ -369,14 +413,23 @@ the TLP's ``in_sop`` line and completed on its ``in_eop`` line. Lines of one lin
 and lines of different links on a port may interleave. The header of the first line gives the byte
 count and so the number of beats of the last line.
 
-Each link has a transmit descriptor queue of ``DESC_ENTRIES`` entries in arrival order. An entry
-holds the line count, the beats of the last line, the start bank, the poison flag and complete. The
-head TLP starts when it is complete, so transmit is store-and-forward. After a read of a line of k
-beats the link makes its next read k cycles later at the earliest. Full lines are thus read every
-4/w cycles, and a one-beat last line takes one cycle. A read is made only when the link's skid
-buffers have room for the line's beats, and it waits while the mirror shows the transmit staging
-register of the line's bank occupied. The bank sends the line's beats on the link's segments, and
-the egress merges them into the skid buffers in front of the link transmit registers.
+Each link has ``DESC_ENTRIES`` transmit descriptor entries, kept in arrival order by an age matrix.
+An entry holds the class, the line count, the beats of the last line, the start bank, the poison
+flag and complete. Transmit is store-and-forward, and the link's next TLP is selected when the
+current one has issued its last read. Entry i may be selected when
+
+- it is complete, and its class holds a link-layer credit,
+- no older entry of the link is posted or a completion, and
+- if i is non-posted, no older entry is non-posted.
+
+The oldest such entry is selected. Posted requests and completions thus pass a non-posted request
+that waits for link-layer credits, completions never pass a posted request, and each class keeps its
+order. After a read of a line of k beats the link makes its next read k cycles later at the
+earliest. Full lines are thus read every 4/w cycles, and a one-beat last line takes one cycle. A
+read is made only when the link's skid buffers have room for the line's beats, and it waits while
+the mirror shows the transmit staging register of the line's bank occupied. The bank sends the
+line's beats on the link's segments, and the egress merges them into the skid buffers in front of
+the link transmit registers.
 
 Each segment has its own skid buffer of ``EGRESS_DEPTH`` entries, and the buffer and the segment's
 link transmit register advance on that segment's own ``lnk_tx_ready``. The pin thus reaches only a
@@ -395,18 +448,15 @@ Inbound credits
 
 Inbound credits are kept per link in two kinds.
 
-- A descriptor credit is one transmit descriptor entry, so one TLP.
+- A descriptor credit is one transmit descriptor entry of a class, so one TLP of that class.
 - A line credit is one line of transmit storage.
 
-The mesh may send a TLP to link l only while it holds one descriptor credit and one line credit per
-line of the TLP for that link, and it spends them as it sends. The block owes the mesh the credits
-of the storage it frees. A descriptor credit is freed when a TLP's last line is read for
-transmission, and a line credit for each line read. In each cycle a port may return credits to one of
-its links, one of each kind at most, and the order among links is free. A link thus holds at most
-``DESC_ENTRIES`` descriptor credits and 5 x ``DESC_ENTRIES`` line credits.
-
-Every entry owns five rows, so once the owed credits are returned the line credits are not the
-tighter limit. The mesh must still obey both kinds.
+The mesh may send a TLP to link l only while it holds a descriptor credit of the TLP's class and one
+line credit per line of the TLP for that link, and it spends them as it sends. Descriptor credits
+follow `Flow control by class`_. The block owes the mesh a line credit for each line it reads for
+transmission or drops, and returns at most one descriptor credit and one line credit per port and
+cycle, each for any link of the port. A link thus holds at most ``DESC_ENTRIES`` descriptor credits
+and 5 x ``DESC_ENTRIES`` line credits.
 
 Init handshake
 --------------
@@ -422,8 +472,9 @@ bit of ``PORT_INIT``.
 3. On ``init_ack`` the block sets the port's outbound count to 0, drops ``init_req``, and waits for
    ``init_ack`` to fall.
 4. Once ``init_ack`` is low and no inbound TLP is in progress on the port, the block takes the free
-   transmit entries and free lines of each active link with an enabled bank on the port, once, as
-   the credits it owes, and returns them as above. Dequeues on the port resume in the cycle after.
+   lines of each active link with an enabled bank on the port, once, as the line credits it owes,
+   and returns them as above. Its descriptor credits start again from nothing held by the mesh and
+   follow `Flow control by class`_. Dequeues on the port resume in the cycle after.
    The mesh grants its outbound pool by ``out_credit`` pulses once ``init_ack`` is low.
 
 ``PORT_INIT`` reads 1 for the port during steps 1 to 3. An outbound TLP in flight when the handshake
@@ -448,11 +499,14 @@ than the cycle after its write command.
 Read merge
 ----------
 
-A bank's read outputs are zero unless they hold a line. The top merges them in three chains, one
-for the receive reads of each fabric port and one for the transmit reads. Each chain runs along a
-bank row from west to east (``u_bank0`` to ``u_bank4`` and ``u_bank5`` to ``u_bank7``), and each
-link (``stl_line_merge``) ORs one bank's line into it. Merge stage 1 registers each row's chain at
-the row's east end, and merge stage 2 ORs the two rows in the top logic region.
+A bank's read outputs are zero unless they hold a line. The top merges them in chains, one set for
+the receive reads of each fabric port and one for the transmit reads, and each link of a chain
+(``stl_line_merge``) ORs one bank's line into it. The west chain takes the two banks that face each
+other across the centre channel, column by column (``u_bank0`` and ``u_bank5``, ``u_bank1`` and
+``u_bank6``, ``u_bank2`` and ``u_bank7``), so one line per port crosses each column cut. The east
+chain runs from ``u_bank4`` back to ``u_bank3``. Both end at the mouth of the centre channel, where
+merge stage 1 registers each of them, and merge stage 2 ORs the two in the top logic region. The
+order is given by ``stl_chain_bank`` in the package.
 
 - In a receive chain each bank's line and poison bit are gated by a registered bank gate, set when
   the bank is enabled and its link is mapped to the chain's port. The map is static while a link is
@@ -656,18 +710,29 @@ that port, or without an enabled bank is dropped and returns no credit.
 A link that goes down
 ---------------------
 
-When ``lnk_up`` falls, receive ``ready`` of the link drops and nothing else changes. A TLP cut off in
-the middle stays incomplete in the receive queue, and ``RX_BUSY`` stays 1 until a link-domain reset.
-Transmit carries on, so the link layer must take the beats of a down link to let its queue drain.
+When the registered ``lnk_up`` of a link falls, the link is flushed in both directions, and
+``RX_BUSY`` and ``TX_BUSY`` stay 1 until nothing of the link is left.
+
+- Receive. ``ready`` and the receive credits of the link drop. A TLP cut off before ``eop`` is
+  dropped and its entry freed. Every entry not yet dequeued is freed, with the dependencies on it.
+  The link layer forgets its credits when the link goes down, so the block's ``out`` counts go to 0.
+  A TLP already dequeued is complete in the banks and finishes normally on its port.
+- Transmit. Every transmit entry of the link is dropped, and its descriptor and line credits are
+  returned to the mesh. A TLP that the mesh is still sending to the link is taken and dropped up to
+  its ``in_eop``, and its credits are returned. The current TLP makes no more reads, beats of the
+  link in the read pipeline and the skid buffers are dropped, and ``lnk_tx_valid`` of the link stays
+  0 while it is down. A TLP cut off on the link is not completed, since the link layer drops it. The
+  link-layer credits of the link are cleared.
+
+When ``lnk_up`` rises again the link starts empty, and receive credits are granted afresh.
 
 Remapping
 ---------
 
 The bank map, the bifurcation and the link-to-port map may change only while the affected links are
-down and idle. The block refuses a write that touches a link that is up. Software must also wait for
-``RX_BUSY`` and ``TX_BUSY`` of the affected links to read 0, and run ``PORT_INIT`` on the affected
-ports after the write. An entry is freed when its last line is granted, up to six cycles before the
-line leaves. The register reads and writes in between take longer than that.
+down and flushed. The block refuses a write that touches a link that is up, or whose ``RX_BUSY`` or
+``TX_BUSY`` is 1, so no descriptor can point at a bank that has changed hands. Software runs
+``PORT_INIT`` on the affected ports after the write, so that the mesh's credits match the new map.
 
 Reset of one domain
 -------------------
@@ -834,20 +899,19 @@ Centre channel cut
 
 The busiest cut is the north-south line at x = 470 um, the east end of the north row, where the
 centre channel opens into the top logic region. West of it lie ``u_bank0`` to ``u_bank2`` and
-``u_bank5`` to ``u_bank7``. Each read chain crosses it once per row, because the north row's chains
-run on from their merge stage 1 to stage 2 and the south row's chains run on east to ``u_bank4``.
-The receive write bus, both transmit write buses and the commands of the six western banks cross it
-too.
+``u_bank5`` to ``u_bank7``. Each read chain crosses it once, because the west chain takes both rows
+before it reaches the mouth. The receive write bus, both transmit write buses and the commands of
+the six western banks cross it too.
 
 ===============================================  =====
 Wires across the cut                             Count
 ===============================================  =====
-Receive read chains, 2 rows x 2 ports x 513      2,052
-Transmit read chains, 2 rows x 516               1,032
+Receive read chains, 2 ports x 513               1,026
+Transmit read chain, 516                         516
 Receive write bus                                512
 Transmit write buses, 2 ports x 513              1,026
 Commands of six banks, 6 x 41                    246
-Sum                                              4,868
+Sum                                              3,326
 ===============================================  =====
 
 A bank's commands are 11 wires for the receive write, 7 for the receive read, 7 for each transmit
@@ -857,16 +921,14 @@ descriptor wires add about 200, and their path depends on placement.
 
 Over the two bank rows (268 um) the top routes east-west only on M6, 4,187 tracks at 64 nm. The
 centre channel adds 208 M4 and 156 M6 tracks. The top's M6 straps take 7% of M6, which leaves about
-4,250 tracks, fewer than the 5,130 wires of the table and the transmit return. The cut therefore
-also needs the north strip, whose 50 um add about 1,770 tracks on M4 and M6. With it the cut has
-about 6,020 tracks and runs at about 85%. The cut is near its capacity, and the global route of the
-top decides whether it fits.
+4,250 tracks, and the north strip's 50 um add about 1,770 on M4 and M6. The cut thus has about
+6,020 tracks for about 3,790 wires, 63%.
 
-The second placement of the top shows that it does not fit yet. Its global route overflows along
-the whole centre channel, not only at the mouth: at x = 250 um about 5,430 wires cross, because every
-chain hop and bus tap comes back down to the pin bands, where only the channel's M2 and M4 tracks
-and the M6 tracks over the banks serve. The rows need fewer wide buses along them or more east-west
-capacity, which goes back to the architecture review.
+The first chains ran along each row, so every read chain crossed the cut once per row, 4,868 wires
+with the commands. The second placement of the top showed that this did not fit: its global route
+overflowed along the whole centre channel, because every chain hop and bus tap comes back down to
+the pin bands. Taking the facing banks of each column in turn halved the read wires along the
+channel.
 
 Power grid
 ----------
