@@ -24,6 +24,11 @@ layout_stage = $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit -log $(2) $(1)
 # $(1) top, $(2) sources, $(3) more words (plusargs, seed).
 simulate = $(POPPY) sim --threads $(SIM_THREADS) --top $(1) $(2) $(3)
 
+# $(1) top, $(2) sources, $(3) cell models, read as libraries, $(4) include folder. The cells'
+# timing is left out, so a netlist runs on their functions alone.
+simulate_cells = $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -nospecify \
+  --top $(1) $(foreach library,$(3),-v $(library)) $(if $(4),+incdir+$(4)) $(2)
+
 # EQUIVALENCE
 # $(1) work folder, $(2) netlist, $(3) stages of the synthesis, $(4) output ports that the
 # netlist lacks, $(5) constant inputs as name:value. The checker refuses inputs in its
