@@ -2,11 +2,13 @@
 Ordering models
 ===============
 
-Two Murphi models check the receive ordering of one fabric port at the smallest size at which
-requests collide. ``model/ordering.m`` follows the messages between the links, the port and the
-mesh, with the outbound credits and the init handshake. ``model/select_pipeline.m`` follows the
-one-cycle select and dequeue loop cycle by cycle, with every table it reads and writes. Both are
-written from the specification, sections Ordering and Init handshake.
+Three Murphi models check the ordering and flow control of one fabric port at the smallest size at
+which requests collide. ``model/ordering.m`` follows the messages between the links, the port and
+the mesh, with the outbound credits and the init handshake. ``model/select_pipeline.m`` follows the
+one-cycle select and dequeue loop cycle by cycle, with every table it reads and writes.
+``model/flow_control.m`` follows one link in both directions, between the device and the mesh, with
+the descriptor entries, the credits of each class and the transmit ordering. They are written from
+the specification, sections Ordering, Init handshake, Flow control by class and Transmit path.
 
 ``make model`` runs them outside CI. It needs rumur (Debian package ``rumur``, version 2025.02.02
 in our runs) and a C compiler. Each run copies a model to ``build/model/``, sets its constants,
@@ -126,6 +128,88 @@ The model checks:
   in B0 (a limit of 14 fails), since a two-line posted write needs the whole pool and credits come
   back one per cycle.
 
+Flow control model
+==================
+
+One link has three descriptor entries in each direction, the least that keeps one entry for every
+class. The device on the link sends four requests in a run and the mesh three. Each request is a
+posted write or a read, and each side answers every read of the other with a completion. Receive
+TLPs have one or two lines and RO (never on a read). Transmit TLPs have only a class, because line
+credits are tied to the entries and never bind.
+
+- Receive. The device sends a TLP of class c only while it holds a receive credit of class c. The
+  block grants credits by the rule of Flow control by class, and dequeues by the ordering rules and
+  the credit test with the reserve R, as in the message model. The mesh takes the lines and returns
+  one credit per line. It may keep the credits of non-posted lines while a read of its own is open.
+- Transmit. The mesh sends a TLP of class c only while it holds a descriptor credit of class c. The
+  block selects by the rule of Transmit path against the link-layer credits. The device takes each
+  TLP at once and then grants the next credit of its class, except that it may hold back the
+  non-posted credit while a read of its own is open.
+
+Three switches turn one part each back into the earlier scheme: receive entries taken while
+``lnk_rx_ready`` shows a free entry, classless inbound descriptor credits, and an in-order transmit
+queue.
+
+The block grants every credit that it may as soon as an entry changes. With three entries a class
+may be granted only while it holds no entry and no credit, so the order of the grants does not
+matter, and a grant given early is the same as a sender that waits before it uses it. A receive
+entry is freed at its dequeue and a transmit entry at its selection, since the lines then always
+leave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Constant
+     - Value
+     - Meaning
+   * - ``ENTRIES``
+     - 3
+     - Descriptor entries of the link in each direction
+   * - ``MAX_LINES``
+     - 2
+     - Lines per receive TLP
+   * - ``POOL``
+     - 4
+     - Outbound credits of the port
+   * - ``RESERVE``
+     - 0 or 2
+     - Completion reserve of A0 and B0
+   * - ``CREDIT_AHEAD``
+     - 4
+     - Unused credits of a busy class
+   * - ``DEVICE_REQUESTS``
+     - 4
+     - Requests the device sends in a run, the least that fills the receive entries behind a read
+       that has left
+   * - ``MESH_REQUESTS``
+     - 3
+     - Requests the mesh sends in a run
+   * - ``MESH_HOLDS``
+     - true or false
+     - The mesh keeps non-posted credits while a read of its own is open
+   * - ``DEVICE_HOLDS``
+     - true or false
+     - The device holds back its non-posted credit while a read of its own is open
+   * - ``COMPLETION_RO``
+     - true or false
+     - The device sends its completions with RO
+   * - ``RX_CLASSES``, ``TX_CLASSES``, ``TX_PASSING``
+     - true or false
+     - Receive credits by class, inbound descriptor credits by class, transmit ordering with
+       passing. All three are true in the specification.
+
+The model checks:
+
+- at every dequeue and every selection, that the TLP passes no older TLP that the ordering rules
+  forbid it to pass, and that the count covers a receive TLP,
+- that the outbound credits at the port and at the mesh always add up to the pool,
+- that every granted credit has a free entry behind it, so that a TLP sent on a credit always finds
+  one,
+- that every completion answers an open read,
+- that no state is reached in which nothing can move before every request is sent and answered.
+  Every path of the model ends, so a state with no rule left is a deadlock.
+
 Decisions
 =========
 
@@ -147,6 +231,8 @@ into the specification.
   holds return their credits when it releases them. Granting the whole pool again would overrun a
   mesh that still holds lines.
 - The hazard is modelled as a mesh that holds non-posted credits only (see Message model).
+- In the flow control model only one of the two peers holds non-posted credits in a run (finding
+  9), and in the runs with a holding mesh the device's completions carry RO (finding 3).
 
 What the models leave out
 =========================
@@ -157,7 +243,12 @@ What the models leave out
 - The init handshake in the pipeline model. The message model runs it once per run.
 - Descriptor events on both links in the same cycle. The links share only the count, the dequeue
   and the grant, and those collide anyway while TLPs wait.
-- More than two links and the second port, line data, and the transmit direction.
+- More than two links and the second port, and line data. The transmit direction is only in the
+  flow control model.
+- In the flow control model, the sharing of the descriptor entries. Three entries give each class
+  exactly one, so a busy class never takes a second entry and ``CREDIT_AHEAD`` never binds. Also the
+  one grant per cycle and its rotating priority, line credits, the init handshake, a link that goes
+  down, and cycle timing.
 - TLPs of more than two lines, except in finding 5, where the message model was run with three.
 
 Runs
@@ -218,6 +309,104 @@ and are free of deadlock as long as the mesh releases every line without waiting
 from the port. With a mesh that holds non-posted credits, both deadlock, and the B0 reserve covers
 only the case of a completion of at most two lines with nothing ahead of it on its link.
 
+The flow control runs below were made with ``MODEL_THREADS=2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 6 12 22 12 12 10
+
+   * - Run
+     - R
+     - Holds
+     - Scheme
+     - Result
+     - States
+     - Seconds
+   * - ``flow_a0``
+     - 0
+     - neither
+     - specification
+     - pass
+     - 3,932,344
+     - 57
+   * - ``flow_b0``
+     - 2
+     - neither
+     - specification
+     - pass
+     - 2,782,152
+     - 37
+   * - ``flow_a0_device_holds``
+     - 0
+     - device
+     - specification
+     - pass
+     - 3,932,344
+     - 51
+   * - ``flow_b0_device_holds``
+     - 2
+     - device
+     - specification
+     - pass
+     - 2,782,152
+     - 34
+   * - ``flow_b0_mesh_holds``
+     - 2
+     - mesh
+     - specification
+     - pass
+     - 1,671,608
+     - 20
+   * - ``flow_a0_mesh_holds``
+     - 0
+     - mesh
+     - specification
+     - deadlock
+     - 511,761
+     - 5
+   * - ``flow_b0_posted_ahead``
+     - 2
+     - mesh
+     - specification, completions without RO
+     - deadlock
+     - 630,262
+     - 6
+   * - ``flow_old``
+     - 2
+     - mesh
+     - earlier
+     - deadlock
+     - 663,242
+     - 3
+   * - ``flow_old_rx``
+     - 2
+     - mesh
+     - receive by ready
+     - deadlock
+     - 3,600,192
+     - 30
+   * - ``flow_old_tx_order``
+     - 2
+     - device
+     - in-order transmit
+     - deadlock
+     - 1,488,893
+     - 16
+   * - ``flow_old_tx_credits``
+     - 2
+     - device
+     - classless inbound credits
+     - deadlock
+     - 1,444,285
+     - 12
+
+With the credits of each class and the transmit ordering of the specification, a link is free of
+deadlock in both revisions while neither peer holds credits, and while the device holds back its
+non-posted credit. With a holding mesh, B0 passes when the device's completions carry RO, and A0
+deadlocks as in finding 2. Without RO, B0 deadlocks as in finding 3, so that finding stays open in
+revision 2. The earlier scheme deadlocks, and so does each of its three parts alone (findings 6 to
+8).
+
 Findings
 ========
 
@@ -271,6 +460,46 @@ at the largest TLP, findings 2, 3 and 5 no longer occur and a run in which the d
 cannot fill passes. Finding 4 remains. It needs either a mesh that never holds credits, or
 admission per class on the receive side so that waiting requests cannot block a link's stream.
 
+The flow control model found these in the earlier scheme, each with the other two parts as
+specified.
+
+6. **Waiting requests fill the receive entries** (``flow_old_rx``, R = 2, holding mesh).
+
+   1. The device sends NP1 and two P2 with RO. NP1 leaves, and the mesh holds its line while its
+      own read is open. The count is 3.
+   2. Each P2 needs 2 + R = 4 and waits. A third P2 takes the last entry.
+   3. The mesh's read reaches the device, but ``lnk_rx_ready`` stays low with every entry taken, so
+      the completion is never received. Per-class credits keep an entry for it, and with RO it
+      passes the waiting writes. ``flow_old`` shows the same with NP1 among the waiting requests.
+
+7. **A read at the head of the transmit queue** (``flow_old_tx_order``, the device holds).
+
+   1. The device sends two reads, and both reach the mesh. The device now grants no non-posted
+      credit.
+   2. The mesh sends a read, a posted write and the completion of one device read, in this order.
+   3. The read waits for a non-posted credit, and the write and the completion wait behind it. With
+      the specified ordering both pass the read.
+
+8. **Reads take every transmit entry** (``flow_old_tx_credits``, the device holds).
+
+   1. A device read is open, so the device grants no non-posted credit.
+   2. The mesh sends three reads on classless descriptor credits, and they take the three entries.
+   3. The mesh owes the device a completion, but no descriptor credit comes back. With credits per
+      class, reads hold one entry at most.
+
+9. **Both peers hold** (revision 2, B0, not a run). A device read waits on the receive side for
+   credits that the mesh keeps while its own read is open. The mesh's read waits on the transmit
+   side for a non-posted credit that the device gives only when its read is answered. In the
+   shortest trace the device read waits behind a P2 that needs the reserve. With the reserve taken
+   off posted writes the device read itself needs 2 + R and waits all the same. No ordering in the
+   block breaks this cycle, so the runs let one peer hold at a time. Whether the device and the
+   mesh may both make the acceptance of a read wait on their own reads is for the fabric team and
+   the link layer to confirm.
+
+We also ran ``flow_b0_posted_ahead`` by hand with the reserve taken off posted writes. It passes
+(3,223,912 states), so that change would close finding 3 in revision 2 as well. Finding 4 is closed
+by the receive credits of each class.
+
 Tests
 =====
 
@@ -314,4 +543,6 @@ the mesh releases the credits, every TLP must leave in order and nothing may be 
 
 Tests 3 to 5 show the open findings. They need the reserve and run only with ``+revision=b0``,
 and their expected results change with the decision on the mesh and the reserve. On the A0 RTL
-tests 1 and 2 pass. Tests 3 to 5 have not been run yet.
+tests 1 and 2 pass. Tests 3 to 5 have not been run yet. With the receive credits of each class, the
+completion of test 4 gets an entry of its own, so its expected result changes. Findings 6 to 9 are
+not replayed by the testbench yet.
