@@ -53,10 +53,16 @@ Link layer
   loses step, and the parts of its beats no longer line up.
 - The maximum payload is 256 bytes, so a TLP takes at most five lines. TLP prefixes are not
   supported. A longer TLP is cut to five lines and poisoned.
-- ``lnk_up`` must not fall in the middle of a TLP on the receive side. A TLP cut that way stays in
-  the queue until a link-domain reset.
-- The link layer must take, and may discard, the transmit beats of a link that is down, so that the
-  transmit queue drains before a remap.
+- Receive flow control is by credits. The link layer turns the ``lnk_rx_credit`` pulses of each
+  class into flow-control updates for the device, presents a TLP only while it holds a credit of the
+  TLP's class, and forgets its credits when ``lnk_up`` falls. It may present the TLPs of different
+  classes in any order that the PCIe ordering rules allow.
+- Transmit flow control is by credits too. The link layer gives one ``lnk_tx_credit`` pulse for each
+  TLP of a class that the device can take at the maximum payload, never holds more than 15 unspent
+  per link and class, and takes the rest of a TLP once its first beat is out.
+- When ``lnk_up`` falls the block flushes the link in both directions. A receive TLP cut off before
+  ``eop`` is dropped, and a transmit TLP cut off on the link is not completed, so the link layer
+  drops it. ``lnk_up`` must stay low for at least two cycles.
 - After a link-domain reset a TLP that was leaving on the link may end without ``eop`` and must be
   discarded.
 
@@ -66,9 +72,14 @@ Mesh stops
 - Outbound credits are lines, in one pool per port. The interface document gives its least and
   greatest size. To hold one line per cycle the pool should cover the credit round trip, about 14
   lines plus the mesh's return delay in cycles, and two more in B0.
-- Inbound, the mesh sends a TLP to a link only while it holds one descriptor credit and one line
-  credit per line for that link. A link receives at most ``DESC_ENTRIES`` descriptor credits and five
-  times as many line credits.
+- Inbound, the mesh sends a TLP to a link only while it holds a descriptor credit of the TLP's class
+  and one line credit per line for that link. Descriptor credits come with their class on one
+  channel and line credits on another. A link's descriptor credits and entries in use never exceed
+  ``DESC_ENTRIES``, and each class always holds a credit or an entry, so a mesh that waits for a
+  completion still gets a credit to send it. Line credits are at most five times ``DESC_ENTRIES``.
+- A mesh that queues inbound TLPs in one order for all classes can wait on the class at its head.
+  To keep one line per cycle, it should pick among its queued TLPs by class as the ordering rules
+  allow.
 - Lines of one link must be in order in both directions.
 - During the init handshake the mesh completes any inbound TLP it has started, drops its inbound
   credits and forgets its granted outbound credits before raising ``init_ack``. It grants outbound
@@ -87,9 +98,10 @@ the init handshake on both ports by itself.
 To change the bifurcation, the bank map or the link-to-port map, software must:
 
 1. Bring the affected links down at the link layer.
-2. Poll ``LINK_STATUS`` until ``RX_BUSY`` and ``TX_BUSY`` of those links read 0.
-3. Write ``LINK_CONFIG`` and ``BANK_MAP``. An ERROR response means a touched link was still up, and
-   nothing was changed.
+2. Poll ``LINK_STATUS`` until ``RX_BUSY`` and ``TX_BUSY`` of those links read 0. The block flushes
+   a link that goes down, so the bits clear by themselves.
+3. Write ``LINK_CONFIG`` and ``BANK_MAP``. An ERROR response means a touched link was still up or
+   still busy, and nothing was changed.
 4. Write ``PORT_INIT`` for each port that lost or gained a link, and poll it until it reads 0.
 5. Bring the links up.
 

@@ -722,9 +722,12 @@ When the registered ``lnk_up`` of a link falls, the link is flushed in both dire
   its ``in_eop``, and its credits are returned. The current TLP makes no more reads, beats of the
   link in the read pipeline and the skid buffers are dropped, and ``lnk_tx_valid`` of the link stays
   0 while it is down. A TLP cut off on the link is not completed, since the link layer drops it. The
-  link-layer credits of the link are cleared.
+  link-layer credits of the link are cleared. While the link is down it gets no descriptor credit,
+  and a TLP that the mesh still sends to it is dropped with its line credits returned.
 
-When ``lnk_up`` rises again the link starts empty, and receive credits are granted afresh.
+When ``lnk_up`` rises again the link starts empty, and its receive and transmit descriptor credits
+are granted afresh, each class its first credit as an idle class. The bank at which the link's
+transmit rotation resumes is not specified after the link has gone down.
 
 Remapping
 ---------
