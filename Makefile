@@ -9,8 +9,10 @@ BANK = $(BUILD)/stl_bank
 TOP = $(BUILD)/simoom_tl
 
 .PHONY: all bank bank-synth bank-floorplan bank-power bank-scan-swap bank-global-place \
-  bank-spares bank-scan-stitch bank-place bank-picture bank-equiv bank-equiv-synth \
-  bank-equiv-place top-synth clean-bank FORCE
+  bank-spares bank-scan-stitch bank-place bank-port-buffers bank-clock-tree bank-clock-repair \
+  bank-global-route bank-detail-route bank-fill bank-final bank-gds bank-picture \
+  bank-picture-routed bank-equiv bank-equiv-synth bank-equiv-place bank-equiv-route top-synth \
+  clean-bank FORCE
 all: bank
 
 # CONTENT SUMS
@@ -24,7 +26,7 @@ all: bank
 FORCE:
 
 # BANK PARTITION
-bank: bank-place bank-picture
+bank: bank-gds bank-picture bank-picture-routed
 
 include flow/stl_bank/config.mk
 BANK_FLOW = flow/load.tcl flow/platform.mk flow/stl_bank/config.mk $(BANK_SDC)
@@ -80,6 +82,64 @@ $(BANK)/detail_place.sum: $(BANK)/3_3_scan_stitch.odb flow/detail_place.tcl $(BA
 $(BANK)/3_4_detail_place.odb: $(BANK)/detail_place.sum
 	$(bank_env); $(call layout_stage,flow/detail_place.tcl,$(BANK)/logs/3_4_detail_place.log)
 
+# port buffers, the clock tree and the repair after it
+bank-port-buffers: $(BANK)/3_5_port_buffers.odb
+bank-clock-tree: $(BANK)/4_1_clock_tree.odb
+bank-clock-repair: $(BANK)/4_2_clock_repair.odb
+
+$(BANK)/port_buffers.sum: $(BANK)/3_4_detail_place.odb flow/port_buffers.tcl $(BANK_FLOW)
+$(BANK)/3_5_port_buffers.odb: $(BANK)/port_buffers.sum
+	$(bank_env); $(call layout_stage,flow/port_buffers.tcl,$(BANK)/logs/3_5_port_buffers.log)
+
+BANK_CORNERS = flow/corners.tcl $(BANK_FLOW)
+
+$(BANK)/clock_tree.sum: $(BANK)/3_5_port_buffers.odb flow/clock_tree.tcl $(BANK_CORNERS)
+$(BANK)/4_1_clock_tree.odb: $(BANK)/clock_tree.sum
+	$(bank_env); $(call layout_stage,flow/clock_tree.tcl,$(BANK)/logs/4_1_clock_tree.log)
+
+$(BANK)/clock_repair.sum: $(BANK)/4_1_clock_tree.odb flow/clock_repair.tcl $(BANK_CORNERS)
+$(BANK)/4_2_clock_repair.odb: $(BANK)/clock_repair.sum
+	$(bank_env); $(call layout_stage,flow/clock_repair.tcl,$(BANK)/logs/4_2_clock_repair.log)
+
+# global route
+bank-global-route: $(BANK)/5_1_global_route.odb
+
+$(BANK)/global_route.sum: $(BANK)/4_2_clock_repair.odb flow/global_route.tcl $(BANK_CORNERS)
+$(BANK)/5_1_global_route.odb: $(BANK)/global_route.sum
+	$(bank_env); $(call layout_stage,flow/global_route.tcl,$(BANK)/logs/5_1_global_route.log)
+
+# detailed route, fill and the final database
+bank-detail-route: $(BANK)/5_2_detail_route.odb
+bank-fill: $(BANK)/5_3_fill.odb
+bank-final: $(BANK)/final.odb
+
+$(BANK)/detail_route.sum: $(BANK)/5_1_global_route.odb flow/detail_route.tcl $(BANK_CORNERS)
+$(BANK)/5_2_detail_route.odb: $(BANK)/detail_route.sum
+	$(bank_env); $(call layout_stage,flow/detail_route.tcl,$(BANK)/logs/5_2_detail_route.log)
+
+$(BANK)/fill.sum: $(BANK)/5_2_detail_route.odb flow/fill.tcl $(BANK_CORNERS)
+$(BANK)/5_3_fill.odb: $(BANK)/fill.sum
+	$(bank_env); $(call layout_stage,flow/fill.tcl,$(BANK)/logs/5_3_fill.log)
+
+$(BANK)/final.sum: $(BANK)/5_3_fill.odb flow/final.tcl $(BANK_CORNERS)
+$(BANK)/final.odb: $(BANK)/final.sum
+	$(bank_env); $(call layout_stage,flow/final.tcl,$(BANK)/logs/final.log)
+
+# GDS
+# KLayout streams the final DEF with the kit's cell layouts. The SRAMs have no layout and
+# stay empty cells, which sign-off reads as black boxes.
+bank-gds: $(BANK)/final.gds
+
+PYTHON_EXE ?= python3
+KIT_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BANK)/gds.sum: $(BANK)/final.odb flow/gds.py
+$(BANK)/final.gds: $(BANK)/gds.sum
+	export KLAYOUT_TECH_FILE=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_FILES="$(KIT_GDS)" \
+	  GDS_ALLOW_EMPTY='fakeram7_.*'; \
+	$(PYTHON_EXE) flow/gds.py $(BANK)/final.def $@ > $(BANK)/logs/gds.log 2>&1 || \
+	  { tail -5 $(BANK)/logs/gds.log; exit 1; }
+
 # picture of the placed bank
 bank-picture: doc/images/stl_bank_placed.png
 
@@ -90,17 +150,30 @@ doc/images/stl_bank_placed.png: $(BANK)/picture.sum
 	  QT_QPA_PLATFORM=offscreen; \
 	openroad -no_splash -exit flow/picture.tcl > $(BANK)/logs/picture.log 2>&1
 
-# equivalence of the synthesized and of the placed netlist with the RTL
+# picture of the routed bank
+bank-picture-routed: doc/images/stl_bank_routed.png
+
+$(BANK)/picture_routed.sum: $(BANK)/final.odb flow/picture.tcl
+doc/images/stl_bank_routed.png: $(BANK)/picture_routed.sum
+	@mkdir -p $(@D)
+	export RESULTS_DIR=$(BANK) PICTURE=$@ PICTURE_STAGE=final PICTURE_RESOLUTION=0.25 \
+	  QT_QPA_PLATFORM=offscreen; \
+	openroad -no_splash -exit flow/picture.tcl > $(BANK)/logs/picture_routed.log 2>&1
+
+# equivalence of the synthesized, the placed and the routed netlist with the RTL
 bank-equiv: bank-equiv-synth bank-equiv-place
 
-bank-equiv-synth bank-equiv-place: EQUIV_RTL = $(BANK_RTL)
-bank-equiv-synth bank-equiv-place: EQUIV_CLOCKS = clk_link clk_fabric
+bank-equiv-synth bank-equiv-place bank-equiv-route: EQUIV_RTL = $(BANK_RTL)
+bank-equiv-synth bank-equiv-place bank-equiv-route: EQUIV_CLOCKS = clk_link clk_fabric
 
 bank-equiv-synth: $(BANK)/1_synth.v
 	$(call equivalence,$(BANK)/equiv_synth,$(BANK)/1_synth.v,$(BANK)/synth/stages,,)
 
 bank-equiv-place: $(BANK)/3_4_detail_place.odb
 	$(call equivalence,$(BANK)/equiv_place,$(BANK)/3_4_detail_place.v,$(BANK)/synth/stages,scan_out,scan_en:0)
+
+bank-equiv-route: $(BANK)/final.odb
+	$(call equivalence,$(BANK)/equiv_route,$(BANK)/final.v,$(BANK)/synth/stages,scan_out,scan_en:0)
 
 # TOP LEVEL
 # The banks are hardened, so the top is built around them as instances.

@@ -55,3 +55,12 @@ records beside this file give the paths, causes and fixes.
      - 1,251,503
      - not run
      - 59,122 (synthesis)
+   * - `Bank, routed to GDS <bank_routed.rst>`_
+     - working tree
+     - GDS, sign-off
+     - +33.6 (sign-off)
+     - 0
+     - +9.4 (FF, sign-off)
+     - 0
+     - 0
+     - 26,381 (routed), 3,650 um2

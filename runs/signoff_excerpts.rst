@@ -3,8 +3,8 @@ Sign-off report excerpts
 ==========================
 
 Lines from the sign-off command's reports in the CI steps, on a clean clone. The lock check reads
-N/A on a clone without the locked limits beside it, and passes in the project's own tree. No
-whole sign-off run has been made yet.
+N/A on a clone without the locked limits beside it, and passes in the project's own tree. The
+routed bank has had one whole sign-off run, in the working tree, and the top none.
 
 Bench and mutants, top (commit 117b2d6 for the mutants, d2849e1 for the rest)::
 
@@ -34,3 +34,19 @@ Early checks on the top's synthesized netlist (commit d2849e1)::
     PASS  constrained  19 of 19 items passed
     PASS  sdc          21 of 21 items passed
     figures: timed_endpoints=68191 exceptions=9 excepted_endpoints=17002 max_delays_ns=33
+
+Whole sign-off of the routed bank (working tree after 120feb0, record ``bank_routed.rst``)::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 40 of the die's 196 windows; --seed draws others
+    FAIL  bench        13 of 14 items passed
+            fail run/test=workload: BENCH FAIL receive rate 992 and transmit rate 981 lines per 1000 cycles
+    ERROR power        0 of 1 items passed
+    ERROR ir           0 of 1 items passed
+    figures: setup_slack_ns=0.033585 hold_slack_ns=0.009436 core_area_um2=18009 cell_area_um2=3649.9
+    SIGNOFF FAIL stl_bank (not signed off): 21 passed; failed: bench, coverage, mutants, gatesim, power, ir

@@ -1,7 +1,14 @@
 source [file join [file dirname [info script]] .. load.tcl]
-load_stage $::env(ABSTRACT_STAGE)
 
+# A routed stage has its extracted parasitics beside it and a clock tree, whose latency the
+# views carry. The port budgets then count from the registers' mean arrival.
 set out $::env(RESULTS_DIR)
+set spef $out/$::env(ABSTRACT_STAGE).spef
+set ::clock_tree_built [file exists $spef]
+load_stage $::env(ABSTRACT_STAGE)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 # PHYSICAL VIEW
 # Every layer that the bank uses, M1 to M5, is covered by one obstruction over the whole
@@ -16,8 +23,7 @@ if {$::env(ABSTRACT_VIEW) eq "lef"} {
 # Only this view's corner is loaded. With several loaded, each view gets the slow corner's
 # clock-to-output, which hides hold misses at the top.
 set corner $::env(ABSTRACT_VIEW)
-set spef $out/$::env(ABSTRACT_STAGE).spef
-if {[file exists $spef]} {
+if {$::clock_tree_built} {
   read_spef $spef
 } else {
   estimate_parasitics -placement

@@ -9,11 +9,14 @@ BANK_SYNTH_SDC = constraints/stl_bank/func.sdc
 # The first synthesis gave 2,583 um2 of cells beside 6,348 um2 of SRAMs. Scan flops add
 # about 260 um2, and taps, spares, the clock tree, repair and hold buffers about a fifth
 # more, so the bank is sized for 3,450 um2 of cells. At 54% utilization that needs a core
-# of 18,140 um2, here 137.8 x 131.8 um inside a die of 140 x 134 um. The SRAM stacks are
-# 106.2 um tall and leave a strip of 25 um across the full width for the logic that joins
-# the pins to both stacks.
+# of 18,140 um2, here 137.8 x 130.7 um (18,010 um2) inside a die of 140 x 134 um. The core
+# starts 2.16 um up, a multiple of both the row height and the M4 pitch, so the lowest SRAMs
+# stand flush with it and their M4 pins on tracks. The SRAM stacks are 106.2 um tall and
+# leave a strip of 24 um across the full width for the logic that joins the pins to both
+# stacks.
 export DIE_AREA = 0 0 140 134
-export CORE_AREA = 1.08 1.08 138.888 132.84
+export CORE_AREA = 1.08 2.16 138.888 132.84
+export SRAM_PIN_LAYER = M4
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 export TAP_DISTANCE = 25
@@ -65,3 +68,50 @@ export SPARE_CLOCKS = clk_link clk_fabric
 export SCAN_CHAINS = clk_link:0 clk_link:1 clk_fabric:2
 export SCAN_COLUMN_WIDTH = 10.0
 export SCAN_NOT_LAST = *stage1_q*
+
+# PORT BUFFERS
+export PORT_BUFFER = BUFx2_ASAP7_75t_R
+
+# CLOCK TREE
+# Clock trunks are estimated on M5. LVT buffers keep the insertion delay near the 150 ps at
+# TT that the top allows for, where RVT ones took 200 to 230 ps. The SRAMs are clocked ahead
+# of the registers, on a branch for each group, tapped from the clock port or a tree net that
+# starts at most SRAM_CLOCK_REACH before the group's aim. The data SRAMs' read paths through
+# the SEC-DED decoder bind while their write paths keep over 100 ps, so they lead by 80 ps.
+# The check SRAMs' write paths through the encoder bind, so they lead by 50 ps.
+export CTS_WIRE_LAYER = M5
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+  BUFx16f_ASAP7_75t_L
+export CTS_MAX_SKEW = 20
+export SRAM_CLOCK_MASTERS = fakeram7_*
+export SRAM_CLOCK_PIN = clk
+export SRAM_CLOCK_GROUPS = u_rx.u_sram_\[hl\]*:80 u_rx.u_sram_check*:50 u_tx.u_sram_\[hl\]*:80 \
+  u_tx.u_sram_check*:50
+export SRAM_CLOCK_TRUNK_BUFFER = BUFx12_ASAP7_75t_L
+export SRAM_CLOCK_LEAF_BUFFER = BUFx12_ASAP7_75t_L
+export SRAM_CLOCK_REACH = 150
+
+# REPAIR AFTER THE TREE
+export SETUP_MARGIN = 20
+export HOLD_MARGIN = 10
+
+# GLOBAL ROUTE
+# No layer loses capacity. The route closes without overflow, its most crowded gcells lie
+# in the pin band and at the SRAMs' pin edges, and detailed routing ends clean.
+export MIN_CLOCK_ROUTING_LAYER = M4
+export ROUTING_LAYER_ADJUSTMENTS =
+export ANTENNA_MARGIN = 10
+export GLOBAL_ROUTE_REPAIR_ROUNDS = 3
+
+# FILL
+# Each threshold voltage has its own implant, so a gap takes the filler of its neighbours.
+export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+# VIEWS
+# The abstract and the timing views come from the routed bank and its extracted parasitics.
+ABSTRACT_STAGE = final
+
+# FINAL REPORTS
+# The drop report assumes a fifth of the nets switching each cycle at SS, 0.63 V.
+export DROP_ACTIVITY = 0.2
+export DROP_SUPPLY = 0.63

@@ -24,12 +24,20 @@ set core_bottom [expr {double([$core yMin]) / $dbu}]
 
 # SRAMS
 # Each direction stacks its data SRAMs (low half, then high half) and the check SRAM from
-# the south edge up. The check SRAM goes on top, so that the room beside it opens onto the
-# logic. Receive sits on the west side, mirrored so that its M4 pins face east. Transmit
-# sits on the east side unmirrored, so its pins face west. The pin edges of a stack line up.
+# the south edge up. Receive sits on the west side, mirrored so that its M4 pins face east.
+# Transmit sits on the east side unmirrored, so its pins face west. The data SRAMs' pin
+# edges line up. The narrow check SRAM goes on top against the die edge, so the room beside
+# it opens onto the logic to the north and to the middle. Placed flush with the data SRAMs'
+# pin edge, it closed that room off, and the syndrome logic placed there was reached only
+# by wires around it.
 set row_height 0.27
 set site_width 0.054
 set stack_gap [expr {2 * $row_height}]
+
+# The SRAMs' pins are M4 stubs on their edge, which the router enters only along a track.
+# Each SRAM rises from its row to the first row at which its pins lie on M4 tracks.
+set sram_pin_layer [[ord::get_db_tech] findLayer $::env(SRAM_PIN_LAYER)]
+set pin_tracks [[$block findTrackGrid $sram_pin_layer] getGridY]
 
 foreach direction {rx tx} {
   set stack {}
@@ -41,11 +49,6 @@ foreach direction {rx tx} {
     lappend stack [list [$master getHeight] [$inst getName] $inst]
   }
 
-  set stack_width 0
-  foreach entry $stack {
-    set stack_width [expr {max($stack_width, double([[[lindex $entry 2] getMaster] getWidth]) / $dbu)}]
-  }
-
   set y $core_bottom
   foreach entry [lsort -integer -decreasing -index 0 [lsort -decreasing -index 1 $stack]] {
     set inst [lindex $entry 2]
@@ -53,13 +56,31 @@ foreach direction {rx tx} {
     set width [expr {double([$master getWidth]) / $dbu}]
     set height [expr {double([$master getHeight]) / $dbu}]
     if {$direction eq "rx"} {
-      set x [expr {$core_left + $stack_width - $width}]
+      set x $core_left
       set orientation MY
     } else {
-      set x [expr {$core_right - $stack_width}]
+      set x [expr {$core_right - $width}]
       set orientation R0
     }
     set x [expr {floor($x / $site_width + 1e-6) * $site_width}]
+
+    set pin_offset ""
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {$pin_offset eq "" && [$shape getTechLayer] ne "NULL" &&
+              [[$shape getTechLayer] getName] eq $::env(SRAM_PIN_LAYER)} {
+            set pin_offset [expr {([$shape yMin] + [$shape yMax]) / 2}]
+          }
+        }
+      }
+    }
+    set pin_y [expr {round($y * $dbu) + $pin_offset}]
+    while {[lsearch -exact -integer -sorted $pin_tracks $pin_y] < 0} {
+      set y [expr {$y + $row_height}]
+      set pin_y [expr {round($y * $dbu) + $pin_offset}]
+    }
+
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
     set y [expr {ceil(($y + $height + $stack_gap) / $row_height - 1e-6) * $row_height}]

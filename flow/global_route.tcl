@@ -1,0 +1,63 @@
+source [file join [file dirname [info script]] corners.tcl]
+
+set ::clock_tree_built 1
+load_stage 4_2_clock_repair
+set_propagated_clock [all_clocks]
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# LAYERS
+# M1 carries the rails and the cells' own pins only. Clock trunks keep to the upper layers.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# GLOBAL ROUTE
+set reports $::env(REPORTS_DIR)
+global_route -congestion_report_file $reports/5_1_global_route.congestion.rpt -verbose
+
+# ANTENNAS
+# The kit states no antenna rules today, so this finds nothing, but a kit that does gets its
+# repair here, ahead of timing repair.
+if {[check_antennas -report_file $reports/5_1_global_route.antenna.txt] > 0} {
+  if {[info exists ::env(DIODE_CELL)]} {
+    repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+  } else {
+    repair_antennas -jumper_only -ratio_margin $::env(ANTENNA_MARGIN)
+  }
+  check_antennas -report_file $reports/5_1_global_route.antenna.txt
+}
+
+# REPAIR ON ROUTED ESTIMATES
+# Repair moves and adds cells, so the routes of the nets it touches are redone at its end.
+# Nets rerouted round crowded places come out longer than the repair assumed, so the
+# repair is run again on the new routes while setup or hold still fails.
+estimate_parasitics -global_routing
+for {set round 0} {$round < $::env(GLOBAL_ROUTE_REPAIR_ROUNDS)} {incr round} {
+  if {[worst_slack max] >= 0 && [worst_slack min] >= 0} {
+    break
+  }
+  puts [format "repair round %d: setup %.1f ps, hold %.1f ps" $round [worst_slack max] \
+    [worst_slack min]]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
+check_placement -verbose
+global_connect
+check_supplies
+
+# REPORTS
+check_constraints 5_1_global_route
+report_stage 5_1_global_route
+report_corners 5_1_global_route
+report_wire_length -summary -global_route > $reports/5_1_global_route.wire.txt
+
+save_stage 5_1_global_route
+write_guides $::env(RESULTS_DIR)/5_1_global_route.guide
