@@ -14,6 +14,7 @@
     "rtl/stl_bank_rx.sv",
     "rtl/stl_bank_tx.sv",
     "rtl/stl_bank.sv",
+    "rtl/stl_rx_credit.sv",
     "rtl/stl_rx_ingress.sv",
     "rtl/stl_rx_order.sv",
     "rtl/stl_line_merge.sv",
@@ -74,7 +75,9 @@
       "+test=resets",
       "+test=registers",
       "+test=backpressure",
-      "+test=models"
+      "+test=models",
+      "+test=deadlock",
+      "+test=linkdown"
     ]
   },
   "spec": "doc/specification.rst",

@@ -37,6 +37,7 @@
       "rtl/stl_reset_sync.sv",
       "rtl/stl_gray_sync.sv",
       "rtl/stl_eco_tie.sv",
+      "rtl/stl_rx_credit.sv",
       "rtl/stl_rx_ingress.sv",
       "rtl/stl_rx_order.sv",
       "rtl/stl_line_merge.sv",
@@ -68,7 +69,9 @@
       "+test=resets",
       "+test=registers",
       "+test=backpressure",
-      "+test=models"
+      "+test=models",
+      "+test=deadlock",
+      "+test=linkdown"
     ]
   },
   "spec": "doc/specification.rst",

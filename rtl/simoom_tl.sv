@@ -17,6 +17,7 @@ module simoom_tl
   input  logic [LINE_BITS-1:0]    lnk_rx_data,
   input  logic [NUM_SEGMENTS-1:0] lnk_rx_sop,
   input  logic [NUM_SEGMENTS-1:0] lnk_rx_eop,
+  output logic [NUM_LINKS*NUM_CLASSES-1:0] lnk_rx_credit,   // bit 3l+c: class c of link l
 
   // LINK TRANSMIT
   output logic [NUM_SEGMENTS-1:0] lnk_tx_valid,
@@ -25,6 +26,7 @@ module simoom_tl
   output logic [NUM_SEGMENTS-1:0] lnk_tx_sop,
   output logic [NUM_SEGMENTS-1:0] lnk_tx_eop,
   output logic [NUM_SEGMENTS-1:0] lnk_tx_nullify,
+  input  logic [NUM_LINKS*NUM_CLASSES-1:0] lnk_tx_credit,   // bit 3l+c: class c of link l
 
   // LINK STATE
   input  logic [NUM_LINKS-1:0]    lnk_up,
@@ -43,9 +45,11 @@ module simoom_tl
   input  logic                    fab0_in_sop,
   input  logic                    fab0_in_eop,
   input  logic [1:0]              fab0_in_link,
-  output logic                    fab0_in_credit_valid,
-  output logic [1:0]              fab0_in_credit_link,
-  output logic [1:0]              fab0_in_credit_kind,
+  output logic                    fab0_in_desc_credit_valid,
+  output logic [1:0]              fab0_in_desc_credit_link,
+  output logic [1:0]              fab0_in_desc_credit_class,
+  output logic                    fab0_in_line_credit_valid,
+  output logic [1:0]              fab0_in_line_credit_link,
   output logic                    fab0_init_req,
   input  logic                    fab0_init_ack,
 
@@ -63,9 +67,11 @@ module simoom_tl
   input  logic                    fab1_in_sop,
   input  logic                    fab1_in_eop,
   input  logic [1:0]              fab1_in_link,
-  output logic                    fab1_in_credit_valid,
-  output logic [1:0]              fab1_in_credit_link,
-  output logic [1:0]              fab1_in_credit_kind,
+  output logic                    fab1_in_desc_credit_valid,
+  output logic [1:0]              fab1_in_desc_credit_link,
+  output logic [1:0]              fab1_in_desc_credit_class,
+  output logic                    fab1_in_line_credit_valid,
+  output logic [1:0]              fab1_in_line_credit_link,
   output logic                    fab1_init_req,
   input  logic                    fab1_init_ack,
 
@@ -139,9 +145,13 @@ module simoom_tl
   logic [NUM_LINKS-1:0][15:0]                       desc_id;
   logic [NUM_LINKS-1:0][2:0]                        desc_start_bank;
   logic [NUM_LINKS-1:0]                             desc_complete;
-  logic [NUM_LINKS-1:0][ENTRY_BITS-1:0]             desc_complete_entry;
-  logic [NUM_LINKS-1:0][LINE_COUNT_BITS-1:0]        desc_lines;
+  logic [NUM_LINKS-1:0][DESC_ENTRIES-1:0]           desc_complete_onehot;
+  logic [NUM_LINKS-1:0][MAX_TLP_LINES:1]            desc_lines_onehot;
   logic [NUM_LINKS-1:0][DESC_ENTRIES-1:0]           entry_free;
+  logic [NUM_LINKS-1:0]                             entry_release;
+  logic [NUM_LINKS-1:0][1:0]                        entry_release_class;
+  logic [NUM_LINKS-1:0]                             rx_link_busy;
+  logic [NUM_LINKS-1:0]                             rx_link_flush;
 
   // Receive bank commands and read data
   logic [LINE_BITS-1:0]                             rx_wr_data;
@@ -172,15 +182,19 @@ module simoom_tl
   // Transmit descriptors and freed storage
   logic [NUM_PORTS-1:0][NUM_LINKS-1:0]              txd_alloc;
   logic [NUM_PORTS-1:0][NUM_LINKS-1:0][ENTRY_BITS-1:0] txd_entry;
+  logic [NUM_PORTS-1:0][NUM_LINKS-1:0][1:0]         txd_class;
   logic [NUM_PORTS-1:0][NUM_LINKS-1:0]              txd_complete;
   logic [NUM_PORTS-1:0][NUM_LINKS-1:0][LINE_COUNT_BITS-1:0] txd_lines;
   logic [NUM_PORTS-1:0][NUM_LINKS-1:0][1:0]         txd_last_beats;
   logic [NUM_PORTS-1:0][NUM_LINKS-1:0][2:0]         txd_start_bank;
   logic [NUM_PORTS-1:0][NUM_LINKS-1:0]              txd_poison;
-  logic [NUM_LINKS-1:0][ENTRY_BITS-1:0]             txd_free_count;
+  logic [NUM_LINKS-1:0][DESC_ENTRIES-1:0]           txd_entry_free;
   logic [NUM_LINKS-1:0][ROW_BITS-1:0]               txd_line_free_count;
   logic [NUM_LINKS-1:0]                             freed_desc;
-  logic [NUM_LINKS-1:0]                             freed_line;
+  logic [NUM_LINKS-1:0][1:0]                        freed_class;
+  logic [NUM_LINKS-1:0][LINE_COUNT_BITS-1:0]        freed_lines;
+  logic [NUM_PORTS-1:0][NUM_LINKS-1:0]              inbound_open;
+  logic [NUM_LINKS-1:0]                             tx_link_flush;
 
   // Transmit bank commands, read data and egress
   logic [NUM_BANKS-1:0]                             tx_rd_en;
@@ -193,6 +207,7 @@ module simoom_tl
   logic [NUM_LINKS-1:0]                             tx_beat_eop;
   logic [NUM_LINKS-1:0]                             tx_beat_poison;
   logic [NUM_LINKS-1:0]                             egress_release;
+  logic [NUM_LINKS-1:0]                             egress_busy;
 
   // Bank error events
   logic [NUM_BANKS-1:0]                             err_rx_corr;
@@ -245,35 +260,40 @@ module simoom_tl
   // ==========================================================================
 
   stl_rx_ingress u_rx_ingress (
-    .clk                 (clk_link),
-    .rst_n               (rst_link_sync_n),
-    .cfg_bifurcation     (cfg_bifurcation),
-    .cfg_bank_enable     (cfg_bank_enable),
-    .cfg_bank_link       (cfg_bank_link),
-    .lnk_rx_valid        (lnk_rx_valid),
-    .lnk_rx_ready        (lnk_rx_ready),
-    .lnk_rx_data         (lnk_rx_data),
-    .lnk_rx_sop          (lnk_rx_sop),
-    .lnk_rx_eop          (lnk_rx_eop),
-    .lnk_up              (lnk_up),
-    .link_up_q           (link_up_q),
-    .desc_alloc          (desc_alloc),
-    .desc_entry          (desc_entry),
-    .desc_class          (desc_class),
-    .desc_ro             (desc_ro),
-    .desc_ido            (desc_ido),
-    .desc_id             (desc_id),
-    .desc_start_bank     (desc_start_bank),
-    .desc_complete       (desc_complete),
-    .desc_complete_entry (desc_complete_entry),
-    .desc_lines          (desc_lines),
-    .entry_free          (entry_free),
-    .rx_wr_data          (rx_wr_data),
-    .rx_wr_en            (rx_wr_en),
-    .rx_wr_addr          (rx_wr_addr),
-    .rx_wr_beat          (rx_wr_beat),
-    .rx_wr_last          (rx_wr_last),
-    .rx_wr_poison        (rx_wr_poison)
+    .clk                  (clk_link),
+    .rst_n                (rst_link_sync_n),
+    .cfg_bifurcation      (cfg_bifurcation),
+    .cfg_bank_enable      (cfg_bank_enable),
+    .cfg_bank_link        (cfg_bank_link),
+    .lnk_rx_valid         (lnk_rx_valid),
+    .lnk_rx_ready         (lnk_rx_ready),
+    .lnk_rx_data          (lnk_rx_data),
+    .lnk_rx_sop           (lnk_rx_sop),
+    .lnk_rx_eop           (lnk_rx_eop),
+    .lnk_rx_credit        (lnk_rx_credit),
+    .lnk_up               (lnk_up),
+    .link_up_q            (link_up_q),
+    .desc_alloc           (desc_alloc),
+    .desc_entry           (desc_entry),
+    .desc_class           (desc_class),
+    .desc_ro              (desc_ro),
+    .desc_ido             (desc_ido),
+    .desc_id              (desc_id),
+    .desc_start_bank      (desc_start_bank),
+    .desc_complete        (desc_complete),
+    .desc_complete_onehot (desc_complete_onehot),
+    .desc_lines_onehot    (desc_lines_onehot),
+    .entry_free           (entry_free),
+    .entry_release        (entry_release),
+    .entry_release_class  (entry_release_class),
+    .link_busy            (rx_link_busy),
+    .link_flush           (rx_link_flush),
+    .rx_wr_data           (rx_wr_data),
+    .rx_wr_en             (rx_wr_en),
+    .rx_wr_addr           (rx_wr_addr),
+    .rx_wr_beat           (rx_wr_beat),
+    .rx_wr_last           (rx_wr_last),
+    .rx_wr_poison         (rx_wr_poison)
   );
 
   // The completion reserve comes from tie cells so that the B0 revision can
@@ -286,38 +306,42 @@ module simoom_tl
   );
 
   stl_rx_order u_rx_order (
-    .clk                 (clk_link),
-    .rst_n               (rst_link_sync_n),
-    .cfg_bifurcation     (cfg_bifurcation),
-    .cfg_link_port       (cfg_link_port),
-    .cfg_bank_enable     (cfg_bank_enable),
-    .cfg_bank_link       (cfg_bank_link),
-    .desc_alloc          (desc_alloc),
-    .desc_entry          (desc_entry),
-    .desc_class          (desc_class),
-    .desc_ro             (desc_ro),
-    .desc_ido            (desc_ido),
-    .desc_id             (desc_id),
-    .desc_start_bank     (desc_start_bank),
-    .desc_complete       (desc_complete),
-    .desc_complete_entry (desc_complete_entry),
-    .desc_lines          (desc_lines),
-    .entry_free          (entry_free),
-    .rx_wr_en            (rx_wr_en),
-    .rx_wr_last          (rx_wr_last),
-    .rx_rd_en            (rx_rd_en),
-    .rx_rd_addr          (rx_rd_addr),
-    .meta_valid          (meta_valid),
-    .meta_sop            (meta_sop),
-    .meta_eop            (meta_eop),
-    .meta_class          (meta_class),
-    .meta_link           (meta_link),
-    .credit_in           (credit_in),
-    .init_hold           (init_hold),
-    .init_clear          (init_clear),
-    .reserve             (reserve),
-    .out_idle            (out_idle),
-    .rx_busy             (rx_busy)
+    .clk                  (clk_link),
+    .rst_n                (rst_link_sync_n),
+    .cfg_bifurcation      (cfg_bifurcation),
+    .cfg_link_port        (cfg_link_port),
+    .cfg_bank_enable      (cfg_bank_enable),
+    .cfg_bank_link        (cfg_bank_link),
+    .desc_alloc           (desc_alloc),
+    .desc_entry           (desc_entry),
+    .desc_class           (desc_class),
+    .desc_ro              (desc_ro),
+    .desc_ido             (desc_ido),
+    .desc_id              (desc_id),
+    .desc_start_bank      (desc_start_bank),
+    .desc_complete        (desc_complete),
+    .desc_complete_onehot (desc_complete_onehot),
+    .desc_lines_onehot    (desc_lines_onehot),
+    .entry_free           (entry_free),
+    .entry_release        (entry_release),
+    .entry_release_class  (entry_release_class),
+    .link_busy            (rx_link_busy),
+    .link_flush           (rx_link_flush),
+    .rx_wr_en             (rx_wr_en),
+    .rx_wr_last           (rx_wr_last),
+    .rx_rd_en             (rx_rd_en),
+    .rx_rd_addr           (rx_rd_addr),
+    .meta_valid           (meta_valid),
+    .meta_sop             (meta_sop),
+    .meta_eop             (meta_eop),
+    .meta_class           (meta_class),
+    .meta_link            (meta_link),
+    .credit_in            (credit_in),
+    .init_hold            (init_hold),
+    .init_clear           (init_clear),
+    .reserve              (reserve),
+    .out_idle             (out_idle),
+    .rx_busy              (rx_busy)
   );
 
   // ==========================================================================
@@ -379,85 +403,97 @@ module simoom_tl
   stl_fabric_in #(
     .PORT (0)
   ) u_fabric_in0 (
-    .clk                 (clk_link),
-    .rst_n               (rst_link_sync_n),
-    .cfg_bifurcation     (cfg_bifurcation),
-    .cfg_link_port       (cfg_link_port),
-    .cfg_bank_enable     (cfg_bank_enable),
-    .cfg_bank_link       (cfg_bank_link),
-    .in_valid            (fab0_in_valid),
-    .in_data             (fab0_in_data),
-    .in_sop              (fab0_in_sop),
-    .in_eop              (fab0_in_eop),
-    .in_link             (fab0_in_link),
-    .in_credit_valid     (fab0_in_credit_valid),
-    .in_credit_link      (fab0_in_credit_link),
-    .in_credit_kind      (fab0_in_credit_kind),
-    .init_req            (fab0_init_req),
-    .init_ack            (fab0_init_ack),
-    .tx_wr_data          (tx_wr_data[0]),
-    .tx_wr_poison        (tx_wr_poison[0]),
-    .tx_wr_en            (tx_wr_en[0]),
-    .tx_wr_addr          (tx_wr_addr[0]),
-    .txd_alloc           (txd_alloc[0]),
-    .txd_entry           (txd_entry[0]),
-    .txd_complete        (txd_complete[0]),
-    .txd_lines           (txd_lines[0]),
-    .txd_last_beats      (txd_last_beats[0]),
-    .txd_start_bank      (txd_start_bank[0]),
-    .txd_poison          (txd_poison[0]),
-    .txd_free_count      (txd_free_count),
-    .txd_line_free_count (txd_line_free_count),
-    .freed_desc          (freed_desc),
-    .freed_line          (freed_line),
-    .init_start          (init_start[0]),
-    .out_idle            (out_idle[0]),
-    .peer_close          (txd_complete[1]),
-    .init_hold           (init_hold[0]),
-    .init_clear          (init_clear[0]),
-    .init_busy           (init_busy[0])
+    .clk                  (clk_link),
+    .rst_n                (rst_link_sync_n),
+    .cfg_bifurcation      (cfg_bifurcation),
+    .cfg_link_port        (cfg_link_port),
+    .cfg_bank_enable      (cfg_bank_enable),
+    .cfg_bank_link        (cfg_bank_link),
+    .link_up_q            (link_up_q),
+    .link_flush           (tx_link_flush),
+    .in_valid             (fab0_in_valid),
+    .in_data              (fab0_in_data),
+    .in_sop               (fab0_in_sop),
+    .in_eop               (fab0_in_eop),
+    .in_link              (fab0_in_link),
+    .in_desc_credit_valid (fab0_in_desc_credit_valid),
+    .in_desc_credit_link  (fab0_in_desc_credit_link),
+    .in_desc_credit_class (fab0_in_desc_credit_class),
+    .in_line_credit_valid (fab0_in_line_credit_valid),
+    .in_line_credit_link  (fab0_in_line_credit_link),
+    .init_req             (fab0_init_req),
+    .init_ack             (fab0_init_ack),
+    .tx_wr_data           (tx_wr_data[0]),
+    .tx_wr_poison         (tx_wr_poison[0]),
+    .tx_wr_en             (tx_wr_en[0]),
+    .tx_wr_addr           (tx_wr_addr[0]),
+    .txd_alloc            (txd_alloc[0]),
+    .txd_entry            (txd_entry[0]),
+    .txd_class            (txd_class[0]),
+    .txd_complete         (txd_complete[0]),
+    .txd_lines            (txd_lines[0]),
+    .txd_last_beats       (txd_last_beats[0]),
+    .txd_start_bank       (txd_start_bank[0]),
+    .txd_poison           (txd_poison[0]),
+    .txd_entry_free       (txd_entry_free),
+    .txd_line_free_count  (txd_line_free_count),
+    .freed_desc           (freed_desc),
+    .freed_class          (freed_class),
+    .freed_lines          (freed_lines),
+    .inbound_open         (inbound_open[0]),
+    .init_start           (init_start[0]),
+    .out_idle             (out_idle[0]),
+    .init_hold            (init_hold[0]),
+    .init_clear           (init_clear[0]),
+    .init_busy            (init_busy[0])
   );
 
   stl_fabric_in #(
     .PORT (1)
   ) u_fabric_in1 (
-    .clk                 (clk_link),
-    .rst_n               (rst_link_sync_n),
-    .cfg_bifurcation     (cfg_bifurcation),
-    .cfg_link_port       (cfg_link_port),
-    .cfg_bank_enable     (cfg_bank_enable),
-    .cfg_bank_link       (cfg_bank_link),
-    .in_valid            (fab1_in_valid),
-    .in_data             (fab1_in_data),
-    .in_sop              (fab1_in_sop),
-    .in_eop              (fab1_in_eop),
-    .in_link             (fab1_in_link),
-    .in_credit_valid     (fab1_in_credit_valid),
-    .in_credit_link      (fab1_in_credit_link),
-    .in_credit_kind      (fab1_in_credit_kind),
-    .init_req            (fab1_init_req),
-    .init_ack            (fab1_init_ack),
-    .tx_wr_data          (tx_wr_data[1]),
-    .tx_wr_poison        (tx_wr_poison[1]),
-    .tx_wr_en            (tx_wr_en[1]),
-    .tx_wr_addr          (tx_wr_addr[1]),
-    .txd_alloc           (txd_alloc[1]),
-    .txd_entry           (txd_entry[1]),
-    .txd_complete        (txd_complete[1]),
-    .txd_lines           (txd_lines[1]),
-    .txd_last_beats      (txd_last_beats[1]),
-    .txd_start_bank      (txd_start_bank[1]),
-    .txd_poison          (txd_poison[1]),
-    .txd_free_count      (txd_free_count),
-    .txd_line_free_count (txd_line_free_count),
-    .freed_desc          (freed_desc),
-    .freed_line          (freed_line),
-    .init_start          (init_start[1]),
-    .out_idle            (out_idle[1]),
-    .peer_close          (txd_complete[0]),
-    .init_hold           (init_hold[1]),
-    .init_clear          (init_clear[1]),
-    .init_busy           (init_busy[1])
+    .clk                  (clk_link),
+    .rst_n                (rst_link_sync_n),
+    .cfg_bifurcation      (cfg_bifurcation),
+    .cfg_link_port        (cfg_link_port),
+    .cfg_bank_enable      (cfg_bank_enable),
+    .cfg_bank_link        (cfg_bank_link),
+    .link_up_q            (link_up_q),
+    .link_flush           (tx_link_flush),
+    .in_valid             (fab1_in_valid),
+    .in_data              (fab1_in_data),
+    .in_sop               (fab1_in_sop),
+    .in_eop               (fab1_in_eop),
+    .in_link              (fab1_in_link),
+    .in_desc_credit_valid (fab1_in_desc_credit_valid),
+    .in_desc_credit_link  (fab1_in_desc_credit_link),
+    .in_desc_credit_class (fab1_in_desc_credit_class),
+    .in_line_credit_valid (fab1_in_line_credit_valid),
+    .in_line_credit_link  (fab1_in_line_credit_link),
+    .init_req             (fab1_init_req),
+    .init_ack             (fab1_init_ack),
+    .tx_wr_data           (tx_wr_data[1]),
+    .tx_wr_poison         (tx_wr_poison[1]),
+    .tx_wr_en             (tx_wr_en[1]),
+    .tx_wr_addr           (tx_wr_addr[1]),
+    .txd_alloc            (txd_alloc[1]),
+    .txd_entry            (txd_entry[1]),
+    .txd_class            (txd_class[1]),
+    .txd_complete         (txd_complete[1]),
+    .txd_lines            (txd_lines[1]),
+    .txd_last_beats       (txd_last_beats[1]),
+    .txd_start_bank       (txd_start_bank[1]),
+    .txd_poison           (txd_poison[1]),
+    .txd_entry_free       (txd_entry_free),
+    .txd_line_free_count  (txd_line_free_count),
+    .freed_desc           (freed_desc),
+    .freed_class          (freed_class),
+    .freed_lines          (freed_lines),
+    .inbound_open         (inbound_open[1]),
+    .init_start           (init_start[1]),
+    .out_idle             (out_idle[1]),
+    .init_hold            (init_hold[1]),
+    .init_clear           (init_clear[1]),
+    .init_busy            (init_busy[1])
   );
 
   // ==========================================================================
@@ -470,13 +506,17 @@ module simoom_tl
     .cfg_bifurcation     (cfg_bifurcation),
     .cfg_bank_enable     (cfg_bank_enable),
     .cfg_bank_link       (cfg_bank_link),
+    .link_up_q           (link_up_q),
+    .lnk_tx_credit       (lnk_tx_credit),
     .txd_alloc           (txd_alloc),
     .txd_entry           (txd_entry),
+    .txd_class           (txd_class),
     .txd_complete        (txd_complete),
     .txd_lines           (txd_lines),
     .txd_last_beats      (txd_last_beats),
     .txd_start_bank      (txd_start_bank),
     .txd_poison          (txd_poison),
+    .inbound_open        (inbound_open),
     .tx_wr_en            (tx_wr_en),
     .tx_rd_en            (tx_rd_en),
     .tx_rd_addr          (tx_rd_addr),
@@ -486,10 +526,13 @@ module simoom_tl
     .tx_beat_eop         (tx_beat_eop),
     .tx_beat_poison      (tx_beat_poison),
     .egress_release      (egress_release),
-    .txd_free_count      (txd_free_count),
+    .egress_busy         (egress_busy),
+    .txd_entry_free      (txd_entry_free),
     .txd_line_free_count (txd_line_free_count),
     .freed_desc          (freed_desc),
-    .freed_line          (freed_line),
+    .freed_class         (freed_class),
+    .freed_lines         (freed_lines),
+    .link_flush          (tx_link_flush),
     .tx_busy             (tx_busy)
   );
 
@@ -500,6 +543,7 @@ module simoom_tl
     .cfg_bifurcation (cfg_bifurcation),
     .cfg_bank_enable (cfg_bank_enable),
     .cfg_bank_link   (cfg_bank_link),
+    .link_up_q       (link_up_q),
     .tx_rd_data      (tx_rd_data),
     .tx_rd_poison    (tx_rd_poison),
     .tx_beat_valid   (tx_beat_valid),
@@ -507,6 +551,7 @@ module simoom_tl
     .tx_beat_eop     (tx_beat_eop),
     .tx_beat_poison  (tx_beat_poison),
     .egress_release  (egress_release),
+    .egress_busy     (egress_busy),
     .lnk_tx_valid    (lnk_tx_valid),
     .lnk_tx_ready    (lnk_tx_ready),
     .lnk_tx_data     (lnk_tx_data),

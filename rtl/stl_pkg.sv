@@ -10,7 +10,7 @@ package stl_pkg;
   localparam int NUM_SEGMENTS  = LINE_BITS / SEGMENT_BITS;
   localparam int BANK_LINES    = 64;
   localparam int ROW_BITS      = 6;
-  localparam int DESC_ENTRIES  = 9;       // sizing parameter, 6 to 12
+  localparam int DESC_ENTRIES  = 12;      // sizing parameter, 6 to 12
   localparam int ENTRY_BITS    = 4;
   localparam int MAX_TLP_LINES = 5;       // 256-byte payload, 16-byte header, 4-byte digest
   localparam int LINE_COUNT_BITS = 3;

@@ -361,6 +361,9 @@ module stl_regs
   end
 
   // WRITE GUARDS
+  // A link counts as in use while it is up and afterwards until its flush has emptied it, so a
+  // remap never leaves a descriptor or a line in flight on a bank that changed hands.
+  logic [NUM_LINKS-1:0]      link_in_use;
   logic [1:0]                new_bifurcation;
   logic [NUM_LINKS-1:0]      new_link_port;
   logic [NUM_BANKS-1:0]      new_enable;
@@ -370,19 +373,20 @@ module stl_regs
   logic                      config_refused;
   logic                      map_refused;
 
+  assign link_in_use     = link_up | rx_busy | tx_busy;
   assign new_bifurcation = held_wdata_q[1:0];
   assign new_link_port   = held_wdata_q[7:4];
 
-  assign config_refused = ((new_bifurcation != bifurcation_q) & (|link_up))
-                        | (|((new_link_port ^ link_port_q) & link_up));
+  assign config_refused = ((new_bifurcation != bifurcation_q) & (|link_in_use))
+                        | (|((new_link_port ^ link_port_q) & link_in_use));
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       new_link[b]     = held_wdata_q[4*b +: 2];
       new_enable[b]   = held_wdata_q[4*b + 2];
       bank_changed[b] = (new_link[b] != bank_link_q[b]) | (new_enable[b] != bank_enable_q[b]);
-      bank_live[b]    = (bank_enable_q[b] & link_up[bank_link_q[b]])
-                      | (new_enable[b] & link_up[new_link[b]]);
+      bank_live[b]    = (bank_enable_q[b] & link_in_use[bank_link_q[b]])
+                      | (new_enable[b] & link_in_use[new_link[b]]);
     end
   end
 

@@ -20,9 +20,15 @@ module stl_rx_order
   input  logic [NUM_LINKS-1:0][15:0]                 desc_id,
   input  logic [NUM_LINKS-1:0][2:0]                  desc_start_bank,
   input  logic [NUM_LINKS-1:0]                       desc_complete,
-  input  logic [NUM_LINKS-1:0][ENTRY_BITS-1:0]       desc_complete_entry,
-  input  logic [NUM_LINKS-1:0][LINE_COUNT_BITS-1:0]  desc_lines,
+  input  logic [NUM_LINKS-1:0][DESC_ENTRIES-1:0]     desc_complete_onehot,
+  input  logic [NUM_LINKS-1:0][MAX_TLP_LINES:1]      desc_lines_onehot,
+
+  // ENTRY STATE TO INGRESS
   output logic [NUM_LINKS-1:0][DESC_ENTRIES-1:0]     entry_free,
+  output logic [NUM_LINKS-1:0]                       entry_release,
+  output logic [NUM_LINKS-1:0][1:0]                  entry_release_class,
+  output logic [NUM_LINKS-1:0]                       link_busy,
+  input  logic [NUM_LINKS-1:0]                       link_flush,
 
   // BANK WRITE COMMANDS, FOR THE STAGING MIRROR
   input  logic [NUM_BANKS-1:0]                       rx_wr_en,
@@ -52,7 +58,9 @@ module stl_rx_order
 
   localparam int ENTRIES     = DESC_ENTRIES;
   localparam int COUNT_BITS  = 10;         // outbound line credits held per port
-  localparam int DEBIT_KINDS = MAX_TLP_LINES + 1;
+  localparam int THRESHOLDS  = 2 * MAX_TLP_LINES;       // a TLP's lines plus a debit
+  localparam int STORED_TOP  = 3 * MAX_TLP_LINES + 3;   // a late debit and the largest reserve on top
+  localparam int FLIGHT_BITS = $clog2(READ_TO_OUTPUT_EDGES + 1);
 
   // LINES AFTER THE FIRST
   function automatic logic [2:0] lines_to_left(input logic [MAX_TLP_LINES:1] lines);
@@ -72,15 +80,22 @@ module stl_rx_order
   logic [NUM_LINKS-1:0][NUM_BANKS-1:0]   link_banks;
   logic [NUM_BANKS-1:0][1:0]             bank_link_q;
   logic [NUM_BANKS-1:0]                  bank_enable_q;
-  logic [NUM_SEGMENTS-1:0][1:0]          slot_owner_q;
   logic [NUM_PORTS-1:0][NUM_LINKS-1:0]   port_links;
+  logic [NUM_LINKS-1:0][NUM_LINKS-1:0]   same_port;
 
   always_ff @(posedge clk) begin
     link_port_q   <= cfg_link_port;
     bank_link_q   <= cfg_bank_link;
     bank_enable_q <= cfg_bank_enable;
-    for (int s = 0; s < NUM_SEGMENTS; s++) begin
-      slot_owner_q[s] <= stl_segment_link(cfg_bifurcation, 2'(s));
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      for (int a = 0; a < NUM_LINKS; a++) begin
+        same_port[l][a] <= (cfg_link_port[l] == cfg_link_port[a]);
+      end
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        port_links[p][l] <= (cfg_link_port[l] == 1'(p));
+      end
     end
   end
 
@@ -88,11 +103,6 @@ module stl_rx_order
     for (int l = 0; l < NUM_LINKS; l++) begin
       for (int b = 0; b < NUM_BANKS; b++) begin
         link_banks[l][b] = bank_enable_q[b] && (bank_link_q[b] == 2'(l));
-      end
-    end
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      for (int l = 0; l < NUM_LINKS; l++) begin
-        port_links[p][l] = (link_port_q[l] == 1'(p));
       end
     end
   end
@@ -103,6 +113,7 @@ module stl_rx_order
   logic [NUM_LINKS-1:0]                          dequeue;
   logic [NUM_LINKS-1:0]                          grant;
   logic [NUM_LINKS-1:0]                          line_request;
+  logic [NUM_LINKS-1:0]                          want;
   logic [NUM_LINKS-1:0]                          current_valid_q;
   logic [NUM_LINKS-1:0]                          current_last_q;
   logic [NUM_LINKS-1:0]                          current_first_q;
@@ -119,6 +130,7 @@ module stl_rx_order
   logic [NUM_BANKS-1:0] staging_q;
   logic [NUM_BANKS-1:0] staging_next;
   logic [NUM_BANKS-1:0] new_write;
+  logic [NUM_BANKS-1:0] write_seen_q;
 
   assign new_write = rx_wr_en & rx_wr_last;
   assign staging_next = (rx_rd_en & (staging_q | new_write)) | (~rx_rd_en & staging_q & new_write);
@@ -126,9 +138,11 @@ module stl_rx_order
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      staging_q <= '0;
+      staging_q    <= '0;
+      write_seen_q <= '0;
     end else begin
-      staging_q <= staging_next;
+      staging_q    <= staging_next;
+      write_seen_q <= rx_wr_en;
     end
   end
 
@@ -141,12 +155,17 @@ module stl_rx_order
     logic [ENTRIES-1:0][15:0]             id_q;
     logic [ENTRIES-1:0][2:0]              start_bank_q;
     logic [ENTRIES-1:0][MAX_TLP_LINES:1]  lines_q;          // one-hot
+    logic [ENTRIES-1:0][2*MAX_TLP_LINES-1:0] need_q;        // the credit flag the entry waits on
     logic [ENTRIES-1:0]                   completion_q;
     logic [ENTRIES-1:0][ENTRIES-1:0]      dep_q;
     logic [ENTRIES-1:0][ENTRIES-1:0]      younger_q;        // [i][j], j < i: i came after j
+    logic                                 flush_seen_q;
+    logic [FLIGHT_BITS-1:0]               flight_q;
 
     logic [ENTRIES-1:0]                   alloc_now;
     logic [ENTRIES-1:0]                   complete_now;
+    logic [ENTRIES-1:0]                   completion_now;
+    logic                                 flush_free;
     logic [ENTRIES-1:0]                   blocked;
     logic [ENTRIES-1:0]                   credit_ready;
     logic [ENTRIES-1:0]                   eligible;
@@ -159,8 +178,7 @@ module stl_rx_order
     logic [ENTRIES-1:0]                   new_dep_row;
     logic [ENTRIES-1:0]                   fast_dep_row;
     logic [ENTRIES-1:0]                   id_differs;
-    logic [MAX_TLP_LINES:1]               enough;
-    logic [MAX_TLP_LINES:1]               enough_reserved;
+    logic [2*MAX_TLP_LINES-1:0]           flags;
     logic [ENTRIES-1:0]                   credit_file;
     logic                                 credit_completion;
     logic                                 credit_request;
@@ -179,16 +197,17 @@ module stl_rx_order
     logic [2:0]                           candidate_bank;
     logic [1:0]                           candidate_class;
     logic [2:0]                           next_bank;
+    logic                                 write_busy;
 
-    assign enough          = enough_q[l];
-    assign enough_reserved = enough_reserved_q[l];
+    assign flags     = {enough_reserved_q[l], enough_q[l]};
+    assign lines_now = desc_lines_onehot[l];
 
     // Incoming allocation and completion
     always_comb begin
       for (int i = 0; i < ENTRIES; i++) begin
-        alloc_now[i]    = desc_alloc[l] && (desc_entry[l] == ENTRY_BITS'(i));
-        complete_now[i] = desc_complete[l] && (desc_complete_entry[l] == ENTRY_BITS'(i));
+        alloc_now[i] = desc_alloc[l] && (desc_entry[l] == ENTRY_BITS'(i));
       end
+      complete_now   = desc_complete_onehot[l];
     end
 
     // New entry class
@@ -219,24 +238,23 @@ module stl_rx_order
     end
 
     // CREDIT TEST
-    // Posted and non-posted TLPs need the reserve on top of their lines, which the port keeps
-    // as a second set of flags, so the test is a select on the entry's class.
+    // Posted and non-posted TLPs need the reserve on top of their lines, which the port keeps as a
+    // second set of flags. A completed entry keeps a one-hot pointer at its flag, so its test is
+    // one AND-OR.
     always_comb begin
-      lines_now = '0;
-      for (int k = 1; k <= MAX_TLP_LINES; k++) begin
-        lines_now[k] = (desc_lines[l] == LINE_COUNT_BITS'(k));
-      end
-      credit_completion = |(lines_now & enough);
-      credit_request    = |(lines_now & enough_reserved);
+      credit_completion = |(lines_now & enough_q[l]);
+      credit_request    = |(lines_now & enough_reserved_q[l]);
       for (int i = 0; i < ENTRIES; i++) begin
-        credit_file[i] = completion_q[i] ? |(lines_q[i] & enough) : |(lines_q[i] & enough_reserved);
+        credit_file[i]    = |(need_q[i] & flags);
+        completion_now[i] = (desc_alloc[l] && desc_complete[l]) ? new_completion : completion_q[i];
       end
     end
 
     // ELIGIBILITY
     // A TLP allocated and completed in this cycle is the youngest, so it is taken only when no entry
     // of the file is eligible. Its check here leaves out the IDO exception and can hold it for one
-    // cycle, after which the exact row written at allocation applies.
+    // cycle, after which the exact row written at allocation applies. Allocation and completion in
+    // one cycle always belong to the same one-line TLP.
     always_comb begin
       for (int i = 0; i < ENTRIES; i++) begin
         blocked[i]      = |(dep_q[i] & valid_q & ~(ENTRIES'(1) << i));
@@ -253,7 +271,7 @@ module stl_rx_order
           end
         end
       end
-      new_eligible = desc_alloc[l] && desc_complete[l] && (desc_entry[l] == desc_complete_entry[l])
+      new_eligible = desc_alloc[l] && desc_complete[l]
                    && (new_completion ? credit_completion : credit_request)
                    && !(|(fast_dep_row & valid_q));
     end
@@ -289,24 +307,31 @@ module stl_rx_order
     end
 
     // DESCRIPTOR FILE UPDATE
+    // A flushing link frees every entry not yet dequeued. Dequeues stop one cycle before, when the
+    // credit flags are cleared, so a free never meets a dequeue of the same entry.
+    assign flush_free = link_flush[l] && flush_seen_q;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        valid_q    <= '0;
-        reserved_q <= '0;
-        complete_q <= '0;
+        valid_q      <= '0;
+        reserved_q   <= '0;
+        complete_q   <= '0;
+        flush_seen_q <= 1'b0;
       end else begin
+        flush_seen_q <= link_flush[l];
         for (int i = 0; i < ENTRIES; i++) begin
-          if (dequeue[l] && candidate[i]) begin
+          if ((dequeue[l] && candidate[i]) || (flush_free && valid_q[i])) begin
             valid_q[i] <= 1'b0;
           end else if (alloc_now[i]) begin
             valid_q[i] <= 1'b1;
           end
           if (alloc_now[i]) begin
             reserved_q[i] <= 1'b1;
-          end else if (grant[l] && current_last_q[l] && (current_entry_q == ENTRY_BITS'(i))) begin
+          end else if ((grant[l] && current_last_q[l] && (current_entry_q == ENTRY_BITS'(i)))
+                       || (flush_free && valid_q[i])) begin
             reserved_q[i] <= 1'b0;
           end
-          if (dequeue[l] && candidate[i]) begin
+          if ((dequeue[l] && candidate[i]) || (flush_free && valid_q[i])) begin
             complete_q[i] <= 1'b0;
           end else if (complete_now[i]) begin
             complete_q[i] <= 1'b1;
@@ -343,6 +368,8 @@ module stl_rx_order
         end
         if (complete_now[i]) begin
           lines_q[i] <= lines_now;
+          need_q[i]  <= completion_now[i] ? {{MAX_TLP_LINES{1'b0}}, lines_now}
+                                          : {lines_now, {MAX_TLP_LINES{1'b0}}};
         end
       end
     end
@@ -362,8 +389,11 @@ module stl_rx_order
       end
     end
 
+    // The fields load on the request to dequeue and not on the dequeue itself, which settles
+    // later. A link that asks and loses has an empty current or one whose last line goes now, so
+    // its fields are unused until its next dequeue reloads them.
     always_ff @(posedge clk) begin
-      if (dequeue[l]) begin
+      if (want[l]) begin
         current_entry_q          <= candidate_entry;
         current_row_q[l]         <= candidate_row;
         current_bank_q           <= candidate_bank;
@@ -385,107 +415,160 @@ module stl_rx_order
     // Line request, unless the line's bank has its staging register taken
     assign line_request[l] = current_valid_q[l] && !(|(current_bank_select_q[l] & staging_busy));
 
-    // Busy status
+    // Freed entries, for the receive credits
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        rx_busy[l] <= 1'b0;
+        entry_release[l] <= 1'b0;
       end else begin
-        rx_busy[l] <= |reserved_q;
+        entry_release[l] <= grant[l] && current_last_q[l];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      entry_release_class[l] <= current_class_q[l];
+    end
+
+    // BUSY STATUS
+    // The link stays busy while a line it read is on its way to the port, and while one of its
+    // banks still has a write to take in.
+    assign write_busy = |((rx_wr_en | write_seen_q | staging_q) & link_banks[l]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        flight_q     <= '0;
+        link_busy[l] <= 1'b0;
+      end else begin
+        if (grant[l]) begin
+          flight_q <= FLIGHT_BITS'(READ_TO_OUTPUT_EDGES);
+        end else if (flight_q != '0) begin
+          flight_q <= flight_q - FLIGHT_BITS'(1);
+        end
+        link_busy[l] <= (|reserved_q) || desc_alloc[l] || current_valid_q[l] || (flight_q != '0)
+                      || write_busy;
+      end
+    end
+
+    assign rx_busy[l] = link_busy[l] || link_flush[l];
+  end
+
+  // SLOT ORDER
+  // Both arbiters take the first slot from their port's pointer whose link requests. For every
+  // pointer value the order of the links and each link's first slot follow from the map alone, so
+  // they are registered as tables and the pointer only selects a row. A late request then passes a
+  // single AND-OR.
+  logic [NUM_PORTS-1:0][1:0]                                slot_pointer_q;
+  logic [NUM_PORTS-1:0][1:0]                                dequeue_pointer_q;
+  logic [NUM_LINKS-1:0]                                     owns_slot_q;
+  logic [NUM_SEGMENTS-1:0][NUM_LINKS-1:0][1:0]              first_slot_q;   // [pointer][link]
+  logic [NUM_SEGMENTS-1:0][NUM_LINKS-1:0][NUM_LINKS-1:0]    before_q;       // [pointer][a][b]: a goes ahead of b
+  logic [NUM_LINKS-1:0][1:0]                                grant_first_slot;
+  logic [NUM_LINKS-1:0][1:0]                                dequeue_first_slot;
+  logic [NUM_LINKS-1:0][NUM_LINKS-1:0]                      grant_before;
+  logic [NUM_LINKS-1:0][NUM_LINKS-1:0]                      dequeue_before;
+
+  always_ff @(posedge clk) begin
+    logic [NUM_SEGMENTS-1:0][1:0]                 owner;
+    logic [NUM_SEGMENTS-1:0][NUM_LINKS-1:0][1:0]  distance;
+    logic [NUM_LINKS-1:0]                         owns;
+    logic [1:0]                                   slot;
+    for (int s = 0; s < NUM_SEGMENTS; s++) begin
+      owner[s] = stl_segment_link(cfg_bifurcation, 2'(s));
+    end
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      owns[l] = 1'b0;
+      for (int s = 0; s < NUM_SEGMENTS; s++) begin
+        if (owner[s] == 2'(l)) begin
+          owns[l] = 1'b1;
+        end
+      end
+    end
+    owns_slot_q <= owns;
+    for (int pointer = 0; pointer < NUM_SEGMENTS; pointer++) begin
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        distance[pointer][l] = '0;
+        first_slot_q[pointer][l] <= '0;
+        for (int k = NUM_SEGMENTS - 1; k >= 0; k--) begin
+          slot = 2'(pointer + k);
+          if (owner[slot] == 2'(l)) begin
+            distance[pointer][l]     = 2'(k);
+            first_slot_q[pointer][l] <= slot;
+          end
+        end
+      end
+      for (int a = 0; a < NUM_LINKS; a++) begin
+        for (int b = 0; b < NUM_LINKS; b++) begin
+          before_q[pointer][a][b] <= (a != b) && owns[a] && (cfg_link_port[a] == cfg_link_port[b])
+                                   && (distance[pointer][a] < distance[pointer][b]);
+        end
       end
     end
   end
 
+  always_comb begin
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      grant_first_slot[l]   = first_slot_q[slot_pointer_q[link_port_q[l]]][l];
+      dequeue_first_slot[l] = first_slot_q[dequeue_pointer_q[link_port_q[l]]][l];
+      grant_before[l]       = before_q[slot_pointer_q[link_port_q[l]]][l];
+      dequeue_before[l]     = before_q[dequeue_pointer_q[link_port_q[l]]][l];
+    end
+  end
+
   // PORT ARBITERS
-  logic [NUM_PORTS-1:0][1:0]            slot_pointer_q;
-  logic [NUM_PORTS-1:0][1:0]            dequeue_pointer_q;
   logic [NUM_PORTS-1:0]                 port_grant;
   logic [NUM_PORTS-1:0][1:0]            port_grant_link;
   logic [NUM_PORTS-1:0][1:0]            port_grant_slot;
   logic [NUM_PORTS-1:0]                 port_dequeue;
   logic [NUM_PORTS-1:0][1:0]            port_dequeue_slot;
-  logic [NUM_PORTS-1:0][NUM_LINKS-1:0]  port_winner;
 
   // Weighted line grant
   // Slot s belongs to the link that owns segment s, and a slot whose link has no request
   // passes to the next slot.
   always_comb begin
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      logic [NUM_SEGMENTS-1:0] slot_request;
-      logic [1:0]              slot;
-      for (int s = 0; s < NUM_SEGMENTS; s++) begin
-        slot_request[s] = line_request[slot_owner_q[s]] && port_links[p][slot_owner_q[s]];
-      end
-      port_grant[p]      = 1'b0;
-      port_grant_slot[p] = '0;
-      for (int k = NUM_SEGMENTS - 1; k >= 0; k--) begin
-        slot = slot_pointer_q[p] + 2'(k);
-        if (slot_request[slot]) begin
-          port_grant[p]      = 1'b1;
-          port_grant_slot[p] = slot;
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      grant[l] = line_request[l] && owns_slot_q[l];
+      for (int a = 0; a < NUM_LINKS; a++) begin
+        if (line_request[a] && grant_before[a][l]) begin
+          grant[l] = 1'b0;
         end
       end
-      port_grant_link[p] = slot_owner_q[port_grant_slot[p]];
     end
-    for (int l = 0; l < NUM_LINKS; l++) begin
-      grant[l] = port_grant[link_port_q[l]] && (port_grant_link[link_port_q[l]] == 2'(l));
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      port_grant[p]      = |(grant & port_links[p]);
+      port_grant_link[p] = '0;
+      port_grant_slot[p] = '0;
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        if (grant[l] && port_links[p][l]) begin
+          port_grant_link[p] = 2'(l);
+          port_grant_slot[p] = grant_first_slot[l];
+        end
+      end
     end
   end
 
   // Dequeue arbitration
   // Links with an empty current, and the link whose last line is granted, take turns by the same
-  // slots as the line grant, so narrow links keep their share with one-line TLPs. The winner is
-  // worked out for each link that could be granted, since the grant settles last.
-  logic [NUM_PORTS-1:0][NUM_LINKS-1:0] follow_on;
-
+  // slots as the line grant, so narrow links keep their share with one-line TLPs.
   always_comb begin
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      logic [NUM_LINKS-1:0]               empty_wants;
-      logic [NUM_LINKS:0][NUM_LINKS-1:0]  wants;
-      logic [NUM_LINKS:0][NUM_LINKS-1:0]  winner;
-      logic [NUM_LINKS:0][1:0]            winner_slot;
-      logic [NUM_LINKS:0]                 winner_found;
-      logic [1:0]                         slot;
-      for (int l = 0; l < NUM_LINKS; l++) begin
-        empty_wants[l]  = port_links[p][l] && has_candidate[l] && !current_valid_q[l];
-        follow_on[p][l] = port_links[p][l] && has_candidate[l] && current_last_q[l] && grant[l];
-      end
-
-      // Entry g assumes link g has its last line granted, entry NUM_LINKS assumes no such link
-      for (int g = 0; g <= NUM_LINKS; g++) begin
-        wants[g] = empty_wants;
-        if (g < NUM_LINKS) begin
-          wants[g][g] = port_links[p][g] && has_candidate[g];
-        end
-        winner[g]       = '0;
-        winner_slot[g]  = '0;
-        winner_found[g] = 1'b0;
-        for (int k = 0; k < NUM_SEGMENTS; k++) begin
-          slot = dequeue_pointer_q[p] + 2'(k);
-          if (!winner_found[g] && wants[g][slot_owner_q[slot]]) begin
-            winner[g][slot_owner_q[slot]] = 1'b1;
-            winner_slot[g]                = slot;
-            winner_found[g]               = 1'b1;
-          end
-        end
-      end
-
-      port_dequeue_slot[p] = winner_slot[NUM_LINKS];
-      port_dequeue[p]      = winner_found[NUM_LINKS];
-      for (int g = 0; g < NUM_LINKS; g++) begin
-        if (follow_on[p][g]) begin
-          port_dequeue_slot[p] = winner_slot[g];
-          port_dequeue[p]      = 1'b1;
-        end
-      end
-      port_dequeue[p] = port_dequeue[p] && !init_hold[p];
-
-      port_winner[p] = (|follow_on[p]) ? '0 : winner[NUM_LINKS];
-      for (int g = 0; g < NUM_LINKS; g++) begin
-        port_winner[p] = port_winner[p] | ({NUM_LINKS{follow_on[p][g]}} & winner[g]);
-      end
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      want[l] = has_candidate[l] && owns_slot_q[l]
+              && (!current_valid_q[l] || (current_last_q[l] && grant[l]));
     end
     for (int l = 0; l < NUM_LINKS; l++) begin
-      dequeue[l] = !init_hold[link_port_q[l]] && port_winner[link_port_q[l]][l];
+      dequeue[l] = want[l] && !init_hold[link_port_q[l]];
+      for (int a = 0; a < NUM_LINKS; a++) begin
+        if (want[a] && dequeue_before[a][l]) begin
+          dequeue[l] = 1'b0;
+        end
+      end
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      port_dequeue[p]      = |(dequeue & port_links[p]);
+      port_dequeue_slot[p] = '0;
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        if (dequeue[l] && port_links[p][l]) begin
+          port_dequeue_slot[p] = dequeue_first_slot[l];
+        end
+      end
     end
   end
 
@@ -506,62 +589,134 @@ module stl_rx_order
   end
 
   // OUTBOUND CREDITS
+  // Each link keeps its own copy of its port's count, moved by the same debits and credits, so no
+  // port select sits in the loop. The copies of a port agree because a link changes ports only
+  // while down, and the init handshake that follows a remap clears every copy of the port.
   // The binary count takes each debit one cycle late, so no adder follows the dequeue decision.
-  // The flags stay exact, because their next values are worked out for every possible debit and
-  // the decision only selects one. Each link keeps its own copy of its port's flags, which moves
-  // the port select from the start of the loop to the end, where its select is long settled.
-  logic [NUM_PORTS-1:0][COUNT_BITS-1:0]    count_q;
-  logic [NUM_PORTS-1:0][MAX_TLP_LINES:1]   debit_q;
-  logic [NUM_PORTS-1:0][COUNT_BITS-1:0]    count_next;
-  logic [NUM_PORTS-1:0][DEBIT_KINDS-1:0]   debit;
-  logic [NUM_PORTS-1:0][MAX_TLP_LINES:1]   enough_next;
-  logic [NUM_PORTS-1:0][MAX_TLP_LINES:1]   enough_reserved_next;
+  // Its low thresholds are kept as a registered thermometer, from which those of the count after
+  // the late debit and this cycle's credit are selected by the one-hot debit alone. The next flags
+  // of a link then only drop the thresholds that a dequeue on its port breaks, one AND-OR after the
+  // dequeue decision. The reserve shifts the thermometer before the debit select, so it adds no
+  // gate behind the dequeue.
+  logic [NUM_LINKS-1:0][COUNT_BITS-1:0]    count_q;
+  logic [NUM_LINKS-1:0][MAX_TLP_LINES:1]   debit_q;
+  logic [NUM_LINKS-1:0][STORED_TOP:0]      stored_q;          // count_q is at least the index
+  logic [NUM_LINKS-1:0][STORED_TOP:0]      stored_next;
+  logic [NUM_LINKS-1:0]                    count_full_q;
+  logic [NUM_LINKS-1:0]                    no_debit_q;
+  logic [NUM_LINKS-1:0]                    full_next;
+  logic [NUM_LINKS-1:0][COUNT_BITS-1:0]    count_next;
+  logic [NUM_LINKS-1:0][MAX_TLP_LINES:1]   debit;
+  logic [NUM_LINKS-1:0][THRESHOLDS:1]      at_least;          // count after debit and credit
+  logic [NUM_LINKS-1:0][THRESHOLDS:1]      at_least_reserved; // the same less the reserve
+  logic [NUM_LINKS-1:0][MAX_TLP_LINES:1]   short;             // a dequeue of this link breaks flag k
+  logic [NUM_LINKS-1:0][MAX_TLP_LINES:1]   short_reserved;
+  logic [NUM_LINKS-1:0][MAX_TLP_LINES:1]   enough_next;
+  logic [NUM_LINKS-1:0][MAX_TLP_LINES:1]   enough_reserved_next;
+
+  // Whether the count after a late debit and a credit reaches a threshold, from the thresholds
+  // that the count reached before them
+  localparam int REACH_TOP = STORED_TOP + MAX_TLP_LINES;
+
+  function automatic logic after_debit(input logic [REACH_TOP:0] reached,
+                                       input int threshold,
+                                       input logic [MAX_TLP_LINES:1] debit_lines,
+                                       input logic credit);
+    logic result;
+    logic below;                                        // the threshold less the credit
+    below  = (threshold == 0) ? 1'b1 : reached[(threshold == 0) ? 0 : threshold - 1];
+    result = !(|debit_lines) && (credit ? below : reached[threshold]);
+    for (int d = 1; d <= MAX_TLP_LINES; d++) begin
+      result = result || (debit_lines[d] && (credit ? reached[threshold+d-1] : reached[threshold+d]));
+    end
+    return result;
+  endfunction
+
+  // The reserve bits come from tie cells that the metal-only revision rewires, so they are decoded
+  // once here and keep few loads.
+  logic [3:0] reserve_select;
+
+  assign reserve_select = 4'b0001 << reserve;
 
   always_comb begin
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      logic [COUNT_BITS-1:0] count_now;
-      logic [COUNT_BITS+1:0] count_free;
-      logic [COUNT_BITS+1:0] count_unreserved;
-      count_now = count_q[p];
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      logic [COUNT_BITS-1:0] count_up;
+      logic [COUNT_BITS-1:0] debited;
+      logic [COUNT_BITS-1:0] debited_up;
+      logic [REACH_TOP:0]    stored;
+      logic [REACH_TOP:0]    stored_reserved;
+      logic [REACH_TOP:0]    reached;
+      logic                  credit;
+
+      // A credit is dropped only when the count after the debit is full, which needs a full
+      // register and no debit pending.
+      credit = credit_in[link_port_q[l]] && !(count_full_q[l] && no_debit_q[l]);
+
+      // the late debit from the count and from the count plus the credit, side by side
+      count_up   = count_q[l] + COUNT_BITS'(1);
+      debited    = count_q[l];
+      debited_up = count_up;
       for (int d = 1; d <= MAX_TLP_LINES; d++) begin
-        if (debit_q[p][d]) begin
-          count_now = count_q[p] - COUNT_BITS'(d);
+        if (debit_q[l][d]) begin
+          debited    = count_q[l] - COUNT_BITS'(d);
+          debited_up = count_up - COUNT_BITS'(d);
         end
       end
-      count_free       = {2'b00, count_now} + (COUNT_BITS+2)'(credit_in[p] && !(&count_now));
-      count_unreserved = count_free - {{COUNT_BITS{1'b0}}, reserve};
-      count_next[p]    = count_free[COUNT_BITS-1:0];
+      count_next[l] = credit ? debited_up : debited;
 
-      debit[p] = '0;
-      for (int l = 0; l < NUM_LINKS; l++) begin
-        if (dequeue[l] && port_links[p][l]) begin
-          debit[p][MAX_TLP_LINES:1] = debit[p][MAX_TLP_LINES:1] | candidate_lines[l];
-        end
+      debit[l] = '0;
+      for (int a = 0; a < NUM_LINKS; a++) begin
+        debit[l] = debit[l] | ({MAX_TLP_LINES{dequeue[a] && same_port[l][a]}} & candidate_lines[a]);
       end
-      debit[p][0] = ~|debit[p][MAX_TLP_LINES:1];
 
-      enough_next[p]          = '0;
-      enough_reserved_next[p] = '0;
-      for (int d = 0; d < DEBIT_KINDS; d++) begin
-        for (int k = 1; k <= MAX_TLP_LINES; k++) begin
-          enough_next[p][k] = enough_next[p][k]
-                            | (debit[p][d] && (count_free >= (COUNT_BITS+2)'(k + d)));
-          enough_reserved_next[p][k] = enough_reserved_next[p][k]
-                                     | (debit[p][d] && !count_unreserved[COUNT_BITS+1]
-                                        && (count_unreserved >= (COUNT_BITS+2)'(k + d)));
+      // this cycle's flags, from the thermometer
+      stored          = (REACH_TOP+1)'(stored_q[l]);
+      stored_reserved = '0;
+      for (int r = 0; r < 4; r++) begin
+        stored_reserved = stored_reserved | ({(REACH_TOP+1){reserve_select[r]}} & (stored >> r));
+      end
+      for (int j = 1; j <= THRESHOLDS; j++) begin
+        at_least[l][j]          = after_debit(stored, j, debit_q[l], credit);
+        at_least_reserved[l][j] = after_debit(stored_reserved, j, debit_q[l], credit);
+      end
+
+      // next thermometer, from the count register
+      for (int m = 0; m <= REACH_TOP; m++) begin
+        reached[m] = (count_q[l] >= COUNT_BITS'(m));
+      end
+      for (int m = 0; m <= STORED_TOP; m++) begin
+        stored_next[l][m] = after_debit(reached, m, debit_q[l], credit);
+      end
+
+      // the next count is full, worked out from the register and not from the adder
+      full_next[l] = ((&count_q[l]) && (debit_q[l] == '0) && !credit)
+                  || ((count_q[l] == {{(COUNT_BITS-1){1'b1}}, 1'b0}) && (debit_q[l] == '0) && credit)
+                  || ((&count_q[l]) && debit_q[l][1] && credit);
+    end
+
+    for (int a = 0; a < NUM_LINKS; a++) begin
+      for (int k = 1; k <= MAX_TLP_LINES; k++) begin
+        short[a][k]          = 1'b0;
+        short_reserved[a][k] = 1'b0;
+        for (int d = 1; d <= MAX_TLP_LINES; d++) begin
+          short[a][k]          = short[a][k] || (candidate_lines[a][d] && !at_least[a][k+d]);
+          short_reserved[a][k] = short_reserved[a][k] || (candidate_lines[a][d] && !at_least_reserved[a][k+d]);
         end
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      if (!rst_n || init_clear[p]) begin
-        count_q[p] <= '0;
-        debit_q[p] <= '0;
-      end else begin
-        count_q[p] <= count_next[p];
-        debit_q[p] <= debit[p][MAX_TLP_LINES:1];
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      for (int k = 1; k <= MAX_TLP_LINES; k++) begin
+        enough_next[l][k]          = at_least[l][k];
+        enough_reserved_next[l][k] = at_least_reserved[l][k];
+        for (int a = 0; a < NUM_LINKS; a++) begin
+          if (same_port[l][a] && dequeue[a] && short[a][k]) begin
+            enough_next[l][k] = 1'b0;
+          end
+          if (same_port[l][a] && dequeue[a] && short_reserved[a][k]) begin
+            enough_reserved_next[l][k] = 1'b0;
+          end
+        end
       end
     end
   end
@@ -569,11 +724,30 @@ module stl_rx_order
   always_ff @(posedge clk) begin
     for (int l = 0; l < NUM_LINKS; l++) begin
       if (!rst_n || init_clear[link_port_q[l]]) begin
+        count_q[l]      <= '0;
+        debit_q[l]      <= '0;
+        stored_q[l]     <= (STORED_TOP+1)'(1);
+        count_full_q[l] <= 1'b0;
+        no_debit_q[l]   <= 1'b1;
+      end else begin
+        count_q[l]      <= count_next[l];
+        debit_q[l]      <= debit[l];
+        stored_q[l]     <= stored_next[l];
+        count_full_q[l] <= full_next[l];
+        no_debit_q[l]   <= !(|(dequeue & same_port[l]));
+      end
+    end
+  end
+
+  // A flushing link holds no flags, so it dequeues nothing.
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      if (!rst_n || init_clear[link_port_q[l]] || link_flush[l]) begin
         enough_q[l]          <= '0;
         enough_reserved_q[l] <= '0;
       end else begin
-        enough_q[l]          <= enough_next[link_port_q[l]];
-        enough_reserved_q[l] <= enough_reserved_next[link_port_q[l]];
+        enough_q[l]          <= enough_next[l];
+        enough_reserved_q[l] <= enough_reserved_next[l];
       end
     end
   end

@@ -15,12 +15,16 @@ module stl_tx_egress
   input  logic [NUM_BANKS-1:0][LINE_BITS-1:0]    tx_rd_data,
   input  logic [NUM_BANKS-1:0]                   tx_rd_poison,
 
+  // LINK STATE
+  input  logic [NUM_LINKS-1:0]                   link_up_q,
+
   // BEAT METADATA AND EGRESS SPACE
   input  logic [NUM_LINKS-1:0]                   tx_beat_valid,
   input  logic [NUM_LINKS-1:0]                   tx_beat_sop,
   input  logic [NUM_LINKS-1:0]                   tx_beat_eop,
   input  logic [NUM_LINKS-1:0]                   tx_beat_poison,
   output logic [NUM_LINKS-1:0]                   egress_release,
+  output logic [NUM_LINKS-1:0]                   egress_busy,
 
   // LINK TRANSMIT
   output logic [NUM_SEGMENTS-1:0]                lnk_tx_valid,
@@ -117,7 +121,7 @@ module stl_tx_egress
     end else begin
       stage1_bank_poison_q[0] <= g_chain[WEST_CHAIN_BANKS-1].merged_poison;
       stage1_bank_poison_q[1] <= g_chain[NUM_BANKS-1].merged_poison;
-      stage1_valid_q          <= tx_beat_valid;
+      stage1_valid_q          <= tx_beat_valid & link_up_q;
       stage1_sop_q            <= tx_beat_sop;
       stage1_eop_q            <= tx_beat_eop;
       stage1_beat_poison_q    <= tx_beat_poison;
@@ -152,7 +156,9 @@ module stl_tx_egress
       stage2_eop_q     <= stage1_eop_q;
       stage2_nullify_q <= stage1_eop_q & (poison_seen_q | stage1_poison);
       for (int l = 0; l < NUM_LINKS; l++) begin
-        if (stage1_valid_q[l]) begin
+        if (!link_up_q[l]) begin
+          poison_seen_q[l] <= 1'b0;
+        end else if (stage1_valid_q[l]) begin
           poison_seen_q[l] <= ~stage1_eop_q[l] & (poison_seen_q[l] | stage1_poison[l]);
         end
       end
@@ -163,12 +169,15 @@ module stl_tx_egress
   // Each segment loads on its own lnk_tx_ready, which arrives late. Everything it loads is
   // prepared from registers, and the pin only selects between held and taken values just before
   // the flops. The segments of a wide link stay in step because the link layer drives one ready on
-  // all of them.
+  // all of them. A down link empties its buffers and keeps its valid low, and a TLP cut off there
+  // is never finished.
   localparam int ENTRY_WIDTH = SEGMENT_BITS + 3;
 
   logic [NUM_SEGMENTS-1:0] segment_load;
+  logic [NUM_SEGMENTS-1:0] segment_held;     // beats in the skid buffer or the link register
 
   for (genvar s = 0; s < NUM_SEGMENTS; s++) begin : g_segment
+    logic                                       down;
     logic                                       in_valid;
     logic [ENTRY_WIDTH-1:0]                     in_entry;
     logic                                       empty;
@@ -186,6 +195,7 @@ module stl_tx_egress
     logic [ENTRY_WIDTH-1:0]                     out_entry;
 
     // Registered side
+    assign down        = ~link_up_q[segment_link_q[s]];
     assign in_valid    = stage2_valid_q[segment_link_q[s]];
     assign in_entry    = {stage2_sop_q[segment_link_q[s]],
                           stage2_eop_q[segment_link_q[s]],
@@ -202,10 +212,11 @@ module stl_tx_egress
     assign push = in_valid & ~(free & empty);
     assign pop  = free & ~empty;
 
-    assign segment_load[s] = free & offer;
+    assign segment_load[s] = free & offer & ~down;
+    assign segment_held[s] = ~empty | lnk_tx_valid[s];
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n || down) begin
         count_q      <= '0;
         write_slot_q <= EGRESS_DEPTH'(1);
         read_slot_q  <= EGRESS_DEPTH'(1);
@@ -246,7 +257,7 @@ module stl_tx_egress
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n || down) begin
         lnk_tx_valid[s]                             <= 1'b0;
         lnk_tx_sop[s]                               <= 1'b0;
         lnk_tx_eop[s]                               <= 1'b0;
@@ -277,5 +288,12 @@ module stl_tx_egress
   end
 
   assign egress_release = release_q;
+
+  // BUSY
+  // Link l starts at segment l, which stands for the link.
+  for (genvar l = 0; l < NUM_LINKS; l++) begin : g_busy
+    assign egress_busy[l] = active_q[l]
+                          & (stage1_valid_q[l] | stage2_valid_q[l] | segment_held[l]);
+  end
 
 endmodule

@@ -26,12 +26,14 @@ module simoom_tl_tb;
   logic [511:0] lnk_rx_data;
   logic [3:0]   lnk_rx_sop;
   logic [3:0]   lnk_rx_eop;
+  logic [11:0]  lnk_rx_credit;
   logic [3:0]   lnk_tx_valid;
   logic [3:0]   lnk_tx_ready;
   logic [511:0] lnk_tx_data;
   logic [3:0]   lnk_tx_sop;
   logic [3:0]   lnk_tx_eop;
   logic [3:0]   lnk_tx_nullify;
+  logic [11:0]  lnk_tx_credit;
   logic [3:0]   lnk_up;
 
   // FABRIC PORTS
@@ -48,9 +50,11 @@ module simoom_tl_tb;
   logic         fab0_in_sop;
   logic         fab0_in_eop;
   logic [1:0]   fab0_in_link;
-  logic         fab0_in_credit_valid;
-  logic [1:0]   fab0_in_credit_link;
-  logic [1:0]   fab0_in_credit_kind;
+  logic         fab0_in_desc_credit_valid;
+  logic [1:0]   fab0_in_desc_credit_link;
+  logic [1:0]   fab0_in_desc_credit_class;
+  logic         fab0_in_line_credit_valid;
+  logic [1:0]   fab0_in_line_credit_link;
   logic         fab0_init_req;
   logic         fab0_init_ack;
   logic         fab1_out_valid;
@@ -66,9 +70,11 @@ module simoom_tl_tb;
   logic         fab1_in_sop;
   logic         fab1_in_eop;
   logic [1:0]   fab1_in_link;
-  logic         fab1_in_credit_valid;
-  logic [1:0]   fab1_in_credit_link;
-  logic [1:0]   fab1_in_credit_kind;
+  logic         fab1_in_desc_credit_valid;
+  logic [1:0]   fab1_in_desc_credit_link;
+  logic [1:0]   fab1_in_desc_credit_class;
+  logic         fab1_in_line_credit_valid;
+  logic [1:0]   fab1_in_line_credit_link;
   logic         fab1_init_req;
   logic         fab1_init_ack;
 
@@ -101,12 +107,14 @@ module simoom_tl_tb;
     .lnk_rx_data          (lnk_rx_data),
     .lnk_rx_sop           (lnk_rx_sop),
     .lnk_rx_eop           (lnk_rx_eop),
+    .lnk_rx_credit        (lnk_rx_credit),
     .lnk_tx_valid         (lnk_tx_valid),
     .lnk_tx_ready         (lnk_tx_ready),
     .lnk_tx_data          (lnk_tx_data),
     .lnk_tx_sop           (lnk_tx_sop),
     .lnk_tx_eop           (lnk_tx_eop),
     .lnk_tx_nullify       (lnk_tx_nullify),
+    .lnk_tx_credit        (lnk_tx_credit),
     .lnk_up               (lnk_up),
     .fab0_out_valid       (fab0_out_valid),
     .fab0_out_data        (fab0_out_data),
@@ -121,9 +129,11 @@ module simoom_tl_tb;
     .fab0_in_sop          (fab0_in_sop),
     .fab0_in_eop          (fab0_in_eop),
     .fab0_in_link         (fab0_in_link),
-    .fab0_in_credit_valid (fab0_in_credit_valid),
-    .fab0_in_credit_link  (fab0_in_credit_link),
-    .fab0_in_credit_kind  (fab0_in_credit_kind),
+    .fab0_in_desc_credit_valid (fab0_in_desc_credit_valid),
+    .fab0_in_desc_credit_link  (fab0_in_desc_credit_link),
+    .fab0_in_desc_credit_class (fab0_in_desc_credit_class),
+    .fab0_in_line_credit_valid (fab0_in_line_credit_valid),
+    .fab0_in_line_credit_link  (fab0_in_line_credit_link),
     .fab0_init_req        (fab0_init_req),
     .fab0_init_ack        (fab0_init_ack),
     .fab1_out_valid       (fab1_out_valid),
@@ -139,9 +149,11 @@ module simoom_tl_tb;
     .fab1_in_sop          (fab1_in_sop),
     .fab1_in_eop          (fab1_in_eop),
     .fab1_in_link         (fab1_in_link),
-    .fab1_in_credit_valid (fab1_in_credit_valid),
-    .fab1_in_credit_link  (fab1_in_credit_link),
-    .fab1_in_credit_kind  (fab1_in_credit_kind),
+    .fab1_in_desc_credit_valid (fab1_in_desc_credit_valid),
+    .fab1_in_desc_credit_link  (fab1_in_desc_credit_link),
+    .fab1_in_desc_credit_class (fab1_in_desc_credit_class),
+    .fab1_in_line_credit_valid (fab1_in_line_credit_valid),
+    .fab1_in_line_credit_link  (fab1_in_line_credit_link),
     .fab1_init_req        (fab1_init_req),
     .fab1_init_ack        (fab1_init_ack),
     .ahb_hsel             (ahb_hsel),
@@ -176,6 +188,7 @@ module simoom_tl_tb;
   int            rx_profile;            // kept queued on every link that is up, -1 for none
   int            tx_profile;
   int            feed_depth;
+  logic [3:0]    busy_links;            // links whose RX_BUSY or TX_BUSY reads 1, known to the test
 
   // Pins driven from the test sequences change this long after the clock edge, because Verilator
   // lets a non-blocking write from a task resumed at an edge reach the flops at that same edge
@@ -203,14 +216,16 @@ module simoom_tl_tb;
       edge_count++;
       model.now = edge_count;
       check_link_outputs();
-      link.step(lnk_rx_ready, lnk_tx_valid, lnk_tx_data, lnk_tx_sop, lnk_tx_eop, lnk_tx_nullify,
+      link.step(lnk_rx_ready, lnk_rx_credit, lnk_tx_valid, lnk_tx_data, lnk_tx_sop, lnk_tx_eop, lnk_tx_nullify,
                 lnk_up, !rst_link_n, edge_count);
       mesh[0].step(fab0_out_valid, fab0_out_data, fab0_out_sop, fab0_out_eop, fab0_out_class, fab0_out_link,
-                   fab0_out_poison, fab0_in_credit_valid, fab0_in_credit_link, fab0_in_credit_kind,
-                   fab0_init_req, !rst_link_n, edge_count);
+                   fab0_out_poison, fab0_in_desc_credit_valid, fab0_in_desc_credit_link, fab0_in_desc_credit_class,
+                   fab0_in_line_credit_valid, fab0_in_line_credit_link, fab0_init_req, !rst_link_n, edge_count);
       mesh[1].step(fab1_out_valid, fab1_out_data, fab1_out_sop, fab1_out_eop, fab1_out_class, fab1_out_link,
-                   fab1_out_poison, fab1_in_credit_valid, fab1_in_credit_link, fab1_in_credit_kind,
-                   fab1_init_req, !rst_link_n, edge_count);
+                   fab1_out_poison, fab1_in_desc_credit_valid, fab1_in_desc_credit_link, fab1_in_desc_credit_class,
+                   fab1_in_line_credit_valid, fab1_in_line_credit_link, fab1_init_req, !rst_link_n, edge_count);
+      if (checks_on)
+        model.end_step();
       feed();
       link_reset_before <= !rst_link_n;
       lnk_rx_valid    <= link.rx_valid;
@@ -218,6 +233,7 @@ module simoom_tl_tb;
       lnk_rx_eop      <= link.rx_eop;
       lnk_rx_data     <= link.rx_data;
       lnk_tx_ready    <= link.tx_ready;
+      lnk_tx_credit   <= link.tx_credit;
       fab0_out_credit <= mesh[0].out_credit;
       fab0_in_valid   <= mesh[0].in_valid;
       fab0_in_data    <= mesh[0].in_data;
@@ -251,20 +267,24 @@ module simoom_tl_tb;
   function automatic void check_link_outputs();
     if (!checks_on)
       return;
-    if ($isunknown({lnk_rx_ready, lnk_tx_valid, fab0_out_valid, fab1_out_valid, fab0_in_credit_valid,
-                    fab1_in_credit_valid, fab0_init_req, fab1_init_req}))
+    if ($isunknown({lnk_rx_ready, lnk_rx_credit, lnk_tx_valid, fab0_out_valid, fab1_out_valid,
+                    fab0_in_desc_credit_valid, fab0_in_line_credit_valid, fab1_in_desc_credit_valid,
+                    fab1_in_line_credit_valid, fab0_init_req, fab1_init_req}))
       model.fail("a link-domain valid, ready, credit or init output is unknown");
-    if (!rst_link_n && (fab0_in_credit_valid !== 1'b0 || fab1_in_credit_valid !== 1'b0))
-      model.fail("an inbound credit is returned during the link reset");
+    if (!rst_link_n && (lnk_rx_credit !== '0 || fab0_in_desc_credit_valid !== 1'b0 || fab0_in_line_credit_valid !== 1'b0
+                        || fab1_in_desc_credit_valid !== 1'b0 || fab1_in_line_credit_valid !== 1'b0))
+      model.fail("a receive or inbound credit is granted during the link reset");
     if (!rst_link_n && link_reset_before
         && (lnk_rx_ready !== '0 || lnk_tx_valid !== '0 || lnk_tx_sop !== '0 || lnk_tx_eop !== '0
             || lnk_tx_nullify !== '0 || lnk_tx_data !== '0
             || fab0_out_valid !== 1'b0 || fab0_out_data !== '0 || fab0_out_sop !== 1'b0 || fab0_out_eop !== 1'b0
             || fab0_out_class !== '0 || fab0_out_link !== '0 || fab0_out_poison !== 1'b0
-            || fab0_in_credit_link !== '0 || fab0_in_credit_kind !== '0 || fab0_init_req !== 1'b0
+            || fab0_in_desc_credit_link !== '0 || fab0_in_desc_credit_class !== '0 || fab0_in_line_credit_link !== '0
+            || fab0_init_req !== 1'b0
             || fab1_out_valid !== 1'b0 || fab1_out_data !== '0 || fab1_out_sop !== 1'b0 || fab1_out_eop !== 1'b0
             || fab1_out_class !== '0 || fab1_out_link !== '0 || fab1_out_poison !== 1'b0
-            || fab1_in_credit_link !== '0 || fab1_in_credit_kind !== '0 || fab1_init_req !== 1'b0))
+            || fab1_in_desc_credit_link !== '0 || fab1_in_desc_credit_class !== '0 || fab1_in_line_credit_link !== '0
+            || fab1_init_req !== 1'b0))
       model.fail("a link-domain output is not 0 during the link reset");
   endfunction
 
@@ -340,7 +360,7 @@ module simoom_tl_tb;
     int          waits;
     bit          refuse;
     refuse = !regs.mapped(address) || (regs.link_domain(address) && !rst_link_n)
-             || regs.refused(address, value, lnk_up);
+             || regs.refused(address, value, lnk_up, busy_links);
     ahb_access(address, 1'b1, value, 3'd2, data, result, waits);
     if (result == 2)
       model.fail($sformatf("register write to %h cut by a fabric reset", address));
@@ -420,12 +440,7 @@ module simoom_tl_tb;
   endfunction
 
   function automatic bit credits_full();
-    for (int p = 0; p < 2; p++)
-      for (int l = 0; l < 4; l++)
-        if (model.held_desc[p][l] != ((regs.usable(l) && regs.port_of(l) == p) ? stl_pkg::DESC_ENTRIES : 0)
-            || model.held_lines[p][l] != ((regs.usable(l) && regs.port_of(l) == p) ? 5 * stl_pkg::DESC_ENTRIES : 0))
-          return 1'b0;
-    return 1'b1;
+    return model.credit_shortfall() == "";
   endfunction
 
   task automatic drain(input int limit, input string what);
@@ -494,6 +509,7 @@ module simoom_tl_tb;
     next_cycle();
     lnk_up = 4'd0;
     wait_link(4);
+    wait_not_busy(4'hF, 2000, "configure");
     reg_write(regs.ADDR_LINK_CONFIG, {24'd0, ports, 2'b00, bifurcation});
     reg_write(regs.ADDR_BANK_MAP, banks);
     reg_expect(regs.ADDR_LINK_CONFIG, regs.link_config, 32'hFFFF_FFFF);
@@ -502,7 +518,21 @@ module simoom_tl_tb;
     mesh[0].discard_inactive();
     mesh[1].discard_inactive();
     port_init(2'b11);
-    wait_credits_full(1000, "configure");
+  endtask
+
+  // Polls LINK_STATUS until the busy bits of the given links read 0
+  task automatic wait_not_busy(input logic [3:0] links, input int limit, input string what);
+    logic [31:0] data;
+    longint      start;
+    start = edge_count;
+    forever begin
+      reg_read(regs.ADDR_LINK_STATUS, data);
+      if ((data[11:8] & links) == 4'd0 && (data[15:12] & links) == 4'd0)
+        break;
+      if (edge_count - start > longint'(limit))
+        model.fail($sformatf("%s: LINK_STATUS still reads %h after %0d cycles", what, data, limit));
+    end
+    busy_links = busy_links & ~links;
   endtask
 
   task automatic wait_credits_full(input int limit, input string what);
@@ -518,10 +548,34 @@ module simoom_tl_tb;
     end
   endtask
 
+  // With nothing in flight, every usable link then holds its full credits
   task automatic links_up(input logic [3:0] mask);
     next_cycle();
     lnk_up = mask;
+    for (int l = 0; l < 4; l++)
+      if (mask[l]) begin
+        link.rx_hold[l]        = 1'b0;
+        mesh[0].link_paused[l] = 1'b0;
+        mesh[1].link_paused[l] = 1'b0;
+      end
     wait_link(8);
+    if (bench_idle())
+      wait_credits_full(1000, "links up");
+  endtask
+
+  // The link layer stops one cycle before lnk_up falls, so no beat meets the fall. The mesh sends
+  // no new TLP to the links meanwhile and finishes the ones it has begun.
+  task automatic links_down(input logic [3:0] mask);
+    next_cycle();
+    for (int l = 0; l < 4; l++)
+      if (mask[l]) begin
+        link.rx_hold[l]        = 1'b1;
+        mesh[0].link_paused[l] = 1'b1;
+        mesh[1].link_paused[l] = 1'b1;
+      end
+    next_cycle();
+    lnk_up = lnk_up & ~mask;
+    model.link_down(mask);
   endtask
 
   function automatic logic [3:0] usable_links();
@@ -598,8 +652,9 @@ module simoom_tl_tb;
     mesh[0].paused = 1'b0;
     mesh[1].paused = 1'b0;
     #0.05;
-    if (lnk_rx_ready !== 4'd0 || fab0_in_credit_valid !== 1'b0 || fab1_in_credit_valid !== 1'b0)
-      model.fail("lnk_rx_ready or an inbound credit did not drop at once with the link reset");
+    if (lnk_rx_ready !== 4'd0 || lnk_rx_credit !== '0 || fab0_in_desc_credit_valid !== 1'b0
+        || fab0_in_line_credit_valid !== 1'b0 || fab1_in_desc_credit_valid !== 1'b0 || fab1_in_line_credit_valid !== 1'b0)
+      model.fail("lnk_rx_ready or a credit output did not drop at once with the link reset");
     wait_link(hold_cycles);
   endtask
 
@@ -651,7 +706,7 @@ module simoom_tl_tb;
     feed_depth = 6;
     rx_profile = stl_traffic::PROFILE_WORKLOAD;
     tx_profile = stl_traffic::PROFILE_WORKLOAD;
-    wait_link(500);
+    wait_link(1000);
     window   = 3000;
     rx_start      = model.rx_lines_total;
     tx_start      = model.tx_lines_total;
@@ -668,10 +723,9 @@ module simoom_tl_tb;
     $display("FIGURE rx_lines_per_kcycle %0d", rx_rate);
     $display("FIGURE tx_lines_per_kcycle %0d", tx_rate);
     drain(4000, "workload");
-    if (rx_rate < 1000)
-      model.fail($sformatf("receive rate %0d lines per 1000 cycles, below one line per cycle", rx_rate));
-    if (tx_rate < 1000)
-      model.fail($sformatf("transmit rate %0d lines per 1000 cycles, below one line per cycle", tx_rate));
+    if (rx_rate < 1000 || tx_rate < 1000)
+      model.fail($sformatf("receive rate %0d and transmit rate %0d lines per 1000 cycles, one line per cycle needed",
+                           rx_rate, tx_rate));
   endtask
 
   // LATENCY
@@ -950,6 +1004,10 @@ module simoom_tl_tb;
     int     delivered;
     longint lines_before;
     int     waited;
+    int     stored;
+    int     unused;
+    int     blocked [2];
+    stl_tlp relaxed;
     for (int p = 0; p < 2; p++) begin
       mesh[p].pool_size        = 8;
       mesh[p].return_delay_min = 2;
@@ -965,30 +1023,43 @@ module simoom_tl_tb;
     tx_profile   = stl_traffic::PROFILE_LONG;
     low_lines[0] = 1000;
     low_lines[1] = 1000;
+    blocked[0]   = 0;
+    blocked[1]   = 0;
     repeat (1200) begin
       next_cycle();
       if (model.held_lines[0][0] < low_lines[0])
         low_lines[0] = model.held_lines[0][0];
       if (model.held_lines[1][2] < low_lines[1])
         low_lines[1] = model.held_lines[1][2];
+      for (int p = 0; p < 2; p++)
+        if (mesh[p].in_tlp[2 * p] == null && mesh[p].in_queue[2 * p].size() != 0 && mesh[p].pick(2 * p) < 0)
+          blocked[p]++;
     end
     link.tx_ready_percent[0] = 100;
     link.tx_ready_percent[2] = 100;
     drain(4000, "credit burst");
-    if (low_lines[0] >= 5 || low_lines[1] >= 5)
-      model.fail($sformatf("inbound line credits never ran out (lowest %0d and %0d)", low_lines[0], low_lines[1]));
+    $display("bench: credit burst: lowest line credits %0d and %0d, the mesh waited for credits %0d and %0d cycles",
+             low_lines[0], low_lines[1], blocked[0], blocked[1]);
+    if (blocked[0] == 0 || blocked[1] == 0)
+      model.fail($sformatf("credit burst: inbound credits never held the mesh back (%0d and %0d cycles)", blocked[0],
+                           blocked[1]));
 
     // Descriptor credits run out before line credits with one-line TLPs. The egress skid buffer
-    // takes some TLPs off the descriptors first, so enough are queued to fill both.
+    // takes some TLPs off the descriptors first, so enough are queued to fill both. Every entry
+    // then holds a one-line TLP or stands behind a credit that the mesh holds.
     link.tx_ready_percent[0] = 0;
     for (int n = 0; n < stl_pkg::DESC_ENTRIES + 4 * stl_pkg::EGRESS_DEPTH; n++)
       queue_tx(0, stl_traffic::PROFILE_ONE_LINE);
     wait_link(300);
+    stored = 5 * stl_pkg::DESC_ENTRIES - model.held_lines[0][0];
+    unused = model.held_desc[0][0][0] + model.held_desc[0][0][1] + model.held_desc[0][0][2];
     if (mesh[0].in_queue[0].size() == 0)
       model.fail("the stalled link took every queued TLP, so the descriptors never ran out");
-    if (model.held_desc[0][0] != 0 || model.held_lines[0][0] != 4 * stl_pkg::DESC_ENTRIES)
-      model.fail($sformatf("with the link stalled the mesh holds %0d descriptor and %0d line credits, expected 0 and %0d",
-                           model.held_desc[0][0], model.held_lines[0][0], 4 * stl_pkg::DESC_ENTRIES));
+    if (stored + unused != stl_pkg::DESC_ENTRIES)
+      model.fail($sformatf("with the link stalled %0d TLPs are stored and the mesh holds %0d descriptor credits, expected %0d in all",
+                           stored, unused, stl_pkg::DESC_ENTRIES));
+    $display("bench: stalled link: %0d one-line TLPs stored, descriptor credits %0d %0d %0d unused, %0d TLPs wait in the mesh",
+             stored, model.held_desc[0][0][0], model.held_desc[0][0][1], model.held_desc[0][0][2], mesh[0].in_queue[0].size());
     link.tx_ready_percent[0] = 100;
     drain(2000, "descriptor exhaustion");
 
@@ -1001,13 +1072,31 @@ module simoom_tl_tb;
       if (waited > 500)
         model.fail("outbound pool did not refill");
     end
+    // Posted writes leave the completion reserve, which relaxed-order completions then take
     lines_before = model.rx_lines_link[0];
     for (int n = 0; n < 12; n++)
-      queue_rx(0, stl_traffic::PROFILE_ONE_LINE);
+      link.rx_queue[0].push_back(exact_tlp(stl_tlp::KIND_MWR, 1, 1'b0, 0));
     wait_link(200);
     delivered = int'(model.rx_lines_link[0] - lines_before);
-    if (delivered != mesh[0].pool_size)
-      model.fail($sformatf("%0d lines delivered on a pool of %0d credits", delivered, mesh[0].pool_size));
+    if (delivered != mesh[0].pool_size - model.reserve)
+      model.fail($sformatf("%0d posted lines delivered on a pool of %0d credits with a reserve of %0d", delivered,
+                           mesh[0].pool_size, model.reserve));
+    for (int n = 0; n < model.reserve; n++) begin
+      relaxed = new();
+      relaxed.set_kind(stl_tlp::KIND_CPL, 0, 1'b0, 1'b0);
+      relaxed.ro = 1'b1;
+      relaxed.id = 16'h0100;
+      relaxed.fill(traffic_rng, traffic.next_serial, 2'd0);
+      traffic.next_serial++;
+      link.rx_queue[0].push_back(relaxed);
+    end
+    if (model.reserve > 0) begin
+      wait_link(100);
+      delivered = int'(model.rx_lines_link[0] - lines_before);
+      if (delivered != mesh[0].pool_size)
+        model.fail($sformatf("%0d lines delivered on a pool of %0d credits after relaxed-order completions", delivered,
+                             mesh[0].pool_size));
+    end
     mesh[0].hold_returns = 1'b0;
     drain(2000, "outbound exhaustion");
 
@@ -1050,9 +1139,10 @@ module simoom_tl_tb;
             queue_rx(l, stl_traffic::PROFILE_ONE_LINE);
       wait_link(300);
       for (int l = 0; l < 4; l++)
-        if (regs.usable(l) && (model.rx_occupancy(l) != stl_pkg::DESC_ENTRIES || lnk_rx_ready[l] !== 1'b0))
-          model.fail($sformatf("receive entries: link %0d holds %0d TLPs with ready %b, expected %0d and 0", l,
-                               model.rx_occupancy(l), lnk_rx_ready[l], stl_pkg::DESC_ENTRIES));
+        if (regs.usable(l) && (model.rx_occupancy(l) + link.rx_credits(l) != stl_pkg::DESC_ENTRIES
+                               || lnk_rx_ready[l] !== (link.rx_credits(l) > 0)))
+          model.fail($sformatf("receive entries: link %0d holds %0d TLPs and its link layer %0d credits with ready %b, expected %0d in all",
+                               l, model.rx_occupancy(l), link.rx_credits(l), lnk_rx_ready[l], stl_pkg::DESC_ENTRIES));
       mesh[0].hold_returns = 1'b0;
       mesh[1].hold_returns = 1'b0;
       drain(3000, "receive entries");
@@ -1083,10 +1173,50 @@ module simoom_tl_tb;
                            transmit ? "transmit" : "receive"));
   endtask
 
+  // One-beat reads on link 0 (port 0) and link 3 (port 1), taken at one edge, are read from two
+  // banks in one cycle. Every receive line is uncorrectable, so the count must rise by exactly two.
+  task automatic same_cycle_errors();
+    stl_tlp first;
+    stl_tlp second;
+    int     delivered_before;
+    int     waited;
+    reg_write(regs.ADDR_ECC_INJECT, inject(2'd0, 2'd2, 8'hFF));
+    clear_counters();
+    if (revision_b0) begin
+      reg_write(regs.ADDR_STATUS, 32'h0000_0100);
+      reg_expect(regs.ADDR_STATUS, 32'd0, 32'h0000_0100);
+    end
+    first  = exact_tlp(stl_tlp::KIND_MRD, 0, 1'b0, 0);
+    second = exact_tlp(stl_tlp::KIND_MRD, 0, 1'b0, 3);
+    delivered_before = model.rx_delivered;
+    link.rx_queue[0].push_back(first);
+    link.rx_queue[3].push_back(second);
+    waited = 0;
+    while (model.rx_delivered != delivered_before + 2) begin
+      next_cycle();
+      waited++;
+      if (waited > 200)
+        model.fail("two banks in one cycle: the two reads were not delivered");
+    end
+    if (first.last_edge != second.last_edge || model.rx_eop_edge[0] != model.rx_eop_edge[3])
+      model.fail($sformatf("two banks in one cycle: taken at edges %0d and %0d, delivered at %0d and %0d, so not in one cycle",
+                           first.last_edge, second.last_edge, model.rx_eop_edge[0], model.rx_eop_edge[3]));
+    wait_fabric(24);
+    reg_expect(regs.ADDR_RX_UNCORR, 32'd2, 32'hFFFF_FFFF);
+    reg_expect(regs.ADDR_RX_CORR, 32'd0, 32'hFFFF_FFFF);
+    if (revision_b0) begin
+      reg_expect(regs.ADDR_STATUS, 32'h0000_0100, 32'h0000_0100);
+      reg_write(regs.ADDR_STATUS, 32'h0000_0100);
+    end
+    reg_write(regs.ADDR_ECC_INJECT, 32'd0);
+    $display("bench: two uncorrectable receive lines in one cycle at edge %0d counted as 2", model.rx_eop_edge[0]);
+  endtask
+
   task automatic test_ecc();
     logic [31:0] data;
     configure(stl_pkg::BIF_X8_X4X4, 4'b1100, 32'h7766_4444);
     links_up(4'b1101);
+    same_cycle_errors();
 
     // Link 0 receive corrected, transmit uncorrectable
     ecc_phase(inject(2'd2, 2'd1, 8'h0F), stl_traffic::PROFILE_RANDOM, stl_traffic::PROFILE_RANDOM, 500, "ecc link 0");
@@ -1140,7 +1270,7 @@ module simoom_tl_tb;
     expect_events(1'b1, 1'b1, "ecc early line");
 
     // Split bank sets, where each rotation wraps past other links' banks. The second map moves
-    // every link to the other port and keeps the sets, and the rotations must carry on.
+    // every link to the other port and keeps the sets.
     configure(stl_pkg::BIF_4X4, 4'b0100, 32'h5747_6564);
     links_up(4'b1111);
     ecc_phase(inject(2'd2, 2'd2, 8'h17), stl_traffic::PROFILE_RANDOM, stl_traffic::PROFILE_RANDOM, 600, "ecc split sets");
@@ -1153,11 +1283,55 @@ module simoom_tl_tb;
   endtask
 
   // RESETS
+  // A link reset in mid-traffic with every receive line corrected. The count takes the lines that
+  // left well before the reset, and at most those still in the read pipeline beyond what was seen.
+  task automatic reset_counted();
+    longint      lines_base;
+    longint      lines_early;
+    longint      lines_late;
+    logic [31:0] data;
+    reg_write(regs.ADDR_ECC_INJECT, inject(2'd0, 2'd1, 8'hFF));
+    clear_counters();
+    lines_base = model.rx_lines_total;
+    rx_profile = stl_traffic::PROFILE_RANDOM;
+    tx_profile = stl_traffic::PROFILE_RANDOM;
+    wait_link(300);
+    mesh[0].paused = 1'b1;
+    mesh[1].paused = 1'b1;
+    while (mesh[0].started() || mesh[1].started())
+      next_cycle();
+    lines_early = model.rx_lines_total;
+    wait_link(12);
+    lines_late = model.rx_lines_total;
+    link_reset_pulse(0, 3);
+    wait_fabric(24);
+    reg_read(regs.ADDR_RX_CORR, data);
+    if (longint'(data) < lines_early - lines_base || longint'(data) > lines_late - lines_base + 14)
+      model.fail($sformatf("RX_CORR_COUNT reads %0d across a link reset, expected %0d to %0d", data,
+                           lines_early - lines_base, lines_late - lines_base + 14));
+    $display("bench: link reset: RX_CORR_COUNT %0d for %0d to %0d corrected lines", data, lines_early - lines_base,
+             lines_late - lines_base);
+    for (int k = 1; k < 4; k++)
+      reg_expect(regs.ADDR_RX_CORR + 12'(4 * k), 32'd0, 32'hFFFF_FFFF);
+    status_expect();
+    link.discard_inactive();
+    mesh[0].discard_inactive();
+    mesh[1].discard_inactive();
+    link_release_with_access();
+    wait_link(300);
+    drain(3000, "after the counted link reset");
+    wait_fabric(8);
+    status_expect();
+    reg_expect(regs.ADDR_RX_CORR, data, 32'hFFFF_FFFF);
+  endtask
+
   task automatic test_resets();
     logic [31:0] saved [4];
     logic [31:0] data;
     int          result;
     int          waits;
+    longint      lines_at_assert;
+    longint      lines_settled;
 
     // Counts that the link reset must leave alone
     configure(stl_pkg::BIF_X16, 4'b0000, 32'h4444_4444);
@@ -1166,6 +1340,10 @@ module simoom_tl_tb;
     reg_write(regs.ADDR_ECC_INJECT, 32'd0);
     for (int k = 0; k < 4; k++)
       reg_read(regs.ADDR_RX_CORR + 12'(4 * k), saved[k]);
+    if (revision_b0) begin
+      reg_expect(regs.ADDR_STATUS, 32'h0000_0100, 32'h0000_0100);
+      reg_write(regs.ADDR_STATUS, 32'h0000_0100);
+    end
 
     // Link reset alone in mid-traffic
     rx_profile = stl_traffic::PROFILE_RANDOM;
@@ -1185,15 +1363,18 @@ module simoom_tl_tb;
     status_expect();
     for (int k = 0; k < 4; k++)
       reg_expect(regs.ADDR_RX_CORR + 12'(4 * k), saved[k], 32'hFFFF_FFFF);
+    reset_counted();
 
-    // Fabric reset alone in mid-traffic, with a link-domain write pending
+    // Fabric reset alone in mid-traffic, with a link-domain write pending. Every receive line of
+    // link 0 is corrected throughout, and the write keeps that setting.
     configure(stl_pkg::BIF_X8_X8, 4'b0100, 32'h6666_4444);
     links_up(4'b0101);
+    reg_write(regs.ADDR_ECC_INJECT, inject(2'd0, 2'd1, 8'h0F));
     rx_profile = stl_traffic::PROFILE_RANDOM;
     tx_profile = stl_traffic::PROFILE_RANDOM;
     wait_link(200);
     fork
-      ahb_access(regs.ADDR_ECC_INJECT, 1'b1, 32'h0000_0C00, 3'd2, data, result, waits);
+      ahb_access(regs.ADDR_ECC_INJECT, 1'b1, 32'h0000_0D0F, 3'd2, data, result, waits);
       begin
         wait_fabric(2);
         #0.3;
@@ -1205,8 +1386,10 @@ module simoom_tl_tb;
     join
     if (result != 2)
       model.fail("the pending write ended before the fabric reset");
-    regs.apply(regs.ADDR_ECC_INJECT, 32'h0000_0C00);
+    lines_at_assert = model.rx_lines_link[0];
+    regs.apply(regs.ADDR_ECC_INJECT, 32'h0000_0D0F);
     model.clear_counts();
+    model.counts_known = 1'b0;
     wait_fabric(6);
     @(posedge clk_fabric);
     #0.3;
@@ -1215,13 +1398,31 @@ module simoom_tl_tb;
     if (result != 0 || data !== regs.link_config)
       model.fail($sformatf("LINK_CONFIG read in the first cycle after the fabric reset gave %h (%s), expected %h",
                            data, (result != 0) ? "ERROR" : "OKAY", regs.link_config));
-    reg_expect(regs.ADDR_ID, regs.ID_VALUE, 32'hFFFF_FFFF);
-    reg_expect(regs.ADDR_ECC_INJECT, 32'h0000_0C00, 32'hFFFF_FFFF);
-    reg_expect(regs.ADDR_BANK_MAP, regs.bank_map, 32'hFFFF_FFFF);
+    fork
+      begin
+        wait_link(40);
+        lines_settled = model.rx_lines_link[0];
+      end
+      begin
+        reg_expect(regs.ADDR_ID, regs.ID_VALUE, 32'hFFFF_FFFF);
+        reg_expect(regs.ADDR_ECC_INJECT, 32'h0000_0D0F, 32'hFFFF_FFFF);
+        reg_expect(regs.ADDR_BANK_MAP, regs.bank_map, 32'hFFFF_FFFF);
+      end
+    join
     wait_link(200);
     drain(3000, "after fabric reset");
-    check_counters();
+    wait_fabric(24);
+    reg_read(regs.ADDR_RX_CORR, data);
+    if (longint'(data) < model.rx_lines_link[0] - lines_settled || longint'(data) > model.rx_lines_link[0] - lines_at_assert + 7)
+      model.fail($sformatf("RX_CORR_COUNT reads %0d after the fabric reset, the lines after it were %0d, %0d of them settled",
+                           data, model.rx_lines_link[0] - lines_at_assert, model.rx_lines_link[0] - lines_settled));
+    $display("bench: fabric reset: RX_CORR_COUNT %0d for %0d corrected lines after the reset, %0d after it settled", data,
+             model.rx_lines_link[0] - lines_at_assert, model.rx_lines_link[0] - lines_settled);
+    for (int k = 1; k < 4; k++)
+      reg_expect(regs.ADDR_RX_CORR + 12'(4 * k), 32'd0, 32'hFFFF_FFFF);
+    status_expect();
     reg_write(regs.ADDR_ECC_INJECT, 32'd0);
+    clear_counters();
 
     // Link reset returns the map to its reset values
     rx_profile = stl_traffic::PROFILE_RANDOM;
@@ -1582,6 +1783,24 @@ module simoom_tl_tb;
     end
   endtask
 
+  // The race needs B right behind A, so the link layer first collects posted credits. The block
+  // grants a busy class up to CREDIT_AHEAD and takes none back when the class falls idle. Each
+  // round spends every credit at hand on back-to-back one-line TLPs of the class.
+  task automatic prime_receive(input int link_number, input logic [1:0] tlp_class, input int want, input string what);
+    int count;
+    for (int round = 0; round < 8 && model.rx_held[link_number][tlp_class] < want; round++) begin
+      count = (model.rx_held[link_number][tlp_class] > 1) ? model.rx_held[link_number][tlp_class] : 1;
+      repeat (count)
+        link.rx_queue[link_number].push_back(exact_tlp(tlp_class == stl_pkg::CLASS_POSTED ? stl_tlp::KIND_MWR
+                                                       : (tlp_class == stl_pkg::CLASS_NONPOSTED ? stl_tlp::KIND_MRD
+                                                          : stl_tlp::KIND_CPLD), 1, 1'b0, link_number));
+      drain(300, what);
+    end
+    if (model.rx_held[link_number][tlp_class] < want)
+      model.fail($sformatf("%s: link %0d holds %0d receive credits of class %0d after eight rounds of the class, %0d needed",
+                           what, link_number, model.rx_held[link_number][tlp_class], tlp_class, want));
+  endtask
+
   // A one-line write A, a five-line write B starting gap cycles after it, and a one-line write C
   // right behind B. With no gap B is allocated in the cycle A is dequeued, and C reuses A's entry.
   // B needs one credit more than A leaves, so B and C wait until the returns resume.
@@ -1634,6 +1853,7 @@ module simoom_tl_tb;
     longint link0_lines;
     int     reads_out;
     int     waited;
+    int     allowed;
     wait_pool(0, what);
     mesh[0].awaited_serial = awaited.serial;
     mesh[0].awaiting       = 1'b1;
@@ -1667,6 +1887,14 @@ module simoom_tl_tb;
     link.rx_queue[0].push_back(awaited);
     while (mesh[0].awaiting && edge_count - start < 2000)
       next_cycle();
+    // Reads stop where the other two classes still have their share of the entries. With the
+    // reserve the completion leaves before the reads have all come in, so only A0 checks it.
+    allowed = stl_pkg::DESC_ENTRIES
+              - at_least_one(model.rx_held[0][stl_pkg::CLASS_POSTED] + rx_class_held(0, stl_pkg::CLASS_POSTED))
+              - at_least_one(model.rx_held[0][stl_pkg::CLASS_COMPLETION] + rx_class_held(0, stl_pkg::CLASS_COMPLETION));
+    if (!awaited_leaves && ahead.size() > allowed && rx_class_held(0, stl_pkg::CLASS_NONPOSTED) < allowed)
+      model.fail($sformatf("%s: link 0 took %0d of its waiting reads, the credit rule allows %0d", what,
+                           rx_class_held(0, stl_pkg::CLASS_NONPOSTED), allowed));
     if (awaited_leaves && mesh[0].awaiting)
       model.fail($sformatf("%s: the awaited completion did not leave", what));
     if (!awaited_leaves && !mesh[0].awaiting)
@@ -1674,10 +1902,9 @@ module simoom_tl_tb;
                            what, mesh[0].awaited_edge - start));
     if (!awaited_leaves && model.rx_lines_link[0] != link0_lines)
       model.fail($sformatf("%s: link 0 delivered %0d lines before the timeout", what, model.rx_lines_link[0] - link0_lines));
-    if (ahead.size() < stl_pkg::DESC_ENTRIES && !awaited.complete)
-      model.fail($sformatf("%s: link 0 did not take the awaited completion", what));
-    if (ahead.size() >= stl_pkg::DESC_ENTRIES && (link.rx_tlp[0] != awaited || link.rx_beat[0] != 0 || lnk_rx_ready[0] !== 1'b0))
-      model.fail($sformatf("%s: link 0 took the awaited completion with its descriptor file full of reads", what));
+    if (!awaited.complete)
+      model.fail($sformatf("%s: link 0 did not take the awaited completion, %0d TLPs wait on the link, %0d receive credits held",
+                           what, model.rx_occupancy(0), link.rx_credits(0)));
     if (awaited_leaves) begin
       $display("bench: %s: %0d reads left, the awaited completion %0d cycles after the mesh began to wait", what,
                reads_out, mesh[0].awaited_edge - start);
@@ -1705,8 +1932,10 @@ module simoom_tl_tb;
     mesh[0].pool_size = 5 + model.reserve;
     configure(stl_pkg::BIF_X16, 4'b0000, 32'h4444_4444);
     links_up(4'b0001);
-    for (int gap = 0; gap < 3; gap++)
+    for (int gap = 0; gap < 3; gap++) begin
+      prime_receive(0, stl_pkg::CLASS_POSTED, 3, "dependency race");
       model_race(gap);
+    end
     $display("bench: dependency race: A left %0d cycles after its beat", model.rx_latency_max);
 
     // Holding mesh, links 0 and 2 on port 0
@@ -1723,16 +1952,304 @@ module simoom_tl_tb;
       model_hold("posted write ahead", ahead, exact_tlp(stl_tlp::KIND_CPLD, 1, 1'b0, 0), 1'b0);
 
       ahead.delete();
-      for (int n = 0; n < stl_pkg::DESC_ENTRIES; n++)
-        ahead.push_back(exact_tlp(stl_tlp::KIND_MRD, 0, 1'b0, 0));
-      model_hold("full descriptor file", ahead, exact_tlp(stl_tlp::KIND_CPLD, 16, 1'b0, 0), 1'b0);
-
-      ahead.delete();
       model_hold("long completion", ahead, exact_tlp(stl_tlp::KIND_CPLD, 32, 1'b0, 0), 1'b0);
     end
 
     if (model.rx_latency_max > 10)
       model.fail($sformatf("receive latency of %0d link cycles with credits at hand", model.rx_latency_max));
+  endtask
+
+
+  function automatic int at_least_one(input int value);
+    return (value < 1) ? 1 : value;
+  endfunction
+
+  // Receive TLPs of a class that the block holds, waiting or in delivery
+  function automatic int rx_class_held(input int link_number, input logic [1:0] tlp_class);
+    int count;
+    count = 0;
+    foreach (model.rx_pending[link_number][i])
+      if (model.rx_pending[link_number][i].tlp_class() == tlp_class)
+        count++;
+    if (model.rx_current[link_number] != null && model.rx_current[link_number].tlp_class() == tlp_class)
+      count++;
+    return count;
+  endfunction
+
+  // DEADLOCK CASES
+  task automatic wait_tail(input stl_tlp tlp, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!tlp.tail_started) begin
+      next_cycle();
+      waited++;
+      if (waited > limit)
+        model.fail($sformatf("%s: %s did not come out in %0d cycles:%s", what, tlp.describe(), limit, model.idle_report()));
+    end
+  endtask
+
+  task automatic hold_link_credits(input int link_number, input bit posted, input bit nonposted, input bit completion);
+    link.tx_credit_hold[link_number][0] = posted;
+    link.tx_credit_hold[link_number][1] = nonposted;
+    link.tx_credit_hold[link_number][2] = completion;
+  endtask
+
+  // Link-layer credit counts restart at zero when a link goes down, so a class held from then on
+  // has none at the block
+  task automatic restart_links(input logic [3:0] mask);
+    logic [3:0] up;
+    up = lnk_up;
+    links_down(mask);
+    wait_not_busy(mask, 600, "link restart");
+    links_up(up);
+  endtask
+
+  task automatic test_deadlock();
+    stl_tlp read;
+    stl_tlp write;
+    stl_tlp completion;
+    stl_tlp ahead [$];
+    int     taken;
+    int     allowed;
+
+    // The link layer never gives link 0 a read credit until the test says so
+    configure(stl_pkg::BIF_X16, 4'b0000, 32'h4444_4444);
+    hold_link_credits(0, 1'b0, 1'b1, 1'b0);
+    links_up(4'b0001);
+
+    // A read and then a completion queued for link 0. Read credits come only after the completion
+    // has left, which an in-order queue would never reach.
+    read       = exact_tlp(stl_tlp::KIND_MRD, 0, 1'b0, 0);
+    completion = exact_tlp(stl_tlp::KIND_CPLD, 16, 1'b0, 0);
+    mesh[0].in_queue[0].push_back(read);
+    mesh[0].in_queue[0].push_back(completion);
+    wait_tail(completion, 300, "completion behind a blocked read");
+    wait_link(50);
+    if (read.tail_started)
+      model.fail("completion behind a blocked read: the read left without a read credit");
+    hold_link_credits(0, 1'b0, 1'b0, 1'b0);
+    wait_tail(read, 300, "read after its credit came");
+    drain(1000, "completion behind a blocked read");
+
+    // A completion stays behind a posted write that waits for its credit, and a read waits for
+    // both. Once posted credits come the write and then the completion leave.
+    hold_link_credits(0, 1'b1, 1'b1, 1'b0);
+    restart_links(4'b0001);
+    read       = exact_tlp(stl_tlp::KIND_MRD, 0, 1'b0, 0);
+    write      = exact_tlp(stl_tlp::KIND_MWR, 16, 1'b0, 0);
+    completion = exact_tlp(stl_tlp::KIND_CPLD, 16, 1'b0, 0);
+    mesh[0].in_queue[0].push_back(read);
+    mesh[0].in_queue[0].push_back(write);
+    mesh[0].in_queue[0].push_back(completion);
+    wait_link(200);
+    if (write.tail_started || completion.tail_started || read.tail_started)
+      model.fail("completion behind a blocked write: a TLP left ahead of the blocked write or without its credit");
+    hold_link_credits(0, 1'b0, 1'b1, 1'b0);
+    wait_tail(completion, 300, "completion behind a blocked write");
+    if (read.tail_started)
+      model.fail("completion behind a blocked write: the read left without a read credit");
+    hold_link_credits(0, 1'b0, 1'b0, 1'b0);
+    wait_tail(read, 300, "read after the write and the completion");
+    drain(1000, "completion behind a blocked write");
+
+    // Reads fill the transmit descriptors while their credit is withheld. They may take all
+    // entries but one per other class, and a completion and a posted write still get in and out.
+    hold_link_credits(0, 1'b0, 1'b1, 1'b0);
+    restart_links(4'b0001);
+    ahead.delete();
+    for (int n = 0; n < stl_pkg::DESC_ENTRIES + 3; n++) begin
+      ahead.push_back(exact_tlp(stl_tlp::KIND_MRD, 0, 1'b0, 0));
+      mesh[0].in_queue[0].push_back(ahead[n]);
+    end
+    wait_link(300);
+    taken   = model.tx_waiting(0, stl_pkg::CLASS_NONPOSTED);
+    allowed = stl_pkg::DESC_ENTRIES - at_least_one(model.held_desc[0][0][stl_pkg::CLASS_POSTED])
+              - at_least_one(model.held_desc[0][0][stl_pkg::CLASS_COMPLETION]);
+    $display("bench: reads held back: %0d took transmit entries, %0d wait in the mesh", taken, mesh[0].in_queue[0].size());
+    if (taken != allowed || model.held_desc[0][0][stl_pkg::CLASS_NONPOSTED] != 0)
+      model.fail($sformatf("reads held back: %0d reads stored and %0d read credits unspent, expected %0d and 0", taken,
+                           model.held_desc[0][0][stl_pkg::CLASS_NONPOSTED], allowed));
+    completion = exact_tlp(stl_tlp::KIND_CPLD, 16, 1'b0, 0);
+    write      = exact_tlp(stl_tlp::KIND_MWR, 64, 1'b1, 0);
+    mesh[0].in_queue[0].push_back(completion);
+    mesh[0].in_queue[0].push_back(write);
+    wait_tail(completion, 300, "completion with the descriptors full of reads");
+    wait_tail(write, 300, "posted write with the descriptors full of reads");
+    hold_link_credits(0, 1'b0, 1'b0, 1'b0);
+    drain(2000, "reads held back");
+    if (model.tx_passes < 3)
+      model.fail($sformatf("only %0d transmit TLPs passed a blocked read", model.tx_passes));
+
+    // Receive side. Port 0 keeps the B0 reserve after reads of link 2, the reads of link 0 need
+    // one credit more, and the mesh holds its read credits until the completion behind them
+    // arrives. The completion still gets a receive credit, and in B0 it leaves on the reserve.
+    mesh[0].pool_size = 7;
+    configure(stl_pkg::BIF_X8_X8, 4'b0000, 32'h6666_4444);
+    links_up(4'b0101);
+    ahead.delete();
+    for (int n = 0; n < stl_pkg::DESC_ENTRIES + 1; n++)
+      ahead.push_back(exact_tlp(stl_tlp::KIND_MRD, 0, 1'b0, 0));
+    model_hold("completion behind reads", ahead, exact_tlp(stl_tlp::KIND_CPLD, 16, 1'b0, 0), model.reserve > 0);
+  endtask
+
+  // LINK DOWN
+  // Once a flush has ended, every line credit of a discarded TLP is back with the mesh
+  task automatic lines_home(input logic [3:0] links, input string what);
+    int waited;
+    for (int l = 0; l < 4; l++) begin
+      if (!links[l])
+        continue;
+      waited = 0;
+      while (model.held_lines[regs.port_of(l)][l] != 5 * stl_pkg::DESC_ENTRIES && waited < 20) begin
+        next_cycle();
+        waited++;
+      end
+      if (model.held_lines[regs.port_of(l)][l] != 5 * stl_pkg::DESC_ENTRIES)
+        model.fail($sformatf("%s: the mesh holds %0d line credits of link %0d after the flush, expected %0d", what,
+                             model.held_lines[regs.port_of(l)][l], l, 5 * stl_pkg::DESC_ENTRIES));
+    end
+  endtask
+
+  function automatic logic [1:0] held_class(input int held [3]);
+    for (int c = 0; c < 3; c++)
+      if (held[c] > 0)
+        return 2'(c);
+    return stl_pkg::CLASS_POSTED;
+  endfunction
+
+  function automatic stl_tlp five_line_tlp(input logic [1:0] tlp_class, input int link_number);
+    case (tlp_class)
+      stl_pkg::CLASS_NONPOSTED:  return exact_tlp(stl_tlp::KIND_ATOM, 64, 1'b1, link_number);
+      stl_pkg::CLASS_COMPLETION: return exact_tlp(stl_tlp::KIND_CPLD, 64, 1'b0, link_number);
+      default:                   return exact_tlp(stl_tlp::KIND_MWR, 64, 1'b1, link_number);
+    endcase
+  endfunction
+
+  task automatic test_linkdown();
+    logic [31:0] data;
+    stl_tlp      open_tlp;
+    stl_tlp      cut_tlp;
+    int          waited;
+    int          held;
+    int          stored;
+    int          held_before [3];
+    stl_tlp      dropped;
+
+    // Link 2 falls under traffic both ways and comes back without a remap. The port keeps its
+    // credits, and the flush returns those of the discarded TLPs.
+    configure(stl_pkg::BIF_X8_X8, 4'b0100, 32'h6666_4444);
+    links_up(4'b0101);
+    rx_profile = stl_traffic::PROFILE_RANDOM;
+    tx_profile = stl_traffic::PROFILE_RANDOM;
+    wait_link(400);
+    links_down(4'b0100);
+    wait_link(10);
+    wait_not_busy(4'b0100, 600, "link 2 flush");
+    lines_home(4'b0100, "link 2 flush");
+    link.rx_queue[2].delete();
+    mesh[1].in_queue[2].delete();
+
+    // The mesh kept its descriptor credits. A TLP it sends to the link while the link is down is
+    // dropped, its lines come back, and its descriptor credit does not come back before the link.
+    held_before = model.held_desc[1][2];
+    if (held_before[0] + held_before[1] + held_before[2] == 0)
+      model.fail("link down: the mesh kept no descriptor credit of link 2 through the flush");
+    dropped = five_line_tlp(held_class(held_before), 2);
+    mesh[1].in_queue[2].push_back(dropped);
+    mesh[1].link_paused[2] = 1'b0;
+    wait_link(60);
+    lines_home(4'b0100, "TLP for a link that is down");
+    for (int c = 0; c < 3; c++)
+      if (model.held_desc[1][2][c] != held_before[c] - ((c == int'(dropped.tlp_class())) ? 1 : 0))
+        model.fail($sformatf("link down: class %0d descriptor credits of link 2 went from %0d to %0d while it was down",
+                             c, held_before[c], model.held_desc[1][2][c]));
+    if (!dropped.discarded)
+      model.fail("link down: the TLP for the down link was not sent");
+    links_up(4'b0101);
+    wait_link(400);
+    drain(3000, "link 2 back without a remap");
+
+    // Transmit TLPs wait on link 2 for link-layer credits, an inbound TLP for it is half sent and
+    // a receive TLP half taken when both links fall
+    hold_link_credits(2, 1'b1, 1'b1, 1'b1);
+    restart_links(4'b0100);
+    for (int n = 0; n < 4; n++)
+      queue_tx(2, stl_traffic::PROFILE_ONE_LINE);
+    wait_link(100);
+    stored = model.tx_expected[2].size();
+    if (stored == 0)
+      model.fail("link down: no transmit TLP waits on link 2");
+    // The entries left may all stand behind unused credits of one class, so the open TLP takes a
+    // class that the mesh holds a credit for
+    mesh[1].stall_line[2] = 2;
+    open_tlp = five_line_tlp(held_class(model.held_desc[1][2]), 2);
+    mesh[1].in_queue[2].push_back(open_tlp);
+    waited = 0;
+    while (mesh[1].in_tlp[2] != open_tlp || mesh[1].in_line[2] != 2) begin
+      next_cycle();
+      waited++;
+      if (waited > 300)
+        model.fail("link down: the open inbound TLP did not start");
+    end
+    cut_tlp = five_line_tlp(held_class(model.rx_held[2]), 2);
+    link.rx_queue[2].push_back(cut_tlp);
+    waited = 0;
+    while (link.rx_tlp[2] != cut_tlp || link.rx_beat[2] < 3) begin
+      next_cycle();
+      waited++;
+      if (waited > 300)
+        model.fail("link down: the receive TLP to be cut off did not start");
+    end
+    link.rx_hold[2] = 1'b1;
+    rx_profile = stl_traffic::PROFILE_RANDOM;
+    tx_profile = stl_traffic::PROFILE_RANDOM;
+    wait_link(100);
+    rx_profile = -1;
+    tx_profile = -1;
+    links_down(4'b0101);
+    wait_link(20);
+
+    // The map write that moves bank 4 to link 0 waits for the flush of link 2
+    reg_read(regs.ADDR_LINK_STATUS, data);
+    if (data[14] !== 1'b1)
+      model.fail($sformatf("link down: LINK_STATUS reads %h, TX_BUSY of link 2 is 0 with an inbound TLP open", data));
+    busy_links = data[11:8] | data[15:12];
+    reg_write(regs.ADDR_BANK_MAP, 32'h6664_4444);
+    reg_expect(regs.ADDR_BANK_MAP, regs.bank_map, 32'hFFFF_FFFF);
+    mesh[1].stall_line[2] = -1;
+    wait_not_busy(4'b0101, 1000, "flush of both links");
+    lines_home(4'b0101, "flush of both links");
+    reg_write(regs.ADDR_BANK_MAP, 32'h6664_4444);
+    reg_expect(regs.ADDR_BANK_MAP, 32'h6664_4444, 32'hFFFF_FFFF);
+    if (link.rx_cut == 0)
+      model.fail("link down: no receive TLP was cut off");
+    for (int l = 0; l < 4; l++) begin
+      link.rx_queue[l].delete();
+      mesh[0].in_queue[l].delete();
+      mesh[1].in_queue[l].delete();
+    end
+    port_init(2'b11);
+
+    // Line credits come with the handshake, descriptor credits only once a link is up
+    wait_link(100);
+    for (int l = 0; l < 4; l += 2) begin
+      held = 0;
+      for (int c = 0; c < 3; c++)
+        held += model.held_desc[regs.port_of(l)][l][c];
+      if (held != 0 || model.held_lines[regs.port_of(l)][l] != 5 * stl_pkg::DESC_ENTRIES)
+        model.fail($sformatf("link down: after the remap and the init handshake link %0d, still down, holds %0d descriptor and %0d line credits, expected 0 and %0d",
+                             l, held, model.held_lines[regs.port_of(l)][l], 5 * stl_pkg::DESC_ENTRIES));
+    end
+
+    // Both links retrain. Nothing from before reaches either of them.
+    hold_link_credits(2, 1'b0, 1'b0, 1'b0);
+    links_up(4'b0101);
+    rx_profile = stl_traffic::PROFILE_RANDOM;
+    tx_profile = stl_traffic::PROFILE_RANDOM;
+    wait_link(600);
+    drain(3000, "after the remap");
+    $display("bench: link down: %0d transmit TLPs flushed from link 2, %0d receive TLPs cut off, bank 4 moved to link 0",
+             stored, link.rx_cut);
   endtask
 
   // MAIN
@@ -1760,8 +2277,14 @@ module simoom_tl_tb;
     rx_profile          = -1;
     tx_profile          = -1;
     feed_depth          = 4;
+    busy_links          = '0;
 
-    // Pins at rest, both resets asserted together
+    // Pins at rest, both resets asserted together. The reset pins fall just after time 0, so
+    // that the synchronizers' asynchronous clears see an edge from a random start state, as the
+    // silicon sees the level.
+    rst_link_n      = 1'b1;
+    rst_fabric_n    = 1'b1;
+    #0.001;
     rst_link_n      = 1'b0;
     rst_fabric_n    = 1'b0;
     scan_mode       = 1'b0;
@@ -1773,6 +2296,7 @@ module simoom_tl_tb;
     lnk_rx_eop      = '0;
     lnk_rx_data     = '0;
     lnk_tx_ready    = '0;
+    lnk_tx_credit   = '0;
     fab0_out_credit = 1'b0;
     fab0_in_valid   = 1'b0;
     fab0_in_data    = '0;
@@ -1810,9 +2334,13 @@ module simoom_tl_tb;
       "registers":    test_registers();
       "backpressure": test_backpressure();
       "models":       test_models();
+      "deadlock":     test_deadlock();
+      "linkdown":     test_linkdown();
       default:        model.fail($sformatf("unknown test %s", test_name));
     endcase
     wait_link(20);
+    $display("bench: at most %0d receive and %0d transmit entries of a link were taken or promised at once, %0d transmit TLPs passed an older read",
+             model.rx_peak, model.tx_peak, model.tx_passes);
     $display("FIGURE cycles %0d", edge_count);
     if (!model.failed)
       $display("BENCH PASS");

@@ -38,6 +38,8 @@ class stl_mesh_agent;
   int           send_percent;
   int           last_link;
   bit           paused;                 // no new TLP
+  bit           link_paused [4];        // no new TLP for the link
+  int           stall_line [4];         // a TLP for the link stops before this line, -1 for none
   bit           wait_init;              // after a link reset, until the handshake ends
   bit           noise;
   longint       lines_sent;
@@ -91,9 +93,11 @@ class stl_mesh_agent;
     ack_history      = '0;
     request_seen     = 1'b0;
     for (int l = 0; l < 4; l++) begin
-      in_tlp[l]     = null;
-      in_line[l]    = 0;
-      out_serial[l] = 0;
+      in_tlp[l]      = null;
+      in_line[l]     = 0;
+      out_serial[l]  = 0;
+      link_paused[l] = 1'b0;
+      stall_line[l]  = -1;
     end
     out_credit = 1'b0;
     in_valid   = 1'b0;
@@ -147,11 +151,29 @@ class stl_mesh_agent;
     return 1'b0;
   endfunction
 
+  // Oldest queued TLP for the link that its credits allow. TLPs of one class keep their order.
+  function int pick(input int link);
+    logic [2:0] passed;
+    logic [1:0] tlp_class;
+    passed = '0;
+    for (int i = 0; i < in_queue[link].size(); i++) begin
+      tlp_class = in_queue[link][i].tlp_class();
+      if (passed[tlp_class])
+        continue;
+      if (model.can_send(port, in_queue[link][i]))
+        return i;
+      passed[tlp_class] = 1'b1;
+    end
+    return -1;
+  endfunction
+
   function void step(input logic out_valid, input logic [511:0] out_data, input logic out_sop, input logic out_eop,
                      input logic [1:0] out_class, input logic [1:0] out_link, input logic out_poison,
-                     input logic credit_valid, input logic [1:0] credit_link, input logic [1:0] credit_kind,
+                     input logic desc_valid, input logic [1:0] desc_link, input logic [1:0] desc_class,
+                     input logic line_valid, input logic [1:0] line_link,
                      input logic init_req, input bit in_reset, input longint edge_number);
     int     choice;
+    int     index;
     int     l;
     stl_tlp tlp;
 
@@ -175,11 +197,14 @@ class stl_mesh_agent;
     if (init_req === 1'b1 && request_seen && model.rx_port_busy(port))
       model.fail($sformatf("port %0d raised init_req with an outbound TLP unfinished", port));
 
-    // INBOUND CREDIT RETURN
-    if (credit_valid === 1'b1 && !in_reset) begin
+    // INBOUND CREDITS
+    if ((desc_valid === 1'b1 || line_valid === 1'b1) && !in_reset) begin
       if (init_req === 1'b1 || ack_history != 2'b00)
-        model.fail($sformatf("port %0d returned an inbound credit during the init handshake", port));
-      model.tx_credit(port, int'(credit_link), credit_kind);
+        model.fail($sformatf("port %0d granted an inbound credit during the init handshake", port));
+      if (desc_valid === 1'b1)
+        model.tx_desc_credit(port, int'(desc_link), desc_class);
+      if (line_valid === 1'b1)
+        model.tx_line_credit(port, int'(line_link));
     end
 
     // INIT HANDSHAKE
@@ -190,6 +215,7 @@ class stl_mesh_agent;
           init_state = INIT_FINISH;
       end
       INIT_FINISH: begin
+        model.drop_credits(port);
         if (init_req !== 1'b1)
           model.fail($sformatf("port %0d dropped init_req before init_ack", port));
         if (!started()) begin
@@ -233,6 +259,10 @@ class stl_mesh_agent;
     ack_history = {ack_history[0], init_ack};
     if (since_release < 1000)
       since_release++;
+    if (init_state != INIT_RUN || since_release < 4)
+      for (int k = 0; k < 4; k++)
+        if (regs.port_of(k) == port)
+          model.tx_settled[k] = edge_number;
 
     // OUTBOUND CREDIT PULSE
     out_credit = 1'b0;
@@ -265,24 +295,31 @@ class stl_mesh_agent;
     if (!rng.chance(send_percent))
       return;
     choice = -1;
+    index  = -1;
     for (int k = 1; k <= 4; k++) begin
       l = (last_link + k) % 4;
       if (!regs.usable(l) || regs.port_of(l) != port)
         continue;
       if (in_tlp[l] != null) begin
+        if (in_line[l] == stall_line[l])
+          continue;
         choice = l;
         break;
       end
-      if (init_state == INIT_RUN && !wait_init && !paused && in_queue[l].size() != 0 && model.can_send(port, in_queue[l][0])) begin
-        choice = l;
-        break;
+      if (init_state == INIT_RUN && !wait_init && !paused && !link_paused[l]) begin
+        index = pick(l);
+        if (index >= 0) begin
+          choice = l;
+          break;
+        end
       end
     end
     if (choice < 0)
       return;
     last_link = choice;
     if (in_tlp[choice] == null) begin
-      in_tlp[choice]  = in_queue[choice].pop_front();
+      in_tlp[choice] = in_queue[choice][index];
+      in_queue[choice].delete(index);
       in_line[choice] = 0;
     end
     tlp      = in_tlp[choice];

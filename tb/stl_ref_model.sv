@@ -19,6 +19,7 @@ class stl_ref_model;
   int           rx_passes;              // TLPs delivered ahead of an older one of their link
   int           rx_latency_max;
   int           rx_delivered;
+  longint       rx_eop_edge [4];        // edge of the last TLP end on each link
 
   // TRANSMIT DIRECTION
   stl_tlp       tx_expected [4][$];     // sent by the mesh, in order
@@ -33,10 +34,25 @@ class stl_ref_model;
   int           tx_latency_max;
   int           tx_delivered;
 
+  int           tx_passes;              // TLPs sent ahead of an older read of their link
+
   // CREDITS
   int           out_view [2];           // outbound line credits the block may still hold
-  int           held_desc [2][4];       // inbound credits the mesh holds, per port and link
+  int           held_desc [2][4][3];    // inbound descriptor credits the mesh holds, per port, link and class
   int           held_lines [2][4];
+  int           rx_held [4][3];         // receive credits the link layer holds and has not spent
+
+  // ENTRY ACCOUNTING
+  // Credits held at each edge are kept for a while, because entries are known to be freed only
+  // when their last line shows at the far side of the read pipeline.
+  int           rx_history [4][3][64];
+  int           tx_history [4][3][64];
+  longint       rx_settled [4];         // last edge at which the link went up or down, or was reset
+  longint       tx_settled [4];         // the same, and init handshakes of its port
+  longint       tx_ready_low [4];       // last edge at which lnk_tx_ready of the link was 0
+  bit           up_seen [4];            // lnk_up as the link agent last sampled it
+  int           rx_peak;                // most entries seen taken or promised on one link
+  int           tx_peak;
 
   // ERROR EVENTS SINCE THE COUNTERS WERE CLEARED, PER DIRECTION, LINK AND PHASE
   int           corrected [2][4][8];
@@ -56,16 +72,32 @@ class stl_ref_model;
     tx_latency_max = 0;
     rx_delivered   = 0;
     tx_delivered   = 0;
+    tx_passes      = 0;
+    rx_peak        = 0;
+    tx_peak        = 0;
     for (int p = 0; p < 2; p++) begin
       out_view[p] = 0;
       for (int l = 0; l < 4; l++) begin
-        held_desc[p][l]  = 0;
         held_lines[p][l] = 0;
+        for (int c = 0; c < 3; c++)
+          held_desc[p][l][c] = 0;
       end
     end
     for (int l = 0; l < 4; l++) begin
       rx_lines_link[l] = 0;
       tx_lines_link[l] = 0;
+      rx_eop_edge[l]   = 0;
+      rx_settled[l]    = 0;
+      tx_settled[l]    = 0;
+      tx_ready_low[l]  = 0;
+      up_seen[l]       = 1'b0;
+      for (int c = 0; c < 3; c++) begin
+        rx_held[l][c] = 0;
+        for (int k = 0; k < 64; k++) begin
+          rx_history[l][c][k] = 0;
+          tx_history[l][c][k] = 0;
+        end
+      end
     end
     flush();
     clear_counts();
@@ -95,15 +127,18 @@ class stl_ref_model;
     loosen();
   endfunction
 
-  // The rotation after a reset is not specified, and any phase is accepted
+  // The rotation after a reset or a flush is not specified, and any phase is accepted
   function void loosen();
-    for (int l = 0; l < 4; l++) begin
-      rx_written[l] = 0;
-      tx_written[l] = 0;
-      rx_phases[l]  = 8'hFF;
-      tx_phases[l]  = 8'hFF;
-      known_set[l]  = regs.bank_set(l);
-    end
+    for (int l = 0; l < 4; l++)
+      loosen_link(l);
+  endfunction
+
+  function void loosen_link(input int link);
+    rx_written[link] = 0;
+    tx_written[link] = 0;
+    rx_phases[link]  = 8'hFF;
+    tx_phases[link]  = 8'hFF;
+    known_set[link]  = regs.bank_set(link);
   endfunction
 
   // A new bank set restarts both rotations at its lowest bank, and an unchanged set keeps them
@@ -124,6 +159,50 @@ class stl_ref_model;
     out_view[0]  = 0;
     out_view[1]  = 0;
     counts_known = 1'b0;
+    for (int l = 0; l < 4; l++) begin
+      rx_settled[l] = now;
+      tx_settled[l] = now;
+      for (int c = 0; c < 3; c++)
+        rx_held[l][c] = 0;
+    end
+  endfunction
+
+  // LINK DOWN FLUSH
+  // A TLP cut off before its eop is gone. A TLP that waited for its turn may still have been
+  // dequeued before the flush reached it, so it may leave for a short while and is then forgotten.
+  // Transmit TLPs of the link are all discarded, including one whose lines are still arriving.
+  function void link_down(input logic [3:0] mask);
+    stl_tlp tlp;
+    for (int l = 0; l < 4; l++) begin
+      if (!mask[l])
+        continue;
+      for (int i = rx_pending[l].size() - 1; i >= 0; i--) begin
+        tlp = rx_pending[l][i];
+        if (!tlp.complete)
+          rx_pending[l].delete(i);
+        else
+          tlp.vanish_edge = now + 40;
+      end
+      foreach (tx_expected[l][i])
+        tx_expected[l][i].discarded = 1'b1;
+      if (tx_current[l] != null)
+        tx_current[l].discarded = 1'b1;
+      tx_expected[l].delete();
+      tx_current[l] = null;
+      tx_line[l]    = 0;
+      tx_beat[l]    = 0;
+      tx_damaged[l] = '0;
+      loosen_link(l);
+      rx_settled[l] = now;
+      tx_settled[l] = now;
+    end
+  endfunction
+
+  function void expire();
+    for (int l = 0; l < 4; l++)
+      for (int i = rx_pending[l].size() - 1; i >= 0; i--)
+        if (rx_pending[l][i].vanish_edge != 0 && rx_pending[l][i].vanish_edge < now)
+          rx_pending[l].delete(i);
   endfunction
 
   function void clear_counts();
@@ -245,6 +324,7 @@ class stl_ref_model;
     int l;
     l = int'(tlp.link);
     tlp.complete   = 1'b0;
+    tlp.first_edge = edge_number;
     for (int j = 0; j < tlp.kept_lines; j++) begin
       tlp.write_index[j] = rx_written[l];
       rx_written[l]++;
@@ -365,7 +445,8 @@ class stl_ref_model;
     rx_lines_link[l]++;
     rx_lines_total++;
     if (eop) begin
-      rx_current[l] = null;
+      rx_current[l]  = null;
+      rx_eop_edge[l] = edge_number;
       rx_delivered++;
     end
   endfunction
@@ -390,18 +471,27 @@ class stl_ref_model;
   function bit can_send(input int port, input stl_tlp tlp);
     int l;
     l = int'(tlp.link);
-    return held_desc[port][l] >= 1 && held_lines[port][l] >= tlp.lines;
+    return held_desc[port][l][tlp.tlp_class()] >= 1 && held_lines[port][l] >= tlp.lines;
   endfunction
 
   function void tx_line_in(input int port, input stl_tlp tlp, input int line, input longint edge_number);
     int l;
-    l = int'(tlp.link);
+    logic [1:0] tlp_class;
+    l         = int'(tlp.link);
+    tlp_class = tlp.tlp_class();
+    // A TLP for a link that is down is taken and dropped
     if (line == 0) begin
-      held_desc[port][l]  -= 1;
-      held_lines[port][l] -= tlp.lines;
+      held_desc[port][l][tlp_class] -= 1;
+      held_lines[port][l]           -= tlp.lines;
       tlp.complete   = 1'b0;
+      tlp.first_edge = edge_number;
+      if (up_seen[l])
         tx_expected[l].push_back(tlp);
+      else
+        tlp.discarded = 1'b1;
     end
+    if (tlp.discarded)
+      return;
     if (line < 5) begin
       tlp.write_index[line] = tx_written[l];
       tx_written[l]++;
@@ -412,14 +502,30 @@ class stl_ref_model;
     end
   endfunction
 
-  function void tx_credit(input int port, input int link, input logic [1:0] kind);
+  function void tx_desc_credit(input int port, input int link, input logic [1:0] credit_class);
+    int total;
     if (!regs.usable(link) || regs.port_of(link) != port)
-      fail($sformatf("port %0d returned a credit for link %0d, which is not mapped to it", port, link));
-    held_desc[port][link]  += int'(kind[0]);
-    held_lines[port][link] += int'(kind[1]);
-    if (held_desc[port][link] > stl_pkg::DESC_ENTRIES)
+      fail($sformatf("port %0d granted a descriptor credit for link %0d, which is not mapped to it", port, link));
+    if (credit_class == 2'd3) begin
+      fail($sformatf("port %0d granted a descriptor credit of class 3 for link %0d", port, link));
+      return;
+    end
+    held_desc[port][link][credit_class] += 1;
+    total = 0;
+    for (int c = 0; c < 3; c++)
+      total += held_desc[port][link][c];
+    if (held_desc[port][link][credit_class] > stl_pkg::CREDIT_AHEAD)
+      fail($sformatf("port %0d link %0d: the mesh holds %0d unused descriptor credits of class %0d, more than %0d",
+                     port, link, held_desc[port][link][credit_class], credit_class, stl_pkg::CREDIT_AHEAD));
+    if (total > stl_pkg::DESC_ENTRIES)
       fail($sformatf("port %0d link %0d: %0d descriptor credits granted, more than %0d entries",
-                     port, link, held_desc[port][link], stl_pkg::DESC_ENTRIES));
+                     port, link, total, stl_pkg::DESC_ENTRIES));
+  endfunction
+
+  function void tx_line_credit(input int port, input int link);
+    if (!regs.usable(link) || regs.port_of(link) != port)
+      fail($sformatf("port %0d granted a line credit for link %0d, which is not mapped to it", port, link));
+    held_lines[port][link] += 1;
     if (held_lines[port][link] > 5 * stl_pkg::DESC_ENTRIES)
       fail($sformatf("port %0d link %0d: %0d line credits granted, more than %0d lines",
                      port, link, held_lines[port][link], 5 * stl_pkg::DESC_ENTRIES));
@@ -427,15 +533,23 @@ class stl_ref_model;
 
   function void drop_credits(input int port);
     for (int l = 0; l < 4; l++) begin
-      held_desc[port][l]  = 0;
       held_lines[port][l] = 0;
+      for (int c = 0; c < 3; c++)
+        held_desc[port][l][c] = 0;
+      if (regs.port_of(l) == port)
+        tx_settled[l] = now;
     end
   endfunction
 
   // TRANSMIT: LINK SIDE
+  // Transmit order: a TLP may pass only older non-posted requests, and a read passes no read.
+  // With a read credit at hand for a long time, a complete read that was passed must have been
+  // the oldest entry that could go, so passing it is an error too.
   function void tx_beat_out(input int link, input logic [511:0] bus, input logic sop, input logic eop,
-                            input logic nullify, input longint present_edge);
+                            input logic nullify, input longint present_edge, input bit read_credit_steady);
     stl_tlp      tlp;
+    stl_tlp      older;
+    int          found;
     int          width;
     int          beats;
     int          dw_base;
@@ -449,18 +563,31 @@ class stl_ref_model;
         fail($sformatf("link %0d: transmit beat without sop outside a TLP", link));
         return;
       end
-      if (tx_expected[link].size() == 0) begin
-        fail($sformatf("link %0d: transmit TLP %0d was never sent by the mesh", link, bus[128*link + 64 +: 32]));
+      found = -1;
+      for (int i = 0; i < tx_expected[link].size(); i++)
+        if (tx_expected[link][i].serial == bus[128*link + 64 +: 32])
+          found = i;
+      if (found < 0) begin
+        fail($sformatf("link %0d: transmit TLP %0d was never sent by the mesh for this link, or was flushed", link,
+                       bus[128*link + 64 +: 32]));
         return;
       end
-      tlp = tx_expected[link].pop_front();
-      if (bus[128*link + 64 +: 32] != tlp.serial) begin
-        for (int i = 0; i < tx_expected[link].size(); i++)
-          if (tx_expected[link][i].serial == bus[128*link + 64 +: 32])
-            fail($sformatf("link %0d: transmit TLP %0d overtook TLP %0d", link, tx_expected[link][i].serial, tlp.serial));
-        fail($sformatf("link %0d: transmit header differs, got TLP %0d expected %s", link,
-                       bus[128*link + 64 +: 32], tlp.describe()));
+      tlp = tx_expected[link][found];
+      for (int i = 0; i < found; i++) begin
+        older = tx_expected[link][i];
+        if (older.tlp_class() != stl_pkg::CLASS_NONPOSTED)
+          fail($sformatf("link %0d: transmit %s passed the older %s", link, tlp.describe(), older.describe()));
+        else if (tlp.tlp_class() == stl_pkg::CLASS_NONPOSTED)
+          fail($sformatf("link %0d: transmit read %s passed the older read %s", link, tlp.describe(), older.describe()));
       end
+      if (found > 0) begin
+        older = tx_expected[link][0];
+        if (read_credit_steady && older.complete && older.last_edge + 40 <= present_edge)
+          fail($sformatf("link %0d: transmit %s left ahead of %s, which was complete with a read credit at hand",
+                         link, tlp.describe(), older.describe()));
+        tx_passes++;
+      end
+      tx_expected[link].delete(found);
       if (!tlp.complete || tlp.last_edge > present_edge)
         fail($sformatf("link %0d: %s left before its last line arrived", link, tlp.describe()));
       if (tlp.measure && present_edge - tlp.last_edge > longint'(tx_latency_max))
@@ -478,6 +605,8 @@ class stl_ref_model;
       count_line(1'b1, link, tlp.write_index[tx_line[link]]);
       tx_lines_link[link]++;
       tx_lines_total++;
+      if (tx_line[link] == tlp.kept_lines - 1)
+        tlp.tail_started = 1'b1;
     end
 
     // Data up to the byte count. Only the lower half of an uncorrectable line may differ.
@@ -551,17 +680,148 @@ class stl_ref_model;
     return text;
   endfunction
 
-  function void check_credits_full();
-    int want_desc;
-    int want_lines;
+  // Credits held by the mesh and the link layer once everything is idle. An idle class keeps at
+  // least one descriptor credit, and no class more than CREDIT_AHEAD.
+  function string credit_shortfall();
+    int total;
     for (int p = 0; p < 2; p++)
       for (int l = 0; l < 4; l++) begin
-        want_desc  = (regs.usable(l) && regs.port_of(l) == p) ? stl_pkg::DESC_ENTRIES : 0;
-        want_lines = 5 * want_desc;
-        if (held_desc[p][l] != want_desc || held_lines[p][l] != want_lines)
-          fail($sformatf("port %0d link %0d holds %0d descriptor and %0d line credits when idle, expected %0d and %0d",
-                         p, l, held_desc[p][l], held_lines[p][l], want_desc, want_lines));
+        if (!(regs.usable(l) && regs.port_of(l) == p)) begin
+          if (held_lines[p][l] != 0 || held_desc[p][l][0] != 0 || held_desc[p][l][1] != 0 || held_desc[p][l][2] != 0)
+            return $sformatf("port %0d holds inbound credits for link %0d, which is not mapped to it", p, l);
+          continue;
+        end
+        if (held_lines[p][l] != 5 * stl_pkg::DESC_ENTRIES)
+          return $sformatf("port %0d link %0d holds %0d line credits when idle, expected %0d", p, l, held_lines[p][l],
+                           5 * stl_pkg::DESC_ENTRIES);
+        total = 0;
+        for (int c = 0; c < 3; c++) begin
+          total += held_desc[p][l][c];
+          if ((up_seen[l] && held_desc[p][l][c] < 1) || held_desc[p][l][c] > stl_pkg::CREDIT_AHEAD)
+            return $sformatf("port %0d link %0d holds %0d descriptor credits of class %0d when idle, expected 1 to %0d",
+                             p, l, held_desc[p][l][c], c, stl_pkg::CREDIT_AHEAD);
+        end
+        if (total > stl_pkg::DESC_ENTRIES)
+          return $sformatf("port %0d link %0d holds %0d descriptor credits when idle, more than %0d entries", p, l,
+                           total, stl_pkg::DESC_ENTRIES);
       end
+    for (int l = 0; l < 4; l++) begin
+      total = 0;
+      for (int c = 0; c < 3; c++) begin
+        total += rx_held[l][c];
+        if (!(regs.usable(l) && up_seen[l]))
+          continue;
+        if (rx_held[l][c] < 1 || rx_held[l][c] > stl_pkg::CREDIT_AHEAD)
+          return $sformatf("link %0d holds %0d receive credits of class %0d when idle, expected 1 to %0d", l,
+                           rx_held[l][c], c, stl_pkg::CREDIT_AHEAD);
+      end
+      if (total > stl_pkg::DESC_ENTRIES)
+        return $sformatf("link %0d holds %0d receive credits when idle, more than %0d entries", l, total,
+                         stl_pkg::DESC_ENTRIES);
+    end
+    return "";
+  endfunction
+
+  function void check_credits_full();
+    string shortfall;
+    shortfall = credit_shortfall();
+    if (shortfall != "")
+      fail(shortfall);
+  endfunction
+
+  // ENTRY ACCOUNTING
+  // Receive: an entry is freed no earlier than six edges before its last line leaves the port,
+  // so credits held eight edges ago plus entries taken by then and still unfinished never exceed
+  // the entries. Transmit: a line read for transmission shows on the link within 6 + EGRESS_DEPTH
+  // edges while lnk_tx_ready stays 1, which bounds the lag the same way.
+  localparam int RX_LAG = 8;
+  localparam int TX_LAG = 24;
+
+  function void end_step();
+    int slot;
+    slot = int'(now % 64);
+    for (int l = 0; l < 4; l++)
+      for (int c = 0; c < 3; c++) begin
+        rx_history[l][c][slot] = rx_held[l][c];
+        tx_history[l][c][slot] = regs.usable(l) ? held_desc[regs.port_of(l)][l][c] : 0;
+      end
+    expire();
+    for (int l = 0; l < 4; l++) begin
+      if (regs.usable(l) && up_seen[l] && now - rx_settled[l] >= 60)
+        check_rx_entries(l);
+      if (regs.usable(l) && up_seen[l] && now - tx_settled[l] >= TX_LAG + 40 && now - tx_ready_low[l] > TX_LAG + 2)
+        check_tx_entries(l);
+    end
+  endfunction
+
+  function void check_rx_entries(input int link);
+    int     in_use [3];
+    int     slot;
+    int     total;
+    int     held;
+    longint past;
+    past = now - RX_LAG;
+    slot = int'(past % 64);
+    for (int c = 0; c < 3; c++)
+      in_use[c] = 0;
+    foreach (rx_pending[link][i])
+      if (rx_pending[link][i].first_edge <= past)
+        in_use[rx_pending[link][i].tlp_class()]++;
+    if (rx_current[link] != null)
+      in_use[rx_current[link].tlp_class()]++;
+    total = 0;
+    for (int c = 0; c < 3; c++) begin
+      held   = rx_history[link][c][slot] + in_use[c];
+      total += held;
+      if (held > stl_pkg::DESC_ENTRIES - 2)
+        fail($sformatf("link %0d: %0d receive credits of class %0d granted or in use at edge %0d, more than %0d", link,
+                       held, c, past, stl_pkg::DESC_ENTRIES - 2));
+    end
+    if (total > rx_peak)
+      rx_peak = total;
+    if (total > stl_pkg::DESC_ENTRIES)
+      fail($sformatf("link %0d: %0d receive credits granted or in use at edge %0d, more than %0d entries", link, total,
+                     past, stl_pkg::DESC_ENTRIES));
+  endfunction
+
+  function void check_tx_entries(input int link);
+    int     in_use [3];
+    int     slot;
+    int     total;
+    int     held;
+    longint past;
+    past = now - TX_LAG;
+    slot = int'(past % 64);
+    for (int c = 0; c < 3; c++)
+      in_use[c] = 0;
+    foreach (tx_expected[link][i])
+      if (tx_expected[link][i].first_edge <= past - 3)
+        in_use[tx_expected[link][i].tlp_class()]++;
+    if (tx_current[link] != null && !tx_current[link].tail_started && tx_current[link].first_edge <= past - 3)
+      in_use[tx_current[link].tlp_class()]++;
+    total = 0;
+    for (int c = 0; c < 3; c++) begin
+      held   = tx_history[link][c][slot] + in_use[c];
+      total += held;
+      if (held > stl_pkg::DESC_ENTRIES - 2)
+        fail($sformatf("link %0d: %0d transmit descriptor credits of class %0d granted or in use at edge %0d, more than %0d",
+                       link, held, c, past, stl_pkg::DESC_ENTRIES - 2));
+    end
+    if (total > tx_peak)
+      tx_peak = total;
+    if (total > stl_pkg::DESC_ENTRIES)
+      fail($sformatf("link %0d: %0d transmit descriptor credits granted or in use at edge %0d, more than %0d entries",
+                     link, total, past, stl_pkg::DESC_ENTRIES));
+  endfunction
+
+  // Transmit TLPs of a link by class that the block holds or is still being sent
+  function int tx_waiting(input int link, input logic [1:0] tlp_class);
+    int count;
+    count = 0;
+    foreach (tx_expected[link][i])
+      if (tx_expected[link][i].tlp_class() == tlp_class)
+        count++;
+    return count;
   endfunction
 
 endclass

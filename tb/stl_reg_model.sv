@@ -53,17 +53,20 @@ class stl_reg_model;
     endcase
   endfunction
 
-  // Write guards against the live link state
-  function bit refused(input logic [11:0] address, input logic [31:0] value, input logic [3:0] link_up);
+  // Write guards against the live link state and the links still busy after going down
+  function bit refused(input logic [11:0] address, input logic [31:0] value, input logic [3:0] link_up,
+                       input logic [3:0] busy);
     logic [31:0] next;
     logic [3:0]  old_field;
     logic [3:0]  new_field;
-    next = value & field_mask(address);
+    logic [3:0]  blocked;
+    next    = value & field_mask(address);
+    blocked = link_up | busy;
     if (address == ADDR_LINK_CONFIG) begin
-      if (next[1:0] != link_config[1:0] && link_up != 4'd0)
+      if (next[1:0] != link_config[1:0] && blocked != 4'd0)
         return 1'b1;
       for (int l = 0; l < 4; l++)
-        if (next[4 + l] != link_config[4 + l] && link_up[l])
+        if (next[4 + l] != link_config[4 + l] && blocked[l])
           return 1'b1;
     end
     if (address == ADDR_BANK_MAP) begin
@@ -71,9 +74,9 @@ class stl_reg_model;
         old_field = bank_map[4*b +: 4];
         new_field = next[4*b +: 4];
         if (old_field != new_field) begin
-          if (old_field[2] && link_up[old_field[1:0]])
+          if (old_field[2] && blocked[old_field[1:0]])
             return 1'b1;
-          if (new_field[2] && link_up[new_field[1:0]])
+          if (new_field[2] && blocked[new_field[1:0]])
             return 1'b1;
         end
       end

@@ -27,9 +27,13 @@ class stl_tlp;
 
   // PROGRESS
   int          write_index [8];         // per-link line write sequence, for bank rotation
+  longint      first_edge;              // first beat taken, or first line at the block's pins
   longint      last_edge;
   bit          complete;
   bit          measure;                 // isolated, counts toward latency
+  bit          tail_started;            // transmit: first beat of the last line seen on the link
+  longint      vanish_edge;             // receive: waiting when its link fell, may be flushed until then
+  bit          discarded;               // transmit: flushed with its link
 
   function new();
     serial     = 0;
@@ -48,9 +52,13 @@ class stl_tlp;
       data[j]        = '0;
       write_index[j] = 0;
     end
-    last_edge  = 0;
-    complete   = 1'b0;
-    measure    = 1'b0;
+    first_edge   = 0;
+    last_edge    = 0;
+    complete     = 1'b0;
+    measure      = 1'b0;
+    tail_started = 1'b0;
+    vanish_edge  = 0;
+    discarded    = 1'b0;
   endfunction
 
   // HEADER FIELDS FROM A KIND
@@ -117,9 +125,13 @@ class stl_tlp;
   endfunction
 
   function logic [1:0] tlp_class();
-    if (tlp_type == 5'b01010 || tlp_type == 5'b01011)
+    return class_of(fmt, tlp_type);
+  endfunction
+
+  static function logic [1:0] class_of(input logic [2:0] fmt_code, input logic [4:0] type_code);
+    if (type_code == 5'b01010 || type_code == 5'b01011)
       return 2'd2;
-    if ((tlp_type == 5'b00000 && fmt[1]) || tlp_type[4:3] == 2'b10)
+    if ((type_code == 5'b00000 && fmt_code[1]) || type_code[4:3] == 2'b10)
       return 2'd0;
     return 2'd1;
   endfunction

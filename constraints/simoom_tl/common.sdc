@@ -42,10 +42,10 @@ set scan_share 0.5
 set link [at_mean_arrival clk_link]
 
 # link layer
-set_input_delay {*}$link -max $link_layer_delay [get_ports {lnk_rx_valid[*] lnk_rx_data[*] lnk_rx_sop[*] lnk_rx_eop[*] lnk_tx_ready[*] lnk_up[*]}]
-set_input_delay {*}$link -min 0 [get_ports {lnk_rx_valid[*] lnk_rx_data[*] lnk_rx_sop[*] lnk_rx_eop[*] lnk_tx_ready[*] lnk_up[*]}]
-set_output_delay {*}$link -max $link_layer_delay [get_ports {lnk_rx_ready[*] lnk_tx_valid[*] lnk_tx_data[*] lnk_tx_sop[*] lnk_tx_eop[*] lnk_tx_nullify[*]}]
-set_output_delay {*}$link -min 0 [get_ports {lnk_rx_ready[*] lnk_tx_valid[*] lnk_tx_data[*] lnk_tx_sop[*] lnk_tx_eop[*] lnk_tx_nullify[*]}]
+set_input_delay {*}$link -max $link_layer_delay [get_ports {lnk_rx_valid[*] lnk_rx_data[*] lnk_rx_sop[*] lnk_rx_eop[*] lnk_tx_ready[*] lnk_tx_credit[*] lnk_up[*]}]
+set_input_delay {*}$link -min 0 [get_ports {lnk_rx_valid[*] lnk_rx_data[*] lnk_rx_sop[*] lnk_rx_eop[*] lnk_tx_ready[*] lnk_tx_credit[*] lnk_up[*]}]
+set_output_delay {*}$link -max $link_layer_delay [get_ports {lnk_rx_ready[*] lnk_rx_credit[*] lnk_tx_valid[*] lnk_tx_data[*] lnk_tx_sop[*] lnk_tx_eop[*] lnk_tx_nullify[*]}]
+set_output_delay {*}$link -min 0 [get_ports {lnk_rx_ready[*] lnk_rx_credit[*] lnk_tx_valid[*] lnk_tx_data[*] lnk_tx_sop[*] lnk_tx_eop[*] lnk_tx_nullify[*]}]
 
 # fabric ports
 set_input_delay {*}$link -max $fabric_port_delay [get_ports -filter "direction == input" fab*]
@@ -54,8 +54,11 @@ set_output_delay {*}$link -max $fabric_port_delay [get_ports -filter "direction 
 set_output_delay {*}$link -min 0 [get_ports -filter "direction == output" fab*]
 
 # link reset and scan
-set_input_delay {*}$link -max 0 [get_ports rst_link_n]
-set_input_delay {*}$link -min 0 [get_ports rst_link_n]
+# The reset is bounded from the pin itself, so its input delay takes the bare clock. Against the
+# reference pin the tree's latency would enter the launch, and -ignore_clock_latency would drop it
+# from the capture only.
+set_input_delay -clock clk_link -max 0 [get_ports rst_link_n]
+set_input_delay -clock clk_link -min 0 [get_ports rst_link_n]
 set_input_delay {*}$link -max [expr {$scan_share * $link_period}] [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$link -min 0 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_output_delay {*}$link -max [expr {$scan_share * $link_period}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
@@ -71,8 +74,8 @@ set_output_delay {*}$fabric -max $ahb_delay [get_ports ahb_* -filter "direction 
 set_output_delay {*}$fabric -min 0 [get_ports ahb_* -filter "direction == output"]
 
 # fabric reset and scan
-set_input_delay {*}$fabric -max 0 [get_ports rst_fabric_n]
-set_input_delay {*}$fabric -min 0 [get_ports rst_fabric_n]
+set_input_delay -clock clk_fabric -max 0 [get_ports rst_fabric_n]
+set_input_delay -clock clk_fabric -min 0 [get_ports rst_fabric_n]
 set_input_delay {*}$fabric -max [expr {$scan_share * $fabric_period}] -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric -max [expr {$scan_share * $fabric_period}] [get_ports {scan_in[8]}]
@@ -83,15 +86,18 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[8]}]
 # RESETS
 # rst_link_n and rst_fabric_n assert asynchronously at the clear pins of stl_reset_sync and,
 # under scan_mode, pass its bypass to the synchronous resets and the ready and credit gates.
-# They keep a bound of the shorter period from the pin and no hold check.
+# Synthesis also builds the bypass with a redundant term that joins the pin to the synchronized
+# reset in the functional mode. A reset is held for at least four cycles of its clock
+# (integration notes), so the pin only has to reach every flop within two cycles of the shorter
+# period, and the release is timed from the synchronizer like any register. No hold check.
 set crossing_bound [expr {min($link_period, $fabric_period)}]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_link_n rst_fabric_n}]
+set_max_delay [expr {2 * $crossing_bound}] -ignore_clock_latency -from [get_ports {rst_link_n rst_fabric_n}]
 set_false_path -hold -from [get_ports {rst_link_n rst_fabric_n}]
 
-# The assertion of rst_link_n has to force lnk_rx_ready and the inbound credit outputs low
-# within two link cycles, so those paths get twice the link period.
+# The assertion of rst_link_n has to force lnk_rx_ready and the credit outputs low within two
+# link cycles, so those paths get twice the link period.
 set_max_delay [expr {2 * $link_period}] -ignore_clock_latency -from [get_ports rst_link_n] \
-  -to [get_ports {lnk_rx_ready[*] fab0_in_credit_valid fab1_in_credit_valid}]
+  -to [get_ports {lnk_rx_ready[*] lnk_rx_credit[*] fab*_in_desc_credit_valid fab*_in_line_credit_valid}]
 
 # CLOCK-DOMAIN CROSSINGS
 # clk_link and clk_fabric are asynchronous, and every path between them belongs to one of

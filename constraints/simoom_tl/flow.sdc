@@ -17,3 +17,10 @@ source [file join [file dirname [info script]] common.sdc]
 # paths at the functional clocks take four cycles and keep hold at the launching edge.
 set_multicycle_path -setup 4 -from [get_ports scan_en]
 set_multicycle_path -hold 3 -from [get_ports scan_en]
+
+# B0 COMPLETION RESERVE
+# Bit 1 of the completion reserve is a tie cell at 0 in A0, and B0 moves it to 1 above M1.
+# A rising case keeps the bit from being a constant, so placement and repair time the credit
+# test for both values, and leave the tie net whole for the one-connection metal change.
+# A case of 1 would time B0 alone. Bit 0 is 0 in both revisions and keeps its constant.
+set_case_analysis rising [get_pins {u_reserve.u_tie\[1\].g_low.u_cell/L}]
