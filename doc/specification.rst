@@ -70,17 +70,20 @@ Name                Value  Meaning
 ``LINE_BITS``       512    One line.
 ``SEGMENT_BITS``    128    One lane-group segment.
 ``BANK_LINES``      64     SRAM rows per bank and direction.
-``DESC_ENTRIES``    9      Descriptor entries per link and direction. 6 to 12 is acceptable.
+``DESC_ENTRIES``    12     Descriptor entries per link and direction. 6 to 12 is acceptable.
+``CREDIT_AHEAD``    4      Unused descriptor credits that a busy class may hold.
 ``MAX_TLP_LINES``   5      Lines of the largest TLP.
 ``EGRESS_DEPTH``    11     Transmit skid entries per segment.
 ==================  =====  ===================================================================
 
-``DESC_ENTRIES`` is 9, the smallest value that holds one line per cycle in the workload run. After a
-five-line TLP, store and forward keeps the output about six lines behind the input, so the one-line
-TLPs behind it each hold an entry for about nine cycles. The workload measured 983, 994, 998 and 1000
-receive lines per 1000 cycles with 6, 7, 8 and 9 entries. The setting barely moves the top's cell
-count (about 50,900 cells at 6 and 54,300 at 9), so it cannot bring the top near its estimate of
-20,000 cells, which the 512-bit pipeline registers of the plan exceed on their own.
+``DESC_ENTRIES`` is 12, the top of its range. With one pool for all classes, the descriptor file
+first held one line per cycle in the workload run at 9 entries (983, 994, 998 and 1000 receive lines
+per 1000 cycles with 6 to 9 entries), because after a five-line TLP store and forward keeps the
+output about six lines behind the input. Credits per class keep an entry for each idle class and add
+the credit round trip to each entry's life. With them the workload measured 993 receive and 996
+transmit lines per 1000 cycles at 9 entries, 998 and 995 at 10, and 999 and 1000 at 12. The
+setting barely moves the top's cell count, which the 512-bit pipeline registers of the plan put far
+above its estimate of 20,000 cells on their own.
 
 Clocks, resets and modes
 ========================
@@ -273,14 +276,19 @@ For each class c of a link the block keeps
 
 A credit of class c may be granted in a cycle when the link can take traffic and
 
-- ``out`` of c is below ``CREDIT_AHEAD`` (4) if c has an entry in use, and below 1 otherwise, and
+- ``out`` of c is below 1 if c has no entry in use. Otherwise it is below ``CREDIT_AHEAD`` (4), and
+  on the receive side also at most one more than the TLPs of class c taken in the last six cycles,
+  and
 - ``held`` of c plus 1, plus the sum over the two other classes of max(``held``, 1), is at most
   ``DESC_ENTRIES``.
 
 The second rule keeps one entry for every class. The first keeps an idle class to one unused credit,
 so idle classes do not sit on the shared entries, and lets a busy class run ahead far enough to
-cover the credit round trip. At most one credit is granted per link and cycle, and the priority
-among the classes that may be granted rotates. Every granted credit has a free entry behind it, so a
+cover the credit round trip. On the receive side at most one credit is granted per link and cycle,
+and on the inbound side one per port and cycle. The priority among the classes that may be granted
+rotates, and on the inbound side a class that holds no unused credit goes first. A credit spent
+and an entry freed count in the cycle they happen, so a credit can come back three cycles after
+the entry behind it is freed. Every granted credit has a free entry behind it, so a
 sender that keeps to its credits is never refused.
 
 - Receive. The block grants credits to the link layer on ``lnk_rx_credit`` (bit 3l + c for link l and
