@@ -194,7 +194,7 @@ include model/model.mk
 # CONTINUOUS INTEGRATION
 # Each step is a target of its own; scripts/ci.sh runs them all and counts the results.
 CI_STEPS = ci-top-bench ci-bank-bench ci-bank-flow ci-bank-equiv ci-floorplan ci-floorplan-cases \
-  ci-bank-early ci-top-early
+  ci-bank-early ci-top-early ci-xcheck ci-check-cases
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -216,6 +216,10 @@ ci-floorplan-cases: check-floorplan-cases
 
 ci-bank-early: bank-place
 	signoff run signoff/stl_bank.toml --early $(BANK)/3_4_detail_place.def --out $(BUILD)/ci/signoff-bank-early
+
+ci-xcheck: check-xcheck
+
+ci-check-cases: check-flat-timing-cases check-scan-shift-cases check-xcheck-cases check-targets-cases
 
 ci-top-early: top-synth bank-abstract
 	signoff run signoff/simoom_tl.toml --early $(TOP)/1_synth.v --out $(BUILD)/ci/signoff-top-early
