@@ -11,6 +11,9 @@ proc read_constraints {} {
     error "constraints: $first"
   }
   source $::env(PLATFORM_DIR)/setRC.tcl
+  if {[info exists ::env(SIGNAL_WIRE_LAYERS)]} {
+    set_wire_rc -signal -layers $::env(SIGNAL_WIRE_LAYERS)
+  }
   set_dont_use $::env(DONT_USE_CELLS)
 }
 

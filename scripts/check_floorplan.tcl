@@ -502,39 +502,76 @@ if {$level eq "stl_bank"} {
     join $text ", "
   }
 
+  # The groups in the north band touch the edge that faces the centre channel in both rows.
+  # The receive write bus touches the south edge, and every bit of the transmit write buses
+  # has its centre within its span, at a height of its own at least one of the top's M6
+  # tracks from the next.
   check "pins" {
-    set rows [setting PIN_ROWS]
-    set pitch [setting PIN_ROW_PITCH]
-    set band_bottom [expr {$die_top - $rows * $pitch * $dbu}]
-    set band [list $die_left $band_bottom $die_right $die_top]
-    set count 0
+    set length [expr {round([setting PIN_LENGTH] * $dbu)}]
+    lassign [setting PIN_TRACK_SPAN] track_bottom track_top
+    set places [dict create \
+      band [list [concat [setting PIN_BAND_DATA] [setting PIN_BAND_GROUPS]] "the band" \
+        [list $die_left [expr {$die_top - $length}] $die_right $die_top]] \
+      outer [list [setting PIN_OUTER_GROUPS] "the south edge" \
+        [list $die_left $die_bottom $die_right [expr {$die_bottom + $length}]]] \
+      tracks [list [concat [setting PIN_TRACK_GROUPS] [setting PIN_TRACK_DATA]] "the track span" \
+        [list $die_left [expr {$die_bottom + round($track_bottom * $dbu) - $length / 2}] \
+          $die_right [expr {$die_bottom + round($track_top * $dbu) + $length / 2}]]]]
+    set counts [dict create band 0 outer 0 tracks 0]
+    set heights {}
     foreach bterm [$block getBTerms] {
       if {[$bterm getSigType] in {POWER GROUND}} {
         continue
       }
-      incr count
+      set name [$bterm getName]
+      set place ""
+      dict for {key entry} $places {
+        foreach pattern [lindex $entry 0] {
+          if {[string match [string map {[ \\[ ] \\]} $pattern] $name]} {
+            set place $key
+          }
+        }
+      }
+      if {$place eq ""} {
+        problem "$name is in no pin group"
+        continue
+      }
+      dict incr counts $place
+      lassign [dict get $places $place] patterns text area
       set shapes 0
       foreach bpin [$bterm getBPins] {
         foreach shape [$bpin getBoxes] {
           incr shapes
           set layer [[$shape getTechLayer] getName]
           if {$layer ne $bank_pin_layer} {
-            problem "[$bterm getName] is on $layer, not $bank_pin_layer"
+            problem "$name is on $layer, not $bank_pin_layer"
           }
-          if {![inside [box $shape] $band]} {
-            problem "[$bterm getName] at [box_text [box $shape]] is outside the band [box_text $band]"
+          if {![inside [box $shape] $area]} {
+            problem "$name at [box_text [box $shape]] is outside $text [box_text $area]"
+          }
+          if {$place eq "tracks"} {
+            lappend heights [list [expr {([$shape yMin] + [$shape yMax]) / 2}] $name]
           }
         }
       }
       if {$shapes == 0} {
-        problem "[$bterm getName] is not placed"
+        problem "$name is not placed"
       }
     }
-    if {$count == 0} {
-      error "no signal pins"
+    if {[dict get $counts band] == 0} {
+      error "no signal pins in the band"
     }
-    format "%d signal pins on %s within %s um of the north edge" $count $bank_pin_layer \
-      [format %g [expr {$rows * $pitch}]]
+    set pitch [expr {round([setting PIN_TRACK_PITCH] * $dbu)}]
+    set previous ""
+    foreach entry [lsort -integer -index 0 $heights] {
+      lassign $entry y name
+      if {$previous ne "" && $y - [lindex $previous 0] < $pitch} {
+        problem "[lindex $previous 1] and $name lie [um [expr {$y - [lindex $previous 0]}]] um apart, less than one M6 track"
+      }
+      set previous $entry
+    }
+    format "%d signal pins on %s in the north band, %d on the south edge, %d on M6 tracks" \
+      [dict get $counts band] $bank_pin_layer [dict get $counts outer] [dict get $counts tracks]
   }
 }
 

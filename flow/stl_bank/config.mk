@@ -23,23 +23,37 @@ export TAP_DISTANCE = 25
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 
-# The pin band has five rows 0.96 um apart and a column every four M5 tracks.
+# PINS
+# The north band holds 1,081 pins in one row on the edge, one to about every two and a half
+# M5 tracks. The receive write bus puts its 523 pins on the south edge over the logic
+# between the SRAM stacks, about one to every two and a half tracks too. The transmit write
+# buses take 1,026 of the top's M6 tracks between 3 and 84 um, nine in ten of those that
+# the top's M6 pairs leave free, which leaves the 50 um below the north band to the read
+# merge chains in both rows.
 export PIN_LAYER = M5
-export PIN_ROWS = 5
-export PIN_ROW_PITCH = 0.96
-export PIN_COLUMN_PITCH = 0.192
 export PIN_LENGTH = 0.288
-export PIN_TOP_MARGIN = 0.2
 export PIN_EDGE_MARGIN = 2.0
 export PIN_STRAP_CLEARANCE = 0.1
 
-# West to east: receive buses over the receive SRAMs, shared controls in the middle,
-# transmit buses over the transmit SRAMs.
-export PIN_GROUPS = rx_rd_data[*] rx_wr_data[*] rx_rd_poison err_rx_* rx_wr_en rx_wr_addr[*] \
-  rx_wr_beat[*] rx_wr_last rx_wr_poison rx_rd_en rx_rd_addr[*] cfg_* rst_link_n clk_link \
-  clk_fabric scan_mode scan_en scan_in[*] scan_out[*] tx_rd_en tx_rd_addr[*] tx_rd_beats[*] \
-  tx_wr0_en tx_wr0_addr[*] tx_wr0_poison tx_wr1_en tx_wr1_addr[*] tx_wr1_poison \
-  err_tx_* tx_rd_poison tx_wr0_data[*] tx_wr1_data[*] tx_rd_data[*]
+export PIN_BAND_DATA = rx_rd_data[*] tx_rd_data[*]
+export PIN_BAND_GROUPS = rx_rd_poison err_rx_* rx_rd_en rx_rd_addr[*] cfg_* rst_link_n \
+  clk_link clk_fabric scan_mode scan_en scan_in[*] scan_out[*] tx_rd_en tx_rd_addr[*] \
+  tx_rd_beats[*] tx_wr0_en tx_wr0_addr[*] tx_wr1_en tx_wr1_addr[*] err_tx_* tx_rd_poison
+
+export PIN_OUTER_SPAN = 36 104
+export PIN_OUTER_GROUPS = rx_wr_en rx_wr_addr[*] rx_wr_beat[*] rx_wr_last rx_wr_poison rx_wr_data[*]
+
+# The top's M6 pairs are centred in its 10 um centre channel and repeat every 10.8 um, so
+# they cross the bank 5.8 um below its north edge and every 10.8 um below that, in both rows.
+export PIN_TRACK_PITCH = 0.064
+export PIN_M6_PAIR_PITCH = 10.8
+export PIN_M6_PAIR_OFFSET = 5.8
+export PIN_M6_PAIR_CLEARANCE = 0.45
+export PIN_TRACK_SPAN = 3 84
+export PIN_TRACK_COLUMNS = 50 104
+export PIN_TRACK_COLUMN_COUNT = 16
+export PIN_TRACK_GROUPS = tx_wr0_poison tx_wr1_poison
+export PIN_TRACK_DATA = tx_wr0_data[*] tx_wr1_data[*]
 
 # POWER GRID
 export PDN_M5_WIDTH = 0.12

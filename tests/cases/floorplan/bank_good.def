@@ -23,32 +23,38 @@ COMPONENTS 11 ;
     - spare_1_flop_fabric SDFHx1_ASAP7_75t_R + PLACED ( 11880 1620 ) N ;
 END COMPONENTS
 
-PINS 11 ;
+PINS 14 ;
     - clk_link + NET clk_link + DIRECTION INPUT + USE SIGNAL
-      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9012 14056 ) N ;
+      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9012 14256 ) N ;
     - clk_fabric + NET clk_fabric + DIRECTION INPUT + USE SIGNAL
-      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9012 13096 ) N ;
+      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9108 14256 ) N ;
     - rst_link_n + NET rst_link_n + DIRECTION INPUT + USE SIGNAL
-      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9204 14056 ) N ;
+      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9204 14256 ) N ;
     - scan_mode + NET scan_mode + DIRECTION INPUT + USE SIGNAL
-      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9204 13096 ) N ;
+      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9300 14256 ) N ;
     - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
-      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9396 14056 ) N ;
+      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9396 14256 ) N ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
-      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9396 13096 ) N ;
+      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9492 14256 ) N ;
     - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
-      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9588 14056 ) N ;
+      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9588 14256 ) N ;
     - scan_in[2] + NET scan_in[2] + DIRECTION INPUT + USE SIGNAL
-      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9588 13096 ) N ;
+      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9684 14256 ) N ;
     - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
-      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9780 14056 ) N ;
+      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9780 14256 ) N ;
     - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
-      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9780 13096 ) N ;
+      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9876 14256 ) N ;
     - scan_out[2] + NET scan_out[2] + DIRECTION OUTPUT + USE SIGNAL
-      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9972 14056 ) N ;
+      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9972 14256 ) N ;
+    - rx_wr_data[0] + NET rx_wr_data[0] + DIRECTION INPUT + USE SIGNAL
+      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 10212 144 ) N ;
+    - tx_wr0_data[0] + NET tx_wr0_data[0] + DIRECTION INPUT + USE SIGNAL
+      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 10404 4048 ) N ;
+    - tx_wr0_data[1] + NET tx_wr0_data[1] + DIRECTION INPUT + USE SIGNAL
+      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 10596 4112 ) N ;
 END PINS
 
-NETS 15 ;
+NETS 18 ;
     - clk_link ( PIN clk_link ) ( clkbuf_0 A ) ( u_rx.u_sram_check.u_macro clk )
       ( u_tx.u_sram_check.u_macro clk ) ;
     - clk_link_leaf ( clkbuf_0 Y ) ( u_rx.gather_q_0 CLK ) ( u_rx.gather_q_1 CLK ) ( u_tx.line_q_0 CLK ) ;
@@ -66,6 +72,9 @@ NETS 15 ;
     - scan_in[2] ( PIN scan_in[2] ) ( spare_0_flop_fabric SI ) ;
     - spare_0_flop_fabric_scan ( spare_0_flop_fabric QN ) ( spare_1_flop_fabric SI ) ;
     - scan_out[2] ( PIN scan_out[2] ) ( spare_1_flop_fabric QN ) ;
+    - rx_wr_data[0] ( PIN rx_wr_data[0] ) ;
+    - tx_wr0_data[0] ( PIN tx_wr0_data[0] ) ;
+    - tx_wr0_data[1] ( PIN tx_wr0_data[1] ) ;
 END NETS
 
 END DESIGN

@@ -25,27 +25,27 @@ END COMPONENTS
 
 PINS 11 ;
     - clk_link + NET clk_link + DIRECTION INPUT + USE SIGNAL
-      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9012 14056 ) N ;
+      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9012 14256 ) N ;
     - clk_fabric + NET clk_fabric + DIRECTION INPUT + USE SIGNAL
-      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9012 13096 ) N ;
+      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9108 14256 ) N ;
     - rst_link_n + NET rst_link_n + DIRECTION INPUT + USE SIGNAL
-      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9204 14056 ) N ;
+      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9204 14256 ) N ;
     - scan_mode + NET scan_mode + DIRECTION INPUT + USE SIGNAL
-      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9204 13096 ) N ;
+      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9300 14256 ) N ;
     - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
-      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9396 14056 ) N ;
+      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9396 14256 ) N ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
-      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9396 13096 ) N ;
+      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9492 14256 ) N ;
     - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
-      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9588 14056 ) N ;
+      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9588 14256 ) N ;
     - scan_in[2] + NET scan_in[2] + DIRECTION INPUT + USE SIGNAL
-      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9588 13096 ) N ;
+      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9684 14256 ) N ;
     - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
-      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9780 14056 ) N ;
+      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9780 14256 ) N ;
     - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
-      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9780 13096 ) N ;
+      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9876 14256 ) N ;
     - scan_out[2] + NET scan_out[2] + DIRECTION OUTPUT + USE SIGNAL
-      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9972 14056 ) N ;
+      + LAYER M5 ( -12 -144 ) ( 12 144 ) + PLACED ( 9972 14256 ) N ;
 END PINS
 
 NETS 15 ;
