@@ -56,7 +56,7 @@ records beside this file give the paths, causes and fixes.
      - not run
      - 59,122 (synthesis)
    * - `Bank, routed to GDS <bank_routed.rst>`_
-     - working tree
+     - d7091e6
      - GDS, sign-off
      - +33.6 (sign-off)
      - 0
@@ -64,3 +64,39 @@ records beside this file give the paths, causes and fixes.
      - 0
      - 0
      - 26,381 (routed), 3,650 um2
+   * - `Top, third placement <top_third_placement.rst>`_
+     - 120feb0
+     - route check
+     - -37.0
+     - -0.09
+     - -8.2
+     - 555,075
+     - not run
+     - 60,764 (synthesis)
+   * - `Top, clock tree on the routed bank <top_third_placement.rst>`_
+     - 120feb0
+     - repair after the tree
+     - -647.8
+     - -1,938.0
+     - +1.9 (FF)
+     - not run
+     - not run
+     - 60,764 (synthesis)
+   * - `Bank, pins for the fourth placement <top_fourth_placement.rst>`_
+     - 120feb0
+     - detailed placement
+     - +50.2
+     - 0
+     - -0.8
+     - 0 (M2 to M5)
+     - not run
+     - 19,732 (synthesis)
+   * - `Top, fourth placement <top_fourth_placement.rst>`_
+     - 120feb0
+     - route check
+     - -239.3
+     - -3.84
+     - -7.4
+     - 654
+     - not run
+     - 60,737 (synthesis)

@@ -10,11 +10,27 @@ top_settings = DESIGN_NAME=simoom_tl ADDITIONAL_LEFS=$(BANK_VIEWS)/stl_bank.lef 
   BANK_NORTH_ROW="u_bank5 u_bank6 u_bank7" BANK_WEST_EDGE=30 BANK_SOUTH_EDGE=20 BANK_CHANNEL=10 \
   KEEPOUT_SIZE=30 MACRO_ROWS_HALO_X=1.08 MACRO_ROWS_HALO_Y=0.54 TAP_DISTANCE=25
 
-# Pins: spans in um along each edge, layers taken in turn.
+# The north strip over the north row takes cells up to a tenth of its rows.
+top_settings += NORTH_STRIP_DENSITY=10
+
+# The ordering and transmit scheduling registers are guided into a band 150 um wide at the
+# west end of the top logic region, north of the keep-out. The two units hold about 2,700
+# registers, some 4,000 um2 with their logic, in about 23,000 um2.
+top_settings += ORDER_GUIDE_UNITS="u_rx_order u_tx_sched" ORDER_GUIDE_WIDTH=150
+
+# Each bit of a fabric port's write bus is repeated at its own height in every gap between
+# two banks of a row. Repeaters in RVT took 125 to 150 ps a gap at SS, and the path to the
+# far bank missed by 106 ps. In LVT it met with 150 ps to spare.
+top_settings += WRITE_REPEATER=BUFx6f_ASAP7_75t_L \
+  WRITE_REPEATED_PINS="tx_wr0_data* tx_wr1_data* tx_wr0_poison tx_wr1_poison"
+
+# Pins: spans in um along each edge, layers taken in turn. On the west edge the AHB-Lite
+# write pins come first, so that the reset and clock pins fall at the height of the centre
+# channel and the link reset runs straight along it to its synchronizer.
 top_settings += LINK_SEGMENTS=4 SEGMENT_BITS=128 \
   PIN_SOUTH_SPAN="30 770" PIN_SOUTH_LAYERS=M5 \
   PIN_NORTH_SPAN="470 770" PIN_NORTH_LAYERS="M5 M7" PIN_NORTH_GROUPS="fab0_* fab1_*" \
-  PIN_WEST_SPAN="20 328" PIN_WEST_LAYERS=M4 PIN_WEST_GROUPS="scan_* rst_* clk_* ahb_*"
+  PIN_WEST_SPAN="20 328" PIN_WEST_LAYERS=M4 PIN_WEST_GROUPS="scan_* ahb_hw* rst_* clk_* ahb_hr* ahb_ha* ahb_hs* ahb_ht*"
 
 # POWER GRID
 # M3 and M5 match the bank's straps. M6 pairs every 10.8 um cross the banks' M5 straps and
@@ -38,7 +54,36 @@ top_settings += PORT_REGION_DEPTH=8 PLACE_DENSITY=0.55 \
   SCAN_CHAINS="clk_link:0 clk_link:1 clk_link:2 clk_link:3 clk_link:4 clk_link:5 clk_link:6 clk_link:7 clk_fabric:8" \
   SCAN_COLUMN_WIDTH=20
 
+# ESTIMATES
+# Signal wires are estimated on M6 and M7. A wire that leaves its channel crosses a bank,
+# where only these two layers are free, and at the platform's average of the lower layers,
+# with 2.7 times their resistance, repair put a repeater every 30 to 40 um on such wires.
+top_settings += SIGNAL_WIRE_LAYERS="M6 M7"
+
 # REPAIR
 # Repair buffers stay out of SLVT. The long buses take about 37,000 of them, and in SLVT
 # they alone would take 17% of the top's cells, most of the 25% that SLVT may hold.
 top_settings += DONT_USE_CELLS="$(DONT_USE_CELLS) BUFx*_ASAP7_75t_SL"
+
+# PORT BUFFERS
+top_settings += PORT_BUFFER=BUFx2_ASAP7_75t_R
+
+# CLOCK TREE
+# Trunks are estimated on M7, the layer that crosses the banks north and south, and the tree
+# is built of LVT buffers like the banks' own. The banks enter the balance with the insertion
+# delay of their views.
+top_settings += CTS_WIRE_LAYER=M7 CTS_MAX_SKEW=30 \
+  CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L"
+
+# REPAIR AFTER THE TREE
+# Hold keeps a margin, because hold inside a bank reads a few picoseconds worse in flat timing
+# than in its own run.
+top_settings += SETUP_MARGIN=20 HOLD_MARGIN=10
+
+# GLOBAL ROUTE
+top_settings += MIN_CLOCK_ROUTING_LAYER=M4 ROUTING_LAYER_ADJUSTMENTS= ANTENNA_MARGIN=10 \
+  GLOBAL_ROUTE_REPAIR_ROUNDS=3
+
+# FILL
+# Each threshold voltage has its own implant, so a gap takes the filler of its neighbours.
+top_settings += FILL_CELLS="$(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))"

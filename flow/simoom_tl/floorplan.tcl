@@ -127,16 +127,21 @@ set core_top [expr {double([$core yMax]) / $dbu}]
 set depth $::env(PORT_REGION_DEPTH)
 set north_row_east [expr {$::env(BANK_WEST_EDGE) + [llength $::env(BANK_NORTH_ROW)] * ($bank_width + $channel) - $channel}]
 set regions [dict create \
-  south [list $core_left $core_bottom $core_right [expr {$core_bottom + $depth}]] \
-  north [list $north_row_east [expr {$core_top - $depth}] $core_right $core_top] \
-  west [list $core_left [expr {$core_bottom + $depth}] [expr {$core_left + $depth}] $core_top]]
+  south [list [list $core_left $core_bottom $core_right [expr {$core_bottom + $depth}]]] \
+  north [list [list $north_row_east [expr {$core_top - $depth}] $core_right $core_top]] \
+  west [list [list $core_left [expr {$core_bottom + $depth}] [expr {$core_left + $depth}] $core_top]]]
+
+# Over the north row the north strip carries the receive write bus to its banks and little
+# else. Left open, it took about 3,000 cells of the read merge chains that the centre
+# channel could not hold, whose wires then crossed the north row twice. It is held to a low
+# density while the cells are placed.
+set north_strip [list $::env(BANK_WEST_EDGE) [expr {$north_y + $bank_height}] $north_row_east $core_top]
+create_blockage -region $north_strip -max_density $::env(NORTH_STRIP_DENSITY)
 
 # Each bank column has a strip of the centre channel beside its pin band. The south row
 # faces the channel with its north edge and the north row with its south edge, so a north
 # bank shares the strip of the bank below it.
 set columns [dict create]
-set wr_data_west 1e9
-set wr_data_east 0
 foreach name $banks {
   set inst [$block findInst $name]
   set band_west 1e9
@@ -148,10 +153,6 @@ foreach name $banks {
     set box [$iterm getBBox]
     set band_west [expr {min($band_west, double([$box xMin]) / $dbu)}]
     set band_east [expr {max($band_east, double([$box xMax]) / $dbu)}]
-    if {[string match rx_wr_data* [[$iterm getMTerm] getName]]} {
-      set wr_data_west [expr {min($wr_data_west, double([$box xMin]) / $dbu)}]
-      set wr_data_east [expr {max($wr_data_east, double([$box xMax]) / $dbu)}]
-    }
   }
   set box [$inst getBBox]
   if {[$inst getOrient] eq "R0"} {
@@ -162,42 +163,42 @@ foreach name $banks {
   dict lappend columns [list $band_west $bottom $band_east [expr {$bottom + $channel}]] $name
 }
 
-# The receive write bus register drives the same pins of all eight banks. The strip of
-# the column that holds the middle of those pins guides it, so that one cycle reaches the
-# outermost banks on either side. Its flops join after the scan flops are swapped in.
-# The links of the read merge chains are left free. Held in the strips beside their banks
-# they fill the channel, and the global route overflows by about 60% more.
-set wr_data_middle [expr {($wr_data_west + $wr_data_east) / 2}]
-dict for {box names} $columns {
-  if {[lindex $box 0] <= $wr_data_middle && $wr_data_middle <= [lindex $box 2]} {
-    dict set regions guide_write_bus $box
-  }
-}
-
 # The link reset synchronizer feeds the ready gates on the south edge, the credit gates on
 # the north edge and every bank. It goes to the free stretch of the centre channel between
 # two bank columns that lies nearest the middle of the die, which keeps its longest ways
 # to about 500 um.
 set middle [expr {$die_width / 2}]
-set gap {}
+set reset_stretch {}
 set previous_east $::env(BANK_WEST_EDGE)
 foreach box [lsort -real -index 0 [dict keys $columns]] {
   lassign $box west bottom east top
   if {$bottom == $south_y + $bank_height && $west > $previous_east &&
-      ($gap eq "" || abs(($west + $previous_east) / 2 - $middle) < abs(([lindex $gap 0] + [lindex $gap 2]) / 2 - $middle))} {
-    set gap [list $previous_east $bottom $west $top]
+      ($reset_stretch eq "" || abs(($west + $previous_east) / 2 - $middle) <
+        abs(([lindex $reset_stretch 0] + [lindex $reset_stretch 2]) / 2 - $middle))} {
+    set reset_stretch [list $previous_east $bottom $west $top]
   }
   set previous_east $east
 }
-dict set regions guide_reset $gap
+dict set regions guide_reset [list $reset_stretch]
+
+# The ordering and transmit scheduling units close their one-cycle loops among their own
+# registers. Left free, their descriptor files drifted to the link pins and their read
+# commands to the banks, and the loops ran over 250 um. They are guided to the top logic
+# region north of the keep-out, next to the fabric ports and the channel's mouth. Their
+# flops join after the scan flops are swapped in.
+set order_west [expr {$north_row_east + $channel}]
+dict set regions guide_order [list [list $order_west [expr {$keepout_y + $keepout_size}] \
+  [expr {$order_west + $::env(ORDER_GUIDE_WIDTH)}] [expr {$core_top - $depth}]]]
 
 # Regions named guide_* steer global placement only and are removed before repair.
-dict for {name box} $regions {
+dict for {name boxes} $regions {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  foreach box $boxes {
+    odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+    puts [format "region %s %.1f %.1f %.1f %.1f" $name {*}$box]
+  }
   odb::dbGroup_create $region $name
-  puts [format "region %s %.1f %.1f %.1f %.1f" $name {*}$box]
 }
 
 foreach inst [$block getInsts] {
@@ -210,6 +211,161 @@ foreach inst [$block getInsts] {
 tapcell -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
   -distance $::env(TAP_DISTANCE) \
   -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y)
+
+# WRITE BUS REPEATERS
+# The banks take each bit of a fabric port's write bus at one height in every bank of a
+# row, so the bit runs straight along the row on M6. It is repeated in every gap between two
+# banks of the row, at its own height, and enters the row at the gap nearest the fabric
+# ports, from where each repeater drives the bank west of it and the next repeater. Left to
+# repair, such a bus took about twenty buffers a bit, scattered over the strips and the
+# centre channel, and each of them pulled the bit off its row. The repeaters are therefore
+# firm, and repair leaves them and their nets alone.
+set db [ord::get_db]
+set repeater_master [$db findMaster $::env(WRITE_REPEATER)]
+set repeater_width [$repeater_master getWidth]
+set tap_width [[$db findMaster $::env(TAP_CELL_NAME)] getWidth]
+
+# Gaps of each row from east to west, as x in database units. A row whose east end leaves
+# room of a channel's width before the core's edge gets a gap there too.
+set row_gaps {}
+foreach row $rows {
+  set edges {}
+  foreach name $row {
+    set box [[$block findInst $name] getBBox]
+    lappend edges [list [$box xMin] [$box xMax]]
+  }
+  set edges [lsort -integer -index 0 $edges]
+  set gaps {}
+  for {set index 1} {$index < [llength $edges]} {incr index} {
+    lappend gaps [expr {([lindex $edges $index-1 1] + [lindex $edges $index 0]) / 2}]
+  }
+  set east [lindex $edges end 1]
+  set channel_dbu [expr {round($channel * $dbu)}]
+  if {[$core xMax] - $east >= $channel_dbu} {
+    lappend gaps [expr {$east + $channel_dbu / 2}]
+  }
+  lappend row_gaps [lsort -integer -decreasing $gaps]
+}
+
+# Free x in the cell row at a gap, after the tap at the row's west end.
+set next_free [dict create]
+proc repeater_site {gap y} {
+  global block dbu next_free tap_width repeater_width
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] <= $y && $y < [$box yMax] && [$box xMin] <= $gap && $gap < [$box xMax]} {
+      set key "[$box xMin] [$box yMin]"
+      if {![dict exists $next_free $key]} {
+        dict set next_free $key [expr {[$box xMin] + $tap_width}]
+      }
+      set x [dict get $next_free $key]
+      set site [[$row getSite] getWidth]
+      dict set next_free $key [expr {$x + $repeater_width + $site}]
+      if {$x + $repeater_width > [$box xMax] - $tap_width} {
+        error "no room for a write bus repeater at [expr {double($gap) / $dbu}]\
+          [expr {double($y) / $dbu}] um"
+      }
+      return [list $x [$box yMin] [$row getOrient]]
+    }
+  }
+  error "no cell row at [expr {double($gap) / $dbu}] [expr {double($y) / $dbu}] um"
+}
+
+set first_bank [$block findInst [lindex $banks 0]]
+set count 0
+set kept {}
+foreach iterm [$first_bank getITerms] {
+  set pin [[$iterm getMTerm] getName]
+  set repeat 0
+  foreach pattern $::env(WRITE_REPEATED_PINS) {
+    if {[string match $pattern $pin]} {
+      set repeat 1
+    }
+  }
+  set source [$iterm getNet]
+  if {!$repeat || $source eq "NULL"} {
+    continue
+  }
+
+  foreach row $rows gaps $row_gaps {
+    set loads {}
+    foreach name $row {
+      set load [[$block findInst $name] findITerm $pin]
+      set box [$load getBBox]
+      lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] $load]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set input $source
+    foreach gap $gaps next [concat [lrange $gaps 1 end] [list {}]] {
+      set repeater [odb::dbInst_create $block $repeater_master write_repeater_$count]
+      set output [odb::dbNet_create $block write_bus_$count]
+      incr count
+      lassign [repeater_site $gap $y] x row_y orientation
+      $repeater setOrient $orientation
+      $repeater setLocation $x $row_y
+      $repeater setPlacementStatus FIRM
+      [$repeater findITerm A] connect $input
+      [$repeater findITerm Y] connect $output
+      lappend kept $repeater $output
+      # The repeater drives the banks between it and the next gap west, and the first
+      # repeater of the row also those east of it.
+      foreach entry $loads {
+        lassign $entry load_x load
+        set behind [expr {$load_x < $gap && ($next eq "" || $load_x > $next)}]
+        set ahead [expr {$gap == [lindex $gaps 0] && $load_x > $gap}]
+        if {$behind || $ahead} {
+          $load disconnect
+          $load connect $output
+        }
+      }
+      set input $output
+    }
+  }
+}
+foreach object $kept {
+  $object setDoNotTouch 1
+}
+puts "write bus repeaters: $count"
+
+# Nothing else is placed in the gaps over the height of the buses, so that no other cell
+# there pulls its wires across the buses' tracks. Each blockage starts east of the
+# repeaters and stops short of the taps, since the legality check rejects fixed cells
+# under a blockage.
+set taps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(TAP_CELL_NAME)} {
+    lappend taps [$inst getBBox]
+  }
+}
+foreach row $rows gaps $row_gaps {
+  set low 1e9
+  set high 0
+  foreach iterm [[$block findInst [lindex $row 0]] getITerms] {
+    foreach pattern $::env(WRITE_REPEATED_PINS) {
+      if {[string match $pattern [[$iterm getMTerm] getName]]} {
+        set box [$iterm getBBox]
+        set low [expr {min($low, [$box yMin])}]
+        set high [expr {max($high, [$box yMax])}]
+      }
+    }
+  }
+  foreach gap $gaps {
+    set west [expr {$gap - $channel_dbu / 2}]
+    set east [expr {$gap + $channel_dbu / 2}]
+    dict for {key x} $next_free {
+      lassign $key row_x row_y
+      if {$row_x < $gap && $gap - $row_x < $channel_dbu && $row_y >= $low && $row_y < $high} {
+        set west [expr {max($west, $x)}]
+      }
+    }
+    foreach box $taps {
+      if {[$box xMin] >= $west && [$box xMin] < $east && [$box yMin] >= $low && [$box yMin] < $high} {
+        set east [$box xMin]
+      }
+    }
+    create_blockage -region [lmap value [list $west $low $east $high] {expr {double($value) / $dbu}}]
+  }
+}
 
 # PINS
 # Pins of an edge are spread evenly over a stretch of it, in the order given, each on the
@@ -278,6 +434,11 @@ for {set segment 0} {$segment < $::env(LINK_SEGMENTS)} {incr segment} {
       if {[string match *_data* $name]} {
         if {$bit / $::env(SEGMENT_BITS) == $segment} {
           lappend data $name
+        }
+      } elseif {[string match *_credit* $name]} {
+        # Bit 3l + c is class c of link l, whose first segment is l.
+        if {$bit / 3 == $segment} {
+          lappend control $name
         }
       } elseif {$bit == $segment} {
         lappend control $name

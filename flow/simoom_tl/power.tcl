@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
 }
 set channel_middle [expr {($south_top + $north_bottom) / 2}]
 set core_bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
-set pair_middle [expr {($::env(PDN_M6_WIDTH) + $::env(PDN_M6_SPACING)) / 2}]
+set pair_middle [expr {$::env(PDN_M6_WIDTH) + $::env(PDN_M6_SPACING) / 2}]
 set m6_offset [expr {fmod($channel_middle - $pair_middle - $core_bottom, $::env(PDN_M6_PITCH))}]
 
 # CORE GRID

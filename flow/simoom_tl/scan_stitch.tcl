@@ -19,6 +19,14 @@ foreach group [$block getGroups] {
   }
 }
 
+# The density limit over the north strip steers global placement too, and goes with them,
+# since the placement check takes the taps under it for misplaced cells.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # The port that clocks a pin, through buffers, inverters and clock gates.
 proc clock_source {iterm} {
   set net [$iterm getNet]
@@ -184,21 +192,23 @@ proc snake {members ascending} {
   return $order
 }
 
-# Whether an output reaches a hardened block, through buffers and inverters.
+# Whether an output reaches a hardened block through logic, up to the next registers.
 proc reaches_block {iterm} {
   set nets [list [$iterm getNet]]
+  set seen [dict create]
   while {[llength $nets] > 0} {
     set nets [lassign $nets net]
-    if {$net eq "NULL"} {
+    if {$net eq "NULL" || [dict exists $seen [$net getId]]} {
       continue
     }
+    dict set seen [$net getId] 1
     foreach load [$net getITerms] {
-      set master [[$load getInst] getMaster]
-      if {[$master isBlock]} {
+      set inst [$load getInst]
+      if {[[$inst getMaster] isBlock]} {
         return 1
       }
-      if {[$load isInputSignal] && [regexp {^(BUF|INV)} [$master getName]]} {
-        foreach output [[$load getInst] getITerms] {
+      if {[$load isInputSignal] && [$inst findITerm CLK] eq "NULL"} {
+        foreach output [$inst getITerms] {
           if {[$output isOutputSignal]} {
             lappend nets [$output getNet]
           }
@@ -252,14 +262,23 @@ foreach clock [dict keys $domains] {
     set before [snake $before 1]
 
     # The flop that hands over to the bank must not drive a bank pin already, also through
-    # buffers, since the bank's timing view cannot know that two of its pins then switch
-    # together.
+    # logic, since the bank's timing view cannot know that two of its pins then switch
+    # together. Where no flop before the bank qualifies, the first one after it that does is
+    # taken.
     set last [llength $before]
     while {$last > 0 && [reaches_block [[lindex $before $last-1] findITerm QN]]} {
       incr last -1
     }
     if {$last > 0 && $last < [llength $before]} {
       set before [concat [lreplace $before $last-1 $last-1] [list [lindex $before $last-1]]]
+    } elseif {$last == 0} {
+      foreach inst $after {
+        if {![reaches_block [$inst findITerm QN]]} {
+          set after [lsearch -all -inline -not -exact $after $inst]
+          lappend before $inst
+          break
+        }
+      }
     }
 
     # A chain must not end on the first stage of a synchronizer, so the last flop that is

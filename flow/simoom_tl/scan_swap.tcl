@@ -52,14 +52,19 @@ dict for {edge count} $counts {
   puts "region $edge: $count port registers"
 }
 
-# WRITE BUS REGISTER
+# ORDERING REGISTERS
 set count 0
 foreach inst [$block getInsts] {
-  if {[string match {u_rx_ingress.rx_wr_data*} [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
-    [$block findGroup guide_write_bus] addInst $inst
-    incr count
+  if {[$inst getGroup] ne "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach unit $::env(ORDER_GUIDE_UNITS) {
+    if {[string match $unit.* [$inst getName]]} {
+      [$block findGroup guide_order] addInst $inst
+      incr count
+    }
   }
 }
-puts "region guide_write_bus: $count write bus registers"
+puts "region guide_order: $count registers of $::env(ORDER_GUIDE_UNITS)"
 
 save_stage 2_3_scan_swap

@@ -122,15 +122,82 @@ $(TOP)/reports/3_4_detail_place.func.slack.txt: $(TOP)/timing.sum
 	$(top_env) SDC_FILE=constraints/simoom_tl/func.sdc TIMING_STAGE=3_4_detail_place TIMING_MODE=func; \
 	$(call layout_stage,flow/simoom_tl/timing.tcl,$(TOP)/logs/3_4_detail_place.func.log)
 
-# GLOBAL ROUTE OF THE PLACED TOP
-# Congestion only: the route shows whether the buses fit through the centre channel's mouth
-# beside the keep-out. Detailed routing follows the clock tree.
-.PHONY: top-global-route
-top-global-route: $(TOP)/5_1_global_route.segments
+# ROUTE CHECK OF THE PLACED TOP
+# Congestion only: the placed top is routed on gcells, to show whether the buses fit
+# through the centre channel before the clock tree is built.
+.PHONY: top-route-check
+top-route-check: $(TOP)/route_check.segments
 
-$(TOP)/global_route.sum: $(TOP)/3_4_detail_place.odb flow/simoom_tl/global_route.tcl $(TOP_FLOW)
-$(TOP)/5_1_global_route.segments: $(TOP)/global_route.sum
-	$(top_env); $(call layout_stage,flow/simoom_tl/global_route.tcl,$(TOP)/logs/5_1_global_route.log)
+$(TOP)/route_check.sum: $(TOP)/3_4_detail_place.odb flow/simoom_tl/route_check.tcl $(TOP_FLOW)
+$(TOP)/route_check.segments: $(TOP)/route_check.sum
+	$(top_env); $(call layout_stage,flow/simoom_tl/route_check.tcl,$(TOP)/logs/route_check.log)
+
+# CORNERS
+# From the port buffers on, stages time setup at the slow corner and hold at the fast one,
+# each with the banks' view of that corner.
+top_corner_env = $(top_env) SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(BANK_VIEWS)/stl_bank_slow.lib" \
+  FAST_LIB_FILES="$(FAST_LIB_FILES) $(BANK_VIEWS)/stl_bank_fast.lib" BANK_VIEWS=$(BANK_VIEWS)
+TOP_CORNERS = flow/corners.tcl $(TOP_FLOW) $(BANK_VIEWS)/stl_bank_fast.lib
+
+# PORT BUFFERS, CLOCK TREE AND REPAIR
+.PHONY: top-port-buffers top-clock-tree top-clock-repair
+top-port-buffers: $(TOP)/3_5_port_buffers.odb
+top-clock-tree: $(TOP)/4_1_clock_tree.odb
+top-clock-repair: $(TOP)/4_2_clock_repair.odb
+
+$(TOP)/port_buffers.sum: $(TOP)/3_4_detail_place.odb flow/port_buffers.tcl $(TOP_FLOW)
+$(TOP)/3_5_port_buffers.odb: $(TOP)/port_buffers.sum
+	$(top_env); $(call layout_stage,flow/port_buffers.tcl,$(TOP)/logs/3_5_port_buffers.log)
+
+$(TOP)/clock_tree.sum: $(TOP)/3_5_port_buffers.odb flow/simoom_tl/clock_tree.tcl $(TOP_CORNERS)
+$(TOP)/4_1_clock_tree.odb: $(TOP)/clock_tree.sum
+	$(top_corner_env); $(call layout_stage,flow/simoom_tl/clock_tree.tcl,$(TOP)/logs/4_1_clock_tree.log)
+
+$(TOP)/clock_repair.sum: $(TOP)/4_1_clock_tree.odb flow/clock_repair.tcl $(TOP_CORNERS)
+$(TOP)/4_2_clock_repair.odb: $(TOP)/clock_repair.sum
+	$(top_corner_env); $(call layout_stage,flow/clock_repair.tcl,$(TOP)/logs/4_2_clock_repair.log)
+
+# GLOBAL ROUTE
+.PHONY: top-global-route
+top-global-route: $(TOP)/5_1_global_route.odb
+
+$(TOP)/global_route.sum: $(TOP)/4_2_clock_repair.odb flow/global_route.tcl $(TOP_CORNERS)
+$(TOP)/5_1_global_route.odb: $(TOP)/global_route.sum
+	$(top_corner_env); $(call layout_stage,flow/global_route.tcl,$(TOP)/logs/5_1_global_route.log)
+
+# DETAILED ROUTE, FILL AND THE FINAL DATABASE
+.PHONY: top-detail-route top-fill top-final
+top-detail-route: $(TOP)/5_2_detail_route.odb
+top-fill: $(TOP)/5_3_fill.odb
+top-final: $(TOP)/final.odb
+
+$(TOP)/detail_route.sum: $(TOP)/5_1_global_route.odb flow/detail_route.tcl $(TOP_CORNERS)
+$(TOP)/5_2_detail_route.odb: $(TOP)/detail_route.sum
+	$(top_corner_env); $(call layout_stage,flow/detail_route.tcl,$(TOP)/logs/5_2_detail_route.log)
+
+$(TOP)/fill.sum: $(TOP)/5_2_detail_route.odb flow/fill.tcl $(TOP_CORNERS)
+$(TOP)/5_3_fill.odb: $(TOP)/fill.sum
+	$(top_corner_env); $(call layout_stage,flow/fill.tcl,$(TOP)/logs/5_3_fill.log)
+
+$(TOP)/final.sum: $(TOP)/5_3_fill.odb flow/final.tcl $(TOP_CORNERS)
+$(TOP)/final.odb: $(TOP)/final.sum
+	$(top_corner_env); $(call layout_stage,flow/final.tcl,$(TOP)/logs/final.log)
+
+# GDS
+# The final DEF is streamed with the kit's cell layouts and the routed bank's own GDS, which
+# BANK_GDS names. It must come from the same run as the views in BANK_VIEWS.
+.PHONY: top-gds
+top-gds: $(TOP)/final.gds
+
+BANK_GDS ?= $(BANK)/final.gds
+PYTHON_EXE ?= python3
+KIT_GDS ?= $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TOP)/gds.sum: $(TOP)/final.odb flow/gds.py $(BANK_GDS)
+$(TOP)/final.gds: $(TOP)/gds.sum
+	export KLAYOUT_TECH_FILE=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_FILES="$(KIT_GDS) $(BANK_GDS)" \
+	  ADDITIONAL_LEFS="$(ADDITIONAL_LEFS) $(BANK_VIEWS)/stl_bank.lef" GDS_ALLOW_EMPTY='fakeram7_.*'; \
+	$(PYTHON_EXE) flow/gds.py $(TOP)/final.def $@ > $(TOP)/logs/gds.log 2>&1 || { tail -5 $(TOP)/logs/gds.log; exit 1; }
 
 # PICTURES
 # Any saved stage can be drawn beside its database, and the placed top goes into doc/.

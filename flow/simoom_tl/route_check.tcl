@@ -7,10 +7,10 @@ set reports $::env(REPORTS_DIR)
 # The placed top is routed on gcells only, to see whether the buses fit. Overflow is
 # accepted so that the route ends and shows where it does not fit.
 global_route -allow_congestion -verbose \
-  -congestion_report_file $reports/5_1_global_route.congestion.rpt
-write_global_route_segments $::env(RESULTS_DIR)/5_1_global_route.segments
-write_guides $::env(RESULTS_DIR)/5_1_global_route.guide
+  -congestion_report_file $reports/route_check.congestion.rpt
+write_global_route_segments $::env(RESULTS_DIR)/route_check.segments
+write_guides $::env(RESULTS_DIR)/route_check.guide
 
 # TIMING ON ROUTED WIRES
 estimate_parasitics -global_routing
-report_stage 5_1_global_route
+report_stage route_check
