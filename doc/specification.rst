@@ -807,10 +807,15 @@ untouched, and the two changes use at most 30 spare gates in the top.
 - Completion reserve. A0 already holds the class-aware credit test in the one-cycle loop, with R
   taken from ``stl_eco_tie`` cells (one dont-touch TIELO or TIEHI per bit) set to 0. The cells are
   ``u_reserve.u_tie[i].g_low.u_cell`` (i = 0, 1). B0 moves the connection of R[1] to a TIEHI above
-  M1, so R = 2. A0's timing already includes the path. The reserve stays out of A0 until the fabric
+  M1, so R = 2. Timing would take the tie as a constant and leave the paths through it untimed, and
+  repair would then split the tie net, so that one moved connection no longer sets R. The
+  constraints therefore give R[1] a rising case in the flow, which keeps the net whole and times
+  both values, and a don't-care in the sign-off modes. The reserve stays out of A0 until the fabric
   team approves its deadlock analysis.
 - ``RX_UNCORR_SEEN``. ``STATUS`` bit 8 latches the fabric-side increment of ``RX_UNCORR_COUNT`` and
-  is cleared by writing 1. It takes one spare fabric-domain flop, its set and clear gates and one
+  is cleared by writing 1. It is set only by that increment, which is zero while either domain is
+  in reset and while the fabric side settles after its own reset, so a reset alone never sets it.
+  A set wins over a clear in the same cycle. It takes one spare fabric-domain flop, its set and clear gates and one
   read-mux gate. In A0 the bit reads 0.
 
 B0 is proven equivalent to the A0 RTL with the B0 patch, and an XOR against A0 through M1 must be
