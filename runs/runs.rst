@@ -100,3 +100,21 @@ records beside this file give the paths, causes and fixes.
      - 654
      - not run
      - 60,737 (synthesis)
+   * - `Bank, new pin plan <bank_routed.rst>`_
+     - ef30f93
+     - GDS, sign-off
+     - +35.6 (flow)
+     - 0
+     - +4.7 (FF, flow)
+     - 1 (M2 to M5)
+     - 0
+     - 19,723 (synthesis)
+   * - `Top, fifth placement <top_fifth_placement.rst>`_
+     - 7962258
+     - route check
+     - -518.8
+     - -9.0
+     - -11.2
+     - 16,992
+     - not run
+     - 80,323 (synthesis)

@@ -8,7 +8,7 @@ Traffic from the mesh takes the reverse path to the link's transmit stream. The 
 in SystemVerilog and laid out on ASAP7 at 1.0 GHz: a top level `simoom_tl` holding eight
 `stl_bank` partitions with six SRAMs each.
 
-![Placed top level](doc/images/simoom_tl_placed.png)
+![Routed bank](doc/images/stl_bank_routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the plan's review is kept in
@@ -16,66 +16,78 @@ are in [doc/interface.rst](doc/interface.rst), and the plan's review is kept in
 
 ## Status
 
-Both levels are synthesized and placed at full size; neither is routed or signed off. Figures
-below name the commit of the run that made them.
+Not signed off. The bank is routed to GDS and its whole sign-off passes every layout, timing and
+equivalence check, but the bench misses the workload rate by one line in 3,000 cycles, which keeps
+the mutant, coverage, gate-simulation and power checks of both levels from running. The top is
+placed and globally routed, not yet detail-routed. Figures below name the run and commit that made
+them; the state described here is that of the commit that changes this file last.
 
 Closed:
 
-- Specification, interface, integration notes and the review table (`doc/`).
-- RTL of every unit at full size, hand-written, with the B0 completion reserve present behind
-  tie cells at 0.
-- The self-checking testbench with its reference model: ten runs, all passing on the RTL, including
-  the workload at 1000 lines per 1000 cycles both ways and the latency run at 9 and 8 cycles.
-- Two Murphi models of the ordering (`make model`), and their counterexamples as a bench run.
-- Constraints for both levels and both modes; the early constraint checks of both levels pass.
-- The bank's flow through detailed placement, with scan chains, spares, and equivalence of the
-  synthesized and placed netlists with the RTL.
-- The floorplan and scan target check, seen to fail on 26 bad inputs.
+- Specification, interface, integration notes and the review table (`doc/`), with the second
+  review's cases (rows 24 to 31): per-class flow control, the link-down flush, separate descriptor
+  and line credit channels, B0 timing of the reserve tie, and the column-pair read chains.
+- RTL of every unit at full size. Receive and inbound descriptor credits are per class out of a
+  shared pool that keeps an entry for each class, the link layer grants transmit credits per class,
+  the transmit queue selects by the PCIe ordering table, and a fall of `lnk_up` flushes the link.
+- The self-checking testbench with its reference model: twelve runs, eleven passing, including
+  `test=deadlock` (the review's deadlock cases) and `test=linkdown`.
+- Three Murphi models (`make model`); the third shows the old flow control's three deadlocks and
+  passes the per-class scheme in A0 and B0 with either peer holding its credits.
+- The bank from synthesis to GDS and its LEF and Liberty views (one corner a session), with no DRC
+  or antenna violation, routed equivalence with the RTL, and a pin plan that the top can reach.
+- The own checks of the requirements: flat timing across the hierarchy, the scan shift simulation,
+  the four-state X simulation of the RTL and the targets the command does not measure, each seen to
+  fail on its bad inputs in CI (`scripts/checks.mk`, `tests/cases/`).
 
-Open (each stands in `signoff/pending` or below with its figure):
+Open (each stands in `signoff/pending` with its figure):
 
-- The top misses 1.0 GHz at placement and its global route overflows; see the results table and
-  `runs/`.
-- Mutants at the bank: 24 of 30 against 26, because the error injection flips fixed bits and the
-  decoder's other positions cannot be reached from the ports (`signoff/pending`).
-- The B0 completion reserve of two still deadlocks with a mesh that holds its credits
-  (`doc/ordering_models.rst`); the analysis waits for the fabric team.
-- The top is about 2.7 times its 20,000-cell estimate, from the plan's 512-bit pipeline registers.
-- Not started: clock trees, routing, GDS, the whole sign-off run, coverage, the own checks for flat
-  timing, scan shift and four-state simulation, the B0 ECO, and the hand-off views.
+- `test=workload` gives 999 receive and 1000 transmit lines per 1000 cycles (seeds 1 to 6: 998 to
+  1000) with 12 entries, the top of the allowed range ([runs/workload_credits.rst](runs/workload_credits.rst)).
+  Mutants and coverage cannot start until it passes, so the RTL freeze is not declared.
+- The top: placed WNS -519 ps and 16,992 tracks of global-route overflow in the top logic region on
+  the present RTL (run r30); no clock tree, route, GDS or sign-off on it.
+- The B0 ECO is not started. B0's completion reserve still deadlocks with a holding mesh when a
+  posted write is ahead of the awaited completion without RO (`doc/ordering_models.rst`, finding 3).
+- The top is 80,101 cells against its estimate of 20,000.
+- `make check-floorplan-top` fails three items on the top's settings form and the M8 and M9 supply
+  pins in the keep-out.
 
 ## Targets and results
 
-Timing is at SS (0.63 V, 100 C) with 5% OCV and ideal clocks, before any clock tree, so it is a
-placement estimate; SRAM figures rest on a typical-only model and are estimates too. The runs are
-recorded in [runs/runs.rst](runs/runs.rst).
+Timing is at SS (0.63 V, 100 C) with 5% OCV; setup at SS and hold at FF. SRAM figures rest on a
+typical-only model and are estimates. The runs are in [runs/runs.rst](runs/runs.rst), the sign-off
+report excerpts in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Link clock, bank | 1.0 GHz, 30 ps setup uncertainty | placed WNS +43.0 ps, TNS 0 | bank rerun, 764ca18 |
-| Link clock, top | 1.0 GHz | placed WNS -348 ps, TNS -66.1 ns (missed) | top r12, 0e1d320 (RTL 45703c3) |
-| Fabric clock | 800 MHz, asynchronous | timed in the same runs; worst paths are on the link clock | as above |
-| Scan shift | 100 MHz | constraints pass the early checks; not yet timed | `make ci`, 0e1d320 |
-| I/O budgets | 400, 500, 560 ps | constraints pass the early checks at both levels | `make ci`, 0e1d320 |
-| Latency, last beat in to first beat out | at most 10 cycles | receive 9, transmit 8 | `test=latency`, d6f288c |
-| Full rate, x16 both ways | 1000 lines per 1000 cycles | 1000 and 1000 | `test=workload`, d6f288c |
-| Select and dequeue per link | one cycle | one cycle by design; bench and models pass | `test=ordering`, `make model`, b361ed5 |
-| SLVT share per level | at most 25% | bank 18.0%, top 8.0% | bank rerun 764ca18, top r12 |
-| Partition utilization | 54% | 53.5% placed, 140 x 134 um | bank rerun, 764ca18 |
-| Channels between partitions | at most 12 um | 10 um | top floorplan, 0e1d320 |
-| Routing layers | bank M1 to M5, top to M7 | set to M2-M5 and M2-M7; not routed yet | flow settings |
-| Static IR drop | 3% per rail, 1.5% per level | not run | |
-| Spares | about 2% of cell area per level | bank 2.0% (34 clusters), top 2.0% (150 clusters) | 764ca18, r12 |
-| Cells | 27,000 per bank, 20,000 top (estimates) | bank 19,732, top about 54,300 with `DESC_ENTRIES` = 9 | 764ca18, d6f288c |
-| Equivalence with the RTL | proved | bank synthesized and placed netlists equivalent | `make ci`, 764ca18 |
-| Mutants caught | 26 of 30, 14 of 20 control | top 29 and 19; bank 24 and 18 (missed) | 117b2d6 |
+| Link clock, bank | 1.0 GHz, 30 ps setup uncertainty | routed, sign-off: setup +33.6 ps, hold +9.4 ps | bank sign-off, d7091e6 |
+| Link clock, bank, new pins | 1.0 GHz | routed, flow: setup +35.6 ps, hold +4.7 ps | bank rebuild, ef30f93 |
+| Link clock, top | 1.0 GHz | placed WNS -519 ps, TNS -9.0 ns (missed) | top r30, 7962258 |
+| Fabric clock | 800 MHz, asynchronous | met in the bank sign-off; in the top runs the worst paths are on the link clock | as above |
+| Scan shift | 100 MHz | bank: met in the sign-off; chains shift in simulation (3 chains, 3,636 flops) | d7091e6, ef30f93 |
+| I/O budgets | 400, 500, 560 ps | bank ports met in the sign-off; top constraints pass the early checks | d7091e6, `make ci` |
+| Latency, last beat in to first beat out | at most 10 cycles | receive 9, transmit 8 | `test=latency`, 7962258 |
+| Full rate, x16 both ways | 1000 lines per 1000 cycles | receive 999, transmit 1000 (missed) | `test=workload`, 7962258 |
+| Select and dequeue per link | one cycle | one cycle by design; bench and models pass | `test=ordering`, `make model`, 7962258 |
+| SLVT share per level | at most 25% | bank 9.3% routed, top 4.0% placed | ef30f93, r30 |
+| Partition utilization | 54% | 53.8% placed, 55% routed, 140 x 134 um | ef30f93 |
+| Channels between partitions | at most 12 um | 10 um | top floorplan, d656641 |
+| Routing layers | bank M1 to M5, top to M7 | bank routed on M2 to M5; top set to M2 to M7, not routed | ef30f93 |
+| Static IR drop | 3% per rail, 1.5% per level | bank 0.71% VDD, 0.69% VSS by the flow's estimate at activity 0.2; sign-off not run | ef30f93 |
+| Spares | about 2% of cell area per level | bank 2.0%, top 1.7% placed (missing in the west strip) | d7091e6, targets check |
+| Cells | 27,000 per bank, 20,000 top (estimates) | bank 19,723 synthesized, top 80,101 | ef30f93, 7962258 |
+| Equivalence with the RTL | proved | bank synthesized, placed and routed netlists equivalent | d7091e6 |
+| Mutants caught | 26 of 30, 14 of 20 control | not run: the workload run fails | 7962258 |
+| Coverage | 90% of lines and branches | not run: the workload run fails; 99.5% lines and 98.8% branches before the per-class change | 5c641d6 |
 | B0 metal-only ECO | 30 spare gates, XOR through M1 empty | not started | |
 
 ## Building
 
 Required tools: the sign-off command `signoff` (the project's sign-off), the synthesis, layout,
 simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD (layout
-pictures and the floorplan check), Verilator, and the Debian package `rumur` for `make model`.
+pictures and the floorplan check), KLayout's Python module (the GDS merge, through `$PYTHON_EXE`),
+Verilator, and the Debian package `rumur` for `make model`.
 The ASAP7 kit and its flow platform are read from `$FLOW_HOME/platforms/asap7`; nothing of the kit
 is copied into the repository.
 
@@ -83,19 +95,22 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks on the top, the bank's flow through
-detailed placement with its equivalence checks, the floorplan and scan target check with its
-rejected cases, and the early constraint checks of both levels. Other targets:
+It runs the sign-off command's lock, design, bench and mutant checks on both levels, the bank's
+flow through detailed placement with its equivalence checks, the floorplan and scan target check
+with its rejected cases, the early constraint checks of both levels, the four-state X check of the
+RTL, and the bad cases of the own checks. Other targets:
 
 | target | what it does |
 |---|---|
-| `make bank` | bank synthesis, floorplan, grid, scan swap, placement, spares, scan stitch, picture |
-| `make bank-equiv` | equivalence of the bank's synthesized and placed netlists with the RTL |
-| `make bank-abstract` | the bank's LEF abstract and Liberty views, one corner per session |
-| `make top-place` | top synthesis against the bank views, floorplan, grid, placement, scan |
-| `make top-timing top-global-route` | the placed top's timing at SS and its global route |
+| `make bank` | the bank from synthesis to GDS, with its pictures |
+| `make bank-abstract` | the bank's LEF abstract and Liberty views from the routed stage, one corner per session |
+| `make bank-equiv` | equivalence of the bank's synthesized, placed and routed netlists with the RTL |
+| `make top-place top-route-check` | top synthesis against the bank views, floorplan, grid, placement, scan and a global route |
+| `make top-clock-tree` ... `make top-gds` | the top's later stages, not yet run on the present RTL |
 | `make check-floorplan-bank check-floorplan-top` | floorplan and scan targets of a placed level |
-| `make model` | the Murphi models of the ordering protocol (outside CI) |
+| `make check-flat-timing check-scan-shift check-xcheck check-targets` | the own checks |
+| `make signoff` | both levels to GDS, the sign-off command on each, then the own checks (outside CI) |
+| `make model` | the Murphi models of the ordering protocol and the flow control (outside CI) |
 
 Stages are redone when the content of their inputs changes. Build output goes to `build/`, which
 may be a link to a cache folder.
