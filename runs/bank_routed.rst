@@ -113,7 +113,7 @@ corners, grid, routing, macros, exceptions, clocks, constrained, sdc and drc::
     figures: setup_slack_ns=0.033585 hold_slack_ns=0.009436 wire_length_um=3.7018e+05
 
 It failed bench, coverage, mutants, gatesim, power and ir. All six rest on the top-level
-testbench, through which the bank is tested, and its workload test misses one line per cycle
+testbench, through which the bank is tested, and its workload test misses the full rate
 (receive 992, transmit 981) in the top's descriptor and credit logic. With no workload there is
 no activity, so power and the drop against 1.5% are unmeasured; the flow's own estimate is
 above. Gate simulation with seed 3 also fails at the first link edge on lnk_rx_ready, with the
@@ -122,3 +122,42 @@ synthesized and the routed bank netlist alike. The rows are in ``signoff/pending
 Not done: the SRAM figures rest on the fakeram typical-only Liberty and are estimates; the
 deck ran on a fifth of the die; the leads at FF are half of those at SS; the views for the top
 are written from r5 and must be taken up there again.
+
+Rebuild on the new pin plan
+===========================
+
+Commit ef30f93 moves the write buses out of the channel band so that the top can route (see the
+top's fourth placement). The north band keeps the read data, commands and controls in one row on
+the edge, the receive write bus sits on the south edge, and each transmit write bit has an M6
+track of its own. The rest of the flow is that of r5, and ``make bank bank-abstract`` took two
+minutes on eight threads from synthesis to the views.
+
+============================  ================================================
+Figure                        ef30f93
+============================  ================================================
+Setup WNS at SS               +35.6 ps flow, +39.9 ps sign-off
+Hold at FF                    +4.7 ps flow, +3.8 ps sign-off
+Global route overflow         1 track, cleared by detailed routing
+Router and checker DRC        0; KLayout deck clean in 40 of 196 windows
+Cells (no fill, taps, SRAM)   19,726 synthesized; RVT 59.8%, LVT 30.9%, SLVT 9.3% routed
+Utilization                   53.8% placed, 55% routed
+Wire                          317,150 um
+Static drop, flow estimate    0.71% VDD, 0.69% VSS at SS, activity 0.2, 29.9 mW
+Equivalence                   routed netlist equal to the RTL (sign-off equiv and rtl)
+Scan shift simulation         3 chains, 1,801, 1,801 and 34 flops, pass
+============================  ================================================
+
+The whole sign-off (``signoff run signoff/stl_bank.toml -j 4 --record``, 32 minutes) passed 21
+checks and left six open, all on the workload run of the top-level testbench, which misses by
+one line in 3,000 cycles (``runs/workload_credits.rst``)::
+
+    OPEN  bench        15 of 16 items passed
+    OPEN  gatesim      22 of 24 items passed
+            fail final/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL receive rate 999
+    OPEN  coverage, mutants, power, ir: not run while test=workload fails
+    SIGNOFF OPEN stl_bank (not signed off): 21 passed; open: bench, coverage, mutants, gatesim, power, ir
+
+The gate simulation failure of seed 3 at the first link edge is gone: the testbench now lets the
+reset pins fall just after time 0, so that the synchronizers' clears see an edge from a random
+start. Hold at FF keeps 3.8 ps, less than the 4 to 6 ps that flat timing can take from it; the
+flat timing check has not run on routed databases yet.

@@ -118,3 +118,12 @@ records beside this file give the paths, causes and fixes.
      - 16,992
      - not run
      - 80,323 (synthesis)
+   * - `Top, guide widened (taken back) <top_fifth_placement.rst>`_
+     - fddc12f
+     - route check
+     - -513.8
+     - -46.9
+     - -11.5
+     - 308,229
+     - not run
+     - 80,323 (synthesis)

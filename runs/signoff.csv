@@ -1,15 +1,15 @@
 name,figure,value
-stl_bank,bench_cycles,3673
+stl_bank,bench_cycles,3784
 stl_bank,bench_rx_latency_cycles,9
 stl_bank,bench_tx_latency_cycles,8
-stl_bank,cell_area_um2,3649.86
+stl_bank,cell_area_um2,3582.31
 stl_bank,core_area_um2,18008.7
 stl_bank,die_area_um2,18760
 stl_bank,excepted_endpoints,0
 stl_bank,exceptions,2
-stl_bank,hold_slack_ns,0.009436
+stl_bank,hold_slack_ns,0.00384
 stl_bank,period_ns,1
-stl_bank,setup_slack_ns,0.033585
+stl_bank,setup_slack_ns,0.039936
 stl_bank,synth_cells,19726
 stl_bank,timed_endpoints,18716
-stl_bank,wire_length_um,370179
+stl_bank,wire_length_um,317150

@@ -4,7 +4,7 @@ Sign-off report excerpts
 
 Lines from the sign-off command's reports in the CI steps, on a clean clone. The lock check reads
 N/A on a clone without the locked limits beside it, and passes in the project's own tree. The
-routed bank has had one whole sign-off run, in the working tree, and the top none.
+routed bank has had two whole sign-off runs, the top none.
 
 Bench and mutants, top (commit 117b2d6 for the mutants, d2849e1 for the rest)::
 
@@ -50,3 +50,31 @@ Whole sign-off of the routed bank (working tree after 120feb0, record ``bank_rou
     ERROR ir           0 of 1 items passed
     figures: setup_slack_ns=0.033585 hold_slack_ns=0.009436 core_area_um2=18009 cell_area_um2=3649.9
     SIGNOFF FAIL stl_bank (not signed off): 21 passed; failed: bench, coverage, mutants, gatesim, power, ir
+
+Whole sign-off of the routed bank on its new pin plan (commit ef30f93, record ``bank_routed.rst``)::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+            note: 15347 markers lie in 10 rules that stock blocks break too, and are not judged
+    OPEN  bench        15 of 16 items passed
+    OPEN  gatesim      22 of 24 items passed
+    OPEN  coverage     1 of 2 items passed
+    OPEN  mutants      0 of 1 items passed
+    OPEN  power        0 of 1 items passed
+    OPEN  ir           0 of 1 items passed
+    figures: synth_cells=19726 cell_area_um2=3582.3 wire_length_um=3.1715e+05
+             setup_slack_ns=0.039936 hold_slack_ns=0.00384
+    SIGNOFF OPEN stl_bank (not signed off): 21 passed; open: bench, coverage, mutants, gatesim, power, ir
+
+Bench and mutants of the top in CI on the per-class RTL (commit fddc12f, clean clone)::
+
+    PASS  lock, design
+    OPEN  bench        15 of 16 items passed
+            fail run/test=workload: BENCH FAIL receive rate 999 and transmit rate 1000 lines per 1000 cycles
+    OPEN  mutants      0 of 1 items passed
+            error run: with no mutant on, run test=workload of simoom_tl_tb does not pass

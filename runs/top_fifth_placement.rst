@@ -40,6 +40,11 @@ Bit 86 of segment 1 stands alone about 250 ps behind its neighbours, so it is a 
 bit's skid slots rather than the depth of the egress. The ordering loop and the transmit select,
 which the unit syntheses put within 20 ps of the period, miss by 60 to 70 ps here.
 
+One run tried the obvious cause. The ordering and scheduling units now hold 5,464 registers
+against about 2,700 when their guide was sized, so r31 widened the guide from 150 to 300 um. It
+spread them over the whole top logic region and the overflow rose to 308,229 tracks (placed WNS
+-514 ps, TNS -46.9 ns); it was taken back.
+
 Next steps this points to:
 
 - Give the top logic region more room for the per-class logic: the fabric ports' pins and the

@@ -62,7 +62,7 @@ report excerpts in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst).
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Link clock, bank | 1.0 GHz, 30 ps setup uncertainty | routed, sign-off: setup +33.6 ps, hold +9.4 ps | bank sign-off, d7091e6 |
-| Link clock, bank, new pins | 1.0 GHz | routed, flow: setup +35.6 ps, hold +4.7 ps | bank rebuild, ef30f93 |
+| Link clock, bank, new pins | 1.0 GHz | routed, sign-off: setup +39.9 ps, hold +3.8 ps | bank sign-off, ef30f93 |
 | Link clock, top | 1.0 GHz | placed WNS -519 ps, TNS -9.0 ns (missed) | top r30, 7962258 |
 | Fabric clock | 800 MHz, asynchronous | met in the bank sign-off; in the top runs the worst paths are on the link clock | as above |
 | Scan shift | 100 MHz | bank: met in the sign-off; chains shift in simulation (3 chains, 3,636 flops) | d7091e6, ef30f93 |
