@@ -1020,10 +1020,19 @@ power analysis.
      - The ordering models' counterexamples: a dependency clear racing an allocation, and a mesh
        that holds non-posted credits until a completion arrives (A0 waits for the mesh to give up,
        then delivers in order). The B0 shapes run with the B0 revision.
+   * - ``test=deadlock``
+     - The review's deadlock cases: a completion behind a read that the link layer holds, reads
+       that fill the inbound entries ahead of a completion, and a completion behind reads on the
+       receive side with the reserve at 2.
+   * - ``test=linkdown``
+     - A link that goes down with transmit TLPs queued and a receive TLP cut off, a remap refused
+       while the link is busy and accepted after, and retraining with no old TLP on either link.
 
-Two Murphi models check the ordering before the RTL at the smallest size at which requests collide.
+Murphi models check the ordering before the RTL at the smallest size at which requests collide.
 A new entry's dependency row counts only the entries still queued after the same cycle's dequeue,
 and an entry freed in a cycle is allocated again at the earliest in the next cycle; the models found
 that the other reading of the first rule deadlocks.
 One covers the ordering messages and credits for A0 and B0 and checks order and deadlock. The other
-follows the one-cycle select and dequeue pipeline cycle by cycle with its tables.
+follows the one-cycle select and dequeue pipeline cycle by cycle with its tables. A third checks
+the per-class flow control of both directions for deadlock with either peer holding its
+non-posted credits.
