@@ -71,7 +71,8 @@ Name                Value  Meaning
 ``SEGMENT_BITS``    128    One lane-group segment.
 ``BANK_LINES``      64     SRAM rows per bank and direction.
 ``DESC_ENTRIES``    12     Descriptor entries per link and direction. 6 to 12 is acceptable.
-``CREDIT_AHEAD``    4      Unused descriptor credits that a busy class may hold.
+``CREDIT_AHEAD``    4      Unused descriptor credits that the leading class may hold.
+``USE_WINDOW``      16     Cycles over which the use of each class is counted.
 ``MAX_TLP_LINES``   5      Lines of the largest TLP.
 ``EGRESS_DEPTH``    11     Transmit skid entries per segment.
 ==================  =====  ===================================================================
@@ -80,8 +81,11 @@ Name                Value  Meaning
 first held one line per cycle in the workload run at 9 entries (983, 994, 998 and 1000 receive lines
 per 1000 cycles with 6 to 9 entries), because after a five-line TLP store and forward keeps the
 output about six lines behind the input. Credits per class keep an entry for each idle class and add
-the credit round trip to each entry's life. With them the workload measured 993 receive and 996
-transmit lines per 1000 cycles at 9 entries, 998 and 995 at 10, and 999 and 1000 at 12. The
+the credit round trip to each entry's life. With them, and a first grant rule that let a class run
+ahead by its spending over six cycles, the workload measured 993 receive and 996 transmit lines per
+1000 cycles at 9 entries, 998 and 995 at 10, and 999 and 1000 at 12. With the allowance by use
+(Flow control by class) it measures 1000 and 1000 at 12 entries on the bench's seed; over seeds 1
+to 32, 27 receive and 25 transmit runs reach 1000 and the others 998 or 999. The
 setting barely moves the top's cell count, which the 512-bit pipeline registers of the plan put far
 above its estimate of 20,000 cells on their own.
 
@@ -276,17 +280,22 @@ For each class c of a link the block keeps
 
 A credit of class c may be granted in a cycle when the link can take traffic and
 
-- ``out`` of c is below 1 if c has no entry in use. Otherwise it is below ``CREDIT_AHEAD`` (4), and
-  on the receive side also at most one more than the TLPs of class c taken in the last six cycles,
-  and
+- ``out`` of c is below the allowance of c, and
 - ``held`` of c plus 1, plus the sum over the two other classes of max(``held``, 1), is at most
   ``DESC_ENTRIES``.
 
-The second rule keeps one entry for every class. The first keeps an idle class to one unused credit,
-so idle classes do not sit on the shared entries, and lets a busy class run ahead far enough to
-cover the credit round trip. On the receive side at most one credit is granted per link and cycle,
-and on the inbound side one per port and cycle. The priority among the classes that may be granted
-rotates, and on the inbound side a class that holds no unused credit goes first. A credit spent
+The allowance comes from ``use``, the TLPs of each class that the sender started on the link in the
+last ``USE_WINDOW`` (16) cycles. It is ``CREDIT_AHEAD`` (4) for the leading class, whose ``use`` is
+above 0 and not below that of either other class; 2 for another class whose ``use`` is 2 or more;
+and 1 for the rest. The allowances are registered, so they follow ``use`` one cycle late. When a
+credit of c is spent in the cycle, ``out`` of c may equal the allowance before the grant.
+
+The second rule keeps one entry for every class. The first keeps a class that the sender seldom uses
+to one or two unused credits, so such classes do not sit on the shared entries, and lets the class
+that the sender streams run ahead far enough to cover the credit round trip. On the receive side at
+most one credit is granted per link and cycle, and on the inbound side one per port and cycle. The
+priority among the classes that may be granted rotates, and on the inbound side a class that holds
+no unused credit goes first. A credit spent
 and an entry freed count in the cycle they happen, so a credit can come back three cycles after
 the entry behind it is freed. Every granted credit has a free entry behind it, so a
 sender that keeps to its credits is never refused.

@@ -526,6 +526,43 @@ module stl_fabric_in
     end
   end
 
+  // ALLOWANCE PER CLASS
+  // A class may hold allow_q unused credits: CREDIT_AHEAD for the class that the mesh sent most
+  // often on the link in the last USE_WINDOW cycles, 2 for another class sent at least twice, and
+  // 1 for the rest, so credits kept by a class that the mesh seldom uses do not starve the class
+  // it streams. The allowances are registered, from registered counts.
+  logic [NUM_LINKS-1:0][NUM_CLASSES-1:0][USE_WINDOW-1:0] used_q;        // TLPs started in the window
+  use_counts_t [NUM_LINKS-1:0]                           used_count_q;  // their number
+  logic [NUM_LINKS-1:0][NUM_CLASSES-1:0][AHEAD_BITS-1:0] allow_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      used_q       <= '0;
+      used_count_q <= '0;
+    end else begin
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        for (int c = 0; c < NUM_CLASSES; c++) begin
+          if (!link_used_q[l]) begin
+            used_q[l][c]       <= '0;
+            used_count_q[l][c] <= '0;
+          end else begin
+            used_q[l][c]       <= {used_q[l][c][USE_WINDOW-2:0], class_use[l][c]};
+            used_count_q[l][c] <= used_count_q[l][c] + USE_COUNT_BITS'(class_use[l][c])
+                                - USE_COUNT_BITS'(used_q[l][c][USE_WINDOW-1]);
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        allow_q[l][c] <= AHEAD_BITS'(stl_allowance(used_count_q[l], c));
+      end
+    end
+  end
+
   // SHARED-POOL ROOM
   // A class may take one more credit only while the sum over the classes of max(held, 1) stays
   // within the entries. The sum is registered, from the counts after this cycle's frees and uses,
@@ -594,7 +631,7 @@ module stl_fabric_in
         logic idle;
         logic ahead_room;
         idle       = occ_q[l][c] == '0;
-        ahead_room = idle ? (out_q[l][c] == '0) : (out_q[l][c] < AHEAD_BITS'(CREDIT_AHEAD));
+        ahead_room = out_q[l][c] < allow_q[l][c];
         class_allowed[l][c] = link_open[l] & ahead_room & ((idle & (out_q[l][c] == '0)) | ~pool_full[l]);
         class_first[l][c]   = class_allowed[l][c] & (out_q[l][c] == '0);
       end

@@ -34,10 +34,32 @@ package stl_pkg;
   localparam int NUM_CLASSES = 3;
 
   // CREDITS
-  // A class that holds an entry may keep up to CREDIT_AHEAD unused descriptor credits, and an idle
-  // class keeps one, so an idle class never sits on the shared entries.
+  // The class that a sender used most in the last USE_WINDOW cycles may keep up to CREDIT_AHEAD
+  // unused descriptor credits, another class used at least twice two, and any other class one, so
+  // a class that stops sending never sits on many of the shared entries.
   localparam int CREDIT_AHEAD      = 4;
+  localparam int USE_WINDOW        = 16;
+  localparam int USE_COUNT_BITS    = $clog2(USE_WINDOW + 1);
   localparam int LINK_CREDIT_BITS  = 4;   // link-layer transmit credits per link and class
+
+  typedef logic [NUM_CLASSES-1:0][USE_COUNT_BITS-1:0] use_counts_t;
+
+  // Unused credits that class c may hold, from the classes' use in the window
+  function automatic logic [2:0] stl_allowance(input use_counts_t counts, input int c);
+    logic leading;
+    leading = (counts[c] != '0);
+    for (int d = 0; d < NUM_CLASSES; d++) begin
+      if (d != c && counts[d] > counts[c]) begin
+        leading = 1'b0;
+      end
+    end
+    if (leading) begin
+      return 3'(CREDIT_AHEAD);
+    end else if (counts[c] >= USE_COUNT_BITS'(2)) begin
+      return 3'd2;
+    end
+    return 3'd1;
+  endfunction
 
   // ECC INJECTION MODES
   localparam logic [1:0] INJECT_OFF    = 2'd0;

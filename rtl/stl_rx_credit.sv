@@ -22,8 +22,8 @@ module stl_rx_credit
 
   localparam int OUT_BITS   = $clog2(CREDIT_AHEAD + 1);
   localparam int OCC_BITS   = $clog2(DESC_ENTRIES + 1);
-  localparam int WINDOW     = 6;                      // cycles of spending counted, two credit round trips
-  localparam int COUNT_BITS = $clog2(WINDOW + 2);
+  localparam int WINDOW     = USE_WINDOW;             // cycles of spending counted
+  localparam int COUNT_BITS = USE_COUNT_BITS;
 
   // COUNTS
   // held = occupied + outstanding. The sum register holds the sum over the classes of
@@ -41,6 +41,7 @@ module stl_rx_credit
   logic [NUM_CLASSES-1:0]                  held_some;       // held >= 1
   logic [NUM_CLASSES-1:0]                  held_more;       // held >= 2
   logic [NUM_CLASSES-1:0][OUT_BITS-1:0]    out_left;        // outstanding after this cycle's spend
+  logic [NUM_CLASSES-1:0][OUT_BITS-1:0]    allow_q;         // unused credits each class may hold
   logic [NUM_CLASSES-1:0]                  allowed;
   logic [NUM_CLASSES-1:0]                  grant;
   logic [NUM_CLASSES-1:0]                  spend;
@@ -72,23 +73,28 @@ module stl_rx_credit
   // edge, and a TLP on a credit granted now starts two edges later at the earliest, by when the
   // ingress sees the entry free. The sum after this cycle then stays within DESC_ENTRIES whichever
   // class is granted.
-  // A busy class may hold CREDIT_AHEAD unused credits, but only as many as it spent in the last
-  // WINDOW cycles plus one, so a class that stops sending keeps few entries from the others. A
-  // credit spent in this cycle no longer counts as held. Both cases are worked out from registers
-  // and the spend only selects, since it arrives late from the beat decode.
+  // Each class may hold allow_q unused credits: CREDIT_AHEAD for the class that the link sent most
+  // often in the last WINDOW cycles, 2 for another class sent at least twice, and 1 for the rest.
+  // The leading class is the one whose next TLP is most likely, and a class that stops sending
+  // keeps at most two entries from it. A credit spent in this cycle no longer counts as held. Both
+  // cases are worked out from registers and the spend only selects, since it arrives late from the
+  // beat decode.
   always_comb begin
     logic [NUM_CLASSES-1:0] if_kept;                  // allowed when no credit is spent now
     logic [NUM_CLASSES-1:0] if_spent;                 // allowed when one is spent now
     shrink = |(free & held_more);
     room   = (sum_q < OCC_BITS'(DESC_ENTRIES)) || (shrink && (sum_q == OCC_BITS'(DESC_ENTRIES)));
     for (int c = 0; c < NUM_CLASSES; c++) begin
-      if (occupied_zero[c]) begin
-        if_kept[c] = out_zero[c];
-      end else begin
-        if_kept[c] = (out_q[c] < OUT_BITS'(CREDIT_AHEAD)) && (int'(out_q[c]) <= int'(spent_count_q[c]));
-      end
-      if_spent[c] = (int'(out_q[c]) <= int'(spent_count_q[c]) + 1);
+      if_kept[c]  = out_q[c] < allow_q[c];
+      if_spent[c] = out_q[c] <= allow_q[c];
       allowed[c]  = (spend[c] ? if_spent[c] : if_kept[c]) && enable && (!held_some[c] || room);
+    end
+  end
+
+  // Allowances from the spending counts, registered, so that the grant reads no compare
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      allow_q[c] <= OUT_BITS'(stl_allowance(spent_count_q, c));
     end
   end
 
