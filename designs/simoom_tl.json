@@ -60,6 +60,7 @@
       "tb/stl_ref_model.sv",
       "tb/stl_link_agent.sv",
       "tb/stl_mesh_agent.sv",
+      "tb/stl_reset_release_check.sv",
       "tb/simoom_tl_tb.sv"
     ],
     "inc": [],

@@ -991,7 +991,9 @@ Verification
 
 The self-checking top-level testbench is written from this specification and a reference model by
 someone other than the RTL's author. Its runs are below. The workload also gives the activity for the
-power analysis.
+power analysis. In every run the reference model checks each credit grant against the allowance of
+Flow control by class, and a port checker holds ``lnk_rx_ready``, ``lnk_rx_credit`` and the inbound
+credit valids low in the first two cycles after the link reset is released.
 
 .. list-table::
    :header-rows: 1
@@ -1016,7 +1018,8 @@ power analysis.
        after a reset and after a remap.
    * - ``test=ecc``
      - Injected single and double errors both ways, back-to-back uncorrectable lines, poison and
-       nullify.
+       nullify, and a write that follows an oversize transmit TLP on each link, which must leave
+       without nullify.
    * - ``test=resets``
      - Each domain reset alone in mid-traffic, and an access in the first cycle after each reset
        ends.
@@ -1034,8 +1037,10 @@ power analysis.
        that fill the inbound entries ahead of a completion, and a completion behind reads on the
        receive side with the reserve at 2.
    * - ``test=linkdown``
-     - A link that goes down with transmit TLPs queued and a receive TLP cut off, a remap refused
-       while the link is busy and accepted after, and retraining with no old TLP on either link.
+     - A link that goes down with transmit TLPs queued (its current TLP part read) and a receive
+       TLP cut off inside a line, a remap refused while the link is busy and accepted after,
+       retraining with no old TLP on either link, and link 3 of four x4 going down with writes
+       held behind a closed outbound credit pool.
 
 Murphi models check the ordering before the RTL at the smallest size at which requests collide.
 A new entry's dependency row counts only the entries still queued after the same cycle's dequeue,

@@ -168,6 +168,19 @@ module simoom_tl_tb;
     .ahb_hrdata           (ahb_hrdata)
   );
 
+  // The ready and credit outputs stay low in the first cycles after the link reset's release
+  stl_reset_release_check u_reset_release_check (
+    .clk         (clk_link),
+    .rst_pin_n   (rst_link_n),
+    .scan_mode   (scan_mode),
+    .ready       (lnk_rx_ready),
+    .credit      (lnk_rx_credit),
+    .desc_valid0 (fab0_in_desc_credit_valid),
+    .line_valid0 (fab0_in_line_credit_valid),
+    .desc_valid1 (fab1_in_desc_credit_valid),
+    .line_valid1 (fab1_in_line_credit_valid)
+  );
+
   // BENCH OBJECTS
   stl_tb_random  rng;                   // agents, called only from the link-clock block
   stl_tb_random  traffic_rng;           // TLP contents
@@ -1253,6 +1266,18 @@ module simoom_tl_tb;
     drain(3000, "oversize");
     check_counters();
 
+    // A two-line write right behind an oversize transmit TLP on an idle link must leave without
+    // nullify. It is selected as its last line arrives, and may take the entry that the oversize
+    // TLP has just left.
+    for (int l = 0; l < 4; l++)
+      if (regs.usable(l)) begin
+        queue_tx(l, stl_traffic::PROFILE_OVERSIZE);
+        drain(1000, "oversize before a write");
+        mesh[regs.port_of(l)].in_queue[l].push_back(exact_tlp(stl_tlp::KIND_MWR, 16, 1'b0, l));
+        drain(1000, "write after an oversize TLP");
+      end
+    check_counters();
+
     // Mode 3 injects nothing
     ecc_phase(inject(2'd3, 2'd3, 8'hFF), stl_traffic::PROFILE_RANDOM, stl_traffic::PROFILE_RANDOM, 300, "ecc mode 3");
 
@@ -2129,6 +2154,7 @@ module simoom_tl_tb;
     logic [31:0] data;
     stl_tlp      open_tlp;
     stl_tlp      cut_tlp;
+    stl_tlp      cut_line;
     int          waited;
     int          held;
     int          stored;
@@ -2206,7 +2232,31 @@ module simoom_tl_tb;
     wait_link(100);
     rx_profile = -1;
     tx_profile = -1;
+
+    // Link 0 stops taking transmit beats behind long TLPs, so its current TLP has made only some
+    // of its reads when the link falls. A receive TLP of link 0 stops inside a line. The remap
+    // below changes the bank set of link 0, so its next receive line still goes to the lowest
+    // bank of the new set.
+    link.tx_ready_percent[0] = 0;
+    mesh[0].in_queue[0].delete();
+    repeat (3)
+      queue_tx(0, stl_traffic::PROFILE_LONG);
+    link.rx_queue[0].delete();
+    cut_line = five_line_tlp(held_class(model.rx_held[0]), 0);
+    link.rx_queue[0].push_back(cut_line);
+    waited = 0;
+    while (link.rx_tlp[0] != cut_line || link.rx_beat[0] < 2) begin
+      next_cycle();
+      waited++;
+      if (waited > 300)
+        model.fail("link down: the receive TLP of link 0 to be cut off did not start");
+    end
+    link.rx_hold[0] = 1'b1;
+    wait_link(60);
+    if (link.rx_beat[0] % (4 / regs.width(0)) == 0)
+      model.fail($sformatf("link down: the receive TLP of link 0 stopped after %0d beats, at a line end", link.rx_beat[0]));
     links_down(4'b0101);
+    link.tx_ready_percent[0] = 100;
     wait_link(20);
 
     // The map write that moves bank 4 to link 0 waits for the flush of link 2
@@ -2250,6 +2300,41 @@ module simoom_tl_tb;
     drain(3000, "after the remap");
     $display("bench: link down: %0d transmit TLPs flushed from link 2, %0d receive TLPs cut off, bank 4 moved to link 0",
              stored, link.rx_cut);
+
+    // Link 3 falls with receive TLPs that wait for outbound credits and one cut off. The flush
+    // frees them all, so none of them leaves once the credits come back.
+    mesh[1].pool_size = stl_pkg::MAX_TLP_LINES;
+    configure(stl_pkg::BIF_4X4, 4'b1100, 32'h7766_5544);
+    links_up(4'b1111);
+    wait_pool(1, "link 3 flush");
+    mesh[1].hold_returns = 1'b1;
+    repeat (stl_pkg::MAX_TLP_LINES + 4)
+      link.rx_queue[3].push_back(exact_tlp(stl_tlp::KIND_MWR, 1, 1'b0, 3));
+    wait_accepted(3, 300, "link 3 flush");
+    cut_tlp = five_line_tlp(held_class(model.rx_held[3]), 3);
+    link.rx_queue[3].push_back(cut_tlp);
+    waited = 0;
+    while (link.rx_tlp[3] != cut_tlp || link.rx_beat[3] < 2) begin
+      next_cycle();
+      waited++;
+      if (waited > 300)
+        model.fail("link down: the receive TLP of link 3 to be cut off did not start");
+    end
+    link.rx_hold[3] = 1'b1;
+    wait_link(10);
+    stored = model.rx_pending[3].size();
+    if (!model.rx_waiting(3))
+      model.fail("link down: no receive TLP waits on link 3");
+    links_down(4'b1000);
+    wait_link(60);
+    mesh[1].hold_returns = 1'b0;
+    wait_not_busy(4'b1000, 600, "flush of link 3");
+    links_up(4'b1111);
+    rx_profile = stl_traffic::PROFILE_RANDOM;
+    tx_profile = stl_traffic::PROFILE_RANDOM;
+    wait_link(300);
+    drain(3000, "link 3 back");
+    $display("bench: link down: %0d receive TLPs flushed from link 3", stored);
   endtask
 
   // MAIN

@@ -251,6 +251,7 @@ class stl_link_agent;
         if (!link_up[l])
           continue;
         model.rx_held[l][c]++;
+        model.check_allowance(1'b0, l, c, model.rx_held[l][c]);
         if (model.rx_held[l][c] > stl_pkg::CREDIT_AHEAD)
           model.fail($sformatf("link %0d holds %0d unspent receive credits of class %0d, more than %0d", l,
                                model.rx_held[l][c], c, stl_pkg::CREDIT_AHEAD));

@@ -42,6 +42,10 @@ class stl_ref_model;
   int           held_lines [2][4];
   int           rx_held [4][3];         // receive credits the link layer holds and has not spent
 
+  // TLPs whose first beat (receive) or line (inbound) the block took, per edge modulo 64
+  int           use_count [2][4][64][3];  // receive or inbound, link, slot, class
+  longint       use_edge [2][4][64];      // edge that each slot holds
+
   // ENTRY ACCOUNTING
   // Credits held at each edge are kept for a while, because entries are known to be freed only
   // when their last line shows at the far side of the read pipeline.
@@ -83,6 +87,13 @@ class stl_ref_model;
           held_desc[p][l][c] = 0;
       end
     end
+    for (int side = 0; side < 2; side++)
+      for (int l = 0; l < 4; l++)
+        for (int k = 0; k < 64; k++) begin
+          use_edge[side][l][k] = -1;
+          for (int c = 0; c < 3; c++)
+            use_count[side][l][k][c] = 0;
+        end
     for (int l = 0; l < 4; l++) begin
       rx_lines_link[l] = 0;
       tx_lines_link[l] = 0;
@@ -308,6 +319,77 @@ class stl_ref_model;
       high += poison_lines[0];
   endfunction
 
+  // CREDIT ALLOWANCE
+  // The allowance follows the use one cycle late, and a credit shows at the pins a cycle after its
+  // grant, so the use is counted over the windows that end three to five edges before the credit
+  // is seen, and the most generous of them is taken. Counts that the block clears at a reset or a
+  // link fall only lower its allowance, so the bench keeps them.
+  function void note_use(input bit inbound, input int link, input logic [1:0] tlp_class, input longint edge_number);
+    int slot;
+    if (tlp_class == 2'd3)
+      return;
+    slot = int'(edge_number % 64);
+    if (use_edge[inbound][link][slot] != edge_number) begin
+      use_edge[inbound][link][slot] = edge_number;
+      for (int c = 0; c < 3; c++)
+        use_count[inbound][link][slot][c] = 0;
+    end
+    use_count[inbound][link][slot][tlp_class]++;
+  endfunction
+
+  function int allowance(input int counts [3], input int tlp_class);
+    bit leading;
+    leading = counts[tlp_class] > 0;
+    for (int c = 0; c < 3; c++)
+      if (counts[c] > counts[tlp_class])
+        leading = 1'b0;
+    if (leading)
+      return stl_pkg::CREDIT_AHEAD;
+    if (counts[tlp_class] >= 2)
+      return 2;
+    return 1;
+  endfunction
+
+  function int allowance_bound(input bit inbound, input int link, input int tlp_class, output string use_text);
+    int     counts [3];
+    int     best;
+    int     value;
+    int     slot;
+    longint last;
+    best     = 0;
+    use_text = "";
+    for (int lag = 3; lag <= 5; lag++) begin
+      last = now - longint'(lag);
+      for (int c = 0; c < 3; c++)
+        counts[c] = 0;
+      for (longint edge_number = last - stl_pkg::USE_WINDOW + 1; edge_number <= last; edge_number++) begin
+        slot = int'(edge_number % 64);
+        if (edge_number >= 0 && use_edge[inbound][link][slot] == edge_number)
+          for (int c = 0; c < 3; c++)
+            counts[c] += use_count[inbound][link][slot][c];
+      end
+      value = allowance(counts, tlp_class);
+      if (value > best)
+        best = value;
+      use_text = {use_text, $sformatf(" %0d/%0d/%0d", counts[0], counts[1], counts[2])};
+    end
+    return best;
+  endfunction
+
+  // A grant may raise the unused credits of a class up to its allowance and no further
+  function void check_allowance(input bit inbound, input int link, input int tlp_class, input int held);
+    string use_text;
+    string kind;
+    int    bound;
+    bound = allowance_bound(inbound, link, tlp_class, use_text);
+    kind  = "a receive";
+    if (inbound)
+      kind = "an inbound descriptor";
+    if (held > bound)
+      fail($sformatf("link %0d: %s credit of class %0d leaves %0d unused, above its allowance of %0d (TLPs started per class in the windows:%s)",
+                     link, kind, tlp_class, held, bound, use_text));
+  endfunction
+
   // ORDERING RULES
   function bit may_pass(input stl_tlp later, input stl_tlp earlier);
     logic [1:0] later_class;
@@ -325,6 +407,7 @@ class stl_ref_model;
     l = int'(tlp.link);
     tlp.complete   = 1'b0;
     tlp.first_edge = edge_number;
+    note_use(1'b0, l, tlp.tlp_class(), edge_number);
     for (int j = 0; j < tlp.kept_lines; j++) begin
       tlp.write_index[j] = rx_written[l];
       rx_written[l]++;
@@ -483,6 +566,7 @@ class stl_ref_model;
     if (line == 0) begin
       held_desc[port][l][tlp_class] -= 1;
       held_lines[port][l]           -= tlp.lines;
+      note_use(1'b1, l, tlp_class, edge_number);
       tlp.complete   = 1'b0;
       tlp.first_edge = edge_number;
       if (up_seen[l])
@@ -511,6 +595,7 @@ class stl_ref_model;
       return;
     end
     held_desc[port][link][credit_class] += 1;
+    check_allowance(1'b1, link, int'(credit_class), held_desc[port][link][credit_class]);
     total = 0;
     for (int c = 0; c < 3; c++)
       total += held_desc[port][link][c];
