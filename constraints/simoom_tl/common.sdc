@@ -68,8 +68,26 @@ set_output_delay {*}$link -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2]
 set fabric [at_mean_arrival clk_fabric]
 
 # AHB-Lite
-set_input_delay {*}$fabric -max $ahb_delay [get_ports ahb_* -filter "direction == input"]
-set_input_delay {*}$fabric -min 0 [get_ports ahb_* -filter "direction == input"]
+# The register file reads neither HTRANS[0] nor the write data bits of fields it does not
+# hold. Once the tree is built a budget counts from a register's clock pin, and a port that
+# drives nothing then shows as an unconstrained endpoint, so such ports keep their budget
+# against the clock alone.
+set ahb_read {}
+set ahb_unread {}
+foreach port [get_ports ahb_* -filter "direction == input"] {
+  set net [get_nets -quiet -of_objects $port]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 0} {
+    lappend ahb_read $port
+  } else {
+    lappend ahb_unread $port
+  }
+}
+set_input_delay {*}$fabric -max $ahb_delay $ahb_read
+set_input_delay {*}$fabric -min 0 $ahb_read
+if {[llength $ahb_unread] > 0} {
+  set_input_delay -clock clk_fabric -max $ahb_delay $ahb_unread
+  set_input_delay -clock clk_fabric -min 0 $ahb_unread
+}
 set_output_delay {*}$fabric -max $ahb_delay [get_ports ahb_* -filter "direction == output"]
 set_output_delay {*}$fabric -min 0 [get_ports ahb_* -filter "direction == output"]
 
@@ -98,6 +116,16 @@ set_false_path -hold -from [get_ports {rst_link_n rst_fabric_n}]
 # link cycles, so those paths get twice the link period.
 set_max_delay [expr {2 * $link_period}] -ignore_clock_latency -from [get_ports rst_link_n] \
   -to [get_ports {lnk_rx_ready[*] lnk_rx_credit[*] fab*_in_desc_credit_valid fab*_in_line_credit_valid}]
+
+# The release reaches those outputs no sooner than the second edge. Each gate ANDs the
+# synchronized reset with a register that the same reset clears synchronously, so in the cycle
+# after the synchronizer releases every such register still holds 0 and the output stays low.
+# The bench checks this at the ports in every run (stl_reset_release_check). Setup from the
+# synchronizer's last stage to these outputs therefore takes two link cycles, and hold stays at
+# the launching edge.
+set release_gated [get_ports {lnk_rx_ready[*] lnk_rx_credit[*] fab*_in_desc_credit_valid fab*_in_line_credit_valid}]
+set_multicycle_path -setup 2 -from [get_cells {u_link_reset_sync.stage2_q*}] -to $release_gated
+set_multicycle_path -hold 1 -from [get_cells {u_link_reset_sync.stage2_q*}] -to $release_gated
 
 # CLOCK-DOMAIN CROSSINGS
 # clk_link and clk_fabric are asynchronous, and every path between them belongs to one of
