@@ -14,8 +14,15 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
 }
 
 # GLOBAL ROUTE
+# A level that still overflows may be taken on to detailed routing with ALLOW_CONGESTION = 1,
+# so that its remaining shorts and spacing faults are counted there; the overflow stays in
+# the report.
 set reports $::env(REPORTS_DIR)
-global_route -congestion_report_file $reports/5_1_global_route.congestion.rpt -verbose
+set congestion {}
+if {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION)} {
+  set congestion -allow_congestion
+}
+global_route -congestion_report_file $reports/5_1_global_route.congestion.rpt -verbose {*}$congestion
 
 # ANTENNAS
 # The kit states no antenna rules today, so this finds nothing, but a kit that does gets its

@@ -1,13 +1,15 @@
 # FLOORPLAN
-# The south row starts 20 um above the south edge, which leaves room for the link
-# registers and the transmit skid buffers, and a strip of 50 um stays north of the north
-# row. With the 10 um centre channel the die is 20 + 2 x 134 + 10 + 50 = 348 um tall for
+# The south row starts 36 um above the south edge, which leaves room for the link
+# registers and the transmit skid buffers, and a strip of 62 um stays north of the north
+# row. With the 10 um centre channel the die is 36 + 2 x 134 + 10 + 62 = 376 um tall for
 # the 134 um bank, and the floorplan works the height out from the bank's own. Five banks
-# and four channels from x = 30 um end at 770 um, so the die is 775 um wide.
+# and four channels from x = 30 um end at 770 um, so the die is 775 um wide. With a south
+# strip of 20 um the transmit skid registers overflowed into the gaps between the banks and
+# one data bit missed by 519 ps (run r30); 36 um holds them (run r32).
 top_settings = DESIGN_NAME=simoom_tl ADDITIONAL_LEFS=$(BANK_VIEWS)/stl_bank.lef \
-  DIE_WIDTH=775 NORTH_STRIP=50 CORE_MARGIN=1.08 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+  DIE_WIDTH=775 NORTH_STRIP=62 CORE_MARGIN=1.08 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
   BANK_CELL=stl_bank BANK_SOUTH_ROW="u_bank0 u_bank1 u_bank2 u_bank3 u_bank4" \
-  BANK_NORTH_ROW="u_bank5 u_bank6 u_bank7" BANK_WEST_EDGE=30 BANK_SOUTH_EDGE=20 BANK_CHANNEL=10 \
+  BANK_NORTH_ROW="u_bank5 u_bank6 u_bank7" BANK_WEST_EDGE=30 BANK_SOUTH_EDGE=36 BANK_CHANNEL=10 \
   KEEPOUT_SIZE=30 MACRO_ROWS_HALO_X=1.08 MACRO_ROWS_HALO_Y=0.54 TAP_DISTANCE=25
 
 # The north strip over the north row takes cells up to a tenth of its rows.
@@ -30,7 +32,7 @@ top_settings += WRITE_REPEATER=BUFx6f_ASAP7_75t_L \
 top_settings += LINK_SEGMENTS=4 SEGMENT_BITS=128 \
   PIN_SOUTH_SPAN="30 770" PIN_SOUTH_LAYERS=M5 \
   PIN_NORTH_SPAN="470 770" PIN_NORTH_LAYERS="M5 M7" PIN_NORTH_GROUPS="fab0_* fab1_*" \
-  PIN_WEST_SPAN="20 328" PIN_WEST_LAYERS=M4 PIN_WEST_GROUPS="scan_* ahb_hw* rst_* clk_* ahb_hr* ahb_ha* ahb_hs* ahb_ht*"
+  PIN_WEST_SPAN="36 344" PIN_WEST_LAYERS=M4 PIN_WEST_GROUPS="scan_* ahb_hw* rst_* clk_* ahb_hr* ahb_ha* ahb_hs* ahb_ht*"
 
 # POWER GRID
 # M3 and M5 match the bank's straps. M6 pairs every 10.8 um cross the banks' M5 straps and
@@ -81,6 +83,10 @@ top_settings += CTS_WIRE_LAYER=M7 CTS_MAX_SKEW=30 \
 top_settings += SETUP_MARGIN=20 HOLD_MARGIN=10
 
 # GLOBAL ROUTE
+# The top still overflows in the centre channel where the read merge chains of both
+# directions cross the first bank columns (run r33), and is taken on to detailed routing so
+# that its shorts are counted there.
+top_settings += ALLOW_CONGESTION=1
 top_settings += MIN_CLOCK_ROUTING_LAYER=M4 ROUTING_LAYER_ADJUSTMENTS= ANTENNA_MARGIN=10 \
   GLOBAL_ROUTE_REPAIR_ROUNDS=3
 
