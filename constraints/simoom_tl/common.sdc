@@ -75,7 +75,7 @@ set fabric [at_mean_arrival clk_fabric]
 set ahb_read {}
 set ahb_unread {}
 foreach port [get_ports ahb_* -filter "direction == input"] {
-  set net [get_nets -quiet -of_objects $port]
+  set net [get_nets -quiet [get_full_name $port]]
   if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 0} {
     lappend ahb_read $port
   } else {
