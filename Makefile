@@ -193,18 +193,33 @@ include model/model.mk
 
 # CONTINUOUS INTEGRATION
 # Each step is a target of its own; scripts/ci.sh runs them all and counts the results.
-CI_STEPS = ci-top-bench ci-bank-bench ci-bank-flow ci-bank-equiv ci-floorplan ci-floorplan-cases \
+CI_STEPS = ci-bench ci-bank-flow ci-bank-equiv ci-floorplan ci-floorplan-cases \
   ci-bank-early ci-top-early ci-xcheck ci-check-cases
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci $(CI_STEPS) ci-top-bench ci-bank-bench
 ci:
 	scripts/ci.sh $(CI_STEPS)
 
+# The bench, its mutants and, from the RTL freeze on, coverage of both levels, the two levels
+# side by side on half of the cores each.
+CI_BENCH_CORES ?= 7
+
+ci-bench:
+	$(MAKE) --no-print-directory -j 2 ci-top-bench ci-bank-bench
+
 ci-top-bench:
-	signoff run signoff/simoom_tl.toml --only lock,design,bench,mutants --out $(BUILD)/ci/signoff-top-bench
+	@mkdir -p $(BUILD)/ci
+	signoff run signoff/simoom_tl.toml --only lock,design,bench,mutants,coverage -j $(CI_BENCH_CORES) \
+	  --out $(BUILD)/ci/signoff-top-bench > $(BUILD)/ci/signoff-top-bench.log 2>&1 || \
+	  { cat $(BUILD)/ci/signoff-top-bench.log; exit 1; }
+	cat $(BUILD)/ci/signoff-top-bench.log
 
 ci-bank-bench:
-	signoff run signoff/stl_bank.toml --only lock,design,bench,mutants --out $(BUILD)/ci/signoff-bank-bench
+	@mkdir -p $(BUILD)/ci
+	signoff run signoff/stl_bank.toml --only lock,design,bench,mutants,coverage -j $(CI_BENCH_CORES) \
+	  --out $(BUILD)/ci/signoff-bank-bench > $(BUILD)/ci/signoff-bank-bench.log 2>&1 || \
+	  { cat $(BUILD)/ci/signoff-bank-bench.log; exit 1; }
+	cat $(BUILD)/ci/signoff-bank-bench.log
 
 ci-bank-flow: bank-place
 
