@@ -5,7 +5,8 @@ Design review
 Rows 1 to 12 are the faults found when the plan was reviewed against the requirements before design
 work, each shown with a concrete failing case. Rows 13 to 23 are later changes to the architecture,
 each with the case that made it necessary. Rows 24 to 31 come from a second review of the plan,
-which worked cases by reading and ran nothing, and from the first global route of the top.
+which worked cases by reading and ran nothing, and from the first global route of the top. Row 32
+comes from the first detailed route of the top and is open.
 
 .. list-table::
    :header-rows: 1
@@ -241,3 +242,14 @@ which worked cases by reading and ran nothing, and from the first global route o
      - The west chain takes the facing banks of each column in turn and ends at the channel's
        mouth, and banks 4 and 3 form a short east chain, which halves the read wires in the channel.
      - top global route
+   * - 32
+     - The top does not route. With the two receive read chains of row 2 and the transmit read
+       chain, three 512-bit chains, their repeaters and the banks' read buses meet in the 10 um
+       centre channel, and over the banks the top has only M6 and M7, half of M6 taken by the
+       write buses of row 1. Global route leaves 6,706 tracks of overflow and detailed routing
+       1,249,929 violations (run r34). A scratch copy with one receive chain leaves 323 tracks.
+     - high
+     - Open. One receive chain would route but brings back row 2's case (four x4 links with
+       76-byte TLPs at 62%). The review is to weigh the narrow links' rate against the layout, or to
+       find another pin plan or bus structure for the banks' read data.
+     - top global and detailed route

@@ -19,6 +19,14 @@ credit-based 512-bit fabric ports. It also keeps the bank-to-link map and an AHB
 file. Full rate is one line per cycle each way (512 Gb/s at 1.0 GHz), shared among the links by
 width.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 2f42b88, the last change to ``rtl/``. All twelve bench runs pass on it,
+and they cover 99.6% of the lines and 98.9% of the branches of the top's RTL (1,889 of 1,896 and 640
+of 647, no exclusion) and 99.4% and 98.6% of the bank's (163 of 164 and 72 of 73). From the freeze on, a change to the RTL cites
+in its commit the report, review row or failing test that calls for it.
+
 Levels and units
 ----------------
 

@@ -127,3 +127,48 @@ records beside this file give the paths, causes and fixes.
      - 308,229
      - not run
      - 80,323 (synthesis)
+   * - `Top, placement density 0.40 (stopped) <top_sixth_run.rst>`_
+     - 2f42b88
+     - global route, stopped
+     - -299.4
+     - -68.8
+     - -11.2
+     - over 458,000 when stopped
+     - not run
+     - 82,227 (synthesis)
+   * - `Top, strips of 36 and 62 um (r32) <top_sixth_run.rst>`_
+     - 2f42b88
+     - route check
+     - -107.7
+     - -2.79
+     - -10.8
+     - 14,220
+     - not run
+     - 82,227 (synthesis)
+   * - `Top, clock tree and repair (r34) <top_sixth_run.rst>`_
+     - 5ce9ea1
+     - repair after the tree
+     - -56.3
+     - -2.47
+     - +6.5 (FF)
+     - not run
+     - not run
+     - 151,412 (placed)
+   * - `Top, global and detailed route (r34) <top_sixth_run.rst>`_
+     - 5ce9ea1
+     - detailed route, first pass
+     - -824 (global route)
+     - -2,558
+     - +5.0 (FF)
+     - 6,706
+     - 1,249,929
+     - 232,392 (placed)
+   * - `Top, one read chain, scratch copy (r35) <top_sixth_run.rst>`_
+     - 5ce9ea1 with port 1's chain removed
+     - route check
+     - -66.5
+     - -0.73
+     - -9.1
+     - 323
+     - not run
+     - 77,834 (synthesis)

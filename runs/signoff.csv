@@ -1,7 +1,11 @@
 name,figure,value
-stl_bank,bench_cycles,3784
+stl_bank,bench_cycles,4299
 stl_bank,bench_rx_latency_cycles,9
+stl_bank,bench_rx_lines_per_kcycle,1000
+stl_bank,bench_steady_end_ns,4238
+stl_bank,bench_steady_start_ns,1238
 stl_bank,bench_tx_latency_cycles,8
+stl_bank,bench_tx_lines_per_kcycle,1000
 stl_bank,cell_area_um2,3582.31
 stl_bank,core_area_um2,18008.7
 stl_bank,die_area_um2,18760
@@ -9,6 +13,7 @@ stl_bank,excepted_endpoints,0
 stl_bank,exceptions,2
 stl_bank,hold_slack_ns,0.00384
 stl_bank,period_ns,1
+stl_bank,power_mw,59.333
 stl_bank,setup_slack_ns,0.039936
 stl_bank,synth_cells,19726
 stl_bank,timed_endpoints,18716

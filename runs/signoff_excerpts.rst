@@ -2,9 +2,46 @@
 Sign-off report excerpts
 ==========================
 
-Lines from the sign-off command's reports in the CI steps, on a clean clone. The lock check reads
-N/A on a clone without the locked limits beside it, and passes in the project's own tree. The
-routed bank has had two whole sign-off runs, the top none.
+Lines from the sign-off command's reports. The lock check reads N/A on a clone without the locked
+limits beside it, and passes in the project's own tree. The routed bank has had three whole
+sign-off runs, the top none, since it does not route (``top_sixth_run.rst``).
+
+Whole sign-off of the routed bank on the RTL of 2f42b88 (bench of a9c247d, recorded in
+``signoff.csv``; 63 minutes on three cores)::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 40 of the die's 196 windows; --seed draws others
+    PASS  clocks       16 of 16 items passed
+    PASS  sdc          21 of 21 items passed
+    coverage lines     99.39 % (at least 90), 163 of 164 covered; not rtl/stl_bank_rx.sv:81
+    coverage branches  98.63 % (at least 90), 72 of 73 covered
+    power total        59.33 mW on the run test=workload, mode func, corner TT
+    ir drop/VDD        0.81814 % (at most 1.5), 5.73 mV at u_tx.u_sram_check.u_macro
+    ir drop/VSS        0.81257 % (at most 1.5), 5.69 mV at u_rx.u_sram_check.u_macro
+    FAIL  mutants      all: 80 % (at least 85), 24 of 30 caught; control 18 of 20
+    figures: setup_slack_ns=0.039936 hold_slack_ns=0.00384 power_mw=59.333 synth_cells=19726
+
+Coverage, top (commit a9c247d)::
+
+    PASS  bench        16 of 16 items passed
+    coverage lines     99.631 % (at least 90), 1889 of 1896 covered
+    coverage branches  98.918 % (at least 90), 640 of 647 covered
+
+Mutants, top (commit a9c247d)::
+
+    all      90 % (at least 85), 27 of 30 caught (1 others proved equivalent, 1 set aside)
+    control  100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+    survivor 13: rtl/stl_secded_dec.sv:66 (bank 5, transmit, upper half)
+    survivor 22: rtl/stl_tx_sched.sv:713 (freed_lines)
+    survivor 23: rtl/stl_tx_sched.sv:333 (b_poison)
+
+Earlier runs
+============
 
 Bench and mutants, top (commit 117b2d6 for the mutants, d2849e1 for the rest)::
 

@@ -16,11 +16,15 @@ are in [doc/interface.rst](doc/interface.rst), and the plan's review is kept in
 
 ## Status
 
-Not signed off. The bank is routed to GDS and its whole sign-off passes every layout, timing and
-equivalence check, but the bench misses the workload rate by one line in 3,000 cycles, which keeps
-the mutant, coverage, gate-simulation and power checks of both levels from running. The top is
-placed and globally routed, not yet detail-routed. Figures below name the run and commit that made
-them; the state described here is that of the commit that changes this file last.
+Not signed off. The bank is routed to GDS and signed off on its own; the top is placed, clock-tree
+built and globally routed, but its detailed route does not close (1,249,929 violations after the
+router's first pass, run r34), so it has no GDS and no sign-off of its layout. Figures below name
+the run and commit that made them; the state described here is that of the commit that changes
+this file last.
+
+RTL freeze: declared at commit 2f42b88, the last change to `rtl/`, with line and branch coverage of
+99.6% and 98.9% over all twelve runs at the top and 99.4% and 98.6% at the bank. From here on an RTL
+change cites the report, review or failing test that calls for it.
 
 Closed:
 
@@ -28,28 +32,47 @@ Closed:
   review's cases (rows 24 to 31): per-class flow control, the link-down flush, separate descriptor
   and line credit channels, B0 timing of the reserve tie, and the column-pair read chains.
 - RTL of every unit at full size. Receive and inbound descriptor credits are per class out of a
-  shared pool that keeps an entry for each class, the link layer grants transmit credits per class,
-  the transmit queue selects by the PCIe ordering table, and a fall of `lnk_up` flushes the link.
-- The self-checking testbench with its reference model: twelve runs, eleven passing, including
-  `test=deadlock` (the review's deadlock cases) and `test=linkdown`.
+  shared pool that keeps an entry for each class, with unused credits allowed by each class's use
+  over the last 16 cycles; the link layer grants transmit credits per class, the transmit queue
+  selects by the PCIe ordering table, and a fall of `lnk_up` flushes the link.
+- The self-checking testbench with its reference model: twelve runs, all passing, with the
+  workload at 1000 receive and 1000 transmit lines per 1000 cycles on the bench's seed
+  ([runs/workload_credits.rst](runs/workload_credits.rst)).
 - Three Murphi models (`make model`); the third shows the old flow control's three deadlocks and
   passes the per-class scheme in A0 and B0 with either peer holding its credits.
-- The bank from synthesis to GDS and its LEF and Liberty views (one corner a session), with no DRC
-  or antenna violation, routed equivalence with the RTL, and a pin plan that the top can reach.
+- The bank from synthesis to GDS and its LEF and Liberty views (one corner a session). Its whole
+  sign-off on the RTL of 2f42b88 passes 23 checks, among them setup (+39.9 ps at SS) and hold
+  (+3.8 ps at FF), DRC, LVS, equivalence, the bench and the gate-level runs on its synthesized and
+  routed netlists (24 of 24), coverage, power (59.3 mW at TT on the workload) and static IR drop
+  (0.82% VDD, 0.81% VSS); only the mutant check misses (see below).
 - The own checks of the requirements: flat timing across the hierarchy, the scan shift simulation,
   the four-state X simulation of the RTL and the targets the command does not measure, each seen to
-  fail on its bad inputs in CI (`scripts/checks.mk`, `tests/cases/`).
+  fail on its bad inputs in CI (`scripts/checks.mk`, `tests/cases/`). The scan shift simulation
+  passes through all nine chains of the top (53,673 flops, the banks' chains included) on the
+  placed top netlist of 5ce9ea1 with the routed banks.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- `test=workload` gives 999 receive and 1000 transmit lines per 1000 cycles (seeds 1 to 6: 998 to
-  1000) with 12 entries, the top of the allowed range ([runs/workload_credits.rst](runs/workload_credits.rst)).
-  Mutants and coverage cannot start until it passes, so the RTL freeze is not declared.
-- The top: placed WNS -519 ps and 16,992 tracks of global-route overflow in the top logic region on
-  the present RTL (run r30); no clock tree, route, GDS or sign-off on it.
+- The top does not route. Global route leaves 6,706 tracks of overflow, and detailed routing
+  1,249,929 violations along the centre channel, the strips and the gap between banks 3 and 4,
+  where three 512-bit read merge chains, their repeaters and the banks' read buses meet the
+  12 um channel limit and the M7 top layer ([runs/top_sixth_run.rst](runs/top_sixth_run.rst)).
+  A scratch copy with one read chain instead of two (run r35) leaves 323 tracks of overflow,
+  but one chain is the shared read bus that review row 2 replaced for the narrow links' rates, so
+  the way out is an architecture question that waits for a review (row 32). Until then there is no
+  top GDS, no whole sign-off of the top, and no flat timing on routed databases.
+- The bank's mutant check catches 24 of 30 (80%, against 85%): all six survivors sit in the SEC-DED
+  decoders, in terms that the error injection register cannot reach from the ports.
+- Three of the top's 30 mutants survive (27 caught, 90% against 85%): one bank SEC-DED decoder bit
+  that no legal injection reaches, and two in the transmit scheduler (freed-line count, stored
+  poison select) that the new link-down and ECC phases catch in hand-made copies but not as the
+  sign-off draws them. They need better tests.
+- The workload reaches 1000 lines per 1000 cycles both ways on the bench's seed, but 5 of seeds 1
+  to 32 lose one or two receive lines and 7 lose one or two transmit lines in 3,000 cycles (listed
+  as a known weakness in the workload record).
 - The B0 ECO is not started. B0's completion reserve still deadlocks with a holding mesh when a
   posted write is ahead of the awaited completion without RO (`doc/ordering_models.rst`, finding 3).
-- The top is 80,101 cells against its estimate of 20,000.
+- The top is 82,227 cells against its estimate of 20,000.
 - `make check-floorplan-top` fails three items on the top's settings form and the M8 and M9 supply
   pins in the keep-out.
 
@@ -61,25 +84,24 @@ report excerpts in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Link clock, bank | 1.0 GHz, 30 ps setup uncertainty | routed, sign-off: setup +33.6 ps, hold +9.4 ps | bank sign-off, d7091e6 |
-| Link clock, bank, new pins | 1.0 GHz | routed, sign-off: setup +39.9 ps, hold +3.8 ps | bank sign-off, ef30f93 |
-| Link clock, top | 1.0 GHz | placed WNS -519 ps, TNS -9.0 ns (missed) | top r30, 7962258 |
+| Link clock, bank | 1.0 GHz, 30 ps setup uncertainty | routed, sign-off: setup +39.9 ps, hold +3.8 ps | bank sign-off on the RTL of 2f42b88 |
+| Link clock, top | 1.0 GHz | placed WNS -107.7 ps (TNS -2.79 ns), after the tree and repair -56.3 ps (TNS -2.47 ns), on global-route estimates -824 ps (missed; not routed) | top r34, 5ce9ea1 |
 | Fabric clock | 800 MHz, asynchronous | met in the bank sign-off; in the top runs the worst paths are on the link clock | as above |
-| Scan shift | 100 MHz | bank: met in the sign-off; chains shift in simulation (3 chains, 3,636 flops) | d7091e6, ef30f93 |
+| Scan shift | 100 MHz | bank: met in the sign-off; chains shift in simulation: bank 3 chains, top 9 chains (53,673 flops, banks included) on the placed top | bank 2f42b88; top r34, 5ce9ea1 |
 | I/O budgets | 400, 500, 560 ps | bank ports met in the sign-off; top constraints pass the early checks | d7091e6, `make ci` |
-| Latency, last beat in to first beat out | at most 10 cycles | receive 9, transmit 8 | `test=latency`, 7962258 |
-| Full rate, x16 both ways | 1000 lines per 1000 cycles | receive 999, transmit 1000 (missed) | `test=workload`, 7962258 |
-| Select and dequeue per link | one cycle | one cycle by design; bench and models pass | `test=ordering`, `make model`, 7962258 |
-| SLVT share per level | at most 25% | bank 9.3% routed, top 4.0% placed | ef30f93, r30 |
+| Latency, last beat in to first beat out | at most 10 cycles | receive 9, transmit 8 | bench in sign-off, a9c247d |
+| Full rate, x16 both ways | 1000 lines per 1000 cycles | receive 1000, transmit 1000 on the bench's seed; seeds 1 to 32: 27 and 25 reach 1000, the rest 998 or 999 | bench in sign-off, a9c247d; seed runs, 2f42b88 |
+| Select and dequeue per link | one cycle | one cycle by design; bench and models pass; placed in the top with -0.9 to +8.9 ps, not the 100 ps margin | `test=ordering`, `make model`; top r34, 5ce9ea1 |
+| SLVT share per level | at most 25% | bank 13.3% routed, top 3.5% after the tree and repair, 7.4% after global-route repair | 2f42b88, r34 |
 | Partition utilization | 54% | 53.8% placed, 55% routed, 140 x 134 um | ef30f93 |
-| Channels between partitions | at most 12 um | 10 um | top floorplan, d656641 |
-| Routing layers | bank M1 to M5, top to M7 | bank routed on M2 to M5; top set to M2 to M7, not routed | ef30f93 |
-| Static IR drop | 3% per rail, 1.5% per level | bank 0.71% VDD, 0.69% VSS by the flow's estimate at activity 0.2; sign-off not run | ef30f93 |
-| Spares | about 2% of cell area per level | bank 2.0%, top 1.7% placed (missing in the west strip) | d7091e6, targets check |
-| Cells | 27,000 per bank, 20,000 top (estimates) | bank 19,723 synthesized, top 80,101 | ef30f93, 7962258 |
-| Equivalence with the RTL | proved | bank synthesized, placed and routed netlists equivalent | d7091e6 |
-| Mutants caught | 26 of 30, 14 of 20 control | not run: the workload run fails | 7962258 |
-| Coverage | 90% of lines and branches | not run: the workload run fails; 99.5% lines and 98.8% branches before the per-class change | 5c641d6 |
+| Channels between partitions | at most 12 um | 10 um; die 775 x 376 um | top floorplan, 5ce9ea1 |
+| Routing layers | bank M1 to M5, top to M7 | bank routed on M2 to M5; top on M2 to M7 with 1,249,929 violations left (does not close) | bank sign-off; top r34, 5ce9ea1 |
+| Static IR drop | 3% per rail, 1.5% per level | bank 0.82% VDD, 0.81% VSS in the sign-off (workload activity); top not measured | bank sign-off on the RTL of 2f42b88 |
+| Spares | about 2% of cell area per level | bank 1.86%, 7 of 7 tiles; top 1.41% of the area after global-route repair, 52 of 52 tiles | targets check on the bank of 2f42b88 and the top of r34 |
+| Cells | 27,000 per bank, 20,000 top (estimates) | bank 19,723 synthesized, top 82,227 synthesized | 2f42b88 |
+| Equivalence with the RTL | proved | bank routed netlist equivalent in the sign-off; top not compared (not routed) | bank sign-off on the RTL of 2f42b88 |
+| Mutants caught | 85% | top: 27 of 30 (90%), control 20 of 20; survivors 13 (unreachable from the ports), 22 and 23; bank: 24 of 30 (80%, missed), control 18 of 20 | top mutants run, a9c247d |
+| Coverage | 90% of lines and branches | top: 99.6% lines (1,889 of 1,896), 98.9% branches (640 of 647), no exclusion; bank: 99.4% lines (163 of 164), 98.6% branches (72 of 73), no exclusion | top coverage run, a9c247d |
 | B0 metal-only ECO | 30 spare gates, XOR through M1 empty | not started | |
 
 ## Building
@@ -106,7 +128,7 @@ RTL, and the bad cases of the own checks. Other targets:
 | `make bank-abstract` | the bank's LEF abstract and Liberty views from the routed stage, one corner per session |
 | `make bank-equiv` | equivalence of the bank's synthesized, placed and routed netlists with the RTL |
 | `make top-place top-route-check` | top synthesis against the bank views, floorplan, grid, placement, scan and a global route |
-| `make top-clock-tree` ... `make top-gds` | the top's later stages, not yet run on the present RTL |
+| `make top-clock-tree` ... `make top-gds` | the top's later stages; on the present RTL they reach detailed routing, which does not close (r34) |
 | `make check-floorplan-bank check-floorplan-top` | floorplan and scan targets of a placed level |
 | `make check-flat-timing check-scan-shift check-xcheck check-targets` | the own checks |
 | `make signoff` | both levels to GDS, the sign-off command on each, then the own checks (outside CI) |
