@@ -85,6 +85,18 @@ proc read_settings {path} {
     set statement ""
   }
   close $file
+  # A variable named *_settings collects NAME=VALUE words that the flow passes to the layout
+  # stages as their environment; each word counts as a setting of its own.
+  dict for {name value} $settings {
+    if {![string match *_settings $name]} {
+      continue
+    }
+    foreach {-> word_name word_value} [regexp -all -inline {([A-Za-z_][A-Za-z0-9_]*)=("[^"]*"|[^\s"]*)} $value] {
+      if {![dict exists $settings $word_name]} {
+        dict set settings $word_name [string trim $word_value \"]
+      }
+    }
+  }
   return $settings
 }
 
@@ -357,22 +369,40 @@ lassign $die die_left die_bottom die_right die_top
 
 # OUTLINE
 check "die" {
-  set stated [setting DIE_AREA]
-  if {[llength $stated] != 4} {
-    error "DIE_AREA = $stated is not four numbers"
-  }
-  foreach value $stated {
-    if {![string is double -strict $value]} {
+  if {![dict exists $::settings DIE_AREA] && [dict exists $::settings DIE_WIDTH]} {
+    # The top states its width, and its height follows from the bank rows: the south strip,
+    # two banks, the centre channel and the north strip.
+    set bank [[ord::get_db] findMaster [setting BANK_CELL]]
+    if {$bank eq "NULL"} {
+      error "BANK_CELL [setting BANK_CELL] is not in the LEFs"
+    }
+    set width [setting DIE_WIDTH]
+    set height [expr {[setting BANK_SOUTH_EDGE] + 2.0 * [$bank getHeight] / $dbu + [setting BANK_CHANNEL] \
+      + [setting NORTH_STRIP]}]
+    if {abs($width * $dbu - ($die_right - $die_left)) > 1 || abs($height * $dbu - ($die_top - $die_bottom)) > 1} {
+      problem [format "die %s differs from %s x %s um by DIE_WIDTH and the rows" [box_text $die] \
+        [um [expr {$width * $dbu}]] [um [expr {$height * $dbu}]]]
+    }
+    format "%s x %s um by DIE_WIDTH and the rows" [um [expr {$die_right - $die_left}]] \
+      [um [expr {$die_top - $die_bottom}]]
+  } else {
+    set stated [setting DIE_AREA]
+    if {[llength $stated] != 4} {
       error "DIE_AREA = $stated is not four numbers"
     }
-  }
-  foreach value $stated actual $die {
-    if {abs($value * $dbu - $actual) > 1} {
-      problem "die [box_text $die] differs from DIE_AREA $stated"
-      break
+    foreach value $stated {
+      if {![string is double -strict $value]} {
+        error "DIE_AREA = $stated is not four numbers"
+      }
     }
+    foreach value $stated actual $die {
+      if {abs($value * $dbu - $actual) > 1} {
+        problem "die [box_text $die] differs from DIE_AREA $stated"
+        break
+      }
+    }
+    format "%s x %s um as DIE_AREA" [um [expr {$die_right - $die_left}]] [um [expr {$die_top - $die_bottom}]]
   }
-  format "%s x %s um as DIE_AREA" [um [expr {$die_right - $die_left}]] [um [expr {$die_top - $die_bottom}]]
 }
 
 check "routing layers" {
@@ -688,10 +718,11 @@ if {$level eq "simoom_tl"} {
         problem "[$inst getName] is placed inside the keep-out [box_text $keepout]"
       }
     }
+    # Pins on the blocked layers may not enter it; supply pins above them may, like the straps.
     foreach bterm [$block getBTerms] {
       foreach bpin [$bterm getBPins] {
         foreach shape [$bpin getBoxes] {
-          if {[overlap [box $shape] $keepout]} {
+          if {[[$shape getTechLayer] getName] in $keepout_layers && [overlap [box $shape] $keepout]} {
             problem "pin [$bterm getName] lies inside the keep-out"
           }
         }
