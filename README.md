@@ -49,7 +49,8 @@ Closed:
   the four-state X simulation of the RTL and the targets the command does not measure, each seen to
   fail on its bad inputs in CI (`scripts/checks.mk`, `tests/cases/`). The scan shift simulation
   passes through all nine chains of the top (53,673 flops, the banks' chains included) on the
-  placed top netlist of 5ce9ea1 with the routed banks.
+  placed top netlist of 5ce9ea1 with the routed banks, and the floorplan and scan check passes all
+  21 items on the placed top.
 
 Open (each stands in `signoff/pending` with its figure):
 
@@ -73,8 +74,6 @@ Open (each stands in `signoff/pending` with its figure):
 - The B0 ECO is not started. B0's completion reserve still deadlocks with a holding mesh when a
   posted write is ahead of the awaited completion without RO (`doc/ordering_models.rst`, finding 3).
 - The top is 82,227 cells against its estimate of 20,000.
-- `make check-floorplan-top` fails three items on the top's settings form and the M8 and M9 supply
-  pins in the keep-out.
 
 ## Targets and results
 
