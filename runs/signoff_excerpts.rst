@@ -40,6 +40,15 @@ Mutants, top (commit a9c247d)::
     survivor 22: rtl/stl_tx_sched.sv:713 (freed_lines)
     survivor 23: rtl/stl_tx_sched.sv:333 (b_poison)
 
+Early checks on the top after its clock tree and repair (run r34, DEF of ``4_2_clock_repair``,
+constraints of c89a28a)::
+
+    PASS  placement    2 of 2 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          21 of 21 items passed
+    figures: timed_endpoints=1.2624e+05 exceptions=12 excepted_endpoints=29342 multicycles=3
+
 Earlier runs
 ============
 
