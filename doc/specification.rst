@@ -1026,8 +1026,8 @@ credit valids low in the first two cycles after the link reset is released.
        after a reset and after a remap.
    * - ``test=ecc``
      - Injected single and double errors both ways, back-to-back uncorrectable lines, poison and
-       nullify, and a write that follows an oversize transmit TLP on each link, which must leave
-       without nullify.
+       nullify, and a write that follows an oversize transmit TLP on each link of x8/x4/x4 and four
+       x4, which must leave without nullify.
    * - ``test=resets``
      - Each domain reset alone in mid-traffic, and an access in the first cycle after each reset
        ends.
@@ -1048,7 +1048,7 @@ credit valids low in the first two cycles after the link reset is released.
      - A link that goes down with transmit TLPs queued (its current TLP part read) and a receive
        TLP cut off inside a line, a remap refused while the link is busy and accepted after,
        retraining with no old TLP on either link, and link 3 of four x4 going down with writes
-       held behind a closed outbound credit pool.
+       held behind a closed outbound credit pool and its current transmit TLP part read.
 
 Murphi models check the ordering before the RTL at the smallest size at which requests collide.
 A new entry's dependency row counts only the entries still queued after the same cycle's dequeue,

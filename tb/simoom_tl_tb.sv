@@ -1225,6 +1225,20 @@ module simoom_tl_tb;
     $display("bench: two uncorrectable receive lines in one cycle at edge %0d counted as 2", model.rx_eop_edge[0]);
   endtask
 
+  // A two-line write right behind an oversize transmit TLP on an idle link must leave without
+  // nullify. It is selected as its last line arrives, and may take the entry that the oversize
+  // TLP has just left.
+  task automatic write_after_oversize();
+    for (int l = 0; l < 4; l++)
+      if (regs.usable(l)) begin
+        queue_tx(l, stl_traffic::PROFILE_OVERSIZE);
+        drain(1000, "oversize before a write");
+        mesh[regs.port_of(l)].in_queue[l].push_back(exact_tlp(stl_tlp::KIND_MWR, 16, 1'b0, l));
+        drain(1000, "write after an oversize TLP");
+      end
+    check_counters();
+  endtask
+
   task automatic test_ecc();
     logic [31:0] data;
     configure(stl_pkg::BIF_X8_X4X4, 4'b1100, 32'h7766_4444);
@@ -1266,17 +1280,7 @@ module simoom_tl_tb;
     drain(3000, "oversize");
     check_counters();
 
-    // A two-line write right behind an oversize transmit TLP on an idle link must leave without
-    // nullify. It is selected as its last line arrives, and may take the entry that the oversize
-    // TLP has just left.
-    for (int l = 0; l < 4; l++)
-      if (regs.usable(l)) begin
-        queue_tx(l, stl_traffic::PROFILE_OVERSIZE);
-        drain(1000, "oversize before a write");
-        mesh[regs.port_of(l)].in_queue[l].push_back(exact_tlp(stl_tlp::KIND_MWR, 16, 1'b0, l));
-        drain(1000, "write after an oversize TLP");
-      end
-    check_counters();
+    write_after_oversize();
 
     // Mode 3 injects nothing
     ecc_phase(inject(2'd3, 2'd3, 8'hFF), stl_traffic::PROFILE_RANDOM, stl_traffic::PROFILE_RANDOM, 300, "ecc mode 3");
@@ -1305,6 +1309,9 @@ module simoom_tl_tb;
     ecc_phase(inject(2'd2, 2'd2, 8'h17), stl_traffic::PROFILE_RANDOM, stl_traffic::PROFILE_RANDOM, 600, "ecc ports swapped");
     expect_events(1'b1, 1'b1, "ecc ports swapped");
     reg_write(regs.ADDR_ECC_INJECT, 32'd0);
+
+    // Link 1 exists only in four x4
+    write_after_oversize();
   endtask
 
   // RESETS
@@ -2302,12 +2309,16 @@ module simoom_tl_tb;
              stored, link.rx_cut);
 
     // Link 3 falls with receive TLPs that wait for outbound credits and one cut off. The flush
-    // frees them all, so none of them leaves once the credits come back.
+    // frees them all, so none of them leaves once the credits come back. Its transmit side stops
+    // taking beats inside a five-line TLP, so the current TLP has made only some of its reads,
+    // and the flush must return exactly the line credits of the reads not made.
     mesh[1].pool_size = stl_pkg::MAX_TLP_LINES;
     configure(stl_pkg::BIF_4X4, 4'b1100, 32'h7766_5544);
     links_up(4'b1111);
     wait_pool(1, "link 3 flush");
     mesh[1].hold_returns = 1'b1;
+    link.tx_ready_percent[3] = 0;
+    mesh[1].in_queue[3].push_back(five_line_tlp(held_class(model.held_desc[1][3]), 3));
     repeat (stl_pkg::MAX_TLP_LINES + 4)
       link.rx_queue[3].push_back(exact_tlp(stl_tlp::KIND_MWR, 1, 1'b0, 3));
     wait_accepted(3, 300, "link 3 flush");
@@ -2325,10 +2336,14 @@ module simoom_tl_tb;
     stored = model.rx_pending[3].size();
     if (!model.rx_waiting(3))
       model.fail("link down: no receive TLP waits on link 3");
+    if (lnk_tx_valid[3] !== 1'b1)
+      model.fail("link down: the transmit TLP of link 3 is not held at its first beat");
     links_down(4'b1000);
+    link.tx_ready_percent[3] = 100;
     wait_link(60);
     mesh[1].hold_returns = 1'b0;
     wait_not_busy(4'b1000, 600, "flush of link 3");
+    lines_home(4'b1000, "flush of link 3");
     links_up(4'b1111);
     rx_profile = stl_traffic::PROFILE_RANDOM;
     tx_profile = stl_traffic::PROFILE_RANDOM;
