@@ -172,3 +172,21 @@ records beside this file give the paths, causes and fixes.
      - 323
      - not run
      - 77,834 (synthesis)
+   * - `Top, 12 um channels (r36) <top_sixth_run.rst>`_
+     - 480b4c8 with BANK_CHANNEL 12, die 783 um wide
+     - route check
+     - -67.2
+     - -2.94
+     - -11.1
+     - 8,496
+     - not run
+     - 82,213 (synthesis)
+   * - `Top, ordering guide 180 um (r37) <top_sixth_run.rst>`_
+     - 480b4c8 with ORDER_GUIDE_WIDTH 180
+     - route check
+     - -90.5
+     - -0.12
+     - -11.0
+     - 15,579
+     - not run
+     - 82,213 (synthesis)

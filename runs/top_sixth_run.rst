@@ -130,8 +130,15 @@ A single receive read chain, with the line steered to its port at the chain's en
 grant per cycle over both ports. x16 keeps full rate, but that is the shared read bus that the first
 review replaced (review table, row 2): four x4 links with 76-byte TLPs need 1.6 lines per cycle and
 would run at 62%. Whether the routing or the narrow links' rate gives way is an architecture
-question and waits for a review (row 32). Within the present architecture, the ordering guide should not end
-over the gap between banks 3 and 4, and the global-route repair rounds should stop when setup gets
-worse.
+question and waits for a review (row 32). Two changes within the present architecture were tried on scratch copies with ``make
+top-route-check`` (the flow of 480b4c8, 82,213 synthesized cells):
+
+    run   change                                     place WNS / TNS    overflow   above detailed-route capacity
+    r36   channels of 12 um, the limit (die 783 um)  -67.2 / -2.94 ns   8,496      42.6% of the die
+    r37   ordering guide 180 um wide, not 150        -90.5 / -0.12 ns   15,579     46.0% of the die
+
+The wider channels take 40% off the overflow but leave the crowded share of the die nearly as it
+was, so neither reaches detailed routing. The global-route repair rounds should also stop when
+setup gets worse rather than run all three.
 
 Not run: fill, final, GDS, sign-off of the top's layout, flat timing on routed databases.
