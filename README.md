@@ -60,7 +60,9 @@ Open (each stands in `signoff/pending` with its figure):
   12 um channel limit and the M7 top layer ([runs/top_sixth_run.rst](runs/top_sixth_run.rst)).
   A scratch copy with one read chain instead of two (run r35) leaves 323 tracks of overflow,
   but one chain is the shared read bus that review row 2 replaced for the narrow links' rates, so
-  the way out is an architecture question that waits for a review (row 32). Until then there is no
+  the way out is an architecture question that waits for a review (row 32). Channels at their
+  12 um limit (r36) take 40% off the overflow and leave the crowded share of the die nearly as it
+  was. Until then there is no
   top GDS, no whole sign-off of the top, and no flat timing on routed databases.
 - The bank's mutant check catches 24 of 30 (80%, against 85%): all six survivors sit in the SEC-DED
   decoders, in terms that the error injection register cannot reach from the ports.
@@ -71,6 +73,8 @@ Open (each stands in `signoff/pending` with its figure):
 - The workload reaches 1000 lines per 1000 cycles both ways on the bench's seed, but 5 of seeds 1
   to 32 lose one or two receive lines and 7 lose one or two transmit lines in 3,000 cycles (listed
   as a known weakness in the workload record).
+- The ordering loop placed in the top keeps -0.9 to +8.9 ps at SS, not its 100 ps margin, and the
+  top's spares are 1.41% of its cell area after the global-route repair of r34.
 - The B0 ECO is not started. B0's completion reserve still deadlocks with a holding mesh when a
   posted write is ahead of the awaited completion without RO (`doc/ordering_models.rst`, finding 3).
 - The top is 82,227 cells against its estimate of 20,000.
