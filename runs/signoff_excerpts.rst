@@ -32,13 +32,22 @@ Coverage, top (commit a9c247d)::
     coverage lines     99.631 % (at least 90), 1889 of 1896 covered
     coverage branches  98.918 % (at least 90), 640 of 647 covered
 
-Mutants, top (commit a9c247d)::
+Mutants, top (commit a9c247d; survivors 22 and 23 then got the tests of 480b4c8)::
 
     all      90 % (at least 85), 27 of 30 caught (1 others proved equivalent, 1 set aside)
     control  100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
     survivor 13: rtl/stl_secded_dec.sv:66 (bank 5, transmit, upper half)
     survivor 22: rtl/stl_tx_sched.sv:713 (freed_lines)
     survivor 23: rtl/stl_tx_sched.sv:333 (b_poison)
+
+Bench, coverage and mutants of both levels in CI on a clean clone (commit 480b4c8, 714 s)::
+
+    simoom_tl  PASS  bench      16 of 16 items passed
+               PASS  coverage   3 of 3 items passed
+               PASS  mutants    2 of 2 items passed   (all: 29 of 30 caught; control: 20 of 20)
+    stl_bank   PASS  bench      16 of 16 items passed
+               PASS  coverage   3 of 3 items passed
+               OPEN  mutants    1 of 2 items passed   (all: 80 %, 24 of 30 caught)
 
 Early checks on the top after its clock tree and repair (run r34, DEF of ``4_2_clock_repair``,
 constraints of c89a28a)::

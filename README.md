@@ -66,10 +66,8 @@ Open (each stands in `signoff/pending` with its figure):
   top GDS, no whole sign-off of the top, and no flat timing on routed databases.
 - The bank's mutant check catches 24 of 30 (80%, against 85%): all six survivors sit in the SEC-DED
   decoders, in terms that the error injection register cannot reach from the ports.
-- Three of the top's 30 mutants survive (27 caught, 90% against 85%): one bank SEC-DED decoder bit
-  that no legal injection reaches, and two in the transmit scheduler (freed-line count, stored
-  poison select) that the new link-down and ECC phases catch in hand-made copies but not as the
-  sign-off draws them. They need better tests.
+- One of the top's 30 mutants survives (29 caught, 97%, against 85%): a bank SEC-DED decoder bit
+  that no legal injection reaches.
 - The workload reaches 1000 lines per 1000 cycles both ways on the bench's seed, but 5 of seeds 1
   to 32 lose one or two receive lines and 7 lose one or two transmit lines in 3,000 cycles (listed
   as a known weakness in the workload record).
@@ -103,7 +101,7 @@ report excerpts in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst).
 | Spares | about 2% of cell area per level | bank 1.86%, 7 of 7 tiles; top 1.41% of the area after global-route repair, 52 of 52 tiles | targets check on the bank of 2f42b88 and the top of r34 |
 | Cells | 27,000 per bank, 20,000 top (estimates) | bank 19,723 synthesized, top 82,227 synthesized | 2f42b88 |
 | Equivalence with the RTL | proved | bank routed netlist equivalent in the sign-off; top not compared (not routed) | bank sign-off on the RTL of 2f42b88 |
-| Mutants caught | 85% | top: 27 of 30 (90%), control 20 of 20; survivors 13 (unreachable from the ports), 22 and 23; bank: 24 of 30 (80%, missed), control 18 of 20 | top mutants run, a9c247d |
+| Mutants caught | 85% | top: 29 of 30 (97%), control 20 of 20, the survivor unreachable from the ports; bank: 24 of 30 (80%, missed), control 18 of 20 | CI on a clean clone, 480b4c8 |
 | Coverage | 90% of lines and branches | top: 99.6% lines (1,889 of 1,896), 98.9% branches (640 of 647), no exclusion; bank: 99.4% lines (163 of 164), 98.6% branches (72 of 73), no exclusion | top coverage run, a9c247d |
 | B0 metal-only ECO | 30 spare gates, XOR through M1 empty | not started | |
 
