@@ -190,3 +190,12 @@ records beside this file give the paths, causes and fixes.
      - 15,579
      - not run
      - 82,213 (synthesis)
+   * - `Top, 12 um channels through global route (r38) <top_sixth_run.rst>`_
+     - 480b4c8 with r36's settings, no repair rounds
+     - detailed route, stopped (pin access)
+     - -399 (global route)
+     - -352
+     - -7.8 (FF)
+     - 5,476
+     - not run
+     - 151,011 (placed, after the tree)

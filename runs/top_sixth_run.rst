@@ -138,7 +138,11 @@ top-route-check`` (the flow of 480b4c8, 82,213 synthesized cells):
     r37   ordering guide 180 um wide, not 150        -90.5 / -0.12 ns   15,579     46.0% of the die
 
 The wider channels take 40% off the overflow but leave the crowded share of the die nearly as it
-was, so neither reaches detailed routing. The global-route repair rounds should also stop when
+was. Run r38 took r36 on through the tree (-101 ps, TNS -3.99 ns after repair) and global route
+without repair rounds (5,476 tracks, 43.4% of the die above detailed-route capacity, -399 ps on
+routed estimates). Its detailed route stopped at once: with 152 um bank steps the banks' M6 write
+pins leave the top's track grid, whose pin offsets are set for the 10 um channel (DRT-0073, 1,395
+pins without access). So neither change reaches a detailed route. The global-route repair rounds should also stop when
 setup gets worse rather than run all three.
 
 Not run: fill, final, GDS, sign-off of the top's layout, flat timing on routed databases.
