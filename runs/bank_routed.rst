@@ -42,7 +42,7 @@ path came within 23 ps. The RVT tree was 7 or 8 levels and 280 to 330 ps deep at
 at TT). LVT buffers (r3) gave 215 to 240 ps at SS and met the period at global route.
 
 The first detailed route of r4 stopped at once: 2,186 SRAM pins had no access point
-(DRT-0073). The lowest SRAMs stood at y = 1.08 um, which put their M4 pins half a pitch off the
+(no access point). The lowest SRAMs stood at y = 1.08 um, which put their M4 pins half a pitch off the
 M4 tracks. The core now starts at 2.16 um, a multiple of both the row height and the M4 pitch,
 and the floorplan raises each SRAM to the first row at which its pins are on tracks. Sign-off
 also wants a buffer at every switching port, so a stage after detailed placement adds 1,593

@@ -26,7 +26,7 @@ ports, and M2, M4 and M6 carry most of the shortfall::
     M4   40.75%   5134
     M6   57.92%   4721
     Total         16992
-    [WARNING GRT-9012] 51% of the die asks for more than detailed routing can fill
+    51% of the die above what detailed routing can fill
 
 The worst setup ends are one transmit data bit and the merge stages::
 

@@ -60,24 +60,26 @@ Global route (r34)
 Global route left 6,706 tracks of overflow and judged the die unlikely to close::
 
     M2   699   M3  1735   M4   692   M5  2244   M6   547   M7   789   total  6706
-    [WARNING GRT-9012] 45% of the die asks for more than detailed routing can fill, up to 249%
-    near (242.8, 163.0) um.
+    45% of the die above what detailed routing can fill, up to 259% near (416.1, 166.4) um
 
 With routed estimates the three repair rounds went from -439 to -521 to -828 ps and added about
 67,000 buffers (232,392 cells, 17,106 of them SLVT); setup at SS ended at -824 ps, TNS -2,558 ns,
 and hold held at +5.0 ps at FF. The repair follows the detours round the crowded gcells and makes
-them worse.
+them worse: after the third round 43% of the die stood above what detailed routing can fill, up
+to 2,057% near (529.0, 173.3) um, at the keep-out's edge.
 
-The worst gcells lie in the centre channel over the first bank columns and in the gap between
-banks 3 and 4. The nets there are the receive read merge chains of both fabric ports, the transmit
-read merge chain towards the skid buffers, their repeaters and the banks' read data::
+The worst gcells lie in the centre channel over the bank columns (x = 150 to 450 um) and at the gap
+between banks 3 and 4 and the channel's mouth. The nets through the tightest gcells, near bank 2's
+pin band, are the banks' read data, the receive merge chains of both fabric ports, the transmit
+merge chain towards the skid buffers, and their repeaters (nets by the kinds of pin they join)::
 
-    47  rebuffer -> rebuffer
-    41  u_tx_egress.g_chain[].u_merge -> its repeaters
-    29  repeater -> u_tx_egress.g_chain[].u_merge
-    24  u_fabric_out*.g_chain[].u_merge -> its repeaters
-    20  repeater -> u_bank*/rx_wr_data[]
-    14  u_bank*/rx_rd_data[] -> u_fabric_out*.g_chain[].u_merge
+    50  u_bank*/rx_rd_data[] -> u_fabric_out*.g_chain[].u_merge
+    29  u_bank*/tx_rd_data[] -> u_tx_egress.g_chain[].u_merge
+    27  u_bank*/tx_rd_data[] -> repeater
+    24  repeater -> repeater
+    15  repeater -> u_tx_egress.g_chain[].u_merge
+    11  u_fabric_out*.g_chain[].u_merge -> its repeaters
+    10  repeater -> u_bank*/rx_wr_data[]
 
 Each bank column passes three 512-bit chains along the channel and drops four 512-bit buses (each
 bank's receive and transmit read data) into it; the channel (10 um, M2 to M7) and the free M6
@@ -141,8 +143,8 @@ The wider channels take 40% off the overflow but leave the crowded share of the 
 was. Run r38 took r36 on through the tree (-101 ps, TNS -3.99 ns after repair) and global route
 without repair rounds (5,476 tracks, 43.4% of the die above detailed-route capacity, -399 ps on
 routed estimates). Its detailed route stopped at once: with 152 um bank steps the banks' M6 write
-pins leave the top's track grid, whose pin offsets are set for the 10 um channel (DRT-0073, 1,395
-pins without access). So neither change reaches a detailed route. The global-route repair rounds should also stop when
-setup gets worse rather than run all three.
+pins leave the top's track grid, whose pin offsets are set for the 10 um channel (1,395 pins
+without an access point). So neither change reaches a detailed route. The global-route repair
+rounds should also stop when setup gets worse rather than run all three.
 
 Not run: fill, final, GDS, sign-off of the top's layout, flat timing on routed databases.

@@ -55,8 +55,8 @@ Congestion
 
 The route check overflows in a band about 120 um tall along the centre channel over both rows::
 
-    [WARNING GRT-9012] 29% of the die asks for more than detailed routing can fill, up to 3141% near
-    (529.0, 161.9) um. With 1055713 tracks over 115% and 309853 gcell edges short of free tracks
+    29% of the die above what detailed routing can fill, up to 3141% near
+    (529.0, 161.9) um; 1,055,713 tracks over 115%, 309,853 gcell edges short of free tracks
     Total         32454037       10321964           31.80%            50 / 32 / 555075
 
 Near the channel M6 and M7 run at 100 to 120% of their tracks, while M6 more than 60 um from it
