@@ -10,6 +10,8 @@ in SystemVerilog and laid out on ASAP7 at 1.0 GHz: a top level `simoom_tl` holdi
 
 ![Routed bank](doc/images/stl_bank_routed.png)
 
+![Placed top, run r34: five banks in the south row, three in the north row, the keep-out and the top logic region north-east, placement density over the cells](doc/images/simoom_tl_placed.png)
+
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the plan's review is kept in
 [doc/design_review.rst](doc/design_review.rst).
