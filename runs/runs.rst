@@ -199,3 +199,12 @@ records beside this file give the paths, causes and fixes.
      - 5,476
      - not run
      - 151,011 (placed, after the tree)
+   * - `Top, transmit merges in the south strip (r39) <top_sixth_run.rst>`_
+     - fca81c6 with a placement guide for the transmit merge chain
+     - route check
+     - -237.1
+     - -26.4
+     - -10.9
+     - 99,629
+     - not run
+     - 82,213 (synthesis)

@@ -138,9 +138,12 @@ top-route-check`` (the flow of 480b4c8, 82,213 synthesized cells):
     run   change                                     place WNS / TNS    overflow   above detailed-route capacity
     r36   channels of 12 um, the limit (die 783 um)  -67.2 / -2.94 ns   8,496      42.6% of the die
     r37   ordering guide 180 um wide, not 150        -90.5 / -0.12 ns   15,579     46.0% of the die
+    r39   transmit merge chain guided into the        -237.1 / -26.4 ns  99,629     54.3% of the die
+          south strip (3,096 cells)
 
 The wider channels take 40% off the overflow but leave the crowded share of the die nearly as it
-was. Run r38 took r36 on through the tree (-101 ps, TNS -3.99 ns after repair) and global route
+was. Moving the transmit chain's merges out of the channel into the south strip (r39) sends every
+bank's transmit read data across the south banks on M7 and makes the route far worse. Run r38 took r36 on through the tree (-101 ps, TNS -3.99 ns after repair) and global route
 without repair rounds (5,476 tracks, 43.4% of the die above detailed-route capacity, -399 ps on
 routed estimates). Its detailed route stopped at once: with 152 um bank steps the banks' M6 write
 pins leave the top's track grid, whose pin offsets are set for the 10 um channel (1,395 pins
