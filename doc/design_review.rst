@@ -247,7 +247,8 @@ comes from the first detailed route of the top and is open.
        chain, three 512-bit chains, their repeaters and the banks' read buses meet in the 10 um
        centre channel, and over the banks the top has only M6 and M7, half of M6 taken by the
        write buses of row 1. Global route leaves 6,706 tracks of overflow and detailed routing
-       1,249,929 violations (run r34). A scratch copy with one receive chain leaves 323 tracks.
+       1,249,929 violations (run r34). A scratch copy with one receive chain leaves 323 tracks;
+       12 um channels leave 8,496, and the transmit merges moved to the south strip 99,629.
      - high
      - Open. One receive chain would route but brings back row 2's case (four x4 links with
        76-byte TLPs at 62%). The review is to weigh the narrow links' rate against the layout, or to
