@@ -39,12 +39,19 @@ if {[check_antennas -report_file $reports/5_1_global_route.antenna.txt] > 0} {
 # REPAIR ON ROUTED ESTIMATES
 # Repair moves and adds cells, so the routes of the nets it touches are redone at its end.
 # Nets rerouted round crowded places come out longer than the repair assumed, so the
-# repair is run again on the new routes while setup or hold still fails.
+# repair is run again on the new routes while setup or hold still fails. A round that leaves
+# setup worse than it found it has only lengthened the detours, as on the top in run r34
+# (-439, -521, -828 ps), so the rounds stop there.
 estimate_parasitics -global_routing
 for {set round 0} {$round < $::env(GLOBAL_ROUTE_REPAIR_ROUNDS)} {incr round} {
   if {[worst_slack max] >= 0 && [worst_slack min] >= 0} {
     break
   }
+  if {$round > 0 && [worst_slack max] < $setup_before} {
+    puts [format "repair rounds stop: setup went from %.1f to %.1f ps" $setup_before [worst_slack max]]
+    break
+  }
+  set setup_before [worst_slack max]
   puts [format "repair round %d: setup %.1f ps, hold %.1f ps" $round [worst_slack max] \
     [worst_slack min]]
   global_route -start_incremental
