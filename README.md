@@ -54,7 +54,8 @@ Closed:
   placed top netlist of 5ce9ea1 with the routed banks, and the floorplan and scan check passes all
   21 items on the placed top.
 
-Open (each stands in `signoff/pending` with its figure):
+Open (each miss stands in `signoff/pending` with its figure; the weaknesses that pass their checks
+are listed here too):
 
 - The top does not route. Global route leaves 6,706 tracks of overflow, and detailed routing
   1,249,929 violations along the centre channel, the strips and the gap between banks 3 and 4,
@@ -64,15 +65,15 @@ Open (each stands in `signoff/pending` with its figure):
   but one chain is the shared read bus that review row 2 replaced for the narrow links' rates, so
   the way out is an architecture question that waits for a review (row 32). Channels at their
   12 um limit (r36) take 40% off the overflow and leave the crowded share of the die nearly as it
-  was. Until then there is no
-  top GDS, no whole sign-off of the top, and no flat timing on routed databases.
+  was. Until then there is no top GDS, no whole sign-off of the top, and no flat timing on routed
+  databases.
 - The bank's mutant check catches 24 of 30 (80%, against 85%): all six survivors sit in the SEC-DED
   decoders, in terms that the error injection register cannot reach from the ports.
-- One of the top's 30 mutants survives (29 caught, 97%, against 85%): a bank SEC-DED decoder bit
-  that no legal injection reaches.
-- The workload reaches 1000 lines per 1000 cycles both ways on the bench's seed, but 5 of seeds 1
-  to 32 lose one or two receive lines and 7 lose one or two transmit lines in 3,000 cycles (listed
-  as a known weakness in the workload record).
+- Weakness: one of the top's 30 mutants survives (29 caught, 97%, against 85%), a bank SEC-DED
+  decoder bit that no legal injection reaches.
+- Weakness: the workload reaches 1000 lines per 1000 cycles both ways on the bench's seed, but 5
+  of seeds 1 to 32 lose one or two receive lines and 7 lose one or two transmit lines in 3,000
+  cycles (listed in the workload record).
 - The ordering loop placed in the top keeps -0.9 to +8.9 ps at SS, not its 100 ps margin, and the
   top's spares are 1.41% of its cell area after the global-route repair of r34.
 - The B0 ECO is not started. B0's completion reserve still deadlocks with a holding mesh when a
