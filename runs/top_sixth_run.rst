@@ -41,6 +41,8 @@ five write data bits) counted as unconstrained endpoints, and the paths from the
 synchronizer to the gated ready and credit outputs missed by 161 ps. The constraints now give the
 unread inputs a budget against the bare clock and those release paths two cycles, which a port
 checker in the bench asserts (the gated registers are still clear in the cycle after the release).
+On a copy of the RTL whose ready register resets to 1, the checker stops ``test=resets`` with "a
+gated output is 1 within 2 edges of the link reset's release"; on the RTL every run passes.
 r34 after the repair::
 
     slow setup worst    -56.3 ps  total    -2468.2 ps  failing   126
