@@ -246,7 +246,9 @@ What the models leave out
 - More than two links and the second port, and line data. The transmit direction is only in the
   flow control model.
 - In the flow control model, the sharing of the descriptor entries. Three entries give each class
-  exactly one, so a busy class never takes a second entry and ``CREDIT_AHEAD`` never binds. Also the
+  exactly one, so a busy class never takes a second entry and ``CREDIT_AHEAD`` never binds. The
+  allowance by use of the specification (1, 2 or ``CREDIT_AHEAD`` unused credits by each class's
+  recent use) therefore behaves in the model as any allowance of at least one does. Also the
   one grant per cycle and its rotating priority, line credits, the init handshake, a link that goes
   down, and cycle timing.
 - TLPs of more than two lines, except in finding 5, where the message model was run with three.
