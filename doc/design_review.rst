@@ -247,10 +247,13 @@ comes from the first detailed route of the top and is open.
        chain, three 512-bit chains, their repeaters and the banks' read buses meet in the 10 um
        centre channel, and over the banks the top has only M6 and M7, half of M6 taken by the
        write buses of row 1. Global route leaves 6,706 tracks of overflow and detailed routing
-       1,249,929 violations (run r34). A scratch copy with one receive chain leaves 323 tracks;
-       12 um channels leave 8,496, and the transmit merges moved to the south strip 99,629.
+       1,249,929 violations (run r34). A scratch copy with one receive chain leaves 197 tracks
+       but still 864,334 violations (r40), at the pin bands, the write repeater gaps and the
+       channel; 12 um channels leave 8,496 tracks, and the transmit merges moved to the south
+       strip 99,629.
      - high
-     - Open. One receive chain would route but brings back row 2's case (four x4 links with
-       76-byte TLPs at 62%). The review is to weigh the narrow links' rate against the layout, or to
-       find another pin plan or bus structure for the banks' read data.
+     - Open. One receive chain is not enough on its own and brings back row 2's case (four x4
+       links with 76-byte TLPs at 62%). The review is to find a pin plan and bus structure for
+       the banks' read and write data that leaves the bank edges, the gaps and the channel
+       within what detailed routing can fill.
      - top global and detailed route

@@ -208,3 +208,12 @@ records beside this file give the paths, causes and fixes.
      - 99,629
      - not run
      - 82,213 (synthesis)
+   * - `Top, one read chain, scratch copy to detailed route (r40) <top_sixth_run.rst>`_
+     - 84c6f70 with port 1's chain removed
+     - detailed route, two rounds
+     - -759 (global route)
+     - -1,416
+     - -4.7 (FF)
+     - 197
+     - 864,334
+     - 207,575 (placed)

@@ -130,11 +130,20 @@ would leave::
     r32   3 x 512                    82,227   -107.7 / -2.79 ns   14,220     45% of the die
     r35   2 x 512                    77,834    -66.5 / -0.73 ns      323     26% of the die ("most such dies close")
 
+Run r40 took the same scratch copy (one receive chain) through the tree, repair and global route to
+detailed routing: 197 tracks of overflow, 27.8% of the die above what detailed routing can fill,
+and after two rounds the router left 864,334 violations (478,189 shorts; 81% of the shorts between
+nets other than the write buses, 19% on the write bus and its repeaters), in the same places as
+r34: the centre channel, the banks' pin edges in both strips, the gap between banks 3 and 4 and
+the gaps that hold the write repeaters. Global-route overflow is therefore no measure of this top;
+the share of the die above detailed-route capacity is, and one chain less takes it only from 45%
+to 28%. The pin bands, the write repeater gaps and the channel all have to be relieved.
+
 A single receive read chain, with the line steered to its port at the chain's end, means one line
 grant per cycle over both ports. x16 keeps full rate, but that is the shared read bus that the first
 review replaced (review table, row 2): four x4 links with 76-byte TLPs need 1.6 lines per cycle and
-would run at 62%. Whether the routing or the narrow links' rate gives way is an architecture
-question and waits for a review (row 32). Two changes within the present architecture were tried on scratch copies with ``make
+would run at 62%, and by r40 it would not be enough on its own. How the top's wiring is to fit is
+an architecture question and waits for a review (row 32). Two changes within the present architecture were tried on scratch copies with ``make
 top-route-check`` (the flow of 480b4c8, 82,213 synthesized cells):
 
     run   change                                     place WNS / TNS    overflow   above detailed-route capacity

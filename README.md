@@ -61,11 +61,12 @@ are listed here too):
   1,249,929 violations along the centre channel, the strips and the gap between banks 3 and 4,
   where three 512-bit read merge chains, their repeaters and the banks' read buses meet the
   12 um channel limit and the M7 top layer ([runs/top_sixth_run.rst](runs/top_sixth_run.rst)).
-  A scratch copy with one read chain instead of two (run r35) leaves 323 tracks of overflow,
-  but one chain is the shared read bus that review row 2 replaced for the narrow links' rates, so
-  the way out is an architecture question that waits for a review (row 32). Channels at their
-  12 um limit (r36) take 40% off the overflow and leave the crowded share of the die nearly as it
-  was. Until then there is no top GDS, no whole sign-off of the top, and no flat timing on routed
+  A scratch copy with one read chain instead of two leaves only 197 tracks of global-route
+  overflow but still 864,334 violations after detailed routing (run r40), in the same places, so
+  the pin bands, the write repeater gaps and the channel all need relief; and one chain is the
+  shared read bus that review row 2 replaced for the narrow links' rates. The way out is an
+  architecture question that waits for a review (row 32). Channels at their 12 um limit (r36)
+  take 40% off the overflow and leave the crowded share of the die nearly as it was. Until then there is no top GDS, no whole sign-off of the top, and no flat timing on routed
   databases.
 - The bank's mutant check catches 24 of 30 (80%, against 85%): all six survivors sit in the SEC-DED
   decoders, in terms that the error injection register cannot reach from the ports.
