@@ -111,7 +111,7 @@ $(BANK)/5_1_global_route.odb: $(BANK)/global_route.sum
 # detailed route, fill and the final database
 bank-detail-route: $(BANK)/5_2_detail_route.odb
 bank-fill: $(BANK)/5_3_fill.odb
-bank-final: $(BANK)/final.odb
+bank-final: $(BANK)/final.odb $(BANK)/final.spef
 
 $(BANK)/detail_route.sum: $(BANK)/5_1_global_route.odb flow/detail_route.tcl $(BANK_CORNERS)
 $(BANK)/5_2_detail_route.odb: $(BANK)/detail_route.sum
@@ -124,6 +124,10 @@ $(BANK)/5_3_fill.odb: $(BANK)/fill.sum
 $(BANK)/final.sum: $(BANK)/5_3_fill.odb flow/final.tcl $(BANK_CORNERS)
 $(BANK)/final.odb: $(BANK)/final.sum
 	$(bank_env); $(call layout_stage,flow/final.tcl,$(BANK)/logs/final.log)
+
+$(BANK)/final_report.sum: $(BANK)/final.odb flow/final_report.tcl $(BANK_CORNERS)
+$(BANK)/final.spef: $(BANK)/final_report.sum
+	$(bank_env); $(call layout_stage,flow/final_report.tcl,$(BANK)/logs/final_report.log)
 
 # GDS
 # KLayout streams the final DEF with the kit's cell layouts. The SRAMs have no layout and

@@ -6,7 +6,10 @@ set_propagated_clock [all_clocks]
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
-# The database and the DEF are written before extraction, which drops the router's patches.
+# The database, the DEF, the netlist and the routing checks are the layout's hand-off. They are
+# written whatever the checks find, so that a layout that does not close still reaches its GDS
+# and sign-off. Extraction, which would drop the router's patches from a database written after
+# it, and the reports on it are final_report.tcl's; that stage fails on such a layout.
 save_stage final
 write_verilog -remove_cells [concat $::env(TAP_CELL_NAME) $::env(FILL_CELLS)] $results/final.v
 write_sdc $results/final.sdc
@@ -15,48 +18,3 @@ write_sdc $results/final.sdc
 drt::check_drc -output_file $reports/final.drc.rpt
 check_antennas -report_file $reports/final.antenna.txt
 report_wire_length -summary -detailed_route > $reports/final.wire.txt
-
-# EXTRACTED TIMING
-# One set of extraction rules serves every corner.
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/final.spef
-read_spef $results/final.spef
-
-report_stage final
-report_corners final
-check_constraints final
-
-# CELLS
-# Cells of each threshold voltage, with fill, taps and SRAMs left out.
-set counts [dict create R 0 L 0 SL 0]
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] in $::env(FILL_CELLS)} {
-    continue
-  }
-  if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP" &&
-      [regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
-    dict incr counts $vt
-  }
-}
-set cells [tcl::mathop::+ {*}[dict values $counts]]
-set file [open $reports/final.cells.txt w]
-dict for {vt count} $counts {
-  puts $file [format "%-3s %6d cells %5.1f%%" $vt $count [expr {100.0 * $count / $cells}]]
-}
-puts $file [format "all %6d cells" $cells]
-close $file
-report_clock_skew -digits 1 > $reports/final.skew.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final.limits.txt
-
-# SUPPLY DROP
-# A first look at the static drop, fed over the M5 straps that are the bank's supply pins,
-# with one activity for every net. Sign-off measures it with the workload's activity.
-set_power_activity -global -activity $::env(DROP_ACTIVITY)
-report_power -scene slow > $reports/final.power.txt
-foreach {net volts} [list VDD $::env(DROP_SUPPLY) VSS 0] {
-  set_pdnsim_net_voltage -net $net -voltage $volts -corner slow
-  tee -file $reports/final.drop_$net.txt -quiet \
-    [list analyze_power_grid -net $net -corner slow -source_type STRAPS]
-}

@@ -22,8 +22,10 @@ $(ABSTRACT_SDC): $(BANK)/abstract/constraints.sum
 	cp constraints/stl_bank/flow.sdc $@
 	sed '/^ *set_driving_cell/d' constraints/stl_bank/common.sdc > $(@D)/common.sdc
 
+# The final stage's parasitics come from the report stage beside it.
+ABSTRACT_SPEF = $(if $(filter final,$(ABSTRACT_STAGE)),$(BANK)/final.spef)
 $(BANK)/abstract.sum: $(BANK)/$(ABSTRACT_STAGE).odb flow/stl_bank/abstract.tcl $(BANK_FLOW) \
-  $(ABSTRACT_SDC)
+  $(ABSTRACT_SDC) $(ABSTRACT_SPEF)
 
 bank_abstract = export RESULTS_DIR=$(BANK) REPORTS_DIR=$(BANK)/reports SDC_FILE=$(ABSTRACT_SDC) \
   LIB_FILES="$(abstract_libs_$(1))" ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_VIEW=$(1); \
@@ -182,6 +184,15 @@ $(TOP)/5_3_fill.odb: $(TOP)/fill.sum
 $(TOP)/final.sum: $(TOP)/5_3_fill.odb flow/final.tcl $(TOP_CORNERS)
 $(TOP)/final.odb: $(TOP)/final.sum
 	$(top_corner_env); $(call layout_stage,flow/final.tcl,$(TOP)/logs/final.log)
+
+# Extraction and the reports on it. The GDS does not wait for them, so that a top whose
+# routing does not close still reaches its GDS and sign-off, where this stage fails.
+.PHONY: top-final-report
+top-final-report: $(TOP)/final.spef
+
+$(TOP)/final_report.sum: $(TOP)/final.odb flow/final_report.tcl $(TOP_CORNERS)
+$(TOP)/final.spef: $(TOP)/final_report.sum
+	$(top_corner_env); $(call layout_stage,flow/final_report.tcl,$(TOP)/logs/final_report.log)
 
 # GDS
 # The final DEF is streamed with the kit's cell layouts and the routed bank's own GDS, which
