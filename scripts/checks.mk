@@ -115,6 +115,34 @@ check-flat-timing-cases:
 	echo "flat timing cases: $$wrong wrong"; \
 	[ $$wrong -eq 0 ]
 
+# VIOLATIONS BY BAND
+# Counts a router or congestion report by band of the top's die, from the south strip to the
+# north strip, and by layer. The bands follow the top's floorplan settings.
+VIOLATION_BANDS = south strip:-1:36,south row outer edge:36:46,south row:46:160,south row pin band:160:170,centre channel:170:180,north row pin band:180:190,north row:190:304,north row outer edge:304:314,north strip:314:400
+VIOLATION_CASES = tests/cases/violations
+
+.PHONY: top-violations check-violations-cases
+top-violations:
+	@python3 scripts/violations_by_band.py $(TOP)/reports/5_2_detail_route.drc.rpt "$(VIOLATION_BANDS)"
+
+check-violations-cases:
+	@wrong=0; \
+	while read -r report expected; do \
+	  case "$$report" in ''|'#'*) continue;; esac; \
+	  output=$$(python3 scripts/violations_by_band.py $(VIOLATION_CASES)/$$report "$(VIOLATION_BANDS)" 2>&1); \
+	  status=$$?; \
+	  if [ "$$expected" = pass ]; then \
+	    if [ $$status -eq 0 ]; then echo "passed as expected: $$report"; \
+	    else echo "WRONG, should pass: $$report"; echo "$$output"; wrong=$$((wrong + 1)); fi; \
+	  elif [ $$status -ne 0 ] && [ "$$(head -1 <<< "$$output")" = "$$expected" ]; then \
+	    echo "failed as expected: $$report"; \
+	  else \
+	    echo "WRONG, should give: $$expected"; echo "$$output"; wrong=$$((wrong + 1)); \
+	  fi; \
+	done < $(VIOLATION_CASES)/cases.txt; \
+	echo "violation cases: $$wrong wrong"; \
+	[ $$wrong -eq 0 ]
+
 # SCAN SHIFT
 # Each chain is traced in the netlist for its length and inversions, and a random pattern is
 # then shifted through all chains at once in a simulation of the netlist's cells.
