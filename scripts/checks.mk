@@ -72,7 +72,7 @@ FLAT_RUNS = func.slow shift.slow func.fast shift.fast
 .PHONY: check-flat-timing check-flat-timing-placed check-flat-timing-cases
 
 check-flat-timing: PNR_THREADS = 2
-check-flat-timing:
+check-flat-timing: $(FLAT_TOP_SPEF) $(FLAT_BANK_SPEF)
 	@failed=0; \
 	$(foreach run,$(FLAT_RUNS),$(call flat_timing,$(basename $(run)),$(subst .,,$(suffix $(run))),\
 	  $(FLAT_TOP_NETLIST),$(FLAT_BANK_NETLIST),$(if $(filter none,$(FLAT_PARASITICS)),none,$(FLAT_TOP_SPEF)),\
@@ -323,9 +323,10 @@ check-targets-cases:
 # SIGN-OFF
 # Rebuilds every level to GDS, runs the sign-off command on each, partitions first, and then
 # the project's own checks. A failed build stops it, since the later steps would judge old
-# files. Every sign-off run and check runs even when an earlier one fails, and only SIGNOFF
+# files. The top's extraction is not part of the build, so that a top whose routing does not
+# close still reaches sign-off; flat timing waits on it and fails with it. Every sign-off run and check runs even when an earlier one fails, and only SIGNOFF
 # PASS counts as passed. It stays outside CI.
-SIGNOFF_BUILD = bank-final bank-abstract top-final
+SIGNOFF_BUILD = bank-gds bank-abstract top-gds
 SIGNOFF_LEVELS = stl_bank simoom_tl
 SIGNOFF_CHECKS = check-flat-timing check-scan-shift check-xcheck check-targets
 SIGNOFF_OUT = $(BUILD)/signoff

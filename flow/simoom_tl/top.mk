@@ -173,9 +173,17 @@ top-detail-route: $(TOP)/5_2_detail_route.odb
 top-fill: $(TOP)/5_3_fill.odb
 top-final: $(TOP)/final.odb
 
-$(TOP)/detail_route.sum: $(TOP)/5_1_global_route.odb flow/detail_route.tcl $(TOP_CORNERS)
+# Detailed routing of this top does not close: in run r41 its first start left 861,386
+# violations and each later pass of about four minutes took a part of them away, towards the
+# 64 passes that the router may take. Its time is bounded, so that the run reaches its GDS
+# and sign-off with the violations counted. The bound is set here, beside the rule, so that
+# only this stage reruns when it changes.
+TOP_DETAIL_ROUTE_TIME_LIMIT = 2400
+
+$(TOP)/detail_route.sum: $(TOP)/5_1_global_route.odb flow/detail_route.tcl flow/simoom_tl/top.mk $(TOP_CORNERS)
 $(TOP)/5_2_detail_route.odb: $(TOP)/detail_route.sum
-	$(top_corner_env); $(call layout_stage,flow/detail_route.tcl,$(TOP)/logs/5_2_detail_route.log)
+	$(top_corner_env) DETAIL_ROUTE_TIME_LIMIT=$(TOP_DETAIL_ROUTE_TIME_LIMIT); \
+	$(call layout_stage,flow/detail_route.tcl,$(TOP)/logs/5_2_detail_route.log)
 
 $(TOP)/fill.sum: $(TOP)/5_2_detail_route.odb flow/fill.tcl $(TOP_CORNERS)
 $(TOP)/5_3_fill.odb: $(TOP)/fill.sum
