@@ -117,8 +117,9 @@ check-flat-timing-cases:
 
 # VIOLATIONS BY BAND
 # Counts a router or congestion report by band of the top's die, from the south strip to the
-# north strip, and by layer. The bands follow the top's floorplan settings.
-VIOLATION_BANDS = south strip:-1:36,south row outer edge:36:46,south row:46:160,south row pin band:160:170,centre channel:170:180,north row pin band:180:190,north row:190:304,north row outer edge:304:314,north strip:314:400
+# north strip, and by layer; the top logic region east of the north row counts on its own. The
+# bands follow the top's floorplan settings.
+VIOLATION_BANDS = top logic region:180:400:470:800,south strip:-1:36,south row outer edge:36:46,south row:46:160,south row pin band:160:170,centre channel:170:180,north row pin band:180:190,north row:190:304,north row outer edge:304:314,north strip:314:400
 VIOLATION_CASES = tests/cases/violations
 
 .PHONY: top-violations check-violations-cases
