@@ -173,14 +173,21 @@ top-detail-route: $(TOP)/5_2_detail_route.odb
 top-fill: $(TOP)/5_3_fill.odb
 top-final: $(TOP)/final.odb
 
-# Detailed routing of this top does not close: in run r41 its first start left 861,386
-# violations and each later pass of about four minutes took a part of them away, towards the
-# 64 passes that the router may take. Its time is bounded, so that the run reaches its GDS
-# and sign-off with the violations counted. The bound is set here, beside the rule, so that
-# only this stage reruns when it changes.
+# Detailed routing of this top does not close. In run r41 the router's first start left
+# 861,386 violations, its passes took them to 613,593 and a new start to 1,309,545, and after
+# two starts it put the best wiring back (861,407) and rested, after 20 minutes. A router whose
+# new starts still gain goes on until its passes run out, so its time is bounded, and the run
+# reaches its GDS and sign-off with the violations counted. The bound is set here, beside the
+# rule, and kept in a file of its own, so that only this stage reruns when it changes.
 TOP_DETAIL_ROUTE_TIME_LIMIT = 2400
 
-$(TOP)/detail_route.sum: $(TOP)/5_1_global_route.odb flow/detail_route.tcl flow/simoom_tl/top.mk $(TOP_CORNERS)
+$(TOP)/detail_route.limit: FORCE
+	@mkdir -p $(@D)
+	@echo $(TOP_DETAIL_ROUTE_TIME_LIMIT) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP)/detail_route.sum: $(TOP)/5_1_global_route.odb flow/detail_route.tcl $(TOP)/detail_route.limit \
+  $(TOP_CORNERS)
 $(TOP)/5_2_detail_route.odb: $(TOP)/detail_route.sum
 	$(top_corner_env) DETAIL_ROUTE_TIME_LIMIT=$(TOP_DETAIL_ROUTE_TIME_LIMIT); \
 	$(call layout_stage,flow/detail_route.tcl,$(TOP)/logs/5_2_detail_route.log)
@@ -232,6 +239,15 @@ $(TOP)/picture.sum: $(TOP)/3_4_detail_place.odb flow/simoom_tl/picture.tcl
 doc/images/simoom_tl_placed.png: $(TOP)/picture.sum
 	@mkdir -p $(@D)
 	$(call top_picture,$@,3_4_detail_place,0.8)
+
+# The top's final layout, however its routing ends, goes into doc/ too.
+.PHONY: top-picture-routed
+top-picture-routed: doc/images/simoom_tl_routed.png
+
+$(TOP)/picture_routed.sum: $(TOP)/final.odb flow/simoom_tl/picture.tcl
+doc/images/simoom_tl_routed.png: $(TOP)/picture_routed.sum
+	@mkdir -p $(@D)
+	export PICTURE_WIRES=1; $(call top_picture,$@,final,0.8)
 
 $(TOP)/%.png: $(TOP)/%.def flow/simoom_tl/picture.tcl
 	@mkdir -p $(@D)
