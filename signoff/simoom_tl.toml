@@ -46,3 +46,82 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# The stitch puts top scan flops ahead of each bank's first link chain and of bank 0's fabric
+# chain, so these bank pins take a flop's output in place of a scan_in port. With scan_en low
+# the banks never read them.
+[[inserted]]
+hold = { "u_bank*/scan_in[0]" = 0, "u_bank0/scan_in[2]" = 0 }
+stage = "layout"
+reason = "bank scan inputs that the stitch rewires through top scan flops, read only in shift"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[15]", "ahb_hwdata[19]", "ahb_hwdata[23]", "ahb_hwdata[27]", "ahb_hwdata[31]"]
+reason = "SEQ and NONSEQ start the same access, so only HTRANS[1] is read, and write data bits 15, 19, 23, 27 and 31 are the reserved bits of BANK_MAP, which no register holds"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_link_n"]
+to = ["u_link_reset_sync.stage1_q", "u_link_reset_sync.stage2_q", "u_regs.u_handshake_reset.stage1_q"]
+reason = "asserted at the clears of u_link_reset_sync and released through its two flops, and the register handshake takes the synchronized reset through two more flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fabric_n"]
+to = ["u_fabric_reset_sync.stage1_q", "u_fabric_reset_sync.stage2_q"]
+reason = "asserted at the clears of u_fabric_reset_sync and released through its two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_reset_sync.stage2_q", "rst_link_n"]
+to = ["u_regs.u_status_sync.stage1_q"]
+reason = "the link domain's reset state, for STATUS and the request clear, through u_status_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fabric_reset_sync.stage2_q", "rst_fabric_n"]
+to = ["u_regs.u_fabric_running_sync.stage1_q"]
+reason = "the fabric domain's reset state, which gates the reset of the error counting, through u_fabric_running_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_q", "u_regs.ack_q"]
+reason = "request and acknowledge toggles of the register handshake, through u_request_sync and u_ack_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.g_count[*].u_count_sync.gray_q"]
+reason = "error counts in Gray code, which change one bit per link cycle at most"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_ingress.link_up_q"]
+reason = "registered lnk_up, for STATUS"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_index_q", "u_regs.held_write_q", "u_regs.held_wdata_q"]
+reason = "held in fabric flops from the request toggle until the acknowledge returns, and used in the link domain only once u_request_sync shows the toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.answer_data_q", "u_regs.answer_error_q"]
+reason = "loaded with the acknowledge toggle, and taken in the fabric domain only once u_ack_sync shows it"
+
+# Synthesis builds the scan bypass of each reset synchronizer with a consensus term on the reset
+# pin. With scan_mode at 0 the bypass output is the second flop alone, so the pin reaches these
+# flops only through a term that cannot change it.
+[[crossing]]
+scheme = "other"
+from = ["rst_link_n"]
+to = ["u_bank*", "u_fabric_in*", "u_fabric_out*", "u_regs.*", "u_rx_ingress.*", "u_rx_order.*", "u_tx_egress.*", "u_tx_sched.*"]
+reason = "a redundant path through the scan bypass of u_link_reset_sync, and these flops and the banks take the synchronized link reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_fabric_n"]
+to = ["u_regs.*"]
+reason = "a redundant path through the scan bypass of u_fabric_reset_sync, and these flops take the synchronized fabric reset"
