@@ -253,7 +253,13 @@ comes from the first detailed route of the top and is open.
        strip 99,629.
      - high
      - Open. One receive chain is not enough on its own and brings back row 2's case (four x4
-       links with 76-byte TLPs at 62%). The review is to find a pin plan and bus structure for
-       the banks' read and write data that leaves the bank edges, the gaps and the channel
-       within what detailed routing can fill.
-     - top global and detailed route
+       links with 76-byte TLPs at 62%). Receive chains by bank row, with the north row's in the
+       north strip, make it far worse (scratch copies x1 and x2: 336,000 to 359,000 tracks at the
+       route check), since they bring back row 31's case. In r41 the detailed router leaves
+       861,407 violations: a third in the centre channel and the two pin bands beside it, a fifth
+       in the top logic region where the chains end beside the ordering units, a sixth in the
+       south strip under the receive write pins (one to every 2.7 M5 tracks) and the link
+       layer, and an eighth over the south row's M6 and M7. The review is to find a pin plan and bus structure for the banks' read and write
+       data (pins spread in depth under the top's M6 and M7 rather than in one row on an edge)
+       that leaves the bank edges, the gaps and the channel within what detailed routing can fill.
+     - top global and detailed route; ``make top-violations``

@@ -217,3 +217,30 @@ records beside this file give the paths, causes and fixes.
      - 197
      - 864,334
      - 207,575 (placed)
+   * - `Top, GDS with the route left open (r41) <top_seventh_run.rst>`_
+     - 900454a through global route; f6027bc from detailed route on
+     - GDS, whole sign-off
+     - -520.9 (global route)
+     - -671.0
+     - +4.5 (FF)
+     - 6,706
+     - 861,407
+     - 192,115 (after global route)
+   * - `Top, receive chains by row, transmit chain in the south strip (x1) <top_seventh_run.rst>`_
+     - 44c223d with the receive chains split by bank row and two placement guides
+     - route check
+     - -375.1
+     - -62.8
+     - -9.4
+     - 359,025
+     - not run
+     - not kept
+   * - `Top, receive chains by row (x2) <top_seventh_run.rst>`_
+     - as x1, transmit chain left free
+     - route check
+     - -269.4
+     - -11.2
+     - -11.6
+     - 335,531
+     - not run
+     - not kept

@@ -3,28 +3,34 @@ Sign-off report excerpts
 ==========================
 
 Lines from the sign-off command's reports. The lock check reads N/A on a clone without the locked
-limits beside it, and passes in the project's own tree. The routed bank has had three whole
-sign-off runs, the top none, since it does not route (``top_sixth_run.rst``).
+limits beside it, and passes in the project's own tree. The routed bank has had four whole
+sign-off runs and the top one, on a layout whose detailed route does not close
+(``top_seventh_run.rst``).
 
-Whole sign-off of the routed bank on the RTL of 2f42b88 (bench of a9c247d, recorded in
-``signoff.csv``; 63 minutes on three cores)::
+Whole sign-off of the routed bank on the RTL of 2f42b88, flow of f6027bc (its layout, views and
+GDS are byte for byte those of the earlier run at a9c247d; 51 minutes on three cores)::
 
-    PASS  equiv        6 of 6 items passed
     PASS  lvs          7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
     PASS  slack        36 of 36 items passed
+    PASS  power        4 of 4 items passed
     PASS  bench        16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  coverage     3 of 3 items passed
     PASS  gatesim      24 of 24 items passed
     PASS  drc          3 of 3 items passed
             note: the deck ran on 40 of the die's 196 windows; --seed draws others
-    PASS  clocks       16 of 16 items passed
-    PASS  sdc          21 of 21 items passed
-    coverage lines     99.39 % (at least 90), 163 of 164 covered; not rtl/stl_bank_rx.sv:81
-    coverage branches  98.63 % (at least 90), 72 of 73 covered
-    power total        59.33 mW on the run test=workload, mode func, corner TT
-    ir drop/VDD        0.81814 % (at most 1.5), 5.73 mV at u_tx.u_sram_check.u_macro
-    ir drop/VSS        0.81257 % (at most 1.5), 5.69 mV at u_rx.u_sram_check.u_macro
-    FAIL  mutants      all: 80 % (at least 85), 24 of 30 caught; control 18 of 20
-    figures: setup_slack_ns=0.039936 hold_slack_ns=0.00384 power_mw=59.333 synth_cells=19726
+    OPEN  mutants      1 of 2 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF OPEN stl_bank (not signed off): 27 passed; open: mutants; not applicable: frozen,
+      antenna, rebuilt, levels, goals, faults
+    coverage           lines 99.39 %, branches 98.63 %
+    power_mw=59.333 setup_slack_ns=0.039936 hold_slack_ns=0.00384 ir_drop_pct=0.818
+    mutants            all 80 % (at least 85), 24 of 30 caught; control 90 %
+
+The earlier run at a9c247d gave the same figures but read FAIL, since pending rows for coverage,
+power, IR and the mutants' run item still stood after those checks had come to pass; the
+command fails a pending row under which nothing fails, and the rows were removed.
 
 Coverage, top (commit a9c247d)::
 

@@ -12,17 +12,19 @@ in SystemVerilog and laid out on ASAP7 at 1.0 GHz: a top level `simoom_tl` holdi
 
 ![Placed top, run r34: five banks in the south row, three in the north row, the keep-out and the top logic region north-east, placement density over the cells](doc/images/simoom_tl_placed.png)
 
+![Top after detailed routing, run r41: signal wires on M2 to M7 (M7 pink, M6 blue) over the banks and strips; the router left 861,407 violations](doc/images/simoom_tl_routed.png)
+
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the plan's review is kept in
 [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Not signed off. The bank is routed to GDS and signed off on its own; the top is placed, clock-tree
-built and globally routed, but its detailed route does not close (1,249,929 violations after the
-router's first pass, run r34), so it has no GDS and no sign-off of its layout. Figures below name
-the run and commit that made them; the state described here is that of the commit that changes
-this file last.
+Not signed off. The bank is routed to GDS and its whole sign-off reads SIGNOFF OPEN, with only the
+mutant check missing. The top reaches GDS with its detailed route left open (861,407 router
+violations, run r41) and has had one whole sign-off run, which fails (see Open below). Figures
+below name the run and commit that made them; the state described here is that of the commit that
+changes this file last.
 
 RTL freeze: declared at commit 2f42b88, the last change to `rtl/`, with line and branch coverage of
 99.6% and 98.9% over all twelve runs at the top and 99.4% and 98.6% at the bank. From here on an RTL
@@ -43,31 +45,31 @@ Closed:
 - Three Murphi models (`make model`); the third shows the old flow control's three deadlocks and
   passes the per-class scheme in A0 and B0 with either peer holding its credits.
 - The bank from synthesis to GDS and its LEF and Liberty views (one corner a session). Its whole
-  sign-off on the RTL of 2f42b88 passes 23 checks, among them setup (+39.9 ps at SS) and hold
-  (+3.8 ps at FF), DRC, LVS, equivalence, the bench and the gate-level runs on its synthesized and
-  routed netlists (24 of 24), coverage, power (59.3 mW at TT on the workload) and static IR drop
-  (0.82% VDD, 0.81% VSS); only the mutant check misses (see below).
+  sign-off on the RTL of 2f42b88 (flow of f6027bc) reads SIGNOFF OPEN: 27 checks pass, among them
+  setup (+39.9 ps at SS) and hold (+3.8 ps at FF), DRC, LVS, equivalence, the bench and the
+  gate-level runs on its synthesized and routed netlists (24 of 24), coverage, power (59.3 mW at
+  TT on the workload) and static IR drop (0.82% VDD, 0.81% VSS); only the mutant check misses, on
+  its pending row (see below).
 - The own checks of the requirements: flat timing across the hierarchy, the scan shift simulation,
   the four-state X simulation of the RTL and the targets the command does not measure, each seen to
   fail on its bad inputs in CI (`scripts/checks.mk`, `tests/cases/`). The scan shift simulation
   passes through all nine chains of the top (53,673 flops, the banks' chains included) on the
-  placed top netlist of 5ce9ea1 with the routed banks, and the floorplan and scan check passes all
+  final top netlist of run r41 with the routed banks, and the floorplan and scan check passes all
   21 items on the placed top.
 
 Open (each miss stands in `signoff/pending` with its figure; the weaknesses that pass their checks
 are listed here too):
 
-- The top does not route. Global route leaves 6,706 tracks of overflow, and detailed routing
-  1,249,929 violations along the centre channel, the strips and the gap between banks 3 and 4,
-  where three 512-bit read merge chains, their repeaters and the banks' read buses meet the
-  12 um channel limit and the M7 top layer ([runs/top_sixth_run.rst](runs/top_sixth_run.rst)).
-  A scratch copy with one read chain instead of two leaves only 197 tracks of global-route
-  overflow but still 864,334 violations after detailed routing (run r40), in the same places, so
-  the pin bands, the write repeater gaps and the channel all need relief; and one chain is the
-  shared read bus that review row 2 replaced for the narrow links' rates. The way out is an
-  architecture question that waits for a review (row 32). Channels at their 12 um limit (r36)
-  take 40% off the overflow and leave the crowded share of the die nearly as it was. Until then there is no top GDS, no whole sign-off of the top, and no flat timing on routed
-  databases.
+- The top does not route. Global route leaves 6,706 tracks of overflow and detailed routing
+  861,407 violations after two starts (run r41, [runs/top_seventh_run.rst](runs/top_seventh_run.rst)):
+  a third in the centre channel and the pin bands beside it, a fifth in the top logic region, a
+  sixth in the south strip and an eighth over the south row (`make top-violations`). Three
+  512-bit read merge chains, their repeaters and the banks' read buses meet the 12 um channel
+  limit and the M7 top layer there. One read chain less (r40), channels at their 12 um limit
+  (r36) and receive chains by bank row (x1, x2) do not cure it, so the banks' pin plan and bus
+  structure wait for a review (row 32). The GDS is written with the violations, and extraction
+  refuses such a layout (92,484 faults), so there are no parasitics of the routed top, no flat
+  timing on routed databases and no final timing of the top.
 - The bank's mutant check catches 24 of 30 (80%, against 85%): all six survivors sit in the SEC-DED
   decoders, in terms that the error injection register cannot reach from the ports.
 - Weakness: one of the top's 30 mutants survives (29 caught, 97%, against 85%), a bank SEC-DED
@@ -90,17 +92,17 @@ report excerpts in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst).
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Link clock, bank | 1.0 GHz, 30 ps setup uncertainty | routed, sign-off: setup +39.9 ps, hold +3.8 ps | bank sign-off on the RTL of 2f42b88 |
-| Link clock, top | 1.0 GHz | placed WNS -107.7 ps (TNS -2.79 ns), after the tree and repair -56.3 ps (TNS -2.47 ns), on global-route estimates -824 ps (missed; not routed) | top r34, 5ce9ea1 |
+| Link clock, top | 1.0 GHz | placed WNS -107.7 ps (TNS -2.79 ns), after the tree and repair -56.3 ps (TNS -2.47 ns), on global-route estimates after one repair round -520.9 ps (missed; the routed top is not extracted) | top r34 and r41, 900454a |
 | Fabric clock | 800 MHz, asynchronous | met in the bank sign-off; in the top runs the worst paths are on the link clock | as above |
-| Scan shift | 100 MHz | bank: met in the sign-off; chains shift in simulation: bank 3 chains, top 9 chains (53,673 flops, banks included) on the placed top | bank 2f42b88; top r34, 5ce9ea1 |
+| Scan shift | 100 MHz | bank: met in the sign-off; chains shift in simulation: bank 3 chains, top 9 chains (53,673 flops, banks included) on the final top netlist | bank 2f42b88; top r41, f6027bc |
 | I/O budgets | 400, 500, 560 ps | bank ports met in the sign-off; top constraints pass the early checks | d7091e6, `make ci` |
 | Latency, last beat in to first beat out | at most 10 cycles | receive 9, transmit 8 | bench in sign-off, a9c247d |
 | Full rate, x16 both ways | 1000 lines per 1000 cycles | receive 1000, transmit 1000 on the bench's seed; seeds 1 to 32: 27 and 25 reach 1000, the rest 998 or 999 | bench in sign-off, a9c247d; seed runs, 2f42b88 |
 | Select and dequeue per link | one cycle | one cycle by design; bench and models pass; placed in the top with -0.9 to +8.9 ps, not the 100 ps margin | `test=ordering`, `make model`; top r34, 5ce9ea1 |
-| SLVT share per level | at most 25% | bank 13.3% routed, top 3.5% after the tree and repair, 7.4% after global-route repair | 2f42b88, r34 |
+| SLVT share per level | at most 25% | bank 13.3% routed, top 3.5% after the tree and repair, 7.0% after global-route repair | 2f42b88, r41 |
 | Partition utilization | 54% | 53.8% placed, 55% routed, 140 x 134 um | ef30f93 |
 | Channels between partitions | at most 12 um | 10 um; die 775 x 376 um | top floorplan, 5ce9ea1 |
-| Routing layers | bank M1 to M5, top to M7 | bank routed on M2 to M5; top on M2 to M7 with 1,249,929 violations left (does not close) | bank sign-off; top r34, 5ce9ea1 |
+| Routing layers | bank M1 to M5, top to M7 | bank routed on M2 to M5; top on M2 to M7 with 861,407 violations left (does not close) | bank sign-off; top r41, f6027bc |
 | Static IR drop | 3% per rail, 1.5% per level | bank 0.82% VDD, 0.81% VSS in the sign-off (workload activity); top not measured | bank sign-off on the RTL of 2f42b88 |
 | Spares | about 2% of cell area per level | bank 1.86%, 7 of 7 tiles; top 1.41% of the area after global-route repair, 52 of 52 tiles | targets check on the bank of 2f42b88 and the top of r34 |
 | Cells | 27,000 per bank, 20,000 top (estimates) | bank 19,723 synthesized, top 82,227 synthesized | 2f42b88 |
@@ -134,7 +136,9 @@ RTL, and the bad cases of the own checks. On a clean clone with 15 cores it pass
 | `make bank-abstract` | the bank's LEF abstract and Liberty views from the routed stage, one corner per session |
 | `make bank-equiv` | equivalence of the bank's synthesized, placed and routed netlists with the RTL |
 | `make top-place top-route-check` | top synthesis against the bank views, floorplan, grid, placement, scan and a global route |
-| `make top-clock-tree` ... `make top-gds` | the top's later stages; on the present RTL they reach detailed routing, which does not close (r34) |
+| `make top-clock-tree` ... `make top-gds` | the top's later stages, to GDS with the detailed route left open if it does not close (r41); `make top-final-report` extracts and reports, and fails on such a layout |
+| `make top-violations` | the top's detailed-route violations counted by band of the die and by layer |
+| `make top-picture-routed` | the picture of the final top in `doc/images/` |
 | `make check-floorplan-bank check-floorplan-top` | floorplan and scan targets of a placed level |
 | `make check-flat-timing check-scan-shift check-xcheck check-targets` | the own checks |
 | `make signoff` | both levels to GDS, the sign-off command on each, then the own checks (outside CI) |
