@@ -32,6 +32,40 @@ The earlier run at a9c247d gave the same figures but read FAIL, since pending ro
 power, IR and the mutants' run item still stood after those checks had come to pass; the
 command fails a pending row under which nothing fails, and the rows were removed.
 
+Whole sign-off of the top, run r41 (layout of f6027bc, stopped after 110 minutes with the DRC
+deck at 72 of 593 windows; record ``top_seventh_run.rst``)::
+
+    PASS  lock         2 of 2 items passed
+    FAIL  size         1 of 2 items passed
+            fail cells: 82064 cells (at most 60000), buffers and ties aside; 40000 planned
+    FAIL  structure    5 of 6 items passed
+    PASS  design       14 of 14 items passed
+    FAIL  equiv        5 of 6 items passed
+            fail macros: 9 of 12776 macro inputs differ from the synthesised netlist
+    PASS  coverage     3 of 3 items passed
+    PASS  bench        16 of 16 items passed
+    FAIL  rtl          4 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    FAIL  crossings    1 of 2 items passed
+            fail unlisted/func: 8299 crossings with no [[crossing]] entry
+    FAIL  lvs          5 of 7 items passed
+            fail shorts: 2407 shorts
+            fail opens: 99 of 200135 nets open
+    PASS  placement    4 of 4 items passed
+    ERROR power        0 of 1 items passed
+            error run: openroad exited with 1: [ERROR STA-1670] .../parasitics/TT.spef line 17163404, syntax error
+    PASS  grid         7 of 7 items passed
+    ERROR slack        0 of 1 items passed   (parasitics, clocks, electrical, sdc, constrained,
+                                              exceptions, corners and ir alike)
+    PASS  macros       7 of 7 items passed
+
+Partial run of four checks on the same layout with the entries of commit 44341ec::
+
+    PASS  structure    7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    13 of 13 items passed
+    PASS  rtl          6 of 6 items passed
+
 Coverage, top (commit a9c247d)::
 
     PASS  bench        16 of 16 items passed

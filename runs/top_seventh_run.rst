@@ -121,3 +121,55 @@ three chain ends a port meet at the channel's mouth beside the keep-out, where t
 lie (529.0, 173.3 um). The bank's read pins stay on its channel band, so every line that leaves
 for a strip climbs from that band to M6 and M7 over its own bank, which crowds the band's M6 as
 much as the chain did. Chains by row are not the way out; the bank's pin plan is.
+
+Sign-off (r41)
+==============
+
+The whole sign-off of the top (both modes in one run, two jobs) was started on the r41 layout and
+stopped after 110 minutes. Its DRC deck runs on a fifth of the die's 10 um windows, 593 here, and
+had finished 72 of them at about two minutes a window, so it would have needed some five more
+hours; the routing, mutant, levels and record checks had not been reached. What it reported::
+
+    PASS  lock, design, coverage, bench, gatesim (24 of 24), placement, grid, macros
+    FAIL  size         fail cells: 82064 cells (at most 60000), buffers and ties aside; 40000 planned
+    FAIL  structure    6 unread inputs not listed under [[allow]]
+    FAIL  equiv        9 of 12776 macro inputs differ from the synthesised netlist: u_bank7/scan_in[0], ...
+    FAIL  rtl          the same 9 macro inputs; 16 registers' next states undecided
+    FAIL  crossings    8299 crossings with no [[crossing]] entry
+    FAIL  lvs          2407 shorts ... 99 of 200135 nets open
+    ERROR power, ir, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, corners:
+          [ERROR STA-1670] .../parasitics/SS.spef line 17163404, syntax error
+
+Four failures were gaps in the top's configuration, not in the design. The scan stitch rewires
+each bank's first link chain input and bank 0's fabric chain input, which are now held at 0 in
+the comparison as scan_en is; HTRANS[0] and the five reserved data bits of BANK_MAP are unread
+by design; and the top had no crossing entries. The undecided registers followed from the
+differing macro inputs, after which the prover stays at its lowest effort. With the entries of
+commit 44341ec, a partial run of the four checks on the same layout passes them all::
+
+    PASS  structure    7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    13 of 13 items passed
+            note: listed with a reason, and not verified: other/rst_link_n, other/rst_fabric_n
+    PASS  rtl          6 of 6 items passed
+
+The two unverified entries are the raw reset pins' path through each reset synchronizer's scan
+bypass, which synthesis builds as one cell with a consensus term; with scan_mode at 0 its output
+is the second flop alone. The netlist was read to confirm that the raw resets load only the
+synchronizers' clears and those three cells.
+
+The LVS shorts and opens are the router's. The timing checks stopped on the sign-off's own
+extraction: net159682 (one of the 99 opens), whose wires reach none of its three pins, is written
+with an empty connection section, and the timer rejects that line. So the routed top has no
+timing, power or IR figure, and flat timing cannot read these parasitics either. Every check
+that failed, stopped or was not reached stands in the pending list with this run's figure.
+
+While the crossing entries were written, reading the register file showed a window that no
+check covers: its handshake takes the link reset through two more flops, so for the first two
+link edges after ``rst_link_n`` asserts it can still serve an access and answer OKAY, where the
+specification says an access to link-domain registers during that reset ends in ERROR. No bench
+run was made for it; it stands as a known weakness.
+
+Not run: the DRC deck beyond 72 windows, the routing, mutant, levels and record checks of the
+whole run (the top's mutants pass in CI on the same RTL), flat timing on routed databases, the
+top's IR drop, and the targets check on the r41 layout.

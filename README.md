@@ -22,7 +22,8 @@ are in [doc/interface.rst](doc/interface.rst), and the plan's review is kept in
 
 Not signed off. The bank is routed to GDS and its whole sign-off reads SIGNOFF OPEN, with only the
 mutant check missing. The top reaches GDS with its detailed route left open (861,407 router
-violations, run r41) and has had one whole sign-off run, which fails (see Open below). Figures
+violations, run r41); its one whole sign-off run was stopped after 110 minutes, with the DRC deck
+at 72 of its 593 windows, and fails (see Open below). Figures
 below name the run and commit that made them; the state described here is that of the commit that
 changes this file last.
 
@@ -70,6 +71,17 @@ are listed here too):
   structure wait for a review (row 32). The GDS is written with the violations, and extraction
   refuses such a layout (92,484 faults), so there are no parasitics of the routed top, no flat
   timing on routed databases and no final timing of the top.
+- The top's whole sign-off on r41 ([runs/signoff_excerpts.rst](runs/signoff_excerpts.rst)):
+  lock, design, bench, coverage, gate-level runs (24 of 24), placement, grid and macros pass;
+  size fails (82,064 cells against the bar of 60,000) and LVS finds the router's 2,407 shorts and
+  99 opens; the timing, power and IR checks stop because the sign-off's extraction of the open
+  nets gives a SPEF that its timer rejects; DRC, routing, mutants and levels were not reached.
+  Structure, equivalence, the RTL check and crossings failed on configuration gaps, which
+  commit 44341ec closes: a partial run of those four checks on the same layout passes them.
+  Each miss stands in `signoff/pending` with its figure.
+- Weakness, found by reading the register file and not tested: for the first two link edges
+  after `rst_link_n` asserts, the register handshake can still serve an access and answer OKAY,
+  where the specification asks for ERROR during a link-domain reset.
 - The bank's mutant check catches 24 of 30 (80%, against 85%): all six survivors sit in the SEC-DED
   decoders, in terms that the error injection register cannot reach from the ports.
 - Weakness: one of the top's 30 mutants survives (29 caught, 97%, against 85%), a bank SEC-DED
@@ -103,10 +115,10 @@ report excerpts in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst).
 | Partition utilization | 54% | 53.8% placed, 55% routed, 140 x 134 um | ef30f93 |
 | Channels between partitions | at most 12 um | 10 um; die 775 x 376 um | top floorplan, 5ce9ea1 |
 | Routing layers | bank M1 to M5, top to M7 | bank routed on M2 to M5; top on M2 to M7 with 861,407 violations left (does not close) | bank sign-off; top r41, f6027bc |
-| Static IR drop | 3% per rail, 1.5% per level | bank 0.82% VDD, 0.81% VSS in the sign-off (workload activity); top not measured | bank sign-off on the RTL of 2f42b88 |
+| Static IR drop | 3% per rail, 1.5% per level | bank 0.82% VDD, 0.81% VSS in the sign-off (workload activity); top not measured (the sign-off's parasitics of r41 do not read) | bank sign-off on the RTL of 2f42b88 |
 | Spares | about 2% of cell area per level | bank 1.86%, 7 of 7 tiles; top 1.41% of the area after global-route repair, 52 of 52 tiles | targets check on the bank of 2f42b88 and the top of r34 |
 | Cells | 27,000 per bank, 20,000 top (estimates) | bank 19,723 synthesized, top 82,227 synthesized | 2f42b88 |
-| Equivalence with the RTL | proved | bank routed netlist equivalent in the sign-off; top not compared (not routed) | bank sign-off on the RTL of 2f42b88 |
+| Equivalence with the RTL | proved | bank routed netlist equivalent in the sign-off; top final netlist equivalent in a partial run of the equivalence check on r41 (scan held at 0) | bank sign-off on the RTL of 2f42b88; top r41, 44341ec |
 | Mutants caught | 85% | top: 29 of 30 (97%), control 20 of 20, the survivor unreachable from the ports; bank: 24 of 30 (80%, missed), control 18 of 20 | CI on a clean clone, 480b4c8 |
 | Coverage | 90% of lines and branches | top: 99.6% lines (1,889 of 1,896), 98.9% branches (640 of 647), no exclusion; bank: 99.4% lines (163 of 164), 98.6% branches (72 of 73), no exclusion | top coverage run, a9c247d |
 | B0 metal-only ECO | 30 spare gates, XOR through M1 empty | not started | |
