@@ -170,6 +170,12 @@ link edges after ``rst_link_n`` asserts it can still serve an access and answer 
 specification says an access to link-domain registers during that reset ends in ERROR. No bench
 run was made for it; it stands as a known weakness.
 
+The targets check (``make check-targets``) on the r41 layout passes the top's SLVT share (7.0%,
+13,401 of 192,115 cells), its spares (1.57% of cell area, 210 clusters, 52 of 52 tiles, 210
+flops in each domain, all chained) and the 10 um channels. It fails the keep-out, where 22 of the
+router's unfinished wires cross on M6 and M7, and the IR drop, which the stopped sign-off did not
+measure.
+
 Not run: the DRC deck beyond 72 windows, the routing, mutant, levels and record checks of the
-whole run (the top's mutants pass in CI on the same RTL), flat timing on routed databases, the
-top's IR drop, and the targets check on the r41 layout.
+whole run (the top's mutants pass in CI on the same RTL), flat timing on routed databases and the
+top's IR drop.

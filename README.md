@@ -90,7 +90,7 @@ are listed here too):
   of seeds 1 to 32 lose one or two receive lines and 7 lose one or two transmit lines in 3,000
   cycles (listed in the workload record).
 - The ordering loop placed in the top keeps -0.9 to +8.9 ps at SS, not its 100 ps margin, and the
-  top's spares are 1.41% of its cell area after the global-route repair of r34.
+  router's unfinished wires of r41 cross the keep-out on M6 and M7 (22 objects).
 - The B0 ECO is not started. B0's completion reserve still deadlocks with a holding mesh when a
   posted write is ahead of the awaited completion without RO (`doc/ordering_models.rst`, finding 3).
 - The top is 82,227 cells against its estimate of 20,000.
@@ -116,7 +116,7 @@ report excerpts in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst).
 | Channels between partitions | at most 12 um | 10 um; die 775 x 376 um | top floorplan, 5ce9ea1 |
 | Routing layers | bank M1 to M5, top to M7 | bank routed on M2 to M5; top on M2 to M7 with 861,407 violations left (does not close) | bank sign-off; top r41, f6027bc |
 | Static IR drop | 3% per rail, 1.5% per level | bank 0.82% VDD, 0.81% VSS in the sign-off (workload activity); top not measured (the sign-off's parasitics of r41 do not read) | bank sign-off on the RTL of 2f42b88 |
-| Spares | about 2% of cell area per level | bank 1.86%, 7 of 7 tiles; top 1.41% of the area after global-route repair, 52 of 52 tiles | targets check on the bank of 2f42b88 and the top of r34 |
+| Spares | about 2% of cell area per level | bank 1.86%, 7 of 7 tiles; top 1.57% of the area after global-route repair, 52 of 52 tiles | targets check on the bank of 2f42b88 and the top of r41 |
 | Cells | 27,000 per bank, 20,000 top (estimates) | bank 19,723 synthesized, top 82,227 synthesized | 2f42b88 |
 | Equivalence with the RTL | proved | bank routed netlist equivalent in the sign-off; top final netlist equivalent in a partial run of the equivalence check on r41 (scan held at 0) | bank sign-off on the RTL of 2f42b88; top r41, 44341ec |
 | Mutants caught | 85% | top: 29 of 30 (97%), control 20 of 20, the survivor unreachable from the ports; bank: 24 of 30 (80%, missed), control 18 of 20 | CI on a clean clone, 480b4c8 |
