@@ -119,8 +119,8 @@ report excerpts in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst).
 | Spares | about 2% of cell area per level | bank 1.86%, 7 of 7 tiles; top 1.57% of the area after global-route repair, 52 of 52 tiles | targets check on the bank of 2f42b88 and the top of r41 |
 | Cells | 27,000 per bank, 20,000 top (estimates) | bank 19,723 synthesized, top 82,227 synthesized | 2f42b88 |
 | Equivalence with the RTL | proved | bank routed netlist equivalent in the sign-off; top final netlist equivalent in a partial run of the equivalence check on r41 (scan held at 0) | bank sign-off on the RTL of 2f42b88; top r41, 44341ec |
-| Mutants caught | 85% | top: 29 of 30 (97%), control 20 of 20, the survivor unreachable from the ports; bank: 24 of 30 (80%, missed), control 18 of 20 | CI on a clean clone, 480b4c8 |
-| Coverage | 90% of lines and branches | top: 99.6% lines (1,889 of 1,896), 98.9% branches (640 of 647), no exclusion; bank: 99.4% lines (163 of 164), 98.6% branches (72 of 73), no exclusion | top coverage run, a9c247d |
+| Mutants caught | 85% | top: 29 of 30 (97%), control 20 of 20, the survivor unreachable from the ports; bank: 24 of 30 (80%, missed), control 18 of 20 | CI on a clean clone, 6d4629b |
+| Coverage | 90% of lines and branches | top: 99.6% lines (1,889 of 1,896), 98.9% branches (640 of 647), no exclusion; bank: 99.4% lines (163 of 164), 98.6% branches (72 of 73), no exclusion | top coverage run, a9c247d; the same in CI at 6d4629b |
 | B0 metal-only ECO | 30 spare gates, XOR through M1 empty | not started | |
 
 ## Building
@@ -140,7 +140,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks o
 by side, the bank's flow through detailed placement with its equivalence checks, the floorplan and scan target check
 with its rejected cases, the early constraint checks of both levels, the four-state X check of the
 RTL, and the bad cases of the own checks. On a clean clone with 15 cores it passed all 9 steps in
-21 minutes at commit dc4557f. Other targets:
+18 minutes at commit 6d4629b. Other targets:
 
 | target | what it does |
 |---|---|
