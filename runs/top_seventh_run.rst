@@ -42,10 +42,8 @@ Detailed route (r41)
 
 The router's first start left 861,386 violations; its passes took them to 613,593, a second
 start to 1,309,545, and after two starts it put the best wiring back and rested (20 minutes,
-12.5 GB)::
-
-    861407 violations are left after 2 rounds; this layout does not close.
-    Why: 200135 nets met in far more places than rounds can part.
+12.5 GB), judging that 200,135 nets meet in more places than its rounds can part (the router's
+own lines are in ``tools/logs/top_r41_route.txt``). The 861,407 violations left::
 
     Short                    502,458
     Lef58EolKeepOut          150,997
