@@ -34,15 +34,16 @@ the second was not run. After the round (192,115 cells, 13,401 of them SLVT)::
     fast setup worst   -118.5 ps  total     -372.6 ps  failing    13
     fast hold  worst      4.5 ps
 
-The round's buffers stay in: the stop keeps the round that made setup worse rather than taking
-it back.
+After the round the router judged 43% of the die above what detailed routing can fill, up to
+901% near (529.0, 173.3) um. The round's buffers stay in: the stop keeps the round that made
+setup worse rather than taking it back.
 
 Detailed route (r41)
 ====================
 
-The router's first start left 861,386 violations; its passes took them to 613,593, a second
-start to 1,309,545, and after two starts it put the best wiring back and rested (20 minutes,
-12.5 GB), judging that 200,135 nets meet in more places than its rounds can part (the router's
+The router's first pass left 1,790,026 violations and its first start 861,386. It then counted
+613,593 and 1,309,545, put back the wiring it had been given (861,407, fewer or lighter by its
+own weighing) and rested after two starts (20 minutes, 12.5 GB), judging that 200,135 nets meet in more places than its rounds can part (the router's
 own lines are in ``tools/logs/top_r41_route.txt``). The 861,407 violations left::
 
     Short                    502,458
