@@ -175,6 +175,19 @@ flops in each domain, all chained) and the 10 um channels. It fails the keep-out
 router's unfinished wires cross on M6 and M7, and the IR drop, which the stopped sign-off did not
 measure.
 
+Flat timing (``make check-flat-timing``) reads the sign-off's parasitics of the top, which its
+own timer rejects, together with the sign-off's final top netlist and each bank's own netlist
+and parasitics. These parasitics are those of a layout with 2,407 shorts and 99 opens, so the
+figures are an estimate of what the unclosed route gives::
+
+    func  slow setup   WNS   -430.3 ps   TNS -537.6 ns   (u_regs.answer_data_q first)
+    shift slow setup   WNS  +4129.5 ps
+    func  fast hold    WNS     +1.6 ps
+    shift fast hold    WNS     +1.6 ps
+
+Every run also fails on two messages while it reads its inputs: 18 loads of 9 nets in the
+bank's own extraction are not joined to their drivers by resistors, and 12 nets of the top have
+no parasitics. The script fails a run on any such message, so all four runs fail.
+
 Not run: the DRC deck beyond 72 windows, the routing, mutant, levels and record checks of the
-whole run (the top's mutants pass in CI on the same RTL), flat timing on routed databases and the
-top's IR drop.
+whole run (the top's mutants pass in CI on the same RTL), and the top's IR drop.

@@ -68,9 +68,11 @@ are listed here too):
   512-bit read merge chains, their repeaters and the banks' read buses meet the 12 um channel
   limit and the M7 top layer there. One read chain less (r40), channels at their 12 um limit
   (r36) and receive chains by bank row (x1, x2) do not cure it, so the banks' pin plan and bus
-  structure wait for a review (row 32). The GDS is written with the violations, and extraction
-  refuses such a layout (92,484 faults), so there are no parasitics of the routed top, no flat
-  timing on routed databases and no final timing of the top.
+  structure wait for a review (row 32). The GDS is written with the violations. The flow's extraction
+  refuses such a layout (92,484 faults); the sign-off's extraction of it gives parasitics that
+  its own timer rejects, but flat timing reads them: func setup at SS misses by 430.3 ps (TNS
+  -537.6 ns), hold at FF keeps +1.6 ps in both modes, and every flat run also fails on two
+  reading messages (nets without parasitics or without resistors).
 - The top's whole sign-off on r41 ([runs/signoff_excerpts.rst](runs/signoff_excerpts.rst)):
   lock, design, bench, coverage, gate-level runs (24 of 24), placement, grid and macros pass;
   size fails (82,064 cells against the bar of 60,000) and LVS finds the router's 2,407 shorts and
