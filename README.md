@@ -51,6 +51,10 @@ Closed:
   gate-level runs on its synthesized and routed netlists (24 of 24), coverage, power (59.3 mW at
   TT on the workload) and static IR drop (0.82% VDD, 0.81% VSS); only the mutant check misses, on
   its pending row (see below).
+- The top from synthesis through the clock tree, global and detailed routing to its final
+  database and GDS (run r41), with its detailed route left open; its first whole sign-off run,
+  and the configuration entries (scan pins, unread inputs, crossings) that its structure,
+  equivalence, RTL and crossing checks asked for.
 - The own checks of the requirements: flat timing across the hierarchy, the scan shift simulation,
   the four-state X simulation of the RTL and the targets the command does not measure, each seen to
   fail on its bad inputs in CI (`scripts/checks.mk`, `tests/cases/`). The scan shift simulation
