@@ -189,5 +189,8 @@ Every run also fails on two messages while it reads its inputs: 18 loads of 9 ne
 bank's own extraction are not joined to their drivers by resistors, and 12 nets of the top have
 no parasitics. The script fails a run on any such message, so all four runs fail.
 
+A partial run of the routing and levels checks on the same layout was stopped after an hour,
+with the routing check still working through its tiles, and gave no verdict.
+
 Not run: the DRC deck beyond 72 windows, the routing, mutant, levels and record checks of the
 whole run (the top's mutants pass in CI on the same RTL), and the top's IR drop.
