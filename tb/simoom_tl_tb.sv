@@ -207,6 +207,8 @@ module simoom_tl_tb;
   // lets a non-blocking write from a task resumed at an edge reach the flops at that same edge
   localparam real DRIVE_DELAY = 0.1;
 
+  localparam real FABRIC_PERIOD = 1.25;
+
   // CLOCKS
   initial begin
     real period;
@@ -220,8 +222,13 @@ module simoom_tl_tb;
   initial begin
     clk_fabric = 1'b0;
     #0.2;
-    forever #0.625 clk_fabric = ~clk_fabric;
+    forever #(FABRIC_PERIOD / 2.0) clk_fabric = ~clk_fabric;
   end
+
+  realtime link_edge_time = 0.0;         // last rising edge of clk_link
+
+  always @(posedge clk_link)
+    link_edge_time = $realtime;
 
   // LINK-CLOCK AGENTS
   always @(posedge clk_link) begin
@@ -643,6 +650,14 @@ module simoom_tl_tb;
   endfunction
 
   // RESET TASKS
+  task automatic link_reset_assert();
+    rst_link_n = 1'b0;
+    model.link_reset();
+    link.link_reset();
+    mesh[0].link_reset();
+    mesh[1].link_reset();
+  endtask
+
   // Inbound TLPs are let finish first, because a TLP cut by a link reset has no defined end
   task automatic link_reset_pulse(input int settle_cycles, input int hold_cycles);
     int waited;
@@ -657,11 +672,7 @@ module simoom_tl_tb;
     end
     wait_link(settle_cycles);
     #0.37;
-    rst_link_n = 1'b0;
-    model.link_reset();
-    link.link_reset();
-    mesh[0].link_reset();
-    mesh[1].link_reset();
+    link_reset_assert();
     mesh[0].paused = 1'b0;
     mesh[1].paused = 1'b0;
     #0.05;
@@ -1515,6 +1526,98 @@ module simoom_tl_tb;
     end
   endtask
 
+  // LINK RESET WINDOW
+  // An access made after the link reset asserts ends in ERROR. One still pending at the assertion
+  // ends in ERROR too, unless the link domain served it before the reset. Such an access may end
+  // OKAY within RESET_OKAY_CYCLES fabric cycles of the assertion, a read with the value before it.
+  localparam int RESET_OKAY_CYCLES = 4;
+
+  function automatic string reset_window_fault(input bit write, input int result, input logic [31:0] data,
+                                               input logic [31:0] previous, input realtime sampled,
+                                               input realtime ended, input realtime asserted);
+    string access;
+    access = write ? "write" : "read";
+    if (result == 2)
+      return $sformatf("%s cut by a fabric reset", access);
+    if (ended <= asserted)
+      return (result == 0) ? "" : $sformatf("%s answered ERROR before the link reset", access);
+    if (result == 1)
+      return "";
+    if (sampled > asserted)
+      return $sformatf("%s made %.2f ns after the link reset asserted answered OKAY", access, sampled - asserted);
+    if (ended > asserted + RESET_OKAY_CYCLES * FABRIC_PERIOD)
+      return $sformatf("%s pending at the link reset answered OKAY %.2f ns after it asserted", access,
+                       ended - asserted);
+    if (!write && data !== previous)
+      return $sformatf("read pending at the link reset answered OKAY with %h, expected %h", data, previous);
+    return "";
+  endfunction
+
+  // The first access drives its address phase at a fabric edge that follows a link edge by lead ns,
+  // the link reset pin falls offset ns after the end of that address phase (before it if negative),
+  // and the other kind of access follows at once. After the release ECC_INJECT must read its reset
+  // value.
+  task automatic link_reset_window(input real lead, input real offset, input bit write_first,
+                                   input logic [31:0] previous, input logic [31:0] value, output int faults);
+    logic [31:0] data;
+    int          result;
+    int          waits;
+    bit          write;
+    realtime     sampled;
+    realtime     asserted;
+    realtime     link_phase;
+    string       fault;
+    int          init_before0;
+    int          init_before1;
+    int          tries;
+
+    faults = 0;
+    reg_write(regs.ADDR_ECC_INJECT, previous);
+    init_before0 = mesh[0].init_count;
+    init_before1 = mesh[1].init_count;
+
+    // fabric edge at the chosen phase of the link clock
+    tries = 0;
+    do begin
+      @(posedge clk_fabric);
+      tries++;
+    end while (($realtime - link_edge_time < lead || $realtime - link_edge_time >= lead + 0.25) && tries < 20);
+
+    for (int n = 0; n < 2; n++) begin
+      write = (n == 0) ? write_first : !write_first;
+      if (n != 0)
+        @(posedge clk_fabric);
+      sampled = $realtime + FABRIC_PERIOD;
+      #(DRIVE_DELAY);
+      if (n == 0) begin
+        fork
+          ahb_access_now(regs.ADDR_ECC_INJECT, write, value, 3'd2, data, result, waits);
+          begin
+            #(FABRIC_PERIOD - DRIVE_DELAY + offset);
+            asserted = $realtime;
+            link_phase = asserted - link_edge_time;
+            link_reset_assert();
+          end
+        join
+      end else begin
+        ahb_access_now(regs.ADDR_ECC_INJECT, write, value, 3'd2, data, result, waits);
+      end
+      fault = reset_window_fault(write, result, data, previous, sampled, $realtime, asserted);
+      if (fault != "") begin
+        $display("bench: link reset %.2f ns after the address phase, %.2f ns after a link edge: %s",
+                 asserted - sampled, link_phase, fault);
+        faults++;
+      end
+    end
+
+    @(posedge clk_fabric);
+    #0.3;
+    rst_link_n = 1'b1;
+    wait_fabric(8);
+    reg_expect(regs.ADDR_ECC_INJECT, 32'd0, 32'hFFFF_FFFF);
+    wait_init_both(init_before0, init_before1, "link reset window");
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     logic [31:0] values [4];
@@ -1525,6 +1628,9 @@ module simoom_tl_tb;
     int          result;
     int          waits;
     int          count_before;
+    int          faults;
+    int          window_faults;
+    int          window_cases;
 
     // Reset values
     reg_expect(regs.ADDR_ID, regs.ID_VALUE, 32'hFFFF_FFFF);
@@ -1740,6 +1846,24 @@ module simoom_tl_tb;
     reg_expect(regs.ADDR_LINK_CONFIG, 32'h0000_0020, 32'hFFFF_FFFF);
     check_counters();
     status_expect();
+
+    // Accesses around the link reset's assertion, at offsets that sweep the fabric clock's phase
+    // and at each phase of the fabric clock against the link clock
+    window_faults = 0;
+    window_cases  = 0;
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int step = 0; step < 30; step++) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          link_reset_window(0.25 * phase, -1.1 + 0.25 * step, kind[0], 32'h0000_0500 | 32'(step),
+                            32'h0000_0A00 | 32'(step), faults);
+          window_faults += faults;
+          window_cases  += 2;
+        end
+      end
+    end
+    $display("bench: link reset window: %0d of %0d accesses broke the rules", window_faults, window_cases);
+    if (window_faults != 0)
+      model.fail($sformatf("%0d accesses around the link reset's assertion broke its rules", window_faults));
   endtask
 
   // BACKPRESSURE
