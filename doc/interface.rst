@@ -336,7 +336,12 @@ Requests that meet
        answer. After the reset a new link-domain access waits for that answer, while fabric-domain
        registers answer at once.
    * - The link domain is reset during a link-domain access.
-     - ERROR. Nothing changes, because the configuration returns to its reset values.
+     - ERROR, unless the link domain served the access before ``rst_link_n`` asserted. Such an
+       access can end OKAY within four fabric cycles of the assertion, and a read returns the value
+       from before the reset. Either way nothing changes, because the configuration returns to its
+       reset values.
+   * - A link-domain access starts in the first fabric cycles after ``rst_link_n`` asserts.
+     - ERROR. Nothing changes.
    * - A link-domain access reaches the link domain as its reset ends.
      - The handshake sees the link reset through a two-flop synchronizer. A request that reaches it
        after the release has passed is served, and one that reaches it before answers ERROR.

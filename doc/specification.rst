@@ -772,9 +772,13 @@ credit outputs drop at once. The configuration registers return to their reset v
 links on port 0, all banks enabled on link 0). ``STATUS.LINK_RESET`` reads 1 until the reset is
 released, and afterwards the init handshake runs on both ports. A TLP that was leaving on the link or
 on a fabric port is cut off without ``eop``, and the link layer and the mesh must discard it. Inbound
-lines that arrive during the reset are dropped. Any register access pending or made while the link
-domain is in reset ends in ERROR and changes nothing. The fabric-domain counts and registers keep
-their values, and the reset adds nothing to the counts.
+lines that arrive during the reset are dropped. A link-domain register access ends in ERROR and
+changes nothing if its address phase ends after ``rst_link_n`` asserts, or if it is still waiting
+for its answer then. The one exception is an access that the link domain served at a ``clk_link``
+edge before the assertion. Its answer may already be crossing to the fabric side, so it can end OKAY,
+at the latest four fabric cycles after the assertion, and a read answered so returns the value from
+before the reset. Nothing that such a write changed outlasts the reset. The fabric-domain counts and
+registers keep their values, and the reset adds nothing to the counts.
 
 A fabric-domain reset idles the AHB side, clears the counts and holds ``ahb_hreadyout`` low. The link
 domain and its configuration keep running untouched. A link-domain access that was pending is

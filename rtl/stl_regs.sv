@@ -191,9 +191,13 @@ module stl_regs
           end
         end
 
+        // The handshake sees the link reset two link cycles late and may
+        // answer OKAY meanwhile. The reset state crosses in u_status_sync and
+        // changed before that answer did, so it arrives with the answer at
+        // the latest and turns it into ERROR.
         STATE_WAIT: begin
           if (!request_busy) begin
-            if (answer_error_q) begin
+            if (answer_error_q | link_reset_status) begin
               state_q <= STATE_ERROR;
               hresp_q <= 1'b1;
             end else begin

@@ -78,7 +78,7 @@ reason = "asserted at the clears of u_fabric_reset_sync and released through its
 scheme = "synchroniser"
 from = ["u_link_reset_sync.stage2_q", "rst_link_n"]
 to = ["u_regs.u_status_sync.stage1_q"]
-reason = "the link domain's reset state, for STATUS and the request clear, through u_status_sync"
+reason = "the link domain's reset state, for STATUS, the request clear and the ERROR answer to an access that ends during a link reset, through u_status_sync"
 
 [[crossing]]
 scheme = "synchroniser"
