@@ -55,18 +55,18 @@ module stl_fabric_out
   end
 
   // MERGE CHAINS
-  // The banks are merged one at a time in the order of stl_chain_bank, so the cut between two
-  // columns carries a single line. Synthesis keeps every link as a module of its own, which stops
+  // The banks are merged one at a time in the order of stl_rx_chain_bank, so the cut between two
+  // banks of a chain carries a single line. Synthesis keeps every link as a module of its own, which stops
   // it from rebuilding the chain as a balanced tree that pulls every bank's bus to one spot.
   for (genvar k = 0; k < NUM_BANKS; k++) begin : g_chain
-    localparam int B = stl_chain_bank(k);
+    localparam int B = stl_rx_chain_bank(k);
 
     logic [LINE_BITS-1:0] previous_data;
     logic                 previous_poison;
     logic [LINE_BITS-1:0] merged_data;
     logic                 merged_poison;
 
-    if (k == 0 || k == WEST_CHAIN_BANKS) begin : g_head
+    if (k == CHAIN_HEAD[0] || k == CHAIN_HEAD[1] || k == CHAIN_HEAD[2]) begin : g_head
       assign previous_data   = '0;
       assign previous_poison = 1'b0;
     end else begin : g_next
@@ -86,14 +86,16 @@ module stl_fabric_out
   end
 
   // MERGE STAGE 1, ONE PER CHAIN
-  logic [1:0][LINE_BITS-1:0] stage1_data_q;
-  logic [1:0]                stage1_poison_q;
+  logic [READ_CHAINS-1:0][LINE_BITS-1:0] stage1_data_q;
+  logic [READ_CHAINS-1:0]                stage1_poison_q;
 
   always_ff @(posedge clk) begin
-    stage1_data_q[0]   <= g_chain[WEST_CHAIN_BANKS-1].merged_data;
-    stage1_data_q[1]   <= g_chain[NUM_BANKS-1].merged_data;
-    stage1_poison_q[0] <= g_chain[WEST_CHAIN_BANKS-1].merged_poison;
-    stage1_poison_q[1] <= g_chain[NUM_BANKS-1].merged_poison;
+    stage1_data_q[0]   <= g_chain[CHAIN_TAIL[0]].merged_data;
+    stage1_data_q[1]   <= g_chain[CHAIN_TAIL[1]].merged_data;
+    stage1_data_q[2]   <= g_chain[CHAIN_TAIL[2]].merged_data;
+    stage1_poison_q[0] <= g_chain[CHAIN_TAIL[0]].merged_poison;
+    stage1_poison_q[1] <= g_chain[CHAIN_TAIL[1]].merged_poison;
+    stage1_poison_q[2] <= g_chain[CHAIN_TAIL[2]].merged_poison;
   end
 
   // MERGE STAGE 2
@@ -101,7 +103,7 @@ module stl_fabric_out
   logic                 stage2_poison_q;
 
   always_ff @(posedge clk) begin
-    stage2_data_q   <= stage1_data_q[0] | stage1_data_q[1];
+    stage2_data_q   <= stage1_data_q[0] | stage1_data_q[1] | stage1_data_q[2];
     stage2_poison_q <= |stage1_poison_q;
   end
 

@@ -131,22 +131,25 @@ package stl_pkg;
   endfunction
 
   // READ MERGE CHAIN ORDER
-  // Bank at each position of the two merge chains. The west chain takes the facing banks of each
-  // column in turn (0 and 5, 1 and 6, 2 and 7), so one line per port crosses each column cut. The
-  // east chain runs from bank 4 back to bank 3. Both end at the mouth of the centre channel.
-  localparam int WEST_CHAIN_BANKS = 6;
+  // Bank at each position of the three read merge chains, one for each stretch of a bank row. Each
+  // chain runs in the strip that its banks' read pins face. Banks 0, 1 and 2 and banks 3 and 4 of
+  // the south row run east, so that the receive lines climb to the fabric ports at two places.
+  // Banks 5, 6 and 7 of the north row run east to the top logic region for the receive reads, and
+  // west for the transmit reads, which come down the west strip to the link layer.
+  localparam int READ_CHAINS = 3;
+  localparam int CHAIN_HEAD [READ_CHAINS] = '{0, 3, 5};
+  localparam int CHAIN_TAIL [READ_CHAINS] = '{2, 4, 7};
 
-  function automatic int stl_chain_bank(input int position);
+  function automatic int stl_rx_chain_bank(input int position);
+    return position;
+  endfunction
+
+  function automatic int stl_tx_chain_bank(input int position);
     int bank;
     case (position)
-      0:       bank = 0;
-      1:       bank = 5;
-      2:       bank = 1;
-      3:       bank = 6;
-      4:       bank = 2;
       5:       bank = 7;
-      6:       bank = 4;
-      default: bank = 3;
+      7:       bank = 5;
+      default: bank = position;
     endcase
     return bank;
   endfunction

@@ -61,12 +61,12 @@ module stl_tx_egress
   end
 
   // MERGE CHAINS
-  // The banks are merged one at a time in the order of stl_chain_bank, and synthesis keeps every
+  // The banks are merged one at a time in the order of stl_tx_chain_bank, and synthesis keeps every
   // link as a module of its own, which stops it from rebuilding the chain as a balanced tree. Idle banks and
   // foreign segments are zero, and the data need no gate. The poison bit is steered to the link of
   // its bank.
   for (genvar k = 0; k < NUM_BANKS; k++) begin : g_chain
-    localparam int B = stl_chain_bank(k);
+    localparam int B = stl_tx_chain_bank(k);
 
     logic [LINE_BITS-1:0] previous_data;
     logic [NUM_LINKS-1:0] previous_poison;
@@ -76,7 +76,7 @@ module stl_tx_egress
 
     assign bank_poison = {NUM_LINKS{tx_rd_poison[B]}} & bank_links_q[B];
 
-    if (k == 0 || k == WEST_CHAIN_BANKS) begin : g_head
+    if (k == CHAIN_HEAD[0] || k == CHAIN_HEAD[1] || k == CHAIN_HEAD[2]) begin : g_head
       assign previous_data   = '0;
       assign previous_poison = '0;
     end else begin : g_next
@@ -98,17 +98,18 @@ module stl_tx_egress
   end
 
   // MERGE STAGE 1, ONE PER CHAIN
-  logic [1:0][LINE_BITS-1:0] stage1_data_q;
-  logic [1:0][NUM_LINKS-1:0] stage1_bank_poison_q;
-  logic [NUM_LINKS-1:0]      stage1_valid_q;
-  logic [NUM_LINKS-1:0]      stage1_sop_q;
-  logic [NUM_LINKS-1:0]      stage1_eop_q;
-  logic [NUM_LINKS-1:0]      stage1_beat_poison_q;
-  logic [NUM_LINKS-1:0]      stage1_poison;
+  logic [READ_CHAINS-1:0][LINE_BITS-1:0] stage1_data_q;
+  logic [READ_CHAINS-1:0][NUM_LINKS-1:0] stage1_bank_poison_q;
+  logic [NUM_LINKS-1:0]                  stage1_valid_q;
+  logic [NUM_LINKS-1:0]                  stage1_sop_q;
+  logic [NUM_LINKS-1:0]                  stage1_eop_q;
+  logic [NUM_LINKS-1:0]                  stage1_beat_poison_q;
+  logic [NUM_LINKS-1:0]                  stage1_poison;
 
   always_ff @(posedge clk) begin
-    stage1_data_q[0] <= g_chain[WEST_CHAIN_BANKS-1].merged_data;
-    stage1_data_q[1] <= g_chain[NUM_BANKS-1].merged_data;
+    stage1_data_q[0] <= g_chain[CHAIN_TAIL[0]].merged_data;
+    stage1_data_q[1] <= g_chain[CHAIN_TAIL[1]].merged_data;
+    stage1_data_q[2] <= g_chain[CHAIN_TAIL[2]].merged_data;
   end
 
   always_ff @(posedge clk) begin
@@ -119,8 +120,9 @@ module stl_tx_egress
       stage1_eop_q         <= '0;
       stage1_beat_poison_q <= '0;
     end else begin
-      stage1_bank_poison_q[0] <= g_chain[WEST_CHAIN_BANKS-1].merged_poison;
-      stage1_bank_poison_q[1] <= g_chain[NUM_BANKS-1].merged_poison;
+      stage1_bank_poison_q[0] <= g_chain[CHAIN_TAIL[0]].merged_poison;
+      stage1_bank_poison_q[1] <= g_chain[CHAIN_TAIL[1]].merged_poison;
+      stage1_bank_poison_q[2] <= g_chain[CHAIN_TAIL[2]].merged_poison;
       stage1_valid_q          <= tx_beat_valid & link_up_q;
       stage1_sop_q            <= tx_beat_sop;
       stage1_eop_q            <= tx_beat_eop;
@@ -129,7 +131,8 @@ module stl_tx_egress
   end
 
   assign stage1_poison = stage1_valid_q
-                       & (stage1_beat_poison_q | stage1_bank_poison_q[0] | stage1_bank_poison_q[1]);
+                       & (stage1_beat_poison_q | stage1_bank_poison_q[0] | stage1_bank_poison_q[1]
+                          | stage1_bank_poison_q[2]);
 
   // MERGE STAGE 2
   logic [LINE_BITS-1:0] stage2_data_q;
@@ -140,7 +143,7 @@ module stl_tx_egress
   logic [NUM_LINKS-1:0] poison_seen_q;    // a poisoned beat earlier in the TLP
 
   always_ff @(posedge clk) begin
-    stage2_data_q <= stage1_data_q[0] | stage1_data_q[1];
+    stage2_data_q <= stage1_data_q[0] | stage1_data_q[1] | stage1_data_q[2];
   end
 
   always_ff @(posedge clk) begin
