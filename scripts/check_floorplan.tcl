@@ -532,8 +532,8 @@ if {$level eq "stl_bank"} {
     join $text ", "
   }
 
-  # The groups in the north band touch the edge that faces the centre channel in both rows.
-  # The receive write bus touches the south edge, and every bit of the transmit write buses
+  # The groups in the north band touch the north edge, which faces the strip beside its row at
+  # the top. The receive write bus touches the south edge, and every bit of the transmit write buses
   # has its centre within its span, at a height of its own at least one of the top's M6
   # tracks from the next.
   check "pins" {
@@ -624,17 +624,17 @@ if {$level eq "simoom_tl"} {
       lassign [box [$inst getBBox]] left bottom right top
       if {($bottom + $top) / 2.0 < $middle} {
         set row south
-        set wanted R0
+        set wanted MX
       } else {
         set row north
-        set wanted MX
+        set wanted R0
       }
       dict lappend rows $row [$inst getName]
       if {[$inst getOrient] ne $wanted} {
         problem "[$inst getName] in the $row row is [$inst getOrient], not $wanted"
       }
     }
-    format "%d banks south in R0, %d north in MX" \
+    format "%d banks south in MX, %d north in R0" \
       [llength [dict get $rows south]] [llength [dict get $rows north]]
   }
 

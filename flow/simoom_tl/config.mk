@@ -1,19 +1,17 @@
 # FLOORPLAN
-# The south row starts 36 um above the south edge, which leaves room for the link
-# registers and the transmit skid buffers, and a strip of 62 um stays north of the north
-# row. With the 10 um centre channel the die is 36 + 2 x 134 + 10 + 62 = 376 um tall for
-# the 134 um bank, and the floorplan works the height out from the bank's own. Five banks
-# and four channels from x = 30 um end at 770 um, so the die is 775 um wide. With a south
-# strip of 20 um the transmit skid registers overflowed into the gaps between the banks and
-# one data bit missed by 519 ps (run r30); 36 um holds them (run r32).
+# The south row starts 44 um above the south edge, which leaves room for the link registers,
+# the transmit skid buffers and the south row's read merge chains, and a strip of 84 um stays
+# north of the north row for its chains and the fabric port registers. The north strip is 40 um
+# taller than the south strip, so the keep-out at mid-height starts at the top of the centre
+# channel. With the 10 um centre channel the die is 44 + 2 x 134 + 10 + 84 = 406 um tall for the
+# 134 um bank, and the floorplan works the height out from the bank's own. Five banks and four
+# channels from x = 30 um end at 770 um, so the die is 775 um wide. The south row is mirrored and
+# the north row unflipped, so that each row's read pins face its strip.
 top_settings = DESIGN_NAME=simoom_tl ADDITIONAL_LEFS=$(BANK_VIEWS)/stl_bank.lef \
-  DIE_WIDTH=775 NORTH_STRIP=62 CORE_MARGIN=1.08 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+  DIE_WIDTH=775 NORTH_STRIP=84 CORE_MARGIN=1.08 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
   BANK_CELL=stl_bank BANK_SOUTH_ROW="u_bank0 u_bank1 u_bank2 u_bank3 u_bank4" \
-  BANK_NORTH_ROW="u_bank5 u_bank6 u_bank7" BANK_WEST_EDGE=30 BANK_SOUTH_EDGE=36 BANK_CHANNEL=10 \
+  BANK_NORTH_ROW="u_bank5 u_bank6 u_bank7" BANK_WEST_EDGE=30 BANK_SOUTH_EDGE=44 BANK_CHANNEL=10 BANK_ORIENTATIONS="MX R0" \
   KEEPOUT_SIZE=30 MACRO_ROWS_HALO_X=1.08 MACRO_ROWS_HALO_Y=0.54 TAP_DISTANCE=25
-
-# The north strip over the north row takes cells up to a tenth of its rows.
-top_settings += NORTH_STRIP_DENSITY=10
 
 # The ordering and transmit scheduling registers are guided into a band 150 um wide at the
 # west end of the top logic region, north of the keep-out. The two units hold about 2,700

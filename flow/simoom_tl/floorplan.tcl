@@ -39,9 +39,10 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # BANKS
-# Two rows face each other across the centre channel with their pin bands. The south row
-# is unflipped, so its pins lie along its north edge. The north row is mirrored about the
-# x axis, which turns its pins to the south and keeps them on the same M5 tracks.
+# The rows turn their north bands, which hold the read data, away from each other and towards
+# the strips where the read merge chains run. The south row is mirrored about the x axis and
+# the north row unflipped, so the outer bands with the receive write pins face each other across
+# the centre channel on the same M5 tracks.
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $::env(BANK_CELL)} {
@@ -59,7 +60,7 @@ set channel $::env(BANK_CHANNEL)
 set south_y $::env(BANK_SOUTH_EDGE)
 set north_y [expr {$south_y + $bank_height + $channel}]
 
-foreach row $rows y [list $south_y $north_y] orientation {R0 MX} {
+foreach row $rows y [list $south_y $north_y] orientation $::env(BANK_ORIENTATIONS) {
   set x $::env(BANK_WEST_EDGE)
   foreach name $row {
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
@@ -131,16 +132,8 @@ set regions [dict create \
   north [list [list $north_row_east [expr {$core_top - $depth}] $core_right $core_top]] \
   west [list [list $core_left [expr {$core_bottom + $depth}] [expr {$core_left + $depth}] $core_top]]]
 
-# Over the north row the north strip carries the receive write bus to its banks and little
-# else. Left open, it took about 3,000 cells of the read merge chains that the centre
-# channel could not hold, whose wires then crossed the north row twice. It is held to a low
-# density while the cells are placed.
-set north_strip [list $::env(BANK_WEST_EDGE) [expr {$north_y + $bank_height}] $north_row_east $core_top]
-create_blockage -region $north_strip -max_density $::env(NORTH_STRIP_DENSITY)
-
-# Each bank column has a strip of the centre channel beside its pin band. The south row
-# faces the channel with its north edge and the north row with its south edge, so a north
-# bank shares the strip of the bank below it.
+# Each bank column has a stretch of the centre channel over the span of its pins. A north bank
+# shares the stretch of the bank below it.
 set columns [dict create]
 foreach name $banks {
   set inst [$block findInst $name]
@@ -154,12 +147,7 @@ foreach name $banks {
     set band_west [expr {min($band_west, double([$box xMin]) / $dbu)}]
     set band_east [expr {max($band_east, double([$box xMax]) / $dbu)}]
   }
-  set box [$inst getBBox]
-  if {[$inst getOrient] eq "R0"} {
-    set bottom [expr {double([$box yMax]) / $dbu}]
-  } else {
-    set bottom [expr {double([$box yMin]) / $dbu - $channel}]
-  }
+  set bottom [expr {$south_y + $bank_height}]
   dict lappend columns [list $band_west $bottom $band_east [expr {$bottom + $channel}]] $name
 }
 

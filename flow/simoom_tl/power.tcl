@@ -11,25 +11,23 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CENTRE CHANNEL
-# The M6 straps cross the banks and drop onto their M5 straps. One pair runs along the
-# middle of the centre channel, and the pitch then keeps the pairs next to it clear of the
-# pin bands on either side, so the top reaches every pin from M6.
-set south_top 0
-set north_bottom 1e9
+# One M6 pair runs along the middle of the centre channel. The banks' write pins keep clear of the
+# pairs that the pitch then puts over both rows, since the rows lie the same distance from it. The
+# offset places a strap's centre line, so the pair's middle lies half a width and half a gap above
+# the first.
+set south_top 1e9
+set north_bottom 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(BANK_CELL)} {
     continue
   }
   set box [$inst getBBox]
-  if {[$inst getOrient] eq "R0"} {
-    set south_top [expr {max($south_top, double([$box yMax]) / $dbu)}]
-  } else {
-    set north_bottom [expr {min($north_bottom, double([$box yMin]) / $dbu)}]
-  }
+  set south_top [expr {min($south_top, double([$box yMax]) / $dbu)}]
+  set north_bottom [expr {max($north_bottom, double([$box yMin]) / $dbu)}]
 }
 set channel_middle [expr {($south_top + $north_bottom) / 2}]
 set core_bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
-set pair_middle [expr {$::env(PDN_M6_WIDTH) + $::env(PDN_M6_SPACING) / 2}]
+set pair_middle [expr {($::env(PDN_M6_WIDTH) + $::env(PDN_M6_SPACING)) / 2}]
 set m6_offset [expr {fmod($channel_middle - $pair_middle - $core_bottom, $::env(PDN_M6_PITCH))}]
 
 # CORE GRID

@@ -10,14 +10,14 @@ ROW ROW_0 asap7sc7p5t 1080 1080 N DO 14311 BY 1 STEP 54 0 ;
 ROW ROW_1395 asap7sc7p5t 1080 377730 N DO 14311 BY 1 STEP 54 0 ;
 
 COMPONENTS 11 ;
-    - u_bank0 stl_bank + FIXED ( 30000 20000 ) N ;
-    - u_bank1 stl_bank + FIXED ( 180000 20000 ) N ;
-    - u_bank2 stl_bank + FIXED ( 330000 20000 ) N ;
-    - u_bank3 stl_bank + FIXED ( 480000 20000 ) N ;
-    - u_bank4 stl_bank + FIXED ( 630000 20000 ) N ;
-    - u_bank5 stl_bank + FIXED ( 30000 180000 ) FS ;
-    - u_bank6 stl_bank + FIXED ( 180000 180000 ) FS ;
-    - u_bank7 stl_bank + FIXED ( 330000 180000 ) FS ;
+    - u_bank0 stl_bank + FIXED ( 30000 20000 ) FS ;
+    - u_bank1 stl_bank + FIXED ( 180000 20000 ) FS ;
+    - u_bank2 stl_bank + FIXED ( 330000 20000 ) FS ;
+    - u_bank3 stl_bank + FIXED ( 480000 20000 ) FS ;
+    - u_bank4 stl_bank + FIXED ( 630000 20000 ) FS ;
+    - u_bank5 stl_bank + FIXED ( 30000 180000 ) N ;
+    - u_bank6 stl_bank + FIXED ( 180000 180000 ) N ;
+    - u_bank7 stl_bank + FIXED ( 330000 180000 ) N ;
     - u_regs.cfg_q_0 SDFHx1_ASAP7_75t_R + PLACED ( 10800 100170 ) N ;
     - u_regs.count_q_0 SDFHx1_ASAP7_75t_R + PLACED ( 10800 120150 ) N ;
     - u_order.buf_0 BUFx2_ASAP7_75t_R + PLACED ( 540000 190080 ) N ;
