@@ -39,28 +39,43 @@ if {[check_antennas -report_file $reports/5_1_global_route.antenna.txt] > 0} {
 # REPAIR ON ROUTED ESTIMATES
 # Repair moves and adds cells, so the routes of the nets it touches are redone at its end.
 # Nets rerouted round crowded places come out longer than the repair assumed, so the
-# repair is run again on the new routes while setup or hold still fails. A round that leaves
-# setup worse than it found it has only lengthened the detours, as on the top in run r34
-# (-439, -521, -828 ps), so the rounds stop there.
+# repair is run again on the new routes while setup or hold still fails. Each round is a
+# trial, and a round that leaves setup worse than it found it is taken back with its wiring
+# and ends the rounds. GLOBAL_ROUTE_REPAIRS names what the rounds repair, setup and hold by
+# default.
+set repairs {setup hold}
+if {[info exists ::env(GLOBAL_ROUTE_REPAIRS)]} {
+  set repairs $::env(GLOBAL_ROUTE_REPAIRS)
+}
 estimate_parasitics -global_routing
 for {set round 0} {$round < $::env(GLOBAL_ROUTE_REPAIR_ROUNDS)} {incr round} {
-  if {[worst_slack max] >= 0 && [worst_slack min] >= 0} {
-    break
-  }
-  if {$round > 0 && [worst_slack max] < $setup_before} {
-    puts [format "repair rounds stop: setup went from %.1f to %.1f ps" $setup_before [worst_slack max]]
+  set setup_done [expr {[worst_slack max] >= 0 || "setup" ni $repairs}]
+  set hold_done [expr {[worst_slack min] >= 0 || "hold" ni $repairs}]
+  if {$setup_done && $hold_done} {
     break
   }
   set setup_before [worst_slack max]
-  puts [format "repair round %d: setup %.1f ps, hold %.1f ps" $round [worst_slack max] \
+  puts [format "repair round %d: setup %.1f ps, hold %.1f ps" $round $setup_before \
     [worst_slack min]]
+  begin_trial
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  if {"setup" in $repairs} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  }
+  if {"hold" in $repairs} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  }
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
+  if {[worst_slack max] < $setup_before} {
+    puts [format "repair round %d taken back: setup went from %.1f to %.1f ps" $round \
+      $setup_before [worst_slack max]]
+    end_trial -undo
+    break
+  }
+  end_trial -keep
 }
 
 check_placement -verbose

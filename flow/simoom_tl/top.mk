@@ -163,9 +163,23 @@ $(TOP)/4_2_clock_repair.odb: $(TOP)/clock_repair.sum
 .PHONY: top-global-route
 top-global-route: $(TOP)/5_1_global_route.odb
 
-$(TOP)/global_route.sum: $(TOP)/4_2_clock_repair.odb flow/global_route.tcl $(TOP_CORNERS)
+# On routed estimates the top repairs hold only. Setup repair there packed its buffers
+# against the keep-out, where the router then judged the die unlikely to close, up to 511% of
+# what detailed routing can fill, for 15 ps of setup (run r42, -559.8 to -545.1 ps). The
+# choice is kept in a file of its own, as the detailed route's time bound is, so that only
+# this stage and those after it rerun when it changes.
+TOP_GLOBAL_ROUTE_REPAIRS = hold
+
+$(TOP)/global_route.repairs: FORCE
+	@mkdir -p $(@D)
+	@echo $(TOP_GLOBAL_ROUTE_REPAIRS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP)/global_route.sum: $(TOP)/4_2_clock_repair.odb flow/global_route.tcl $(TOP)/global_route.repairs \
+  $(TOP_CORNERS)
 $(TOP)/5_1_global_route.odb: $(TOP)/global_route.sum
-	$(top_corner_env); $(call layout_stage,flow/global_route.tcl,$(TOP)/logs/5_1_global_route.log)
+	$(top_corner_env) GLOBAL_ROUTE_REPAIRS="$(TOP_GLOBAL_ROUTE_REPAIRS)"; \
+	$(call layout_stage,flow/global_route.tcl,$(TOP)/logs/5_1_global_route.log)
 
 # DETAILED ROUTE, FILL AND THE FINAL DATABASE
 .PHONY: top-detail-route top-fill top-final
