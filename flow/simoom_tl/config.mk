@@ -4,13 +4,14 @@
 # north of the north row for its chains and the fabric port registers. The north strip is 40 um
 # taller than the south strip, so the keep-out at mid-height starts at the top of the centre
 # channel. With the 10 um centre channel the die is 44 + 2 x 134 + 10 + 84 = 406 um tall for the
-# 134 um bank, and the floorplan works the height out from the bank's own. Five banks and four
-# channels from x = 30 um end at 770 um, so the die is 775 um wide. The south row is mirrored and
-# the north row unflipped, so that each row's read pins face its strip.
+# 134 um bank, and the floorplan works the height out from the bank's own. The gaps between the
+# banks of a row are 12 um, the limit, which the router asked for over the 10 um of run r42, so
+# five banks and four gaps from x = 30 um end at 778 um and the die is 783 um wide. The south row
+# is mirrored and the north row unflipped, so that each row's read pins face its strip.
 top_settings = DESIGN_NAME=simoom_tl ADDITIONAL_LEFS=$(BANK_VIEWS)/stl_bank.lef \
-  DIE_WIDTH=775 NORTH_STRIP=84 CORE_MARGIN=1.08 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+  DIE_WIDTH=783 NORTH_STRIP=84 CORE_MARGIN=1.08 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
   BANK_CELL=stl_bank BANK_SOUTH_ROW="u_bank0 u_bank1 u_bank2 u_bank3 u_bank4" \
-  BANK_NORTH_ROW="u_bank5 u_bank6 u_bank7" BANK_WEST_EDGE=30 BANK_SOUTH_EDGE=44 BANK_CHANNEL=10 BANK_ORIENTATIONS="MX R0" \
+  BANK_NORTH_ROW="u_bank5 u_bank6 u_bank7" BANK_WEST_EDGE=30 BANK_SOUTH_EDGE=44 BANK_CHANNEL=10 BANK_GAP=12 BANK_ORIENTATIONS="MX R0" \
   KEEPOUT_SIZE=30 MACRO_ROWS_HALO_X=1.08 MACRO_ROWS_HALO_Y=0.54 TAP_DISTANCE=25
 
 # The ordering and transmit scheduling registers are guided into a band 150 um wide at the
@@ -28,17 +29,18 @@ top_settings += WRITE_REPEATER=BUFx6f_ASAP7_75t_L \
 # write pins come first, so that the reset and clock pins fall at the height of the centre
 # channel and the link reset runs straight along it to its synchronizer.
 top_settings += LINK_SEGMENTS=4 SEGMENT_BITS=128 \
-  PIN_SOUTH_SPAN="30 770" PIN_SOUTH_LAYERS=M5 \
-  PIN_NORTH_SPAN="470 770" PIN_NORTH_LAYERS="M5 M7" PIN_NORTH_GROUPS="fab0_* fab1_*" \
+  PIN_SOUTH_SPAN="30 778" PIN_SOUTH_LAYERS=M5 \
+  PIN_NORTH_SPAN="486 778" PIN_NORTH_LAYERS="M5 M7" PIN_NORTH_GROUPS="fab0_* fab1_*" \
   PIN_WEST_SPAN="36 344" PIN_WEST_LAYERS=M4 PIN_WEST_GROUPS="scan_* ahb_hw* rst_* clk_* ahb_hr* ahb_ha* ahb_hs* ahb_ht*"
 
 # POWER GRID
-# M3 and M5 match the bank's straps. M6 pairs every 10.8 um cross the banks' M5 straps and
-# take 7% of the M6 tracks from the buses, and M7 pairs every 21.6 um take 6% of M7. The
-# M8 and M9 pairs, 1.6 um wide every 21.6 um, carry the current in from the M9 pins.
+# M3 and M5 match the bank's straps. M6 pairs every 21.6 um cross the banks' M5 straps and
+# take 3.6% of the M6 tracks from the buses, and M7 pairs every 21.6 um take 6% of M7. At
+# 10.8 um the M6 pairs took 7%, and the router found M6 over the banks too full to close (run
+# r42). The M8 and M9 pairs, 1.6 um wide every 21.6 um, carry the current in from the M9 pins.
 top_settings += PDN_M3_WIDTH=0.09 PDN_M3_SPACING=0.102 PDN_M3_PITCH=10.8 PDN_M3_OFFSET=3.9 \
   PDN_M5_WIDTH=0.12 PDN_M5_SPACING=0.072 PDN_M5_PITCH=10.8 PDN_M5_OFFSET=1.2 \
-  PDN_M6_WIDTH=0.288 PDN_M6_SPACING=0.2 PDN_M6_PITCH=10.8 \
+  PDN_M6_WIDTH=0.288 PDN_M6_SPACING=0.2 PDN_M6_PITCH=21.6 \
   PDN_M7_WIDTH=0.544 PDN_M7_SPACING=0.2 PDN_M7_PITCH=21.6 PDN_M7_OFFSET=5.4 \
   PDN_M8_WIDTH=1.6 PDN_M8_SPACING=1.0 PDN_M8_PITCH=21.6 PDN_M8_OFFSET=5.4 \
   PDN_M9_WIDTH=1.6 PDN_M9_SPACING=1.0 PDN_M9_PITCH=21.6 PDN_M9_OFFSET=10.8 \

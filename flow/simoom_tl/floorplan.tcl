@@ -57,6 +57,7 @@ if {[lsort -dictionary [concat {*}$rows]] ne $banks} {
 
 set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
 set channel $::env(BANK_CHANNEL)
+set gap_width $::env(BANK_GAP)
 set south_y $::env(BANK_SOUTH_EDGE)
 set north_y [expr {$south_y + $bank_height + $channel}]
 
@@ -65,7 +66,7 @@ foreach row $rows y [list $south_y $north_y] orientation $::env(BANK_ORIENTATION
   foreach name $row {
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
     [$block findInst $name] setPlacementStatus FIRM
-    set x [expr {$x + $bank_width + $channel}]
+    set x [expr {$x + $bank_width + $gap_width}]
   }
 }
 
@@ -126,7 +127,7 @@ set core_bottom [expr {double([$core yMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
 set depth $::env(PORT_REGION_DEPTH)
-set north_row_east [expr {$::env(BANK_WEST_EDGE) + [llength $::env(BANK_NORTH_ROW)] * ($bank_width + $channel) - $channel}]
+set north_row_east [expr {$::env(BANK_WEST_EDGE) + [llength $::env(BANK_NORTH_ROW)] * ($bank_width + $gap_width) - $gap_width}]
 set regions [dict create \
   south [list [list $core_left $core_bottom $core_right [expr {$core_bottom + $depth}]]] \
   north [list [list $north_row_east [expr {$core_top - $depth}] $core_right $core_top]] \
@@ -174,7 +175,7 @@ dict set regions guide_reset [list $reset_stretch]
 # commands to the banks, and the loops ran over 250 um. They are guided to the top logic
 # region north of the keep-out, next to the fabric ports and the channel's mouth. Their
 # flops join after the scan flops are swapped in.
-set order_west [expr {$north_row_east + $channel}]
+set order_west [expr {$north_row_east + $gap_width}]
 dict set regions guide_order [list [list $order_west [expr {$keepout_y + $keepout_size}] \
   [expr {$order_west + $::env(ORDER_GUIDE_WIDTH)}] [expr {$core_top - $depth}]]]
 
@@ -214,7 +215,7 @@ set repeater_width [$repeater_master getWidth]
 set tap_width [[$db findMaster $::env(TAP_CELL_NAME)] getWidth]
 
 # Gaps of each row from east to west, as x in database units. A row whose east end leaves
-# room of a channel's width before the core's edge gets a gap there too.
+# room of a gap's width before the core's edge gets a gap there too.
 set row_gaps {}
 foreach row $rows {
   set edges {}
@@ -228,9 +229,9 @@ foreach row $rows {
     lappend gaps [expr {([lindex $edges $index-1 1] + [lindex $edges $index 0]) / 2}]
   }
   set east [lindex $edges end 1]
-  set channel_dbu [expr {round($channel * $dbu)}]
-  if {[$core xMax] - $east >= $channel_dbu} {
-    lappend gaps [expr {$east + $channel_dbu / 2}]
+  set gap_dbu [expr {round($gap_width * $dbu)}]
+  if {[$core xMax] - $east >= $gap_dbu} {
+    lappend gaps [expr {$east + $gap_dbu / 2}]
   }
   lappend row_gaps [lsort -integer -decreasing $gaps]
 }
@@ -338,11 +339,11 @@ foreach row $rows gaps $row_gaps {
     }
   }
   foreach gap $gaps {
-    set west [expr {$gap - $channel_dbu / 2}]
-    set east [expr {$gap + $channel_dbu / 2}]
+    set west [expr {$gap - $gap_dbu / 2}]
+    set east [expr {$gap + $gap_dbu / 2}]
     dict for {key x} $next_free {
       lassign $key row_x row_y
-      if {$row_x < $gap && $gap - $row_x < $channel_dbu && $row_y >= $low && $row_y < $high} {
+      if {$row_x < $gap && $gap - $row_x < $gap_dbu && $row_y >= $low && $row_y < $high} {
         set west [expr {max($west, $x)}]
       }
     }
