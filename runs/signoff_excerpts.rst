@@ -3,9 +3,33 @@ Sign-off report excerpts
 ==========================
 
 Lines from the sign-off command's reports. The lock check reads N/A on a clone without the locked
-limits beside it, and passes in the project's own tree. The routed bank has had four whole
-sign-off runs and the top one, on a layout whose detailed route does not close
-(``top_seventh_run.rst``).
+limits beside it, and passes in the project's own tree. The routed bank has had six whole sign-off
+runs, the last on its turned-row pins, and the top one whole run on a layout whose detailed route
+does not close (``top_seventh_run.rst``) and one partial run on the turned rows
+(``top_eighth_run.rst``).
+
+Whole sign-off of the routed bank with the write pins of 1bd0049 (RTL of 0cae0a3, which leaves the
+bank's logic as it was; 52 minutes on three cores, with ``--record``, which wrote the figures below
+to ``runs/signoff.csv``). A run before it on the same layout read FAIL on the record check alone,
+because setup had moved from +39.9 to +18.9 ps with the pins::
+
+    PASS  lvs          7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  power        4 of 4 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 40 of the die's 196 windows; --seed draws others
+    OPEN  mutants      1 of 2 items passed
+            fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 1 set aside)
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN stl_bank (not signed off): 26 passed; open: mutants; not applicable: frozen,
+      antenna, rebuilt, levels, goals, faults, record
+    coverage           lines 99.39 %, branches 98.63 %
+    power_mw=59.381 setup_slack_ns=0.018872 hold_slack_ns=0.007687 ir_drop_pct=0.818
 
 Whole sign-off of the routed bank on the RTL of 2f42b88, flow of f6027bc (its layout, views and
 GDS are byte for byte those of the earlier run at a9c247d; 51 minutes on three cores)::
@@ -31,6 +55,31 @@ GDS are byte for byte those of the earlier run at a9c247d; 51 minutes on three c
 The earlier run at a9c247d gave the same figures but read FAIL, since pending rows for coverage,
 power, IR and the mutants' run item still stood after those checks had come to pass; the
 command fails a pending row under which nothing fails, and the rows were removed.
+
+Partial sign-off of the top, run r43 (layout of d3df82a, the rows turned; every check but DRC,
+the record and the function checks that CI runs, which passed on the same RTL: bench, coverage
+99.63% and 98.92%, mutants 29 of 30). Six jobs; stopped after 73 minutes while the timing
+checks' sessions ran, after the sign-off's own extraction had written its SPEFs (164,500 nets)::
+
+    PASS  lock         2 of 2 items passed
+    OPEN  size         1 of 2 items passed
+            fail cells: 84747 cells (at most 60000), buffers and ties aside; 40000 planned
+    PASS  design       14 of 14 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+            note: compared only with scan_en = 0, scan_mode = 0, u_bank*/scan_in[0] = 0,
+            u_bank0/scan_in[2] = 0
+    PASS  rtl          6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  crossings    13 of 13 items passed
+    PASS  placement    4 of 4 items passed
+    OPEN  lvs          5 of 7 items passed
+            fail shorts: 2255 shorts: net53099 to net70444, ... and 2250 more
+            fail opens: 1 of 164502 nets open: _009873_ (_117611_/B3 on M1 at 478.143 14.427 um
+            does not reach _117611_/B2)
+
+Not reached when the run was stopped: grid, macros, routing, power, IR, slack, clocks,
+electrical, SDC, constrained, exceptions, corners, levels and goals; DRC was left out.
 
 Whole sign-off of the top, run r41 (layout of f6027bc, stopped after 110 minutes with the DRC
 deck at 72 of 593 windows; record ``top_seventh_run.rst``)::
