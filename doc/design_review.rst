@@ -6,7 +6,9 @@ Rows 1 to 12 are the faults found when the plan was reviewed against the require
 work, each shown with a concrete failing case. Rows 13 to 23 are later changes to the architecture,
 each with the case that made it necessary. Rows 24 to 31 come from a second review of the plan,
 which worked cases by reading and ran nothing, and from the first global route of the top. Row 32
-comes from the first detailed route of the top and is open.
+comes from the first detailed route of the top. Rows 33 to 38 come from a review of its fix, turning
+the bank rows, which worked cases by reading and ran nothing, and row 39 from flat timing of the
+routed top.
 
 .. list-table::
    :header-rows: 1
@@ -252,14 +254,69 @@ comes from the first detailed route of the top and is open.
        channel; 12 um channels leave 8,496 tracks, and the transmit merges moved to the south
        strip 99,629.
      - high
-     - Open. One receive chain is not enough on its own and brings back row 2's case (four x4
-       links with 76-byte TLPs at 62%). Receive chains by bank row, with the north row's in the
-       north strip, make it far worse (scratch copies x1 and x2: 336,000 to 359,000 tracks at the
-       route check), since they bring back row 31's case. In r41 the detailed router leaves
-       861,407 violations: a third in the centre channel and the two pin bands beside it, a fifth
-       in the top logic region where the chains end beside the ordering units, a sixth in the
-       south strip under the receive write pins (one to every 2.7 M5 tracks) and the link
-       layer, and an eighth over the south row's M6 and M7. The review is to find a pin plan and bus structure for the banks' read and write
-       data (pins spread in depth under the top's M6 and M7 rather than in one row on an edge)
-       that leaves the bank edges, the gaps and the channel within what detailed routing can fill.
+     - The rows are turned so that each bank's north band, with the read data of both directions,
+       faces the strip beside its row, and the read merge chains run there by row stretch (rows 33
+       to 38). The outer bands with the receive write pins face each other across the channel,
+       which carries only the receive write bus. Earlier tries that kept the pins on the channel
+       did not cure it: one receive chain (r40), receive chains by bank row with the north row's in
+       the north strip (scratch copies x1 and x2, 336,000 to 359,000 tracks at the route check),
+       12 um channels (r36) and the transmit merges in the south strip (r39). With the rows
+       turned, the global route leaves 718 tracks of overflow and detailed routing 49,418
+       violations (r42), and with 12 um gaps and M6 pairs every 21.6 um 276 tracks and 28,336
+       violations (r43), two thirds of them over the banks on M6 and M7. The route does not close
+       yet.
      - top global and detailed route; ``make top-violations``
+   * - 33
+     - With the rows turned, one chain over the five south banks runs from bank 0's read pins at
+       x 32 um to a stage 1 register at x 768 um or beyond, 736 um and five merges in one cycle,
+       where five merges over 600 um had missed by 186 ps (r12).
+     - high
+     - Three chains a set: banks 0 to 2, banks 3 and 4, banks 5 to 7, each at most about 440 um,
+       with a third stage 1 register. Latency in cycles is unchanged.
+     - placed timing of the top; the bench (latency 9 and 8 cycles)
+   * - 34
+     - With strips of 50 and 72 um the keep-out (y 185 to 215 um) starts 1 um above the south row,
+       over 120 of bank 3's receive write pins, which then have about 110 tracks to escape.
+     - high
+     - The north strip is 40 um taller than the south strip (44 and 84 um, die 775 x 406 um), so
+       the keep-out starts at the top of the centre channel.
+     - floorplan check (keep-out), top global route
+   * - 35
+     - The rows' north edges are 266.4 um apart at the phase where the bank expected the top's M6
+       pairs, not a multiple of the 10.8 um pitch, so one grid would cover about 100 of the 1,028
+       write pins in each row, and a grid per row would leave the old phase in the gaps.
+     - medium
+     - Both rows' north edges lie 139 um from the channel's middle, where the top centres a pair,
+       so the bank's pins avoid the pairs 9.4 um inside its north edge, and one grid serves both
+       rows and the gaps.
+     - top power grid stage, detailed route of the gaps
+   * - 36
+     - The chain order is free for the function, so the bench and the equivalence check pass any
+       order. A change of the order function alone would leave the chain split at its old place
+       and put bank 5 into the south chain, 740 um back.
+     - medium
+     - The chain heads and tails and the order functions change together, one order for each
+       direction.
+     - placed timing of the top (bank to stage 1 paths). A check of the distance from each merge
+       cell to its bank is not written.
+   * - 37
+     - Transmit chains that end at the west of the south strip send segment 3's bits 740 um west
+       and back east to their link registers.
+     - low
+     - The south transmit chains end at the gap between banks 2 and 3 and at the east end, and
+       only the north chain comes down the west strip.
+     - ``make top-violations`` by band
+   * - 38
+     - The search for the link reset synchronizer's stretch of the channel looked for pin bands on
+       the channel, which the turned rows no longer have there, and found none.
+     - low
+     - The stretch is taken from the banks' pin spans over the channel's own height.
+     - the floorplan stage
+   * - 39
+     - Flat timing of r41 read 79 transmit write pins whose top nets had no wire. Each pin lay
+       0.13 to 0.21 um under an M6 strap, because a pair spans 0.776 um, the bank kept a pin's
+       centre only 0.45 um from the pair's middle, and the top placed its pairs 0.144 um off their
+       line, taking the offset as a strap's edge where it is its centre.
+     - high
+     - The bank keeps a pin's centre 0.6 um from the pair's middle, and the top centres its pairs.
+     - flat timing (reading messages), top detailed route

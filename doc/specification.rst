@@ -22,10 +22,17 @@ width.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 2f42b88, the last change to ``rtl/``. All twelve bench runs pass on it,
-and they cover 99.6% of the lines and 98.9% of the branches of the top's RTL (1,889 of 1,896 and 640
-of 647, no exclusion) and 99.4% and 98.6% of the bank's (163 of 164 and 72 of 73). From the freeze on, a change to the RTL cites
-in its commit the report, review row or failing test that calls for it.
+The RTL was frozen at commit 2f42b88. From the freeze on, a change to the RTL cites in its commit
+the report, review row or failing test that calls for it. Two changes have come since:
+
+- dc1e6df, for the register check of the link reset's assertion, which failed (an access pending
+  at the assertion could still end OKAY).
+- 0cae0a3, for the top's route of run r41 and review row 32: the read merge chains run by bank
+  row stretch, three to a set.
+
+All twelve bench runs pass on the RTL of 0cae0a3, and they cover 99.6% of the lines and 98.9% of
+the branches of the top's RTL (1,893 of 1,900 and 640 of 647, no exclusion) and 99.4% and 98.6% of
+the bank's (163 of 164 and 72 of 73).
 
 Levels and units
 ----------------
@@ -526,12 +533,10 @@ Read merge
 
 A bank's read outputs are zero unless they hold a line. The top merges them in chains, one set for
 the receive reads of each fabric port and one for the transmit reads, and each link of a chain
-(``stl_line_merge``) ORs one bank's line into it. The west chain takes the two banks that face each
-other across the centre channel, column by column (``u_bank0`` and ``u_bank5``, ``u_bank1`` and
-``u_bank6``, ``u_bank2`` and ``u_bank7``), so one line per port crosses each column cut. The east
-chain runs from ``u_bank4`` back to ``u_bank3``. Both end at the mouth of the centre channel, where
-merge stage 1 registers each of them, and merge stage 2 ORs the two in the top logic region. The
-order is given by ``stl_chain_bank`` in the package.
+(``stl_line_merge``) ORs one bank's line into it. Each set has three chains, one for each stretch
+of a bank row (``u_bank0`` to ``u_bank2``, ``u_bank3`` and ``u_bank4``, ``u_bank5`` to ``u_bank7``,
+described under Floorplan). Merge stage 1 registers the end of each chain, and merge stage 2 ORs
+the three. The order is given by ``stl_rx_chain_bank`` and ``stl_tx_chain_bank`` in the package.
 
 - In a receive chain each bank's line and poison bit are gated by a registered bank gate, set when
   the bank is enabled and its link is mapped to the chain's port. The map is static while a link is
@@ -875,10 +880,20 @@ west. Each stack holds the two 64x256 and then the 64x21 from the south edge up,
 gaps between them. The logic fills the 71 um between the stacks and a strip about 25 um tall across
 the full width, between the stacks and the pin band, which joins the pins to both stacks.
 
-A bank has 2,630 signal pins, 2,560 of them data, on M5 along the north edge. A pin column every four
-M5 tracks (192 nm), clear of the M5 straps, gives about 640 columns, so the pins stand in a band five
-rows deep with the rows 0.96 um apart. The top reaches them from M6 and M7. Bank signals and supply
-use M1 to M5, and signals use M2 and up.
+A bank has 2,630 signal pins on M5 in three groups, and the top reaches them from M6 and M7.
+
+- The north band, one row along the north edge over the full width, holds the read data of both
+  directions bit by bit in turn, with the commands, configuration, clocks, scan and error outputs
+  in its middle: 1,081 pins, one to every 2.5 M5 tracks clear of the straps.
+- The outer band along the south edge, over the logic between the stacks (x 36 to 104 um), holds
+  the receive write bus and its commands, 523 pins.
+- The two transmit write buses, 1,026 pins, stand in depth on the top's M6 tracks between 3 and
+  84 um from the south edge, a bit at the same height in every bank of a row. The top's M6 supply
+  pairs cross the bank 9.4 um inside its north edge and every 10.8 um from there, and a pin's centre
+  keeps 0.6 um from a pair's middle, so the top's via onto the pin keeps a track's spacing from
+  either strap.
+
+Bank signals and supply use M1 to M5, and signals use M2 and up.
 
 Top
 ---
@@ -890,88 +905,109 @@ Top
    * - Item
      - Plan
    * - Outline
-     - 775 x 348 um.
+     - 783 x 406 um.
    * - South row
-     - ``u_bank0`` to ``u_bank4``, R0, at x 30, 180, 330, 480 and 630 um, y 20 to 154 um, pins facing
-       north.
+     - ``u_bank0`` to ``u_bank4``, MX, at x 30, 182, 334, 486 and 638 um, y 44 to 178 um. The north
+       band faces the south strip and the outer band the centre channel.
    * - North row
-     - ``u_bank5`` to ``u_bank7``, MX, at x 30, 180 and 330 um, y 164 to 298 um, pins facing south.
+     - ``u_bank5`` to ``u_bank7``, R0, at x 30, 182 and 334 um, y 188 to 322 um. The north band
+       faces the north strip and the outer band the centre channel.
    * - Channels
-     - 10 um between neighbouring banks and between the rows (the centre channel).
+     - 12 um between neighbouring banks of a row (the gaps), 10 um between the rows (the centre
+       channel).
    * - Top logic region
-     - x 470 to 775 um, y 154 to 348 um. Ordering, descriptors, credits, fabric port logic and merge
-       stage 2.
+     - x 474 to 783 um, y 188 to 406 um. Ordering, descriptors, credits, fabric port logic and merge
+       stage 2 of the receive reads.
    * - Strips
-     - West 30 um (AHB-Lite, configuration, clocks, scan, reset synchronizers). South 20 um (link
-       registers, transmit skid buffers). North 50 um, with the fabric port registers east of
-       x 470 um.
+     - West 30 um (AHB-Lite, configuration, clocks, scan, reset synchronizers, the north transmit
+       chain's way down). South 44 um (link registers, transmit skid buffers, the south row's read
+       chains). North 84 um (the north row's read chains, the fabric port registers east of
+       x 474 um).
    * - Keep-out
-     - 30 x 30 um at x 501.7 to 531.7 um, y 159 to 189 um. Placement and routing blockages on M1 to
+     - 30 x 30 um at x 507 to 537 um, y 188 to 218 um. Placement and routing blockages on M1 to
        M7.
    * - Routing
      - Signals on M2 to M7. East-west buses on M6 over the banks, north-south on M7. Supply straps on
        M8 and M9 may cross the keep-out.
    * - Pins
-     - Link on the south edge from x 30 to 770 um on M5, segment by segment from the west, with the
-       receive and transmit pins of a segment side by side. Fabric on the north edge from x 470 to
-       770 um, on M5 and M7 in turn. AHB-Lite, clocks, resets and scan on the west edge on M4.
+     - Link on the south edge from x 30 to 778 um on M5, segment by segment from the west, with the
+       receive and transmit pins of a segment side by side. Fabric on the north edge from x 486 to
+       778 um, on M5 and M7 in turn. AHB-Lite, clocks, resets and scan on the west edge on M4.
 
-The outline follows from the banks. The width is 30 (west strip) + 5 x 140 + 4 x 10 + 5 = 775 um and
-the height is 20 (south strip) + 134 + 10 + 134 + 50 (north strip) = 348 um, so the block is about
-twice as wide as it is tall. All channels are 10 um, within the 12 um limit.
+The outline follows from the banks. The width is 30 (west strip) + 5 x 140 + 4 x 12 + 5 = 783 um and
+the height is 44 (south strip) + 134 + 10 + 134 + 84 (north strip) = 406 um, so the block is about
+twice as wide as it is tall (1.93). The gaps are at the 12 um limit and the centre channel is
+10 um, which keeps the top's M6 pairs at the banks' phase (see Power grid).
+
+The rows face away from each other. Each bank's north band, with the read data of both directions,
+faces the strip on the outer side of its row, where that row's read merge chains run. The outer
+bands face each other across the centre channel, so the receive write pins of ``u_bank0`` to
+``u_bank2`` stand opposite those of ``u_bank5`` to ``u_bank7`` at the same x, and the centre channel
+carries the receive write bus. The transmit write buses run straight along each row on M6 at the
+banks' in-depth heights, which now lie in the 81 um of each row next to the channel.
 
 The keep-out holds the thermal sensor and process monitor, and its position comes from the package
-thermal model. Its centre is a third of the width in from the east edge (775 - 775/3 = 516.7 um) at
-mid-height (174 um). A keep-out 30 um wide cannot sit between two banks with channels of 12 um or
+thermal model. Its centre is a third of the width in from the east edge (783 - 783/3 = 522 um) at
+mid-height (203 um). A keep-out 30 um wide cannot sit between two banks with channels of 12 um or
 less, so we keep the north row short and the keep-out falls in the top logic region, which is bounded
-by banks on its west and south sides only. It lies 31.7 um east of the north row and 5 um above the
-south row, at the mouth of the centre channel. The cost is the top logic region, 305 x 194 um or
-59,170 um2, about a fifth of the die.
+by banks on its west and south sides only. It lies 33 um east of the north row, and its south edge
+meets the top of the centre channel at its mouth, which holds only if the north strip is 40 um
+taller than the south strip (44 + 134 + 10 = 188 = 406 / 2 - 15). Lower, it would cover the receive
+write pins of ``u_bank3``. The cost is the top logic region, 309 x 218 um or 67,360 um2, about a fifth
+of the die.
 
-The 2,090 fabric pins fit in the 300 um above the top logic region, 1,045 on each of M5 and M7, one
-every 287 nm on each layer. The 1,064 link pins are spread over 740 um of the south edge.
+The 2,090 fabric pins fit in the 292 um above the top logic region, 1,045 on each of M5 and M7, one
+every 279 nm on each layer. The 1,064 link pins are spread over 748 um of the south edge.
 
-Centre channel cut
-------------------
+Read merge chains
+-----------------
 
-The busiest cut is the north-south line at x = 470 um, the east end of the north row, where the
-centre channel opens into the top logic region. West of it lie ``u_bank0`` to ``u_bank2`` and
-``u_bank5`` to ``u_bank7``. Each read chain crosses it once, because the west chain takes both rows
-before it reaches the mouth. The receive write bus, both transmit write buses and the commands of
-the six western banks cross it too.
+Each receive port and the transmit reads have three chains: ``u_bank0`` to ``u_bank2`` and
+``u_bank3`` to ``u_bank4`` in the south strip, and ``u_bank5`` to ``u_bank7`` in the north strip.
+A chain is combinational from the banks' output registers to its merge stage 1 register, so it is
+kept to three banks and about 440 um. A single chain over the five south banks would be about
+740 um and five merges in one cycle, against about 600 ps that the top keeps for a bank output.
 
-===============================================  =====
-Wires across the cut                             Count
-===============================================  =====
-Receive read chains, 2 ports x 513               1,026
-Transmit read chain, 516                         516
-Receive write bus                                512
-Transmit write buses, 2 ports x 513              1,026
-Commands of six banks, 6 x 41                    246
-Sum                                              3,326
-===============================================  =====
+- The south receive chains run east and climb to the fabric ports at two places, from the gap
+  between ``u_bank2`` and ``u_bank3`` and from the east end of the south row.
+- The north receive chains run east along the north strip and end under the fabric pins.
+- The south transmit chains stay in the south strip beside the link layer. The north transmit
+  chain runs west and comes down the west strip.
 
-A bank's commands are 11 wires for the receive write, 7 for the receive read, 7 for each transmit
-write and 9 for the transmit read. The merged transmit data of segments 0 and 1 also run back west
-from merge stage 2 to their link registers, about 260 wires more. The configuration, error and
-descriptor wires add about 200, and their path depends on placement.
+Cuts
+----
 
-Over the two bank rows (268 um) the top routes east-west only on M6, 4,187 tracks at 64 nm. The
-centre channel adds 208 M4 and 156 M6 tracks. The top's M6 straps take 7% of M6, which leaves about
-4,250 tracks, and the north strip's 50 um add about 1,770 on M4 and M6. The cut thus has about
-6,020 tracks for about 3,790 wires, 63%.
+The busiest north-south cut crosses the west part of both rows, for example at x = 320 um. Each
+bus crosses it once on its own layer and band.
 
-The first chains ran along each row, so every read chain crossed the cut once per row, 4,868 wires
-with the commands. The second placement of the top showed that this did not fit: its global route
-overflowed along the whole centre channel, because every chain hop and bus tap comes back down to
-the pin bands. Taking the facing banks of each column in turn halved the read wires along the
-channel.
+=================================  ===============================  =====  ======================
+Band                               Wires                            Count  Tracks (M2, M4, M6)
+=================================  ===============================  =====  ======================
+South strip, 44 um                 read chains of the south row     1,542  1,128, 916, 687
+South row, M6 over the banks       transmit write buses             1,026  2,093
+Centre channel, 10 um              receive write bus                523    256, 208, 156
+North row, M6 over the banks       transmit write buses             1,026  2,093
+North strip, 84 um                 read chains of the north row     1,542  2,153, 1,750, 1,312
+=================================  ===============================  =====  ======================
+
+Each strip also carries its row's commands, 41 a bank, and the south strip the link registers'
+own wires. The top's M6 straps take about 3.6% of M6.
+
+The plan before this one faced both rows' north bands onto the centre channel, with chains that
+took the facing banks of each column in turn. Its three 512-bit chains, their merge cells and both
+pin bands met in the 10 um channel, whose every cut was full on M2, M4 and M6 in the global route,
+and its detailed route left 861,407 violations (run r41). Turning the rows moves the chains into
+the strips, where the north strip was four fifths empty.
 
 Power grid
 ----------
 
 The bank grid has M1 rails, M3 and M5 straps, and M5 supply pins. M5 straps run over the SRAMs'
-M4 supply pins. The top drops M6 to M9 straps onto the banks' M5 pins and feeds from M9.
+M4 supply pins. The top drops M6 to M9 straps onto the banks' M5 pins and feeds from M9. Its M6
+pairs run every 21.6 um, one centred on the centre channel, so that over both rows they cross each
+bank 9.4 um inside its north edge and every 21.6 um from there, on the 10.8 um lattice that the
+bank's write pins keep clear of. This holds only while the channel is 10 um, since both rows' north
+edges then lie 139 um from its middle.
 
 The static IR limit of 3% per rail is split 1.5% to the bank and 1.5% to the top, because their
 drops add. At the typical 0.7 V supply each level may drop 10.5 mV. The SRAMs are taken at 8 mW per
