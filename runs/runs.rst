@@ -244,3 +244,48 @@ records beside this file give the paths, causes and fixes.
      - 335,531
      - not run
      - not kept
+   * - `Top, rows turned, two chains a row, scratch (f1) <top_eighth_run.rst>`_
+     - 2a8e970 with the rows turned, strips 50 and 72 um and an M6 grid per orientation
+     - route check
+     - -632.5 (global route)
+     - -379.3
+     - -10.0
+     - 22
+     - not run
+     - not kept
+   * - `Top, rows turned, three chains meeting mid-row, scratch (f3) <top_eighth_run.rst>`_
+     - as 13a4e25 with the south chains meeting at the gap of banks 2 and 3
+     - route check
+     - -722.3 (global route)
+     - -522.1
+     - -10.1
+     - 1,819
+     - not run
+     - not kept
+   * - `Top, rows turned (f4) <top_eighth_run.rst>`_
+     - 13a4e25
+     - route check
+     - -578.5 (global route); +18.3 placed
+     - -456.3
+     - -10.4
+     - 1,194
+     - not run
+     - 156,338 (placed)
+   * - `Top, rows turned, to GDS (r42) <top_eighth_run.rst>`_
+     - 0ad58e0
+     - GDS, partial sign-off
+     - -559.8 (global route)
+     - -481.0
+     - -11.8 (FF)
+     - 718
+     - 49,418
+     - 157,315 (after global route)
+   * - `Top, 12 um gaps, M6 pairs every 21.6 um (r43) <top_eighth_run.rst>`_
+     - d3df82a
+     - GDS, partial sign-off
+     - -640.7 (global route)
+     - -299.4
+     - -12.2 (FF)
+     - 276
+     - 28,336
+     - 156,709 (after global route)

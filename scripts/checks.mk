@@ -118,8 +118,9 @@ check-flat-timing-cases:
 # VIOLATIONS BY BAND
 # Counts a router or congestion report by band of the top's die, from the south strip to the
 # north strip, and by layer; the top logic region east of the north row counts on its own. The
-# bands follow the top's floorplan settings.
-VIOLATION_BANDS = top logic region:180:400:470:800,south strip:-1:36,south row outer edge:36:46,south row:46:160,south row pin band:160:170,centre channel:170:180,north row pin band:180:190,north row:190:304,north row outer edge:304:314,north strip:314:400
+# bands follow the top's floorplan settings: each row's read pin band faces its strip and its
+# receive write pins face the centre channel.
+VIOLATION_BANDS = top logic region:188:410:474:800,south strip:-1:44,south row read pin band:44:54,south row:54:168,south row channel edge:168:178,centre channel:178:188,north row channel edge:188:198,north row:198:312,north row read pin band:312:322,north strip:322:410
 VIOLATION_CASES = tests/cases/violations
 
 .PHONY: top-violations check-violations-cases
