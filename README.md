@@ -10,9 +10,9 @@ in SystemVerilog and laid out on ASAP7 at 1.0 GHz: a top level `simoom_tl` holdi
 
 ![Routed bank](doc/images/stl_bank_routed.png)
 
-![Placed top, run r34: five banks in the south row, three in the north row, the keep-out and the top logic region north-east, placement density over the cells](doc/images/simoom_tl_placed.png)
+![Placed top, run r43: five banks in the south row, mirrored, three in the north row, the keep-out and the top logic region north-east, placement density over the cells](doc/images/simoom_tl_placed.png)
 
-![Top after detailed routing, run r41: signal wires on M2 to M7 (M7 pink, M6 blue) over the banks and strips; the router left 861,407 violations](doc/images/simoom_tl_routed.png)
+![Top after detailed routing, run r43: signal wires on M2 to M7 (M7 pink, M6 blue) over the banks and strips; the router left 28,336 violations](doc/images/simoom_tl_routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the plan's review is kept in
@@ -21,73 +21,81 @@ are in [doc/interface.rst](doc/interface.rst), and the plan's review is kept in
 ## Status
 
 Not signed off. The bank is routed to GDS and its whole sign-off reads SIGNOFF OPEN, with only the
-mutant check missing. The top reaches GDS with its detailed route left open (861,407 router
-violations, run r41); its one whole sign-off run was stopped after 110 minutes, with the DRC deck
-at 72 of its 593 windows, and fails (see Open below). Figures
-below name the run and commit that made them; the state described here is that of the commit that
-changes this file last.
+mutant check missing. The top reaches GDS with its detailed route left open: 28,336 router
+violations in run r43, down from 861,407 in r41, since the bank rows were turned so that their read
+pins face the strips (review rows 32 to 39). A partial sign-off of r43, stopped before its timing
+checks reported, is given under Open; no whole sign-off of the top was run on the turned rows,
+because its DRC deck alone takes some five hours on this die. Figures below name the
+run and commit that made them; the state described here is that of the commit that changes this
+file last.
 
-RTL freeze: declared at commit 2f42b88, the last change to `rtl/`, with line and branch coverage of
-99.6% and 98.9% over all twelve runs at the top and 99.4% and 98.6% at the bank. From here on an RTL
-change cites the report, review or failing test that calls for it.
+RTL freeze: declared at commit 2f42b88. Two RTL changes have come since, each citing its reason:
+dc1e6df (the register check of the link reset's assertion failed) and 0cae0a3 (the top's route of
+r41 and review row 32). Line and branch coverage over all twelve runs is 99.6% and 98.9% at the top
+and 99.4% and 98.6% at the bank on the RTL of 0cae0a3.
 
 Closed:
 
 - Specification, interface, integration notes and the review table (`doc/`), with the second
-  review's cases (rows 24 to 31): per-class flow control, the link-down flush, separate descriptor
-  and line credit channels, B0 timing of the reserve tie, and the column-pair read chains.
+  review's cases (rows 24 to 31) and the review of the turned rows (rows 33 to 39).
 - RTL of every unit at full size. Receive and inbound descriptor credits are per class out of a
   shared pool that keeps an entry for each class, with unused credits allowed by each class's use
   over the last 16 cycles; the link layer grants transmit credits per class, the transmit queue
-  selects by the PCIe ordering table, and a fall of `lnk_up` flushes the link.
+  selects by the PCIe ordering table, and a fall of `lnk_up` flushes the link. The read merge
+  chains run by bank row stretch, three to a set, in the strips that the banks' read pins face.
 - The self-checking testbench with its reference model: twelve runs, all passing, with the
   workload at 1000 receive and 1000 transmit lines per 1000 cycles on the bench's seed
-  ([runs/workload_credits.rst](runs/workload_credits.rst)).
+  ([runs/workload_credits.rst](runs/workload_credits.rst)). The registers run now sweeps the link
+  reset's assertion across both clock phases around a link-domain access (480 accesses); it failed
+  on the frozen RTL (39 accesses pending at the assertion answered OKAY) and passes since dc1e6df.
 - Three Murphi models (`make model`); the third shows the old flow control's three deadlocks and
   passes the per-class scheme in A0 and B0 with either peer holding its credits.
-- The bank from synthesis to GDS and its LEF and Liberty views (one corner a session). Its whole
-  sign-off on the RTL of 2f42b88 (flow of f6027bc) reads SIGNOFF OPEN: 27 checks pass, among them
-  setup (+39.9 ps at SS) and hold (+3.8 ps at FF), DRC, LVS, equivalence, the bench and the
-  gate-level runs on its synthesized and routed netlists (24 of 24), coverage, power (59.3 mW at
-  TT on the workload) and static IR drop (0.82% VDD, 0.81% VSS); only the mutant check misses, on
-  its pending row (see below).
-- The top from synthesis through the clock tree, global and detailed routing to its final
-  database and GDS (run r41), with its detailed route left open; its first whole sign-off run,
-  and the configuration entries (scan pins, unread inputs, crossings) that its structure,
-  equivalence, RTL and crossing checks asked for.
+- The bank from synthesis to GDS and its LEF and Liberty views (one corner a session), with its
+  write pins clear of the top's M6 pairs in the turned rows (1bd0049). Its whole sign-off reads
+  SIGNOFF OPEN: 26 checks pass, among them setup (+18.9 ps at SS) and hold (+7.7 ps at FF), DRC, LVS,
+  equivalence, the bench and the gate-level runs on its synthesized and routed netlists (24 of 24),
+  coverage, power (59.4 mW at TT on the workload) and static IR drop (0.82% VDD, 0.81% VSS); only the
+  mutant check misses, on its pending row (see below). Its figures are recorded in
+  `runs/signoff.csv`.
+- The top, with the rows turned, from synthesis through the clock tree, global and detailed
+  routing to its final database and GDS (runs r42 and r43), with its detailed route left open;
+  the global route of r43 leaves 276 tracks of overflow, against 6,706 in r41.
 - The own checks of the requirements: flat timing across the hierarchy, the scan shift simulation,
   the four-state X simulation of the RTL and the targets the command does not measure, each seen to
   fail on its bad inputs in CI (`scripts/checks.mk`, `tests/cases/`). The scan shift simulation
-  passes through all nine chains of the top (53,673 flops, the banks' chains included) on the
-  final top netlist of run r41 with the routed banks, and the floorplan and scan check passes all
-  21 items on the placed top.
+  passes through all nine chains of the top (55,267 flops, the banks' chains included) on the
+  final top netlists of runs r42 and r43 with the routed banks, and the targets check passes the
+  top's spares (2.01% of cell area, 66 of 66 tiles), SLVT share (2.6%), gaps (12 um) and keep-out
+  (nothing on M1 to M7) on r43.
 
 Open (each miss stands in `signoff/pending` with its figure; the weaknesses that pass their checks
 are listed here too):
 
-- The top does not route. Global route leaves 6,706 tracks of overflow and detailed routing
-  861,407 violations after two starts (run r41, [runs/top_seventh_run.rst](runs/top_seventh_run.rst)):
-  a third in the centre channel and the pin bands beside it, a fifth in the top logic region, a
-  sixth in the south strip and an eighth over the south row (`make top-violations`). Three
-  512-bit read merge chains, their repeaters and the banks' read buses meet the 12 um channel
-  limit and the M7 top layer there. One read chain less (r40), channels at their 12 um limit
-  (r36) and receive chains by bank row (x1, x2) do not cure it, so the banks' pin plan and bus
-  structure wait for a review (row 32). The GDS is written with the violations. The flow's extraction
-  refuses such a layout (92,484 faults); the sign-off's extraction of it gives parasitics that
-  its own timer rejects, but flat timing reads them: func setup at SS misses by 430.3 ps (TNS
-  -537.6 ns), hold at FF keeps +1.6 ps in both modes, and every flat run also fails on two
-  reading messages (nets without parasitics or without resistors).
-- The top's whole sign-off on r41 ([runs/signoff_excerpts.rst](runs/signoff_excerpts.rst)):
-  lock, design, bench, coverage, gate-level runs (24 of 24), placement, grid and macros pass;
-  size fails (82,064 cells against the bar of 60,000) and LVS finds the router's 2,407 shorts and
-  99 opens; the timing, power and IR checks stop because the sign-off's extraction of the open
-  nets gives a SPEF that its timer rejects; DRC, routing, mutants and levels were not reached.
-  Structure, equivalence, the RTL check and crossings failed on configuration gaps, which
-  commit 44341ec closes: a partial run of those four checks on the same layout passes them.
-  Each miss stands in `signoff/pending` with its figure.
-- Weakness, found by reading the register file and not tested: for the first two link edges
-  after `rst_link_n` asserts, the register handshake can still serve an access and answer OKAY,
-  where the specification asks for ERROR during a link-domain reset.
+- The top's detailed route does not close: 28,336 violations in r43 (11,096 shorts), after the
+  router's time bound of 40 minutes, still falling slowly
+  ([runs/top_eighth_run.rst](runs/top_eighth_run.rst)). Two thirds lie over the banks and at the
+  rows' channel edges on M6, M7 and V6, where the transmit write buses and everything that crosses
+  a row meet, most over `u_bank7`; the router asks for fewer wires over the banks. r42, with
+  10 um gaps and M6 pairs every 10.8 um, left 49,418.
+- Setup on the top: on global-route estimates r43 misses 1.0 GHz by 640.7 ps (r42 559.8 ps), led by
+  the receive write bus to the far banks, single transmit write bits whose repeater nets the router
+  leads round crowded places, and the register file's answer data. Repair on routed estimates packs
+  its buffers against the keep-out and makes the route unable to close, so the top repairs only
+  hold there, and that round is taken back too (commit 0ad58e0). Hold at FF misses by 12.2 ps at one
+  end. After the clock tree and repair on placement estimates setup is -42.2 ps (r43).
+- The top's partial sign-off on r43 ([runs/signoff_excerpts.rst](runs/signoff_excerpts.rst)):
+  lock, design, structure, equivalence, the RTL check, the gate-level runs (24 of 24), crossings
+  and placement pass; size stays open (84,747 cells against the bar of 60,000) and LVS finds the
+  router's 2,255 shorts and 1 open. The sign-off's own extraction wrote the top's parasitics, but
+  the run was stopped after 73 minutes while its timing sessions ran one corner at a time, so
+  timing, power, IR, routing, the grid and the macros were not judged on r43, and DRC was left out
+  (some 640 windows at about two minutes each). Each stands in `signoff/pending`.
+- Flat timing on the routed levels of r43, with the sign-off's parasitics of the unclosed top and
+  each bank's own: func setup at SS misses by 457.0 ps (the transmit and receive write data into
+  the far banks first), hold at FF by 8.3 ps in func and 8.2 ps in shift (between spare scan flops),
+  and shift setup keeps +4,250.4 ps. The banks' parasitics now read without a fault (review row
+  39). Weakness: each run reports 12,446 drivers without parasitics, and the check does not fail on
+  them, so its passing shift setup run stands on partly missing parasitics.
 - The bank's mutant check catches 24 of 30 (80%, against 85%): all six survivors sit in the SEC-DED
   decoders, in terms that the error injection register cannot reach from the ports.
 - Weakness: one of the top's 30 mutants survives (29 caught, 97%, against 85%), a bank SEC-DED
@@ -95,11 +103,15 @@ are listed here too):
 - Weakness: the workload reaches 1000 lines per 1000 cycles both ways on the bench's seed, but 5
   of seeds 1 to 32 lose one or two receive lines and 7 lose one or two transmit lines in 3,000
   cycles (listed in the workload record).
-- The ordering loop placed in the top keeps -0.9 to +8.9 ps at SS, not its 100 ps margin, and the
-  router's unfinished wires of r41 cross the keep-out on M6 and M7 (22 objects).
+- Weaknesses of the register file's link reset, found by reasoning and not tested: an access made
+  in the last fabric cycles before `rst_link_n` is released may be served OKAY, and a link reset
+  pulse shorter than about three link cycles could let an access made during it be served after
+  the release. The specification states no minimum pulse width.
+- The ordering loop placed in the top kept -0.9 to +8.9 ps at SS in r34, not its 100 ps margin; it
+  was not measured again on the turned rows.
 - The B0 ECO is not started. B0's completion reserve still deadlocks with a holding mesh when a
   posted write is ahead of the awaited completion without RO (`doc/ordering_models.rst`, finding 3).
-- The top is 82,227 cells against its estimate of 20,000.
+- The top is 84,887 cells against its estimate of 20,000.
 
 ## Targets and results
 
@@ -109,24 +121,24 @@ report excerpts in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Link clock, bank | 1.0 GHz, 30 ps setup uncertainty | routed, sign-off: setup +39.9 ps, hold +3.8 ps | bank sign-off on the RTL of 2f42b88 |
-| Link clock, top | 1.0 GHz | placed WNS -107.7 ps (TNS -2.79 ns), after the tree and repair -56.3 ps (TNS -2.47 ns), on global-route estimates after one repair round -520.9 ps (missed; the routed top is not extracted) | top r34 and r41, 900454a |
-| Fabric clock | 800 MHz, asynchronous | met in the bank sign-off; in the top runs the worst paths are on the link clock | as above |
-| Scan shift | 100 MHz | bank: met in the sign-off; chains shift in simulation: bank 3 chains, top 9 chains (53,673 flops, banks included) on the final top netlist | bank 2f42b88; top r41, f6027bc |
-| I/O budgets | 400, 500, 560 ps | bank ports met in the sign-off; top constraints pass the early checks | d7091e6, `make ci` |
-| Latency, last beat in to first beat out | at most 10 cycles | receive 9, transmit 8 | bench in sign-off, a9c247d |
-| Full rate, x16 both ways | 1000 lines per 1000 cycles | receive 1000, transmit 1000 on the bench's seed; seeds 1 to 32: 27 and 25 reach 1000, the rest 998 or 999 | bench in sign-off, a9c247d; seed runs, 2f42b88 |
+| Link clock, bank | 1.0 GHz, 30 ps setup uncertainty | routed, sign-off: setup +18.9 ps, hold +7.7 ps | bank sign-off, pins of 1bd0049 |
+| Link clock, top | 1.0 GHz | after the tree and repair -42.2 ps (TNS -0.81 ns); on global-route estimates -640.7 ps (missed; the routed top is not extracted by the flow) | top r43, d3df82a |
+| Fabric clock | 800 MHz, asynchronous | met in the bank sign-off; top: flat timing of r43 misses by 59.6 ps (the register file's held write data) | bank sign-off; flat timing on r43 |
+| Scan shift | 100 MHz | bank: met in the sign-off; chains shift in simulation: bank 3 chains, top 9 chains (55,267 flops, banks included) on the final top netlist | bank sign-off; top r43, d3df82a |
+| I/O budgets | 400, 500, 560 ps | bank ports met in the sign-off; top constraints pass the early checks | bank sign-off, `make ci` |
+| Latency, last beat in to first beat out | at most 10 cycles | receive 9, transmit 8 | bench, RTL of 0cae0a3 |
+| Full rate, x16 both ways | 1000 lines per 1000 cycles | receive 1000, transmit 1000 on the bench's seed; seeds 1 to 32: 27 and 25 reach 1000, the rest 998 or 999 | bench, RTL of 0cae0a3; seed runs, 2f42b88 |
 | Select and dequeue per link | one cycle | one cycle by design; bench and models pass; placed in the top with -0.9 to +8.9 ps, not the 100 ps margin | `test=ordering`, `make model`; top r34, 5ce9ea1 |
-| SLVT share per level | at most 25% | bank 13.3% routed, top 3.5% after the tree and repair, 7.0% after global-route repair | 2f42b88, r41 |
+| SLVT share per level | at most 25% | bank 13.3% routed; top 2.6% after global route | bank 2f42b88; top r43 |
 | Partition utilization | 54% | 53.8% placed, 55% routed, 140 x 134 um | ef30f93 |
-| Channels between partitions | at most 12 um | 10 um; die 775 x 376 um | top floorplan, 5ce9ea1 |
-| Routing layers | bank M1 to M5, top to M7 | bank routed on M2 to M5; top on M2 to M7 with 861,407 violations left (does not close) | bank sign-off; top r41, f6027bc |
-| Static IR drop | 3% per rail, 1.5% per level | bank 0.82% VDD, 0.81% VSS in the sign-off (workload activity); top not measured (the sign-off's parasitics of r41 do not read) | bank sign-off on the RTL of 2f42b88 |
-| Spares | about 2% of cell area per level | bank 1.86%, 7 of 7 tiles; top 1.57% of the area after global-route repair, 52 of 52 tiles | targets check on the bank of 2f42b88 and the top of r41 |
-| Cells | 27,000 per bank, 20,000 top (estimates) | bank 19,723 synthesized, top 82,227 synthesized | 2f42b88 |
-| Equivalence with the RTL | proved | bank routed netlist equivalent in the sign-off; top final netlist equivalent in a partial run of the equivalence check on r41 (scan held at 0) | bank sign-off on the RTL of 2f42b88; top r41, 44341ec |
-| Mutants caught | 85% | top: 29 of 30 (97%), control 20 of 20, the survivor unreachable from the ports; bank: 24 of 30 (80%, missed), control 18 of 20 | CI on a clean clone, 6d4629b |
-| Coverage | 90% of lines and branches | top: 99.6% lines (1,889 of 1,896), 98.9% branches (640 of 647), no exclusion; bank: 99.4% lines (163 of 164), 98.6% branches (72 of 73), no exclusion | top coverage run, a9c247d; the same in CI at 6d4629b |
+| Channels between partitions | at most 12 um | 12 um between the banks of a row, 10 um between the rows; die 783 x 406 um | top r43, d3df82a |
+| Routing layers | bank M1 to M5, top to M7 | bank routed on M2 to M5; top on M2 to M7 with 28,336 violations left (does not close) | bank sign-off; top r43 |
+| Static IR drop | 3% per rail, 1.5% per level | bank 0.82% VDD, 0.81% VSS in the sign-off (workload activity); top not measured (r43's partial sign-off was stopped before its IR check) | bank sign-off; top r43 |
+| Spares | about 2% of cell area per level | bank 1.86%, 7 of 7 tiles; top 2.01% of cell area, 66 of 66 tiles, 228 spare flops in each domain | targets check on the bank's final layout and on r43 |
+| Cells | 27,000 per bank, 20,000 top (estimates) | bank 19,726 synthesized, top 84,887 synthesized | RTL of 0cae0a3 |
+| Equivalence with the RTL | proved | bank routed netlist equivalent in the sign-off; top final netlist of r43 equivalent in its partial sign-off (scan held at 0) | bank sign-off; top r43 |
+| Mutants caught | 85% | top: 29 of 30 (97%), control 20 of 20, the survivor unreachable from the ports; bank: 24 of 30 (80%, missed), control 18 of 20 | sign-off runs on the RTL of 0cae0a3 |
+| Coverage | 90% of lines and branches | top: 99.6% lines (1,893 of 1,900), 98.9% branches (640 of 647), no exclusion; bank: 99.4% lines (163 of 164), 98.6% branches (72 of 73), no exclusion | sign-off runs on the RTL of 0cae0a3 |
 | B0 metal-only ECO | 30 spare gates, XOR through M1 empty | not started | |
 
 ## Building
@@ -146,7 +158,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks o
 by side, the bank's flow through detailed placement with its equivalence checks, the floorplan and scan target check
 with its rejected cases, the early constraint checks of both levels, the four-state X check of the
 RTL, and the bad cases of the own checks. On a clean clone with 15 cores it passed all 9 steps in
-18 minutes at commit 6d4629b. Other targets:
+CI_MINUTES minutes at commit CI_COMMIT. Other targets:
 
 | target | what it does |
 |---|---|
@@ -154,7 +166,7 @@ RTL, and the bad cases of the own checks. On a clean clone with 15 cores it pass
 | `make bank-abstract` | the bank's LEF abstract and Liberty views from the routed stage, one corner per session |
 | `make bank-equiv` | equivalence of the bank's synthesized, placed and routed netlists with the RTL |
 | `make top-place top-route-check` | top synthesis against the bank views, floorplan, grid, placement, scan and a global route |
-| `make top-clock-tree` ... `make top-gds` | the top's later stages, to GDS with the detailed route left open if it does not close (r41); `make top-final-report` extracts and reports, and fails on such a layout |
+| `make top-clock-tree` ... `make top-gds` | the top's later stages, to GDS with the detailed route left open if it does not close (r43); `make top-final-report` extracts and reports, and fails on such a layout |
 | `make top-violations` | the top's detailed-route violations counted by band of the die and by layer |
 | `make top-picture-routed` | the picture of the final top in `doc/images/` |
 | `make check-floorplan-bank check-floorplan-top` | floorplan and scan targets of a placed level |
