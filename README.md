@@ -158,7 +158,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks o
 by side, the bank's flow through detailed placement with its equivalence checks, the floorplan and scan target check
 with its rejected cases, the early constraint checks of both levels, the four-state X check of the
 RTL, and the bad cases of the own checks. On a clean clone with 15 cores it passed all 9 steps in
-CI_MINUTES minutes at commit CI_COMMIT. Other targets:
+21 minutes at commit 516c73b. Other targets:
 
 | target | what it does |
 |---|---|
