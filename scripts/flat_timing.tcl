@@ -82,7 +82,59 @@ if {$parasitics eq "spef"} {
   } message]} {
     fail "the parasitics cannot be read" $message
   }
-  tee -quiet -variable annotation report_parasitic_annotation
+  tee -quiet -variable unannotated {report_parasitic_annotation -report_unannotated}
+  set annotation [join [regexp -all -inline -line {^Found .*$} $unannotated] \n]
+}
+
+# A driver with nothing else on its net is left out: an unused spare gate output, an unused
+# adder carry or an input port that nothing reads. The router never routes such a net, so the
+# extraction writes no entry for it and no timed path starts there. Any other driver without
+# parasitics has wire that the SPEFs miss, and fails the check.
+set missing {}
+set unloaded 0
+if {$parasitics eq "spef"} {
+  set section ""
+  foreach line [split $unannotated \n] {
+    if {[string match "Found *" $line]} {
+      set section [lindex $line 2]
+      continue
+    }
+    if {$section ne "unannotated" || [string trim $line] eq ""} {
+      continue
+    }
+    if {![regexp {^ (\S+)$} $line -> name]} {
+      lappend missing "unread line '$line'"
+      continue
+    }
+    if {[string first / $name] < 0} {
+      set driver [get_ports -quiet $name]
+    } else {
+      set driver [get_pins -quiet $name]
+    }
+    if {[llength $driver] != 1} {
+      lappend missing "$name (not found)"
+      continue
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {$net eq ""} {
+      incr unloaded
+      continue
+    }
+
+    # A net inside a bank that carries one of its ports goes on outside through the bank's pin
+    # of the same name.
+    set outside [get_pins -quiet [get_full_name $net]]
+    if {[llength $outside] == 0 && [llength [get_pins -quiet -of_objects $net]] \
+          + [llength [get_ports -quiet -of_objects $net]] == 1} {
+      incr unloaded
+    } else {
+      lappend missing "$name (net [get_full_name $net])"
+    }
+  }
+  append annotation "\n$unloaded of them drive nothing and have no wire."
+  if {[llength $missing] > 0} {
+    append annotation "\nDrivers without parasitics:\n[join $missing \n]"
+  }
 }
 
 # CONSTRAINTS
@@ -143,7 +195,13 @@ if {[llength $constraint_messages] > 0} {
     puts "NOTE flat timing: $message"
   }
 }
-if {$worst < 0 || [llength $constraint_messages] > 0} {
+if {[llength $missing] > 0} {
+  puts "FAIL flat timing: [llength $missing] drivers without parasitics in $mode $corner"
+  foreach driver [lrange $missing 0 4] {
+    puts "NOTE flat timing: no parasitics on $driver"
+  }
+}
+if {$worst < 0 || [llength $constraint_messages] > 0 || [llength $missing] > 0} {
   puts "FAIL flat timing: $line"
   exit 1
 }
