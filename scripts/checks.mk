@@ -349,3 +349,19 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
+
+# ORDERING LOOP MARGIN
+# The select and dequeue loops of the ordering and transmit scheduling units close in one
+# cycle and must keep 100 ps at SS for the B0 completion reserve, timed on a placed stage
+# with the clock tree.
+LOOP_STAGE ?= 4_2_clock_repair
+LOOP_LOG = $(TOP)/logs/loop_margin.log
+
+.PHONY: check-loop-margin
+check-loop-margin:
+	@mkdir -p $(TOP)/logs
+	@$(top_env) SDC_FILE=constraints/simoom_tl/func.sdc LOOP_STAGE=$(LOOP_STAGE) \
+	  LOOP_UNITS="u_rx_order u_tx_sched" LOOP_MARGIN=100; \
+	( $(call layout_stage,scripts/loop_margin.tcl,$(LOOP_LOG)) ); status=$$?; \
+	grep -h 'loop margin\|^u_' $(LOOP_LOG) || echo "FAIL loop margin: no result, see $(LOOP_LOG)"; \
+	[ $$status -eq 0 ]
