@@ -12,6 +12,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+adjust_gap_capacity
 
 # GLOBAL ROUTE
 # A level that still overflows may be taken on to detailed routing with ALLOW_CONGESTION = 1,

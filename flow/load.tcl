@@ -74,3 +74,40 @@ proc report_stage {name} {
   report_checks -path_delay max -group_path_count 5 -sort_by_slack \
     -fields {slew capacitance fanout} -digits 1 > $reports/$name.paths.txt
 }
+
+# Global routing capacity in the gaps between neighbouring blocks of a row, cut by
+# GAP_ROUTING_ADJUSTMENT (pairs of layer and share). The router counts a gap's tracks as
+# free, but the repeaters there need ways from M1 up to the buses' layer across them.
+proc adjust_gap_capacity {} {
+  if {![info exists ::env(GAP_ROUTING_ADJUSTMENT)] || $::env(GAP_ROUTING_ADJUSTMENT) eq ""} {
+    return
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(BANK_CELL)} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set boxes [lsort -integer -index 0 $boxes]
+  set limit [expr {2 * $::env(BANK_GAP) * $dbu}]
+  set count 0
+  foreach west $boxes {
+    foreach east $boxes {
+      lassign $west - west_low west_right west_high
+      lassign $east east_left east_low - east_high
+      if {$east_low != $west_low || $east_left <= $west_right || $east_left - $west_right > $limit} {
+        continue
+      }
+      set region [lmap value [list $west_right $west_low $east_left $west_high] \
+        {expr {double($value) / $dbu}}]
+      foreach {layer share} $::env(GAP_ROUTING_ADJUSTMENT) {
+        set_global_routing_region_adjustment $region -layer $layer -adjustment $share
+      }
+      incr count
+    }
+  }
+  puts "gap routing capacity cut in $count gaps: $::env(GAP_ROUTING_ADJUSTMENT)"
+}

@@ -18,6 +18,7 @@ top_settings = DESIGN_NAME=simoom_tl ADDITIONAL_LEFS=$(BANK_VIEWS)/stl_bank.lef 
 # west end of the top logic region, north of the keep-out. The two units hold about 2,700
 # registers, some 4,000 um2 with their logic, in about 23,000 um2.
 top_settings += ORDER_GUIDE_UNITS="u_rx_order u_tx_sched" ORDER_GUIDE_WIDTH=150
+top_settings += MERGE_GUIDE_SLICES=4 MERGE_GUIDE_DEPTH=8
 
 # Each bit of a fabric port's write bus is repeated at its own height in every gap between
 # two banks of a row. Repeaters in RVT took 125 to 150 ps a gap at SS, and the path to the
@@ -87,6 +88,12 @@ top_settings += SETUP_MARGIN=20 HOLD_MARGIN=10
 # directions cross the first bank columns (run r33), and is taken on to detailed routing so
 # that its shorts are counted there.
 top_settings += ALLOW_CONGESTION=1
+# The repeaters of the write buses stand in the gaps between the banks and need ways from M1
+# up to M6 across the gaps' tracks. In run r43 the global route filled the gaps' M3 and M5 (331
+# of 333 and 254 of 250 nets at one cut), and half the detailed-route violations lay at two
+# gaps. Global routing counts half the gaps' capacity on M2 to M5, so that wires that cross a
+# row go over the banks on M7.
+top_settings += GAP_ROUTING_ADJUSTMENT="M2 0.5 M3 0.5 M4 0.5 M5 0.5"
 top_settings += MIN_CLOCK_ROUTING_LAYER=M4 ROUTING_LAYER_ADJUSTMENTS= ANTENNA_MARGIN=10 \
   GLOBAL_ROUTE_REPAIR_ROUNDS=3
 

@@ -179,6 +179,25 @@ set order_west [expr {$north_row_east + $gap_width}]
 dict set regions guide_order [list [list $order_west [expr {$keepout_y + $keepout_size}] \
   [expr {$order_west + $::env(ORDER_GUIDE_WIDTH)}] [expr {$core_top - $depth}]]]
 
+# The read merge registers of the receive direction are spread in slices of bits along the
+# west part of the die, next to the read pin bands: the first stage of the south chain over
+# banks 0 to 2 in the south strip, the first stage of the north chain and the second stage in
+# the north strip, which holds twice as many in a band twice as deep. The placer keeps other
+# cells out of these bands.
+# Left free in run r44's first try, both stages sat by the gap between the second and third
+# bank columns, with the second stage in the centre channel, so 2,048 wires climbed through
+# that gap in both rows, where r43 had half its detailed-route violations.
+set slices $::env(MERGE_GUIDE_SLICES)
+set slice_width [expr {($north_row_east - $::env(BANK_WEST_EDGE)) / $slices}]
+set north_row_top [expr {$north_y + $bank_height}]
+for {set slice 0} {$slice < $slices} {incr slice} {
+  set west [expr {$::env(BANK_WEST_EDGE) + $slice * $slice_width}]
+  dict set regions guide_merge_south_$slice [list [list $west [expr {$south_y - 1 - $::env(MERGE_GUIDE_DEPTH)}] \
+    [expr {$west + $slice_width}] [expr {$south_y - 1}]]]
+  dict set regions guide_merge_north_$slice [list [list $west [expr {$north_row_top + 1}] \
+    [expr {$west + $slice_width}] [expr {$north_row_top + 1 + 2 * $::env(MERGE_GUIDE_DEPTH)}]]]
+}
+
 # Regions named guide_* steer global placement only and are removed before repair.
 dict for {name boxes} $regions {
   set region [odb::dbRegion_create $block $name]
@@ -286,23 +305,35 @@ foreach iterm [$first_bank getITerms] {
     }
     set input $source
     foreach gap $gaps next [concat [lrange $gaps 1 end] [list {}]] {
-      set repeater [odb::dbInst_create $block $repeater_master write_repeater_$count]
-      set output [odb::dbNet_create $block write_bus_$count]
-      incr count
-      lassign [repeater_site $gap $y] x row_y orientation
-      $repeater setOrient $orientation
-      $repeater setLocation $x $row_y
-      $repeater setPlacementStatus FIRM
-      [$repeater findITerm A] connect $input
-      [$repeater findITerm Y] connect $output
-      lappend kept $repeater $output
-      # The repeater drives the banks between it and the next gap west, and the first
-      # repeater of the row also those east of it.
+      # The repeater drives the banks between it and the next gap west. Banks east of the
+      # row's first gap get a repeater of their own there: in run r43 one repeater drove both
+      # sides, 105.5 fF, and its net took 547 ps, the worst path of the top.
+      set ahead {}
+      set behind {}
       foreach entry $loads {
         lassign $entry load_x load
-        set behind [expr {$load_x < $gap && ($next eq "" || $load_x > $next)}]
-        set ahead [expr {$gap == [lindex $gaps 0] && $load_x > $gap}]
-        if {$behind || $ahead} {
+        if {$load_x < $gap && ($next eq "" || $load_x > $next)} {
+          lappend behind $load
+        } elseif {$gap == [lindex $gaps 0] && $load_x > $gap} {
+          lappend ahead $load
+        }
+      }
+      set sides [list $behind]
+      if {$ahead ne {}} {
+        set sides [list $ahead $behind]
+      }
+      foreach side $sides {
+        set repeater [odb::dbInst_create $block $repeater_master write_repeater_$count]
+        set output [odb::dbNet_create $block write_bus_$count]
+        incr count
+        lassign [repeater_site $gap $y] x row_y orientation
+        $repeater setOrient $orientation
+        $repeater setLocation $x $row_y
+        $repeater setPlacementStatus FIRM
+        [$repeater findITerm A] connect $input
+        [$repeater findITerm Y] connect $output
+        lappend kept $repeater $output
+        foreach load $side {
           $load disconnect
           $load connect $output
         }
@@ -316,45 +347,55 @@ foreach object $kept {
 }
 puts "write bus repeaters: $count"
 
-# Nothing else is placed in the gaps over the height of the buses, so that no other cell
-# there pulls its wires across the buses' tracks. Each blockage starts east of the
-# repeaters and stops short of the taps, since the legality check rejects fixed cells
-# under a blockage.
+# Nothing else is placed in the gaps, so that no other cell there pulls its wires across the
+# buses' tracks or takes the room of the repeaters' ways up to M6. In run r43 the gaps held
+# read merge registers and their gates, whose wires then climbed through the gap, and half
+# the detailed-route violations lay at two gaps. Each cell row of a gap is blocked on its own,
+# from its last repeater or its west tap to its east tap, since the legality check rejects
+# fixed cells under a blockage.
 set taps {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $::env(TAP_CELL_NAME)} {
     lappend taps [$inst getBBox]
   }
 }
-foreach row $rows gaps $row_gaps {
-  set low 1e9
-  set high 0
-  foreach iterm [[$block findInst [lindex $row 0]] getITerms] {
-    foreach pattern $::env(WRITE_REPEATED_PINS) {
-      if {[string match $pattern [[$iterm getMTerm] getName]]} {
-        set box [$iterm getBBox]
-        set low [expr {min($low, [$box yMin])}]
-        set high [expr {max($high, [$box yMax])}]
-      }
-    }
-  }
+set gap_dbu [expr {round($gap_width * $dbu)}]
+set blocked 0
+foreach bank_row $rows gaps $row_gaps {
+  set bank_box [[$block findInst [lindex $bank_row 0]] getBBox]
   foreach gap $gaps {
-    set west [expr {$gap - $gap_dbu / 2}]
-    set east [expr {$gap + $gap_dbu / 2}]
-    dict for {key x} $next_free {
-      lassign $key row_x row_y
-      if {$row_x < $gap && $gap - $row_x < $gap_dbu && $row_y >= $low && $row_y < $high} {
-        set west [expr {max($west, $x)}]
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box xMin] >= $gap + $gap_dbu / 2 || [$box xMax] <= $gap - $gap_dbu / 2 ||
+          [$box yMin] < [$bank_box yMin] || [$box yMax] > [$bank_box yMax]} {
+        continue
+      }
+      set west [expr {max([$box xMin], $gap - $gap_dbu / 2)}]
+      set east [expr {min([$box xMax], $gap + $gap_dbu / 2)}]
+      set key "[$box xMin] [$box yMin]"
+      if {[dict exists $next_free $key]} {
+        set west [expr {max($west, [dict get $next_free $key])}]
+      }
+      set middle [expr {($west + $east) / 2}]
+      foreach tap $taps {
+        if {[$tap yMin] != [$box yMin] || [$tap xMax] <= $west || [$tap xMin] >= $east} {
+          continue
+        }
+        if {[$tap xMin] + [$tap xMax] < 2 * $middle} {
+          set west [expr {max($west, [$tap xMax])}]
+        } else {
+          set east [expr {min($east, [$tap xMin])}]
+        }
+      }
+      if {$east > $west} {
+        create_blockage -region [lmap value [list $west [$box yMin] $east [$box yMax]] \
+          {expr {double($value) / $dbu}}]
+        incr blocked
       }
     }
-    foreach box $taps {
-      if {[$box xMin] >= $west && [$box xMin] < $east && [$box yMin] >= $low && [$box yMin] < $high} {
-        set east [$box xMin]
-      }
-    }
-    create_blockage -region [lmap value [list $west $low $east $high] {expr {double($value) / $dbu}}]
   }
 }
+puts "gap rows blocked: $blocked"
 
 # PINS
 # Pins of an edge are spread evenly over a stretch of it, in the order given, each on the

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] .. load.tcl]
 load_stage 3_4_detail_place
+adjust_gap_capacity
 
 set reports $::env(REPORTS_DIR)
 

@@ -67,4 +67,31 @@ foreach inst [$block getInsts] {
 }
 puts "region guide_order: $count registers of $::env(ORDER_GUIDE_UNITS)"
 
+# READ MERGE REGISTERS
+# Bit b of a merge stage goes to slice b * slices / line bits. The first stage holds the
+# chains one after the other, the chain of banks 0 to 2 first and that of banks 5 to 7 last.
+set slices $::env(MERGE_GUIDE_SLICES)
+set line_bits 512
+set counts [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" ||
+      ![regexp {^u_fabric_out[01]\.stage([12])_data_q\\?\[([0-9]+)\\?\]} [$inst getName] -> stage index]} {
+    continue
+  }
+  set chain [expr {$index / $line_bits}]
+  set slice [expr {($index % $line_bits) * $slices / $line_bits}]
+  if {$stage == 1 && $chain == 0} {
+    set region guide_merge_south_$slice
+  } elseif {$stage == 2 || $chain == 2} {
+    set region guide_merge_north_$slice
+  } else {
+    continue
+  }
+  [$block findGroup $region] addInst $inst
+  dict incr counts $region
+}
+dict for {region count} $counts {
+  puts "region $region: $count registers"
+}
+
 save_stage 2_3_scan_swap

@@ -191,9 +191,11 @@ top-final: $(TOP)/final.odb
 # 861,386 violations, its passes took them to 613,593 and a new start to 1,309,545, and after
 # two starts it put the best wiring back (861,407) and rested, after 20 minutes. A router whose
 # new starts still gain goes on until its passes run out, so its time is bounded, and the run
-# reaches its GDS and sign-off with the violations counted. The bound is set here, beside the
-# rule, and kept in a file of its own, so that only this stage reruns when it changes.
-TOP_DETAIL_ROUTE_TIME_LIMIT = 2400
+# reaches its GDS and sign-off with the violations counted. In run r43 the bound of 40 minutes
+# stopped the router while its count still fell (33,155 to 31,997 in 16 passes), so it is an
+# hour. The bound is set here, beside the rule, and kept in a file of its own, so that only
+# this stage reruns when it changes.
+TOP_DETAIL_ROUTE_TIME_LIMIT = 3600
 
 $(TOP)/detail_route.limit: FORCE
 	@mkdir -p $(@D)
