@@ -8,7 +8,7 @@ each with the case that made it necessary. Rows 24 to 31 come from a second revi
 which worked cases by reading and ran nothing, and from the first global route of the top. Row 32
 comes from the first detailed route of the top. Rows 33 to 38 come from a review of its fix, turning
 the bank rows, which worked cases by reading and ran nothing, and row 39 from flat timing of the
-routed top.
+routed top. Rows 40 and 41 come from the global route of run r44.
 
 .. list-table::
    :header-rows: 1
@@ -320,3 +320,24 @@ routed top.
      - high
      - The bank keeps a pin's centre 0.6 um from the pair's middle, and the top centres its pairs.
      - flat timing (reading messages), top detailed route
+   * - 40
+     - A transmit write bit of port 0 launches at a register by the north row's east end (470, 376)
+       um, enters the south row at the gap between banks 3 and 4 and runs west through four
+       repeaters to bank 0, some 860 um in one cycle. On the global route of r44 bit 260 arrives
+       1,304 ps after its register's clock edge, where bank 0's view requires 742 ps, and misses by
+       562 ps (the worst bit by 563 ps); such bits missed by 476 to 641 ps in r42 and r43.
+     - high
+     - Open. A register stage at the row's entry, or an entry at the gap below the launch
+       registers with a repeater chain each way, would shorten the path; the first changes the RTL
+       and the bench's latency, the second moves the bus next to the keep-out. Neither is made yet.
+     - top global route and flat timing (``signoff/pending`` row top_placed_timing)
+   * - 41
+     - Read merge registers, the merge gates and repair buffers stood in the gaps between banks,
+       and the second merge stage in the centre channel, so that the receive read buses of both
+       rows climbed through the gap between the second and third bank columns. Half of r43's
+       detailed-route violations lay at two gaps.
+     - high
+     - The gaps' cell rows are blocked beside the write repeaters, global routing counts half the
+       gaps' capacity on M2 to M5, and the receive merge registers are guided in four slices of
+       bits along the read pin bands.
+     - top global route (cut counts) and detailed route by band

@@ -289,3 +289,12 @@ records beside this file give the paths, causes and fixes.
      - 276
      - 28,336
      - 156,709 (after global route)
+   * - `Top, gaps kept to the repeaters, merge registers in slices (r44) <top_ninth_run.rst>`_
+     - 9d3189e
+     - GDS, sign-off
+     - -563.2 (global route)
+     - -457.5
+     - +1.1 (FF)
+     - 15,718 (gaps at half capacity)
+     - 14,343 (final check; r43 28,081)
+     - 165,818 (after global route)
