@@ -1,4 +1,16 @@
 name,figure,value
+simoom_tl,bench_cycles,4299
+simoom_tl,bench_rx_latency_cycles,9
+simoom_tl,bench_rx_lines_per_kcycle,1000
+simoom_tl,bench_steady_end_ns,4238
+simoom_tl,bench_steady_start_ns,1238
+simoom_tl,bench_tx_latency_cycles,8
+simoom_tl,bench_tx_lines_per_kcycle,1000
+simoom_tl,cell_area_um2,23490.8
+simoom_tl,core_area_um2,315186
+simoom_tl,die_area_um2,317898
+simoom_tl,synth_cells,84879
+simoom_tl,wire_length_um,7.68972e+06
 stl_bank,bench_cycles,4299
 stl_bank,bench_rx_latency_cycles,9
 stl_bank,bench_rx_lines_per_kcycle,1000

@@ -4,9 +4,73 @@ Sign-off report excerpts
 
 Lines from the sign-off command's reports. The lock check reads N/A on a clone without the locked
 limits beside it, and passes in the project's own tree. The routed bank has had six whole sign-off
-runs, the last on its turned-row pins, and the top one whole run on a layout whose detailed route
-does not close (``top_seventh_run.rst``) and one partial run on the turned rows
-(``top_eighth_run.rst``).
+runs, the last on its turned-row pins, and the top two whole runs on layouts whose detailed route
+does not close (``top_seventh_run.rst`` and ``top_ninth_run.rst``), besides a partial run on the
+turned rows (``top_eighth_run.rst``).
+
+Whole sign-off of the top, run r44 (layout of 9d3189e, RTL of 0cae0a3; 138 minutes on twelve
+cores, alone on the machine, with ``--record``, which wrote 12 figures to ``runs/signoff.csv``)::
+
+    PASS  lock         2 of 2 items passed
+    OPEN  size         1 of 2 items passed
+            fail cells: 84747 cells (at most 60000), buffers and ties aside; 40000 planned
+    PASS  design       14 of 14 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    OPEN  power        0 of 1 items passed
+            error run: openroad exited with 1: [ERROR STA-1670] .../parasitics/TT.spef line
+            7373519, syntax error
+    OPEN  ir           0 of 1 items passed
+    PASS  crossings    13 of 13 items passed
+    OPEN  lvs          5 of 7 items passed
+            fail shorts: 1743 shorts: _029882_ to _029910_ to _029911_ to _029927_, ... and 1738 more
+            fail opens: 163 of 173372 nets open: net2710 (_131278_/A3 on M1 at 464.049 186.957 um
+            does not reach _097978_/A), ...
+    FAIL  grid         7 of 8 items passed
+            fail pending/*: nothing fails under the pending row simoom_tl:grid: remove the row
+    OPEN  parasitics   0 of 1 items passed
+            error run: openroad exited with 1: [ERROR STA-1670] .../parasitics/SS.spef line
+            7373519, syntax error
+    OPEN  slack        0 of 1 items passed
+    OPEN  clocks       0 of 1 items passed
+    OPEN  electrical   0 of 1 items passed
+    OPEN  sdc          0 of 1 items passed
+    OPEN  constrained  0 of 1 items passed
+    OPEN  corners      5 of 6 items passed
+    OPEN  exceptions   0 of 1 items passed
+    FAIL  macros       7 of 8 items passed
+            fail pending/*: nothing fails under the pending row simoom_tl:macros: remove the row
+    OPEN  drc          3 of 11 items passed
+            fail rule/V6.S.1-2-3: 525 of 'Min. spacing between V6 : 45nm' at (631.79, 180.24) ...
+            fail rule/M6.S.2: 338 of 'Min. horizontal spacing between M6 : 40nm' at (630.03,
+            185.42) ...
+            note: the deck ran on 648 of the die's 3239 windows; --seed draws others
+    OPEN  routing      2 of 43 items passed
+            fail opens: 167 of 173370 signal nets open: net2710 ...
+            fail shorts: 5621 shorts: net118914 to net23819 on M2 at 185.967 334.179 um, ...
+    FAIL  levels       0 of 1 items passed
+            fail stl_bank: no run of its own has judged this GDS; see 'signoff help levels'
+    PASS  goals        4 of 4 items passed
+    SIGNOFF FAIL simoom_tl (not signed off): 12 passed; failed: macros, grid, levels; open: size,
+      routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
+      constrained, exceptions; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: router_violations=16105 drc_violations=1586 placed_cells=165818 utilisation_pct=55.3
+      wire_length_um=7.6897e+06 mutants_percent=96.7 lines_percent=99.63 branches_percent=98.92
+
+The grid and macro checks pass their items; the rows left from r43 are removed. The timing,
+power and IR checks ran no analysis, because the timer stops at the first of 18 nets that the
+extraction writes without connections (``top_ninth_run.rst``).
+
+A whole sign-off of the top on r43, started with eight jobs while r44 was being routed, was
+killed by the machine's memory after 109 minutes, with size open, LVS at 2,255 shorts and 1 open,
+and lock, design, structure, bench, coverage, equivalence, placement, the RTL check, the gate-level
+runs, the mutants and crossings passing.
 
 Whole sign-off of the routed bank with the write pins of 1bd0049 (RTL of 0cae0a3, which leaves the
 bank's logic as it was; 52 minutes on three cores, with ``--record``, which wrote the figures below

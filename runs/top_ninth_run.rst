@@ -125,3 +125,61 @@ Checks on r44
   868).
 - The ordering loops after the tree and repair (``make check-loop-margin``): u_rx_order -50.9 ps,
   u_tx_sched -30.7 ps, against the 100 ps margin (r43: -36.3 and +47.5 ps).
+
+Sign-off
+========
+
+A whole sign-off of the top was first started on r43 (eight jobs) while r44 was being routed. The
+machine's memory ran out when the router and the sign-off's DRC windows ran together, and the
+sign-off was killed after 109 minutes, with lock, design, structure, bench, coverage, equivalence,
+placement, the RTL check, the gate-level runs, the mutants and crossings passing, size open and
+LVS at 2,255 shorts. The whole sign-off of r44 then ran alone, twelve jobs, with ``--record``
+(``signoff_excerpts.rst``):
+
+    SIGNOFF FAIL simoom_tl (not signed off): 12 passed; failed: macros, grid, levels; open: size,
+      routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
+      constrained, exceptions
+
+=======================  ==========================================================================
+Check                    r44
+=======================  ==========================================================================
+passing                  lock, design, structure, bench, coverage, equivalence, placement, RTL,
+                         mutants (29 of 30), gate-level runs (24 of 24), crossings, goals
+size                     84,747 cells, at most 60,000
+lvs                      1,743 shorts, 163 opens (r43: 2,255 and 1)
+routing                  16,105 markers of the router's check in 40 rules, 5,621 shorts, 167 nets
+                         open
+drc                      648 of 3,239 windows: 1,586 markers in 8 rules, most where the gap between
+                         ``u_bank3`` and ``u_bank4`` meets the centre channel
+timing, power, IR        no analysis: the timer stops at line 7,373,519 of the sign-off's SPEF
+grid, macros             items pass; failed on their stale pending rows, since removed
+levels                   no run of the bank under ``build/signoff`` judged its GDS
+=======================  ==========================================================================
+
+The sign-off's extraction warns that the wiring of 21 nets starts from no pin, and writes 18 of
+them with an empty connection section, at which its timer stops (line 7,373,519 of the SPEF, net
+``_028421_``). Each of the five we looked up carries 30 to 98 of the dead ends that the router's
+report lists for the pass in which it was stopped; r43's extraction warned of no such net. The timing, power and IR checks therefore ran no analysis. The grid
+and macro checks passed their items and failed only on their pending rows, left from r43, which
+are removed. The project's flat timing reads the same SPEF: func setup at SS -511.9 ps (TNS -603.7
+ns; bank 0's transmit input register, then bank 1's), the fabric clock -203.4 ps (the register
+file's held write data), hold at FF +0.7 ps in both modes and shift setup +4,106.6 ps. It fails on
+setup and on one reading message: under r44's top each bank's parasitics leave 10 loads of 6 nets
+without a resistor to their driver. The targets check passes on r44 but for the IR drop, which the
+sign-off did not measure.
+
+Not run
+=======
+
+The router's further passes (tried for a few minutes only), repair on routed estimates, and any
+ECO on the routed database. Equivalence of the final netlist outside the sign-off, which proved it.
+
+Next
+====
+
+- Let the router go on from r44's wiring in a stage of its own until its count stops falling, and
+  never stop it in the middle of a pass ahead of a sign-off.
+- The south row's entry gap holds 2,052 repeaters beside the buses' climb: move the entry of one
+  port's bus to another gap, or give the buses a register stage at the entry (review row 40),
+  which also takes the transmit write path out of its one-cycle reach.
+- Run the top's sign-off alone on the machine: it holds up to 40 GB.

@@ -10,9 +10,9 @@ in SystemVerilog and laid out on ASAP7 at 1.0 GHz: a top level `simoom_tl` holdi
 
 ![Routed bank](doc/images/stl_bank_routed.png)
 
-![Placed top, run r43: five banks in the south row, mirrored, three in the north row, the keep-out and the top logic region north-east, placement density over the cells](doc/images/simoom_tl_placed.png)
+![Placed top, run r44: five banks in the south row, mirrored, three in the north row, the keep-out and the top logic region north-east, placement density over the cells](doc/images/simoom_tl_placed.png)
 
-![Top after detailed routing, run r43: signal wires on M2 to M7 (M7 pink, M6 blue) over the banks and strips; the router left 28,336 violations](doc/images/simoom_tl_routed.png)
+![Top after detailed routing, run r44: signal wires on M2 to M7 (M7 pink, M6 blue) over the banks and strips; the final check counts 14,343 violations](doc/images/simoom_tl_routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the plan's review is kept in
@@ -21,13 +21,13 @@ are in [doc/interface.rst](doc/interface.rst), and the plan's review is kept in
 ## Status
 
 Not signed off. The bank is routed to GDS and its whole sign-off reads SIGNOFF OPEN, with only the
-mutant check missing. The top reaches GDS with its detailed route left open: 28,336 router
-violations in run r43, down from 861,407 in r41, since the bank rows were turned so that their read
-pins face the strips (review rows 32 to 39). A partial sign-off of r43, stopped before its timing
-checks reported, is given under Open; no whole sign-off of the top was run on the turned rows,
-because its DRC deck alone takes some five hours on this die. Figures below name the
-run and commit that made them; the state described here is that of the commit that changes this
-file last.
+mutant check missing. The top reaches GDS with its detailed route left open: the final check of
+run r44 counts 14,343 violations, down from 28,081 in r43 (the router counted 861,407 in r41), since the gaps
+between the banks hold only the write repeaters and the receive merge registers are spread along
+the read pin bands (review rows 40 and 41). A whole sign-off of the top on r44 was run; its
+results are given under Open and in [runs/top_ninth_run.rst](runs/top_ninth_run.rst). Figures
+below name the run and commit that made them; the state described here is that of the commit that
+changes this file last.
 
 RTL freeze: declared at commit 2f42b88. Two RTL changes have come since, each citing its reason:
 dc1e6df (the register check of the link reset's assertion failed) and 0cae0a3 (the top's route of
@@ -37,7 +37,8 @@ and 99.4% and 98.6% at the bank on the RTL of 0cae0a3.
 Closed:
 
 - Specification, interface, integration notes and the review table (`doc/`), with the second
-  review's cases (rows 24 to 31) and the review of the turned rows (rows 33 to 39).
+  review's cases (rows 24 to 31), the review of the turned rows (rows 33 to 39) and the findings of
+  r44's global route (rows 40 and 41).
 - RTL of every unit at full size. Receive and inbound descriptor credits are per class out of a
   shared pool that keeps an entry for each class, with unused credits allowed by each class's use
   over the last 16 cycles; the link layer grants transmit credits per class, the transmit queue
@@ -45,7 +46,7 @@ Closed:
   chains run by bank row stretch, three to a set, in the strips that the banks' read pins face.
 - The self-checking testbench with its reference model: twelve runs, all passing, with the
   workload at 1000 receive and 1000 transmit lines per 1000 cycles on the bench's seed
-  ([runs/workload_credits.rst](runs/workload_credits.rst)). The registers run now sweeps the link
+  ([runs/workload_credits.rst](runs/workload_credits.rst)). The registers run sweeps the link
   reset's assertion across both clock phases around a link-domain access (480 accesses); it failed
   on the frozen RTL (39 accesses pending at the assertion answered OKAY) and passes since dc1e6df.
 - Three Murphi models (`make model`); the third shows the old flow control's three deadlocks and
@@ -57,45 +58,48 @@ Closed:
   coverage, power (59.4 mW at TT on the workload) and static IR drop (0.82% VDD, 0.81% VSS); only the
   mutant check misses, on its pending row (see below). Its figures are recorded in
   `runs/signoff.csv`.
-- The top, with the rows turned, from synthesis through the clock tree, global and detailed
-  routing to its final database and GDS (runs r42 and r43), with its detailed route left open;
-  the global route of r43 leaves 276 tracks of overflow, against 6,706 in r41.
-- The own checks of the requirements: flat timing across the hierarchy, the scan shift simulation,
-  the four-state X simulation of the RTL and the targets the command does not measure, each seen to
-  fail on its bad inputs in CI (`scripts/checks.mk`, `tests/cases/`). The scan shift simulation
-  passes through all nine chains of the top (55,267 flops, the banks' chains included) on the
-  final top netlists of runs r42 and r43 with the routed banks, and the targets check passes the
-  top's spares (2.01% of cell area, 66 of 66 tiles), SLVT share (2.6%), gaps (12 um) and keep-out
-  (nothing on M1 to M7) on r43.
+- The top from synthesis through the clock tree, global and detailed routing to its final
+  database and GDS (runs r42 to r44), with its detailed route left open, and a whole sign-off run
+  of it (r44).
+- The own checks of the requirements: flat timing across the hierarchy (which now also fails on a
+  driven net that its parasitics leave out), the scan shift simulation, the four-state X
+  simulation of the RTL, the targets the command does not measure and the ordering loops' margin,
+  each seen to fail on a bad input (`scripts/checks.mk`, `tests/cases/`). The scan shift
+  simulation passes through all nine chains of the top (55,307 flops, the banks' chains included)
+  on the final top netlist of r44 with the routed banks, and the targets check passes the top's
+  spares (2.07% of cell area, 64 of 64 tiles, 248 spare flops in each domain), SLVT share (2.5%),
+  gaps (12 um) and keep-out (nothing on M1 to M7) on r44.
 
 Open (each miss stands in `signoff/pending` with its figure; the weaknesses that pass their checks
 are listed here too):
 
-- The top's detailed route does not close: 28,336 violations in r43 (11,096 shorts), after the
-  router's time bound of 40 minutes, still falling slowly
-  ([runs/top_eighth_run.rst](runs/top_eighth_run.rst)). Two thirds lie over the banks and at the
-  rows' channel edges on M6, M7 and V6, where the transmit write buses and everything that crosses
-  a row meet, most over `u_bank7`; the router asks for fewer wires over the banks. r42, with
-  10 um gaps and M6 pairs every 10.8 um, left 49,418.
-- Setup on the top: on global-route estimates r43 misses 1.0 GHz by 640.7 ps (r42 559.8 ps), led by
-  the receive write bus to the far banks, single transmit write bits whose repeater nets the router
-  leads round crowded places, and the register file's answer data. Repair on routed estimates packs
-  its buffers against the keep-out and makes the route unable to close, so the top repairs only
-  hold there, and that round is taken back too (commit 0ad58e0). Hold at FF misses by 12.2 ps at one
-  end. After the clock tree and repair on placement estimates setup is -42.2 ps (r43).
-- The top's partial sign-off on r43 ([runs/signoff_excerpts.rst](runs/signoff_excerpts.rst)):
-  lock, design, structure, equivalence, the RTL check, the gate-level runs (24 of 24), crossings
-  and placement pass; size stays open (84,747 cells against the bar of 60,000) and LVS finds the
-  router's 2,255 shorts and 1 open. The sign-off's own extraction wrote the top's parasitics, but
-  the run was stopped after 73 minutes while its timing sessions ran one corner at a time, so
-  timing, power, IR, routing, the grid and the macros were not judged on r43, and DRC was left out
-  (some 640 windows at about two minutes each). Each stands in `signoff/pending`.
-- Flat timing on the routed levels of r43, with the sign-off's parasitics of the unclosed top and
-  each bank's own: func setup at SS misses by 457.0 ps (the transmit and receive write data into
-  the far banks first), hold at FF by 8.3 ps in func and 8.2 ps in shift (between spare scan flops),
-  and shift setup keeps +4,250.4 ps. The banks' parasitics now read without a fault (review row
-  39). Weakness: each run reports 12,446 drivers without parasitics, and the check does not fail on
-  them, so its passing shift setup run stands on partly missing parasitics.
+- The top's detailed route does not close: the final check of r44 counts 14,343 violations (5,993
+  shorts) after the router's hour, still falling
+  ([runs/top_ninth_run.rst](runs/top_ninth_run.rst)). The north row is clean; about 7,700 lie in
+  the south row around the gap between `u_bank3` and `u_bank4`, where the south row's write buses
+  enter (2,052 repeaters) and the south chain of banks 3 and 4 climbs. The router was stopped in
+  the middle of a pass, and 18 nets keep wiring that starts from no pin (see the sign-off below).
+- Setup on the top: on global-route estimates r44 misses 1.0 GHz by 563.2 ps (TNS -457.5 ns), and
+  flat timing with the sign-off's extraction by 511.9 ps, led by transmit write bits of port 0 that
+  run some 860 um from their register to bank 0 in one cycle (review row 40, open), then the link
+  credit and ready outputs and the register file's answer data. Repair on routed estimates packs
+  its buffers against the keep-out and is not run there. Hold at FF meets in flat timing (+0.7 ps
+  in both modes); shift setup keeps +4,106.6 ps.
+- The top's whole sign-off on r44 (138 minutes on twelve cores,
+  [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst)) reads SIGNOFF FAIL: 12 checks pass
+  (lock, design, structure, bench, coverage, equivalence, placement, the RTL check, mutants,
+  the gate-level runs, crossings, goals); size stays open (84,747 cells against 60,000); LVS finds
+  1,743 shorts and 163 opens, the routing check 16,105 markers and 167 open nets, and DRC, on 648
+  of the die's 3,239 windows, 1,586 markers in 8 rules, most where the south row's entry gap
+  meets the centre channel. Timing, power and IR ran no analysis: the sign-off's extraction writes
+  18 nets whose wiring starts from no pin (left by the router's stop in the middle of a pass)
+  without connections, and its timer stops there. The grid and macro checks pass their items and
+  failed only on pending rows left from r43, now removed. The levels check finds no run of the bank
+  under `build/signoff`, since the bank's run was written elsewhere; it reads OPEN on the bank's
+  mutants in any case. A first whole run on r43 was killed by the machine's memory when the router
+  ran beside it.
+- Flat timing on r44 fails on setup and on a reading message: each bank's parasitics leave 10 loads
+  of 6 nets without a resistor to their driver under r44's top (not seen under r43's).
 - The bank's mutant check catches 24 of 30 (80%, against 85%): all six survivors sit in the SEC-DED
   decoders, in terms that the error injection register cannot reach from the ports.
 - Weakness: one of the top's 30 mutants survives (29 caught, 97%, against 85%), a bank SEC-DED
@@ -107,8 +111,9 @@ are listed here too):
   in the last fabric cycles before `rst_link_n` is released may be served OKAY, and a link reset
   pulse shorter than about three link cycles could let an access made during it be served after
   the release. The specification states no minimum pulse width.
-- The ordering loop placed in the top kept -0.9 to +8.9 ps at SS in r34, not its 100 ps margin; it
-  was not measured again on the turned rows.
+- The ordering loops keep less than their 100 ps margin after the tree and repair
+  (`make check-loop-margin`): u_rx_order -50.9 ps and u_tx_sched -30.7 ps on r44 (r43: -36.3 and
+  +47.5 ps).
 - The B0 ECO is not started. B0's completion reserve still deadlocks with a holding mesh when a
   posted write is ahead of the awaited completion without RO (`doc/ordering_models.rst`, finding 3).
 - The top is 84,887 cells against its estimate of 20,000.
@@ -122,21 +127,21 @@ report excerpts in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst).
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Link clock, bank | 1.0 GHz, 30 ps setup uncertainty | routed, sign-off: setup +18.9 ps, hold +7.7 ps | bank sign-off, pins of 1bd0049 |
-| Link clock, top | 1.0 GHz | after the tree and repair -42.2 ps (TNS -0.81 ns); on global-route estimates -640.7 ps (missed; the routed top is not extracted by the flow) | top r43, d3df82a |
-| Fabric clock | 800 MHz, asynchronous | met in the bank sign-off; top: flat timing of r43 misses by 59.6 ps (the register file's held write data) | bank sign-off; flat timing on r43 |
-| Scan shift | 100 MHz | bank: met in the sign-off; chains shift in simulation: bank 3 chains, top 9 chains (55,267 flops, banks included) on the final top netlist | bank sign-off; top r43, d3df82a |
+| Link clock, top | 1.0 GHz | after the tree and repair -78.1 ps (TNS -1.55 ns); on global-route estimates -563.2 ps; flat timing with the sign-off's extraction -511.9 ps (TNS -603.7 ns), hold at FF +0.7 ps (missed) | top r44, 9d3189e |
+| Fabric clock | 800 MHz, asynchronous | met in the bank sign-off; top: flat timing of r44 misses by 203.4 ps (the register file's held write data) | bank sign-off; flat timing on r44 |
+| Scan shift | 100 MHz | bank: met in the sign-off; top: flat timing of r44 keeps +4,106.6 ps; chains shift in simulation: bank 3 chains, top 9 chains (55,307 flops, banks included) on the final top netlist | bank sign-off; top r44, 9d3189e |
 | I/O budgets | 400, 500, 560 ps | bank ports met in the sign-off; top constraints pass the early checks | bank sign-off, `make ci` |
 | Latency, last beat in to first beat out | at most 10 cycles | receive 9, transmit 8 | bench, RTL of 0cae0a3 |
 | Full rate, x16 both ways | 1000 lines per 1000 cycles | receive 1000, transmit 1000 on the bench's seed; seeds 1 to 32: 27 and 25 reach 1000, the rest 998 or 999 | bench, RTL of 0cae0a3; seed runs, 2f42b88 |
-| Select and dequeue per link | one cycle | one cycle by design; bench and models pass; placed in the top with -0.9 to +8.9 ps, not the 100 ps margin | `test=ordering`, `make model`; top r34, 5ce9ea1 |
-| SLVT share per level | at most 25% | bank 13.3% routed; top 2.6% after global route | bank 2f42b88; top r43 |
+| Select and dequeue per link | one cycle | one cycle by design; bench and models pass; after the top's tree and repair u_rx_order -50.9 ps and u_tx_sched -30.7 ps, not the 100 ps margin | `test=ordering`, `make model`; `make check-loop-margin` on r44 |
+| SLVT share per level | at most 25% | bank 12.7% routed; top 2.5% routed | targets check on the bank's final layout and on r44 |
 | Partition utilization | 54% | 53.8% placed, 55% routed, 140 x 134 um | ef30f93 |
-| Channels between partitions | at most 12 um | 12 um between the banks of a row, 10 um between the rows; die 783 x 406 um | top r43, d3df82a |
-| Routing layers | bank M1 to M5, top to M7 | bank routed on M2 to M5; top on M2 to M7 with 28,336 violations left (does not close) | bank sign-off; top r43 |
-| Static IR drop | 3% per rail, 1.5% per level | bank 0.82% VDD, 0.81% VSS in the sign-off (workload activity); top not measured (r43's partial sign-off was stopped before its IR check) | bank sign-off; top r43 |
-| Spares | about 2% of cell area per level | bank 1.86%, 7 of 7 tiles; top 2.01% of cell area, 66 of 66 tiles, 228 spare flops in each domain | targets check on the bank's final layout and on r43 |
+| Channels between partitions | at most 12 um | 12 um between the banks of a row, 10 um between the rows; die 783 x 406 um | top r44, 9d3189e |
+| Routing layers | bank M1 to M5, top to M7 | bank routed on M2 to M5; top on M2 to M7 with 14,343 violations left (does not close) | bank sign-off; top r44 |
+| Static IR drop | 3% per rail, 1.5% per level | bank 0.82% VDD, 0.81% VSS in the sign-off (workload activity); top not measured: the sign-off's power and IR runs could not read its own extraction of r44 | bank sign-off; top sign-off on r44 |
+| Spares | about 2% of cell area per level | bank 1.91%, 9 of 9 tiles; top 2.07% of cell area, 64 of 64 tiles, 248 spare flops in each domain | targets check on the bank's final layout and on r44 |
 | Cells | 27,000 per bank, 20,000 top (estimates) | bank 19,726 synthesized, top 84,887 synthesized | RTL of 0cae0a3 |
-| Equivalence with the RTL | proved | bank routed netlist equivalent in the sign-off; top final netlist of r43 equivalent in its partial sign-off (scan held at 0) | bank sign-off; top r43 |
+| Equivalence with the RTL | proved | bank routed netlist equivalent in the sign-off; top final netlist of r44 equivalent in its whole sign-off (scan held at 0) | bank sign-off; top sign-off on r44 |
 | Mutants caught | 85% | top: 29 of 30 (97%), control 20 of 20, the survivor unreachable from the ports; bank: 24 of 30 (80%, missed), control 18 of 20 | sign-off runs on the RTL of 0cae0a3 |
 | Coverage | 90% of lines and branches | top: 99.6% lines (1,893 of 1,900), 98.9% branches (640 of 647), no exclusion; bank: 99.4% lines (163 of 164), 98.6% branches (72 of 73), no exclusion | sign-off runs on the RTL of 0cae0a3 |
 | B0 metal-only ECO | 30 spare gates, XOR through M1 empty | not started | |
@@ -166,7 +171,7 @@ RTL, and the bad cases of the own checks. On a clean clone with 15 cores it pass
 | `make bank-abstract` | the bank's LEF abstract and Liberty views from the routed stage, one corner per session |
 | `make bank-equiv` | equivalence of the bank's synthesized, placed and routed netlists with the RTL |
 | `make top-place top-route-check` | top synthesis against the bank views, floorplan, grid, placement, scan and a global route |
-| `make top-clock-tree` ... `make top-gds` | the top's later stages, to GDS with the detailed route left open if it does not close (r43); `make top-final-report` extracts and reports, and fails on such a layout |
+| `make top-clock-tree` ... `make top-gds` | the top's later stages, to GDS with the detailed route left open if it does not close (r44); `make top-final-report` extracts and reports, and fails on such a layout |
 | `make top-violations` | the top's detailed-route violations counted by band of the die and by layer |
 | `make top-picture-routed` | the picture of the final top in `doc/images/` |
 | `make check-floorplan-bank check-floorplan-top` | floorplan and scan targets of a placed level |
