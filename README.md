@@ -162,8 +162,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels side
 by side, the bank's flow through detailed placement with its equivalence checks, the floorplan and scan target check
 with its rejected cases, the early constraint checks of both levels, the four-state X check of the
-RTL, and the bad cases of the own checks. On a clean clone with 15 cores it passed all 9 steps in
-21 minutes at commit 516c73b. Other targets:
+RTL, and the bad cases of the own checks. On a clean clone with 15 cores and an empty HOME it passed
+all 9 steps in 18 minutes at commit 722feb1. Other targets:
 
 | target | what it does |
 |---|---|
