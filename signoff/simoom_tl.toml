@@ -2,10 +2,15 @@ include = "signoff/simoom_tl.limits.toml"
 design = "designs/simoom_tl.json"
 patience = 4
 
+# The layout read: final, or final_mended (make top-mended) for the timing, power and IR checks
+# of a route whose router was stopped in the middle of a pass.
+[vars]
+layout = "final"
+
 [files]
 synth = "build/simoom_tl/1_synth.v"
-def = "build/simoom_tl/final.def"
-gds = "build/simoom_tl/final.gds"
+def = "build/simoom_tl/$layout.def"
+gds = "build/simoom_tl/$layout.gds"
 
 # Scan ports, and every port in shift mode, are budgeted at half the shift period.
 [[timing.port]]

@@ -268,3 +268,20 @@ doc/images/simoom_tl_routed.png: $(TOP)/picture_routed.sum
 $(TOP)/%.png: $(TOP)/%.def flow/simoom_tl/picture.tcl
 	@mkdir -p $(@D)
 	$(call top_picture,$@,$*,0.5)
+
+# MENDED LAYOUT
+# The final layout with the wiring of nets that start from no pin taken off, for the timing,
+# power and IR checks of a route that was stopped in the middle of a pass.
+.PHONY: top-mended
+top-mended: $(TOP)/final_mended.gds
+
+$(TOP)/mend.sum: $(TOP)/final.odb flow/simoom_tl/mend.tcl $(TOP_FLOW)
+$(TOP)/final_mended.odb: $(TOP)/mend.sum
+	$(top_env); $(call layout_stage,flow/simoom_tl/mend.tcl,$(TOP)/logs/mend.log)
+
+$(TOP)/gds_mended.sum: $(TOP)/final_mended.odb flow/gds.py $(BANK_GDS)
+$(TOP)/final_mended.gds: $(TOP)/gds_mended.sum
+	export KLAYOUT_TECH_FILE=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_FILES="$(KIT_GDS) $(BANK_GDS)" \
+	  ADDITIONAL_LEFS="$(ADDITIONAL_LEFS) $(BANK_VIEWS)/stl_bank.lef" GDS_ALLOW_EMPTY='fakeram7_.*'; \
+	$(PYTHON_EXE) flow/gds.py $(TOP)/final_mended.def $@ > $(TOP)/logs/gds_mended.log 2>&1 || \
+	  { tail -5 $(TOP)/logs/gds_mended.log; exit 1; }
