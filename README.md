@@ -172,6 +172,7 @@ all 9 steps in 18 minutes at commit 722feb1. Other targets:
 | `make bank-equiv` | equivalence of the bank's synthesized, placed and routed netlists with the RTL |
 | `make top-place top-route-check` | top synthesis against the bank views, floorplan, grid, placement, scan and a global route |
 | `make top-clock-tree` ... `make top-gds` | the top's later stages, to GDS with the detailed route left open if it does not close (r44); `make top-final-report` extracts and reports, and fails on such a layout |
+| `make top-mended` | a copy of the final top without the wiring of nets that start from no pin, which `signoff run signoff/simoom_tl.toml -D layout=final_mended` times when the router was stopped in the middle of a pass |
 | `make top-violations` | the top's detailed-route violations counted by band of the die and by layer |
 | `make top-picture-routed` | the picture of the final top in `doc/images/` |
 | `make check-floorplan-bank check-floorplan-top` | floorplan and scan targets of a placed level |
