@@ -163,7 +163,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks o
 by side, the bank's flow through detailed placement with its equivalence checks, the floorplan and scan target check
 with its rejected cases, the early constraint checks of both levels, the four-state X check of the
 RTL, and the bad cases of the own checks. On a clean clone with 15 cores and an empty HOME it passed
-all 9 steps in 18 minutes at commit 722feb1. Other targets:
+all 9 steps in 19 minutes at commit 4836468. Other targets:
 
 | target | what it does |
 |---|---|
