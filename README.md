@@ -98,6 +98,14 @@ are listed here too):
   under `build/signoff`, since the bank's run was written elsewhere; it reads OPEN on the bank's
   mutants in any case. A first whole run on r43 was killed by the machine's memory when the router
   ran beside it.
+- The timing, power and IR checks on the mended copy of r44 (`make top-mended`, the 18 broken
+  nets' wiring taken off; `-D layout=final_mended`): hold passes at every corner in both modes and
+  shift setup passes; func setup misses by 512.0 ps at SS (4,359 of 64,633 endpoints, TNS -421.1
+  ns), 198.5 ps at TT and 16.7 ps at FF, led by the transmit write bit of review row 40, and output
+  setup by 127.4 ps (`lnk_rx_credit[7]`); slew breaks 0.32 ns at 1,335 pins at SS, worst at write
+  repeater inputs (1.025 ns); 167 loaded nets, the open ones, have no or partial parasitics; power
+  and the corner checks pass their items. Its clock, constraint and IR checks had not reported when
+  this was written.
 - Flat timing on r44 fails on setup and on a reading message: each bank's parasitics leave 10 loads
   of 6 nets without a resistor to their driver under r44's top (not seen under r43's).
 - The bank's mutant check catches 24 of 30 (80%, against 85%): all six survivors sit in the SEC-DED
