@@ -92,11 +92,13 @@ names = ["ahb_htrans[0]", "ahb_hwdata[15]", "ahb_hwdata[19]", "ahb_hwdata[23]", 
 reason = "SEQ and NONSEQ start the same access, so only HTRANS[1] is read, and write data bits 15, 19, 23, 27 and 31 are the reserved bits of BANK_MAP, which no register holds"
 
 # CLOCK-DOMAIN CROSSINGS
+# The same entries as A0's. B0's sticky RX_UNCORR_SEEN is set from the fabric domain's error
+# counts and cleared by a fabric write, and the reserve is a tie, so B0 adds no crossing.
 [[crossing]]
 scheme = "reset"
 from = ["rst_link_n"]
-to = ["u_link_reset_sync.stage1_q", "u_link_reset_sync.stage2_q", "u_regs.u_handshake_reset.stage1_q"]
-reason = "asserted at the clears of u_link_reset_sync and released through its two flops, and the register handshake takes the synchronized reset through two more flops"
+to = ["u_link_reset_sync.stage1_q", "u_link_reset_sync.stage2_q"]
+reason = "asserted at the clears of u_link_reset_sync and released through its two flops"
 
 [[crossing]]
 scheme = "reset"
@@ -106,13 +108,13 @@ reason = "asserted at the clears of u_fabric_reset_sync and released through its
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link_reset_sync.stage2_q", "rst_link_n"]
+from = ["u_link_reset_west.u_second_stage.release_q"]
 to = ["u_regs.u_status_sync.stage1_q"]
 reason = "the link domain's reset state, for STATUS, the request clear and the ERROR answer to an access that ends during a link reset, through u_status_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fabric_reset_sync.stage2_q", "rst_fabric_n"]
+from = ["u_fabric_reset_sync.stage2_q"]
 to = ["u_regs.u_fabric_running_sync.stage1_q"]
 reason = "the fabric domain's reset state, which gates the reset of the error counting, through u_fabric_running_sync"
 
@@ -141,17 +143,10 @@ scheme = "qualified"
 from = ["u_regs.answer_data_q", "u_regs.answer_error_q"]
 reason = "loaded with the acknowledge toggle, and taken in the fabric domain only once u_ack_sync shows it"
 
-# Synthesis builds the scan bypass of each reset synchronizer with a consensus term on the reset
-# pin. With scan_mode at 0 the bypass output is the second flop alone, so the pin reaches these
-# flops only through a term that cannot change it.
+# In scan_mode the bypass cells pass each reset pin straight to the resets of its domain.
+# Shift holds the pins high (integration notes).
 [[crossing]]
 scheme = "other"
-from = ["rst_link_n"]
-to = ["u_bank*", "u_fabric_in*", "u_fabric_out*", "u_regs.*", "u_rx_ingress.*", "u_rx_order.*", "u_tx_egress.*", "u_tx_sched.*"]
-reason = "a redundant path through the scan bypass of u_link_reset_sync, and these flops and the banks take the synchronized link reset"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_fabric_n"]
-to = ["u_regs.*"]
-reason = "a redundant path through the scan bypass of u_fabric_reset_sync, and these flops take the synchronized fabric reset"
+modes = ["shift"]
+from = ["rst_link_n", "rst_fabric_n"]
+reason = "scan_mode takes every synchronous reset from its pin through the kept bypass cells, and the pins stay high while scan runs"
