@@ -71,6 +71,8 @@ Link layer
   drops it. ``lnk_up`` must stay low for at least two cycles.
 - After a link-domain reset a TLP that was leaving on the link may end without ``eop`` and must be
   discarded.
+- At a link-domain reset the link layer drops the receive credits it holds and forgets the transmit
+  credits it has given. ``lnk_up`` may stay high.
 
 Mesh stops
 ==========

@@ -172,8 +172,9 @@ Fabric outbound
   TLP. ``out_class``, ``out_link`` and ``out_poison`` are valid on each line.
 - Lines of different links may interleave. The lines of one link are in order, and its TLPs do not
   interleave.
-- The line holds the TLP's bytes in order from bit 0, as received. The header is in bits [127:0] of
-  the first line.
+- The line holds the TLP's DWs in order from bit 0, DW n in bits [32n+31:32n] with PCIe bit
+  numbering inside the DW, so byte 0 of a DW is in its bits [31:24]. The header is in bits [127:0]
+  of the first line.
 - ``out_credit`` returns one line credit per cycle in which it is 1. The port's count is 0 after
   reset and after the init handshake.
 - The mesh must grant each port at least 5 lines in A0 and 7 in B0, or a five-line posted or
@@ -259,7 +260,8 @@ Register           Bits        Field                Meaning
 =================  ==========  ===================  ===============================================
 ``ID``             [31:0]                           Constant 0x53544C00.
 ``STATUS``         [0]         ``LINK_RESET``       ``rst_link_n`` is asserted (synchronized).
-``STATUS``         [7:4]       ``LNK_UP``           ``lnk_up`` (synchronized).
+``STATUS``         [7:4]       ``LNK_UP``           The registered ``lnk_up``, synchronized. It
+                                                    reads 0 while the link domain is in reset.
 ``STATUS``         [8]         ``RX_UNCORR_SEEN``   B0 only, reads 0 in A0. Set whenever
                                                     uncorrectable receive lines are counted, also
                                                     at saturation. Cleared by writing 1.

@@ -311,8 +311,9 @@ TLP's start bank through the link's bank set. Twelve entries use rows 0 to 59 an
 65, so 12 is the top of the ``DESC_ENTRIES`` range. Fixed rows need no free list in the banks and no
 row numbers in the descriptors.
 
-Each link keeps a rotation pointer per direction on the write side. It advances by one bank for each
-line written and wraps in bank-number order over the set (``stl_next_bank``). The descriptor records
+Each link keeps a rotation pointer per direction on the write side. It advances by one bank at the
+first beat of each line, so a line cut off by a link down also moves it. It wraps in bank-number
+order over the set (``stl_next_bank``). The descriptor records
 the bank of the TLP's first line. When a remap changes the bank set of a link, both of its rotation
 pointers restart, and its next line in each direction goes to the lowest bank of the new set. A
 remap that leaves the set of a link unchanged leaves its pointers where they were.
@@ -598,7 +599,8 @@ bit of ``PORT_INIT``.
    ``init_ack`` to fall.
 4. Once ``init_ack`` is low and no inbound TLP is in progress on the port, the block takes the free
    lines of each active link with an enabled bank on the port, once, as the line credits it owes,
-   and returns them as above. Its descriptor credits start again from nothing held by the mesh and
+   and returns them as above. The free lines of a link are 5 x ``DESC_ENTRIES`` less the lines it
+   stores. Its descriptor credits start again from nothing held by the mesh and
    follow `Flow control by class`_. Dequeues on the port resume in the cycle after.
    The mesh grants its outbound pool by ``out_credit`` pulses once ``init_ack`` is low.
 
@@ -820,8 +822,9 @@ A received TLP longer than five lines keeps its first five lines. If the fifth l
 up to ``eop``, are accepted and dropped. On the mesh the TLP shows ``out_poison`` on its fifth line.
 
 An inbound TLP longer than five lines keeps its first five lines, and the fifth is stored with the
-poison bit, so the TLP is nullified on the link. The rest are dropped. The mesh is charged per line
-as it sends, and the line credits of dropped lines are returned at once.
+poison bit, so the TLP is nullified on the link. Its fifth line is sent whole, 4/w beats. The rest
+are dropped. The mesh is charged per line as it sends, and the line credits of dropped lines are
+returned at once.
 
 Stray beats and lines
 ---------------------
@@ -830,8 +833,10 @@ A receive beat without ``sop`` on a link with no TLP in progress is accepted and
 
 An inbound line without ``in_sop`` on a link with no open TLP is dropped, and its line credit is
 returned as for the lines past an oversize TLP's fifth. Such a line is, for example, the tail of a
-TLP cut off by a link-domain reset. An inbound line for a link that is not active, not mapped to
-that port, or without an enabled bank is dropped and returns no credit.
+TLP cut off by a link-domain reset. A stray line without ``in_eop`` starts a dropped tail, which
+lasts to the link's next ``in_eop`` or ``in_sop`` line. ``TX_BUSY`` reads 1 meanwhile. An inbound
+line for a link that is not active, not mapped to that port, or without an enabled bank is dropped
+and returns no credit.
 
 A link that goes down
 ---------------------
@@ -852,8 +857,10 @@ When the registered ``lnk_up`` of a link falls, the link is flushed in both dire
   and a TLP that the mesh still sends to it is dropped with its line credits returned.
 
 When ``lnk_up`` rises again the link starts empty, and its receive and transmit descriptor credits
-are granted afresh, each class its first credit as an idle class. The bank at which the link's
-transmit rotation resumes is not specified after the link has gone down.
+are granted afresh, each class its first credit as an idle class. The mesh keeps the inbound
+credits it holds across a link down, and the block counts them on, so a class that still holds a
+credit gets no first credit after the rise. The bank at which the link's transmit rotation resumes
+is not specified after the link has gone down.
 
 Remapping
 ---------
