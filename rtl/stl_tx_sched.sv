@@ -641,9 +641,14 @@ module stl_tx_sched
   end
 
   // BEAT SPACING
+  // The count runs on when the link goes down, so that the first read after the rise still waits
+  // for the bank to finish the last one. read_cut_q marks the rest of that read as dropped.
+  logic [NUM_LINKS-1:0] read_cut_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beats_left_q <= '0;
+      read_cut_q   <= '0;
     end else begin
       for (int l = 0; l < NUM_LINKS; l++) begin
         if (issue[l]) begin
@@ -651,6 +656,7 @@ module stl_tx_sched
         end else if (beats_left_q[l] != 2'd0) begin
           beats_left_q[l] <= beats_left_q[l] - 1'b1;
         end
+        read_cut_q[l] <= (read_cut_q[l] | ~link_up_q[l]) & (beats_left_q[l] > 2'd1);
       end
     end
   end
@@ -729,8 +735,7 @@ module stl_tx_sched
 
   // BEAT METADATA
   // Beat k of a read made at edge c leaves the bank at edge c+3+k, so three stages follow the generator.
-  // A link that goes down drops every stage, and the beats still to come of its last read, which
-  // fall within the flush because lnk_up stays low for at least two cycles.
+  // A link that goes down drops every stage and the beats still to come of its last read.
   localparam int META_STAGES = BANK_OUTPUT_EDGES + 1;
 
   logic [NUM_LINKS-1:0]                  last_line_q;
@@ -758,7 +763,7 @@ module stl_tx_sched
           meta_eop_q[0][l]    <= issue_last[l] & (issue_beats[l] == 2'd0);
           meta_poison_q[0][l] <= issue_poison[l];
         end else begin
-          meta_valid_q[0][l]  <= ~discard_mode[l] & (beats_left_q[l] != 2'd0);
+          meta_valid_q[0][l]  <= link_up_q[l] & ~read_cut_q[l] & (beats_left_q[l] != 2'd0);
           meta_sop_q[0][l]    <= 1'b0;
           meta_eop_q[0][l]    <= last_line_q[l] & (beats_left_q[l] == 2'd1);
           meta_poison_q[0][l] <= line_poison_q[l] & (beats_left_q[l] != 2'd0);
