@@ -149,9 +149,10 @@ module stl_fabric_in
 
   // LINE DECODE
   // Decoded per link straight from the input registers, to keep the state updates shallow. A down
-  // or flushing link takes every line and drops it. So does a line with no open TLP, such as the
-  // tail of one cut off at link down, and the lines past an oversize TLP's fifth.
-  logic [NUM_LINKS-1:0]       discard_mode;
+  // link takes every line and drops it. So does a line with no open TLP, such as the tail of one
+  // cut off at link down, and the lines past an oversize TLP's fifth. A link still flushing after
+  // lnk_up rose writes its new TLPs, which stl_tx_sched keeps behind the entries it drops.
+  logic [NUM_LINKS-1:0]       link_down;
   logic [NUM_LINKS-1:0]       link_hit;
   logic [NUM_LINKS-1:0]       link_drop;
   logic [NUM_LINKS-1:0]       link_write;
@@ -168,16 +169,16 @@ module stl_fabric_in
   logic [ROW_BITS-1:0]        line_row;
 
   for (genvar l = 0; l < NUM_LINKS; l++) begin : g_decode
-    assign discard_mode[l]  = ~link_up_q[l] | link_flush[l];
+    assign link_down[l]     = ~link_up_q[l];
     assign link_hit[l]      = in_valid_q & (in_link_q == 2'(l)) & link_used_q[l];
     assign link_drop[l]     = link_hit[l]
-                            & (discard_mode[l] | (~in_sop_q & (dropping_q[l] | ~open_q[l])));
+                            & (link_down[l] | (~in_sop_q & (dropping_q[l] | ~open_q[l])));
     assign link_write[l]    = link_hit[l] & ~link_drop[l];
     assign link_start[l]    = link_write[l] & in_sop_q;
     assign link_at_last[l]  = ~in_sop_q & (line_index_q[l] == LINE_COUNT_BITS'(MAX_TLP_LINES - 1));
     assign link_oversize[l] = link_write[l] & link_at_last[l] & ~in_eop_q;
     assign link_close[l]    = link_write[l] & (in_eop_q | link_at_last[l]);
-    assign link_cut[l]      = open_q[l] & (discard_mode[l] | ~link_used_q[l]);
+    assign link_cut[l]      = open_q[l] & (link_down[l] | ~link_used_q[l]);
   end
 
   assign line_write    = |link_write;

@@ -248,7 +248,7 @@ module stl_tx_sched
   logic [NUM_LINKS-1:0]                      cur_poison_q;
   logic [NUM_LINKS-1:0][1:0]                 beats_left_q;       // beats of the last read still to come
   logic [NUM_LINKS-1:0][EGRESS_DEPTH-1:0]    space_q;            // unreserved egress entries, thermometer code
-  logic [NUM_LINKS-1:0]                      flush_q;
+  logic [NUM_LINKS-1:0]                      flush_q;            // stale entries left
 
   // STAGING MIRROR
   // Same occupancy rule as the bank, one cycle ahead of it because it works from the command registers.
@@ -441,16 +441,42 @@ module stl_tx_sched
   // FLUSH
   // A down or flushing link selects and reads nothing. It discards one TLP per cycle, first the
   // current one and then the oldest pending entry once complete (a TLP cut off at link down is
-  // closed by stl_fabric_in), and returns its storage. The flush ends the cycle after no entry
-  // is left.
-  logic [NUM_LINKS-1:0] drop_cur;
-  logic [NUM_LINKS-1:0] drop_first;
+  // closed by stl_fabric_in), and returns its storage. Only the entries that the link held while
+  // lnk_up was low are flushed. A TLP that arrives after the rise is younger than all of them, so
+  // it waits behind them and is kept, and the flush ends as the last of them is dropped.
+  logic [NUM_LINKS-1:0]                   drop_cur;
+  logic [NUM_LINKS-1:0]                   drop_first;
+  logic [NUM_LINKS-1:0][DESC_ENTRIES-1:0] stale_q;          // entries held while the link was down
+  logic [NUM_LINKS-1:0][DESC_ENTRIES-1:0] stale_next;
 
   assign drop_cur   = discard_mode & cur_valid_q;
   assign drop_first = discard_mode & ~cur_valid_q & first_any_q & {first_head_q[3].complete,
                                                                   first_head_q[2].complete,
                                                                   first_head_q[1].complete,
                                                                   first_head_q[0].complete};
+
+  always_comb begin
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      logic [DESC_ENTRIES-1:0] held;
+      logic [DESC_ENTRIES-1:0] dropped;
+      held    = {DESC_ENTRIES{~link_up_q[l]}} & (valid_q[l] | alloc_hit[l]);
+      dropped = ({DESC_ENTRIES{drop_cur[l]}} & cur_select_q[l])
+              | ({DESC_ENTRIES{drop_first[l]}} & first_q[l]);
+      stale_next[l] = (stale_q[l] | held) & ~dropped;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stale_q <= '0;
+      flush_q <= '0;
+    end else begin
+      stale_q <= stale_next;
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        flush_q[l] <= |stale_next[l];
+      end
+    end
+  end
 
   // ORDERING SET UPDATE
   // The next heads are built for each outcome from registered state, and the select only chooses
@@ -707,7 +733,6 @@ module stl_tx_sched
       freed_desc  <= '0;
       freed_class <= '0;
       freed_lines <= '0;
-      flush_q     <= '0;
     end else begin
       for (int l = 0; l < NUM_LINKS; l++) begin
         free_line_q[l] <= free_line_q[l]
@@ -724,7 +749,6 @@ module stl_tx_sched
           freed_class[l] <= go_cur[l] ? cur_class_q[l] : (go_a[l] ? CLASS_NONPOSTED : b_class[l]);
           freed_lines[l] <= LINE_COUNT_BITS'(issue[l]);
         end
-        flush_q[l] <= ~link_up_q[l] | (flush_q[l] & ((|valid_q[l]) | alloc_in[l]));
       end
     end
   end
