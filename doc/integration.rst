@@ -68,7 +68,8 @@ Link layer
   per link and class, and takes the rest of a TLP once its first beat is out.
 - When ``lnk_up`` falls the block flushes the link in both directions. A receive TLP cut off before
   ``eop`` is dropped, and a transmit TLP cut off on the link is not completed, so the link layer
-  drops it. ``lnk_up`` must stay low for at least two cycles.
+  drops it. ``lnk_up`` must stay low for at least two cycles, and may rise again before the flush
+  has ended.
 - After a link-domain reset a TLP that was leaving on the link may end without ``eop`` and must be
   discarded.
 

@@ -843,17 +843,22 @@ When the registered ``lnk_up`` of a link falls, the link is flushed in both dire
   dropped and its entry freed. Every entry not yet dequeued is freed, with the dependencies on it.
   The link layer forgets its credits when the link goes down, so the block's ``out`` counts go to 0.
   A TLP already dequeued is complete in the banks and finishes normally on its port.
-- Transmit. Every transmit entry of the link is dropped, and its descriptor and line credits are
-  returned to the mesh. A TLP that the mesh is still sending to the link is taken and dropped up to
-  its ``in_eop``, and its credits are returned. The current TLP makes no more reads, beats of the
-  link in the read pipeline and the skid buffers are dropped, and ``lnk_tx_valid`` of the link stays
-  0 while it is down. A TLP cut off on the link is not completed, since the link layer drops it. The
-  link-layer credits of the link are cleared. While the link is down it gets no descriptor credit,
-  and a TLP that the mesh still sends to it is dropped with its line credits returned.
+- Transmit. Every transmit entry that the link holds while its registered ``lnk_up`` is 0 is
+  dropped, one per cycle, and its descriptor and line credits are returned to the mesh. A TLP that
+  the mesh is still sending to the link is taken and dropped up to its ``in_eop``, and its credits
+  are returned. The current TLP makes no more reads. The beats of the link in the read pipeline and
+  the skid buffers are dropped, with those still to come of its last read, and ``lnk_tx_valid`` of
+  the link stays 0 while it is down. A TLP cut off on the link is not completed, since the link
+  layer drops it. The link-layer credits of the link are cleared. While the link is down it gets no
+  descriptor credit, and a TLP that the mesh still sends to it is dropped with its line credits
+  returned.
 
-When ``lnk_up`` rises again the link starts empty, and its receive and transmit descriptor credits
-are granted afresh, each class its first credit as an idle class. The bank at which the link's
-transmit rotation resumes is not specified after the link has gone down.
+The flush may still be running when ``lnk_up`` rises again. A TLP whose first line the block takes
+at an edge that samples ``lnk_up`` at 1 again belongs to the link that is up. It is stored and
+transmitted like any other, after the entries that are still being dropped. Receive ``ready`` and
+receive credits return when the receive flush has ended, and transmit descriptor credits when the
+transmit flush has ended, each class its first credit as an idle class. The bank at which the
+link's transmit rotation resumes is not specified after the link has gone down.
 
 Remapping
 ---------
