@@ -1374,7 +1374,12 @@ same errors. The reference model predicts each line by the table in SEC-DED.
      - A link that goes down with transmit TLPs queued (its current TLP part read) and a receive
        TLP cut off inside a line, a remap refused while the link is busy and accepted after,
        retraining with no old TLP on either link, and link 3 of four x4 going down with writes
-       held behind a closed outbound credit pool and its current transmit TLP part read.
+       held behind a closed outbound credit pool and its current transmit TLP part read. Then short
+       falls of each link of x8/x4/x4 (``lnk_up`` low at two to four edges) in the middle of an
+       inbound five-line TLP, with nothing else stored, with beats held in the egress by
+       ``lnk_tx_ready``, or with reads waiting for a link-layer credit. A one-line TLP whose first
+       line arrives one to six cycles after the edge that samples ``lnk_up`` high must reach the
+       link within 300 cycles.
 
 A run passes when its last line is ``BENCH PASS``. The first failed check prints ``BENCH FAIL`` with
 its reason and ends the run through ``$fatal``, so the simulator exits with status 1.

@@ -2709,6 +2709,205 @@ module simoom_tl_tb;
     endcase
   endfunction
 
+  // SHORT LINK DOWN
+  // The mesh cannot see lnk_up and keeps its credits through a short fall. What belonged to the
+  // link at the fall is dropped, and a TLP whose first line arrives after the edge that samples
+  // lnk_up high again is for an up link and must leave like any other.
+  localparam int STORED_NONE   = 0;
+  localparam int STORED_EGRESS = 1;     // beats held in the egress by lnk_tx_ready low
+  localparam int STORED_CREDIT = 2;     // reads behind a withheld non-posted link-layer credit
+  localparam int STORED_READS  = 4;
+
+  function automatic string stored_name(input int stored);
+    case (stored)
+      STORED_EGRESS: return "beats held in the egress";
+      STORED_CREDIT: return "reads waiting for link-layer credit";
+      default:       return "nothing stored";
+    endcase
+  endfunction
+
+  // A class that the mesh holds a descriptor credit for, posted first, -1 for none
+  function automatic int credit_class(input int held [3], input bit reads_allowed);
+    if (held[stl_pkg::CLASS_POSTED] > 0)
+      return stl_pkg::CLASS_POSTED;
+    if (held[stl_pkg::CLASS_COMPLETION] > 0)
+      return stl_pkg::CLASS_COMPLETION;
+    if (reads_allowed && held[stl_pkg::CLASS_NONPOSTED] > 0)
+      return stl_pkg::CLASS_NONPOSTED;
+    return -1;
+  endfunction
+
+  function automatic stl_tlp one_line_tlp(input int tlp_class, input int link_number);
+    case (tlp_class)
+      stl_pkg::CLASS_NONPOSTED:  return exact_tlp(stl_tlp::KIND_MRD, 0, 1'b0, link_number);
+      stl_pkg::CLASS_COMPLETION: return exact_tlp(stl_tlp::KIND_CPLD, 1, 1'b0, link_number);
+      default:                   return exact_tlp(stl_tlp::KIND_MWR, 1, 1'b0, link_number);
+    endcase
+  endfunction
+
+  function automatic bit tx_left(input stl_tlp tlp);
+    int l;
+    l = int'(tlp.link);
+    if (!tlp.tail_started || model.tx_current[l] == tlp)
+      return 1'b0;
+    foreach (model.tx_expected[l][i])
+      if (model.tx_expected[l][i] == tlp)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void tx_forget(input stl_tlp tlp);
+    int l;
+    l = int'(tlp.link);
+    tlp.discarded = 1'b1;
+    for (int i = model.tx_expected[l].size() - 1; i >= 0; i--)
+      if (model.tx_expected[l][i] == tlp)
+        model.tx_expected[l].delete(i);
+    if (model.tx_current[l] == tlp)
+      model.tx_current[l] = null;
+  endfunction
+
+  // The mesh sends four lines of a five-line TLP, lnk_up falls at the next edge and stays low at
+  // low_edges edges, and the last line follows during the fall. A one-line TLP then arrives gap
+  // cycles after the edge that samples lnk_up high.
+  task automatic short_down(input int link_number, input int stored, input int low_edges, input int gap,
+                            output int faults);
+    logic [3:0] mask;
+    int         port;
+    int         waited;
+    int         tlp_class;
+    longint     rise_edge;
+    stl_tlp     open_tlp;
+    stl_tlp     fresh;
+    string      what;
+
+    faults = 0;
+    mask   = 4'b0001 << link_number;
+    port   = regs.port_of(link_number);
+    what   = $sformatf("short link down of link %0d with %s, lnk_up low at %0d edges, one-line TLP at the rise edge + %0d",
+                       link_number, stored_name(stored), low_edges, gap);
+
+    // What the link holds at the fall
+    if (stored == STORED_EGRESS) begin
+      link.tx_ready_percent[link_number] = 0;
+      repeat (4)
+        queue_tx(link_number, stl_traffic::PROFILE_LONG);
+    end
+    if (stored == STORED_CREDIT)
+      repeat (STORED_READS)
+        mesh[port].in_queue[link_number].push_back(exact_tlp(stl_tlp::KIND_MRD, 0, 1'b0, link_number));
+    waited = 0;
+    while (!mesh[port].quiet()) begin
+      next_cycle();
+      waited++;
+      if (waited > 300)
+        model.fail($sformatf("%s: the mesh did not send the TLPs to be stored, %0d wait in it with descriptor credits %0d %0d %0d and %0d line credits",
+                             what, mesh[port].in_queue[link_number].size(), model.held_desc[port][link_number][0],
+                             model.held_desc[port][link_number][1], model.held_desc[port][link_number][2],
+                             model.held_lines[port][link_number]));
+    end
+    wait_link(20);
+    if (stored == STORED_EGRESS && lnk_tx_valid[link_number] !== 1'b1)
+      model.fail($sformatf("%s: no beat is held in the egress", what));
+    if (stored == STORED_CREDIT && model.tx_waiting(link_number, stl_pkg::CLASS_NONPOSTED) != STORED_READS)
+      model.fail($sformatf("%s: %0d reads wait for a link-layer credit, expected %0d", what,
+                           model.tx_waiting(link_number, stl_pkg::CLASS_NONPOSTED), STORED_READS));
+
+    // Four lines of a five-line TLP, a completion where the mesh holds a credit for one
+    tlp_class = (model.held_desc[port][link_number][stl_pkg::CLASS_COMPLETION] > 0) ? stl_pkg::CLASS_COMPLETION
+                : int'(held_class(model.held_desc[port][link_number]));
+    open_tlp = five_line_tlp(2'(tlp_class), link_number);
+    mesh[port].stall_line[link_number] = 4;
+    mesh[port].in_queue[link_number].push_back(open_tlp);
+    waited = 0;
+    while (mesh[port].in_tlp[link_number] != open_tlp || mesh[port].in_line[link_number] != 4) begin
+      next_cycle();
+      waited++;
+      if (waited > 100)
+        model.fail($sformatf("%s: the mesh did not start the five-line TLP", what));
+    end
+    next_cycle();
+
+    // Short fall, with the last line of the open TLP inside it
+    lnk_up = lnk_up & ~mask;
+    model.link_down(mask);
+    mesh[port].stall_line[link_number] = -1;
+    wait_link(low_edges);
+    lnk_up = lnk_up | mask;
+    rise_edge = edge_count + 1;
+    if (stored == STORED_EGRESS)
+      link.tx_ready_percent[link_number] = 100;
+
+    // One-line TLP on a credit that the mesh kept
+    if (gap > 1)
+      wait_link(gap - 1);
+    tlp_class = credit_class(model.held_desc[port][link_number], stored != STORED_CREDIT);
+    if (tlp_class < 0)
+      model.fail($sformatf("%s: the mesh holds no descriptor credit for the one-line TLP", what));
+    fresh = one_line_tlp(tlp_class, link_number);
+    mesh[port].in_queue[link_number].push_back(fresh);
+    next_cycle();
+    if (fresh.first_edge != rise_edge + longint'(gap))
+      model.fail($sformatf("%s: the one-line TLP reached the block at edge %0d, the rise was at edge %0d", what,
+                           fresh.first_edge, rise_edge));
+
+    waited = 0;
+    while (!tx_left(fresh) && waited < 300) begin
+      next_cycle();
+      waited++;
+    end
+    if (!tx_left(fresh)) begin
+      $display("bench: %s: %s never appeared on the link", what, fresh.describe());
+      tx_forget(fresh);
+      faults = 1;
+    end
+    drain(2000, what);
+  endtask
+
+  // Link 3 of x8/x4/x4 on port 1, then links 0 and 2 of the same map on port 0
+  task automatic short_down_sweep();
+    int         faults;
+    int         total_faults;
+    int         cases;
+    int         link_faults;
+    int         link_cases;
+    int         order [3];
+    logic [3:0] mask;
+
+    configure(stl_pkg::BIF_X8_X4X4, 4'b1000, 32'h7766_4444);
+    links_up(4'b1101);
+    order[0] = 3;
+    order[1] = 0;
+    order[2] = 2;
+    total_faults = 0;
+    cases        = 0;
+    foreach (order[k]) begin
+      link_faults = 0;
+      link_cases  = 0;
+      mask = 4'b0001 << order[k];
+      for (int stored = STORED_NONE; stored <= STORED_CREDIT; stored++) begin
+        if (stored == STORED_CREDIT) begin
+          hold_link_credits(order[k], 1'b0, 1'b1, 1'b0);
+          restart_links(mask);
+        end
+        for (int low_edges = 2; low_edges <= 4; low_edges++)
+          for (int gap = 1; gap <= 6; gap++) begin
+            short_down(order[k], stored, low_edges, gap, faults);
+            link_faults += faults;
+            link_cases++;
+          end
+        hold_link_credits(order[k], 1'b0, 1'b0, 1'b0);
+      end
+      $display("bench: short link down of link %0d: %0d of %0d one-line TLPs after the rise never left", order[k],
+               link_faults, link_cases);
+      total_faults += link_faults;
+      cases        += link_cases;
+    end
+    if (total_faults != 0)
+      model.fail($sformatf("%0d of %0d one-line TLPs sent right after a short link down never reached the link",
+                           total_faults, cases));
+  endtask
+
   task automatic test_linkdown();
     logic [31:0] data;
     stl_tlp      open_tlp;
@@ -2902,6 +3101,8 @@ module simoom_tl_tb;
     wait_link(300);
     drain(3000, "link 3 back");
     $display("bench: link down: %0d receive TLPs flushed from link 3", stored);
+
+    short_down_sweep();
   endtask
 
   // MAIN

@@ -603,7 +603,9 @@ class stl_ref_model;
     logic [1:0] tlp_class;
     l         = int'(tlp.link);
     tlp_class = tlp.tlp_class();
-    // A TLP for a link that is down is taken and dropped
+    // A TLP whose first line arrives while the link is down is taken and dropped. One whose first
+    // line follows an edge that sampled lnk_up high is for an up link, even while the block is
+    // still dropping what the link held when lnk_up fell.
     if (line == 0) begin
       held_desc[port][l][tlp_class] -= 1;
       held_lines[port][l]           -= tlp.lines;
