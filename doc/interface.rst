@@ -398,6 +398,9 @@ Requests that meet
    * - ``lnk_up`` falls while transmit TLPs of the link are queued, or one is arriving from the mesh.
      - The queued TLPs are dropped and their credits returned. The arriving one is taken and dropped
        up to its ``in_eop``. Nothing of them reaches the link later.
+   * - A TLP from the mesh reaches a link after ``lnk_up`` rises again while the link's transmit
+       flush still runs.
+     - The TLP is stored and transmitted after the flush has dropped the older entries.
    * - A map write meets a link that is down but still being flushed.
      - The write is refused with ERROR.
 
