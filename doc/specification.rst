@@ -1356,7 +1356,12 @@ same errors. The reference model predicts each line by the table in SEC-DED.
        the link domain's release, and on the link receive port at the edge after the link layer
        takes its first credit. Link-domain accesses swept across the link reset's release at each
        quarter of the link cycle and through link reset pulses of the minimum width, and fabric
-       resets that start around the link reset's release.
+       resets that start around the link reset's release. Then fabric resets of 5 to 7.6 ns under
+       a bus master that keeps running, on a bus whose interconnect takes ``ahb_hreadyout`` only
+       in the block's own data phase. Reads of ``ID`` and reads and writes of ``ECC_INJECT`` whose
+       address phase ends before, during or after the reset, or whose data phase the reset meets,
+       must end in a two-cycle ERROR, or in OKAY with the read data true or the write carried
+       out.
    * - ``test=registers``
      - Every register, write-to-clear, error responses and accesses while the link domain is in
        reset.

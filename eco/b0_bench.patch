@@ -1,6 +1,6 @@
 --- a/tb/simoom_tl_tb.sv
 +++ b/tb/simoom_tl_tb.sv
-@@ -441,9 +441,11 @@
+@@ -450,9 +450,11 @@
      return {23'd0, 1'b0, lnk_up, 3'd0, !rst_link_n};
    endfunction
  
@@ -14,7 +14,7 @@
    endtask
  
    // WAITING
-@@ -1087,6 +1089,8 @@
+@@ -1096,6 +1098,8 @@
      int     unused;
      int     blocked [2];
      stl_tlp relaxed;
@@ -23,8 +23,8 @@
      for (int p = 0; p < 2; p++) begin
        mesh[p].pool_size        = 8;
        mesh[p].return_delay_min = 2;
-@@ -1228,6 +1232,51 @@
-     end
+@@ -1290,6 +1294,51 @@
+     drain(3000, what);
    endtask
  
 +  // B0 reserve: while the port's count is 2 or less, posted and non-posted lines wait and
@@ -75,7 +75,7 @@
    // ECC
    function automatic logic [31:0] inject(input logic [1:0] tx_mode, input logic [1:0] rx_mode, input logic [7:0] banks);
      return {20'd0, tx_mode, rx_mode, banks};
-@@ -1857,6 +1906,102 @@
+@@ -2082,6 +2131,102 @@
      link_pulse_sweep();
    endtask
  
@@ -178,7 +178,7 @@
    // REGISTERS
    task automatic ahb_read_burst(input logic [11:0] addresses [4], output logic [31:0] values [4]);
      int address_slot;
-@@ -2239,6 +2384,8 @@
+@@ -2464,6 +2609,8 @@
      $display("bench: link reset window: %0d of %0d accesses broke the rules", window_faults, window_cases);
      if (window_faults != 0)
        model.fail($sformatf("%0d accesses around the link reset's assertion broke its rules", window_faults));
@@ -187,7 +187,7 @@
    endtask
  
    // BACKPRESSURE
-@@ -2810,8 +2957,9 @@
+@@ -3234,8 +3381,9 @@
      // Link 3 falls with receive TLPs that wait for outbound credits and one cut off. The flush
      // frees them all, so none of them leaves once the credits come back. Its transmit side stops
      // taking beats inside a five-line TLP, so the current TLP has made only some of its reads,

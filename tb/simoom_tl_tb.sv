@@ -93,8 +93,17 @@ module simoom_tl_tb;
   logic         ahb_hresp;
   logic [31:0]  ahb_hrdata;
 
-  // A single slave on the bus, so the bus ready is its own
-  assign ahb_hready = ahb_hreadyout;
+  // BUS READY
+  // Alone on the bus the block drives the bus ready itself. On a shared bus the interconnect
+  // takes the ready of the slave whose data phase is in progress, and 1 where it is no slave's.
+  bit           ahb_shared;
+  logic         ahb_block_data;        // the data phase on the bus is the block's
+
+  always @(posedge clk_fabric)
+    if (ahb_hready === 1'b1)
+      ahb_block_data <= ahb_hsel;
+
+  assign ahb_hready = (!ahb_shared || ahb_block_data) ? ahb_hreadyout : 1'b1;
 
   simoom_tl dut (
     .clk_link             (clk_link),
@@ -1790,6 +1799,168 @@ module simoom_tl_tb;
                            release_faults, pulse_faults, overlap_faults));
   endtask
 
+  // FABRIC RESET UNDER A RUNNING MASTER
+  // The master and the rest of the bus keep running through a fabric reset of the block alone.
+  // An address phase with HSEL, HREADY and HTRANS[1] high starts a transfer even while the block
+  // is in reset, and its data phase must end in a two-cycle ERROR, or in OKAY with the transfer
+  // carried out.
+  localparam logic [31:0] BUS_PREVIOUS = 32'h0000_0001;
+
+  // Drives the address phase at once. Result 0 OKAY, 1 ERROR.
+  task automatic bus_access(input logic [11:0] address, input bit write, input logic [31:0] value,
+                            output logic [31:0] data, output int result, output realtime address_end);
+    int waits;
+    bit error_first;
+    data       = 32'd0;
+    ahb_hsel   = 1'b1;
+    ahb_haddr  = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize  = 3'd2;
+    waits = 0;
+    do begin
+      @(posedge clk_fabric);
+      waits++;
+      if (waits > 400)
+        model.fail($sformatf("AHB address phase to %h never ended on the shared bus", address));
+    end while (ahb_hready !== 1'b1);
+    address_end = $realtime;
+    #(DRIVE_DELAY);
+    ahb_htrans = 2'b00;
+    ahb_hsel   = 1'b0;
+    ahb_hwdata = write ? value : 32'hDEAD_BEEF;
+
+    error_first = 1'b0;
+    waits       = 0;
+    forever begin
+      @(posedge clk_fabric);
+      if (ahb_hready === 1'b1)
+        break;
+      if (error_first)
+        model.fail($sformatf("AHB ERROR response to %h is not two cycles", address));
+      error_first = (ahb_hresp === 1'b1);
+      waits++;
+      if (waits > 400)
+        model.fail($sformatf("AHB data phase to %h never ended on the shared bus", address));
+    end
+    if (ahb_hresp === 1'b1 && !error_first)
+      model.fail($sformatf("AHB ERROR to %h without its first cycle", address));
+    if (ahb_hresp !== 1'b1 && error_first)
+      model.fail($sformatf("AHB ERROR to %h ended OKAY after its first cycle", address));
+    result = int'(ahb_hresp === 1'b1);
+    if (result == 0)
+      data = ahb_hrdata;
+  endtask
+
+  // One transfer whose address phase ends at a fabric edge, and rst_fabric_n low for pulse ns
+  // from cycles fabric cycles and phase ns after that edge. ECC_INJECT holds BUS_PREVIOUS before
+  // and is read back after the reset.
+  task automatic bus_reset_case(input logic [11:0] address, input bit write, input logic [31:0] value,
+                                input int cycles, input real phase, input real pulse, output string fault);
+    logic [31:0] data;
+    logic [31:0] after;
+    logic [31:0] expected;
+    int          result;
+    int          check;
+    realtime     address_end;
+    realtime     planned;
+    realtime     fall;
+
+    fault = "";
+    bus_access(regs.ADDR_ECC_INJECT, 1'b1, BUS_PREVIOUS, data, result, address_end);
+    if (result != 0)
+      model.fail("ECC_INJECT write on the shared bus answered ERROR outside a reset");
+    regs.apply(regs.ADDR_ECC_INJECT, BUS_PREVIOUS);
+    expected = (address == regs.ADDR_ID) ? regs.ID_VALUE : regs.ecc_inject;
+
+    @(posedge clk_fabric);
+    planned = $realtime + FABRIC_PERIOD * real'((cycles < 0) ? 1 - cycles : 1);
+    fall    = planned + FABRIC_PERIOD * real'(cycles) + phase;
+    fork
+      begin
+        #(fall - $realtime);
+        rst_fabric_n = 1'b0;
+        #(pulse);
+        rst_fabric_n = 1'b1;
+      end
+      begin
+        #(planned - FABRIC_PERIOD + DRIVE_DELAY - $realtime);
+        bus_access(address, write, value, data, result, address_end);
+      end
+    join
+    model.clear_counts();
+    model.counts_known = 1'b0;
+    if (address_end < planned - 0.01 || address_end > planned + 0.01)
+      model.fail($sformatf("the address phase to %h ended at %.3f ns, planned at %.3f ns", address, address_end, planned));
+
+    // what the transfer left behind
+    wait_fabric(4);
+    bus_access(regs.ADDR_ECC_INJECT, 1'b0, 32'd0, after, check, address_end);
+    if (check != 0)
+      fault = "ECC_INJECT read back afterwards answered ERROR";
+    else if (!write && result == 0 && data !== expected)
+      fault = $sformatf("answered OKAY with %h, expected %h", data, expected);
+    else if (write && result == 0 && after !== (value & regs.field_mask(regs.ADDR_ECC_INJECT)))
+      fault = $sformatf("answered OKAY, and ECC_INJECT reads %h afterwards", after);
+    else if (write && result == 1 && after !== BUS_PREVIOUS)
+      fault = $sformatf("answered ERROR, and ECC_INJECT reads %h afterwards", after);
+    else if (!write && after !== BUS_PREVIOUS)
+      fault = $sformatf("answered %s, and ECC_INJECT reads %h afterwards", (result == 0) ? "OKAY" : "ERROR", after);
+    if (check == 0)
+      regs.apply(regs.ADDR_ECC_INJECT, after);
+  endtask
+
+  // Reads of ID, reads and writes of ECC_INJECT, with rst_fabric_n falling from ten fabric cycles
+  // before the end of the address phase, where the access follows the release, to nine after it,
+  // where a link-domain access has been answered. Each cycle is taken at four phases.
+  task automatic fabric_reset_bus();
+    string       fault;
+    string       kinds [3];
+    int          faults [3];
+    int          cases [3];
+    real         pulses [4];
+    real         phase;
+    real         pulse;
+    logic [11:0] address;
+    bit          write;
+    logic [31:0] value;
+
+    kinds[0]  = "ID read";
+    kinds[1]  = "ECC_INJECT read";
+    kinds[2]  = "ECC_INJECT write";
+    pulses[0] = FABRIC_RESET_MIN_NS;
+    pulses[1] = 5.9;
+    pulses[2] = 6.8;
+    pulses[3] = 7.6;
+    ahb_shared = 1'b1;
+    for (int kind = 0; kind < 3; kind++) begin
+      faults[kind] = 0;
+      cases[kind]  = 0;
+      address = (kind == 0) ? regs.ADDR_ID : regs.ADDR_ECC_INJECT;
+      write   = (kind == 2);
+      for (int cycles = -10; cycles <= ((kind == 0) ? 0 : 9); cycles++)
+        for (int quarter = 0; quarter < 4; quarter++) begin
+          phase = 0.163 + 0.3 * quarter;
+          pulse = pulses[cases[kind] % 4];
+          value = 32'h0000_0F00 | 32'(cases[kind] % 256);
+          bus_reset_case(address, write, value, cycles, phase, pulse, fault);
+          if (fault != "") begin
+            $display("bench: fabric reset of %.2f ns falling %.3f ns from the end of the address phase of an %s: %s",
+                     pulse, FABRIC_PERIOD * real'(cycles) + phase, kinds[kind], fault);
+            faults[kind]++;
+          end
+          cases[kind]++;
+        end
+      $display("bench: fabric reset under a running master: %0d of %0d %ss broke the rules", faults[kind], cases[kind],
+               kinds[kind]);
+    end
+    ahb_shared = 1'b0;
+    reg_write(regs.ADDR_ECC_INJECT, 32'd0);
+    if (faults[0] + faults[1] + faults[2] != 0)
+      model.fail($sformatf("%0d ID reads, %0d ECC_INJECT reads and %0d ECC_INJECT writes met by a fabric reset broke the AHB-Lite rules",
+                           faults[0], faults[1], faults[2]));
+  endtask
+
   task automatic test_resets();
     logic [31:0] saved [4];
     logic [31:0] data;
@@ -1907,6 +2078,7 @@ module simoom_tl_tb;
     first_receive_check("second link reset");
     drain(3000, "after second link reset");
 
+    fabric_reset_bus();
     link_pulse_sweep();
   endtask
 
@@ -3171,6 +3343,8 @@ module simoom_tl_tb;
     ahb_hwrite      = 1'b0;
     ahb_hsize       = 3'd2;
     ahb_hwdata      = '0;
+    ahb_shared      = 1'b0;
+    ahb_block_data  = 1'b0;
     bench_ready     = 1'b1;
 
     $display("bench: test %s seed %0d%s", test_name, seed, revision_b0 ? " revision B0" : "");
