@@ -187,7 +187,7 @@
    endtask
  
    // BACKPRESSURE
-@@ -3234,8 +3381,9 @@
+@@ -3236,8 +3383,9 @@
      // Link 3 falls with receive TLPs that wait for outbound credits and one cut off. The flush
      // frees them all, so none of them leaves once the credits come back. Its transmit side stops
      // taking beats inside a five-line TLP, so the current TLP has made only some of its reads,

@@ -2888,7 +2888,9 @@ module simoom_tl_tb;
   localparam int STORED_NONE   = 0;
   localparam int STORED_EGRESS = 1;     // beats held in the egress by lnk_tx_ready low
   localparam int STORED_CREDIT = 2;     // reads behind a withheld non-posted link-layer credit
-  localparam int STORED_READS  = 4;
+
+  // Reads that always get credits beside the unused credits of the other two classes
+  localparam int STORED_READS  = stl_pkg::DESC_ENTRIES - 2 * stl_pkg::CREDIT_AHEAD;
 
   function automatic string stored_name(input int stored);
     case (stored)
