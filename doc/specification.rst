@@ -1354,8 +1354,9 @@ same errors. The reference model predicts each line by the table in SEC-DED.
    * - ``test=credits``
      - Both fabric ports bursting at once, exhaustion of both credit kinds, and the init handshake
        after a reset and after a remap. Then a single non-posted entry, and a single completion
-       entry, freed from a full receive pool while only two outbound credits are granted, after
-       which the stored TLPs and the link layer's credits must not exceed ``DESC_ENTRIES``.
+       entry, freed from a full receive pool while the port holds only two outbound credits above
+       the completion reserve, after which the stored TLPs and the link layer's credits must not
+       exceed ``DESC_ENTRIES``.
    * - ``test=ecc``
      - Injected single and double errors both ways, back-to-back uncorrectable lines, poison and
        nullify, and a write that follows an oversize transmit TLP on each link of x8/x4/x4 and four

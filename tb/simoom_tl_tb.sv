@@ -1247,14 +1247,14 @@ module simoom_tl_tb;
     full_pool_free(stl_tlp::KIND_MWR, relaxed, stl_tlp::KIND_MRD, "full pool, completion freed");
   endtask
 
-  // Long TLPs of one class fill link 0 beside one entry of each other class, and two outbound
-  // credits let only the first of those two leave. When its entry is freed the other class holds
-  // one entry and no credit, and the pool is still full, so only the freed class may be granted.
-  // A credit to the other class is one entry too many, which shows once the link layer has spent
-  // its credits on TLPs that cannot leave.
+  // Long TLPs of one class fill link 0 beside one entry of each other class. The mesh grants two
+  // credits above the completion reserve, too few for a long TLP, and the freed TLP leaves on them.
+  // When its entry is freed the pool is still full, so only the freed class may be granted. A
+  // credit to another class is one entry too many, which shows once the link layer has spent its
+  // credits on TLPs that cannot leave.
   task automatic full_pool_free(input int fill_kind, input stl_tlp freed, input int kept_kind, input string what);
     restart_links(4'b0001);
-    mesh[0].pool_size = 2;
+    mesh[0].pool_size = 2 + model.reserve;
     port_init(2'b01);
     wait_pool(0, what);
     mesh[0].hold_returns = 1'b1;
