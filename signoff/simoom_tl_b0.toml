@@ -5,10 +5,15 @@ patience = 4
 
 # B0 is A0's layout with a metal-only patch in spares: make b0 builds the patched sources, the
 # synthesis of the patched RTL that the equivalence check reads, and the layout.
+# The layout read: final, or 1_synth (make b0-synth-def) for the netlist checks of the patched
+# RTL before the ECO has run.
+[vars]
+layout = "final"
+
 [files]
 synth = "build/simoom_tl_b0/1_synth.v"
-def = "build/simoom_tl_b0/final.def"
-gds = "build/simoom_tl_b0/final.gds"
+def = "build/simoom_tl_b0/$layout.def"
+gds = "build/simoom_tl_b0/$layout.gds"
 
 # A0'S LAYOUT
 # Every cell of A0 stays where it is, fill included, and nothing on M1 or below changes. The patch

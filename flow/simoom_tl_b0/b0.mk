@@ -137,6 +137,16 @@ $(B0)/1_synth.v: $(B0)/synth.sum
 	$(call synthesize,$(B0)/synth)
 	cp $(B0)/synth/netlist.v $@
 
+# B0's synthesized netlist as a DEF, which the sign-off reads with -D layout=1_synth for its
+# netlist checks (crossings, structure) before A0's routed database exists.
+.PHONY: b0-synth-def
+b0-synth-def: $(B0)/1_synth.def
+
+$(B0)/1_synth.def: $(B0)/1_synth.v flow/simoom_tl_b0/synth_def.tcl
+	export RESULTS_DIR=$(B0) DESIGN_NAME=simoom_tl LIB_FILES="$(TOP_LIB_FILES)" \
+	  ADDITIONAL_LEFS="$(ADDITIONAL_LEFS) $(BANK_VIEWS)/stl_bank.lef"; \
+	$(call layout_stage,flow/simoom_tl_b0/synth_def.tcl,$(B0)/logs/synth_def.log)
+
 # EQUIVALENCE
 # B0's final netlist, with the banks' own routed netlist under it, against the patched RTL of
 # both levels. The stitch feeds the first scan input of each bank from a top flop, which the
