@@ -161,12 +161,39 @@ module stl_regs
   assign request_busy = request_q ^ ack_fabric;
   assign issue        = (state_q == STATE_ISSUE) & ~request_busy & ~link_reset_status;
 
+  // Data phase of this block
+  // The bus side keeps following the bus in a fabric reset. An address phase can still end then,
+  // with hready from another slave, and a data phase that the reset meets still waits for this
+  // block, so both are answered after the release.
+  logic data_phase_q;
+  logic data_phase_next;
+  logic both_reset;
+
+  // While the bus side also sees the link reset, as at power-up, a low hready is taken as a data
+  // phase of this block. The flop then starts known, and a transfer that meets both resets still
+  // ends in ERROR. The ERROR reaches the bus only if the data phase is this block's.
+  assign both_reset      = ~rst_fabric_n & link_reset_status;
+  assign data_phase_next = ahb_hready ? (ahb_hsel & ahb_htrans[1]) : (data_phase_q | both_reset);
+
+  always_ff @(posedge clk_fabric) begin
+    data_phase_q <= data_phase_next;
+  end
+
+  // A data phase that meets the reset waits through it. One that the link domain took, which can
+  // happen at the first edge of the reset, then waits for its answer, unless the link domain is
+  // in reset too. Any other ends in ERROR.
   always_ff @(posedge clk_fabric) begin
     if (!rst_fabric_n) begin
-      state_q     <= STATE_IDLE;
-      hreadyout_q <= 1'b1;
       hresp_q     <= 1'b0;
       hrdata_q    <= '0;
+      hreadyout_q <= ~data_phase_next;
+      if (!data_phase_next) begin
+        state_q <= STATE_IDLE;
+      end else if (((state_q == STATE_WAIT) & ~link_reset_status) | issue) begin
+        state_q <= STATE_WAIT;
+      end else begin
+        state_q <= STATE_ERROR;
+      end
     end else begin
       case (state_q)
         STATE_IDLE: begin
@@ -213,9 +240,14 @@ module stl_regs
           end
         end
 
+        // An ERROR owed across a fabric reset arrives with hresp low, so its first cycle comes
+        // after one more wait state and hresp stays OKAY until then.
         STATE_ERROR: begin
-          state_q     <= STATE_IDLE;
-          hreadyout_q <= 1'b1;
+          hresp_q <= 1'b1;
+          if (hresp_q) begin
+            state_q     <= STATE_IDLE;
+            hreadyout_q <= 1'b1;
+          end
         end
       endcase
     end
@@ -238,8 +270,8 @@ module stl_regs
 
   // The held access is not reset, and issue does not depend on the fabric
   // reset. A transfer that is in flight when the fabric reset asserts
-  // therefore completes in the link domain, and the fabric side drops its
-  // answer.
+  // therefore completes in the link domain, and the bus side answers it
+  // after the release.
   logic [2:0]  held_index_q;
   logic        held_write_q;
   logic [31:0] held_wdata_q;
