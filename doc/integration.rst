@@ -28,7 +28,8 @@ Clocks and resets
 - Each reset may later be asserted alone. A link-domain reset flushes all traffic and returns the
   configuration to x16 on port 0 with all banks enabled, and the init handshake then runs on both
   ports. A fabric-domain reset clears the error counts and leaves the traffic and configuration
-  running.
+  running. The AHB-Lite bus master may keep running through it, and a transfer that meets it is
+  answered after the release (specification, Reset of one domain).
 - In ``scan_mode`` the reset pins drive the resets directly, past the synchronizers. Hold them high
   during shift.
 

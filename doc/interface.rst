@@ -227,8 +227,9 @@ The block is an AHB-Lite slave (AMBA AHB-Lite Protocol Specification, Transfers)
 - ``hrdata`` is valid in the last cycle of a read that answers OKAY. It is undefined in ERROR
   responses and in write responses.
 - Writes to ``ID``, ``STATUS`` (in A0) and ``LINK_STATUS`` answer OKAY and change nothing.
-- ``hreadyout`` is 0 while the fabric domain is in reset and rises with the release of the
-  synchronized reset.
+- ``hreadyout`` is 0 while the fabric domain is in reset. It rises with the release of the
+  synchronized reset unless a transfer met the reset, whose data phase then ends first (Requests
+  that meet).
 
 Registers
 =========
@@ -332,10 +333,27 @@ Requests that meet
      - Ignored for that port, answered OKAY. A 1 for the other port starts its handshake.
    * - ``PORT_INIT`` is written during step 4.
      - A new handshake starts, and the owed credits are taken afresh in its step 4.
-   * - The fabric domain is reset during a link-domain access.
-     - The link domain completes the access, and a write takes effect. The fabric side discards the
-       answer. After the reset a new link-domain access waits for that answer, while fabric-domain
-       registers answer at once.
+   * - An address phase to the block ends while the fabric domain is in reset, that is from the
+       fall of ``rst_fabric_n`` up to the second fabric edge after its rise (the third after a late
+       capture in the synchronizer). ``hready`` is 1 then only when another slave or none holds
+       the data phase.
+     - Not carried out. The data phase waits through the reset and ends after the release with
+       one more wait state and a two-cycle ERROR, at the fifth fabric edge after ``rst_fabric_n``
+       rises (the sixth after a late capture). A write changes nothing.
+   * - The fabric reset asserts in the data phase of a fabric-domain register access.
+     - Not carried out, and ended by the same ERROR after the release. The reset clears the
+       counts and ``RX_UNCORR_SEEN`` (B0) in any case.
+   * - The fabric reset asserts during an ERROR response.
+     - The response is cut off, with OKAY wait states during the reset, and given again in full
+       after the release as above.
+   * - The fabric reset asserts while a link-domain access waits to be sent to the link domain.
+     - The bus side sends it at the first fabric edge of the reset if no earlier request is
+       unanswered and it does not see the link reset, and it is then served as in the next row.
+       Otherwise it is not carried out and ends in ERROR after the release, as above.
+   * - The fabric reset asserts while a link-domain access waits for its answer.
+     - The link domain serves the access, and a write takes effect unless its guard refuses it.
+       The data phase waits through the reset and ends after the release with that answer: OKAY
+       with the value read, OKAY for a write taken, or ERROR for a refused write.
    * - The link domain is reset during a link-domain access.
      - ERROR, unless the link domain served the access before ``rst_link_n`` asserted. Such an
        access can end OKAY within four fabric cycles of the assertion, and a read returns the value
@@ -348,13 +366,21 @@ Requests that meet
        it ends 6.5 ns or more after ``rst_link_n`` rises. In between the order is free: the access
        either answers ERROR and changes nothing, or is served. This holds for link reset pulses of
        the minimum width in the specification (Reset pulse width) or longer.
-   * - A fabric reset starts during a link reset or just after its release.
-     - The link-domain registers keep their reset values. A link-domain access made after the
-       fabric reset may first wait for one read that the link domain serves in place of the
-       cleared request.
+   * - A fabric reset overlaps a link reset, as the bus side sees it (``STATUS.LINK_RESET`` at 1
+       during the fabric reset), also at power-up.
+     - The link-domain registers keep their reset values. A transfer whose data phase is open in
+       the overlap, or whose address phase ends in it, is not carried out and ends in ERROR after
+       the release as above. Nothing that a write served before the link reset changed outlasts
+       it. The bus side takes a data phase to be its own when ``hready`` is 0 at an edge in the
+       overlap and stays 0 until the fabric reset ends, so it also runs that ERROR when the data
+       phase is another slave's. The bus ignores that response, but an address phase to the block
+       that ends in its first two cycles is not carried out and takes the rest of that response as
+       its own. A link-domain access made after the fabric reset may first wait for one read that
+       the link domain serves in place of the cleared request.
    * - An access in the first fabric cycle after the fabric reset ends.
-     - Served. The counts read 0 and ``STATUS`` shows the live link state. A link-domain access
-       waits only if one was pending at the reset.
+     - Served. The counts read 0 and ``STATUS`` shows the live link state. Its address phase ends
+       only after the data phase of a transfer that met the reset, since ``hready`` stays 0 until
+       then.
    * - Several banks pulse one error kind in one cycle.
      - All pulses are counted.
    * - A count is written in the fabric cycle in which events are added to it.

@@ -41,6 +41,9 @@ the report, review row or failing test that calls for it. These changes have com
   other: the scan bypass of the reset synchronizers is built from kept cells.
 - 3253194, for the review of the second floorplan (link reset released from the west strip over
   paths of up to 870 um): the link reset reaches each region through two release stages.
+- 69f174c, for transfers of a bus master that kept running through a fabric reset, which ended
+  OKAY without being carried out. The bus side now follows the bus through its reset and answers
+  each such transfer after the release.
 
 All twelve bench runs pass on the RTL of b8cd61d. On the RTL of 0cae0a3 they covered 99.6% of the
 lines and 98.9% of the branches of the top's RTL (1,893 of 1,900 and 640 of 647, no exclusion) and
@@ -211,7 +214,8 @@ leaves 2 ns for the setup and clock-to-output times of the synchronizer and the 
 
 The fabric reset alone needs only its synchronizer, whose flops clear at once and release on the
 second fabric edge after the pin rises. At power-up, though, the bus side must see the link reset
-while its own reset lasts, so that it clears the request toggle. It sees the link reset at most
+while its own reset lasts, so that it clears the request toggle and gives its data-phase flop a
+known state. It sees the link reset at most
 three fabric cycles after the pins fall, and its own reset until at least one fabric cycle after
 its pin rises, which needs 2.5 ns. We round this up to four fabric cycles.
 
@@ -893,10 +897,31 @@ fabric cycle after the release. Between the two the order is free. The bound in 
 document adds a margin to these 6.25 ns, and each register stage added to the release lengthens
 it by one link cycle.
 
-A fabric-domain reset idles the AHB side, clears the counts and holds ``ahb_hreadyout`` low. The link
-domain and its configuration keep running untouched. A link-domain access that was pending is
-completed by the link domain, and the fabric side discards the answer after its reset. The counts
-restart from 0.
+A fabric-domain reset clears the counts, which restart from 0, and holds ``ahb_hreadyout`` low. The
+link domain and its configuration keep running untouched. The bus master need not be reset with
+the block. An address phase to the block can still end during the reset when another slave drives
+``hready``, and a data phase that the reset meets keeps waiting, since a slave can refuse neither.
+The bus side therefore keeps following the bus through its reset and answers each such transfer
+after the release:
+
+- A link-domain access that the bus side has sent to the link domain, at the latest at the first
+  fabric edge of the reset, is served there. Its data phase ends after the release with that
+  answer: OKAY with the value read or the write taken, or ERROR for a refused write.
+- Every other such transfer is not carried out and ends in ERROR. This covers an address phase
+  that ends from the fall of the pin until the synchronizer releases, the data phase of a
+  fabric-domain register access, a link-domain access not yet sent, and an ERROR response that
+  the reset cuts off. The ERROR starts one wait state after the release, because ``hresp`` must
+  stay OKAY in wait states (AMBA AHB-Lite Protocol Specification, Slave response signaling). The
+  reset clears the counts and ``RX_UNCORR_SEEN`` anyway, so a write to them that meets it leaves
+  them at 0.
+- While the bus side also sees the link reset (``STATUS.LINK_RESET``), as at power-up, every such
+  transfer ends in ERROR, and the link reset undoes what a write served before it changed. A data
+  phase that ``hready`` holds low then cannot be told from another slave's, so the bus side takes
+  it as its own, which also gives it a known state at power-up. When the data phase is another
+  slave's, the bus ignores that ERROR, but an address phase to the block that ends in the first
+  two cycles of the response is not carried out and takes the rest of it.
+
+The interface document gives the fabric edges at which these answers end.
 
 Scan
 ====
