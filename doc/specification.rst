@@ -315,8 +315,9 @@ TLP's start bank through the link's bank set. Twelve entries use rows 0 to 59 an
 65, so 12 is the top of the ``DESC_ENTRIES`` range. Fixed rows need no free list in the banks and no
 row numbers in the descriptors.
 
-Each link keeps a rotation pointer per direction on the write side. It advances by one bank for each
-line written and wraps in bank-number order over the set (``stl_next_bank``). The descriptor records
+Each link keeps a rotation pointer per direction on the write side. It advances by one bank at the
+first beat of each line, so a line cut off by a link down also moves it. It wraps in bank-number
+order over the set (``stl_next_bank``). The descriptor records
 the bank of the TLP's first line. When a remap changes the bank set of a link, both of its rotation
 pointers restart, and its next line in each direction goes to the lowest bank of the new set. A
 remap that leaves the set of a link unchanged leaves its pointers where they were.
@@ -602,7 +603,8 @@ bit of ``PORT_INIT``.
    ``init_ack`` to fall.
 4. Once ``init_ack`` is low and no inbound TLP is in progress on the port, the block takes the free
    lines of each active link with an enabled bank on the port, once, as the line credits it owes,
-   and returns them as above. Its descriptor credits start again from nothing held by the mesh and
+   and returns them as above. The free lines of a link are 5 x ``DESC_ENTRIES`` less the lines it
+   stores. Its descriptor credits start again from nothing held by the mesh and
    follow `Flow control by class`_. Dequeues on the port resume in the cycle after.
    The mesh grants its outbound pool by ``out_credit`` pulses once ``init_ack`` is low.
 
@@ -824,8 +826,9 @@ A received TLP longer than five lines keeps its first five lines. If the fifth l
 up to ``eop``, are accepted and dropped. On the mesh the TLP shows ``out_poison`` on its fifth line.
 
 An inbound TLP longer than five lines keeps its first five lines, and the fifth is stored with the
-poison bit, so the TLP is nullified on the link. The rest are dropped. The mesh is charged per line
-as it sends, and the line credits of dropped lines are returned at once.
+poison bit, so the TLP is nullified on the link. Its fifth line is sent whole, 4/w beats. The rest
+are dropped. The mesh is charged per line as it sends, and the line credits of dropped lines are
+returned at once.
 
 Stray beats and lines
 ---------------------
@@ -834,8 +837,10 @@ A receive beat without ``sop`` on a link with no TLP in progress is accepted and
 
 An inbound line without ``in_sop`` on a link with no open TLP is dropped, and its line credit is
 returned as for the lines past an oversize TLP's fifth. Such a line is, for example, the tail of a
-TLP cut off by a link-domain reset. An inbound line for a link that is not active, not mapped to
-that port, or without an enabled bank is dropped and returns no credit.
+TLP cut off by a link-domain reset. A stray line without ``in_eop`` starts a dropped tail, which
+lasts to the link's next ``in_eop`` or ``in_sop`` line. ``TX_BUSY`` reads 1 meanwhile. An inbound
+line for a link that is not active, not mapped to that port, or without an enabled bank is dropped
+and returns no credit.
 
 A link that goes down
 ---------------------
@@ -847,17 +852,24 @@ When the registered ``lnk_up`` of a link falls, the link is flushed in both dire
   dropped and its entry freed. Every entry not yet dequeued is freed, with the dependencies on it.
   The link layer forgets its credits when the link goes down, so the block's ``out`` counts go to 0.
   A TLP already dequeued is complete in the banks and finishes normally on its port.
-- Transmit. Every transmit entry of the link is dropped, and its descriptor and line credits are
-  returned to the mesh. A TLP that the mesh is still sending to the link is taken and dropped up to
-  its ``in_eop``, and its credits are returned. The current TLP makes no more reads, beats of the
-  link in the read pipeline and the skid buffers are dropped, and ``lnk_tx_valid`` of the link stays
-  0 while it is down. A TLP cut off on the link is not completed, since the link layer drops it. The
-  link-layer credits of the link are cleared. While the link is down it gets no descriptor credit,
-  and a TLP that the mesh still sends to it is dropped with its line credits returned.
+- Transmit. Every transmit entry that the link holds while its registered ``lnk_up`` is 0 is
+  dropped, one per cycle, and its descriptor and line credits are returned to the mesh. A TLP that
+  the mesh is still sending to the link is taken and dropped up to its ``in_eop``, and its credits
+  are returned. The current TLP makes no more reads. The beats of the link in the read pipeline and
+  the skid buffers are dropped, with those still to come of its last read, and ``lnk_tx_valid`` of
+  the link stays 0 while it is down. A TLP cut off on the link is not completed, since the link
+  layer drops it. The link-layer credits of the link are cleared. While the link is down it gets no
+  descriptor credit, and a TLP that the mesh still sends to it is dropped with its line credits
+  returned.
 
-When ``lnk_up`` rises again the link starts empty, and its receive and transmit descriptor credits
-are granted afresh, each class its first credit as an idle class. The bank at which the link's
-transmit rotation resumes is not specified after the link has gone down.
+The flush may still be running when ``lnk_up`` rises again. A TLP whose first line the block takes
+at an edge that samples ``lnk_up`` at 1 again belongs to the link that is up. It is stored and
+transmitted like any other, after the entries that are still being dropped. Receive ``ready`` and
+receive credits return when the receive flush has ended, and transmit descriptor credits when the
+transmit flush has ended, each class its first credit as an idle class. The mesh keeps the inbound
+credits it holds across a link down, and the block counts them on, so a class that still holds a
+credit gets no first credit after the rise. The bank at which the link's transmit rotation resumes
+is not specified after the link has gone down.
 
 Remapping
 ---------
@@ -1367,8 +1379,9 @@ same errors. The reference model predicts each line by the table in SEC-DED.
    * - ``test=credits``
      - Both fabric ports bursting at once, exhaustion of both credit kinds, and the init handshake
        after a reset and after a remap. Then a single non-posted entry, and a single completion
-       entry, freed from a full receive pool while only two outbound credits are granted, after
-       which the stored TLPs and the link layer's credits must not exceed ``DESC_ENTRIES``.
+       entry, freed from a full receive pool while the port holds only two outbound credits above
+       the completion reserve, after which the stored TLPs and the link layer's credits must not
+       exceed ``DESC_ENTRIES``.
    * - ``test=ecc``
      - Injected single and double errors both ways, back-to-back uncorrectable lines, poison and
        nullify, and a write that follows an oversize transmit TLP on each link of x8/x4/x4 and four
@@ -1381,7 +1394,12 @@ same errors. The reference model predicts each line by the table in SEC-DED.
        the link domain's release, and on the link receive port at the edge after the link layer
        takes its first credit. Link-domain accesses swept across the link reset's release at each
        quarter of the link cycle and through link reset pulses of the minimum width, and fabric
-       resets that start around the link reset's release.
+       resets that start around the link reset's release. Then fabric resets of 5 to 7.6 ns under
+       a bus master that keeps running, on a bus whose interconnect takes ``ahb_hreadyout`` only
+       in the block's own data phase. Reads of ``ID`` and reads and writes of ``ECC_INJECT`` whose
+       address phase ends before, during or after the reset, or whose data phase the reset meets,
+       must end in a two-cycle ERROR, or in OKAY with the read data true or the write carried
+       out.
    * - ``test=registers``
      - Every register, write-to-clear, error responses and accesses while the link domain is in
        reset.
@@ -1399,7 +1417,12 @@ same errors. The reference model predicts each line by the table in SEC-DED.
      - A link that goes down with transmit TLPs queued (its current TLP part read) and a receive
        TLP cut off inside a line, a remap refused while the link is busy and accepted after,
        retraining with no old TLP on either link, and link 3 of four x4 going down with writes
-       held behind a closed outbound credit pool and its current transmit TLP part read.
+       held behind a closed outbound credit pool and its current transmit TLP part read. Then short
+       falls of each link of x8/x4/x4 (``lnk_up`` low at two to four edges) in the middle of an
+       inbound five-line TLP, with nothing else stored, with beats held in the egress by
+       ``lnk_tx_ready``, or with reads waiting for a link-layer credit. A one-line TLP whose first
+       line arrives one to six cycles after the edge that samples ``lnk_up`` high must reach the
+       link within 300 cycles.
 
 A run passes when its last line is ``BENCH PASS``. The first failed check prints ``BENCH FAIL`` with
 its reason and ends the run through ``$fatal``, so the simulator exits with status 1.

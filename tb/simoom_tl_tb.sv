@@ -93,8 +93,17 @@ module simoom_tl_tb;
   logic         ahb_hresp;
   logic [31:0]  ahb_hrdata;
 
-  // A single slave on the bus, so the bus ready is its own
-  assign ahb_hready = ahb_hreadyout;
+  // BUS READY
+  // Alone on the bus the block drives the bus ready itself. On a shared bus the interconnect
+  // takes the ready of the slave whose data phase is in progress, and 1 where it is no slave's.
+  bit           ahb_shared;
+  logic         ahb_block_data;        // the data phase on the bus is the block's
+
+  always @(posedge clk_fabric)
+    if (ahb_hready === 1'b1)
+      ahb_block_data <= ahb_hsel;
+
+  assign ahb_hready = (!ahb_shared || ahb_block_data) ? ahb_hreadyout : 1'b1;
 
   simoom_tl dut (
     .clk_link             (clk_link),
@@ -1238,14 +1247,14 @@ module simoom_tl_tb;
     full_pool_free(stl_tlp::KIND_MWR, relaxed, stl_tlp::KIND_MRD, "full pool, completion freed");
   endtask
 
-  // Long TLPs of one class fill link 0 beside one entry of each other class, and two outbound
-  // credits let only the first of those two leave. When its entry is freed the other class holds
-  // one entry and no credit, and the pool is still full, so only the freed class may be granted.
-  // A credit to the other class is one entry too many, which shows once the link layer has spent
-  // its credits on TLPs that cannot leave.
+  // Long TLPs of one class fill link 0 beside one entry of each other class. The mesh grants two
+  // credits above the completion reserve, too few for a long TLP, and the freed TLP leaves on them.
+  // When its entry is freed the pool is still full, so only the freed class may be granted. A
+  // credit to another class is one entry too many, which shows once the link layer has spent its
+  // credits on TLPs that cannot leave.
   task automatic full_pool_free(input int fill_kind, input stl_tlp freed, input int kept_kind, input string what);
     restart_links(4'b0001);
-    mesh[0].pool_size = 2;
+    mesh[0].pool_size = 2 + model.reserve;
     port_init(2'b01);
     wait_pool(0, what);
     mesh[0].hold_returns = 1'b1;
@@ -1790,6 +1799,168 @@ module simoom_tl_tb;
                            release_faults, pulse_faults, overlap_faults));
   endtask
 
+  // FABRIC RESET UNDER A RUNNING MASTER
+  // The master and the rest of the bus keep running through a fabric reset of the block alone.
+  // An address phase with HSEL, HREADY and HTRANS[1] high starts a transfer even while the block
+  // is in reset, and its data phase must end in a two-cycle ERROR, or in OKAY with the transfer
+  // carried out.
+  localparam logic [31:0] BUS_PREVIOUS = 32'h0000_0001;
+
+  // Drives the address phase at once. Result 0 OKAY, 1 ERROR.
+  task automatic bus_access(input logic [11:0] address, input bit write, input logic [31:0] value,
+                            output logic [31:0] data, output int result, output realtime address_end);
+    int waits;
+    bit error_first;
+    data       = 32'd0;
+    ahb_hsel   = 1'b1;
+    ahb_haddr  = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize  = 3'd2;
+    waits = 0;
+    do begin
+      @(posedge clk_fabric);
+      waits++;
+      if (waits > 400)
+        model.fail($sformatf("AHB address phase to %h never ended on the shared bus", address));
+    end while (ahb_hready !== 1'b1);
+    address_end = $realtime;
+    #(DRIVE_DELAY);
+    ahb_htrans = 2'b00;
+    ahb_hsel   = 1'b0;
+    ahb_hwdata = write ? value : 32'hDEAD_BEEF;
+
+    error_first = 1'b0;
+    waits       = 0;
+    forever begin
+      @(posedge clk_fabric);
+      if (ahb_hready === 1'b1)
+        break;
+      if (error_first)
+        model.fail($sformatf("AHB ERROR response to %h is not two cycles", address));
+      error_first = (ahb_hresp === 1'b1);
+      waits++;
+      if (waits > 400)
+        model.fail($sformatf("AHB data phase to %h never ended on the shared bus", address));
+    end
+    if (ahb_hresp === 1'b1 && !error_first)
+      model.fail($sformatf("AHB ERROR to %h without its first cycle", address));
+    if (ahb_hresp !== 1'b1 && error_first)
+      model.fail($sformatf("AHB ERROR to %h ended OKAY after its first cycle", address));
+    result = int'(ahb_hresp === 1'b1);
+    if (result == 0)
+      data = ahb_hrdata;
+  endtask
+
+  // One transfer whose address phase ends at a fabric edge, and rst_fabric_n low for pulse ns
+  // from cycles fabric cycles and phase ns after that edge. ECC_INJECT holds BUS_PREVIOUS before
+  // and is read back after the reset.
+  task automatic bus_reset_case(input logic [11:0] address, input bit write, input logic [31:0] value,
+                                input int cycles, input real phase, input real pulse, output string fault);
+    logic [31:0] data;
+    logic [31:0] after;
+    logic [31:0] expected;
+    int          result;
+    int          check;
+    realtime     address_end;
+    realtime     planned;
+    realtime     fall;
+
+    fault = "";
+    bus_access(regs.ADDR_ECC_INJECT, 1'b1, BUS_PREVIOUS, data, result, address_end);
+    if (result != 0)
+      model.fail("ECC_INJECT write on the shared bus answered ERROR outside a reset");
+    regs.apply(regs.ADDR_ECC_INJECT, BUS_PREVIOUS);
+    expected = (address == regs.ADDR_ID) ? regs.ID_VALUE : regs.ecc_inject;
+
+    @(posedge clk_fabric);
+    planned = $realtime + FABRIC_PERIOD * real'((cycles < 0) ? 1 - cycles : 1);
+    fall    = planned + FABRIC_PERIOD * real'(cycles) + phase;
+    fork
+      begin
+        #(fall - $realtime);
+        rst_fabric_n = 1'b0;
+        #(pulse);
+        rst_fabric_n = 1'b1;
+      end
+      begin
+        #(planned - FABRIC_PERIOD + DRIVE_DELAY - $realtime);
+        bus_access(address, write, value, data, result, address_end);
+      end
+    join
+    model.clear_counts();
+    model.counts_known = 1'b0;
+    if (address_end < planned - 0.01 || address_end > planned + 0.01)
+      model.fail($sformatf("the address phase to %h ended at %.3f ns, planned at %.3f ns", address, address_end, planned));
+
+    // what the transfer left behind
+    wait_fabric(4);
+    bus_access(regs.ADDR_ECC_INJECT, 1'b0, 32'd0, after, check, address_end);
+    if (check != 0)
+      fault = "ECC_INJECT read back afterwards answered ERROR";
+    else if (!write && result == 0 && data !== expected)
+      fault = $sformatf("answered OKAY with %h, expected %h", data, expected);
+    else if (write && result == 0 && after !== (value & regs.field_mask(regs.ADDR_ECC_INJECT)))
+      fault = $sformatf("answered OKAY, and ECC_INJECT reads %h afterwards", after);
+    else if (write && result == 1 && after !== BUS_PREVIOUS)
+      fault = $sformatf("answered ERROR, and ECC_INJECT reads %h afterwards", after);
+    else if (!write && after !== BUS_PREVIOUS)
+      fault = $sformatf("answered %s, and ECC_INJECT reads %h afterwards", (result == 0) ? "OKAY" : "ERROR", after);
+    if (check == 0)
+      regs.apply(regs.ADDR_ECC_INJECT, after);
+  endtask
+
+  // Reads of ID, reads and writes of ECC_INJECT, with rst_fabric_n falling from ten fabric cycles
+  // before the end of the address phase, where the access follows the release, to nine after it,
+  // where a link-domain access has been answered. Each cycle is taken at four phases.
+  task automatic fabric_reset_bus();
+    string       fault;
+    string       kinds [3];
+    int          faults [3];
+    int          cases [3];
+    real         pulses [4];
+    real         phase;
+    real         pulse;
+    logic [11:0] address;
+    bit          write;
+    logic [31:0] value;
+
+    kinds[0]  = "ID read";
+    kinds[1]  = "ECC_INJECT read";
+    kinds[2]  = "ECC_INJECT write";
+    pulses[0] = FABRIC_RESET_MIN_NS;
+    pulses[1] = 5.9;
+    pulses[2] = 6.8;
+    pulses[3] = 7.6;
+    ahb_shared = 1'b1;
+    for (int kind = 0; kind < 3; kind++) begin
+      faults[kind] = 0;
+      cases[kind]  = 0;
+      address = (kind == 0) ? regs.ADDR_ID : regs.ADDR_ECC_INJECT;
+      write   = (kind == 2);
+      for (int cycles = -10; cycles <= ((kind == 0) ? 0 : 9); cycles++)
+        for (int quarter = 0; quarter < 4; quarter++) begin
+          phase = 0.163 + 0.3 * quarter;
+          pulse = pulses[cases[kind] % 4];
+          value = 32'h0000_0F00 | 32'(cases[kind] % 256);
+          bus_reset_case(address, write, value, cycles, phase, pulse, fault);
+          if (fault != "") begin
+            $display("bench: fabric reset of %.2f ns falling %.3f ns from the end of the address phase of an %s: %s",
+                     pulse, FABRIC_PERIOD * real'(cycles) + phase, kinds[kind], fault);
+            faults[kind]++;
+          end
+          cases[kind]++;
+        end
+      $display("bench: fabric reset under a running master: %0d of %0d %ss broke the rules", faults[kind], cases[kind],
+               kinds[kind]);
+    end
+    ahb_shared = 1'b0;
+    reg_write(regs.ADDR_ECC_INJECT, 32'd0);
+    if (faults[0] + faults[1] + faults[2] != 0)
+      model.fail($sformatf("%0d ID reads, %0d ECC_INJECT reads and %0d ECC_INJECT writes met by a fabric reset broke the AHB-Lite rules",
+                           faults[0], faults[1], faults[2]));
+  endtask
+
   task automatic test_resets();
     logic [31:0] saved [4];
     logic [31:0] data;
@@ -1907,6 +2078,7 @@ module simoom_tl_tb;
     first_receive_check("second link reset");
     drain(3000, "after second link reset");
 
+    fabric_reset_bus();
     link_pulse_sweep();
   endtask
 
@@ -2709,6 +2881,207 @@ module simoom_tl_tb;
     endcase
   endfunction
 
+  // SHORT LINK DOWN
+  // The mesh cannot see lnk_up and keeps its credits through a short fall. What belonged to the
+  // link at the fall is dropped, and a TLP whose first line arrives after the edge that samples
+  // lnk_up high again is for an up link and must leave like any other.
+  localparam int STORED_NONE   = 0;
+  localparam int STORED_EGRESS = 1;     // beats held in the egress by lnk_tx_ready low
+  localparam int STORED_CREDIT = 2;     // reads behind a withheld non-posted link-layer credit
+
+  // Reads that always get credits beside the unused credits of the other two classes
+  localparam int STORED_READS  = stl_pkg::DESC_ENTRIES - 2 * stl_pkg::CREDIT_AHEAD;
+
+  function automatic string stored_name(input int stored);
+    case (stored)
+      STORED_EGRESS: return "beats held in the egress";
+      STORED_CREDIT: return "reads waiting for link-layer credit";
+      default:       return "nothing stored";
+    endcase
+  endfunction
+
+  // A class that the mesh holds a descriptor credit for, posted first, -1 for none
+  function automatic int credit_class(input int held [3], input bit reads_allowed);
+    if (held[stl_pkg::CLASS_POSTED] > 0)
+      return stl_pkg::CLASS_POSTED;
+    if (held[stl_pkg::CLASS_COMPLETION] > 0)
+      return stl_pkg::CLASS_COMPLETION;
+    if (reads_allowed && held[stl_pkg::CLASS_NONPOSTED] > 0)
+      return stl_pkg::CLASS_NONPOSTED;
+    return -1;
+  endfunction
+
+  function automatic stl_tlp one_line_tlp(input int tlp_class, input int link_number);
+    case (tlp_class)
+      stl_pkg::CLASS_NONPOSTED:  return exact_tlp(stl_tlp::KIND_MRD, 0, 1'b0, link_number);
+      stl_pkg::CLASS_COMPLETION: return exact_tlp(stl_tlp::KIND_CPLD, 1, 1'b0, link_number);
+      default:                   return exact_tlp(stl_tlp::KIND_MWR, 1, 1'b0, link_number);
+    endcase
+  endfunction
+
+  function automatic bit tx_left(input stl_tlp tlp);
+    int l;
+    l = int'(tlp.link);
+    if (!tlp.tail_started || model.tx_current[l] == tlp)
+      return 1'b0;
+    foreach (model.tx_expected[l][i])
+      if (model.tx_expected[l][i] == tlp)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void tx_forget(input stl_tlp tlp);
+    int l;
+    l = int'(tlp.link);
+    tlp.discarded = 1'b1;
+    for (int i = model.tx_expected[l].size() - 1; i >= 0; i--)
+      if (model.tx_expected[l][i] == tlp)
+        model.tx_expected[l].delete(i);
+    if (model.tx_current[l] == tlp)
+      model.tx_current[l] = null;
+  endfunction
+
+  // The mesh sends four lines of a five-line TLP, lnk_up falls at the next edge and stays low at
+  // low_edges edges, and the last line follows during the fall. A one-line TLP then arrives gap
+  // cycles after the edge that samples lnk_up high.
+  task automatic short_down(input int link_number, input int stored, input int low_edges, input int gap,
+                            output int faults);
+    logic [3:0] mask;
+    int         port;
+    int         waited;
+    int         tlp_class;
+    longint     rise_edge;
+    stl_tlp     open_tlp;
+    stl_tlp     fresh;
+    string      what;
+
+    faults = 0;
+    mask   = 4'b0001 << link_number;
+    port   = regs.port_of(link_number);
+    what   = $sformatf("short link down of link %0d with %s, lnk_up low at %0d edges, one-line TLP at the rise edge + %0d",
+                       link_number, stored_name(stored), low_edges, gap);
+
+    // What the link holds at the fall
+    if (stored == STORED_EGRESS) begin
+      link.tx_ready_percent[link_number] = 0;
+      repeat (4)
+        queue_tx(link_number, stl_traffic::PROFILE_LONG);
+    end
+    if (stored == STORED_CREDIT)
+      repeat (STORED_READS)
+        mesh[port].in_queue[link_number].push_back(exact_tlp(stl_tlp::KIND_MRD, 0, 1'b0, link_number));
+    waited = 0;
+    while (!mesh[port].quiet()) begin
+      next_cycle();
+      waited++;
+      if (waited > 300)
+        model.fail($sformatf("%s: the mesh did not send the TLPs to be stored, %0d wait in it with descriptor credits %0d %0d %0d and %0d line credits",
+                             what, mesh[port].in_queue[link_number].size(), model.held_desc[port][link_number][0],
+                             model.held_desc[port][link_number][1], model.held_desc[port][link_number][2],
+                             model.held_lines[port][link_number]));
+    end
+    wait_link(20);
+    if (stored == STORED_EGRESS && lnk_tx_valid[link_number] !== 1'b1)
+      model.fail($sformatf("%s: no beat is held in the egress", what));
+    if (stored == STORED_CREDIT && model.tx_waiting(link_number, stl_pkg::CLASS_NONPOSTED) != STORED_READS)
+      model.fail($sformatf("%s: %0d reads wait for a link-layer credit, expected %0d", what,
+                           model.tx_waiting(link_number, stl_pkg::CLASS_NONPOSTED), STORED_READS));
+
+    // Four lines of a five-line TLP, a completion where the mesh holds a credit for one
+    tlp_class = (model.held_desc[port][link_number][stl_pkg::CLASS_COMPLETION] > 0) ? stl_pkg::CLASS_COMPLETION
+                : int'(held_class(model.held_desc[port][link_number]));
+    open_tlp = five_line_tlp(2'(tlp_class), link_number);
+    mesh[port].stall_line[link_number] = 4;
+    mesh[port].in_queue[link_number].push_back(open_tlp);
+    waited = 0;
+    while (mesh[port].in_tlp[link_number] != open_tlp || mesh[port].in_line[link_number] != 4) begin
+      next_cycle();
+      waited++;
+      if (waited > 100)
+        model.fail($sformatf("%s: the mesh did not start the five-line TLP", what));
+    end
+    next_cycle();
+
+    // Short fall, with the last line of the open TLP inside it
+    lnk_up = lnk_up & ~mask;
+    model.link_down(mask);
+    mesh[port].stall_line[link_number] = -1;
+    wait_link(low_edges);
+    lnk_up = lnk_up | mask;
+    rise_edge = edge_count + 1;
+    if (stored == STORED_EGRESS)
+      link.tx_ready_percent[link_number] = 100;
+
+    // One-line TLP on a credit that the mesh kept
+    if (gap > 1)
+      wait_link(gap - 1);
+    tlp_class = credit_class(model.held_desc[port][link_number], stored != STORED_CREDIT);
+    if (tlp_class < 0)
+      model.fail($sformatf("%s: the mesh holds no descriptor credit for the one-line TLP", what));
+    fresh = one_line_tlp(tlp_class, link_number);
+    mesh[port].in_queue[link_number].push_back(fresh);
+    next_cycle();
+    if (fresh.first_edge != rise_edge + longint'(gap))
+      model.fail($sformatf("%s: the one-line TLP reached the block at edge %0d, the rise was at edge %0d", what,
+                           fresh.first_edge, rise_edge));
+
+    waited = 0;
+    while (!tx_left(fresh) && waited < 300) begin
+      next_cycle();
+      waited++;
+    end
+    if (!tx_left(fresh)) begin
+      $display("bench: %s: %s never appeared on the link", what, fresh.describe());
+      tx_forget(fresh);
+      faults = 1;
+    end
+    drain(2000, what);
+  endtask
+
+  // Link 3 of x8/x4/x4 on port 1, then links 0 and 2 of the same map on port 0
+  task automatic short_down_sweep();
+    int         faults;
+    int         total_faults;
+    int         cases;
+    int         link_faults;
+    int         link_cases;
+    int         order [3];
+    logic [3:0] mask;
+
+    configure(stl_pkg::BIF_X8_X4X4, 4'b1000, 32'h7766_4444);
+    links_up(4'b1101);
+    order[0] = 3;
+    order[1] = 0;
+    order[2] = 2;
+    total_faults = 0;
+    cases        = 0;
+    foreach (order[k]) begin
+      link_faults = 0;
+      link_cases  = 0;
+      mask = 4'b0001 << order[k];
+      for (int stored = STORED_NONE; stored <= STORED_CREDIT; stored++) begin
+        if (stored == STORED_CREDIT) begin
+          hold_link_credits(order[k], 1'b0, 1'b1, 1'b0);
+          restart_links(mask);
+        end
+        for (int low_edges = 2; low_edges <= 4; low_edges++)
+          for (int gap = 1; gap <= 6; gap++) begin
+            short_down(order[k], stored, low_edges, gap, faults);
+            link_faults += faults;
+            link_cases++;
+          end
+        hold_link_credits(order[k], 1'b0, 1'b0, 1'b0);
+      end
+      $display("bench: short link down of link %0d: %0d of %0d one-line TLPs after the rise never left", order[k],
+               link_faults, link_cases);
+      total_faults += link_faults;
+      cases        += link_cases;
+    end
+    if (total_faults != 0)
+      model.fail($sformatf("%0d of %0d one-line TLPs sent right after a short link down never reached the link",
+                           total_faults, cases));
+  endtask
+
   task automatic test_linkdown();
     logic [31:0] data;
     stl_tlp      open_tlp;
@@ -2902,6 +3275,8 @@ module simoom_tl_tb;
     wait_link(300);
     drain(3000, "link 3 back");
     $display("bench: link down: %0d receive TLPs flushed from link 3", stored);
+
+    short_down_sweep();
   endtask
 
   // MAIN
@@ -2970,6 +3345,8 @@ module simoom_tl_tb;
     ahb_hwrite      = 1'b0;
     ahb_hsize       = 3'd2;
     ahb_hwdata      = '0;
+    ahb_shared      = 1'b0;
+    ahb_block_data  = 1'b0;
     bench_ready     = 1'b1;
 
     $display("bench: test %s seed %0d%s", test_name, seed, revision_b0 ? " revision B0" : "");
