@@ -179,9 +179,27 @@ module stl_regs
     data_phase_q <= data_phase_next;
   end
 
+  // Access taken by the link domain
+  // It is being sent, awaits its answer, or is in the last cycle of an OKAY. In that cycle a low
+  // hready shows that the reset meets this data phase and not the next one.
+  logic link_answered_q;
+  logic link_taken;
+
+  always_ff @(posedge clk_fabric) begin
+    if (!rst_fabric_n) begin
+      link_answered_q <= 1'b0;
+    end else begin
+      link_answered_q <= (state_q == STATE_WAIT) & ~request_busy
+                       & ~answer_error_q & ~link_reset_status;
+    end
+  end
+
+  assign link_taken = (state_q == STATE_WAIT) | (link_answered_q & ~ahb_hready) | issue;
+
   // A data phase that meets the reset waits through it. One that the link domain took, which can
   // happen at the first edge of the reset, then waits for its answer, unless the link domain is
-  // in reset too. Any other ends in ERROR.
+  // in reset too. An answer that the reset cuts off in its last cycle is taken again, since the
+  // link domain keeps it until the next access. Any other data phase ends in ERROR.
   always_ff @(posedge clk_fabric) begin
     if (!rst_fabric_n) begin
       hresp_q     <= 1'b0;
@@ -189,7 +207,7 @@ module stl_regs
       hreadyout_q <= ~data_phase_next;
       if (!data_phase_next) begin
         state_q <= STATE_IDLE;
-      end else if (((state_q == STATE_WAIT) & ~link_reset_status) | issue) begin
+      end else if (link_taken & ~link_reset_status) begin
         state_q <= STATE_WAIT;
       end else begin
         state_q <= STATE_ERROR;
