@@ -23,7 +23,7 @@
  
    // Read data are selected by haddr[4:2] alone to keep the full decode off
    // this path. The value is used only when the full decode hits a fabric
-@@ -651,4 +651,32 @@
+@@ -667,4 +667,32 @@
      end
    end
  
