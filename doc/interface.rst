@@ -352,7 +352,8 @@ Requests that meet
      - The bus side sends it at the first fabric edge of the reset if no earlier request is
        unanswered and it does not see the link reset, and it is then served as in the next row.
        Otherwise it is not carried out and ends in ERROR after the release, as above.
-   * - The fabric reset asserts while a link-domain access waits for its answer.
+   * - The fabric reset asserts while a link-domain access waits for its answer, or in the last
+       cycle of its OKAY.
      - The link domain serves the access, and a write takes effect unless its guard refuses it.
        The data phase waits through the reset and ends after the release with that answer: OKAY
        with the value read, OKAY for a write taken, or ERROR for a refused write.

@@ -44,6 +44,9 @@ the report, review row or failing test that calls for it. These changes have com
 - 69f174c, for transfers of a bus master that kept running through a fabric reset, which ended
   OKAY without being carried out. The bus side now follows the bus through its reset and answers
   each such transfer after the release.
+- 61b4ebf, for the resets run with that bus master, which failed (a write answered ERROR after it
+  had been done, when the reset cut off the last cycle of its OKAY). That answer is now taken
+  again after the release.
 
 All twelve bench runs pass on the RTL of b8cd61d. On the RTL of 0cae0a3 they covered 99.6% of the
 lines and 98.9% of the branches of the top's RTL (1,893 of 1,900 and 640 of 647, no exclusion) and
@@ -918,7 +921,9 @@ after the release:
 
 - A link-domain access that the bus side has sent to the link domain, at the latest at the first
   fabric edge of the reset, is served there. Its data phase ends after the release with that
-  answer: OKAY with the value read or the write taken, or ERROR for a refused write.
+  answer: OKAY with the value read or the write taken, or ERROR for a refused write. This holds
+  also when the reset cuts off the last cycle of the OKAY, because the link domain keeps its
+  answer until the next access.
 - Every other such transfer is not carried out and ends in ERROR. This covers an address phase
   that ends from the fall of the pin until the synchronizer releases, the data phase of a
   fabric-domain register access, a link-domain access not yet sent, and an ERROR response that
