@@ -48,7 +48,7 @@ the report, review row or failing test that calls for it. These changes have com
   had been done, when the reset cut off the last cycle of its OKAY). That answer is now taken
   again after the release.
 
-All twelve bench runs pass on the RTL of b8cd61d. On the RTL of 0cae0a3 they covered 99.6% of the
+All twelve bench runs pass on the RTL of 61b4ebf. On the RTL of 0cae0a3 they covered 99.6% of the
 lines and 98.9% of the branches of the top's RTL (1,893 of 1,900 and 640 of 647, no exclusion) and
 99.4% and 98.6% of the bank's (163 of 164 and 72 of 73).
 
@@ -929,7 +929,7 @@ after the release:
   fabric-domain register access, a link-domain access not yet sent, and an ERROR response that
   the reset cuts off. The ERROR starts one wait state after the release, because ``hresp`` must
   stay OKAY in wait states (AMBA AHB-Lite Protocol Specification, Slave response signaling). The
-  reset clears the counts and ``RX_UNCORR_SEEN`` anyway, so a write to them that meets it leaves
+  reset clears the counts and ``RX_UNCORR_SEEN`` (B0) anyway, so a write to them that meets it leaves
   them at 0.
 - While the bus side also sees the link reset (``STATUS.LINK_RESET``), as at power-up, every such
   transfer ends in ERROR, and the link reset undoes what a write served before it changed. A data
@@ -938,7 +938,7 @@ after the release:
   slave's, the bus ignores that ERROR, but an address phase to the block that ends in the first
   two cycles of the response is not carried out and takes the rest of it.
 
-The interface document gives the fabric edges at which these answers end.
+The interface document gives the fabric edge at which such an ERROR ends.
 
 Scan
 ====
