@@ -83,7 +83,7 @@ reason = "asserted at the clears of u_fabric_reset_sync and released through its
 scheme = "synchroniser"
 from = ["u_link_reset_west.u_second_stage.release_q"]
 to = ["u_regs.u_status_sync.stage1_q"]
-reason = "the link domain's reset state, for STATUS, the request clear and the ERROR answer to an access that ends during a link reset, through u_status_sync"
+reason = "the link domain's reset state, for STATUS, the request clear, the ERROR answer to an access that ends during a link reset, and the outcome of a data phase that a fabric reset meets, through u_status_sync"
 
 [[crossing]]
 scheme = "synchroniser"
