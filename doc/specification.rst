@@ -41,6 +41,9 @@ the report, review row or failing test that calls for it. These changes have com
   other: the scan bypass of the reset synchronizers is built from kept cells.
 - 3253194, for the review of the second floorplan (link reset released from the west strip over
   paths of up to 870 um): the link reset reaches each region through two release stages.
+- 5c5d86b and 7164a79, for the linkdown run's case of a one-line TLP sent right after a short
+  link down, which failed (the TLP was dropped while the flush of the old entries went on after
+  ``lnk_up`` rose). The flush now drops only the entries held while the link was down.
 - 69f174c, for transfers of a bus master that kept running through a fabric reset, which ended
   OKAY without being carried out. The bus side now follows the bus through its reset and answers
   each such transfer after the release.
@@ -48,9 +51,9 @@ the report, review row or failing test that calls for it. These changes have com
   had been done, when the reset cut off the last cycle of its OKAY). That answer is now taken
   again after the release.
 
-All twelve bench runs pass on the RTL of 61b4ebf. On the RTL of 0cae0a3 they covered 99.6% of the
-lines and 98.9% of the branches of the top's RTL (1,893 of 1,900 and 640 of 647, no exclusion) and
-99.4% and 98.6% of the bank's (163 of 164 and 72 of 73).
+All twelve bench runs pass on the RTL of 61b4ebf, and cover 99.6% of the lines and 99.2% of the
+branches of the top's RTL there (1,937 of 1,944 and 655 of 660, no exclusion). They cover 99.4% and
+98.6% of the bank's (163 of 164 and 72 of 73).
 
 Levels and units
 ----------------
