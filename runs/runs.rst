@@ -343,3 +343,12 @@ records beside this file give the paths, causes and fixes.
      - 0
      - 2,306 (after four calls of half an hour)
      - 172,480 (after global route)
+   * - `Top, column, transmit flush and bus side fixes (i15) <top_eleventh_run.rst>`_
+     - 12ef9ea
+     - detailed route, not closed
+     - -15.3 (global route)
+     - -0.08
+     - +10.1 (FF)
+     - 0
+     - 4,307 (after four calls of half an hour)
+     - 176,251 (after global route)

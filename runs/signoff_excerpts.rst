@@ -7,36 +7,37 @@ limits beside it, and passes in the project's own tree. The bank's last whole ru
 PASS. The top has no whole run on the second floorplan, whose detailed route does not close; its
 two whole runs were on the first floorplan (``top_seventh_run.rst`` and ``top_ninth_run.rst``).
 
-Whole sign-off of the bank on commit 1ed4cf8 (18 minutes on eight cores, alone on the machine,
-with ``--record``; runs on 03ae03f before the bench's full-pool cases gave the same result)::
+Whole sign-off of the bank on commit e83651d, whose bank RTL and flow are those of 1ed4cf8
+(about 23 minutes on six cores beside the top's detailed route, with ``--record``; the figures
+equal those of the run on 1ed4cf8, so ``runs/signoff.csv`` is unchanged)::
 
+    PASS  lock         2 of 2 items passed
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
-    PASS  lock         2 of 2 items passed
     N/A   antenna      the kit has no antenna rules
     PASS  size         2 of 2 items passed
     PASS  structure    6 of 6 items passed
     PASS  design       14 of 14 items passed
-    PASS  grid         7 of 7 items passed
-    PASS  parasitics   3 of 3 items passed
-    PASS  electrical   13 of 13 items passed
-    PASS  slack        36 of 36 items passed
-    PASS  corners      11 of 11 items passed
-    PASS  lvs          7 of 7 items passed
     PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
     PASS  placement    4 of 4 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  grid         7 of 7 items passed
     PASS  crossings    2 of 2 items passed
     PASS  routing      6 of 6 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  power        4 of 4 items passed
     PASS  bench        16 of 16 items passed
+    PASS  ir           2 of 2 items passed
     PASS  exceptions   3 of 3 items passed
     PASS  clocks       16 of 16 items passed
     PASS  constrained  19 of 19 items passed
     PASS  sdc          21 of 21 items passed
-    PASS  rtl          7 of 7 items passed
-    PASS  macros       11 of 11 items passed
-    PASS  power        4 of 4 items passed
     PASS  coverage     3 of 3 items passed
-    PASS  ir           2 of 2 items passed
     PASS  gatesim      24 of 24 items passed
     PASS  drc          3 of 3 items passed
     PASS  mutants      2 of 2 items passed
@@ -46,19 +47,26 @@ with ``--record``; runs on 03ae03f before the bench's full-pool cases gave the s
     N/A   record       19 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS stl_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Checks of the top that need no final layout, on the netlist of run i11's global route (commit
-58512ea, ``--only lock,design,size,structure,crossings,rtl,equiv -D layout=5_1_global_route``, six
+Checks of the top that need no final layout, on the netlist of run i15's global route (commit
+12ef9ea, ``--only lock,design,size,structure,crossings,rtl,equiv -D layout=5_1_global_route``, four
 cores). This is no sign-off: the run reads SIGNOFF PARTIAL::
 
     PASS  lock         2 of 2 items passed
     PASS  size         2 of 2 items passed
-    PASS  design       14 of 14 items passed
     PASS  structure    7 of 7 items passed
+    PASS  design       14 of 14 items passed
     PASS  equiv        6 of 6 items passed
     PASS  crossings    12 of 12 items passed
     PASS  rtl          6 of 6 items passed
-    figures: synth_cells=87957
+    figures: synth_cells=88601
     SIGNOFF PARTIAL simoom_tl (not signed off): 7 passed; not run: bench, coverage, ...
+
+B0's crossings check on the synthesized netlist of the patched RTL (commit 12ef9ea, ``make
+b0-synth-def``, then ``--only crossings -D layout=1_synth``)::
+
+    PASS  crossings    14 of 14 items passed
+            note: listed with a reason, and not verified: other/rst_link_n
+    SIGNOFF PARTIAL simoom_tl-b0 (not signed off): 1 passed; not run: lock, design, ...
 
 Whole sign-off of the top, run r44 (layout of 9d3189e, RTL of 0cae0a3; 138 minutes on twelve
 cores, alone on the machine, with ``--record``, which wrote 12 figures to ``runs/signoff.csv``)::
