@@ -10,7 +10,7 @@ in SystemVerilog and laid out on ASAP7 at 1.0 GHz: a top level `simoom_tl` holdi
 
 ![Routed bank](doc/images/stl_bank_routed.png)
 
-![Placed top, run i11: the column of top logic at x 474 to 638 um with the keep-out, banks 0 to 2 and 5 to 7 west of it, banks 3 and 4 east of it, the link pins under the column and the fabric pins above it and u_bank4, placement density over the cells](doc/images/simoom_tl_placed.png)
+![Placed top, run i15: the column of top logic at x 474 to 638 um with the keep-out, banks 0 to 2 and 5 to 7 west of it, banks 3 and 4 east of it, the link pins under the column and the fabric pins above it and u_bank4, placement density over the cells](doc/images/simoom_tl_placed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the integration notes in
@@ -19,22 +19,27 @@ are in [doc/interface.rst](doc/interface.rst), the integration notes in
 
 ## Status
 
-The bank is signed off: its whole sign-off reads SIGNOFF PASS on commit 1ed4cf8, and its run
-stands in `build/signoff/stl_bank`, where the top's run reads it. The top is not signed off. It is laid out with the second floorplan (a
-full-height column of top logic that holds the keep-out), which routes globally with no gcell
-edge short (r44: 15,718 tracks) and misses setup on global-route estimates by 26.6 ps (TNS -0.6
-ns) with hold met, but its detailed route does not close (2,306 violations after its two-hour
-bound, run i11, [runs/top_tenth_run.rst](runs/top_tenth_run.rst)). The stage therefore writes
-no database, and the top has no final layout, GDS or sign-off on this floorplan. B0's scripts are
-written and tried on the bank; they wait for A0's routed top. `make signoff` has not been run
+The bank is signed off: its whole sign-off reads SIGNOFF PASS on commit e83651d (bank RTL and
+flow of 1ed4cf8), and its run stands in `build/signoff/stl_bank`, where the top's run reads it.
+The top is not signed off. It is laid out with the second floorplan (a full-height column of top
+logic that holds the keep-out), which routes globally with no gcell edge short (r44: 15,718
+tracks) and misses setup on global-route estimates by 15.3 ps (TNS -0.08 ns) with hold met, but
+its detailed route does not close (4,307 violations after its two-hour bound, run i15 on 12ef9ea,
+[runs/top_eleventh_run.rst](runs/top_eleventh_run.rst); i11: 2,306,
+[runs/top_tenth_run.rst](runs/top_tenth_run.rst)). The stage therefore writes no database, and
+the top has no final layout, GDS or sign-off on this floorplan. B0's scripts are written and
+tried on the bank; they wait for A0's routed top. Neither revision is signed off. `make signoff` has not been run
 from a clean checkout. Figures below name the run and commit that made them; the state described
 here is that of the commit that changes this file last.
 
-RTL freeze: declared at commit 2f42b88. Seven RTL changes have come since, each citing its reason:
-dc1e6df (the register check of the link reset's assertion failed), 0cae0a3 (the top's route of
-r41 and review row 32), 107cadc and c6c7170 (the resets run's sweeps around the link reset's
-release failed, see [runs/register_reset_sweeps.rst](runs/register_reset_sweeps.rst)), 3eea3c6
-and 3253194 (the review of the second floorplan) and b825de5 (the sign-off's crossings check).
+RTL freeze: declared at commit 2f42b88. Eleven RTL changes have come since, each citing its
+reason: dc1e6df (the register check of the link reset's assertion failed), 0cae0a3 (the top's
+route of r41 and review row 32), 107cadc and c6c7170 (the resets run's sweeps around the link
+reset's release failed, see [runs/register_reset_sweeps.rst](runs/register_reset_sweeps.rst)),
+3eea3c6 and 3253194 (the review of the second floorplan), b825de5 (the sign-off's crossings
+check), 5c5d86b and 7164a79 (the linkdown run's TLP sent right after a short link down was
+dropped), and 69f174c and 61b4ebf (the resets run's bus master that keeps running through a fabric
+reset was answered OKAY for transfers that were not carried out).
 
 Closed:
 
@@ -43,34 +48,45 @@ Closed:
 - RTL of every unit at full size. Receive and inbound descriptor credits are per class out of a
   shared pool that keeps an entry for each class; the link layer grants transmit credits per
   class, the transmit queue selects by the PCIe ordering table, and a fall of `lnk_up` flushes the
-  link. The link reset's release reaches every region through two registered stages. The reset
-  synchronizers' scan bypass is a kept cell, so the sign-off's crossings check passes the top
-  (12 of 12 on the netlist of i11's global route, `-D layout=5_1_global_route`, commit 58512ea)
-  with no listed crossing in the functional mode; the one entry left covers scan shift, where the
-  reset pins drive the resets directly.
+  link, dropping only what the link held while `lnk_up` was low. The bus side of the register
+  file follows the bus through a fabric reset and answers each transfer that the reset met with
+  its real outcome (ERROR where it was not carried out). The link reset's release reaches every
+  region through two registered stages. The reset synchronizers' scan bypass is a kept cell, so
+  the sign-off's crossings check passes the top (12 of 12 on the netlist of i15's global route,
+  `-D layout=5_1_global_route`, commit 12ef9ea, with size, structure, equivalence and the RTL
+  check) with no listed crossing in the functional mode; the one entry left covers scan shift,
+  where the reset pins drive the resets directly. B0's configuration carries the same entries, and
+  its crossings check passes 14 of 14 on the patched RTL's synthesized netlist (`make
+  b0-synth-def`, `-D layout=1_synth`, commit 12ef9ea).
 - The self-checking testbench with its reference model: twelve runs, all passing on the RTL of
-  b8cd61d and later, with the workload at 1000 receive and 1000 transmit lines per 1000 cycles
-  on the bench's seed ([runs/workload_credits.rst](runs/workload_credits.rst)). A failing run
-  ends with a nonzero status. The registers run sweeps the link reset's assertion around a
-  link-domain access (480 accesses); the resets run sweeps link-domain accesses across the link
-  reset's release and through pulses of the minimum width that the specification states (Reset
-  pulse width, 4 ns on `rst_link_n` and 5 ns on `rst_fabric_n`), and fabric resets around the
-  release (364 cases); both failed on earlier RTL and pass since c6c7170. The ecc run also stores
-  errors through the SRAM models at every position of the SEC-DED code in every bank, and `make
-  check-bench-cases` plants faults in a copy of the tree and in the bench that it must catch.
-  The top's mutant check on 76cbe13 catches 30 of 30 and 20 of 20 in control logic, after the
-  credits run gained entries freed from a full receive pool
+  12ef9ea, with the workload at 1000 receive and 1000 transmit lines per 1000 cycles on the bench's
+  seed ([runs/workload_credits.rst](runs/workload_credits.rst)). A failing run ends with a nonzero
+  status. The registers run sweeps the link reset's assertion around a link-domain access (480
+  accesses); the resets run sweeps link-domain accesses across the link reset's release and through
+  pulses of the minimum width that the specification states (Reset pulse width, 4 ns on `rst_link_n`
+  and 5 ns on `rst_fabric_n`), and fabric resets around the release (364 cases); both failed on
+  earlier RTL and pass since c6c7170. The resets run also keeps a bus master running through fabric
+  resets that fall from ten fabric cycles before to nine after its address phase (ID and
+  `ECC_INJECT` reads and writes), which failed on the RTL of 806d808 (33 ID reads, 59 `ECC_INJECT`
+  reads and 29 writes broke the AHB-Lite rules) and passes since 61b4ebf. The linkdown run sends a
+  one-line TLP one to six cycles after a short link down, also behind held beats and a withheld
+  link-layer credit (162 cases), which failed on the RTL of 806d808 (36 lost) and passes since
+  7164a79. The ecc run also stores errors through the SRAM models at every position of the SEC-DED
+  code in every bank, and `make check-bench-cases` plants faults in a copy of the tree and in the
+  bench that it must catch. The top's mutant check on 12ef9ea catches 30 of 30 and 20 of 20 in
+  control logic, after the credits run gained entries freed from a full receive pool
   ([runs/top_mutants.rst](runs/top_mutants.rst)).
 - Three Murphi models (`make model`); the third shows the old flow control's three deadlocks and
   passes the per-class scheme in A0 and B0 with either peer holding its credits.
 - The bank from synthesis to GDS and its LEF and Liberty views (one corner a session). Its whole
-  sign-off on 1ed4cf8 reads SIGNOFF PASS: setup +18.9 ps at SS, hold +7.7 ps at FF, DRC, LVS,
+  sign-off on e83651d (bank RTL and flow of 1ed4cf8) reads SIGNOFF PASS: setup +18.9 ps at SS, hold +7.7 ps at FF, DRC, LVS,
   equivalence, the bench and the gate-level runs (24 of 24), coverage (99.4% of lines, 98.6% of
   branches), mutants (30 of 30, control 19 of 20), power (59.4 mW at TT on the workload) and static
   IR drop (0.82% VDD, 0.81% VSS) ([runs/signoff_excerpts.rst](runs/signoff_excerpts.rst),
   [runs/bank_mutants.rst](runs/bank_mutants.rst)).
 - The top's second floorplan from synthesis through the clock tree and global route (runs i1 to
-  i14, [runs/top_tenth_run.rst](runs/top_tenth_run.rst); the flow is that of i11): the transmit
+  i15, [runs/top_tenth_run.rst](runs/top_tenth_run.rst),
+  [runs/top_eleventh_run.rst](runs/top_eleventh_run.rst); the flow is that of i11): the transmit
   write registers split by row and guided with their inverters to where each row's buses start,
   the read merge stages guided by chain in 14 um bands, the ordering units clear of the east write
   repeaters, and setup and hold repair on routed estimates without the design rules.
@@ -80,27 +96,31 @@ Closed:
   seen to fail on a bad input (`scripts/checks.mk`, `tests/cases/`).
 - B0's patches (`eco/`), its ECO stage, spare map, XOR through M1, equivalence target, sign-off
   configuration and `make handoff`. The patched RTL passes all 12 bench runs with
-  `+revision=b0`, both B0 cases fail on A0's RTL, and six planted faults each fail their case
-  (commit c27b1d8). The ECO stage ran on the bank's routed database with bank nets standing in for
+  `+revision=b0` (commit 12ef9ea), both B0 cases fail on A0's RTL, and six planted faults each
+  fail their case. The ECO stage ran on the bank's routed database with bank nets standing in for
   the register file's: 27 spares, 57 nets rerouted, no violation, XOR through M1 empty.
 
 Open (each miss stands in `signoff/pending` with its figure; the weaknesses that pass their checks
 are listed here too):
 
-- The top's detailed route does not close on the second floorplan: run i11 (flow of 3a871f1)
-  falls from 135,155 violations to 2,306 in its four calls of half an hour (1,062 shorts, 591
-  end-of-line keep-outs, 340 cut spacings, mostly on M7, M6 and V6, where buses climb out of the
-  rows at the centre channel and into the strips' merge bands), so the stage fails and writes no
-  final database. The first floorplan's last route (r44) ended with 14,343 violations.
+- The top's detailed route does not close on the second floorplan: run i15 (commit 12ef9ea, i11's
+  flow) falls from 126,843 violations to 4,307 in its four calls of half an hour (1,560 shorts,
+  1,536 end-of-line keep-outs, 446 cut spacings; M7 1,114, M6 1,095, V6 389), its first call slowed
+  by sign-off runs beside it, so the stage fails and writes no final database. i11 ended at 2,306
+  (1,062 shorts, 591 end-of-line keep-outs, 340 cut spacings, mostly on M7, M6 and V6), and a trial
+  of the router's off-track option on i11's global route at 2,170. The violations lie at the pin
+  edges of the banks beside the column (`u_bank2`, `u_bank7`, `u_bank3`, `u_bank4`), where the buses
+  over the banks, which have only M6 and M7 there, come down to the pins. The first floorplan's last
+  route (r44) ended with 14,343.
 - Setup on the top: on global-route estimates, after repair there, the second floorplan misses
-  1.0 GHz by 26.6 ps (i11, TNS -0.6 ns; r44 missed by 563.2 ps), on a receive ordering loop
-  (`u_rx_order.g_link[0].valid_q` to `enough_q`) and the register file's link-domain registers
-  in the west strip (-25.9 ps). Hold at FF on those estimates is +10.0 ps.
+  1.0 GHz by 15.3 ps (i15, TNS -0.08 ns; i11 -26.6 ps; r44 -563.2 ps), from the register file's
+  bank map to the inbound write bank register of port 1. Hold at FF on those estimates is +10.1 ps.
 - No layout check of the top has run on the second floorplan (LVS, DRC, routing, parasitics,
   timing at the corners, power, IR, levels): they need the final database. The pending rows
   give r44's figures from the first floorplan's whole sign-off beside this.
 - The ordering loops keep less than their 100 ps margin after the tree and repair (`make
-  check-loop-margin`): u_rx_order +43.2 ps on i11 (r44: -50.9 ps); u_tx_sched keeps +142.6 ps.
+  check-loop-margin`): on i15 u_rx_order +60.6 ps and u_tx_sched +53.5 ps (i11: +43.2 and
+  +142.6 ps; r44: -50.9 ps for u_rx_order).
 - The workload loses lines on some seeds: 5 of seeds 1 to 32 lose one or two receive lines and 7
   lose one or two transmit lines in 3,000 cycles. A trace shows real bubbles, not the measuring
   window: credits granted ahead to a class that the sender has stopped using cannot be taken back,
@@ -117,11 +137,20 @@ are listed here too):
   `scan_mode` is low, and every bench run holds `scan_mode` low, as the configuration's
   `[[inserted]]` table says, because scan is added by the flow. The scan shift simulation covers
   that pin instead: its case `gate_test_low.v`, a gate whose test enable is tied low, fails it.
+- Weakness: when a fabric reset overlaps a link reset (also at power-up), the bus side takes a
+  low `hready` as its own data phase and runs a two-cycle ERROR after the release even when the
+  data phase was another slave's. The bus ignores it, but an address phase to the block that ends
+  in its first two cycles gets the rest of that response. A fabric reset that meets an ERROR
+  response cuts it off and gives it again after the release. Both are stated in the interface's
+  requests that meet.
+- Weakness: the full-pool cases of the credits run grant the port two outbound lines above B0's
+  completion reserve, below the 5 (A0) and 7 (B0) that the mesh must grant, on purpose, so that
+  the long TLPs wait; the port is initialised again with 8 lines after each case.
 - The B0 ECO has not run, since A0 has no routed top, so B0's spare count, XOR through M1,
   equivalence, hand-off views and sign-off are open. B0's completion reserve still deadlocks with
   a holding mesh when a posted write is ahead of the awaited completion without RO; the analysis
   is given to the fabric team in the integration notes.
-- The top synthesizes to 87,965 cells against the requirements' estimate of 20,000 (limit
+- The top synthesizes to 88,609 cells against the requirements' estimate of 20,000 (limit
   170,000).
 
 ## Targets and results
@@ -132,25 +161,25 @@ report excerpts in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Link clock, bank | 1.0 GHz, 30 ps setup uncertainty | routed, sign-off: setup +18.9 ps, hold +7.7 ps | bank sign-off on 1ed4cf8 |
-| Link clock, top | 1.0 GHz | second floorplan: after the tree and repair +5.5 ps, on global-route estimates after repair -26.6 ps (TNS -0.6 ns), hold +10.0 ps; no routed layout (missed) | top i11, 3a871f1 |
-| Fabric clock | 800 MHz, asynchronous | met in the bank sign-off; top: +105.6 ps on global-route estimates (i11); not judged on a routed top | bank sign-off; top i11 |
+| Link clock, bank | 1.0 GHz, 30 ps setup uncertainty | routed, sign-off: setup +18.9 ps, hold +7.7 ps | bank sign-off on e83651d |
+| Link clock, top | 1.0 GHz | second floorplan: after the tree and repair +8.3 ps, on global-route estimates after repair -15.3 ps (TNS -0.08 ns), hold +10.1 ps; no routed layout (missed) | top i15, 12ef9ea |
+| Fabric clock | 800 MHz, asynchronous | met in the bank sign-off; top: +105.2 ps on global-route estimates (i15); not judged on a routed top | bank sign-off; top i15 |
 | Scan shift | 100 MHz | bank: met in the sign-off; top: not judged on the second floorplan (r44: +4,106.6 ps in flat timing, chains shift in simulation) | bank sign-off; r44 |
 | I/O budgets | 400, 500, 560 ps | bank ports met in the sign-off; top constraints pass the early checks | bank sign-off, `make ci` |
-| Latency, last beat in to first beat out | at most 10 cycles | receive 9, transmit 8 | bench, bank sign-off on 1ed4cf8 |
-| Full rate, x16 both ways | 1000 lines per 1000 cycles | receive 1000, transmit 1000 on the bench's seed; seeds 1 to 32: 27 and 25 reach 1000, the rest 998 or 999 (missed) | bench on 1ed4cf8; seed runs on 18a4c26 |
-| Select and dequeue per link | one cycle | one cycle by design; bench and models pass; after the top's tree and repair u_rx_order +43.2 ps and u_tx_sched +142.6 ps, against the 100 ps margin | `test=ordering`, `make model`; `make check-loop-margin` on i11 |
-| SLVT share per level | at most 25% | bank 12.7% routed (sign-off); top 7.5% of cells after global route (i11) | bank sign-off; top i11 |
+| Latency, last beat in to first beat out | at most 10 cycles | receive 9, transmit 8 | bench on 12ef9ea |
+| Full rate, x16 both ways | 1000 lines per 1000 cycles | receive 1000, transmit 1000 on the bench's seed; seeds 1 to 32: 27 and 25 reach 1000, the rest 998 or 999 (missed) | bench on 12ef9ea; seed runs on 18a4c26 |
+| Select and dequeue per link | one cycle | one cycle by design; bench and models pass; after the top's tree and repair u_rx_order +60.6 ps and u_tx_sched +53.5 ps, against the 100 ps margin (missed) | `test=ordering`, `make model`; `make check-loop-margin` on i15 |
+| SLVT share per level | at most 25% | bank 12.7% routed (sign-off); top 4.6% of cells after global route (i15) | bank sign-off; top i15 |
 | Partition utilization | 54% | 53.8% placed, 55% routed, 140 x 134 um | ef30f93 |
-| Channels between partitions | at most 12 um | 12 um between the banks of a row, 10 um between the rows; die 783 x 406 um | top i11, 3a871f1 |
-| Routing layers | bank M1 to M5, top to M7 | bank routed on M2 to M5; top globally routed on M2 to M7, detailed route not closed | bank sign-off; top i11 |
-| Static IR drop | 3% per rail, 1.5% per level | bank 0.82% VDD, 0.81% VSS in the sign-off (workload activity); top not measured (no routed layout) | bank sign-off on 1ed4cf8 |
+| Channels between partitions | at most 12 um | 12 um between the banks of a row, 10 um between the rows; die 783 x 406 um | top i15, 12ef9ea |
+| Routing layers | bank M1 to M5, top to M7 | bank routed on M2 to M5; top globally routed on M2 to M7, detailed route not closed | bank sign-off; top i15 |
+| Static IR drop | 3% per rail, 1.5% per level | bank 0.82% VDD, 0.81% VSS in the sign-off (workload activity); top not measured (no routed layout) | bank sign-off on e83651d |
 | Spares | about 2% of cell area per level | bank 1.91%, 9 of 9 tiles; top not judged on the second floorplan (r44: 2.07%, 64 of 64 tiles) | targets check on the bank's final layout; r44 |
-| Cells | 27,000 per bank, 20,000 top (estimates); limits 40,000 and 170,000 | bank 19,726, top 87,965 synthesized | bank sign-off; top synthesis on b69ef66 |
-| Equivalence with the RTL | proved | bank routed netlist equivalent in the sign-off; top not judged on the second floorplan | bank sign-off on 1ed4cf8 |
-| Mutants caught | 85% | bank: 30 of 30 (100%), control 19 of 20 in the sign-off; top: 30 of 30 (100%), control 20 of 20; each level with one draw set aside (a clock gate's test enable) | bank sign-off on 1ed4cf8; top mutant check on 76cbe13 |
-| Coverage | 90% of lines and branches | bank: 99.4% lines, 98.6% branches in the sign-off; top: 99.6% lines, 98.9% branches on the RTL of 0cae0a3 | bank sign-off on 1ed4cf8; top sign-off r44 |
-| B0 metal-only ECO | 30 spare gates, XOR through M1 empty | not run on A0 (no routed top); the patch takes 27 spares by design, as on the bank's trial | bench on the patched RTL, c27b1d8 |
+| Cells | 27,000 per bank, 20,000 top (estimates); limits 40,000 and 170,000 | bank 19,726, top 88,609 synthesized | bank sign-off; top synthesis on 12ef9ea |
+| Equivalence with the RTL | proved | bank routed netlist equivalent in the sign-off; top: i15's global-route netlist equivalent (`--only` equiv and rtl, `-D layout=5_1_global_route`); no routed top | bank sign-off; top 12ef9ea |
+| Mutants caught | 85% | bank: 30 of 30 (100%), control 19 of 20 in the sign-off; top: 30 of 30 (100%), control 20 of 20; each level with one draw set aside (a clock gate's test enable) | bank sign-off; top mutant check on 12ef9ea |
+| Coverage | 90% of lines and branches | bank: 99.4% lines, 98.6% branches in the sign-off; top: 99.6% lines, 99.2% branches | bank sign-off; top coverage check on 12ef9ea |
+| B0 metal-only ECO | 30 spare gates, XOR through M1 empty | not run on A0 (no routed top); the patch takes 27 spares by design, as on the bank's trial | bench on the patched RTL, 12ef9ea |
 
 ## Building
 
@@ -188,6 +217,7 @@ commit e11d2e2; the commits after it change this file only. Other targets:
 | `make signoff` | both levels to GDS, the sign-off command on each, then the own checks (outside CI) |
 | `make model` | the Murphi models of the ordering protocol and the flow control (outside CI) |
 | `make b0` | B0 from A0's routed database (`B0_FROM`): the patched bench, the ECO, fill, extraction, GDS, XOR through M1, equivalence and the spare map |
+| `make b0-synth-def` | B0's synthesized netlist as a DEF, for the sign-off's netlist checks of the patched RTL with `-D layout=1_synth` before A0 is routed |
 | `make handoff` | both revisions' GDS, LEF, Liberty at three corners, netlist, SPEF, mode constraints and spare map, and the bank's views, under `build/handoff` |
 
 Stages are redone when the content of their inputs changes. Build output goes to `build/`, which
