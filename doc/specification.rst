@@ -221,9 +221,9 @@ leaves 2 ns for the setup and clock-to-output times of the synchronizer and the 
 The fabric reset alone needs only its synchronizer, whose flops clear at once and release on the
 second fabric edge after the pin rises. At power-up, though, the bus side must see the link reset
 while its own reset lasts, so that it clears the request toggle and gives its data-phase flop a
-known state. It sees the link reset at most
-three fabric cycles after the pins fall, and its own reset until at least one fabric cycle after
-its pin rises, which needs 2.5 ns. We round this up to four fabric cycles.
+known state. It sees the link reset at most three fabric cycles after the pins fall, and its own
+reset until at least one fabric cycle after its pin rises, which needs 2.5 ns. We round this up to
+four fabric cycles.
 
 Link side
 =========
