@@ -350,5 +350,5 @@ records beside this file give the paths, causes and fixes.
      - -0.08
      - +10.1 (FF)
      - 0
-     - 4,307 (after four calls of half an hour)
+     - 4,068 (after four calls of half an hour)
      - 176,251 (after global route)

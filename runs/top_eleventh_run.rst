@@ -47,34 +47,36 @@ fix adds no cell to that path: its new registers feed the flush, not the select.
 Detailed route
 ==============
 
-Run i15's detailed route ran its four calls of half an hour on eight threads and does not
-close. The first call shared the machine with the top's bench, coverage and mutant checks and the
-netlist checks below, and made four rounds in its half hour (cpu 2 hours 50 minutes for 8
-threads), where i11's made more; it was stopped at 6,319. The other three ended by themselves, at
-4,787, 4,310 and 4,307. The stage therefore failed, and its wiring is kept only as an unfinished
-database. The router's estimate at the end was that some eight more hours would be wanted at the
-last call's pace.
+Run i15's detailed route ran its four calls of half an hour on eight threads twice, and closed in
+neither. The first time it shared the machine with the top's bench, coverage and mutant checks
+and the netlist checks below, and its first call made four rounds in its half hour; the second
+time it ran alone, and its first call made six. The first call is stopped by its time bound, in
+the middle of a pass, and the later calls end by themselves. The stage therefore failed both times, and its wiring is kept only as an
+unfinished database. At the end of the second run the router estimated that some eight more hours
+would be wanted at the last call's pace.
 
-==========================  ==========  ==========
-Figure                      i11         i15
-==========================  ==========  ==========
-After the first routing     135,155     126,843
-End of call 1 (stopped)     3,566       6,319
-End of call 2               2,436       4,787
-End of call 3               2,368       4,310
-End of call 4               2,306       4,307
-Shorts                      1,062       1,560
-End-of-line keep-outs       591         1,536
-Cut spacings                340         446
-==========================  ==========  ==========
+==========================  ==========  ==========  ==========
+Figure                      i11         i15, first  i15, alone
+==========================  ==========  ==========  ==========
+After the first routing     135,155     126,843     126,843
+End of call 1 (stopped)     3,566       6,319       5,286
+End of call 2               2,436       4,787       4,510
+End of call 3               2,368       4,310       4,316
+End of call 4               2,306       4,307       4,068
+Shorts                      1,062       1,560       1,464
+End-of-line keep-outs       591         1,536       1,424
+Cut spacings                340         446         438
+==========================  ==========  ==========  ==========
 
-The last report counts 1,114 violations on M7, 1,095 on M6 and 389 on V6, and 480 end-of-line
-keep-outs on M2 beside the supply rails. Binned by 40 um, the upper-layer ones lie at the pin
-edges of the banks beside the column: ``u_bank2`` and ``u_bank7`` at the centre channel (x 360 to
-400 um, 460 and 102), ``u_bank3`` and ``u_bank4`` at the channel (x 680 um, 199), ``u_bank2`` and
-``u_bank3`` at the south strip (x 320 to 400 and 640 um, 286 and 153) and ``u_bank4`` and
-``u_bank7`` at the north strip (x 360 to 480 and 640 um, 295 and 171). There the buses of the banks
-further west, which have only M6 and M7 over the banks, meet the banks' own pins.
+The last report of the second run counts 1,057 violations on M7, 1,130 on M6 and 402 on V6, and
+396 end-of-line keep-outs on M2 beside the supply rails. Binned by 40 um, the upper-layer ones lie
+at the pin edges of the banks beside the column: ``u_bank2`` and ``u_bank7`` at the centre channel
+(x 320 to 400 um, 569), ``u_bank3`` and ``u_bank4`` at the channel (x 680 um, 182), ``u_bank2`` and
+``u_bank3`` at the south strip (x 320 to 400 and 640 um, 264 and 146) and ``u_bank4`` and
+``u_bank7`` at the north strip (x 360 to 480 and 640 um, 306 and 192). There the buses of the banks
+further west, which have only M6 and M7 over the banks, meet the banks' own pins. i15's global
+route is fuller there than i11's (peak 171% against 154% over ``u_bank2`` at the channel), and its
+route ends with 1,762 more violations.
 
 A trial of the router on i11's global route
 ===========================================

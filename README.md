@@ -24,7 +24,7 @@ flow of 1ed4cf8), and its run stands in `build/signoff/stl_bank`, where the top'
 The top is not signed off. It is laid out with the second floorplan (a full-height column of top
 logic that holds the keep-out), which routes globally with no gcell edge short (r44: 15,718
 tracks) and misses setup on global-route estimates by 15.3 ps (TNS -0.08 ns) with hold met, but
-its detailed route does not close (4,307 violations after its two-hour bound, run i15 on 12ef9ea,
+its detailed route does not close (4,068 violations after its two-hour bound, run i15 on 12ef9ea,
 [runs/top_eleventh_run.rst](runs/top_eleventh_run.rst); i11: 2,306,
 [runs/top_tenth_run.rst](runs/top_tenth_run.rst)). The stage therefore writes no database, and
 the top has no final layout, GDS or sign-off on this floorplan. B0's scripts are written and
@@ -104,14 +104,14 @@ Open (each miss stands in `signoff/pending` with its figure; the weaknesses that
 are listed here too):
 
 - The top's detailed route does not close on the second floorplan: run i15 (commit 12ef9ea, i11's
-  flow) falls from 126,843 violations to 4,307 in its four calls of half an hour (1,560 shorts,
-  1,536 end-of-line keep-outs, 446 cut spacings; M7 1,114, M6 1,095, V6 389), its first call slowed
-  by sign-off runs beside it, so the stage fails and writes no final database. i11 ended at 2,306
-  (1,062 shorts, 591 end-of-line keep-outs, 340 cut spacings, mostly on M7, M6 and V6), and a trial
-  of the router's off-track option on i11's global route at 2,170. The violations lie at the pin
-  edges of the banks beside the column (`u_bank2`, `u_bank7`, `u_bank3`, `u_bank4`), where the buses
-  over the banks, which have only M6 and M7 there, come down to the pins. The first floorplan's last
-  route (r44) ended with 14,343.
+  flow) falls from 126,843 violations to 4,068 in its four calls of half an hour (1,464 shorts,
+  1,424 end-of-line keep-outs, 438 cut spacings; M7 1,057, M6 1,130, V6 402; a first attempt beside
+  other runs ended at 4,307), so the stage fails and writes no final database. i11 ended at 2,306
+  (1,062 shorts, 591 end-of-line keep-outs, 340 cut spacings), and a trial of the router's off-track
+  option on i11's global route at 2,170. The violations lie at the pin edges of the banks beside the
+  column (`u_bank2`, `u_bank7`, `u_bank3`, `u_bank4`), where the buses over the banks, which have
+  only M6 and M7 there, come down to the pins; i15's global route is fuller there than i11's (peak
+  171% against 154%). The first floorplan's last route (r44) ended with 14,343.
 - Setup on the top: on global-route estimates, after repair there, the second floorplan misses
   1.0 GHz by 15.3 ps (i15, TNS -0.08 ns; i11 -26.6 ps; r44 -563.2 ps), from the register file's
   bank map to the inbound write bank register of port 1. Hold at FF on those estimates is +10.1 ps.
@@ -199,7 +199,7 @@ side by side, the bank's flow through detailed placement with its equivalence ch
 floorplan and scan target check with its rejected cases, the early constraint checks of both
 levels, the four-state X check of the RTL, and the bad cases of the own checks, the planted bench
 faults among them. On a clean clone with an empty HOME it passed all 9 steps in 16 minutes at
-commit ac46cf3; the commits after it change this file only. Other targets:
+commit CI_COMMIT; the commits after it change this file only. Other targets:
 
 | target | what it does |
 |---|---|
