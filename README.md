@@ -199,7 +199,7 @@ side by side, the bank's flow through detailed placement with its equivalence ch
 floorplan and scan target check with its rejected cases, the early constraint checks of both
 levels, the four-state X check of the RTL, and the bad cases of the own checks, the planted bench
 faults among them. On a clean clone with an empty HOME it passed all 9 steps in 16 minutes at
-commit CI_COMMIT; the commits after it change this file only. Other targets:
+commit 2c83fdd; the commits after it change this file only. Other targets:
 
 | target | what it does |
 |---|---|
