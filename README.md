@@ -19,17 +19,17 @@ are in [doc/interface.rst](doc/interface.rst), the integration notes in
 
 ## Status
 
-The bank is signed off: its whole sign-off reads SIGNOFF PASS on commit e83651d (bank RTL and
-flow of 1ed4cf8), and its run stands in `build/signoff/stl_bank`, where the top's run reads it.
-The top is not signed off. It is laid out with the second floorplan (a full-height column of top
-logic that holds the keep-out), which routes globally with no gcell edge short (r44: 15,718
-tracks) and misses setup on global-route estimates by 15.3 ps (TNS -0.08 ns) with hold met, but
-its detailed route does not close (4,068 violations after its two-hour bound, run i15 on 12ef9ea,
+The bank is signed off: its whole sign-off reads SIGNOFF PASS on commit e83651d (bank RTL and flow
+of 1ed4cf8), and its run stands in `build/signoff/stl_bank`, where the top's run reads it. The top
+is not signed off. It is laid out with the second floorplan (a full-height column of top logic that
+holds the keep-out), which routes globally with no gcell edge short (r44: 15,718 tracks) and misses
+setup on global-route estimates by 15.3 ps (TNS -0.08 ns) with hold met, but its detailed route does
+not close (4,068 violations after its two-hour bound, run i15 on 12ef9ea,
 [runs/top_eleventh_run.rst](runs/top_eleventh_run.rst); i11: 2,306,
-[runs/top_tenth_run.rst](runs/top_tenth_run.rst)). The stage therefore writes no database, and
-the top has no final layout, GDS or sign-off on this floorplan. B0's scripts are written and
-tried on the bank; they wait for A0's routed top. Neither revision is signed off. `make signoff` has not been run
-from a clean checkout. Figures below name the run and commit that made them; the state described
+[runs/top_tenth_run.rst](runs/top_tenth_run.rst)). The stage therefore writes no database, and the
+top has no final layout, GDS or sign-off on this floorplan. B0's scripts are written and tried on
+the bank; they wait for A0's routed top. Neither revision is signed off. `make signoff` has not been
+run from a clean checkout. Figures below name the run and commit that made them; the state described
 here is that of the commit that changes this file last.
 
 RTL freeze: declared at commit 2f42b88. Eleven RTL changes have come since, each citing its
