@@ -432,6 +432,178 @@ foreach object $kept {
 }
 puts "write bus repeaters: $count"
 
+# RECEIVE WRITE BUS REPEATERS
+# The receive write bus reaches every bank from one register per bit, through the centre
+# channel, where the banks of both rows take each bit at the same x. Left to repair, it took
+# 4,082 buffers (run i15), 3,607 of them in the channel, whose pins then crowded the
+# channel's tracks at the banks' pin edges, where most of the detailed route's violations
+# lay. Each bit therefore gets one firm repeater at each station: in the channel
+# RECEIVE_COLUMN_OFFSET um west of the column, at each gap of the rows west of it and in the
+# channel the same distance east of the column. At the column's edges themselves, the
+# stations crowded the registers that feed the banks' inputs. A
+# station drives the banks of both rows between it and the next station outwards, and the
+# next station. Its repeaters take every other slot of the free rows nearest its centre.
+if {[info exists ::env(RECEIVE_REPEATED_PINS)] && $::env(RECEIVE_REPEATED_PINS) ne ""} {
+  set receive_master [$db findMaster $::env(RECEIVE_REPEATER)]
+  set receive_width [$receive_master getWidth]
+  set channel_middle [expr {round(($south_y + $bank_height + $channel / 2.0) * $dbu)}]
+  set reach [expr {round($::env(RECEIVE_STATION_REACH) * $dbu)}]
+
+  # Stations as x, each with the banks of both rows that it drives.
+  set offset $::env(RECEIVE_COLUMN_OFFSET)
+  set west_stations [list [expr {round(($column_west - $offset) * $dbu)}]]
+  foreach gap [lsort -integer -decreasing [lindex $row_gaps 0]] {
+    if {$gap < $column_west * $dbu} {
+      lappend west_stations $gap
+    }
+  }
+  set east_stations [list [expr {round(($column_east + $offset) * $dbu)}]]
+  foreach gap [lsort -integer -increasing [lindex $row_gaps 0]] {
+    if {$gap > $column_east * $dbu} {
+      lappend east_stations $gap
+    }
+  }
+  set receive_branches {}
+  foreach stations [list $west_stations $east_stations] direction {west east} {
+    set branch {}
+    foreach station $stations next [concat [lrange $stations 1 end] [list {}]] {
+      set driven {}
+      foreach name $banks {
+        set box [[$block findInst $name] getBBox]
+        set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {$direction eq "west" && $middle < $station && ($next eq "" || $middle > $next)} {
+          lappend driven $name
+        } elseif {$direction eq "east" && $middle > $station && ($next eq "" || $middle < $next)} {
+          lappend driven $name
+        }
+      }
+      lappend branch [list $station $driven]
+    }
+    if {[llength [lindex $branch 0 1]] > 0} {
+      lappend receive_branches $branch
+    }
+  }
+
+  # Slots of a station: every other repeater width along the rows within the reach of its
+  # centre, clear of the cells already placed there, the nearest first.
+  proc station_slots {x y reach width} {
+    global block
+    set occupied [dict create]
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED" ||
+          [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {[$box xMax] < $x - $reach || [$box xMin] > $x + $reach ||
+          [$box yMax] < $y - $reach || [$box yMin] > $y + $reach} {
+        continue
+      }
+      dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set slots {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set row_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {abs($row_y - $y) > $reach || [$box xMax] < $x - $reach || [$box xMin] > $x + $reach} {
+        continue
+      }
+      set site [[$row getSite] getWidth]
+      set taken {}
+      if {[dict exists $occupied [$box yMin]]} {
+        set taken [dict get $occupied [$box yMin]]
+      }
+      set pitch [expr {2 * $width}]
+      set first [expr {max([$box xMin], $x - $reach)}]
+      set first [expr {[$box xMin] + (($first - [$box xMin] + $site - 1) / $site) * $site}]
+      set last [expr {min([$box xMax], $x + $reach) - $width}]
+      for {set slot_x $first} {$slot_x <= $last} {incr slot_x $pitch} {
+        set free 1
+        foreach interval $taken {
+          lassign $interval low high
+          if {$slot_x < $high + $site && $slot_x + $width + $site > $low} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          set dx [expr {$slot_x + $width / 2 - $x}]
+          set dy [expr {$row_y - $y}]
+          lappend slots [list [expr {$dx * $dx + $dy * $dy}] $slot_x [$box yMin] [$row getOrient]]
+        }
+      }
+    }
+    return [lsort -integer -index 0 $slots]
+  }
+
+  # The bits in the order of their pins along the banks' edge, and each station's slots
+  # from west to east, so that neighbouring bits keep neighbouring repeaters.
+  set receive_pins {}
+  foreach iterm [[$block findInst [lindex $banks 0]] getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    foreach pattern $::env(RECEIVE_REPEATED_PINS) {
+      if {[string match $pattern $pin] && [$iterm getNet] ne "NULL"} {
+        set box [$iterm getBBox]
+        lappend receive_pins [list [expr {[$box xMin] + [$box xMax]}] $pin]
+        break
+      }
+    }
+  }
+  set receive_pins [lmap entry [lsort -integer -index 0 $receive_pins] {lindex $entry 1}]
+  set bits [llength $receive_pins]
+  set station_slots [dict create]
+  foreach branch $receive_branches {
+    foreach station $branch {
+      set x [lindex $station 0]
+      set slots [station_slots $x $channel_middle $reach $receive_width]
+      if {[llength $slots] < $bits} {
+        error "room for [llength $slots] of $bits receive bus repeaters at\
+          [expr {double($x) / $dbu}] um"
+      }
+      dict set station_slots $x [lsort -integer -index 1 [lrange $slots 0 [expr {$bits - 1}]]]
+    }
+  }
+
+  set receive_count 0
+  set bit -1
+  foreach pin $receive_pins {
+    incr bit
+    set loads [lmap name $banks {[$block findInst $name] findITerm $pin}]
+    set source [[lindex $loads 0] getNet]
+    foreach load $loads {
+      if {[$load getNet] ne $source} {
+        error "$pin of the banks has more than one net"
+      }
+    }
+    foreach branch $receive_branches {
+      set input $source
+      foreach station $branch {
+        lassign $station x driven
+        lassign [lindex [dict get $station_slots $x] $bit] - site_x row_y orientation
+        set repeater [odb::dbInst_create $block $receive_master receive_repeater_$receive_count]
+        set output [odb::dbNet_create $block receive_bus_$receive_count]
+        incr receive_count
+        $repeater setOrient $orientation
+        $repeater setLocation $site_x $row_y
+        $repeater setPlacementStatus FIRM
+        [$repeater findITerm A] connect $input
+        [$repeater findITerm Y] connect $output
+        lappend kept $repeater $output
+        foreach name $driven {
+          set load [[$block findInst $name] findITerm $pin]
+          $load disconnect
+          $load connect $output
+        }
+        set input $output
+      }
+    }
+  }
+  foreach object $kept {
+    $object setDoNotTouch 1
+  }
+  puts "receive bus repeaters: $receive_count"
+}
+
 # Nothing else is placed in the gaps, so that no other cell there pulls its wires across the
 # buses' tracks or takes the room of the repeaters' ways up to M6. In run r43 the gaps held
 # read merge registers and their gates, whose wires then climbed through the gap, and half
@@ -443,6 +615,19 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $::env(TAP_CELL_NAME)} {
     lappend taps [$inst getBBox]
   }
+}
+# Receive bus repeaters in a gap's rows stay west of the blockage too.
+set receive_boxes [dict create]
+foreach inst [$block getInsts] {
+  if {[string match receive_repeater_* [$inst getName]]} {
+    dict lappend receive_boxes [[$inst getBBox] yMin] [$inst getBBox]
+  }
+}
+proc dict_get_default {dictionary key} {
+  if {[dict exists $dictionary $key]} {
+    return [dict get $dictionary $key]
+  }
+  return {}
 }
 set gap_dbu [expr {round($gap_width * $dbu)}]
 set blocked 0
@@ -460,6 +645,11 @@ foreach bank_row $rows gaps $row_gaps {
       set key "[$box xMin] [$box yMin] east"
       if {[dict exists $next_free $key]} {
         set west [expr {max($west, [dict get $next_free $key])}]
+      }
+      foreach repeater_box [dict_get_default $receive_boxes [$box yMin]] {
+        if {[$repeater_box xMax] > $west && [$repeater_box xMin] < $east} {
+          set west [expr {max($west, [$repeater_box xMax])}]
+        }
       }
       set middle [expr {($west + $east) / 2}]
       foreach tap $taps {
@@ -481,6 +671,76 @@ foreach bank_row $rows gaps $row_gaps {
   }
 }
 puts "gap rows blocked: $blocked"
+
+# The centre channel west and east of the column holds only the receive bus, its stations and
+# the taps. In run i15 and with the stations alone, repair put some 5,000 buffers there on
+# wires that cross the rows over the banks: the read data of u_bank3 on its way north over
+# u_bank4, the south row's read chain on its way to the fabric ports and the north row's
+# transmit reads on their way to the link. Each came down through the channel's tracks, at the
+# banks' pin edges, where most of the detailed route's violations lay. Each channel row is
+# blocked between its taps and repeaters, except within the reach of a station, where the
+# receive bus's own control bits and any other repair buffers may stand.
+proc subtract_intervals {intervals cuts} {
+  foreach cut $cuts {
+    lassign $cut cut_low cut_high
+    set kept {}
+    foreach interval $intervals {
+      lassign $interval low high
+      if {$cut_high <= $low || $cut_low >= $high} {
+        lappend kept $interval
+        continue
+      }
+      if {$cut_low > $low} {
+        lappend kept [list $low $cut_low]
+      }
+      if {$cut_high < $high} {
+        lappend kept [list $cut_high $high]
+      }
+    }
+    set intervals $kept
+  }
+  return $intervals
+}
+if {[info exists ::env(CHANNEL_BLOCKED)] && $::env(CHANNEL_BLOCKED)} {
+  set channel_low [expr {round(($south_y + $bank_height) * $dbu)}]
+  set channel_high [expr {round($north_y * $dbu)}]
+  set open [list [list [expr {round($column_west * $dbu)}] [expr {round($column_east * $dbu)}]]]
+  if {[info exists receive_branches]} {
+    foreach branch $receive_branches {
+      foreach station $branch {
+        set x [lindex $station 0]
+        lappend open [list [expr {$x - $reach}] [expr {$x + $reach}]]
+      }
+    }
+  }
+  set fixed [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(TAP_CELL_NAME) || [$inst getPlacementStatus] eq "FIRM"} {
+      set box [$inst getBBox]
+      if {[$box yMin] >= $channel_low && [$box yMax] <= $channel_high} {
+        dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set channel_blocked 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $channel_low || [$box yMax] > $channel_high} {
+      continue
+    }
+    set cuts $open
+    if {[dict exists $fixed [$box yMin]]} {
+      set cuts [concat $cuts [dict get $fixed [$box yMin]]]
+    }
+    foreach interval [subtract_intervals [list [list [$box xMin] [$box xMax]]] $cuts] {
+      lassign $interval low high
+      create_blockage -region [lmap value [list $low [$box yMin] $high [$box yMax]] \
+        {expr {double($value) / $dbu}}]
+      incr channel_blocked
+    }
+  }
+  puts "channel row stretches blocked: $channel_blocked"
+}
 
 # PINS
 # Pins of an edge are spread evenly over a stretch of it, in the order given, each on the
