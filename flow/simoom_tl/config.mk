@@ -38,12 +38,6 @@ top_settings += BANK_INPUT_GUIDE_WIDTH=24 BANK_INPUT_GUIDE_HEIGHT=20 \
 top_settings += WRITE_REPEATER=BUFx6f_ASAP7_75t_L \
   WRITE_REPEATED_PINS="tx_wr0_data* tx_wr1_data* tx_wr0_poison tx_wr1_poison"
 
-# Each bit of the receive write bus gets a repeater in the centre channel west of the column,
-# at each gap of the west banks and in the channel east of the column; a station places its
-# repeaters within RECEIVE_STATION_REACH um of its centre.
-top_settings += RECEIVE_REPEATER=BUFx6f_ASAP7_75t_L RECEIVE_REPEATED_PINS="rx_wr_data*" \
-  RECEIVE_STATION_REACH=20 RECEIVE_COLUMN_OFFSET=20
-
 # Pins: spans in um along each edge, layers taken in turn. The link pins lie under the column
 # and the fabric pins over the column and the east bank, the inbound pins of both ports over the
 # column, where the transmit write registers stand, and the outbound pins east of them. On the west edge the AHB-Lite write
