@@ -18,6 +18,18 @@ source [file join [file dirname [info script]] common.sdc]
 set_multicycle_path -setup 4 -from [get_ports scan_en]
 set_multicycle_path -hold 3 -from [get_ports scan_en]
 
+# ONE-CYCLE LOOPS
+# The select and dequeue loops of the ordering and transmit scheduling units must keep
+# loop_margin ps of the link period at the slow corner, room for the term that B0's
+# completion reserve adds to them. Placement and repair time every path between the
+# registers of each unit that much short of the period, so that they buy the margin; the
+# sign-off modes time these paths at the full period.
+set loop_margin 100
+foreach unit {u_rx_order u_tx_sched} {
+  set loop_registers [get_cells -filter "is_sequential == true" $unit.*]
+  set_max_delay [expr {$link_period - $loop_margin}] -from $loop_registers -to $loop_registers
+}
+
 # B0 COMPLETION RESERVE
 # Bit 1 of the completion reserve is a tie cell at 0 in A0, and B0 moves it to 1 above M1.
 # A rising case keeps the bit from being a constant, so placement and repair time the credit
