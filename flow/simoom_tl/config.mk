@@ -23,7 +23,7 @@ top_settings = DESIGN_NAME=simoom_tl ADDITIONAL_LEFS=$(BANK_VIEWS)/stl_bank.lef 
 top_settings += ORDER_GUIDE_UNITS="u_rx_order u_tx_sched" ORDER_GUIDE_REACH=60 ORDER_GUIDE_EAST_MARGIN=30
 # The read merge registers stand in bands 14 um deep along the strips. In bands of 8 um (run
 # i10) the detailed route kept a third of its violations in them, M7 shorts first.
-top_settings += MERGE_GUIDE_SLICES=4 MERGE_GUIDE_DEPTH=14 MERGE_COLUMN_WIDTH=39
+top_settings += MERGE_GUIDE_SLICES=4 MERGE_GUIDE_DEPTH=14
 
 # The registers that drive the banks' inputs stand in a strip 24 um wide on the column's west
 # side, each group at the height of its pins in each row (at least 20 um of it).

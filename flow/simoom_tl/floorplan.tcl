@@ -226,17 +226,6 @@ for {set slice 0} {$slice < $slices} {incr slice} {
 dict set regions guide_merge_column [list [list $keepout_east $order_north $column_east \
   [expr {$core_top - $depth - 1}]]]
 
-# The chains that end beside the column at the far side of their row from their second stage
-# register their first stage in the column at the strip's height, so that the lines then run
-# along the column: the receive chain of banks 0 to 2 in the south and the transmit chain of
-# banks 5 to 7 in the north. Spread along the strips, their 1,536 first-stage outputs crossed
-# the rows over u_bank2 and u_bank7 on M7 and came down at the banks' read pins (run i15).
-set column_first_width $::env(MERGE_COLUMN_WIDTH)
-dict set regions guide_merge_south_column [list [list $input_east [expr {$core_bottom + $depth + 1}] \
-  [expr {$input_east + $column_first_width}] [expr {$south_y - 1}]]]
-dict set regions guide_egress_north_column [list [list $input_east [expr {$north_row_top + 1}] \
-  [expr {$input_east + $column_first_width}] [expr {$core_top - $depth - 1}]]]
-
 # The chain of the two east banks ends in the north strip over u_bank4, under the fabric pins.
 # Left free in run i6, its register stood west of the column, 560 um from u_bank3's read pins.
 dict set regions guide_merge_east [list [list $column_east [expr {$north_row_top + 1}] $core_right \

@@ -163,7 +163,7 @@ foreach inst [$block getInsts] {
   if {$stage == 2} {
     set region guide_merge_column
   } elseif {$chain == 0} {
-    set region guide_merge_south_column
+    set region guide_merge_south_$slice
   } elseif {$chain == 1} {
     set region guide_merge_east
   } else {
@@ -171,17 +171,6 @@ foreach inst [$block getInsts] {
   }
   [$block findGroup $region] addInst $inst
   dict incr counts $region
-}
-
-# The transmit chain of banks 5 to 7 registers its first stage in the column's north.
-foreach inst [$block getInsts] {
-  if {[$inst getGroup] ne "NULL" ||
-      ![regexp {^u_tx_egress\.stage1_data_q\\?\[([0-9]+)\\?\]} [$inst getName] -> index] ||
-      $index / $line_bits != 2} {
-    continue
-  }
-  [$block findGroup guide_egress_north_column] addInst $inst
-  dict incr counts guide_egress_north_column
 }
 dict for {region count} $counts {
   puts "region $region: $count registers"
