@@ -41,14 +41,36 @@ if {[check_antennas -report_file $reports/5_1_global_route.antenna.txt] > 0} {
 # Repair moves and adds cells, so the routes of the nets it touches are redone at its end.
 # Nets rerouted round crowded places come out longer than the repair assumed, so the
 # repair is run again on the new routes while setup or hold still fails. Each round is a
-# trial, and a round that leaves setup worse than it found it is taken back with its wiring
-# and ends the rounds. GLOBAL_ROUTE_REPAIRS names what the rounds repair (design rules,
-# setup, hold), all three by default.
+# trial, and a round that leaves setup worse than it found it is taken back with its wiring.
+# New buffers are what crowds the routes, so such a round is tried once more with sizing
+# alone, and the rounds end when that fails too. GLOBAL_ROUTE_REPAIRS names what the rounds
+# repair (design rules, setup, hold), all three by default.
 set repairs {design setup hold}
 if {[info exists ::env(GLOBAL_ROUTE_REPAIRS)]} {
   set repairs $::env(GLOBAL_ROUTE_REPAIRS)
 }
+proc repair_round {repairs buffering} {
+  global_route -start_incremental
+  if {"design" in $repairs} {
+    repair_design
+  }
+  if {"setup" in $repairs} {
+    if {$buffering} {
+      repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+    } else {
+      repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffering
+    }
+  }
+  if {"hold" in $repairs} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
 estimate_parasitics -global_routing
+set buffering 1
 for {set round 0} {$round < $::env(GLOBAL_ROUTE_REPAIR_ROUNDS)} {incr round} {
   set setup_done [expr {[worst_slack max] >= 0 || "setup" ni $repairs}]
   set hold_done [expr {[worst_slack min] >= 0 || "hold" ni $repairs}]
@@ -59,25 +81,27 @@ for {set round 0} {$round < $::env(GLOBAL_ROUTE_REPAIR_ROUNDS)} {incr round} {
   puts [format "repair round %d: setup %.1f ps, hold %.1f ps" $round $setup_before \
     [worst_slack min]]
   begin_trial
-  global_route -start_incremental
-  if {"design" in $repairs} {
-    repair_design
+  repair_round $repairs $buffering
+  if {[worst_slack max] >= $setup_before} {
+    end_trial -keep
+    continue
   }
-  if {"setup" in $repairs} {
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  puts [format "repair round %d taken back: setup went from %.1f to %.1f ps" $round \
+    $setup_before [worst_slack max]]
+  end_trial -undo
+  if {!$buffering} {
+    break
   }
-  if {"hold" in $repairs} {
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-  }
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
+  set buffering 0
+  begin_trial
+  repair_round $repairs $buffering
   if {[worst_slack max] < $setup_before} {
-    puts [format "repair round %d taken back: setup went from %.1f to %.1f ps" $round \
-      $setup_before [worst_slack max]]
+    puts [format "repair round %d without buffering taken back: setup went from %.1f to %.1f ps" \
+      $round $setup_before [worst_slack max]]
     end_trial -undo
     break
   }
+  puts [format "repair round %d without buffering: setup %.1f ps" $round [worst_slack max]]
   end_trial -keep
 }
 
