@@ -3,18 +3,21 @@
 # keep-out, with three banks west of it and one east of it in each row. The link pins lie
 # under the column and the fabric pins over it and over the east bank, so both rows are fed
 # from their own height. The south row starts 44 um above the south edge, which leaves room for
-# the south row's read merge chains and the link registers, and a strip of 84 um stays north of
-# the north row for its chains and the fabric port registers. The north strip is 40 um taller
-# than the south strip, so the keep-out at mid-height starts at the top of the centre channel.
-# With the 10 um centre channel the die is 44 + 2 x 134 + 10 + 84 = 406 um tall for the 134 um
+# the south row's read merge chains and the link registers, and a strip of 82 um stays north of
+# the north row for its chains and the fabric port registers.
+# The centre channel carries the receive write bus to every bank, and is as wide as the 12 um
+# limit allows while the north row keeps the phase of the top's M6 tracks: 10 um plus 31
+# tracks of 0.064 um. At 10 um the bus took most of the channel's tracks, and most of the
+# detailed route's violations lay where it came down to the pins of the banks beside the
+# column (run i15). The die is 44 + 2 x 134 + 11.984 + 82.016 = 406 um tall for the 134 um
 # bank. Three banks and two 12 um gaps from x = 30 um end at 474 um, the column is 164 um wide,
 # and the east bank ends at 778 um, so the die stays 783 um wide. The south row is mirrored and
 # the north row unflipped, so that each row's read pins face its strip.
 top_settings = DESIGN_NAME=simoom_tl ADDITIONAL_LEFS=$(BANK_VIEWS)/stl_bank.lef \
-  DIE_WIDTH=783 NORTH_STRIP=84 CORE_MARGIN=1.08 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+  DIE_WIDTH=783 NORTH_STRIP=82.016 CORE_MARGIN=1.08 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
   BANK_CELL=stl_bank BANK_SOUTH_ROW="u_bank0 u_bank1 u_bank2 u_bank3" \
   BANK_NORTH_ROW="u_bank5 u_bank6 u_bank7 u_bank4" BANK_WEST_COUNT=3 COLUMN_WIDTH=164 \
-  BANK_WEST_EDGE=30 BANK_SOUTH_EDGE=44 BANK_CHANNEL=10 BANK_GAP=12 BANK_ORIENTATIONS="MX R0" \
+  BANK_WEST_EDGE=30 BANK_SOUTH_EDGE=44 BANK_CHANNEL=11.984 BANK_GAP=12 BANK_ORIENTATIONS="MX R0" \
   KEEPOUT_SIZE=30 MACRO_ROWS_HALO_X=1.08 MACRO_ROWS_HALO_Y=0.54 TAP_DISTANCE=25
 
 # The ordering and transmit scheduling registers are guided into the column east of the

@@ -185,7 +185,8 @@ foreach row $rows side {south north} {
   }
 }
 dict set regions guide_input_receive_write [list [list $input_east \
-  [expr {$north_y - $channel - $::env(BANK_INPUT_GUIDE_HEIGHT)}] $keepout_east $north_y]]
+  [expr {$north_y - $channel - $::env(BANK_INPUT_GUIDE_HEIGHT)}] $keepout_east \
+  [expr {min($north_y, $keepout_y)}]]]
 
 # The link reset synchronizer stands in the column west of the keep-out, at mid-height, so
 # that its release reaches the south edge, the north edge and the far banks in hops of about

@@ -43,14 +43,15 @@ export PIN_BAND_GROUPS = rx_rd_poison err_rx_* rx_rd_en rx_rd_addr[*] cfg_* rst_
 export PIN_OUTER_SPAN = 36 104
 export PIN_OUTER_GROUPS = rx_wr_en rx_wr_addr[*] rx_wr_beat[*] rx_wr_last rx_wr_poison rx_wr_data[*]
 
-# The top's M6 pairs are centred in its 10 um centre channel and repeat every 10.8 um or a
-# multiple of it. Both rows' north edges lie 139 um from the channel's middle, so the pairs
-# cross the bank 9.4 um inside its north edge and every 10.8 um from there, in both rows. A
+# The top's M6 pairs are centred in its 11.984 um centre channel and repeat every 10.8 um or
+# a multiple of it. Both rows' north edges lie 139.992 um from the channel's middle, so the
+# pairs cross the bank 10.392 um inside its north edge and every 10.8 um from there, in both
+# rows. A
 # pair spans 0.776 um and a pin is 0.288 um long, so a pin's centre keeps 0.6 um from the
 # pair's middle, which leaves the top's via onto the pin a track's spacing from either strap.
 export PIN_TRACK_PITCH = 0.064
 export PIN_M6_PAIR_PITCH = 10.8
-export PIN_M6_PAIR_OFFSET = 9.4
+export PIN_M6_PAIR_OFFSET = 10.392
 export PIN_M6_PAIR_CLEARANCE = 0.6
 export PIN_TRACK_SPAN = 3 84
 export PIN_TRACK_COLUMNS = 50 104
