@@ -1049,7 +1049,7 @@ A bank has 2,630 signal pins on M5 in three groups, and the top reaches them fro
   the receive write bus and its commands, 523 pins.
 - The two transmit write buses, 1,026 pins, stand in depth on the top's M6 tracks between 3 and
   84 um from the south edge, a bit at the same height in every bank of a row. The top's M6 supply
-  pairs cross the bank 9.4 um inside its north edge and every 10.8 um from there, and a pin's centre
+  pairs cross the bank 10.392 um inside its north edge and every 10.8 um from there, and a pin's centre
   keeps 0.6 um from a pair's middle, so the top's via onto the pin keeps a track's spacing from
   either strap.
 
@@ -1075,14 +1075,14 @@ Top
        outer band the centre channel.
    * - North row
      - ``u_bank5`` to ``u_bank7`` west of the column at x 30, 182 and 334 um, and ``u_bank4`` east
-       of it at x 638 um. All R0, y 188 to 322 um. The north band faces the north strip and the
+       of it at x 638 um. All R0, y 189.984 to 323.984 um. The north band faces the north strip and the
        outer band the centre channel.
    * - Channels
-     - 12 um between neighbouring banks west of the column (the gaps), 10 um between the rows (the
-       centre channel).
+     - 12 um between neighbouring banks west of the column (the gaps), 11.984 um between the rows
+       (the centre channel).
    * - Strips
      - West 30 um (register file, fabric reset synchronizer, AHB-Lite, clock, reset and scan pins).
-       South 44 um and north 84 um, each with the read merge chains of its row.
+       South 44 um and north 82.016 um, each with the read merge chains of its row.
    * - Keep-out
      - 30 x 30 um at x 507 to 537 um, y 188 to 218 um, inside the column 33 um from its west edge.
        Placement and routing blockages on M1 to M7.
@@ -1101,10 +1101,12 @@ Top
 
 The outline follows from the banks. The column takes the place of a fourth bank column and its two
 gaps (140 + 2 x 12 = 164 um), so the width is 30 (west strip) + 3 x 140 + 2 x 12 + 164 + 140 + 5 =
-783 um. The height is 44 (south strip) + 134 + 10 + 134 + 84 (north strip) = 406 um, so the block is
-about twice as wide as it is tall (1.93). The gaps are at the 12 um limit and the centre channel is
-10 um, which keeps the top's M6 pairs at the banks' phase (see Power grid). The column holds the
-top's logic, so we do not count it as a channel between partitions.
+783 um. The height is 44 (south strip) + 134 + 11.984 + 134 + 82.016 (north strip) = 406 um, so the
+block is about twice as wide as it is tall (1.93). The gaps are at the 12 um limit. The centre
+channel is 10 um plus 31 M6 tracks of 0.064 um, the widest under the limit that keeps the north row
+on the top's M6 track phase, because the receive write bus takes most of its tracks (see Power grid
+for the M6 pairs). The column holds the top's logic, so we do not count it as a channel between
+partitions.
 
 The rows face away from each other. Each bank's north band, with the read data of both directions,
 faces the strip on the outer side of its row, where that row's read merge chains run. The outer
@@ -1240,9 +1242,9 @@ Band                               Wires                            Count  Track
 =================================  ===============================  =====  ======================
 South strip, 44 um                 read chains of the south row     1,542  1,141, 917, 688
 South row, M6 over the banks       transmit write buses             1,026  2,093
-Centre channel, 10 um              receive write bus                523    259, 208, 156
+Centre channel, 11.984 um          receive write bus                523    311, 249, 187
 North row, M6 over the banks       transmit write buses             1,026  2,093
-North strip, 84 um                 read chains of the north row     1,542  2,178, 1,750, 1,312
+North strip, 82.016 um             read chains of the north row     1,542  2,127, 1,709, 1,282
 =================================  ===============================  =====  ======================
 
 Each strip also carries its row's commands, 41 a bank. The link registers' own wires no longer
@@ -1292,9 +1294,9 @@ Power grid
 The bank grid has M1 rails, M3 and M5 straps, and M5 supply pins. M5 straps run over the SRAMs'
 M4 supply pins. The top drops M6 to M9 straps onto the banks' M5 pins and feeds from M9. Its M6
 pairs run every 21.6 um, one centred on the centre channel, so that over both rows they cross each
-bank 9.4 um inside its north edge and every 21.6 um from there, on the 10.8 um lattice that the
-bank's write pins keep clear of. This holds only while the channel is 10 um, since both rows' north
-edges then lie 139 um from its middle. ``u_bank4`` has the height and orientation of the north row,
+bank 10.392 um inside its north edge and every 21.6 um from there, on the 10.8 um lattice that the
+bank's write pins keep clear of. Both rows' north edges lie 139.992 um from the channel's middle, so
+a change of the channel's width moves the bank's write pins too. ``u_bank4`` has the height and orientation of the north row,
 so the pairs cross it as they cross ``u_bank5`` to ``u_bank7``.
 
 In the column the top's logic takes its supply from M1 rails, M3 and M5 pairs every 10.8 um, M7
