@@ -641,6 +641,7 @@ if {$level eq "simoom_tl"} {
   # A neighbour is the nearest bank east or north that shares part of a row or column.
   check "channels" {
     set widest 0
+    set columns {}
     foreach inst $banks {
       lassign [box [$inst getBBox]] left bottom right top
       set east ""
@@ -671,13 +672,24 @@ if {$level eq "simoom_tl"} {
           continue
         }
         lassign $neighbour gap name
+        # The top's logic column lies between the banks of a row and is no channel.
+        if {$neighbour eq $east && [dict exists $::settings COLUMN_WIDTH] &&
+            abs($gap - [setting COLUMN_WIDTH] * $dbu) <= 1} {
+          lappend columns "[$inst getName] and $name"
+          continue
+        }
         set widest [expr {max($widest, $gap)}]
         if {$gap > $max_channel * $dbu} {
           problem "[um $gap] um between [$inst getName] and $name, over [format %g $max_channel] um"
         }
       }
     }
-    format "widest channel %s um" [um $widest]
+    set text [format "widest channel %s um" [um $widest]]
+    if {[llength $columns] > 0} {
+      append text [format ", column of %s um between %s" [um [expr {round([setting COLUMN_WIDTH] * $dbu)}]] \
+        [join $columns ", "]]
+    }
+    set text
   }
 
   # The keep-out is centred a third of the width in from the east edge, at mid-height.

@@ -1,0 +1,4 @@
+export DIE_AREA = 0 0 775 380
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export COLUMN_WIDTH = 160
