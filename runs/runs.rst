@@ -352,3 +352,66 @@ records beside this file give the paths, causes and fixes.
      - 0
      - 4,068 (after four calls of half an hour)
      - 176,251 (after global route)
+   * - `Top, receive bus stations at the column's edges (i16) <top_twelfth_run.rst>`_
+     - 9b23b7b, offset 0
+     - global route
+     - -50.0 (global route)
+     - -1.3
+     - +10.3 (FF)
+     - 0
+     - not run
+     - not kept
+   * - `Top, i16 with the channel kept clear (i17) <top_twelfth_run.rst>`_
+     - 9b23b7b, offset 0, channel blocked
+     - global route
+     - -58.6 (global route)
+     - not kept
+     - +10.0 (FF)
+     - 0
+     - not run
+     - not kept
+   * - `Top, receive bus stations inside the channel (i18) <top_twelfth_run.rst>`_
+     - 9b23b7b
+     - detailed route, stopped
+     - -43.3 (global route)
+     - -1.3
+     - +10.0 (FF)
+     - 0
+     - 20,520 (fourth iteration, stopped)
+     - 170,483 (after global route)
+   * - `Top, i18 with the channel kept clear (i19) <top_twelfth_run.rst>`_
+     - 9b23b7b, channel blocked
+     - global route
+     - -116.2 (global route)
+     - -5.8
+     - +8.4 (FF)
+     - 0
+     - not run
+     - 176,962 (after global route)
+   * - `Top, crossing chains' first stage in the column (i20) <top_twelfth_run.rst>`_
+     - 8e3ff7d
+     - global route
+     - -321.3 (global route)
+     - -92.0
+     - +9.1 (FF)
+     - 0
+     - not run
+     - 187,661 (after global route)
+   * - `Top, loops bound to 900 ps, sizing retry (i21) <top_twelfth_run.rst>`_
+     - 76f2075
+     - global route
+     - -82.0 (global route)
+     - -2.1
+     - +10.0 (FF)
+     - 0
+     - not run
+     - 176,662 (after global route)
+   * - `Top, centre channel 11.984 um (i22) <top_twelfth_run.rst>`_
+     - 667c1dd
+     - detailed route, not closed
+     - +12.4 (global route, loops at 900 ps)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 2,106 (after four calls of half an hour)
+     - 171,406 (after global route)

@@ -7,37 +7,38 @@ limits beside it, and passes in the project's own tree. The bank's last whole ru
 PASS. The top has no whole run on the second floorplan, whose detailed route does not close; its
 two whole runs were on the first floorplan (``top_seventh_run.rst`` and ``top_ninth_run.rst``).
 
-Whole sign-off of the bank on commit e83651d, whose bank RTL and flow are those of 1ed4cf8
-(about 23 minutes on six cores beside the top's detailed route, with ``--record``; the figures
-equal those of the run on 1ed4cf8, so ``runs/signoff.csv`` is unchanged)::
+Whole sign-off of the bank with the write pins at the phase of the 11.984 um channel (bank flow
+of commit 667c1dd; about 20 minutes on six cores beside the
+top's layout, with ``--record``, which wrote the figures to ``runs/signoff.csv``: setup +41.2 ps,
+hold +6.7 ps)::
 
-    PASS  lock         2 of 2 items passed
-    N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed
     N/A   antenna      the kit has no antenna rules
     PASS  size         2 of 2 items passed
     PASS  structure    6 of 6 items passed
     PASS  design       14 of 14 items passed
     PASS  equiv        6 of 6 items passed
-    PASS  lvs          7 of 7 items passed
     PASS  placement    4 of 4 items passed
-    PASS  electrical   13 of 13 items passed
+    PASS  lvs          7 of 7 items passed
     PASS  parasitics   3 of 3 items passed
-    PASS  corners      11 of 11 items passed
+    PASS  electrical   13 of 13 items passed
     PASS  slack        36 of 36 items passed
-    PASS  rtl          7 of 7 items passed
+    PASS  corners      11 of 11 items passed
     PASS  grid         7 of 7 items passed
-    PASS  crossings    2 of 2 items passed
+    PASS  rtl          7 of 7 items passed
     PASS  routing      6 of 6 items passed
-    PASS  macros       11 of 11 items passed
+    PASS  crossings    2 of 2 items passed
     PASS  power        4 of 4 items passed
     PASS  bench        16 of 16 items passed
-    PASS  ir           2 of 2 items passed
+    PASS  macros       11 of 11 items passed
     PASS  exceptions   3 of 3 items passed
     PASS  clocks       16 of 16 items passed
     PASS  constrained  19 of 19 items passed
     PASS  sdc          21 of 21 items passed
     PASS  coverage     3 of 3 items passed
+    PASS  ir           2 of 2 items passed
     PASS  gatesim      24 of 24 items passed
     PASS  drc          3 of 3 items passed
     PASS  mutants      2 of 2 items passed
@@ -47,18 +48,18 @@ equal those of the run on 1ed4cf8, so ``runs/signoff.csv`` is unchanged)::
     N/A   record       19 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS stl_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Checks of the top that need no final layout, on the netlist of run i15's global route (commit
-12ef9ea, ``--only lock,design,size,structure,crossings,rtl,equiv -D layout=5_1_global_route``, four
+Checks of the top that need no final layout, on the netlist of run i22's global route (commit
+667c1dd, ``--only lock,design,size,structure,crossings,rtl,equiv -D layout=5_1_global_route``, six
 cores). This is no sign-off: the run reads SIGNOFF PARTIAL::
 
     PASS  lock         2 of 2 items passed
     PASS  size         2 of 2 items passed
-    PASS  structure    7 of 7 items passed
     PASS  design       14 of 14 items passed
+    PASS  structure    7 of 7 items passed
     PASS  equiv        6 of 6 items passed
     PASS  crossings    12 of 12 items passed
     PASS  rtl          6 of 6 items passed
-    figures: synth_cells=88601
+    figures: synth_cells=88539
     SIGNOFF PARTIAL simoom_tl (not signed off): 7 passed; not run: bench, coverage, ...
 
 B0's crossings check on the synthesized netlist of the patched RTL (commit 12ef9ea, ``make
