@@ -989,8 +989,10 @@ untouched, and the two changes use at most 30 spare gates in the top.
   M1, so R = 2. Timing would take the tie as a constant and leave the paths through it untimed, and
   repair would then split the tie net, so that one moved connection no longer sets R. The
   constraints therefore give R[1] a rising case in the flow, which keeps the net whole and times
-  both values, and a don't-care in the sign-off modes. The reserve stays out of A0 until the fabric
-  team approves its deadlock analysis.
+  both values, and a don't-care in the sign-off modes. Placement and repair time every path between
+  the registers of ``u_rx_order`` and of ``u_tx_sched`` 100 ps short of the link period, so that A0
+  leaves the reserve's term that margin, and the sign-off modes time them at the full period. The
+  reserve stays out of A0 until the fabric team approves its deadlock analysis.
 - ``RX_UNCORR_SEEN``. ``STATUS`` bit 8 latches the fabric-side increment of ``RX_UNCORR_COUNT`` and
   is cleared by writing 1. It is set only by that increment, which is zero while either domain is
   in reset and while the fabric side settles after its own reset, so a reset alone never sets it.

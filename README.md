@@ -10,7 +10,7 @@ in SystemVerilog and laid out on ASAP7 at 1.0 GHz: a top level `simoom_tl` holdi
 
 ![Routed bank](doc/images/stl_bank_routed.png)
 
-![Placed top, run i15: the column of top logic at x 474 to 638 um with the keep-out, banks 0 to 2 and 5 to 7 west of it, banks 3 and 4 east of it, the link pins under the column and the fabric pins above it and u_bank4, placement density over the cells](doc/images/simoom_tl_placed.png)
+![Placed top, run i22: the column of top logic at x 474 to 638 um with the keep-out, banks 0 to 2 and 5 to 7 west of it, banks 3 and 4 east of it, the link pins under the column and the fabric pins above it and u_bank4, placement density over the cells](doc/images/simoom_tl_placed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the integration notes in
@@ -19,18 +19,19 @@ are in [doc/interface.rst](doc/interface.rst), the integration notes in
 
 ## Status
 
-The bank is signed off: its whole sign-off reads SIGNOFF PASS on commit e83651d (bank RTL and flow
-of 1ed4cf8), and its run stands in `build/signoff/stl_bank`, where the top's run reads it. The top
-is not signed off. It is laid out with the second floorplan (a full-height column of top logic that
-holds the keep-out), which routes globally with no gcell edge short (r44: 15,718 tracks) and misses
-setup on global-route estimates by 15.3 ps (TNS -0.08 ns) with hold met, but its detailed route does
-not close (4,068 violations after its two-hour bound, run i15 on 12ef9ea,
-[runs/top_eleventh_run.rst](runs/top_eleventh_run.rst); i11: 2,306,
-[runs/top_tenth_run.rst](runs/top_tenth_run.rst)). The stage therefore writes no database, and the
-top has no final layout, GDS or sign-off on this floorplan. B0's scripts are written and tried on
-the bank; they wait for A0's routed top. Neither revision is signed off. `make signoff` has not been
-run from a clean checkout. Figures below name the run and commit that made them; the state described
-here is that of the commit that changes this file last.
+The bank is signed off: its whole sign-off reads SIGNOFF PASS on the bank flow of commit 667c1dd,
+whose write pins follow the wider centre channel, and its run stands in `build/signoff/stl_bank`,
+where the top's run reads it. The top is not signed off. It is laid out with the second floorplan
+(a full-height column of top logic that holds the keep-out) and, since 667c1dd, a centre channel of
+11.984 um. Run i22 on that commit meets 1.0 GHz on global-route estimates after repair there
+(+12.4 ps with the ordering loops timed 100 ps short, hold +10.0 ps), but its detailed route does
+not close: 2,106 violations after its two-hour bound
+([runs/top_twelfth_run.rst](runs/top_twelfth_run.rst); i15 with the 10 um channel: 4,068; i11:
+2,306). The stage therefore writes no database, and the top has no final layout, GDS or sign-off.
+B0's scripts are written and tried on the bank; they wait for A0's routed top. Neither revision is
+signed off. `make signoff` has not been run from a clean checkout. Figures below name the run and
+commit that made them; the state described here is that of the commit that changes this file
+last.
 
 RTL freeze: declared at commit 2f42b88. Eleven RTL changes have come since, each citing its
 reason: dc1e6df (the register check of the link reset's assertion failed), 0cae0a3 (the top's
@@ -52,8 +53,8 @@ Closed:
   file follows the bus through a fabric reset and answers each transfer that the reset met with
   its real outcome (ERROR where it was not carried out). The link reset's release reaches every
   region through two registered stages. The reset synchronizers' scan bypass is a kept cell, so
-  the sign-off's crossings check passes the top (12 of 12 on the netlist of i15's global route,
-  `-D layout=5_1_global_route`, commit 12ef9ea, with size, structure, equivalence and the RTL
+  the sign-off's crossings check passes the top (12 of 12 on the netlist of i22's global route,
+  `-D layout=5_1_global_route`, commit 667c1dd, with size, structure, equivalence and the RTL
   check) with no listed crossing in the functional mode; the one entry left covers scan shift,
   where the reset pins drive the resets directly. B0's configuration carries the same entries, and
   its crossings check passes 14 of 14 on the patched RTL's synthesized netlist (`make
@@ -79,17 +80,27 @@ Closed:
 - Three Murphi models (`make model`); the third shows the old flow control's three deadlocks and
   passes the per-class scheme in A0 and B0 with either peer holding its credits.
 - The bank from synthesis to GDS and its LEF and Liberty views (one corner a session). Its whole
-  sign-off on e83651d (bank RTL and flow of 1ed4cf8) reads SIGNOFF PASS: setup +18.9 ps at SS, hold +7.7 ps at FF, DRC, LVS,
-  equivalence, the bench and the gate-level runs (24 of 24), coverage (99.4% of lines, 98.6% of
-  branches), mutants (30 of 30, control 19 of 20), power (59.4 mW at TT on the workload) and static
-  IR drop (0.82% VDD, 0.81% VSS) ([runs/signoff_excerpts.rst](runs/signoff_excerpts.rst),
+  sign-off on the bank flow of 667c1dd reads SIGNOFF PASS: setup +41.2 ps at SS, hold +6.7 ps at
+  FF, DRC, LVS, equivalence, the bench and the gate-level runs (24 of 24), coverage (99.4% of
+  lines, 98.6% of branches), mutants (30 of 30, control 19 of 20), power (59.4 mW at TT on the
+  workload) and static IR drop (0.82% VDD, 0.81% VSS) ([runs/signoff_excerpts.rst](runs/signoff_excerpts.rst),
   [runs/bank_mutants.rst](runs/bank_mutants.rst)).
 - The top's second floorplan from synthesis through the clock tree and global route (runs i1 to
-  i15, [runs/top_tenth_run.rst](runs/top_tenth_run.rst),
-  [runs/top_eleventh_run.rst](runs/top_eleventh_run.rst); the flow is that of i11): the transmit
-  write registers split by row and guided with their inverters to where each row's buses start,
-  the read merge stages guided by chain in 14 um bands, the ordering units clear of the east write
-  repeaters, and setup and hold repair on routed estimates without the design rules.
+  i22, [runs/top_tenth_run.rst](runs/top_tenth_run.rst),
+  [runs/top_eleventh_run.rst](runs/top_eleventh_run.rst),
+  [runs/top_twelfth_run.rst](runs/top_twelfth_run.rst)): the transmit write registers split by row
+  and guided with their inverters to where each row's buses start, the read merge stages guided by
+  chain in 14 um bands, the ordering units clear of the east write repeaters, setup and hold repair
+  on routed estimates, retried with sizing alone where new buffers lengthen the routes, and the
+  centre channel at 11.984 um, the widest that the 12 um limit and the M6 track phase allow. Firm
+  stations for the receive write bus, a centre channel kept clear of other cells and the crossing
+  read chains' first stage in the column were tried and taken out again (i16 to i20).
+- The ordering loops keep their 100 ps margin: placement and repair time them 100 ps short of the
+  period, and after the tree and repair of i22 u_rx_order keeps +142.9 ps and u_tx_sched +146.5 ps
+  (`make check-loop-margin`; i15: +60.6 and +53.5 ps).
+- The floorplan check passes the top's placement of i22 (21 of 21, `make check-floorplan-top`),
+  since it takes the logic column for what it is rather than a channel; before, it failed the
+  second floorplan on the column alone.
 - The own checks of the requirements: flat timing across the hierarchy, the scan shift
   simulation, the four-state X simulation of the RTL, the targets the command does not measure
   (now with the spares in use, at most 0 in A0 and 30 in B0) and the ordering loops' margin, each
@@ -103,24 +114,19 @@ Closed:
 Open (each miss stands in `signoff/pending` with its figure; the weaknesses that pass their checks
 are listed here too):
 
-- The top's detailed route does not close on the second floorplan: run i15 (commit 12ef9ea, i11's
-  flow) falls from 126,843 violations to 4,068 in its four calls of half an hour (1,464 shorts,
-  1,424 end-of-line keep-outs, 438 cut spacings; M7 1,057, M6 1,130, V6 402; a first attempt beside
-  other runs ended at 4,307), so the stage fails and writes no final database. i11 ended at 2,306
-  (1,062 shorts, 591 end-of-line keep-outs, 340 cut spacings), and a trial of the router's off-track
-  option on i11's global route at 2,170. The violations lie at the pin edges of the banks beside the
-  column (`u_bank2`, `u_bank7`, `u_bank3`, `u_bank4`), where the buses over the banks, which have
-  only M6 and M7 there, come down to the pins; i15's global route is fuller there than i11's (peak
-  171% against 154%). The first floorplan's last route (r44) ended with 14,343.
-- Setup on the top: on global-route estimates, after repair there, the second floorplan misses
-  1.0 GHz by 15.3 ps (i15, TNS -0.08 ns; i11 -26.6 ps; r44 -563.2 ps), from the register file's
-  bank map to the inbound write bank register of port 1. Hold at FF on those estimates is +10.1 ps.
+- The top's detailed route does not close on the second floorplan: run i22 (commit 667c1dd, channel
+  11.984 um) falls from 109,261 violations to 2,106 in its four calls of half an hour (502 M7
+  shorts, 244 V6 cut spacings, 225 M6 shorts, 212 M6 end-of-line keep-outs first), so the stage
+  fails and writes no final database. The router names the wires over `u_bank4` first. The
+  violations lie in the column beside the keep-out and at the read pins of `u_bank3` and `u_bank4`
+  and the channel between them, on the receive write bus to those banks and their read data. The
+  wider channel took the violations along `u_bank2` and `u_bank7` from 869 (i15 routed again) to 61. i15 (10 um
+  channel) ended at 4,068, i11 at 2,306 and the first floorplan's last route (r44) at 14,343.
+- Setup and hold on the top are met only on global-route estimates (i22: +12.4 ps with the loops
+  timed 100 ps short, hold +10.0 ps at FF); there is no routed layout to time.
 - No layout check of the top has run on the second floorplan (LVS, DRC, routing, parasitics,
   timing at the corners, power, IR, levels): they need the final database. The pending rows
   give r44's figures from the first floorplan's whole sign-off beside this.
-- The ordering loops keep less than their 100 ps margin after the tree and repair (`make
-  check-loop-margin`): on i15 u_rx_order +60.6 ps and u_tx_sched +53.5 ps (i11: +43.2 and
-  +142.6 ps; r44: -50.9 ps for u_rx_order).
 - The workload loses lines on some seeds: 5 of seeds 1 to 32 lose one or two receive lines and 7
   lose one or two transmit lines in 3,000 cycles. A trace shows real bubbles, not the measuring
   window: credits granted ahead to a class that the sender has stopped using cannot be taken back,
@@ -150,7 +156,7 @@ are listed here too):
   equivalence, hand-off views and sign-off are open. B0's completion reserve still deadlocks with
   a holding mesh when a posted write is ahead of the awaited completion without RO; the analysis
   is given to the fabric team in the integration notes.
-- The top synthesizes to 88,609 cells against the requirements' estimate of 20,000 (limit
+- The top synthesizes to 88,547 cells (commit 667c1dd) against the requirements' estimate of 20,000 (limit
   170,000).
 
 ## Targets and results
@@ -161,22 +167,22 @@ report excerpts in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Link clock, bank | 1.0 GHz, 30 ps setup uncertainty | routed, sign-off: setup +18.9 ps, hold +7.7 ps | bank sign-off on e83651d |
-| Link clock, top | 1.0 GHz | second floorplan: after the tree and repair +8.3 ps, on global-route estimates after repair -15.3 ps (TNS -0.08 ns), hold +10.1 ps; no routed layout (missed) | top i15, 12ef9ea |
-| Fabric clock | 800 MHz, asynchronous | met in the bank sign-off; top: +105.2 ps on global-route estimates (i15); not judged on a routed top | bank sign-off; top i15 |
+| Link clock, bank | 1.0 GHz, 30 ps setup uncertainty | routed, sign-off: setup +41.2 ps, hold +6.7 ps | bank sign-off on 667c1dd |
+| Link clock, top | 1.0 GHz | second floorplan: after the tree and repair +2.2 ps, on global-route estimates after repair +12.4 ps, hold +10.0 ps, both with the ordering loops timed 100 ps short; no routed layout (missed) | top i22, 667c1dd |
+| Fabric clock | 800 MHz, asynchronous | met in the bank sign-off; top: +80.5 ps on global-route estimates (i22); not judged on a routed top | bank sign-off; top i22 |
 | Scan shift | 100 MHz | bank: met in the sign-off; top: not judged on the second floorplan (r44: +4,106.6 ps in flat timing, chains shift in simulation) | bank sign-off; r44 |
 | I/O budgets | 400, 500, 560 ps | bank ports met in the sign-off; top constraints pass the early checks | bank sign-off, `make ci` |
 | Latency, last beat in to first beat out | at most 10 cycles | receive 9, transmit 8 | bench on 12ef9ea |
 | Full rate, x16 both ways | 1000 lines per 1000 cycles | receive 1000, transmit 1000 on the bench's seed; seeds 1 to 32: 27 and 25 reach 1000, the rest 998 or 999 (missed) | bench on 12ef9ea; seed runs on 18a4c26 |
-| Select and dequeue per link | one cycle | one cycle by design; bench and models pass; after the top's tree and repair u_rx_order +60.6 ps and u_tx_sched +53.5 ps, against the 100 ps margin (missed) | `test=ordering`, `make model`; `make check-loop-margin` on i15 |
-| SLVT share per level | at most 25% | bank 12.7% routed (sign-off); top 4.6% of cells after global route (i15) | bank sign-off; top i15 |
-| Partition utilization | 54% | 53.8% placed, 55% routed, 140 x 134 um | ef30f93 |
-| Channels between partitions | at most 12 um | 12 um between the banks of a row, 10 um between the rows; die 783 x 406 um | top i15, 12ef9ea |
-| Routing layers | bank M1 to M5, top to M7 | bank routed on M2 to M5; top globally routed on M2 to M7, detailed route not closed | bank sign-off; top i15 |
-| Static IR drop | 3% per rail, 1.5% per level | bank 0.82% VDD, 0.81% VSS in the sign-off (workload activity); top not measured (no routed layout) | bank sign-off on e83651d |
-| Spares | about 2% of cell area per level | bank 1.91%, 9 of 9 tiles; top not judged on the second floorplan (r44: 2.07%, 64 of 64 tiles) | targets check on the bank's final layout; r44 |
-| Cells | 27,000 per bank, 20,000 top (estimates); limits 40,000 and 170,000 | bank 19,726, top 88,609 synthesized | bank sign-off; top synthesis on 12ef9ea |
-| Equivalence with the RTL | proved | bank routed netlist equivalent in the sign-off; top: i15's global-route netlist equivalent (`--only` equiv and rtl, `-D layout=5_1_global_route`); no routed top | bank sign-off; top 12ef9ea |
+| Select and dequeue per link | one cycle | one cycle by design; bench and models pass; after the top's tree and repair u_rx_order +142.9 ps and u_tx_sched +146.5 ps, against the 100 ps margin | `test=ordering`, `make model`; `make check-loop-margin` on i22 |
+| SLVT share per level | at most 25% | bank 16.3% routed; top 6.9% of cells after global route (i22) | targets check on the bank's final layout of 667c1dd; top i22 |
+| Partition utilization | 54% | 55.5% routed, 140 x 134 um | targets check on the bank's final layout of 667c1dd |
+| Channels between partitions | at most 12 um | 12 um between the banks of a row, 11.984 um between the rows; die 783 x 406 um | floorplan check on top i22, 667c1dd |
+| Routing layers | bank M1 to M5, top to M7 | bank routed on M2 to M5; top globally routed on M2 to M7, detailed route not closed | bank sign-off; top i22 |
+| Static IR drop | 3% per rail, 1.5% per level | bank 0.82% VDD, 0.81% VSS in the sign-off (workload activity); top not measured (no routed layout) | bank sign-off on 667c1dd |
+| Spares | about 2% of cell area per level | bank 1.83%, 7 of 7 tiles; top not judged on the second floorplan (r44: 2.07%, 64 of 64 tiles) | targets check on the bank's final layout of 667c1dd; r44 |
+| Cells | 27,000 per bank, 20,000 top (estimates); limits 40,000 and 170,000 | bank 19,726, top 88,547 synthesized | bank sign-off; top synthesis on 667c1dd |
+| Equivalence with the RTL | proved | bank routed netlist equivalent in the sign-off; top: i22's global-route netlist equivalent (`--only` equiv and rtl, `-D layout=5_1_global_route`); no routed top | bank sign-off; top 667c1dd |
 | Mutants caught | 85% | bank: 30 of 30 (100%), control 19 of 20 in the sign-off; top: 30 of 30 (100%), control 20 of 20; each level with one draw set aside (a clock gate's test enable) | bank sign-off; top mutant check on 12ef9ea |
 | Coverage | 90% of lines and branches | bank: 99.4% lines, 98.6% branches in the sign-off; top: 99.6% lines, 99.2% branches | bank sign-off; top coverage check on 12ef9ea |
 | B0 metal-only ECO | 30 spare gates, XOR through M1 empty | not run on A0 (no routed top); the patch takes 27 spares by design, as on the bank's trial | bench on the patched RTL, 12ef9ea |
