@@ -118,6 +118,10 @@ and ``u_bank4``, which runs east from its registers under the keep-out, and abou
 data of those two banks. Along the channel at ``u_bank2`` and ``u_bank7`` (x 334 to 474 um, y 170 to
 198 um) 61 remain, against 869 in i15b.
 
+A later trial on i22's flow moved the read merge bands from 1 um to 5 um off the banks' read pins,
+to give the pins more room. Its global route had setup +5.1 ps but 67,517 tracks over 115%, so it
+was not routed and its two-line change to the merge guides was not kept.
+
 Not run
 =======
 
