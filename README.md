@@ -120,8 +120,9 @@ are listed here too):
   fails and writes no final database. The router names the wires over `u_bank4` first. The
   violations lie in the column beside the keep-out and at the read pins of `u_bank3` and `u_bank4`
   and the channel between them, on the receive write bus to those banks and their read data. The
-  wider channel took the violations along `u_bank2` and `u_bank7` from 869 (i15 routed again) to 61. i15 (10 um
-  channel) ended at 4,068, i11 at 2,306 and the first floorplan's last route (r44) at 14,343.
+  wider channel took the violations along `u_bank2` and `u_bank7` from 869 (i15 routed again) to
+  61. i15 (10 um channel) ended at 4,068, i11 at 2,306 and the first floorplan's last route (r44)
+  at 14,343.
 - Setup and hold on the top are met only on global-route estimates (i22: +12.4 ps with the loops
   timed 100 ps short, hold +10.0 ps at FF); there is no routed layout to time.
 - No layout check of the top has run on the second floorplan (LVS, DRC, routing, parasitics,
@@ -204,8 +205,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks o
 side by side, the bank's flow through detailed placement with its equivalence checks, the
 floorplan and scan target check with its rejected cases, the early constraint checks of both
 levels, the four-state X check of the RTL, and the bad cases of the own checks, the planted bench
-faults among them. On a clean clone with an empty HOME it passed all 9 steps in 16 minutes at
-commit 2c83fdd; the commits after it change this file only. Other targets:
+faults among them. On a clean clone with an empty HOME it passed all 9 steps in 14 minutes at
+commit dd15f83; the commit after it changes this file only. Other targets:
 
 | target | what it does |
 |---|---|
