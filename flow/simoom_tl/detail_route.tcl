@@ -9,9 +9,10 @@ read_guides $::env(RESULTS_DIR)/5_1_global_route.guide
 # DETAILED ROUTE
 # Each call gets DETAIL_ROUTE_TIME_LIMIT seconds and starts from the wiring that the last one
 # left, up to DETAIL_ROUTE_CALLS calls. A call that the time limit stops ends in the middle of a
-# pass, with wiring that may start from no pin, so the route counts as done only when a call
-# ends by itself with no violation left. Otherwise the stage fails, and its wiring is kept
-# under another name for diagnosis only.
+# pass, with wiring that may start from no pin, so the stage fails if the last call was stopped,
+# and keeps that wiring under another name for diagnosis only. A last call that ends by itself
+# leaves whole wiring. Its violations and antenna violations are counted in a file beside the stage, and the database is
+# saved with them, so that the final layout, B0 and the sign-off go on from the best route.
 set reports $::env(REPORTS_DIR)
 set calls 0
 while 1 {
@@ -26,10 +27,17 @@ while 1 {
     break
   }
   if {$calls >= $::env(DETAIL_ROUTE_CALLS)} {
-    write_db $::env(RESULTS_DIR)/5_2_detail_route.unfinished.odb
-    error "detailed route: $violations violations after $calls calls, stopped by the limit: $stopped"
+    if {$stopped} {
+      write_db $::env(RESULTS_DIR)/5_2_detail_route.unfinished.odb
+      error "detailed route: $violations violations after $calls calls, the last stopped by the limit"
+    }
+    puts "detailed route: $violations violations left after $calls calls"
+    break
   }
 }
-check_antennas -report_file $reports/5_2_detail_route.antenna.txt
+set antennas [check_antennas -report_file $reports/5_2_detail_route.antenna.txt]
+set file [open $reports/5_2_detail_route.violations w]
+puts $file "$violations $antennas"
+close $file
 
 save_stage 5_2_detail_route

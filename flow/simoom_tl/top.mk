@@ -202,9 +202,11 @@ top-final: $(TOP)/final.odb
 # The router's time is bounded a call, and each call goes on from the wiring that the last one
 # left. In run r44 one call of an hour stopped in the middle of a pass with 14,343 violations,
 # and 18 nets kept wiring that started from no pin, which the sign-off's extraction could not
-# write. The stage now ends only when a call finishes by itself with no violation, and fails
-# otherwise. The bounds are set here, beside the rule, and kept in a file of their own, so that
-# only this stage reruns when they change.
+# write. The stage therefore fails when its last call is stopped. The route has not closed on
+# three floorplans (runs r44, i15 and i22), so a last call that ends by itself with violations
+# still saves the stage, and the final layout, B0 and the sign-off go on from it, where the
+# routing, DRC and LVS checks fail. The bounds are set here, beside the rule, and kept in a file
+# of their own, so that only this stage reruns when they change.
 TOP_DETAIL_ROUTE_TIME_LIMIT = 1800
 TOP_DETAIL_ROUTE_CALLS = 4
 

@@ -72,7 +72,8 @@ $(B0)/a0_spare_map.tsv: $(B0)/a0_spare_map.sum
 
 # ECO
 # The patch is made in spares on A0's routed database and routed on M2 to M7. The router's
-# time is bounded, as A0's own route is, since it also works on the violations that A0 left.
+# time is bounded, as A0's own route is, since it also works on the violations that A0 left, and
+# the stage fails if the patch leaves more of them than A0's route did.
 b0_env = $(top_corner_env) RESULTS_DIR=$(B0) REPORTS_DIR=$(B0)/reports
 B0_ROUTE_TIME_LIMIT = 2400
 
@@ -82,6 +83,7 @@ $(B0)/eco.sum: $(B0_FROM)/5_2_detail_route.odb $(B0)/a0_spare_map.tsv flow/simoo
 $(B0)/5_2_detail_route.odb: $(B0)/eco.sum
 	@mkdir -p $(B0)/reports $(B0)/logs
 	$(b0_env) ECO_START=$(B0_FROM)/5_2_detail_route.odb SPARE_MAP=$(B0)/a0_spare_map.tsv \
+	  A0_VIOLATIONS="$$(cat $(B0_FROM)/reports/5_2_detail_route.violations)" \
 	  ECO_ROUTE_OPTIONS="$(call eco_route_options,$(B0_ROUTE_TIME_LIMIT))"; \
 	$(call layout_stage,flow/simoom_tl_b0/eco.tcl,$(B0)/logs/5_2_eco.log)
 

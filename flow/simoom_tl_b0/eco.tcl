@@ -389,13 +389,17 @@ while 1 {
   }
 }
 
-# A route that the time bound stopped leaves violations or antennas.
+# A route that the time bound stopped leaves wiring that may start from no pin. A0's own route
+# may leave violations and antenna violations (A0_VIOLATIONS), and the patch must add to neither.
 set violations [detailed_route_num_drvs]
+set stopped [detailed_route_stopped]
 set antennas [check_antennas -report_file $reports/eco.antenna.txt]
-puts "eco route: $violations violations and $antennas antenna violations after $attempts attempts"
-if {$violations > 0 || $antennas > 0} {
+lassign $::env(A0_VIOLATIONS) a0_violations a0_antennas
+puts "eco route: $violations violations and $antennas antenna violations after $attempts attempts\
+  (A0: $a0_violations and $a0_antennas), stopped by the limit: $stopped"
+if {$stopped || $violations > $a0_violations || $antennas > $a0_antennas} {
   write_db $::env(RESULTS_DIR)/5_2_detail_route.unfinished.odb
-  error "eco route: $violations violations and $antennas antenna violations left"
+  error "eco route: $violations violations and $antennas antenna violations left, stopped by the limit: $stopped"
 }
 
 # CHECKS AGAINST A0
