@@ -65,6 +65,18 @@ proc register {name} {
       lappend found $inst
     }
   }
+
+  # Repair may clone a register, giving the copy a number after the synthesized name. Both
+  # copies hold the same value, and the original is taken.
+  if {[llength $found] > 1} {
+    set originals {}
+    foreach inst $found {
+      if {![regexp {__[0-9]+$} [$inst getName]]} {
+        lappend originals $inst
+      }
+    }
+    set found $originals
+  }
   if {[llength $found] != 1} {
     error "register $name matches [llength $found] instances"
   }
