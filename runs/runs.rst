@@ -415,3 +415,12 @@ records beside this file give the paths, causes and fixes.
      - 0
      - 2,106 (after four calls of half an hour)
      - 171,406 (after global route)
+   * - `Top, route saved with its violations (i23) <top_thirteenth_run.rst>`_
+     - cbd18cd
+     - final database and GDS, route not closed, extraction refused
+     - +12.4 (global route, loops at 900 ps)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 2,285 (after four calls of half an hour); 2,258 in the final check
+     - 171,406 (after global route)
