@@ -10,6 +10,8 @@ in SystemVerilog and laid out on ASAP7 at 1.0 GHz: a top level `simoom_tl` holdi
 
 ![Routed bank](doc/images/stl_bank_routed.png)
 
+![Final top, run i23: the unclosed route over the banks and the column](doc/images/simoom_tl_routed.png)
+
 ![Placed top, run i22: the column of top logic at x 474 to 638 um with the keep-out, banks 0 to 2 and 5 to 7 west of it, banks 3 and 4 east of it, the link pins under the column and the fabric pins above it and u_bank4, placement density over the cells](doc/images/simoom_tl_placed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers
@@ -20,16 +22,19 @@ are in [doc/interface.rst](doc/interface.rst), the integration notes in
 ## Status
 
 The bank is signed off: its whole sign-off reads SIGNOFF PASS on the bank flow of commit 667c1dd,
-whose write pins follow the wider centre channel, and its run stands in `build/signoff/stl_bank`,
+whose write pins follow the wider centre channel, and again on cbd18cd with the same figures, and its run stands in `build/signoff/stl_bank`,
 where the top's run reads it. The top is not signed off. It is laid out with the second floorplan
 (a full-height column of top logic that holds the keep-out) and, since 667c1dd, a centre channel of
 11.984 um. Run i22 on that commit meets 1.0 GHz on global-route estimates after repair there
 (+12.4 ps with the ordering loops timed 100 ps short, hold +10.0 ps), but its detailed route does
 not close: 2,106 violations after its two-hour bound
 ([runs/top_twelfth_run.rst](runs/top_twelfth_run.rst); i15 with the 10 um channel: 4,068; i11:
-2,306). The stage therefore writes no database, and the top has no final layout, GDS or sign-off.
-B0's scripts are written and tried on the bank; they wait for A0's routed top. Neither revision is
-signed off. `make signoff` has not been run from a clean checkout. Figures below name the run and
+2,306). Since the route has missed on three floorplans, the flow now goes on from the best routed
+database (cbd18cd): run i23 of the same flow ends at 2,285 violations and reaches the final
+database and GDS, whose extraction refuses the 1,749 shorted nets
+([runs/top_thirteenth_run.rst](runs/top_thirteenth_run.rst)). The top therefore has no parasitics,
+routed timing or sign-off. B0's ECO was started on i23's routed database; its results are not in
+yet. Neither revision is signed off. `make signoff` has not been run from a clean checkout. Figures below name the run and
 commit that made them; the state described here is that of the commit that changes this file
 last.
 
@@ -116,8 +121,9 @@ are listed here too):
 
 - The top's detailed route does not close on the second floorplan: run i22 (commit 667c1dd, channel
   11.984 um) falls from 109,261 violations to 2,106 in its four calls of half an hour (502 M7
-  shorts, 244 V6 cut spacings, 225 M6 shorts, 212 M6 end-of-line keep-outs first), so the stage
-  fails and writes no final database. The router names the wires over `u_bank4` first. The
+  shorts, 244 V6 cut spacings, 225 M6 shorts, 212 M6 end-of-line keep-outs first). Run i23 of the
+  same flow (cbd18cd) ends at 2,285 and keeps the database, whose final check lists 2,258 (1,013
+  shorts first); the extraction refuses it (1,749 faults). The router names the wires over `u_bank4` first. The
   violations lie in the column beside the keep-out and at the read pins of `u_bank3` and `u_bank4`
   and the channel between them, on the receive write bus to those banks and their read data. The
   wider channel took the violations along `u_bank2` and `u_bank7` from 869 (i15 routed again) to
@@ -126,8 +132,10 @@ are listed here too):
 - Setup and hold on the top are met only on global-route estimates (i22: +12.4 ps with the loops
   timed 100 ps short, hold +10.0 ps at FF); there is no routed layout to time.
 - No layout check of the top has run on the second floorplan (LVS, DRC, routing, parasitics,
-  timing at the corners, power, IR, levels): they need the final database. The pending rows
-  give r44's figures from the first floorplan's whole sign-off beside this.
+  timing at the corners, power, IR, levels). i23 has a final database and GDS, but the sign-off
+  was not run on it, and its timing, power and IR checks need parasitics that the extraction
+  refuses to write on the shorted nets. The pending rows give r44's figures from the first
+  floorplan's whole sign-off beside this.
 - The workload loses lines on some seeds: 5 of seeds 1 to 32 lose one or two receive lines and 7
   lose one or two transmit lines in 3,000 cycles. A trace shows real bubbles, not the measuring
   window: credits granted ahead to a class that the sender has stopped using cannot be taken back,
@@ -153,8 +161,9 @@ are listed here too):
 - Weakness: the full-pool cases of the credits run grant the port two outbound lines above B0's
   completion reserve, below the 5 (A0) and 7 (B0) that the mesh must grant, on purpose, so that
   the long TLPs wait; the port is initialised again with 8 lines after each case.
-- The B0 ECO has not run, since A0 has no routed top, so B0's spare count, XOR through M1,
-  equivalence, hand-off views and sign-off are open. B0's completion reserve still deadlocks with
+- The B0 ECO was started on i23's routed database but had not finished when this file was
+  written, so B0's spare count, XOR through M1, equivalence, hand-off views and sign-off are open.
+  Its first start stopped on a register that repair had cloned, which the look-up now handles. B0's completion reserve still deadlocks with
   a holding mesh when a posted write is ahead of the awaited completion without RO; the analysis
   is given to the fabric team in the integration notes.
 - The top synthesizes to 88,547 cells (commit 667c1dd) against the requirements' estimate of 20,000 (limit
@@ -179,14 +188,14 @@ report excerpts in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst).
 | SLVT share per level | at most 25% | bank 16.3% routed; top 6.9% of cells after global route (i22) | targets check on the bank's final layout of 667c1dd; top i22 |
 | Partition utilization | 54% | 55.5% routed, 140 x 134 um | targets check on the bank's final layout of 667c1dd |
 | Channels between partitions | at most 12 um | 12 um between the banks of a row, 11.984 um between the rows; die 783 x 406 um | floorplan check on top i22, 667c1dd |
-| Routing layers | bank M1 to M5, top to M7 | bank routed on M2 to M5; top globally routed on M2 to M7, detailed route not closed | bank sign-off; top i22 |
+| Routing layers | bank M1 to M5, top to M7 | bank routed on M2 to M5; top routed on M2 to M7 with 2,258 violations left (missed) | bank sign-off; top i23 |
 | Static IR drop | 3% per rail, 1.5% per level | bank 0.82% VDD, 0.81% VSS in the sign-off (workload activity); top not measured (no routed layout) | bank sign-off on 667c1dd |
 | Spares | about 2% of cell area per level | bank 1.83%, 7 of 7 tiles; top not judged on the second floorplan (r44: 2.07%, 64 of 64 tiles) | targets check on the bank's final layout of 667c1dd; r44 |
 | Cells | 27,000 per bank, 20,000 top (estimates); limits 40,000 and 170,000 | bank 19,726, top 88,547 synthesized | bank sign-off; top synthesis on 667c1dd |
 | Equivalence with the RTL | proved | bank routed netlist equivalent in the sign-off; top: i22's global-route netlist equivalent (`--only` equiv and rtl, `-D layout=5_1_global_route`); no routed top | bank sign-off; top 667c1dd |
 | Mutants caught | 85% | bank: 30 of 30 (100%), control 19 of 20 in the sign-off; top: 30 of 30 (100%), control 20 of 20; each level with one draw set aside (a clock gate's test enable) | bank sign-off; top mutant check on 12ef9ea |
 | Coverage | 90% of lines and branches | bank: 99.4% lines, 98.6% branches in the sign-off; top: 99.6% lines, 99.2% branches | bank sign-off; top coverage check on 12ef9ea |
-| B0 metal-only ECO | 30 spare gates, XOR through M1 empty | not run on A0 (no routed top); the patch takes 27 spares by design, as on the bank's trial | bench on the patched RTL, 12ef9ea |
+| B0 metal-only ECO | 30 spare gates, XOR through M1 empty | started on i23's routed top, not finished; the patch takes 27 spares by design, as on the bank's trial | bench on the patched RTL, 12ef9ea |
 
 ## Building
 
@@ -205,8 +214,9 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks o
 side by side, the bank's flow through detailed placement with its equivalence checks, the
 floorplan and scan target check with its rejected cases, the early constraint checks of both
 levels, the four-state X check of the RTL, and the bad cases of the own checks, the planted bench
-faults among them. On a clean clone with an empty HOME it passed all 9 steps in 14 minutes at
-commit dd15f83; the commit after it changes this file only. Other targets:
+faults among them. On a clean clone with an empty HOME it passed all 9 steps in 21 minutes at
+commit cbd18cd; the commits after it change B0's ECO script, the run records, the log excerpts and
+this file, none of which CI reads. Other targets:
 
 | target | what it does |
 |---|---|
@@ -214,7 +224,7 @@ commit dd15f83; the commit after it changes this file only. Other targets:
 | `make bank-abstract` | the bank's LEF abstract and Liberty views from the routed stage, one corner per session |
 | `make bank-equiv` | equivalence of the bank's synthesized, placed and routed netlists with the RTL |
 | `make top-place top-route-check` | top synthesis against the bank views, floorplan, grid, placement, scan and a global route |
-| `make top-clock-tree` ... `make top-gds` | the top's later stages, to GDS with the detailed route left open if it does not close (r44); `make top-final-report` extracts and reports, and fails on such a layout |
+| `make top-clock-tree` ... `make top-gds` | the top's later stages, to GDS with the detailed route's violations kept when its last call ends by itself (i23); `make top-final-report` extracts and reports, and fails on such a layout |
 | `make top-mended` | a copy of the final top without the wiring of nets that start from no pin, which `signoff run signoff/simoom_tl.toml -D layout=final_mended` times when the router was stopped in the middle of a pass |
 | `make top-violations` | the top's detailed-route violations counted by band of the die and by layer |
 | `make top-picture-routed` | the picture of the final top in `doc/images/` |
