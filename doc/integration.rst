@@ -223,11 +223,11 @@ What was run
 
 - The bank is routed and signed off: its whole sign-off passes every check that applies, on
   commit 1ed4cf8.
-- The top is placed and routed globally with the second floorplan (runs i1 to i14), but its
-  detailed route does not close, so it has no final layout, GDS, extraction or sign-off, and its
-  LEF, Liberty, SPEF and SDC cannot yet be written. Its detailed route ends with 2,306 violations
-  (run i11), and setup on global-route estimates misses 1.0 GHz by 26.6 ps.
+- The top is placed and routed with the second floorplan, but its detailed route does not close.
+  Run i23 ends with 2,285 violations and reaches a final database and GDS, whose extraction
+  refuses the shorted nets, so the top has no parasitics or sign-off, and its Liberty and SPEF
+  cannot yet be written. On global-route estimates it meets 1.0 GHz (+12.4 ps, run i22).
 - B0's RTL and bench patches pass the bench, and its ECO stage was tried on the bank's routed
   database. The ECO on A0, B0's XOR through M1, its equivalence and its sign-off have not run.
 - `make handoff` builds the views listed above once A0's top is routed; today it stops at the
-  top's detailed route.
+  top's extraction.
