@@ -43,6 +43,13 @@ the same value, and the look-up now takes the original.
 Not run
 =======
 
+B0's ECO then ran on i23's routed database. Its route ended by itself after 40 minutes with 2,378
+violations and no antenna violation, against A0's 2,285, so the stage failed by its rule::
+
+    eco route: 2378 violations and 0 antenna violations after 1 attempts (A0: 2285 and 0), stopped by the limit: 0
+
+The router worked again on all of A0's violations, starting from about 3,290, rather than on the
+patch's nets alone.
+
 The top's sign-off was not run on i23, so none of its layout and timing rows is judged on the
-second floorplan. B0's ECO was started on i23's routed database; its fill, GDS, XOR through M1,
-equivalence and sign-off had not run when this record was written.
+second floorplan. B0's fill, GDS, XOR through M1, equivalence and sign-off have not run.

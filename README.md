@@ -33,8 +33,8 @@ not close: 2,106 violations after its two-hour bound
 database (cbd18cd): run i23 of the same flow ends at 2,285 violations and reaches the final
 database and GDS, whose extraction refuses the 1,749 shorted nets
 ([runs/top_thirteenth_run.rst](runs/top_thirteenth_run.rst)). The top therefore has no parasitics,
-routed timing or sign-off. B0's ECO was started on i23's routed database; its results are not in
-yet. Neither revision is signed off. `make signoff` has not been run from a clean checkout. Figures below name the run and
+routed timing or sign-off. B0's ECO on i23's routed database leaves 2,378 violations, more than
+A0's, and fails. Neither revision is signed off. `make signoff` has not been run from a clean checkout. Figures below name the run and
 commit that made them; the state described here is that of the commit that changes this file
 last.
 
@@ -161,9 +161,10 @@ are listed here too):
 - Weakness: the full-pool cases of the credits run grant the port two outbound lines above B0's
   completion reserve, below the 5 (A0) and 7 (B0) that the mesh must grant, on purpose, so that
   the long TLPs wait; the port is initialised again with 8 lines after each case.
-- The B0 ECO was started on i23's routed database but had not finished when this file was
-  written, so B0's spare count, XOR through M1, equivalence, hand-off views and sign-off are open.
-  Its first start stopped on a register that repair had cloned, which the look-up now handles. B0's completion reserve still deadlocks with
+- The B0 ECO fails on i23's routed database: its route reworks all of A0's violations and ends
+  with 2,378 against A0's 2,285, so B0's spare count, XOR through M1, equivalence, hand-off views
+  and sign-off are open. Its first start stopped on a register that repair had cloned, which the
+  look-up now handles. B0's completion reserve still deadlocks with
   a holding mesh when a posted write is ahead of the awaited completion without RO; the analysis
   is given to the fabric team in the integration notes.
 - The top synthesizes to 88,547 cells (commit 667c1dd) against the requirements' estimate of 20,000 (limit
@@ -195,7 +196,7 @@ report excerpts in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst).
 | Equivalence with the RTL | proved | bank routed netlist equivalent in the sign-off; top: i22's global-route netlist equivalent (`--only` equiv and rtl, `-D layout=5_1_global_route`); no routed top | bank sign-off; top 667c1dd |
 | Mutants caught | 85% | bank: 30 of 30 (100%), control 19 of 20 in the sign-off; top: 30 of 30 (100%), control 20 of 20; each level with one draw set aside (a clock gate's test enable) | bank sign-off; top mutant check on 12ef9ea |
 | Coverage | 90% of lines and branches | bank: 99.4% lines, 98.6% branches in the sign-off; top: 99.6% lines, 99.2% branches | bank sign-off; top coverage check on 12ef9ea |
-| B0 metal-only ECO | 30 spare gates, XOR through M1 empty | started on i23's routed top, not finished; the patch takes 27 spares by design, as on the bank's trial | bench on the patched RTL, 12ef9ea |
+| B0 metal-only ECO | 30 spare gates, XOR through M1 empty | fails on i23's routed top (2,378 violations against A0's 2,285); the patch takes 27 spares by design, as on the bank's trial | bench on the patched RTL, 12ef9ea |
 
 ## Building
 
