@@ -96,14 +96,21 @@ module simoom_tl_tb;
   // BUS READY
   // Alone on the bus the block drives the bus ready itself. On a shared bus the interconnect
   // takes the ready of the slave whose data phase is in progress, and 1 where it is no slave's.
+  // The other slave of the shared bus inserts wait states while ahb_other_wait is set.
   bit           ahb_shared;
   logic         ahb_block_data;        // the data phase on the bus is the block's
+  bit           ahb_other_sel;         // the master's address phase is the other slave's
+  bit           ahb_other_wait;
+  bit           ahb_other_data;        // the data phase on the bus is the other slave's
 
   always @(posedge clk_fabric)
-    if (ahb_hready === 1'b1)
+    if (ahb_hready === 1'b1) begin
       ahb_block_data <= ahb_hsel;
+      ahb_other_data <= ahb_other_sel;
+    end
 
-  assign ahb_hready = (!ahb_shared || ahb_block_data) ? ahb_hreadyout : 1'b1;
+  assign ahb_hready = ahb_other_data ? !ahb_other_wait
+                    : (!ahb_shared || ahb_block_data) ? ahb_hreadyout : 1'b1;
 
   simoom_tl dut (
     .clk_link             (clk_link),
@@ -244,6 +251,11 @@ module simoom_tl_tb;
 
   always @(posedge clk_link)
     link_edge_time = $realtime;
+
+  realtime fabric_edge_time = 0.0;       // last rising edge of clk_fabric
+
+  always @(posedge clk_fabric)
+    fabric_edge_time = $realtime;
 
   // LINK-CLOCK AGENTS
   always @(posedge clk_link) begin
@@ -1961,6 +1973,119 @@ module simoom_tl_tb;
                            faults[0], faults[1], faults[2]));
   endtask
 
+  // OVERLAPPING RESETS UNDER A RUNNING MASTER
+  // Another slave's data phase holds hready low from before the link reset until edge k, counted
+  // from the first fabric edge after rst_fabric_n rises, and the master's read of ID waits behind
+  // it. rst_link_n falls, rst_fabric_n falls 3 ns later, rst_link_n rises link_low ns after that
+  // and rst_fabric_n fabric_lag ns after that. The read's address phase ends at edge k. Up to
+  // edge 2, where the synchronizer releases, it ends in the reset and is answered ERROR; from
+  // edge 3 on it is served.
+  task automatic overlap_reset_case(input int k, input real link_low, input real fabric_lag, output string fault);
+    logic [31:0] data;
+    int          result;
+    int          init_before0;
+    int          init_before1;
+    realtime     address_end;
+    realtime     edge_k;
+    realtime     rise;
+    real         phase;
+
+    fault = "";
+    init_before0 = mesh[0].init_count;
+    init_before1 = mesh[1].init_count;
+
+    // the other slave's address phase ends at the next edge, where no data phase holds hready
+    @(posedge clk_fabric);
+    #(DRIVE_DELAY);
+    ahb_hsel       = 1'b0;
+    ahb_htrans     = 2'b10;
+    ahb_haddr      = 12'h000;
+    ahb_other_sel  = 1'b1;
+    ahb_other_wait = 1'b1;
+    @(posedge clk_fabric);
+    if (ahb_hready !== 1'b1)
+      model.fail("the other slave's address phase did not end");
+    #(DRIVE_DELAY);
+    ahb_other_sel = 1'b0;
+    ahb_htrans    = 2'b00;
+
+    fork
+      begin
+        #0.27;
+        link_reset_assert();
+        #3.0;
+        rst_fabric_n = 1'b0;
+        #(link_low);
+        rst_link_n = 1'b1;
+        // rst_fabric_n rises between two fabric edges, 0.2 ns or more from either
+        rise  = $realtime + fabric_lag;
+        phase = (rise - fabric_edge_time) - FABRIC_PERIOD * $floor((rise - fabric_edge_time) / FABRIC_PERIOD);
+        if (phase < 0.2)
+          rise += 0.2 - phase;
+        else if (phase > FABRIC_PERIOD - 0.2)
+          rise += FABRIC_PERIOD + 0.2 - phase;
+        #(rise - $realtime);
+        rst_fabric_n = 1'b1;
+        if (k > 1) begin
+          repeat (k - 1) @(posedge clk_fabric);
+          #(DRIVE_DELAY);
+        end
+        ahb_other_wait = 1'b0;
+        @(posedge clk_fabric);
+        edge_k = $realtime;
+      end
+      begin
+        #(DRIVE_DELAY);
+        bus_access(regs.ADDR_ID, 1'b0, 32'd0, data, result, address_end);
+      end
+    join
+    model.clear_counts();
+    model.counts_known = 1'b0;
+
+    if (address_end < edge_k - 0.01 || address_end > edge_k + 0.01)
+      fault = $sformatf("the address phase ended at %.3f ns, edge %0d is at %.3f ns", address_end, k, edge_k);
+    else if (k <= 2 && result != 1)
+      fault = $sformatf("answered OKAY with %h, its address phase ended in the reset", data);
+    else if (k > 2 && result != 0)
+      fault = "answered ERROR";
+    else if (k > 2 && data !== regs.ID_VALUE)
+      fault = $sformatf("answered OKAY with %h", data);
+    wait_init_both(init_before0, init_before1, "overlapping resets");
+  endtask
+
+  task automatic overlap_reset_bus();
+    string fault;
+    int    faults;
+    int    cases;
+    real   lags [4];
+
+    lags[0] = 0.0;
+    lags[1] = 0.9;
+    lags[2] = 1.7;
+    lags[3] = 2.5;
+    faults = 0;
+    cases  = 0;
+    ahb_shared = 1'b1;
+    links_up(4'b0001);
+    for (int k = 1; k <= 6; k++)
+      for (int low = 0; low < 3; low++)
+        for (int lag = 0; lag < 4; lag++) begin
+          overlap_reset_case(k, 5.0 + 1.0 * low, lags[lag], fault);
+          if (fault != "") begin
+            $display("bench: overlapping resets, link low %.1f ns under the fabric reset, fabric rise %.1f ns later, ID read ending at edge %0d: %s",
+                     5.0 + 1.0 * low, lags[lag], k, fault);
+            faults++;
+          end
+          cases++;
+        end
+    links_down(4'b0001);
+    ahb_shared = 1'b0;
+    $display("bench: overlapping resets under a running master: %0d of %0d ID reads broke the rules", faults, cases);
+    if (faults != 0)
+      model.fail($sformatf("%0d of %0d ID reads behind another slave's data phase across overlapping resets broke the rules",
+                           faults, cases));
+  endtask
+
   task automatic test_resets();
     logic [31:0] saved [4];
     logic [31:0] data;
@@ -2080,6 +2205,7 @@ module simoom_tl_tb;
 
     fabric_reset_bus();
     link_pulse_sweep();
+    overlap_reset_bus();
   endtask
 
   // REGISTERS
