@@ -83,10 +83,15 @@ module stl_regs
   logic                   bad_access;
   logic [COUNT_KINDS-1:0] count_clear;
 
+  // A response of this block that hready ends while hreadyout is 0 was owed to a data phase that
+  // is another slave's (Data phase of this block, below). The response is dropped there, and the
+  // bus side takes the address phase of that edge as in IDLE.
+  logic bus_free;
+
   assign transfer    = ahb_hsel
                      & ((ahb_htrans == HTRANS_NONSEQ) | (ahb_htrans == HTRANS_SEQ))
                      & ahb_hready
-                     & (state_q == STATE_IDLE);
+                     & bus_free;
   assign word_access = (ahb_hsize == 3'b010) & (ahb_haddr[1:0] == 2'b00);
 
   assign select_id     = (ahb_haddr[11:2] == 10'h000);
@@ -179,6 +184,10 @@ module stl_regs
     data_phase_q <= data_phase_next;
   end
 
+  // Only such an ERROR can be owed to another slave's data phase: every other wait state follows
+  // an address phase of this block, and then hready is this block's hreadyout.
+  assign bus_free = (state_q == STATE_IDLE) | ((state_q == STATE_ERROR) & ~hreadyout_q & ahb_hready);
+
   // Access taken by the link domain
   // It is being sent, awaits its answer, or is in the last cycle of an OKAY. In that cycle a low
   // hready shows that the reset meets this data phase and not the next one.
@@ -212,24 +221,23 @@ module stl_regs
       end else begin
         state_q <= STATE_ERROR;
       end
+    end else if (bus_free) begin
+      state_q     <= STATE_IDLE;
+      hreadyout_q <= 1'b1;
+      hresp_q     <= 1'b0;
+      if (transfer) begin
+        hrdata_q <= fabric_read_value;
+        if (bad_access) begin
+          state_q     <= STATE_ERROR;
+          hreadyout_q <= 1'b0;
+          hresp_q     <= 1'b1;
+        end else if (select_link) begin
+          state_q     <= STATE_ISSUE;
+          hreadyout_q <= 1'b0;
+        end
+      end
     end else begin
       case (state_q)
-        STATE_IDLE: begin
-          hreadyout_q <= 1'b1;
-          hresp_q     <= 1'b0;
-          if (transfer) begin
-            hrdata_q <= fabric_read_value;
-            if (bad_access) begin
-              state_q     <= STATE_ERROR;
-              hreadyout_q <= 1'b0;
-              hresp_q     <= 1'b1;
-            end else if (select_link) begin
-              state_q     <= STATE_ISSUE;
-              hreadyout_q <= 1'b0;
-            end
-          end
-        end
-
         // An access is refused here while the fabric side sees the link reset. Sent on, one
         // made late in the reset could reach the handshake after its release and be served.
         STATE_ISSUE: begin
@@ -266,6 +274,9 @@ module stl_regs
             state_q     <= STATE_IDLE;
             hreadyout_q <= 1'b1;
           end
+        end
+
+        default: begin
         end
       endcase
     end
