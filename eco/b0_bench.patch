@@ -1,6 +1,6 @@
 --- a/tb/simoom_tl_tb.sv
 +++ b/tb/simoom_tl_tb.sv
-@@ -450,9 +450,11 @@
+@@ -462,9 +462,11 @@
      return {23'd0, 1'b0, lnk_up, 3'd0, !rst_link_n};
    endfunction
  
@@ -14,7 +14,7 @@
    endtask
  
    // WAITING
-@@ -1096,6 +1098,8 @@
+@@ -1108,6 +1110,8 @@
      int     unused;
      int     blocked [2];
      stl_tlp relaxed;
@@ -23,7 +23,7 @@
      for (int p = 0; p < 2; p++) begin
        mesh[p].pool_size        = 8;
        mesh[p].return_delay_min = 2;
-@@ -1290,6 +1294,51 @@
+@@ -1302,6 +1306,51 @@
      drain(3000, what);
    endtask
  
@@ -75,8 +75,8 @@
    // ECC
    function automatic logic [31:0] inject(input logic [1:0] tx_mode, input logic [1:0] rx_mode, input logic [7:0] banks);
      return {20'd0, tx_mode, rx_mode, banks};
-@@ -2082,6 +2131,102 @@
-     link_pulse_sweep();
+@@ -2208,6 +2257,102 @@
+     overlap_reset_bus();
    endtask
  
 +  // Read STATUS in the first fabric cycle after a reset ends and check RX_UNCORR_SEEN
@@ -178,7 +178,7 @@
    // REGISTERS
    task automatic ahb_read_burst(input logic [11:0] addresses [4], output logic [31:0] values [4]);
      int address_slot;
-@@ -2464,6 +2609,8 @@
+@@ -2590,6 +2735,8 @@
      $display("bench: link reset window: %0d of %0d accesses broke the rules", window_faults, window_cases);
      if (window_faults != 0)
        model.fail($sformatf("%0d accesses around the link reset's assertion broke its rules", window_faults));
@@ -187,7 +187,7 @@
    endtask
  
    // BACKPRESSURE
-@@ -3236,8 +3383,9 @@
+@@ -3362,8 +3509,9 @@
      // Link 3 falls with receive TLPs that wait for outbound credits and one cut off. The flush
      // frees them all, so none of them leaves once the credits come back. Its transmit side stops
      // taking beats inside a five-line TLP, so the current TLP has made only some of its reads,

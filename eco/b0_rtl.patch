@@ -11,7 +11,7 @@
    );
 --- a/rtl/stl_regs.sv
 +++ b/rtl/stl_regs.sv
-@@ -112,9 +112,9 @@
+@@ -117,9 +117,9 @@
    logic [NUM_LINKS-1:0]         link_up_status;
    logic [31:0]                  status_value;
    logic [31:0]                  fabric_read_value;
@@ -23,7 +23,7 @@
  
    // Read data are selected by haddr[4:2] alone to keep the full decode off
    // this path. The value is used only when the full decode hits a fabric
-@@ -667,4 +667,32 @@
+@@ -678,4 +678,32 @@
      end
    end
  
