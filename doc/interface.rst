@@ -375,10 +375,12 @@ Requests that meet
        the overlap, or whose address phase ends in it, is not carried out and ends in ERROR after
        the release as above. Nothing that a write served before the link reset changed outlasts
        it. The bus side takes a data phase to be its own when ``hready`` is 0 at an edge in the
-       overlap and stays 0 until the fabric reset ends, so it also runs that ERROR when the data
-       phase is another slave's. The bus ignores that response, but an address phase to the block
-       that ends in its first two cycles is not carried out and takes the rest of that response as
-       its own. A link-domain access made after the fabric reset may first wait for one read that
+       overlap and stays 0 until the fabric reset ends, and owes it that ERROR. If the data phase
+       is another slave's, it ends at an edge where ``hready`` is 1 while ``hreadyout`` is 0; there
+       the bus side drops the owed ERROR and takes the address phase that ends at that edge. An
+       access whose address phase ends after the release (from the third fabric edge after
+       ``rst_fabric_n`` rises, the fourth after a late capture) is therefore served, with OKAY
+       wait states before its own response if any. A link-domain access made after the fabric reset may first wait for one read that
        the link domain serves in place of the cleared request.
    * - An access in the first fabric cycle after the fabric reset ends.
      - Served. The counts read 0 and ``STATUS`` shows the live link state. Its address phase ends

@@ -937,9 +937,10 @@ after the release:
 - While the bus side also sees the link reset (``STATUS.LINK_RESET``), as at power-up, every such
   transfer ends in ERROR, and the link reset undoes what a write served before it changed. A data
   phase that ``hready`` holds low then cannot be told from another slave's, so the bus side takes
-  it as its own, which also gives it a known state at power-up. When the data phase is another
-  slave's, the bus ignores that ERROR, but an address phase to the block that ends in the first
-  two cycles of the response is not carried out and takes the rest of it.
+  it as its own, which also gives it a known state at power-up, and owes it that ERROR. When the
+  data phase is another slave's, ``hready`` rises while ``hreadyout`` is 0. At that edge the bus
+  side drops the owed ERROR and takes the address phase that ends there as from idle, so an
+  access whose address phase ends after the release is served like any other.
 
 The interface document gives the fabric edge at which such an ERROR ends.
 

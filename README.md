@@ -38,14 +38,16 @@ A0's, and fails. Neither revision is signed off. `make signoff` has not been run
 commit that made them; the state described here is that of the commit that changes this file
 last.
 
-RTL freeze: declared at commit 2f42b88. Eleven RTL changes have come since, each citing its
+RTL freeze: declared at commit 2f42b88. Twelve RTL changes have come since, each citing its
 reason: dc1e6df (the register check of the link reset's assertion failed), 0cae0a3 (the top's
 route of r41 and review row 32), 107cadc and c6c7170 (the resets run's sweeps around the link
 reset's release failed, see [runs/register_reset_sweeps.rst](runs/register_reset_sweeps.rst)),
 3eea3c6 and 3253194 (the review of the second floorplan), b825de5 (the sign-off's crossings
 check), 5c5d86b and 7164a79 (the linkdown run's TLP sent right after a short link down was
-dropped), and 69f174c and 61b4ebf (the resets run's bus master that keeps running through a fabric
-reset was answered OKAY for transfers that were not carried out).
+dropped), 69f174c and 61b4ebf (the resets run's bus master that keeps running through a fabric
+reset was answered OKAY for transfers that were not carried out), and 0089c1d (the resets run's ID
+read behind another slave's data phase across overlapping link and fabric resets was refused or
+given a one-cycle ERROR).
 
 Closed:
 
@@ -65,7 +67,7 @@ Closed:
   its crossings check passes 14 of 14 on the patched RTL's synthesized netlist (`make
   b0-synth-def`, `-D layout=1_synth`, commit 12ef9ea).
 - The self-checking testbench with its reference model: twelve runs, all passing on the RTL of
-  12ef9ea, with the workload at 1000 receive and 1000 transmit lines per 1000 cycles on the bench's
+  0089c1d (each run started alone in the simulator), with the workload at 1000 receive and 1000 transmit lines per 1000 cycles on the bench's
   seed ([runs/workload_credits.rst](runs/workload_credits.rst)). A failing run ends with a nonzero
   status. The registers run sweeps the link reset's assertion around a link-domain access (480
   accesses); the resets run sweeps link-domain accesses across the link reset's release and through
@@ -74,7 +76,11 @@ Closed:
   earlier RTL and pass since c6c7170. The resets run also keeps a bus master running through fabric
   resets that fall from ten fabric cycles before to nine after its address phase (ID and
   `ECC_INJECT` reads and writes), which failed on the RTL of 806d808 (33 ID reads, 59 `ECC_INJECT`
-  reads and 29 writes broke the AHB-Lite rules) and passes since 61b4ebf. The linkdown run sends a
+  reads and 29 writes broke the AHB-Lite rules) and passes since 61b4ebf. It then holds another
+  slave's data phase across overlapping link and fabric resets and ends it one to six fabric edges
+  after `rst_fabric_n` rises, with an ID read waiting behind it (72 cases), which failed on the RTL
+  of 39c40a4 (the reads ending at the third edge were refused, the first ending at the fourth got a
+  one-cycle ERROR) and passes since 0089c1d. The linkdown run sends a
   one-line TLP one to six cycles after a short link down, also behind held beats and a withheld
   link-layer credit (162 cases), which failed on the RTL of 806d808 (36 lost) and passes since
   7164a79. The ecc run also stores errors through the SRAM models at every position of the SEC-DED
@@ -112,7 +118,7 @@ Closed:
   seen to fail on a bad input (`scripts/checks.mk`, `tests/cases/`).
 - B0's patches (`eco/`), its ECO stage, spare map, XOR through M1, equivalence target, sign-off
   configuration and `make handoff`. The patched RTL passes all 12 bench runs with
-  `+revision=b0` (commit 12ef9ea), both B0 cases fail on A0's RTL, and six planted faults each
+  `+revision=b0` (`make b0-bench`, RTL of 0089c1d), both B0 cases fail on A0's RTL, and six planted faults each
   fail their case. The ECO stage ran on the bank's routed database with bank nets standing in for
   the register file's: 27 spares, 57 nets rerouted, no violation, XOR through M1 empty.
 
@@ -152,12 +158,8 @@ are listed here too):
   `scan_mode` is low, and every bench run holds `scan_mode` low, as the configuration's
   `[[inserted]]` table says, because scan is added by the flow. The scan shift simulation covers
   that pin instead: its case `gate_test_low.v`, a gate whose test enable is tied low, fails it.
-- Weakness: when a fabric reset overlaps a link reset (also at power-up), the bus side takes a
-  low `hready` as its own data phase and runs a two-cycle ERROR after the release even when the
-  data phase was another slave's. The bus ignores it, but an address phase to the block that ends
-  in its first two cycles gets the rest of that response. A fabric reset that meets an ERROR
-  response cuts it off and gives it again after the release. Both are stated in the interface's
-  requests that meet.
+- A fabric reset that meets an ERROR response cuts it off and gives it again after the release,
+  as the interface's requests that meet state.
 - Weakness: the full-pool cases of the credits run grant the port two outbound lines above B0's
   completion reserve, below the 5 (A0) and 7 (B0) that the mesh must grant, on purpose, so that
   the long TLPs wait; the port is initialised again with 8 lines after each case.
