@@ -72,8 +72,10 @@ $(B0)/a0_spare_map.tsv: $(B0)/a0_spare_map.sum
 
 # ECO
 # The patch is made in spares on A0's routed database and routed on M2 to M7. The router's
-# time is bounded, as A0's own route is, since it also works on the violations that A0 left, and
-# the stage fails if the patch leaves more of them than A0's route did.
+# time is bounded, as A0's own route is, since it also works on the violations that A0 left. The
+# stage fails if a violation lies on a net that the patch rewired, if the patch adds antenna
+# violations, or if the time bound stops the route; the total stands beside A0's in
+# reports/eco.violations.
 b0_env = $(top_corner_env) RESULTS_DIR=$(B0) REPORTS_DIR=$(B0)/reports
 B0_ROUTE_TIME_LIMIT = 2400
 

@@ -402,16 +402,44 @@ while 1 {
 }
 
 # A route that the time bound stopped leaves wiring that may start from no pin. A0's own route
-# may leave violations and antenna violations (A0_VIOLATIONS), and the patch must add to neither.
+# may leave violations and antenna violations (A0_VIOLATIONS). The router takes A0's wires with
+# violations for unsound and routes them again, so the total moves on its own around the patch.
+# The patch must leave no violation on a net that it rewired, and no more antenna violations
+# than A0; the total stands beside A0's in eco.violations. Every violation of the router's report
+# is read, and a report that does not list them all stops the stage.
 set violations [detailed_route_num_drvs]
 set stopped [detailed_route_stopped]
 set antennas [check_antennas -report_file $reports/eco.antenna.txt]
 lassign $::env(A0_VIOLATIONS) a0_violations a0_antennas
+
+set listed 0
+set on_patch {}
+set report [open $reports/eco.drc.rpt]
+while {[gets $report line] >= 0} {
+  if {[string match "violation type:*" $line]} {
+    incr listed
+  } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    foreach source [split [string trim $sources]] {
+      if {[regexp {^net:(.+)$} $source -> name] && [dict exists $touched $name]} {
+        lappend on_patch $name
+        break
+      }
+    }
+  }
+}
+close $report
+set file [open $reports/eco.violations w]
+puts $file "$violations $antennas [llength $on_patch]"
+close $file
 puts "eco route: $violations violations and $antennas antenna violations after $attempts attempts\
-  (A0: $a0_violations and $a0_antennas), stopped by the limit: $stopped"
-if {$stopped || $violations > $a0_violations || $antennas > $a0_antennas} {
+  (A0: $a0_violations and $a0_antennas), [llength $on_patch] on rewired nets, stopped by the limit: $stopped"
+if {$listed != $violations} {
+  error "eco route: the router's report lists $listed violations of $violations"
+}
+if {$stopped || [llength $on_patch] > 0 || $antennas > $a0_antennas} {
   write_db $::env(RESULTS_DIR)/5_2_detail_route.unfinished.odb
-  error "eco route: $violations violations and $antennas antenna violations left, stopped by the limit: $stopped"
+  error "eco route: [llength $on_patch] violations on rewired nets ([lsort -unique $on_patch]),\
+    $antennas antenna violations, stopped by the limit: $stopped"
 }
 
 # CHECKS AGAINST A0
