@@ -153,7 +153,8 @@ $(B0)/1_synth.def: $(B0)/1_synth.v flow/simoom_tl_b0/synth_def.tcl
 
 # EQUIVALENCE
 # B0's final netlist, with the banks' own routed netlist under it, against the patched RTL of
-# both levels. The stitch feeds the first scan input of each bank from a top flop, which the
+# both levels. The top's synthesis sees the banks as boxes, so each of its stages, which guide
+# the check, gets the bank's synthesized netlist appended. The stitch feeds the first scan input of each bank from a top flop, which the
 # RTL does not, so the banks are compared from the inside, where the held scan enable leaves
 # those inputs unread.
 b0-equiv: DESIGN_NAME = simoom_tl
@@ -163,7 +164,9 @@ b0-equiv: LIB_FILES = $(SLOW_LIB_FILES)
 
 b0-equiv: $(B0)/final.odb $(B0)/1_synth.v
 	cat $(B0)/final.v $(BANK)/final.v > $(B0)/equiv_netlist.v
-	$(call equivalence,$(B0)/equiv,$(B0)/equiv_netlist.v,$(B0)/synth/stages,scan_out,scan_en:0 scan_mode:0)
+	rm -rf $(B0)/equiv_stages && cp -r $(B0)/synth/stages $(B0)/equiv_stages && \
+	  for stage in $(B0)/equiv_stages/*.v; do cat $(BANK)/1_synth.v >> $$stage; done
+	$(call equivalence,$(B0)/equiv,$(B0)/equiv_netlist.v,$(B0)/equiv_stages,scan_out,scan_en:0 scan_mode:0)
 
 # XOR THROUGH M1
 # Every layer of B0's GDS through M1 against A0's, tile by tile. The cases are a window of A0's

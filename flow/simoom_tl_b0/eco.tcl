@@ -125,6 +125,7 @@ dict set signals in_reset [pin_net [register u_fabric_reset_sync.stage2_q] QN]
 dict set signals state0_n [pin_net [register {u_regs.state_q[0]}] QN]
 dict set signals state1_n [pin_net [register {u_regs.state_q[1]}] QN]
 dict set signals write_n [pin_net [register u_regs.access_write_q] QN]
+dict set signals hreadyout_n [pin_net [register u_regs.hreadyout_q] QN]
 for {set bit 0} {$bit < 3} {incr bit} {
   dict set signals index${bit}_n [pin_net [register "u_regs.access_index_q\[$bit\]"] QN]
 }
@@ -148,10 +149,15 @@ set reserve_net [pin_net $reserve_tie L]
 # RX_UNCORR_SEEN in spare gates, each row a gate: kind, use, output and inputs in pin order.
 # An AO22 with its B inputs left on their tie is an AND2. The two flops are the registered
 # transfer and the bit itself; their QN nets stay on the scan chain and are read from there.
+# The transfer is the register file's: an address phase taken with the bus side free, that is
+# in IDLE (state 0) or in an ERROR (state 3) with hreadyout low, where hready high shows that
+# the data phase is another slave's.
 set patch {
   NAND2 "fabric state not IDLE"        idle_n      {state0_n state1_n}
-  NAND2 "AHB request"                  request_n   {hsel htrans1}
-  NOR2  "request in IDLE"              requested   {request_n idle_n}
+  NOR2  "fabric state ERROR"           error_state {state0_n state1_n}
+  AO22  "bus side free"                bus_free    {state0_n state1_n error_state hreadyout_n}
+  AO22  "AHB request"                  request     {hsel htrans1}
+  AO22  "request with the side free"   requested   {request bus_free}
   AO22  "transfer"                     transfer    {requested hready}
   FLOP  "transfer in the data phase"   transfer_q  {transfer}
   NOR2  "haddr[4:3] = 0"               high_zero   {haddr4 haddr3}
