@@ -424,3 +424,12 @@ records beside this file give the paths, causes and fixes.
      - 0
      - 2,285 (after four calls of half an hour); 2,258 in the final check
      - 171,406 (after global route)
+   * - `Top, the mended register file (i24) <top_fourteenth_run.rst>`_
+     - 56ca719
+     - final database and GDS, route not closed; B0's ECO, GDS and XOR
+     - +25.7 (global route, loops at 900 ps)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 2,338 (after four calls of half an hour); 2,308 in the final check
+     - 173,121 (after global route)
