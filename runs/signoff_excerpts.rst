@@ -7,6 +7,58 @@ limits beside it, and passes in the project's own tree. The bank's last whole ru
 PASS. The top has no whole run on the second floorplan, whose detailed route does not close; its
 two whole runs were on the first floorplan (``top_seventh_run.rst`` and ``top_ninth_run.rst``).
 
+Whole sign-off of the bank on commit 56ca719, rebuilt from an empty build folder (same RTL and flow
+as 667c1dd): SIGNOFF PASS, 29 checks passed, setup +41.2 ps, hold +6.7 ps, power 59.369 mW, as in
+``runs/signoff.csv``.
+
+Sign-off of the top on run i24 (commit 56ca719, RTL of 0089c1d), every check but DRC and the bench
+group (``--only``, four jobs; the bench, coverage and mutants run in CI)::
+
+    PASS  lock         2 of 2 items passed
+    PASS  size         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  crossings    12 of 12 items passed
+    OPEN  lvs          6 of 7 items passed
+            fail shorts: 816 shorts: net36266 to net73099 to net9705, net54796 to net86776, ...
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  macros       7 of 7 items passed
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 269 pins over; worst _107909_/A 0.663 ns (at most 0.32), ...
+    FAIL  parasitics   3 of 4 items passed
+            fail pending/*: nothing fails under the pending row simoom_tl:parasitics: remove the row
+    OPEN  slack        44 of 45 items passed
+            fail setup/func/SS: -0.10992 ns (at least 0), u_rx_ingress.rx_wr_data[80]$_DFF_P_/QN to
+            u_bank0/rx_wr_data[80]; 5 of 66827 endpoints miss, by 0.3035 ns in all
+    FAIL  corners      11 of 12 items passed
+            fail pending/*: nothing fails under the pending row simoom_tl:corners: remove the row
+
+The sign-off's own extraction reads the unclosed route, unlike the flow's, so the top has routed
+timing for the first time on the second floorplan: hold is met at every corner in both modes, and
+setup misses on 5 endpoints of the receive write bus, whose wires are among the route's
+violations. The rows for parasitics and corners are removed, since their checks pass. The run's
+other checks (routing, power, IR, clocks, sdc, constrained, exceptions, levels, goals) had not
+ended when these lines were written; the sign-off's timing audit had run for over 40 minutes on
+one core.
+
+Sign-off of B0 on its ECO of i24's routed top (commit 734f7a8), the netlist checks (``--only``,
+two jobs)::
+
+    PASS  lock         1 of 1 items passed
+    PASS  size         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    SIGNOFF PARTIAL simoom_tl-b0 (not signed off): 6 passed
+
+B0's final netlist, with 29 spares rewired, is equal to the synthesized patched RTL and matches the
+patched RTL. A run of frozen, goals and crossings beside the top's was stopped when free memory fell
+below 4 GB, so B0's frozen layout, goals and crossings on the ECO are not judged.
+
 Whole sign-off of the bank with the write pins at the phase of the 11.984 um channel (bank flow
 of commit 667c1dd; about 20 minutes on six cores beside the
 top's layout, with ``--record``, which wrote the figures to ``runs/signoff.csv``: setup +41.2 ps,
