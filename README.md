@@ -10,7 +10,7 @@ in SystemVerilog and laid out on ASAP7 at 1.0 GHz: a top level `simoom_tl` holdi
 
 ![Routed bank](doc/images/stl_bank_routed.png)
 
-![Final top, run i23: the unclosed route over the banks and the column](doc/images/simoom_tl_routed.png)
+![Final top, run i24: the unclosed route over the banks and the column](doc/images/simoom_tl_routed.png)
 
 ![Placed top, run i22: the column of top logic at x 474 to 638 um with the keep-out, banks 0 to 2 and 5 to 7 west of it, banks 3 and 4 east of it, the link pins under the column and the fabric pins above it and u_bank4, placement density over the cells](doc/images/simoom_tl_placed.png)
 
@@ -22,21 +22,23 @@ are in [doc/interface.rst](doc/interface.rst), the integration notes in
 ## Status
 
 The bank is signed off: its whole sign-off reads SIGNOFF PASS on the bank flow of commit 667c1dd,
-whose write pins follow the wider centre channel, and again on cbd18cd with the same figures, and its run stands in `build/signoff/stl_bank`,
-where the top's run reads it. The top is not signed off. It is laid out with the second floorplan
-(a full-height column of top logic that holds the keep-out) and, since 667c1dd, a centre channel of
-11.984 um. Run i22 on that commit meets 1.0 GHz on global-route estimates after repair there
-(+12.4 ps with the ordering loops timed 100 ps short, hold +10.0 ps), but its detailed route does
-not close: 2,106 violations after its two-hour bound
-([runs/top_twelfth_run.rst](runs/top_twelfth_run.rst); i15 with the 10 um channel: 4,068; i11:
-2,306). Since the route has missed on three floorplans, the flow now goes on from the best routed
-database (cbd18cd): run i23 of the same flow ends at 2,285 violations and reaches the final
-database and GDS, whose extraction refuses the 1,749 shorted nets
-([runs/top_thirteenth_run.rst](runs/top_thirteenth_run.rst)). The top therefore has no parasitics,
-routed timing or sign-off. B0's ECO on i23's routed database leaves 2,378 violations, more than
-A0's, and fails. Neither revision is signed off. `make signoff` has not been run from a clean checkout. Figures below name the run and
-commit that made them; the state described here is that of the commit that changes this file
-last.
+whose write pins follow the wider centre channel, and again on cbd18cd and on 56ca719 with the same
+figures, and its run stands in `build/signoff/stl_bank`, where the top's run reads it. The top is
+not signed off, at either revision. It is laid out with the second floorplan (a full-height column
+of top logic that holds the keep-out) and, since 667c1dd, a centre channel of 11.984 um. Its
+detailed route does not close on this floorplan (i22: 2,106 violations after its two-hour bound,
+[runs/top_twelfth_run.rst](runs/top_twelfth_run.rst); i15 with the 10 um channel: 4,068; i11:
+2,306), so the flow goes on from the best routed database. Run i24 (commit 56ca719, RTL of 0089c1d
+with the mended register file) meets 1.0 GHz on global-route estimates after repair (+25.7 ps with
+the ordering loops timed 100 ps short, hold +10.0 ps), ends its route at 2,338 violations and
+reaches the final database and GDS, whose final check lists 2,308 (1,054 shorts)
+([runs/top_fourteenth_run.rst](runs/top_fourteenth_run.rst)). The sign-off's own extraction reads
+it: setup misses by 109.9 ps on 5 endpoints of the receive write bus, hold is met, and LVS finds
+the route's 816 shorts. B0's ECO on i24's routed database (734f7a8) takes 29 spares and rewires 62 nets with no violation on them, its route
+leaves 2,314 violations in all (A0: 2,338), and its GDS equals A0's through M1. B0's final
+netlist passes the sign-off's equivalence and RTL match against the patched RTL.
+`make signoff` has not been run from a clean checkout. Figures below name the run and commit that
+made them; the state described here is that of the commit that changes this file last.
 
 RTL freeze: declared at commit 2f42b88. Twelve RTL changes have come since, each citing its
 reason: dc1e6df (the register check of the link reset's assertion failed), 0cae0a3 (the top's
@@ -119,29 +121,33 @@ Closed:
 - B0's patches (`eco/`), its ECO stage, spare map, XOR through M1, equivalence target, sign-off
   configuration and `make handoff`. The patched RTL passes all 12 bench runs with
   `+revision=b0` (`make b0-bench`, RTL of 0089c1d), both B0 cases fail on A0's RTL, and six planted faults each
-  fail their case. The ECO stage ran on the bank's routed database with bank nets standing in for
-  the register file's: 27 spares, 57 nets rerouted, no violation, XOR through M1 empty.
+  fail their case. On i24's routed top (ECO of 734f7a8) the patch takes 29 spares and rewires 62
+  nets with no violation on them, moves no cell, and B0's GDS equals A0's through M1
+  (`make b0-xor`).
 
 Open (each miss stands in `signoff/pending` with its figure; the weaknesses that pass their checks
 are listed here too):
 
-- The top's detailed route does not close on the second floorplan: run i22 (commit 667c1dd, channel
-  11.984 um) falls from 109,261 violations to 2,106 in its four calls of half an hour (502 M7
-  shorts, 244 V6 cut spacings, 225 M6 shorts, 212 M6 end-of-line keep-outs first). Run i23 of the
-  same flow (cbd18cd) ends at 2,285 and keeps the database, whose final check lists 2,258 (1,013
-  shorts first); the extraction refuses it (1,749 faults). The router names the wires over `u_bank4` first. The
-  violations lie in the column beside the keep-out and at the read pins of `u_bank3` and `u_bank4`
-  and the channel between them, on the receive write bus to those banks and their read data. The
-  wider channel took the violations along `u_bank2` and `u_bank7` from 869 (i15 routed again) to
-  61. i15 (10 um channel) ended at 4,068, i11 at 2,306 and the first floorplan's last route (r44)
-  at 14,343.
-- Setup and hold on the top are met only on global-route estimates (i22: +12.4 ps with the loops
-  timed 100 ps short, hold +10.0 ps at FF); there is no routed layout to time.
-- No layout check of the top has run on the second floorplan (LVS, DRC, routing, parasitics,
-  timing at the corners, power, IR, levels). i23 has a final database and GDS, but the sign-off
-  was not run on it, and its timing, power and IR checks need parasitics that the extraction
-  refuses to write on the shorted nets. The pending rows give r44's figures from the first
-  floorplan's whole sign-off beside this.
+- The top's detailed route does not close on the second floorplan: run i24 (commit 56ca719,
+  channel 11.984 um) falls from 90,031 violations to 2,338 in its four calls of half an hour, and
+  its final check lists 2,308 (1,054 shorts, 785 end-of-line rules, 314 cut spacings; M7 769, M6
+  638, V6 284). The router names the wires over `u_bank4` first. The violations lie in the column
+  beside the keep-out and at the read pins of `u_bank3` and `u_bank4` and the channel between them,
+  on the receive write bus to those banks and their read data. i23 ended at 2,285, i22 at 2,106,
+  i15 (10 um channel) at 4,068, i11 at 2,306 and the first floorplan's last route (r44) at 14,343.
+  Thinner M7 straps (pairs every 43.2 um) made i24's global route worse (45,778 tracks over 115%
+  against 39,103) and were not taken on.
+- The top's sign-off on i24 (every check but DRC and the bench group, whose bench, coverage and
+  mutant checks run in CI) passes size, design, structure, equivalence, the RTL match, crossings,
+  placement, grid and macros. On the sign-off's own extraction of the unclosed route, setup at SS
+  misses by 109.9 ps on 5 of 66,827 endpoints of the receive write bus, hold is met at every
+  corner, slew breaks its limit at 269 pins at SS, and LVS finds the route's 816 shorts. Routing,
+  power, IR, clocks, sdc, constrained, exceptions, levels and goals had not ended when this file
+  was written, and the DRC deck and gate-level simulation were not run on the second floorplan.
+  The other pending rows give r44's figures from the first floorplan's whole sign-off.
+- B0's sign-off ran its netlist checks only (lock, design, size, structure, equivalence, RTL
+  match: all pass on the ECO of 734f7a8); its frozen layout, goals, crossings on the ECO, layout
+  and timing checks were not run.
 - The workload loses lines on some seeds: 5 of seeds 1 to 32 lose one or two receive lines and 7
   lose one or two transmit lines in 3,000 cycles. A trace shows real bubbles, not the measuring
   window: credits granted ahead to a class that the sender has stopped using cannot be taken back,
@@ -163,13 +169,13 @@ are listed here too):
 - Weakness: the full-pool cases of the credits run grant the port two outbound lines above B0's
   completion reserve, below the 5 (A0) and 7 (B0) that the mesh must grant, on purpose, so that
   the long TLPs wait; the port is initialised again with 8 lines after each case.
-- The B0 ECO fails on i23's routed database: its route reworks all of A0's violations and ends
-  with 2,378 against A0's 2,285, so B0's spare count, XOR through M1, equivalence, hand-off views
-  and sign-off are open. Its first start stopped on a register that repair had cloned, which the
-  look-up now handles. B0's completion reserve still deadlocks with
-  a holding mesh when a posted write is ahead of the awaited completion without RO; the analysis
-  is given to the fabric team in the integration notes.
-- The top synthesizes to 88,547 cells (commit 667c1dd) against the requirements' estimate of 20,000 (limit
+- B0's layout is no more closed than A0's: its ECO route, which works again on A0's violations
+  around the patch, leaves 2,314 (A0: 2,338), none on the 62 nets that the patch rewires. The
+  project's own equivalence target for B0 (`make b0-equiv`) ends INCONCLUSIVE on i24: the checker
+  pairs too few registers and asks for the reset to be named. B0's completion reserve still
+  deadlocks with a holding mesh when a posted write is ahead of the awaited completion without RO;
+  the analysis is given to the fabric team in the integration notes.
+- The top synthesizes to 88,352 cells (RTL of 0089c1d) against the requirements' estimate of 20,000 (limit
   170,000).
 
 ## Targets and results
@@ -181,24 +187,24 @@ report excerpts in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst).
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Link clock, bank | 1.0 GHz, 30 ps setup uncertainty | routed, sign-off: setup +41.2 ps, hold +6.7 ps | bank sign-off on 667c1dd |
-| Link clock, top | 1.0 GHz | second floorplan: after the tree and repair +2.2 ps, on global-route estimates after repair +12.4 ps, hold +10.0 ps, both with the ordering loops timed 100 ps short; no routed layout (missed) | top i22, 667c1dd |
-| Fabric clock | 800 MHz, asynchronous | met in the bank sign-off; top: +80.5 ps on global-route estimates (i22); not judged on a routed top | bank sign-off; top i22 |
+| Link clock, top | 1.0 GHz | routed, sign-off's extraction of the unclosed route: setup -109.9 ps at SS on 5 of 66,827 endpoints (receive write bus), hold met at every corner; global-route estimates after repair +25.7 ps with the ordering loops timed 100 ps short (missed) | top sign-off on i24, 56ca719 |
+| Fabric clock | 800 MHz, asynchronous | met in the bank sign-off; top: +80.5 ps on global-route estimates (i22); the routed top's sign-off gives one worst setup figure over all clocks (link clock row) | bank sign-off; top i22 |
 | Scan shift | 100 MHz | bank: met in the sign-off; top: not judged on the second floorplan (r44: +4,106.6 ps in flat timing, chains shift in simulation) | bank sign-off; r44 |
 | I/O budgets | 400, 500, 560 ps | bank ports met in the sign-off; top constraints pass the early checks | bank sign-off, `make ci` |
 | Latency, last beat in to first beat out | at most 10 cycles | receive 9, transmit 8 | bench on 12ef9ea |
 | Full rate, x16 both ways | 1000 lines per 1000 cycles | receive 1000, transmit 1000 on the bench's seed; seeds 1 to 32: 27 and 25 reach 1000, the rest 998 or 999 (missed) | bench on 12ef9ea; seed runs on 18a4c26 |
-| Select and dequeue per link | one cycle | one cycle by design; bench and models pass; after the top's tree and repair u_rx_order +142.9 ps and u_tx_sched +146.5 ps, against the 100 ps margin | `test=ordering`, `make model`; `make check-loop-margin` on i22 |
-| SLVT share per level | at most 25% | bank 16.3% routed; top 6.9% of cells after global route (i22) | targets check on the bank's final layout of 667c1dd; top i22 |
+| Select and dequeue per link | one cycle | one cycle by design; bench and models pass; after the top's tree and repair u_rx_order +136.6 ps and u_tx_sched +130.4 ps, against the 100 ps margin | `test=ordering`, `make model`; `make check-loop-margin` on i24 |
+| SLVT share per level | at most 25% | bank 16.3% routed; top 7.4% of cells after global route (i24) | targets check on the bank's final layout of 667c1dd; top i24 |
 | Partition utilization | 54% | 55.5% routed, 140 x 134 um | targets check on the bank's final layout of 667c1dd |
 | Channels between partitions | at most 12 um | 12 um between the banks of a row, 11.984 um between the rows; die 783 x 406 um | floorplan check on top i22, 667c1dd |
-| Routing layers | bank M1 to M5, top to M7 | bank routed on M2 to M5; top routed on M2 to M7 with 2,258 violations left (missed) | bank sign-off; top i23 |
-| Static IR drop | 3% per rail, 1.5% per level | bank 0.82% VDD, 0.81% VSS in the sign-off (workload activity); top not measured (no routed layout) | bank sign-off on 667c1dd |
+| Routing layers | bank M1 to M5, top to M7 | bank routed on M2 to M5; top routed on M2 to M7 with 2,308 violations left, 816 shorts in LVS (missed) | bank sign-off; top i24 |
+| Static IR drop | 3% per rail, 1.5% per level | bank 0.82% VDD, 0.81% VSS in the sign-off (workload activity); top not measured (the IR check had not ended in i24's sign-off) | bank sign-off on 667c1dd |
 | Spares | about 2% of cell area per level | bank 1.83%, 7 of 7 tiles; top not judged on the second floorplan (r44: 2.07%, 64 of 64 tiles) | targets check on the bank's final layout of 667c1dd; r44 |
-| Cells | 27,000 per bank, 20,000 top (estimates); limits 40,000 and 170,000 | bank 19,726, top 88,547 synthesized | bank sign-off; top synthesis on 667c1dd |
-| Equivalence with the RTL | proved | bank routed netlist equivalent in the sign-off; top: i22's global-route netlist equivalent (`--only` equiv and rtl, `-D layout=5_1_global_route`); no routed top | bank sign-off; top 667c1dd |
+| Cells | 27,000 per bank, 20,000 top (estimates); limits 40,000 and 170,000 | bank 19,726, top 88,352 synthesized | bank sign-off; top synthesis on 0089c1d |
+| Equivalence with the RTL | proved | bank routed netlist equivalent in the sign-off; top: i24's final netlist equal to the synthesized one and matching the RTL (sign-off equiv and rtl); B0's final netlist likewise against the patched RTL | bank sign-off; top sign-off on i24; B0 on 734f7a8 |
 | Mutants caught | 85% | bank: 30 of 30 (100%), control 19 of 20 in the sign-off; top: 30 of 30 (100%), control 20 of 20; each level with one draw set aside (a clock gate's test enable) | bank sign-off; top mutant check on 12ef9ea |
 | Coverage | 90% of lines and branches | bank: 99.4% lines, 98.6% branches in the sign-off; top: 99.6% lines, 99.2% branches | bank sign-off; top coverage check on 12ef9ea |
-| B0 metal-only ECO | 30 spare gates, XOR through M1 empty | fails on i23's routed top (2,378 violations against A0's 2,285); the patch takes 27 spares by design, as on the bank's trial | bench on the patched RTL, 12ef9ea |
+| B0 metal-only ECO | 30 spare gates, XOR through M1 empty | 29 spares (28 gates and a tie), 62 nets rewired, no cell moved, XOR through M1 empty; its route leaves 2,314 violations, A0's 2,338 | B0 ECO of 734f7a8 on i24 |
 
 ## Building
 
@@ -217,9 +223,10 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks o
 side by side, the bank's flow through detailed placement with its equivalence checks, the
 floorplan and scan target check with its rejected cases, the early constraint checks of both
 levels, the four-state X check of the RTL, and the bad cases of the own checks, the planted bench
-faults among them. On a clean clone with an empty HOME it passed all 9 steps in 21 minutes at
-commit cbd18cd; the commits after it change B0's ECO script, the run records, the log excerpts and
-this file, none of which CI reads. Other targets:
+faults among them. On a clean clone with an empty HOME it passed all 9 steps at commit 56ca719
+(in 17 minutes, run beside a layout run with fewer cores: `CI_BENCH_CORES=3 PNR_THREADS=4
+SYNTH_THREADS=2`); the commits after it change B0's ECO script and equivalence target, which CI
+does not run, the run records, the log excerpts, the pending rows and this file. Other targets:
 
 | target | what it does |
 |---|---|
@@ -233,7 +240,7 @@ this file, none of which CI reads. Other targets:
 | `make top-picture-routed` | the picture of the final top in `doc/images/` |
 | `make check-floorplan-bank check-floorplan-top` | floorplan and scan targets of a placed level |
 | `make check-flat-timing check-scan-shift check-xcheck check-targets` | the own checks |
-| `make check-bench-cases` | faults planted in a copy of the RTL, the testbench or the SRAM models, each of which the ecc run must catch |
+| `make check-bench-cases` | faults planted in a copy of the RTL, the testbench or the SRAM models, each of which its bench run (ecc, credits or resets) must catch |
 | `make signoff` | both levels to GDS, the sign-off command on each, then the own checks (outside CI) |
 | `make model` | the Murphi models of the ordering protocol and the flow control (outside CI) |
 | `make b0` | B0 from A0's routed database (`B0_FROM`): the patched bench, the ECO, fill, extraction, GDS, XOR through M1, equivalence and the spare map |
