@@ -224,10 +224,12 @@ What was run
 - The bank is routed and signed off: its whole sign-off passes every check that applies, on
   commit 1ed4cf8.
 - The top is placed and routed with the second floorplan, but its detailed route does not close.
-  Run i23 ends with 2,285 violations and reaches a final database and GDS, whose extraction
-  refuses the shorted nets, so the top has no parasitics or sign-off, and its Liberty and SPEF
-  cannot yet be written. On global-route estimates it meets 1.0 GHz (+12.4 ps, run i22).
-- B0's RTL and bench patches pass the bench, and its ECO stage was tried on the bank's routed
-  database. The ECO on A0, B0's XOR through M1, its equivalence and its sign-off have not run.
+  Run i24 ends with 2,338 violations and reaches a final database and GDS. The flow's extraction
+  refuses the shorted nets, so its Liberty and SPEF cannot yet be written. The sign-off's own
+  extraction reads the layout: setup misses by 109.9 ps on 5 endpoints of the receive write bus,
+  hold is met, and LVS finds 816 shorts. On global-route estimates it meets 1.0 GHz (+25.7 ps).
+- B0's RTL and bench patches pass the bench. Its ECO on A0's routed top (run i24) takes 29 spares,
+  its GDS equals A0's through M1, and its final netlist passes the sign-off's equivalence and RTL
+  match. B0's layout and timing checks have not run.
 - `make handoff` builds the views listed above once A0's top is routed; today it stops at the
   top's extraction.
