@@ -223,10 +223,10 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks o
 side by side, the bank's flow through detailed placement with its equivalence checks, the
 floorplan and scan target check with its rejected cases, the early constraint checks of both
 levels, the four-state X check of the RTL, and the bad cases of the own checks, the planted bench
-faults among them. On a clean clone with an empty HOME it passed all 9 steps at commit 56ca719
-(in 17 minutes, run beside a layout run with fewer cores: `CI_BENCH_CORES=3 PNR_THREADS=4
-SYNTH_THREADS=2`); the commits after it change B0's ECO script and equivalence target, which CI
-does not run, the run records, the log excerpts, the pending rows and this file. Other targets:
+faults among them. On a clean clone with an empty HOME it passed all 9 steps at commit ef78ad9
+(in 18 minutes, run beside the top's sign-off with fewer cores: `CI_BENCH_CORES=3 PNR_THREADS=4
+SYNTH_THREADS=2`), the planted bench fault of the overlapping resets among them; the commits
+after it change only this file. Other targets:
 
 | target | what it does |
 |---|---|
