@@ -245,7 +245,7 @@ ci-bank-early: bank-place
 ci-xcheck: check-xcheck
 
 ci-check-cases: check-flat-timing-cases check-scan-shift-cases check-xcheck-cases check-targets-cases \
-  check-violations-cases check-bench-cases
+  check-violations-cases check-bench-cases check-edge-spacing-cases
 
 ci-top-early: top-synth bank-abstract
 	signoff run signoff/simoom_tl.toml --early $(TOP)/1_synth.v --out $(BUILD)/ci/signoff-top-early

@@ -373,6 +373,59 @@ check-targets-cases:
 	echo "targets cases: $$wrong wrong"; \
 	[ $$wrong -eq 0 ]
 
+# EDGE SPACING
+# M1 to M3 keep 18 nm between any two edges, short ones included (ASAP7 PDK Design Rule
+# Manual, section 3.12, rules M1.S.1 to M3.S.1), over each level's whole final GDS. The deck is
+# the own deck that the sign-off's DRC also runs on its windows; scripts/edge_spacing.py judges
+# its report, and fails where the report or a rule's result is missing.
+EDGE_SPACING_DIR = $(BUILD)/checks/edge_spacing
+EDGE_SPACING_DECK = signoff/decks/edge_spacing.drc
+EDGE_SPACING_RULES = M1.S.1 M2.S.1 M3.S.1
+EDGE_SPACING_THREADS = 4
+EDGE_SPACING_CASES = tests/cases/edge_spacing
+
+# $(1) GDS, $(2) its top cell, $(3) report path without extension. Prints the result lines and
+# returns the check's status.
+edge_spacing = mkdir -p $(dir $(3)) && rm -f $(3).lyrdb && \
+  ( [ -f $(1) ] || { echo "FAIL edge spacing: no layout $(1)"; exit 1; }; \
+    timeout $(CHECK_TIMEOUT) klayout -b -r $(EDGE_SPACING_DECK) -rd input=$(abspath $(1)) \
+      -rd top_cell=$(2) -rd report=$(abspath $(3)).lyrdb -rd threads=$(EDGE_SPACING_THREADS) \
+      > $(3).log 2>&1; \
+    deck=$$?; $(PYTHON_EXE) scripts/edge_spacing.py $(3).lyrdb $(EDGE_SPACING_RULES); judged=$$?; \
+    [ $$deck -eq 0 ] || echo "FAIL edge spacing: the deck ended with status $$deck, see $(3).log"; \
+    [ $$deck -eq 0 ] && [ $$judged -eq 0 ] )
+
+.PHONY: check-edge-spacing check-edge-spacing-cases
+
+check-edge-spacing:
+	@failed=0; \
+	echo "edge spacing of $(BANK)/final.gds"; \
+	$(call edge_spacing,$(BANK)/final.gds,stl_bank,$(EDGE_SPACING_DIR)/stl_bank) || failed=1; \
+	echo "edge spacing of $(TOP)/final.gds"; \
+	$(call edge_spacing,$(TOP)/final.gds,simoom_tl,$(EDGE_SPACING_DIR)/simoom_tl) || failed=1; \
+	[ $$failed -eq 0 ]
+
+# Each layout that make_cases.py writes must give its line, and the good ones must pass.
+check-edge-spacing-cases:
+	@mkdir -p $(EDGE_SPACING_DIR)/cases; wrong=0; \
+	$(PYTHON_EXE) $(EDGE_SPACING_CASES)/make_cases.py $(EDGE_SPACING_DIR)/cases || exit 1; \
+	while read -r layout expected; do \
+	  case "$$layout" in ''|'#'*) continue;; esac; \
+	  output=$$($(call edge_spacing,$(EDGE_SPACING_DIR)/cases/$$layout,case,$(EDGE_SPACING_DIR)/cases/$${layout%.gds}) 2>&1); \
+	  status=$$?; \
+	  if [ "$$expected" = pass ]; then \
+	    if [ $$status -eq 0 ]; then echo "passed as expected: $$layout"; \
+	    else echo "WRONG, should pass: $$layout"; echo "$$output"; wrong=$$((wrong + 1)); fi; \
+	  elif [ $$status -ne 0 ] && [ "$$(grep -c '^FAIL' <<< "$$output")" = 1 ] && \
+	    grep -qxF -- "$$expected" <<< "$$output"; then \
+	    echo "failed as expected: $$layout"; \
+	  else \
+	    echo "WRONG, should give: $$expected"; echo "$$output"; wrong=$$((wrong + 1)); \
+	  fi; \
+	done < $(EDGE_SPACING_CASES)/cases.txt; \
+	echo "edge spacing cases: $$wrong wrong"; \
+	[ $$wrong -eq 0 ]
+
 # SIGN-OFF
 # Rebuilds every level to GDS, runs the sign-off command on each, partitions first, and then
 # the project's own checks. A failed build stops it, since the later steps would judge old
@@ -381,7 +434,7 @@ check-targets-cases:
 # PASS counts as passed. It stays outside CI.
 SIGNOFF_BUILD = bank-gds bank-abstract top-gds
 SIGNOFF_LEVELS = stl_bank simoom_tl
-SIGNOFF_CHECKS = check-flat-timing check-scan-shift check-xcheck check-targets
+SIGNOFF_CHECKS = check-flat-timing check-scan-shift check-xcheck check-targets check-edge-spacing
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_JOBS = 4
 

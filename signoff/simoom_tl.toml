@@ -12,6 +12,11 @@ synth = "build/simoom_tl/1_synth.v"
 def = "build/simoom_tl/$layout.def"
 gds = "build/simoom_tl/$layout.gds"
 
+# The DRC deck of the flow leaves out gaps that touch a short edge; this own deck measures the
+# 18 nm of M1 to M3 at every edge.
+[decks]
+own = ["signoff/decks/edge_spacing.drc"]
+
 # Scan ports, and every port in shift mode, are budgeted at half the shift period.
 [[timing.port]]
 name = "scan_*"

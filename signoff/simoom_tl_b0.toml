@@ -15,6 +15,11 @@ synth = "build/simoom_tl_b0/1_synth.v"
 def = "build/simoom_tl_b0/$layout.def"
 gds = "build/simoom_tl_b0/$layout.gds"
 
+# The DRC deck of the flow leaves out gaps that touch a short edge; this own deck measures the
+# 18 nm of M1 to M3 at every edge.
+[decks]
+own = ["signoff/decks/edge_spacing.drc"]
+
 # A0'S LAYOUT
 # Every cell of A0 stays where it is, fill included, and nothing on M1 or below changes. The patch
 # rewires spares and the reserve tie above M1, so the netlist and logic are not kept.

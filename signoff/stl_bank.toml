@@ -6,6 +6,11 @@ synth = "build/stl_bank/1_synth.v"
 def = "build/stl_bank/final.def"
 gds = "build/stl_bank/final.gds"
 
+# The DRC deck of the flow leaves out gaps that touch a short edge; this own deck measures the
+# 18 nm of M1 to M3 at every edge.
+[decks]
+own = ["signoff/decks/edge_spacing.drc"]
+
 # The bank's ports face registers in the top, which keeps 60% of the period for the
 # wires to the far banks; the bank's own side gets the rest.
 [[timing.port]]

@@ -228,8 +228,13 @@ check-targets-b0:
 	{ echo "target|limit|measured|result"; cat $(TARGETS_DIR)/b0.rows; } | column -t -s '|'; \
 	[ $$status -eq 0 ]
 
+.PHONY: check-edge-spacing-b0
+check-edge-spacing-b0:
+	@echo "edge spacing of $(B0)/final.gds"; \
+	$(call edge_spacing,$(B0)/final.gds,simoom_tl,$(EDGE_SPACING_DIR)/simoom_tl_b0)
+
 # SIGN-OFF
 # B0 is built and judged after A0, with its own checks.
 SIGNOFF_BUILD += b0-source b0-synth b0-gds
 SIGNOFF_LEVELS += simoom_tl_b0
-SIGNOFF_CHECKS += b0-spares-used b0-xor b0-equiv b0-spare-map b0-bench-cases b0-xor-cases check-targets-b0
+SIGNOFF_CHECKS += b0-spares-used b0-xor b0-equiv b0-spare-map b0-bench-cases b0-xor-cases check-targets-b0 check-edge-spacing-b0
