@@ -35,6 +35,10 @@ top_settings += BANK_INPUT_GUIDE_WIDTH=24 BANK_INPUT_GUIDE_HEIGHT=20 \
   read_command {rx_rd_en rx_rd_addr* tx_rd_en tx_rd_addr* tx_rd_beats* tx_wr0_en tx_wr0_addr* tx_wr1_en tx_wr1_addr*} \
   receive_write {rx_wr_*}"
 
+# No cell stands where the receive write bus leaves the column into the centre channel
+# (floorplan.tcl, channel mouth).
+top_settings += CHANNEL_MOUTH_WIDTH=20 CHANNEL_MOUTH_MARGIN=2
+
 # Each bit of a fabric port's write bus is repeated at each edge of the column and in every
 # gap between two banks of a row, at its own height. Repeaters in RVT took 125 to 150 ps a gap
 # at SS, and the path to the far bank missed by 106 ps. In LVT it met with 150 ps to spare.

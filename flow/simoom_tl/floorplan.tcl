@@ -586,4 +586,64 @@ if {$port_count != [llength [lsort -unique $placed]]} {
   error "$port_count ports, [llength [lsort -unique $placed]] placed: a port matches no edge"
 }
 
+# CHANNEL MOUTH
+# The receive write bus leaves the column into the centre channel at the column's west edge,
+# where the column's north-south wires west of the keep-out cross it. Cells that repair placed
+# there took the pin-access tracks of M2 and M3 at that crossing, and the detailed route kept
+# its M3 spacing faults there. No further cell stands in the column's first
+# CHANNEL_MOUTH_WIDTH um at the channel's height and CHANNEL_MOUTH_MARGIN um either side: each
+# row there gets placement blockages between the taps, endcaps and firm repeaters that it
+# already holds.
+set mouth_left [expr {round($column_west * $dbu)}]
+set mouth_right [expr {round(($column_west + $::env(CHANNEL_MOUTH_WIDTH)) * $dbu)}]
+set mouth_bottom [expr {round(($north_y - $channel - $::env(CHANNEL_MOUTH_MARGIN)) * $dbu)}]
+set mouth_top [expr {round(($north_y + $::env(CHANNEL_MOUTH_MARGIN)) * $dbu)}]
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$box xMax] > $mouth_left && [$box xMin] < $mouth_right &&
+        [$box yMax] > $mouth_bottom && [$box yMin] < $mouth_top} {
+      lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set mouth_pieces 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set bottom [$box yMin]
+  set top [$box yMax]
+  if {$bottom < $mouth_bottom || $top > $mouth_top} {
+    continue
+  }
+  set left [expr {max($mouth_left, [$box xMin])}]
+  set right [expr {min($mouth_right, [$box xMax])}]
+  if {$left >= $right} {
+    continue
+  }
+  set taken {}
+  foreach cell $fixed {
+    lassign $cell cell_left cell_bottom cell_right cell_top
+    if {$cell_top > $bottom && $cell_bottom < $top} {
+      lappend taken [list $cell_left $cell_right]
+    }
+  }
+  set x $left
+  foreach span [lsort -integer -index 0 $taken] {
+    lassign $span cell_left cell_right
+    if {$cell_left > $x} {
+      odb::dbBlockage_create $block $x $bottom [expr {min($cell_left, $right)}] $top
+      incr mouth_pieces
+    }
+    set x [expr {max($x, $cell_right)}]
+  }
+  if {$x < $right} {
+    odb::dbBlockage_create $block $x $bottom $right $top
+    incr mouth_pieces
+  }
+}
+puts [format "channel mouth %.1f %.1f %.1f %.1f: %d blockages beside %d fixed cells" \
+  [expr {$mouth_left / double($dbu)}] [expr {$mouth_bottom / double($dbu)}] \
+  [expr {$mouth_right / double($dbu)}] [expr {$mouth_top / double($dbu)}] $mouth_pieces [llength $fixed]]
+
 save_stage 2_1_floorplan
