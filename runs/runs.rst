@@ -433,3 +433,21 @@ records beside this file give the paths, causes and fixes.
      - 0
      - 2,338 (after four calls of half an hour); 2,308 in the final check
      - 173,121 (after global route)
+   * - `Top, layout tool 0.25.0 (i25) <top_fifteenth_run.rst>`_
+     - 4397309
+     - final database and GDS, route not closed; 15 M3 and 1 M2 gaps under 18 nm at the channel mouth
+     - +25.7 (global route, loops at 900 ps)
+     - 0
+     - +10.0 (FF)
+     - 3 gcell edges
+     - 2,264 (after four calls of half an hour); 2,235 in the final check
+     - 173,121 (after global route)
+   * - `Top, channel mouth free of cells (i26) <top_fifteenth_run.rst>`_
+     - 2afa049
+     - final database and GDS, route not closed; 2 M3 and 1 M2 gaps under 18 nm at the keep-out's corner
+     - -7.1 (global route, loops at 900 ps)
+     - -0.015
+     - +10.1 (FF)
+     - 0
+     - 1,983 (after four calls of half an hour); 1,952 in the final check
+     - 173,166 (after global route)

@@ -405,6 +405,15 @@ check-edge-spacing:
 	$(call edge_spacing,$(TOP)/final.gds,simoom_tl,$(EDGE_SPACING_DIR)/simoom_tl) || failed=1; \
 	[ $$failed -eq 0 ]
 
+# The top's channel mouth and the keep-out's south-west corner, M3 alone, with the places that
+# check-edge-spacing found in the top's final GDS, drawn into doc/images/.
+EDGE_SPACING_WINDOW = 470 172 512 194
+.PHONY: top-picture-edge-spacing
+top-picture-edge-spacing:
+	@mkdir -p doc/images
+	$(PYTHON_EXE) scripts/gds_window_picture.py $(TOP)/final.gds $(EDGE_SPACING_DIR)/simoom_tl.lyrdb \
+	  $(EDGE_SPACING_WINDOW) doc/images/simoom_tl_channel_mouth.png 30/0
+
 # Each layout that make_cases.py writes must give its line, and the good ones must pass.
 check-edge-spacing-cases:
 	@mkdir -p $(EDGE_SPACING_DIR)/cases; wrong=0; \
