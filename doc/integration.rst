@@ -224,12 +224,15 @@ What was run
 - The bank is routed and signed off: its whole sign-off passes every check that applies, on
   commit 1ed4cf8.
 - The top is placed and routed with the second floorplan, but its detailed route does not close.
-  Run i24 ends with 2,338 violations and reaches a final database and GDS. The flow's extraction
-  refuses the shorted nets, so its Liberty and SPEF cannot yet be written. The sign-off's own
-  extraction reads the layout: setup misses by 109.9 ps on 5 endpoints of the receive write bus,
-  hold is met, and LVS finds 816 shorts. On global-route estimates it meets 1.0 GHz (+25.7 ps).
-- B0's RTL and bench patches pass the bench. Its ECO on A0's routed top (run i24) takes 29 spares,
-  its GDS equals A0's through M1, and its final netlist passes the sign-off's equivalence and RTL
-  match. B0's layout and timing checks have not run.
+  Run i26 keeps cells out of the channel mouth at the column's west edge, ends with 1,983
+  violations and reaches a final database and GDS. The flow's extraction refuses the shorted nets,
+  so its Liberty and SPEF cannot yet be written. The sign-off's LVS finds the route's 743 shorts.
+  On global-route estimates setup misses 1.0 GHz by 7.1 ps. M1 to M3 spacing under 18 nm, which
+  the sign-off's DRC deck does not show at line ends, is measured by an own deck: i26's GDS has 2
+  such places on M3 and 1 on M2 at the keep-out's south-west corner.
+- B0's RTL and bench patches pass the bench. Its ECO on A0's routed top of run i26 takes 29
+  spares and rewires 65 nets, and its GDS equals A0's through M1; on i24 its final netlist passed
+  the sign-off's equivalence and RTL match. B0's layout and timing checks have not run, and its
+  GDS keeps one M2 and one M3 spacing under 18 nm among its route's violations.
 - `make handoff` builds the views listed above once A0's top is routed; today it stops at the
   top's extraction.

@@ -11,6 +11,43 @@ Whole sign-off of the bank on commit 56ca719, rebuilt from an empty build folder
 as 667c1dd): SIGNOFF PASS, 29 checks passed, setup +41.2 ps, hold +6.7 ps, power 59.369 mW, as in
 ``runs/signoff.csv``.
 
+Whole sign-off of the bank on commit 4397309, whose configuration adds the own spacing deck to its
+DRC (``-j 4``): SIGNOFF PASS, 29 checks passed, with the same figures::
+
+    PASS  drc          4 of 4 items passed, 1440 s
+            note: the deck ran on 40 of the die's 196 windows; --seed draws others
+            note: 16249 markers lie in 10 rules that stock blocks break too, and are not judged
+    SIGNOFF PASS stl_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its ``own/edge_spacing`` item reads "3 rules ran" and passes: no M1, M2 or M3 gap under 18 nm
+over the bank's whole GDS.
+
+Sign-off of the top on run i26 (commit 2afa049, the channel mouth free of cells). A first run of
+``--only lock,drc,lvs,routing,antenna,slack,electrical`` was stopped after 35 minutes, once the
+own deck had ended and 14 of the deck's 648 windows had: its ``own/edge_spacing`` report
+(the whole GDS, one thread) holds 3 markers, which ``scripts/edge_spacing.py`` reads as::
+
+    PASS edge spacing M1.S.1: no gap under 18 nm
+    FAIL edge spacing M2.S.1: 1 places with a gap under 18 nm, smallest 8 nm, first at (506.187, 186.300) um
+    FAIL edge spacing M3.S.1: 2 places with a gap under 18 nm, smallest 8 nm, first at (505.629, 186.435); (505.845, 186.593) um
+
+the same as ``make check-edge-spacing`` on that GDS. The run was started again without the DRC
+(``--only lock,routing,lvs,slack,electrical``, six jobs)::
+
+    PASS  lock         2 of 2 items passed
+    OPEN  lvs          6 of 7 items passed, 1674 s
+            fail shorts: 743 shorts: _000652_ to _034534_, _034521_ to _045782_, _020810_ to _081294_, ...
+    OPEN  electrical   7 of 13 items passed, 4851 s
+            fail slew/func/SS: 210 pins over; worst rebuffer86472/A 0.9413 ns (at most 0.32), rebuffer38/A 0.633 ns ...
+            fail slew/func/TT: 123 pins over; ...
+            fail slew/func/FF: 91 pins over; ...
+            (and the same three in the shift mode)
+    OPEN  slack        44 of 45 items passed, 4854 s
+            fail setup/func/SS: -0.096631 ns (at least 0), u_tx_egress.stage1_data_q[1189]$_DFF_P_/QN to
+            u_tx_egress.stage2_data_q[165]$_DFF_P_/D; 11 of 66827 endpoints miss, by 0.1602 ns in all
+
+The routing check had not ended when these lines were written.
+
 Sign-off of the top on run i24 (commit 56ca719, RTL of 0089c1d), every check but DRC and the bench
 group (``--only``, four jobs; the bench, coverage and mutants run in CI)::
 

@@ -119,4 +119,27 @@ fourth call and not taken.
 Sign-off of i26
 ===============
 
-See ``signoff_excerpts.rst``.
+The sign-off ran on i26's final layout with ``--only lock,routing,lvs,slack,electrical`` (six
+jobs; excerpts in ``signoff_excerpts.rst``), after a run with the DRC was stopped once its own deck
+had ended (its 648 deck windows would not have ended in the session):
+
+- LVS finds the route's 743 shorts (i24: 816);
+- setup at SS misses by 96.6 ps on 11 of 66,827 endpoints (TNS -0.16 ns),
+  ``u_tx_egress.stage1_data_q[1189]`` to ``u_tx_egress.stage2_data_q[165]`` first, then
+  ``u_fabric_out1``'s stage registers (-18.1 ps) and bit 138 of the receive write bus into
+  ``u_bank5`` and ``u_bank0`` (-9.0 ps); hold is met at every corner in both modes;
+- slew breaks its 0.32 ns limit at 210 pins at SS, 123 at TT and 91 at FF in both modes,
+  ``rebuffer86472/A`` at 0.941 ns first (i24: 269 at SS).
+
+The routing check had not ended when this record was written. The other checks were not run on
+i26.
+
+B0 on i26
+=========
+
+B0's ECO (script of 734f7a8) on i26's routed database takes 29 spares and rewires 65 nets; its
+route ends by itself at 1,991 violations (A0: 1,983), none on a rewired net, with no antenna
+violation and no cell moved. ``make check-edge-spacing-b0`` finds one M2 place under 18 nm at
+(507.375, 186.993) um (8 nm, the keep-out's corner) and one M3 place at (337.149, 326.964) um
+(14 nm), where the route differs from A0's around the violations that it reworks. ``make b0-xor`` finds
+B0's GDS equal to A0's through M1.

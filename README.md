@@ -10,9 +10,9 @@ in SystemVerilog and laid out on ASAP7 at 1.0 GHz: a top level `simoom_tl` holdi
 
 ![Routed bank](doc/images/stl_bank_routed.png)
 
-![Final top, run i24: the unclosed route over the banks and the column](doc/images/simoom_tl_routed.png)
+![Final top, run i26: the unclosed route over the banks and the column](doc/images/simoom_tl_routed.png)
 
-![Placed top, run i22: the column of top logic at x 474 to 638 um with the keep-out, banks 0 to 2 and 5 to 7 west of it, banks 3 and 4 east of it, the link pins under the column and the fabric pins above it and u_bank4, placement density over the cells](doc/images/simoom_tl_placed.png)
+![Placed top, run i26: the column of top logic at x 474 to 638 um with the keep-out, banks 0 to 2 and 5 to 7 west of it, banks 3 and 4 east of it, the link pins under the column and the fabric pins above it and u_bank4, the channel mouth free of cells at the column's west edge, placement density over the cells](doc/images/simoom_tl_placed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the integration notes in
@@ -22,23 +22,24 @@ are in [doc/interface.rst](doc/interface.rst), the integration notes in
 ## Status
 
 The bank is signed off: its whole sign-off reads SIGNOFF PASS on the bank flow of commit 667c1dd,
-whose write pins follow the wider centre channel, and again on cbd18cd and on 56ca719 with the same
-figures, and its run stands in `build/signoff/stl_bank`, where the top's run reads it. The top is
-not signed off, at either revision. It is laid out with the second floorplan (a full-height column
-of top logic that holds the keep-out) and, since 667c1dd, a centre channel of 11.984 um. Its
-detailed route does not close on this floorplan (i22: 2,106 violations after its two-hour bound,
-[runs/top_twelfth_run.rst](runs/top_twelfth_run.rst); i15 with the 10 um channel: 4,068; i11:
-2,306), so the flow goes on from the best routed database. Run i24 (commit 56ca719, RTL of 0089c1d
-with the mended register file) meets 1.0 GHz on global-route estimates after repair (+25.7 ps with
-the ordering loops timed 100 ps short, hold +10.0 ps), ends its route at 2,338 violations and
-reaches the final database and GDS, whose final check lists 2,308 (1,054 shorts)
-([runs/top_fourteenth_run.rst](runs/top_fourteenth_run.rst)). The sign-off's own extraction reads
-it: setup misses by 109.9 ps on 5 endpoints of the receive write bus, hold is met, and LVS finds
-the route's 816 shorts. B0's ECO on i24's routed database (734f7a8) takes 29 spares and rewires 62 nets with no violation on them, its route
-leaves 2,314 violations in all (A0: 2,338), and its GDS equals A0's through M1. B0's final
-netlist passes the sign-off's equivalence and RTL match against the patched RTL.
-`make signoff` has not been run from a clean checkout. Figures below name the run and commit that
-made them; the state described here is that of the commit that changes this file last.
+whose write pins follow the wider centre channel, and again on cbd18cd, 56ca719 and 4397309 with
+the same figures (4397309 adds the own spacing deck below to its DRC), and its run stands in
+`build/signoff/stl_bank`, where the top's run reads it. The top is not signed off, at either
+revision. It is laid out with the second floorplan (a full-height column of top logic that holds
+the keep-out) and a centre channel of 11.984 um, and its detailed route does not close on it, so
+the flow goes on from the best routed database. Run i26 (commit 2afa049, RTL of 0089c1d, layout
+tool 0.25.0) keeps cells out of the channel mouth, where the receive write bus leaves the column:
+its global route has no gcell edge short of tracks, setup on routed estimates misses by 7.1 ps,
+its route ends at 1,983 violations and its final check lists 1,952 (992 shorts; i25 without the
+mouth: 2,235) ([runs/top_fifteenth_run.rst](runs/top_fifteenth_run.rst)). Spacing under 18 nm on
+M1 to M3, which the sign-off's DRC deck leaves out at line ends, is measured by an own deck over
+the whole die: the top's final GDS of i25 had 15 such places on M3 and 1 on M2 at the channel
+mouth, i26 has 2 on M3 and 1 on M2 at the keep-out's south-west corner, and the bank has none.
+The sign-off's LVS on i26 finds the route's 743 shorts. B0's ECO (script of 734f7a8) on i26's routed
+database takes 29 spares and rewires 65 nets with no violation on them, and its GDS equals A0's
+through M1. `make signoff` has not been run from a
+clean checkout. Figures below name the run and commit that made them; the state described here is
+that of the commit that changes this file last.
 
 RTL freeze: declared at commit 2f42b88. Twelve RTL changes have come since, each citing its
 reason: dc1e6df (the register check of the link reset's assertion failed), 0cae0a3 (the top's
@@ -114,6 +115,14 @@ Closed:
 - The floorplan check passes the top's placement of i22 (21 of 21, `make check-floorplan-top`),
   since it takes the logic column for what it is rather than a channel; before, it failed the
   second floorplan on the column alone.
+- An own DRC deck for spacing at every edge (`signoff/decks/edge_spacing.drc`): the 18 nm of
+  M1.S.1, M2.S.1 and M3.S.1 (ASAP7 PDK Design Rule Manual, section 3.12) between any two edges,
+  short ones included, which the sign-off's deck leaves out where a gap touches an edge of 36 nm
+  or less. The sign-off runs it over each level's whole GDS as `own/edge_spacing`, and `make
+  check-edge-spacing` (`check-edge-spacing-b0` for B0) runs it on the final GDS; nine written
+  layouts show it failing on each kind of short-edge gap and passing on clean wiring (`make
+  check-edge-spacing-cases`, in CI). It does not measure the larger spacings that the manual asks
+  at short edges (25 to 31 nm, M1.S.2 to M3.S.5).
 - The own checks of the requirements: flat timing across the hierarchy, the scan shift
   simulation, the four-state X simulation of the RTL, the targets the command does not measure
   (now with the spares in use, at most 0 in A0 and 30 in B0) and the ordering loops' margin, each
@@ -121,33 +130,46 @@ Closed:
 - B0's patches (`eco/`), its ECO stage, spare map, XOR through M1, equivalence target, sign-off
   configuration and `make handoff`. The patched RTL passes all 12 bench runs with
   `+revision=b0` (`make b0-bench`, RTL of 0089c1d), both B0 cases fail on A0's RTL, and six planted faults each
-  fail their case. On i24's routed top (ECO of 734f7a8) the patch takes 29 spares and rewires 62
-  nets with no violation on them, moves no cell, and B0's GDS equals A0's through M1
-  (`make b0-xor`).
+  fail their case. On i24's routed top (ECO of 734f7a8) the patch took 29 spares and rewired 62
+  nets with no violation on them, moved no cell, and B0's GDS equalled A0's through M1
+  (`make b0-xor`). On i26's routed top the same ECO takes 29 spares and rewires 65 nets with no
+  violation on them and moves no cell, and B0's GDS equals A0's through M1.
 
 Open (each miss stands in `signoff/pending` with its figure; the weaknesses that pass their checks
 are listed here too):
 
-- The top's detailed route does not close on the second floorplan: run i24 (commit 56ca719,
-  channel 11.984 um) falls from 90,031 violations to 2,338 in its four calls of half an hour, and
-  its final check lists 2,308 (1,054 shorts, 785 end-of-line rules, 314 cut spacings; M7 769, M6
-  638, V6 284). The router names the wires over `u_bank4` first. The violations lie in the column
-  beside the keep-out and at the read pins of `u_bank3` and `u_bank4` and the channel between them,
-  on the receive write bus to those banks and their read data. i23 ended at 2,285, i22 at 2,106,
-  i15 (10 um channel) at 4,068, i11 at 2,306 and the first floorplan's last route (r44) at 14,343.
-  Thinner M7 straps (pairs every 43.2 um) made i24's global route worse (45,778 tracks over 115%
-  against 39,103) and were not taken on.
-- The top's sign-off on i24 (every check but DRC and the bench group, whose bench, coverage and
-  mutant checks run in CI) passes size, design, structure, equivalence, the RTL match, crossings,
-  placement, grid and macros. On the sign-off's own extraction of the unclosed route, setup at SS
-  misses by 109.9 ps on 5 of 66,827 endpoints of the receive write bus, hold is met at every
-  corner, slew breaks its limit at 269 pins at SS, and LVS finds the route's 816 shorts. Routing,
-  power, IR, clocks, sdc, constrained, exceptions, levels and goals had not ended when this file
-  was written, and the DRC deck and gate-level simulation were not run on the second floorplan.
-  The other pending rows give r44's figures from the first floorplan's whole sign-off.
-- B0's sign-off ran its netlist checks only (lock, design, size, structure, equivalence, RTL
-  match: all pass on the ECO of 734f7a8); its frozen layout, goals, crossings on the ECO, layout
-  and timing checks were not run.
+- The top's detailed route does not close on the second floorplan: run i26 (commit 2afa049,
+  channel 11.984 um, the channel mouth kept free of cells) falls from 4,680 violations at the end
+  of its first half hour to 1,983 after four calls, and its final check lists 1,952 (992 shorts,
+  558 end-of-line rules, 282 cut spacings; M7 849, M6 635, V6 294), 439 in the strips north and
+  south of the rows, 346 over `u_bank4`, 289 over `u_bank3`, 233 over `u_bank7`, 194 over
+  `u_bank2` and 193 in the centre channel. The router names the wires over `u_bank4` and `u_bank2`
+  first. i25 (the same flow without the free mouth) ended at 2,264,
+  i24 at 2,338, i22 at 2,106, i15 (10 um channel) at 4,068 and the first floorplan's last route
+  (r44) at 14,343. A wider free mouth (to the keep-out) missed setup by 40.1 ps at global route,
+  and one that also freed the keep-out's south-west corner (i27) routed worse (3,019 violations
+  after three calls against i26's 1,989, most on M7); neither was taken.
+- M3 and M2 spacing under 18 nm at line ends (missed): the own deck finds M3.S.1 at 2 places,
+  (505.629, 186.435) and (505.845, 186.593) um, and M2.S.1 at 1, (506.187, 186.300) um, 8 nm
+  the smallest, in i26's final GDS, line ends at the keep-out's south-west corner among the
+  router's unclosed violations. The places at the channel mouth (i25: 15 on M3, 1 on M2, x 476
+  to 499 um) are clean in i26. The sign-off's DRC deck does not show such gaps; a `tool:` row in
+  `signoff/pending` says so, and the own deck stands in.
+- The top's sign-off on i26 (`--only lock,routing,lvs,slack,electrical`; the bench group runs in
+  CI): LVS finds the route's 743 shorts; on the sign-off's own extraction of the unclosed route,
+  setup at SS misses by 96.6 ps on 11 of 66,827 endpoints (`u_tx_egress.stage1_data_q[1189]` to
+  `stage2_data_q[165]` first, then `u_fabric_out1`'s stage registers and the receive write bus by
+  18 and 9 ps), hold is met at every corner, and slew breaks its limit at 210 pins at SS. Its DRC
+  was stopped once its own deck had ended (the deck's 648 windows would not end in the session),
+  and the routing check had not ended when this file was written. Size, design, structure,
+  equivalence, the RTL match, crossings, placement, grid and macros passed on i24 (commit
+  56ca719) and were not run again on i26; power, IR, clocks, sdc, constrained, exceptions, levels,
+  goals and gate-level simulation have not been run on the second floorplan. The other
+  pending rows give r44's figures from the first floorplan's whole sign-off.
+- B0's sign-off ran its netlist checks only, on the ECO of i24 (lock, design, size, structure,
+  equivalence, RTL match: all pass on the ECO of 734f7a8); on the ECO of i26 none of its checks
+  were run, and its frozen layout, goals, crossings on the ECO, layout and timing checks were not
+  run on either.
 - The workload loses lines on some seeds: 5 of seeds 1 to 32 lose one or two receive lines and 7
   lose one or two transmit lines in 3,000 cycles. A trace shows real bubbles, not the measuring
   window: credits granted ahead to a class that the sender has stopped using cannot be taken back,
@@ -169,8 +191,10 @@ are listed here too):
 - Weakness: the full-pool cases of the credits run grant the port two outbound lines above B0's
   completion reserve, below the 5 (A0) and 7 (B0) that the mesh must grant, on purpose, so that
   the long TLPs wait; the port is initialised again with 8 lines after each case.
-- B0's layout is no more closed than A0's: its ECO route, which works again on A0's violations
-  around the patch, leaves 2,314 (A0: 2,338), none on the 62 nets that the patch rewires. The
+- B0's layout is no more closed than A0's: its ECO route on i26, which works again on A0's
+  violations around the patch, leaves 1,991 (A0: 1,983), none on the 65 nets that the patch
+  rewires, and the own spacing deck finds one M2 place under 18 nm at the keep-out's corner
+  (507.375, 186.993 um, 8 nm) and one M3 place at (337.149, 326.964) um (14 nm) in B0's GDS. The
   project's own equivalence target for B0 (`make b0-equiv`) ends INCONCLUSIVE on i24: the checker
   pairs too few registers and asks for the reset to be named. B0's completion reserve still
   deadlocks with a holding mesh when a posted write is ahead of the awaited completion without RO;
@@ -187,24 +211,25 @@ report excerpts in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst).
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Link clock, bank | 1.0 GHz, 30 ps setup uncertainty | routed, sign-off: setup +41.2 ps, hold +6.7 ps | bank sign-off on 667c1dd |
-| Link clock, top | 1.0 GHz | routed, sign-off's extraction of the unclosed route: setup -109.9 ps at SS on 5 of 66,827 endpoints (receive write bus), hold met at every corner; global-route estimates after repair +25.7 ps with the ordering loops timed 100 ps short (missed) | top sign-off on i24, 56ca719 |
+| Link clock, top | 1.0 GHz | routed, sign-off's extraction of the unclosed route: setup -96.6 ps at SS on 11 of 66,827 endpoints (transmit egress stage registers first), hold met at every corner; global-route estimates after repair -7.1 ps with the ordering loops timed 100 ps short (missed) | top sign-off on i26, 2afa049 |
 | Fabric clock | 800 MHz, asynchronous | met in the bank sign-off; top: +80.5 ps on global-route estimates (i22); the routed top's sign-off gives one worst setup figure over all clocks (link clock row) | bank sign-off; top i22 |
 | Scan shift | 100 MHz | bank: met in the sign-off; top: not judged on the second floorplan (r44: +4,106.6 ps in flat timing, chains shift in simulation) | bank sign-off; r44 |
 | I/O budgets | 400, 500, 560 ps | bank ports met in the sign-off; top constraints pass the early checks | bank sign-off, `make ci` |
 | Latency, last beat in to first beat out | at most 10 cycles | receive 9, transmit 8 | bench on 12ef9ea |
 | Full rate, x16 both ways | 1000 lines per 1000 cycles | receive 1000, transmit 1000 on the bench's seed; seeds 1 to 32: 27 and 25 reach 1000, the rest 998 or 999 (missed) | bench on 12ef9ea; seed runs on 18a4c26 |
 | Select and dequeue per link | one cycle | one cycle by design; bench and models pass; after the top's tree and repair u_rx_order +136.6 ps and u_tx_sched +130.4 ps, against the 100 ps margin | `test=ordering`, `make model`; `make check-loop-margin` on i24 |
-| SLVT share per level | at most 25% | bank 16.3% routed; top 7.4% of cells after global route (i24) | targets check on the bank's final layout of 667c1dd; top i24 |
+| SLVT share per level | at most 25% | bank 16.3% routed; top 6.8% of cells after global route (i26) | targets check on the bank's final layout of 667c1dd; top i26 |
 | Partition utilization | 54% | 55.5% routed, 140 x 134 um | targets check on the bank's final layout of 667c1dd |
 | Channels between partitions | at most 12 um | 12 um between the banks of a row, 11.984 um between the rows; die 783 x 406 um | floorplan check on top i22, 667c1dd |
-| Routing layers | bank M1 to M5, top to M7 | bank routed on M2 to M5; top routed on M2 to M7 with 2,308 violations left, 816 shorts in LVS (missed) | bank sign-off; top i24 |
+| Routing layers | bank M1 to M5, top to M7 | bank routed on M2 to M5; top routed on M2 to M7 with 1,952 violations left, 743 shorts in LVS (missed) | bank sign-off; top i26 |
+| Metal spacing at every edge | 18 nm on M1 to M3 (design rule manual, section 3.12) | bank: none under 18 nm; top i26: 2 places on M3 and 1 on M2, 8 nm the smallest (missed; i25: 15 and 1) | `make check-edge-spacing` and the sign-off's own deck on 4397309 (bank) and 2afa049 (top i26) |
 | Static IR drop | 3% per rail, 1.5% per level | bank 0.82% VDD, 0.81% VSS in the sign-off (workload activity); top not measured (the IR check had not ended in i24's sign-off) | bank sign-off on 667c1dd |
 | Spares | about 2% of cell area per level | bank 1.83%, 7 of 7 tiles; top not judged on the second floorplan (r44: 2.07%, 64 of 64 tiles) | targets check on the bank's final layout of 667c1dd; r44 |
 | Cells | 27,000 per bank, 20,000 top (estimates); limits 40,000 and 170,000 | bank 19,726, top 88,352 synthesized | bank sign-off; top synthesis on 0089c1d |
-| Equivalence with the RTL | proved | bank routed netlist equivalent in the sign-off; top: i24's final netlist equal to the synthesized one and matching the RTL (sign-off equiv and rtl); B0's final netlist likewise against the patched RTL | bank sign-off; top sign-off on i24; B0 on 734f7a8 |
+| Equivalence with the RTL | proved | bank routed netlist equivalent in the sign-off; top: i24's final netlist equal to the synthesized one and matching the RTL (sign-off equiv and rtl, not run again on i26); B0's final netlist on i24 likewise against the patched RTL | bank sign-off; top sign-off on i24; B0 on 734f7a8 |
 | Mutants caught | 85% | bank: 30 of 30 (100%), control 19 of 20 in the sign-off; top: 30 of 30 (100%), control 20 of 20; each level with one draw set aside (a clock gate's test enable) | bank sign-off; top mutant check on 12ef9ea |
 | Coverage | 90% of lines and branches | bank: 99.4% lines, 98.6% branches in the sign-off; top: 99.6% lines, 99.2% branches | bank sign-off; top coverage check on 12ef9ea |
-| B0 metal-only ECO | 30 spare gates, XOR through M1 empty | 29 spares (28 gates and a tie), 62 nets rewired, no cell moved, XOR through M1 empty; its route leaves 2,314 violations, A0's 2,338 | B0 ECO of 734f7a8 on i24 |
+| B0 metal-only ECO | 30 spare gates, XOR through M1 empty | on i26: 29 spares, 65 nets rewired, its route leaves 1,991 violations, A0's 1,983, no cell moved, XOR through M1 empty; on i24: 29 spares (28 gates and a tie), 62 nets rewired, no cell moved, XOR through M1 empty | B0 ECO of 734f7a8 on i26 and i24 |
 
 ## Building
 
@@ -239,7 +264,8 @@ after it change only this file. Other targets:
 | `make top-violations` | the top's detailed-route violations counted by band of the die and by layer |
 | `make top-picture-routed` | the picture of the final top in `doc/images/` |
 | `make check-floorplan-bank check-floorplan-top` | floorplan and scan targets of a placed level |
-| `make check-flat-timing check-scan-shift check-xcheck check-targets` | the own checks |
+| `make check-flat-timing check-scan-shift check-xcheck check-targets check-edge-spacing` | the own checks |
+| `make top-picture-edge-spacing` | the top's M3 at the channel mouth with the places that `check-edge-spacing` found, in `doc/images/` |
 | `make check-bench-cases` | faults planted in a copy of the RTL, the testbench or the SRAM models, each of which its bench run (ecc, credits or resets) must catch |
 | `make signoff` | both levels to GDS, the sign-off command on each, then the own checks (outside CI) |
 | `make model` | the Murphi models of the ordering protocol and the flow control (outside CI) |
