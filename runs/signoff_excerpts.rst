@@ -46,7 +46,12 @@ the same as ``make check-edge-spacing`` on that GDS. The run was started again w
             fail setup/func/SS: -0.096631 ns (at least 0), u_tx_egress.stage1_data_q[1189]$_DFF_P_/QN to
             u_tx_egress.stage2_data_q[165]$_DFF_P_/D; 11 of 66827 endpoints miss, by 0.1602 ns in all
 
-The routing check had not ended when these lines were written.
+    OPEN  routing      3 of 35 items passed, 6526 s
+            fail rules/Lef58EolKeepOut/M3: 6 in .../routing/violations.txt: _036660_ and net17579 at 505.620 186.435 um, ...
+            fail rules/Metal_Spacing/M2: 1 in .../routing/violations.txt: _036677_ and net...
+            fail rules/Metal_Spacing/M3: 2 in .../routing/violations.txt: _036660_ and net...
+            fail rules/Short/M7: 749 in .../routing/violations.txt: _000652_ and _...
+            (32 rules, 2,149 markers; shorts: 964; opens: 0 of 180663 signal nets open)
 
 Sign-off of the top on run i24 (commit 56ca719, RTL of 0089c1d), every check but DRC and the bench
 group (``--only``, four jobs; the bench, coverage and mutants run in CI)::

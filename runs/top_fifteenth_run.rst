@@ -131,8 +131,12 @@ had ended (its 648 deck windows would not have ended in the session):
 - slew breaks its 0.32 ns limit at 210 pins at SS, 123 at TT and 91 at FF in both modes,
   ``rebuffer86472/A`` at 0.941 ns first (i24: 269 at SS).
 
-The routing check had not ended when this record was written. The other checks were not run on
-i26.
+- the routing check (the router's own rules) lists 2,149 markers in 32 rules, M7 shorts 749 first,
+  with the two M3 and one M2 spacing places among them (Metal_Spacing and end-of-line rules at
+  (505.6, 186.4) um), and 964 shorts; no signal net is open.
+
+So the sign-off's routing check shows the places that its DRC deck leaves out, as router markers.
+The other checks were not run on i26.
 
 B0 on i26
 =========

@@ -155,13 +155,18 @@ are listed here too):
   router's unclosed violations. The places at the channel mouth (i25: 15 on M3, 1 on M2, x 476
   to 499 um) are clean in i26. The sign-off's DRC deck does not show such gaps; a `tool:` row in
   `signoff/pending` says so, and the own deck stands in.
+- Weakness: the own deck measures only the 18 nm minimum of M1 to M3. The manual's larger
+  spacings at short edges (25 nm tip to side, 27 and 31 nm tip to tip, M1.S.2 to M3.S.5) are
+  measured by no check of the project, and the platform's technology LEF, which the router
+  follows, asks 18 nm between a line end and a side.
 - The top's sign-off on i26 (`--only lock,routing,lvs,slack,electrical`; the bench group runs in
   CI): LVS finds the route's 743 shorts; on the sign-off's own extraction of the unclosed route,
   setup at SS misses by 96.6 ps on 11 of 66,827 endpoints (`u_tx_egress.stage1_data_q[1189]` to
   `stage2_data_q[165]` first, then `u_fabric_out1`'s stage registers and the receive write bus by
-  18 and 9 ps), hold is met at every corner, and slew breaks its limit at 210 pins at SS. Its DRC
-  was stopped once its own deck had ended (the deck's 648 windows would not end in the session),
-  and the routing check had not ended when this file was written. Size, design, structure,
+  18 and 9 ps), hold is met at every corner, and slew breaks its limit at 210 pins at SS. The
+  routing check lists the router's 2,149 markers (the two M3 and one M2 spacing places among them)
+  and 964 shorts, with no open net. Its DRC was stopped once its own deck had ended (the deck's 648
+  windows would not end in the session). Size, design, structure,
   equivalence, the RTL match, crossings, placement, grid and macros passed on i24 (commit
   56ca719) and were not run again on i26; power, IR, clocks, sdc, constrained, exceptions, levels,
   goals and gate-level simulation have not been run on the second floorplan. The other
@@ -248,10 +253,10 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks o
 side by side, the bank's flow through detailed placement with its equivalence checks, the
 floorplan and scan target check with its rejected cases, the early constraint checks of both
 levels, the four-state X check of the RTL, and the bad cases of the own checks, the planted bench
-faults among them. On a clean clone with an empty HOME it passed all 9 steps at commit ef78ad9
-(in 18 minutes, run beside the top's sign-off with fewer cores: `CI_BENCH_CORES=3 PNR_THREADS=4
-SYNTH_THREADS=2`), the planted bench fault of the overlapping resets among them; the commits
-after it change only this file. Other targets:
+faults among them. On a clean clone with an empty HOME it passed all 9 steps at commit d659d03
+(in 18 minutes, with `CI_BENCH_CORES=4 PNR_THREADS=4 SYNTH_THREADS=2`), the written layouts of the
+edge spacing check among them; the commits after it change only this file, the run records and
+the pending list. Other targets:
 
 | target | what it does |
 |---|---|
