@@ -222,7 +222,7 @@ report excerpts in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst).
 | I/O budgets | 400, 500, 560 ps | bank ports met in the sign-off; top constraints pass the early checks | bank sign-off, `make ci` |
 | Latency, last beat in to first beat out | at most 10 cycles | receive 9, transmit 8 | bench on 12ef9ea |
 | Full rate, x16 both ways | 1000 lines per 1000 cycles | receive 1000, transmit 1000 on the bench's seed; seeds 1 to 32: 27 and 25 reach 1000, the rest 998 or 999 (missed) | bench on 12ef9ea; seed runs on 18a4c26 |
-| Select and dequeue per link | one cycle | one cycle by design; bench and models pass; after the top's tree and repair u_rx_order +136.6 ps and u_tx_sched +130.4 ps, against the 100 ps margin | `test=ordering`, `make model`; `make check-loop-margin` on i24 |
+| Select and dequeue per link | one cycle | one cycle by design; bench and models pass; after the top's tree and repair u_rx_order +130.5 ps and u_tx_sched +116.5 ps, against the 100 ps margin | `test=ordering`, `make model`; `make check-loop-margin` on i26 |
 | SLVT share per level | at most 25% | bank 16.3% routed; top 6.8% of cells after global route (i26) | targets check on the bank's final layout of 667c1dd; top i26 |
 | Partition utilization | 54% | 55.5% routed, 140 x 134 um | targets check on the bank's final layout of 667c1dd |
 | Channels between partitions | at most 12 um | 12 um between the banks of a row, 11.984 um between the rows; die 783 x 406 um | floorplan check on top i22, 667c1dd |
