@@ -81,8 +81,8 @@ SLVT share                      7.4%        6.8%
 Setup on routed estimates       +25.7 ps    -7.1 ps
 TNS on routed estimates         0           -0.015 ns
 Hold at FF, routed est.         +10.0 ps    +10.1 ps
-Loop margin, u_rx_order         +136.6 ps   +130.5 ps
-Loop margin, u_tx_sched         +130.4 ps   +116.5 ps
+Loop margin, u_rx_order         not run     +130.5 ps
+Loop margin, u_tx_sched         not run     +116.5 ps
 Gcell edges short of tracks     3           0
 Tracks over 115%                39,103      34,980
 Detailed route, calls 1 to 4    6,239 (stopped), 2,482,   4,680 (stopped), 2,046,
@@ -94,8 +94,8 @@ Edge spacing M3.S.1 places      15          2
 Edge spacing M2.S.1 places      1           1
 ==============================  ==========  ==========
 
-The loop margins are ``make check-loop-margin`` on the stage after the tree and its repair (i25's
-equal i24's, whose stages it repeats).
+The loop margins are ``make check-loop-margin`` on the stage after the tree and its repair; it
+was not run on i25 (i24: +136.6 and +130.4 ps).
 
 i26's own check (``make check-edge-spacing``, and the sign-off's ``own/edge_spacing`` in a run of
 the drc check that was stopped before the deck's windows ended) finds M3.S.1 at 2 places,
