@@ -376,7 +376,7 @@ check-targets-cases:
 # EDGE SPACING
 # M1 to M3 keep 18 nm between any two edges, short ones included (ASAP7 PDK Design Rule
 # Manual, section 3.12, rules M1.S.1 to M3.S.1), over each level's whole final GDS. The deck is
-# the own deck that the sign-off's DRC also runs on its windows; scripts/edge_spacing.py judges
+# the own deck that the sign-off's DRC also runs over the whole GDS; scripts/edge_spacing.py judges
 # its report, and fails where the report or a rule's result is missing.
 EDGE_SPACING_DIR = $(BUILD)/checks/edge_spacing
 EDGE_SPACING_DECK = signoff/decks/edge_spacing.drc
