@@ -25,6 +25,9 @@ layout_stage = $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit -log $(2) $(1)
 # bridges alone, so that no cell is added. It reports a pin without an access point as DRT-1231.
 eco_route_options = -droute_time_limit $(1) -bridge_antennas
 export ROUTE_ACCESS_MESSAGE = DRT-1231
+# The router's option that lets wires leave the tracks where that helps, moves tracks to the pins
+# and gives the upper layers more tracks.
+ROUTE_SPREAD_OPTION = -spread_off_track
 
 # SIMULATION
 # $(1) top, $(2) sources, $(3) more words (plusargs, seed).
