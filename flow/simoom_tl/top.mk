@@ -209,17 +209,23 @@ top-final: $(TOP)/final.odb
 # of their own, so that only this stage reruns when they change.
 TOP_DETAIL_ROUTE_TIME_LIMIT = 1800
 TOP_DETAIL_ROUTE_CALLS = 4
+# Where the column's north-south wires west of the keep-out (M3, M5 and M7 75 to 90% full)
+# meet the east-west wires that pass under it at the channel's height (M2, M4 and M6 likewise),
+# the route of run i26 kept M2 and M3 wires closer than the kit's 18 nm. The router may let wires
+# leave the tracks there, and give the upper layers more tracks: with that, the same global route
+# ended with one M2 place there and none on M3 (run i28).
+TOP_DETAIL_ROUTE_OPTIONS = $(ROUTE_SPREAD_OPTION)
 
 $(TOP)/detail_route.limit: FORCE
 	@mkdir -p $(@D)
-	@echo $(TOP_DETAIL_ROUTE_TIME_LIMIT) $(TOP_DETAIL_ROUTE_CALLS) > $@.new
+	@echo $(TOP_DETAIL_ROUTE_TIME_LIMIT) $(TOP_DETAIL_ROUTE_CALLS) $(TOP_DETAIL_ROUTE_OPTIONS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TOP)/detail_route.sum: $(TOP)/5_1_global_route.odb flow/simoom_tl/detail_route.tcl \
   $(TOP)/detail_route.limit $(TOP_CORNERS)
 $(TOP)/5_2_detail_route.odb: $(TOP)/detail_route.sum
 	$(top_corner_env) DETAIL_ROUTE_TIME_LIMIT=$(TOP_DETAIL_ROUTE_TIME_LIMIT) \
-	  DETAIL_ROUTE_CALLS=$(TOP_DETAIL_ROUTE_CALLS); \
+	  DETAIL_ROUTE_CALLS=$(TOP_DETAIL_ROUTE_CALLS) DETAIL_ROUTE_OPTIONS="$(TOP_DETAIL_ROUTE_OPTIONS)"; \
 	$(call layout_stage,flow/simoom_tl/detail_route.tcl,$(TOP)/logs/5_2_detail_route.log)
 
 $(TOP)/fill.sum: $(TOP)/5_2_detail_route.odb flow/fill.tcl $(TOP_CORNERS)

@@ -75,7 +75,8 @@ $(B0)/a0_spare_map.tsv: $(B0)/a0_spare_map.sum
 # time is bounded, as A0's own route is, since it also works on the violations that A0 left. The
 # stage fails if a violation lies on a net that the patch rewired, if the patch adds antenna
 # violations, or if the time bound stops the route; the total stands beside A0's in
-# reports/eco.violations.
+# reports/eco.violations. The route takes A0's further router options, so that it may rework
+# A0's wires off the tracks as A0's route laid them.
 b0_env = $(top_corner_env) RESULTS_DIR=$(B0) REPORTS_DIR=$(B0)/reports
 B0_ROUTE_TIME_LIMIT = 2400
 
@@ -86,7 +87,7 @@ $(B0)/5_2_detail_route.odb: $(B0)/eco.sum
 	@mkdir -p $(B0)/reports $(B0)/logs
 	$(b0_env) ECO_START=$(B0_FROM)/5_2_detail_route.odb SPARE_MAP=$(B0)/a0_spare_map.tsv \
 	  A0_VIOLATIONS="$$(cat $(B0_FROM)/reports/5_2_detail_route.violations)" \
-	  ECO_ROUTE_OPTIONS="$(call eco_route_options,$(B0_ROUTE_TIME_LIMIT))"; \
+	  ECO_ROUTE_OPTIONS="$(call eco_route_options,$(B0_ROUTE_TIME_LIMIT)) $(TOP_DETAIL_ROUTE_OPTIONS)"; \
 	$(call layout_stage,flow/simoom_tl_b0/eco.tcl,$(B0)/logs/5_2_eco.log)
 
 b0-spares-used: $(B0)/5_2_detail_route.odb
