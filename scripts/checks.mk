@@ -414,6 +414,15 @@ top-picture-edge-spacing:
 	$(PYTHON_EXE) scripts/gds_window_picture.py $(TOP)/final.gds $(EDGE_SPACING_DIR)/simoom_tl.lyrdb \
 	  $(EDGE_SPACING_WINDOW) doc/images/simoom_tl_channel_mouth.png 30/0
 
+# The keep-out's south-west corner, M4 (blue) and M5 (green), with the places that
+# check-edge-spacing found in the top's final GDS, drawn into doc/images/.
+KEEPOUT_CORNER_WINDOW = 494 174 514 194
+.PHONY: top-picture-keepout-corner
+top-picture-keepout-corner:
+	@mkdir -p doc/images
+	$(PYTHON_EXE) scripts/gds_window_picture.py $(TOP)/final.gds $(EDGE_SPACING_DIR)/simoom_tl.lyrdb \
+	  $(KEEPOUT_CORNER_WINDOW) doc/images/simoom_tl_keepout_corner.png 40/0 50/0
+
 # Each layout that make_cases.py writes must give its line, and the good ones must pass.
 check-edge-spacing-cases:
 	@mkdir -p $(EDGE_SPACING_DIR)/cases; wrong=0; \
