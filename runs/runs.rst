@@ -451,3 +451,12 @@ records beside this file give the paths, causes and fixes.
      - 0
      - 1,983 (after four calls of half an hour); 1,952 in the final check
      - 173,166 (after global route)
+   * - `Top, wires off the tracks (i28) <top_sixteenth_run.rst>`_
+     - 8d711ce
+     - final database and GDS from i26's global route, route not closed; no M3 and 1 M2 gap under 18 nm at the keep-out's corner
+     - -7.1 (i26's global route, loops at 900 ps)
+     - -0.015
+     - +10.1 (FF)
+     - 0
+     - 1,996 (after four calls of half an hour); 1,932 in the final check
+     - 173,166 (after global route)
