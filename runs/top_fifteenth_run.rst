@@ -102,10 +102,11 @@ the drc check that was stopped before the deck's windows ended) finds M3.S.1 at 
 (505.629, 186.435) and (505.845, 186.593) um, 8 nm the smallest, and M2.S.1 at 1, (506.187,
 186.300) um, 8 nm: line ends at the keep-out's south-west corner (x 507, y 188 um), just east of
 the blockages, where the router also keeps a knot of shorts on M2 to M7. The places of i25 are
-clean. ``doc/images/simoom_tl_channel_mouth.png`` (``make top-picture-edge-spacing``) draws i26's
-M3 over x 470 to 512 um, y 172 to 194 um with the three places in red: the corridor's M3 tracks
-are nearly all taken, and the places sit at the keep-out's corner (top right). Setup on routed estimates misses by 7.1 ps, since the bus's buffers stand farther from the
-straight line.
+clean. ``make top-picture-edge-spacing`` draws the top's final M3 over x 470 to 512 um, y 172 to
+194 um with the places in red (``doc/images/simoom_tl_channel_mouth.png``, now of run i28, whose
+one place is on M2): on i26 the corridor's M3 tracks were nearly all taken, and the places sat at
+the keep-out's corner (top right). Setup on routed estimates misses by 7.1 ps, since the bus's
+buffers stand farther from the straight line.
 
 A wider mouth (33 um, to the keep-out's west edge) was taken to global route: setup -40.1 ps (TNS
 -1.07 ns) with 29,476 tracks over 115%. Its detailed route was stopped after its first call
