@@ -224,15 +224,16 @@ What was run
 - The bank is routed and signed off: its whole sign-off passes every check that applies, on
   commit 1ed4cf8.
 - The top is placed and routed with the second floorplan, but its detailed route does not close.
-  Run i26 keeps cells out of the channel mouth at the column's west edge, ends with 1,983
-  violations and reaches a final database and GDS. The flow's extraction refuses the shorted nets,
-  so its Liberty and SPEF cannot yet be written. The sign-off's LVS finds the route's 743 shorts.
-  On global-route estimates setup misses 1.0 GHz by 7.1 ps. M1 to M3 spacing under 18 nm, which
-  the sign-off's DRC deck does not show at line ends, is measured by an own deck: i26's GDS has 2
-  such places on M3 and 1 on M2 at the keep-out's south-west corner.
-- B0's RTL and bench patches pass the bench. Its ECO on A0's routed top of run i26 takes 29
+  Run i28 keeps cells out of the channel mouth at the column's west edge, lets the router lay
+  wires off the tracks, ends with 1,996 violations and reaches a final database and GDS. The
+  flow's extraction refuses the shorted nets, so its Liberty and SPEF cannot yet be written. The
+  sign-off's LVS finds the route's 721 shorts, and on its own extraction setup misses 1.0 GHz by
+  18.1 ps at SS. M1 to M3 spacing under 18 nm, which the sign-off's DRC deck does not show at line
+  ends, is measured by an own deck: i28's GDS has one such place on M2 at the keep-out's
+  south-west corner and none on M1 or M3.
+- B0's RTL and bench patches pass the bench. Its ECO on A0's routed top of run i28 takes 29
   spares and rewires 65 nets, and its GDS equals A0's through M1; on i24 its final netlist passed
   the sign-off's equivalence and RTL match. B0's layout and timing checks have not run, and its
-  GDS keeps one M2 and one M3 spacing under 18 nm among its route's violations.
+  GDS keeps two M2 and three M3 spacings under 18 nm among its route's violations.
 - `make handoff` builds the views listed above once A0's top is routed; today it stops at the
   top's extraction.

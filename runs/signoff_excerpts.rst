@@ -22,6 +22,32 @@ DRC (``-j 4``): SIGNOFF PASS, 29 checks passed, with the same figures::
 Its ``own/edge_spacing`` item reads "3 rules ran" and passes: no M1, M2 or M3 gap under 18 nm
 over the bank's whole GDS.
 
+Sign-off of the top on run i28 (commit 8d711ce, i26's global route with wires allowed off the
+tracks), ``--only lock,routing,lvs,slack,electrical``, six jobs::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    OPEN  lvs          6 of 7 items passed, 1225 s
+            fail shorts: 721 shorts: _025742_ to _081109_, _020874_ to net113495, _000651_ to _035017_, ...
+    OPEN  electrical   7 of 13 items passed, 4659 s
+            fail slew/func/SS: 198 pins over; worst rebuffer38/A 0.6281 ns (at most 0.32), ...
+            fail slew/func/TT: 119 pins over; ...
+            fail slew/func/FF: 87 pins over; ...
+            (and the same three in the shift mode)
+    OPEN  slack        44 of 45 items passed, 4661 s
+            fail setup/func/SS: -0.018052 ns (at least 0), u_fabric_out1.stage1_data_q[91]$_DFF_P_/QN to
+            u_fabric_out1.stage2_data_q[91]$_DFF_P_/D; 6 of 66827 endpoints miss, by 0.031 ns in all
+    OPEN  routing      3 of 31 items passed, 6421 s
+            fail rules/Metal_Spacing/M2: 1 in .../routing/violations.txt: net18148 and net48616 at 504.747 182.637 um
+            fail rules/Short/M7: 754 in .../routing/violations.txt: ...
+            (27 rules, 2,126 markers; shorts: 947; opens: 0 of 180663 signal nets open)
+    figures: wire_length_um=7.0923e+06 period_ns=1 setup_slack_ns=-0.018052 hold_slack_ns=0.006105
+
+``make check-edge-spacing`` on i28's final GDS::
+
+    PASS edge spacing M1.S.1: no gap under 18 nm
+    FAIL edge spacing M2.S.1: 1 places with a gap under 18 nm, smallest 8 nm, first at (504.747, 182.637) um
+    PASS edge spacing M3.S.1: no gap under 18 nm
+
 Sign-off of the top on run i26 (commit 2afa049, the channel mouth free of cells). A first run of
 ``--only lock,drc,lvs,routing,antenna,slack,electrical`` was stopped after 35 minutes, once the
 own deck had ended and 14 of the deck's 648 windows had: its ``own/edge_spacing`` report

@@ -10,7 +10,7 @@ in SystemVerilog and laid out on ASAP7 at 1.0 GHz: a top level `simoom_tl` holdi
 
 ![Routed bank](doc/images/stl_bank_routed.png)
 
-![Final top, run i26: the unclosed route over the banks and the column](doc/images/simoom_tl_routed.png)
+![Final top, run i28: the unclosed route over the banks and the column](doc/images/simoom_tl_routed.png)
 
 ![Placed top, run i26: the column of top logic at x 474 to 638 um with the keep-out, banks 0 to 2 and 5 to 7 west of it, banks 3 and 4 east of it, the link pins under the column and the fabric pins above it and u_bank4, the channel mouth free of cells at the column's west edge, placement density over the cells](doc/images/simoom_tl_placed.png)
 
@@ -27,17 +27,18 @@ the same figures (4397309 adds the own spacing deck below to its DRC), and its r
 `build/signoff/stl_bank`, where the top's run reads it. The top is not signed off, at either
 revision. It is laid out with the second floorplan (a full-height column of top logic that holds
 the keep-out) and a centre channel of 11.984 um, and its detailed route does not close on it, so
-the flow goes on from the best routed database. Run i26 (commit 2afa049, RTL of 0089c1d, layout
-tool 0.25.0) keeps cells out of the channel mouth, where the receive write bus leaves the column:
-its global route has no gcell edge short of tracks, setup on routed estimates misses by 7.1 ps,
-its route ends at 1,983 violations and its final check lists 1,952 (992 shorts; i25 without the
-mouth: 2,235) ([runs/top_fifteenth_run.rst](runs/top_fifteenth_run.rst)). Spacing under 18 nm on
-M1 to M3, which the sign-off's DRC deck leaves out at line ends, is measured by an own deck over
-the whole die: the top's final GDS of i25 had 15 such places on M3 and 1 on M2 at the channel
-mouth, i26 has 2 on M3 and 1 on M2 at the keep-out's south-west corner, and the bank has none.
-The sign-off's LVS on i26 finds the route's 743 shorts. B0's ECO (script of 734f7a8) on i26's routed
-database takes 29 spares and rewires 65 nets with no violation on them, and its GDS equals A0's
-through M1. `make signoff` has not been run from a
+the flow goes on from the best routed database. Run i28 (commit 8d711ce, RTL of 0089c1d, layout
+tool 0.25.0) routes run i26's global route (commit 2afa049, cells kept out of the channel mouth,
+where the receive write bus leaves the column; no gcell edge short of tracks, setup on routed
+estimates -7.1 ps) with wires allowed off the tracks: its route ends at 1,996 violations and its
+final check lists 1,932 (970 shorts; i26: 1,983 and 1,952)
+([runs/top_sixteenth_run.rst](runs/top_sixteenth_run.rst)). Spacing under 18 nm on M1 to M3,
+which the sign-off's DRC deck leaves out at line ends, is measured by an own deck over the whole
+die: the top's final GDS of i28 has none on M1 and M3 and 1 on M2 at the keep-out's south-west
+corner (i26: 2 on M3 and 1 on M2 there; i25: 15 and 1 at the channel mouth), and the bank has
+none. The sign-off on i28 finds the route's 721 shorts in LVS, and setup at SS misses by 18.1 ps
+on 6 endpoints. B0's ECO (script of 734f7a8) on i28's routed database takes 29 spares and rewires
+65 nets with no violation on them, and its GDS equals A0's through M1. `make signoff` has not been run from a
 clean checkout. Figures below name the run and commit that made them; the state described here is
 that of the commit that changes this file last.
 
@@ -133,47 +134,55 @@ Closed:
   fail their case. On i24's routed top (ECO of 734f7a8) the patch took 29 spares and rewired 62
   nets with no violation on them, moved no cell, and B0's GDS equalled A0's through M1
   (`make b0-xor`). On i26's routed top the same ECO takes 29 spares and rewires 65 nets with no
-  violation on them and moves no cell, and B0's GDS equals A0's through M1.
+  violation on them and moves no cell, and B0's GDS equals A0's through M1; on i28's routed top
+  likewise (29 spares, 65 nets, no cell moved, XOR through M1 empty).
 
 Open (each miss stands in `signoff/pending` with its figure; the weaknesses that pass their checks
 are listed here too):
 
-- The top's detailed route does not close on the second floorplan: run i26 (commit 2afa049,
-  channel 11.984 um, the channel mouth kept free of cells) falls from 4,680 violations at the end
-  of its first half hour to 1,983 after four calls, and its final check lists 1,952 (992 shorts,
-  558 end-of-line rules, 282 cut spacings; M7 849, M6 635, V6 294), 439 in the strips north and
-  south of the rows, 346 over `u_bank4`, 289 over `u_bank3`, 233 over `u_bank7`, 194 over
-  `u_bank2` and 193 in the centre channel. The router names the wires over `u_bank4` and `u_bank2`
-  first. i25 (the same flow without the free mouth) ended at 2,264,
-  i24 at 2,338, i22 at 2,106, i15 (10 um channel) at 4,068 and the first floorplan's last route
-  (r44) at 14,343. A wider free mouth (to the keep-out) missed setup by 40.1 ps at global route,
-  and one that also freed the keep-out's south-west corner (i27) routed worse (3,019 violations
-  after three calls against i26's 1,989, most on M7); neither was taken.
-- M3 and M2 spacing under 18 nm at line ends (missed): the own deck finds M3.S.1 at 2 places,
-  (505.629, 186.435) and (505.845, 186.593) um, and M2.S.1 at 1, (506.187, 186.300) um, 8 nm
-  the smallest, in i26's final GDS, line ends at the keep-out's south-west corner among the
-  router's unclosed violations. The places at the channel mouth (i25: 15 on M3, 1 on M2, x 476
-  to 499 um) are clean in i26. The sign-off's DRC deck does not show such gaps; a `tool:` row in
+- The top's detailed route does not close on the second floorplan: run i28 (commit 8d711ce,
+  i26's global route, channel 11.984 um, the channel mouth kept free of cells, wires allowed off
+  the tracks) falls from 2,641 violations at the end of its first half hour to 1,996 after four
+  calls, and its final check lists 1,932 (970 shorts, 426 end-of-line keep-outs, 307 cut
+  spacings; M7 856, M6 623, V6 313); by each marker's centre, 639 lie in the strips north and
+  south of the rows, 327 in the centre channel, 243 over `u_bank4`, 228 over `u_bank3`, 139 over
+  `u_bank2`, 121 over `u_bank7` and 99 in the column. The router names the wires over `u_bank4`
+  first. i26 ended at 1,983, i25 (without the free mouth) at 2,264, i24 at 2,338, i22 at 2,106,
+  i15 (10 um channel) at 4,068 and the first floorplan's last route (r44) at 14,343. Wider free
+  mouths (33 um, to the keep-out; 63 um, to its east edge) missed setup by 40.1 and 80.0 ps at
+  global route and moved the knot of violations instead of removing it; one that also freed the
+  keep-out's south-west corner (i27) routed worse; rounds of rerouting the marked nets on i26's
+  routed database ended 28 to 238 violations above it with more spacing places; none was
+  taken ([runs/top_sixteenth_run.rst](runs/top_sixteenth_run.rst)).
+- M2 spacing under 18 nm at a line end (missed): the own deck finds M2.S.1 at 1 place,
+  (504.747, 182.637) um, 8 nm, in i28's final GDS, two line ends on one M2 track at the keep-out's
+  south-west corner, where the column's north-south wires west of the keep-out and the east-west
+  wires under it meet with both ways 73 to 90% full, among the router's unclosed violations; no
+  M1 or M3 place is left (i26: 2 on M3 and 1 on M2 at the corner; i25: 15 and 1 at the channel
+  mouth). The sign-off's DRC deck does not show such gaps (tried again with the sign-off at 1.6d:
+  the flow's deck still gives no marker on the written layouts); a `tool:` row in
   `signoff/pending` says so, and the own deck stands in.
 - Weakness: the own deck measures only the 18 nm minimum of M1 to M3. The manual's larger
   spacings at short edges (25 nm tip to side, 27 and 31 nm tip to tip, M1.S.2 to M3.S.5) are
   measured by no check of the project, and the platform's technology LEF, which the router
   follows, asks 18 nm between a line end and a side.
-- The top's sign-off on i26 (`--only lock,routing,lvs,slack,electrical`; the bench group runs in
-  CI): LVS finds the route's 743 shorts; on the sign-off's own extraction of the unclosed route,
-  setup at SS misses by 96.6 ps on 11 of 66,827 endpoints (`u_tx_egress.stage1_data_q[1189]` to
-  `stage2_data_q[165]` first, then `u_fabric_out1`'s stage registers and the receive write bus by
-  18 and 9 ps), hold is met at every corner, and slew breaks its limit at 210 pins at SS. The
-  routing check lists the router's 2,149 markers (the two M3 and one M2 spacing places among them)
-  and 964 shorts, with no open net. Its DRC was stopped once its own deck had ended (the deck's 648
-  windows would not end in the session). Size, design, structure,
+- The top's sign-off on i28 (`--only lock,routing,lvs,slack,electrical`, six jobs; the bench
+  group runs in CI): LVS finds the route's 721 shorts; on the sign-off's own extraction of the
+  unclosed route, setup at SS misses by 18.1 ps on 6 of 66,827 endpoints
+  (`u_fabric_out1.stage1_data_q[91]` to `stage2_data_q[91]` first; i26: 96.6 ps on 11), hold is
+  met at every corner in both modes (worst +6.1 ps at FF), and slew breaks its limit at
+  198 pins at SS (i26: 210). The routing check lists the router's 2,126 markers in 27 rules (M7
+  shorts 754 first; the M2 spacing place among them as Metal_Spacing) and 947 shorts, with no
+  open net (i26: 2,149 and 964). The sign-off's DRC was not run on i28: on i26 it was
+  stopped once its own deck had ended, since the deck's 648 windows would not end in the session,
+  and `make check-edge-spacing` gives the own deck's figures above. Size, design, structure,
   equivalence, the RTL match, crossings, placement, grid and macros passed on i24 (commit
-  56ca719) and were not run again on i26; power, IR, clocks, sdc, constrained, exceptions, levels,
-  goals and gate-level simulation have not been run on the second floorplan. The other
+  56ca719) and were not run again on i26 or i28; power, IR, clocks, sdc, constrained, exceptions,
+  levels, goals and gate-level simulation have not been run on the second floorplan. The other
   pending rows give r44's figures from the first floorplan's whole sign-off.
 - B0's sign-off ran its netlist checks only, on the ECO of i24 (lock, design, size, structure,
-  equivalence, RTL match: all pass on the ECO of 734f7a8); on the ECO of i26 none of its checks
-  were run, and its frozen layout, goals, crossings on the ECO, layout and timing checks were not
+  equivalence, RTL match: all pass on the ECO of 734f7a8); on the ECOs of i26 and i28 none of its
+  checks were run, and its frozen layout, goals, crossings on the ECO, layout and timing checks were not
   run on either.
 - The workload loses lines on some seeds: 5 of seeds 1 to 32 lose one or two receive lines and 7
   lose one or two transmit lines in 3,000 cycles. A trace shows real bubbles, not the measuring
@@ -196,10 +205,11 @@ are listed here too):
 - Weakness: the full-pool cases of the credits run grant the port two outbound lines above B0's
   completion reserve, below the 5 (A0) and 7 (B0) that the mesh must grant, on purpose, so that
   the long TLPs wait; the port is initialised again with 8 lines after each case.
-- B0's layout is no more closed than A0's: its ECO route on i26, which works again on A0's
-  violations around the patch, leaves 1,991 (A0: 1,983), none on the 65 nets that the patch
-  rewires, and the own spacing deck finds one M2 place under 18 nm at the keep-out's corner
-  (507.375, 186.993 um, 8 nm) and one M3 place at (337.149, 326.964) um (14 nm) in B0's GDS. The
+- B0's layout is no more closed than A0's: its ECO route on i28, which works again on A0's
+  violations around the patch, leaves 2,029 (A0: 1,996), none on the 65 nets that the patch
+  rewires, and the own spacing deck finds in B0's GDS M2.S.1 at 2 places, (504.747, 182.637) um
+  (A0's) and (505.322, 182.331) um, 8 nm, and M3.S.1 at 3, (348.201, 188.436), (499.653,
+  331.812) and (506.925, 187.950) um, 2 nm the smallest (missed; B0 on i26: one of each). The
   project's own equivalence target for B0 (`make b0-equiv`) ends INCONCLUSIVE on i24: the checker
   pairs too few registers and asks for the reset to be named. B0's completion reserve still
   deadlocks with a holding mesh when a posted write is ahead of the awaited completion without RO;
@@ -216,7 +226,7 @@ report excerpts in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst).
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Link clock, bank | 1.0 GHz, 30 ps setup uncertainty | routed, sign-off: setup +41.2 ps, hold +6.7 ps | bank sign-off on 667c1dd |
-| Link clock, top | 1.0 GHz | routed, sign-off's extraction of the unclosed route: setup -96.6 ps at SS on 11 of 66,827 endpoints (transmit egress stage registers first), hold met at every corner; global-route estimates after repair -7.1 ps with the ordering loops timed 100 ps short (missed) | top sign-off on i26, 2afa049 |
+| Link clock, top | 1.0 GHz | routed, sign-off's extraction of the unclosed route: setup -18.1 ps at SS on 6 of 66,827 endpoints (fabric port 1 stage registers first), hold met at every corner; global-route estimates after repair -7.1 ps with the ordering loops timed 100 ps short (missed) | top sign-off on i28, 8d711ce; global route of i26, 2afa049 |
 | Fabric clock | 800 MHz, asynchronous | met in the bank sign-off; top: +80.5 ps on global-route estimates (i22); the routed top's sign-off gives one worst setup figure over all clocks (link clock row) | bank sign-off; top i22 |
 | Scan shift | 100 MHz | bank: met in the sign-off; top: not judged on the second floorplan (r44: +4,106.6 ps in flat timing, chains shift in simulation) | bank sign-off; r44 |
 | I/O budgets | 400, 500, 560 ps | bank ports met in the sign-off; top constraints pass the early checks | bank sign-off, `make ci` |
@@ -226,15 +236,15 @@ report excerpts in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst).
 | SLVT share per level | at most 25% | bank 16.3% routed; top 6.8% of cells after global route (i26) | targets check on the bank's final layout of 667c1dd; top i26 |
 | Partition utilization | 54% | 55.5% routed, 140 x 134 um | targets check on the bank's final layout of 667c1dd |
 | Channels between partitions | at most 12 um | 12 um between the banks of a row, 11.984 um between the rows; die 783 x 406 um | floorplan check on top i22, 667c1dd |
-| Routing layers | bank M1 to M5, top to M7 | bank routed on M2 to M5; top routed on M2 to M7 with 1,952 violations left, 743 shorts in LVS (missed) | bank sign-off; top i26 |
-| Metal spacing at every edge | 18 nm on M1 to M3 (design rule manual, section 3.12) | bank: none under 18 nm; top i26: 2 places on M3 and 1 on M2, 8 nm the smallest (missed; i25: 15 and 1) | `make check-edge-spacing` and the sign-off's own deck on 4397309 (bank) and 2afa049 (top i26) |
+| Routing layers | bank M1 to M5, top to M7 | bank routed on M2 to M5; top routed on M2 to M7 with 1,932 violations left, 721 shorts in LVS (missed) | bank sign-off; top i28 |
+| Metal spacing at every edge | 18 nm on M1 to M3 (design rule manual, section 3.12) | bank: none under 18 nm; top i28: none on M1 and M3, 1 place on M2, 8 nm (missed; i26: 2 and 1; i25: 15 and 1); B0 on i28: 3 on M3, 2 on M2 (missed) | the sign-off's own deck on 4397309 (bank); `make check-edge-spacing` on 8d711ce (top i28, B0 on it) |
 | Static IR drop | 3% per rail, 1.5% per level | bank 0.82% VDD, 0.81% VSS in the sign-off (workload activity); top not measured (the IR check had not ended in i24's sign-off) | bank sign-off on 667c1dd |
 | Spares | about 2% of cell area per level | bank 1.83%, 7 of 7 tiles; top not judged on the second floorplan (r44: 2.07%, 64 of 64 tiles) | targets check on the bank's final layout of 667c1dd; r44 |
 | Cells | 27,000 per bank, 20,000 top (estimates); limits 40,000 and 170,000 | bank 19,726, top 88,352 synthesized | bank sign-off; top synthesis on 0089c1d |
 | Equivalence with the RTL | proved | bank routed netlist equivalent in the sign-off; top: i24's final netlist equal to the synthesized one and matching the RTL (sign-off equiv and rtl, not run again on i26); B0's final netlist on i24 likewise against the patched RTL | bank sign-off; top sign-off on i24; B0 on 734f7a8 |
 | Mutants caught | 85% | bank: 30 of 30 (100%), control 19 of 20 in the sign-off; top: 30 of 30 (100%), control 20 of 20; each level with one draw set aside (a clock gate's test enable) | bank sign-off; top mutant check on 12ef9ea |
 | Coverage | 90% of lines and branches | bank: 99.4% lines, 98.6% branches in the sign-off; top: 99.6% lines, 99.2% branches | bank sign-off; top coverage check on 12ef9ea |
-| B0 metal-only ECO | 30 spare gates, XOR through M1 empty | on i26: 29 spares, 65 nets rewired, its route leaves 1,991 violations, A0's 1,983, no cell moved, XOR through M1 empty; on i24: 29 spares (28 gates and a tie), 62 nets rewired, no cell moved, XOR through M1 empty | B0 ECO of 734f7a8 on i26 and i24 |
+| B0 metal-only ECO | 30 spare gates, XOR through M1 empty | on i28: 29 spares, 65 nets rewired, its route leaves 2,029 violations, A0's 1,996, no cell moved, XOR through M1 empty; on i26: 29 spares, 65 nets, 1,991 violations (A0 1,983); on i24: 29 spares (28 gates and a tie), 62 nets rewired, no cell moved, XOR through M1 empty | B0 ECO of 734f7a8 on i28 (8d711ce), i26 and i24 |
 
 ## Building
 
@@ -271,6 +281,7 @@ the pending list. Other targets:
 | `make check-floorplan-bank check-floorplan-top` | floorplan and scan targets of a placed level |
 | `make check-flat-timing check-scan-shift check-xcheck check-targets check-edge-spacing` | the own checks |
 | `make top-picture-edge-spacing` | the top's M3 at the channel mouth with the places that `check-edge-spacing` found, in `doc/images/` |
+| `make top-picture-keepout-corner` | the top's M4 and M5 at the keep-out's south-west corner with those places, in `doc/images/` |
 | `make check-bench-cases` | faults planted in a copy of the RTL, the testbench or the SRAM models, each of which its bench run (ecc, credits or resets) must catch |
 | `make signoff` | both levels to GDS, the sign-off command on each, then the own checks (outside CI) |
 | `make model` | the Murphi models of the ordering protocol and the flow control (outside CI) |
