@@ -263,8 +263,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks o
 side by side, the bank's flow through detailed placement with its equivalence checks, the
 floorplan and scan target check with its rejected cases, the early constraint checks of both
 levels, the four-state X check of the RTL, and the bad cases of the own checks, the planted bench
-faults among them. On a clean clone with an empty HOME it passed all 9 steps at commit d659d03
-(in 18 minutes, with `CI_BENCH_CORES=4 PNR_THREADS=4 SYNTH_THREADS=2`), the written layouts of the
+faults among them. On a clean clone with an empty HOME it passed all 9 steps at commit 68b3e65
+(in 19 minutes, with `CI_BENCH_CORES=4 PNR_THREADS=4 SYNTH_THREADS=2`), the written layouts of the
 edge spacing check among them; the commits after it change only this file, the run records and
 the pending list. Other targets:
 
